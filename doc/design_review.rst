@@ -1,0 +1,122 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Findings of the plan review and their coverage
+.. ---------------------------------------------------------------------------
+
+=========================
+Cecina-TCR design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work started,
+by reviews of ordinary operation, of limits, errors and mode changes, and of
+the budgets. Each finding below gives the failing case, its severity, the
+fix now in the specification, and the test or run that covers it. The status
+column says whether that test or run exists and what it last showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - The 1,024 a-posteriori LLRs sit one per word, and bytes 0 to 63 come
+       only from ``ext_lo``, so an output phase that reads them back takes
+       at least 512 cycles and the total at 12 iterations reaches 14,488
+       cycles against 14,000.
+     - serious
+     - A 1,024-bit decision register in the output stage is written at
+       pi(j) and pi(j) + 512 during the last half-iteration, and bytes leave
+       at one per cycle. The budget is 24 + 13,440 + 130 = 13,594 cycles.
+     - Testbench run ``workload`` prints ``FIGURE decode_latency_cycles``
+       (goal at most 14,000).
+   * - DR-2
+     - With back-to-back blocks the estimate of block n is ready about
+       14,800 cycles after its last symbol, long after block n + 1's marker,
+       so a correction of the stored symbols would reach block n + 2.
+     - serious
+     - Stored symbols stay raw. The engines apply block n's scale and phase
+       to block n + 1 at the branch-metric input, whose decode starts at
+       least 174,000 cycles later.
+     - Testbench run ``dr2``: amplitude step of 2 and phase step of 20
+       degrees during block n. ``EST_RESULT`` and block n + 1's bytes are
+       compared with the reference model given block n's estimate.
+   * - DR-3
+     - A toggle handshake replays or loses an APB access after a reset of
+       one domain: ``rst_n`` alone after an odd number of accesses replays
+       the last write, ``presetn`` alone does the reverse, and a write
+       rejected with ``pslverr`` still takes effect later.
+     - serious
+     - A four-phase handshake whose two ends are both cleared by either
+       reset, asserted asynchronously into the other domain and released
+       through its synchronizer. The request is raised only while the core
+       end is out of reset, and an access caught in flight ends with
+       ``pslverr`` and is never replayed.
+     - Testbench runs ``reset_core`` and ``reset_apb``, with an access in
+       the first cycle after each reset ends.
+   * - DR-4
+     - One interleaver address generator and one swap cannot serve both
+       reads and writes: in the interleaved half-iteration engine 0 reads
+       step 63 (pi = 993, ``ext_hi``) while it writes step 0 (pi = 0,
+       ``ext_lo``) in the same cycle.
+     - minor
+     - Reads use a generator that runs backward through each window. pi(j)
+       travels through the LIFO with the branch inputs to address the
+       write, and reads and writes have separate swaps.
+     - RTL assertions that no macro port gets two accesses in one cycle and
+       that the engines' write addresses differ in bit 9 only. Testbench
+       run ``inject`` compares bit-exact results of interleaved
+       half-iterations with the reference model.
+   * - DR-5
+     - The engine estimate left out its storage (window LIFO and boundary
+       store, about 5,800 flip-flops), which put the decoder core at 73%
+       local density.
+     - serious
+     - Engines budgeted at 12,500 cells each, the decoder core widened to
+       1,300 um at no more than 60% density, and ``NUM_CORR`` set from the
+       first synthesis.
+     - First synthesis reports cells per unit. Global placement density
+       map of the decoder core.
+   * - DR-6
+     - A 150 by 150 um guide cannot hold an engine's 16 ACS units: it fills
+       to about 120% with adders fast enough for the loop.
+     - serious
+     - One guide per recursion (eight ACS units), sized from the
+       synthesized area at about 60% density.
+     - Global placement with the guides, reporting the utilization inside
+       each guide and the ACS loop slack at the slow corner.
+   * - DR-7
+     - With 30 um halos the channel between the extrinsic macros is at most
+       about 127 um, and the region planned for symbol buffer B was 683.0 um
+       wide for a 683.1 um macro.
+     - minor
+     - Channels derived per pair (187 um and 127 um at a 1,080 um core),
+       region B widened, and the writer's path to block B routed beside the
+       extrinsic macros.
+     - The floorplan check holds each macro inside its region, with its
+       orientation, halo and channel width.
+   * - DR-8
+     - The timing budgets ignored the scan flop's setup of about 0.52 ns at
+       the slow corner and the port register's 0.3 ns offset from the mean
+       clock arrival.
+     - minor
+     - Budgets restated: ACS loop 10.8 ns, SRAM read 4.6 ns, sample input
+       6.1 ns, outputs 6.0 ns. Stage margins derive from them.
+     - Placed timing at the slow corner with path groups for the ACS loop,
+       SRAM read data and the ports.
+   * - DR-9
+     - An APB access whose setup phase falls in the first ``pclk`` cycle
+       after ``presetn`` ends is missed by a bridge still held by its reset
+       synchronizer, and a bridge that starts only from a setup phase hangs
+       the bus.
+     - minor
+     - An idle bridge starts a transfer on ``psel`` with ``penable`` even
+       without the setup phase.
+     - Testbench run ``reset_apb``: an access with its setup phase in the
+       first ``pclk`` cycle after ``presetn`` rises, expecting ``pready``
+       within a bounded number of cycles.
