@@ -339,7 +339,7 @@ Address      Name          Type  Reset         Fields
 0x02C        ``LOCK_CFG``  RW    0x0000_0200   [15:0] THRESH
 0x030        ``SYM_CFG``   RW    0x0000_1E04   [4:0] SHIFT, [13:8] MARKER_THRESH
 0x034        ``MARKER``    RW    0x1ACF_FC1D   sync marker
-0x038        ``EST_CFG``   RW    0x0000_0010   [5:0] TARGET
+0x038        ``EST_CFG``   RW    0x0000_0008   [5:0] TARGET
 0x03C        ``EST_RESULT`` RO   0x0000_0100   [9:0] C, [25:16] S of the latest estimate
 0x040        ``BLOCK_COUNT`` RO  0             [15:0] blocks decoded, [31:16] blocks dropped
 0x044        ``CARR_TRACK`` RO   0             carrier frequency word in use

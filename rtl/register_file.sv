@@ -1,0 +1,431 @@
+// ----------------------------------------------------------------------------
+// register_file.sv  Configuration and status registers
+// ----------------------------------------------------------------------------
+
+module register_file (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        reg_write,
+  input  logic        reg_read,
+  input  logic [9:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+  output logic        reg_error,
+
+  output logic        rx_en,
+  output logic        dec_en,
+  output logic        est_en,
+  output logic        agc_en,
+  output logic        inject,
+  output logic [3:0]  iter,
+  output logic [3:0]  code_degree,
+  output logic [3:0]  sym_periods,
+  output logic [9:0]  code_taps1,
+  output logic [9:0]  code_taps2,
+  output logic [9:0]  code_init1,
+  output logic [9:0]  code_init2,
+  output logic [31:0] carr_freq,
+  output logic [31:0] code_freq,
+  output logic [15:0] acq_thresh,
+  output logic [4:0]  acq_bins,
+  output logic [3:0]  acq_dwell,
+  output logic [31:0] acq_step,
+  output logic [4:0]  costas_kp,
+  output logic [4:0]  costas_ki,
+  output logic [4:0]  dll_shift,
+  output logic [15:0] lock_thresh,
+  output logic [4:0]  sym_shift,
+  output logic [5:0]  marker_thresh,
+  output logic [31:0] marker,
+  output logic [5:0]  est_target,
+
+  output logic        acq_restart,
+  output logic        code_restart,
+  output logic        inj_start,
+  output logic        inj_commit,
+  output logic [4:0]  inj_exponent,
+  output logic        inj_write,
+  output logic [31:0] inj_data,
+
+  input  logic        code_lock,
+  input  logic        carrier_lock,
+  input  logic [1:0]  fe_state,
+  input  logic [1:0]  half_a_state,
+  input  logic [1:0]  half_b_state,
+  input  logic        decoder_busy,
+  input  logic        output_busy,
+  input  logic        estimator_busy,
+  input  logic        receiving,
+  input  logic [9:0]  est_c,
+  input  logic [9:0]  est_s,
+  input  logic [15:0] blocks_decoded,
+  input  logic [15:0] blocks_dropped,
+  input  logic [31:0] carr_track,
+  input  logic [31:0] code_track,
+  input  logic [15:0] prompt_i,
+  input  logic [15:0] prompt_q,
+  input  logic [10:0] inj_addr
+);
+
+  // ----------------------------------------------------------------------------
+  // Word addresses
+  // ----------------------------------------------------------------------------
+
+  localparam logic [9:0] ADDR_ID          = 10'h000;
+  localparam logic [9:0] ADDR_CTRL        = 10'h001;
+  localparam logic [9:0] ADDR_STATUS      = 10'h002;
+  localparam logic [9:0] ADDR_CODE_CFG    = 10'h003;
+  localparam logic [9:0] ADDR_CODE_TAPS   = 10'h004;
+  localparam logic [9:0] ADDR_CODE_INIT   = 10'h005;
+  localparam logic [9:0] ADDR_CARR_FREQ   = 10'h006;
+  localparam logic [9:0] ADDR_CODE_FREQ   = 10'h007;
+  localparam logic [9:0] ADDR_ACQ_CFG     = 10'h008;
+  localparam logic [9:0] ADDR_ACQ_STEP    = 10'h009;
+  localparam logic [9:0] ADDR_LOOP_CFG    = 10'h00A;
+  localparam logic [9:0] ADDR_LOCK_CFG    = 10'h00B;
+  localparam logic [9:0] ADDR_SYM_CFG     = 10'h00C;
+  localparam logic [9:0] ADDR_MARKER      = 10'h00D;
+  localparam logic [9:0] ADDR_EST_CFG     = 10'h00E;
+  localparam logic [9:0] ADDR_EST_RESULT  = 10'h00F;
+  localparam logic [9:0] ADDR_BLOCK_COUNT = 10'h010;
+  localparam logic [9:0] ADDR_CARR_TRACK  = 10'h011;
+  localparam logic [9:0] ADDR_CODE_TRACK  = 10'h012;
+  localparam logic [9:0] ADDR_PROMPT      = 10'h013;
+  localparam logic [9:0] ADDR_INJ_ADDR    = 10'h014;
+  localparam logic [9:0] ADDR_INJ_DATA    = 10'h015;
+  localparam logic [9:0] ADDR_INJ_CMD     = 10'h016;
+
+  // ----------------------------------------------------------------------------
+  // Reset values
+  // ----------------------------------------------------------------------------
+
+  localparam logic [31:0] ID_VALUE        = 32'h5443_5201;
+  localparam logic [31:0] RESET_CTRL      = 32'h0000_0C00;
+  localparam logic [31:0] RESET_CODE_CFG  = 32'h0000_0003;
+  localparam logic [31:0] RESET_CODE_TAPS = 32'h0003_0005;
+  localparam logic [31:0] RESET_CODE_INIT = 32'h0001_0001;
+  localparam logic [31:0] RESET_CARR_FREQ = 32'h0000_0000;
+  localparam logic [31:0] RESET_CODE_FREQ = 32'h8000_0000;
+  localparam logic [31:0] RESET_ACQ_CFG   = 32'h0000_0400;
+  localparam logic [31:0] RESET_ACQ_STEP  = 32'h0010_0000;
+  localparam logic [31:0] RESET_LOOP_CFG  = 32'h000A_0C06;
+  localparam logic [31:0] RESET_LOCK_CFG  = 32'h0000_0200;
+  localparam logic [31:0] RESET_SYM_CFG   = 32'h0000_1E04;
+  localparam logic [31:0] RESET_MARKER    = 32'h1ACF_FC1D;
+  localparam logic [31:0] RESET_EST_CFG   = 32'h0000_0008;
+
+  logic write_ctrl;
+  logic write_code_cfg;
+  logic write_code_taps;
+  logic write_code_init;
+  logic write_carr_freq;
+  logic write_code_freq;
+  logic write_acq_cfg;
+  logic write_acq_step;
+  logic write_loop_cfg;
+  logic write_lock_cfg;
+  logic write_sym_cfg;
+  logic write_marker;
+  logic write_est_cfg;
+  logic write_inj_data;
+  logic write_inj_cmd;
+  logic mapped;
+
+  // ----------------------------------------------------------------------------
+  // Write decode
+  // ----------------------------------------------------------------------------
+
+  assign write_ctrl      = reg_write && (reg_addr == ADDR_CTRL);
+  assign write_code_cfg  = reg_write && (reg_addr == ADDR_CODE_CFG);
+  assign write_code_taps = reg_write && (reg_addr == ADDR_CODE_TAPS);
+  assign write_code_init = reg_write && (reg_addr == ADDR_CODE_INIT);
+  assign write_carr_freq = reg_write && (reg_addr == ADDR_CARR_FREQ);
+  assign write_code_freq = reg_write && (reg_addr == ADDR_CODE_FREQ);
+  assign write_acq_cfg   = reg_write && (reg_addr == ADDR_ACQ_CFG);
+  assign write_acq_step  = reg_write && (reg_addr == ADDR_ACQ_STEP);
+  assign write_loop_cfg  = reg_write && (reg_addr == ADDR_LOOP_CFG);
+  assign write_lock_cfg  = reg_write && (reg_addr == ADDR_LOCK_CFG);
+  assign write_sym_cfg   = reg_write && (reg_addr == ADDR_SYM_CFG);
+  assign write_marker    = reg_write && (reg_addr == ADDR_MARKER);
+  assign write_est_cfg   = reg_write && (reg_addr == ADDR_EST_CFG);
+  assign write_inj_data  = reg_write && (reg_addr == ADDR_INJ_DATA);
+  assign write_inj_cmd   = reg_write && (reg_addr == ADDR_INJ_CMD);
+
+  // ----------------------------------------------------------------------------
+  // Configuration registers
+  // ----------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_en  <= RESET_CTRL[0];
+      dec_en <= RESET_CTRL[1];
+      est_en <= RESET_CTRL[2];
+      agc_en <= RESET_CTRL[3];
+      inject <= RESET_CTRL[4];
+      iter   <= RESET_CTRL[11:8];
+    end else if (write_ctrl) begin
+      rx_en  <= reg_wdata[0];
+      dec_en <= reg_wdata[1];
+      est_en <= reg_wdata[2];
+      agc_en <= reg_wdata[3];
+      inject <= reg_wdata[4];
+      iter   <= reg_wdata[11:8];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_degree <= RESET_CODE_CFG[3:0];
+      sym_periods <= RESET_CODE_CFG[7:4];
+    end else if (write_code_cfg) begin
+      code_degree <= reg_wdata[3:0];
+      sym_periods <= reg_wdata[7:4];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_taps1 <= RESET_CODE_TAPS[9:0];
+      code_taps2 <= RESET_CODE_TAPS[25:16];
+    end else if (write_code_taps) begin
+      code_taps1 <= reg_wdata[9:0];
+      code_taps2 <= reg_wdata[25:16];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_init1 <= RESET_CODE_INIT[9:0];
+      code_init2 <= RESET_CODE_INIT[25:16];
+    end else if (write_code_init) begin
+      code_init1 <= reg_wdata[9:0];
+      code_init2 <= reg_wdata[25:16];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carr_freq <= RESET_CARR_FREQ;
+    end else if (write_carr_freq) begin
+      carr_freq <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_freq <= RESET_CODE_FREQ;
+    end else if (write_code_freq) begin
+      code_freq <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acq_thresh <= RESET_ACQ_CFG[15:0];
+      acq_bins   <= RESET_ACQ_CFG[20:16];
+      acq_dwell  <= RESET_ACQ_CFG[27:24];
+    end else if (write_acq_cfg) begin
+      acq_thresh <= reg_wdata[15:0];
+      acq_bins   <= reg_wdata[20:16];
+      acq_dwell  <= reg_wdata[27:24];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acq_step <= RESET_ACQ_STEP;
+    end else if (write_acq_step) begin
+      acq_step <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      costas_kp <= RESET_LOOP_CFG[4:0];
+      costas_ki <= RESET_LOOP_CFG[12:8];
+      dll_shift <= RESET_LOOP_CFG[20:16];
+    end else if (write_loop_cfg) begin
+      costas_kp <= reg_wdata[4:0];
+      costas_ki <= reg_wdata[12:8];
+      dll_shift <= reg_wdata[20:16];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_thresh <= RESET_LOCK_CFG[15:0];
+    end else if (write_lock_cfg) begin
+      lock_thresh <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_shift     <= RESET_SYM_CFG[4:0];
+      marker_thresh <= RESET_SYM_CFG[13:8];
+    end else if (write_sym_cfg) begin
+      sym_shift     <= reg_wdata[4:0];
+      marker_thresh <= reg_wdata[13:8];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker <= RESET_MARKER;
+    end else if (write_marker) begin
+      marker <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_target <= RESET_EST_CFG[5:0];
+    end else if (write_est_cfg) begin
+      est_target <= reg_wdata[5:0];
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Command strobes
+  // ----------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acq_restart  <= 1'b0;
+      code_restart <= 1'b0;
+      inj_start    <= 1'b0;
+      inj_commit   <= 1'b0;
+      inj_write    <= 1'b0;
+    end else begin
+      acq_restart  <= write_ctrl && reg_wdata[16];
+      code_restart <= write_code_cfg || write_code_taps || write_code_init;
+      inj_start    <= write_inj_cmd && reg_wdata[0];
+      inj_commit   <= write_inj_cmd && reg_wdata[1];
+      inj_write    <= write_inj_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inj_exponent <= 5'd0;
+    end else if (write_inj_cmd) begin
+      inj_exponent <= reg_wdata[12:8];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inj_data <= 32'd0;
+    end else if (write_inj_data) begin
+      inj_data <= reg_wdata;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Read multiplexer
+  // ----------------------------------------------------------------------------
+
+  always_comb begin
+    reg_rdata = 32'd0;
+    mapped    = 1'b1;
+    case (reg_addr)
+      ADDR_ID: begin
+        reg_rdata = ID_VALUE;
+      end
+      ADDR_CTRL: begin
+        reg_rdata[0]    = rx_en;
+        reg_rdata[1]    = dec_en;
+        reg_rdata[2]    = est_en;
+        reg_rdata[3]    = agc_en;
+        reg_rdata[4]    = inject;
+        reg_rdata[11:8] = iter;
+      end
+      ADDR_STATUS: begin
+        reg_rdata[0]    = code_lock;
+        reg_rdata[1]    = carrier_lock;
+        reg_rdata[3:2]  = fe_state;
+        reg_rdata[5:4]  = half_a_state;
+        reg_rdata[7:6]  = half_b_state;
+        reg_rdata[8]    = decoder_busy;
+        reg_rdata[9]    = output_busy;
+        reg_rdata[10]   = estimator_busy;
+        reg_rdata[11]   = receiving;
+      end
+      ADDR_CODE_CFG: begin
+        reg_rdata[3:0]  = code_degree;
+        reg_rdata[7:4]  = sym_periods;
+      end
+      ADDR_CODE_TAPS: begin
+        reg_rdata[9:0]   = code_taps1;
+        reg_rdata[25:16] = code_taps2;
+      end
+      ADDR_CODE_INIT: begin
+        reg_rdata[9:0]   = code_init1;
+        reg_rdata[25:16] = code_init2;
+      end
+      ADDR_CARR_FREQ: begin
+        reg_rdata = carr_freq;
+      end
+      ADDR_CODE_FREQ: begin
+        reg_rdata = code_freq;
+      end
+      ADDR_ACQ_CFG: begin
+        reg_rdata[15:0]  = acq_thresh;
+        reg_rdata[20:16] = acq_bins;
+        reg_rdata[27:24] = acq_dwell;
+      end
+      ADDR_ACQ_STEP: begin
+        reg_rdata = acq_step;
+      end
+      ADDR_LOOP_CFG: begin
+        reg_rdata[4:0]   = costas_kp;
+        reg_rdata[12:8]  = costas_ki;
+        reg_rdata[20:16] = dll_shift;
+      end
+      ADDR_LOCK_CFG: begin
+        reg_rdata[15:0] = lock_thresh;
+      end
+      ADDR_SYM_CFG: begin
+        reg_rdata[4:0]  = sym_shift;
+        reg_rdata[13:8] = marker_thresh;
+      end
+      ADDR_MARKER: begin
+        reg_rdata = marker;
+      end
+      ADDR_EST_CFG: begin
+        reg_rdata[5:0] = est_target;
+      end
+      ADDR_EST_RESULT: begin
+        reg_rdata[9:0]   = est_c;
+        reg_rdata[25:16] = est_s;
+      end
+      ADDR_BLOCK_COUNT: begin
+        reg_rdata[15:0]  = blocks_decoded;
+        reg_rdata[31:16] = blocks_dropped;
+      end
+      ADDR_CARR_TRACK: begin
+        reg_rdata = carr_track;
+      end
+      ADDR_CODE_TRACK: begin
+        reg_rdata = code_track;
+      end
+      ADDR_PROMPT: begin
+        reg_rdata[15:0]  = prompt_i;
+        reg_rdata[31:16] = prompt_q;
+      end
+      ADDR_INJ_ADDR: begin
+        reg_rdata[10:0] = inj_addr;
+      end
+      ADDR_INJ_DATA, ADDR_INJ_CMD: begin
+        reg_rdata = 32'd0;
+      end
+      default: begin
+        mapped = 1'b0;
+      end
+    endcase
+  end
+
+  assign reg_error = (reg_write || reg_read) && !mapped;
+
+endmodule
