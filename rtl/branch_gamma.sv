@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// branch_gamma.sv  Branch metric set of one trellis step
+// ----------------------------------------------------------------------------
+
+module branch_gamma (
+  input  logic [8:0] gamma_01,
+  input  logic [6:0] parity,
+  output logic [8:0] gamma_00,
+  output logic [8:0] gamma_10,
+  output logic [8:0] difference_01,
+  output logic [8:0] negative_00,
+  output logic [8:0] negative_01
+);
+
+  logic [8:0] parity_wide;
+
+  assign parity_wide   = {{2{parity[6]}}, parity};
+
+  // g00 = Ls + La + Lp, g01 = Ls + La, g10 = Lp, g11 = 0
+  assign gamma_00      = gamma_01 + parity_wide;
+  assign gamma_10      = parity_wide;
+
+  // Candidate differences g(u,p) - g(!u,!p) of both operand orders
+  assign difference_01 = gamma_01 - parity_wide;
+  assign negative_00   = -gamma_00;
+  assign negative_01   = parity_wide - gamma_01;
+
+endmodule
