@@ -332,18 +332,18 @@ Address      Name          Type  Reset         Fields
 0x014        ``CODE_INIT`` RW    0x0001_0001   [9:0] start of register 1, [25:16] start of register 2
 0x018        ``CARR_FREQ`` RW    0             carrier frequency word per sample
 0x01C        ``CODE_FREQ`` RW    0x8000_0000   code frequency word per sample
-0x020        ``ACQ_CFG``   RW    0x0000_0400   [15:0] THRESH, [20:16] BINS, [27:24] DWELL
+0x020        ``ACQ_CFG``   RW    0x0700_0300   [15:0] THRESH, [20:16] BINS, [27:24] DWELL
 0x024        ``ACQ_STEP``  RW    0x0010_0000   frequency bin step
-0x028        ``LOOP_CFG``  RW    0x000A_0C06   [4:0] Costas proportional shift, [12:8] Costas
+0x028        ``LOOP_CFG``  RW    0x000B_0A0F   [4:0] Costas proportional shift, [12:8] Costas
                                                integral shift, [20:16] DLL shift
-0x02C        ``LOCK_CFG``  RW    0x0000_0200   [15:0] THRESH
-0x030        ``SYM_CFG``   RW    0x0000_1E04   [4:0] SHIFT, [13:8] MARKER_THRESH
+0x02C        ``LOCK_CFG``  RW    0x0000_0050   [15:0] THRESH
+0x030        ``SYM_CFG``   RW    0x0000_1E03   [4:0] SHIFT, [13:8] MARKER_THRESH
 0x034        ``MARKER``    RW    0x1ACF_FC1D   sync marker
 0x038        ``EST_CFG``   RW    0x0000_0008   [5:0] TARGET
 0x03C        ``EST_RESULT`` RO   0x0000_0100   [9:0] C, [25:16] S of the latest estimate
 0x040        ``BLOCK_COUNT`` RO  0             [15:0] blocks decoded, [31:16] blocks dropped
 0x044        ``CARR_TRACK`` RO   0             carrier frequency word in use
-0x048        ``CODE_TRACK`` RO   0             code frequency word in use
+0x048        ``CODE_TRACK`` RO   0x8000_0000   code frequency word in use
 0x04C        ``PROMPT``    RO    0             [15:0] prompt I, [31:16] prompt Q, saturated
 0x050        ``INJ_ADDR``  RO    0             [10:0] next injection address
 0x054        ``INJ_DATA``  WO    --            injection word (reads 0)

@@ -107,11 +107,11 @@ module register_file (
   localparam logic [31:0] RESET_CODE_INIT = 32'h0001_0001;
   localparam logic [31:0] RESET_CARR_FREQ = 32'h0000_0000;
   localparam logic [31:0] RESET_CODE_FREQ = 32'h8000_0000;
-  localparam logic [31:0] RESET_ACQ_CFG   = 32'h0000_0400;
+  localparam logic [31:0] RESET_ACQ_CFG   = 32'h0700_0300;
   localparam logic [31:0] RESET_ACQ_STEP  = 32'h0010_0000;
-  localparam logic [31:0] RESET_LOOP_CFG  = 32'h000A_0C06;
-  localparam logic [31:0] RESET_LOCK_CFG  = 32'h0000_0200;
-  localparam logic [31:0] RESET_SYM_CFG   = 32'h0000_1E04;
+  localparam logic [31:0] RESET_LOOP_CFG  = 32'h000B_0A0F;
+  localparam logic [31:0] RESET_LOCK_CFG  = 32'h0000_0050;
+  localparam logic [31:0] RESET_SYM_CFG   = 32'h0000_1E03;
   localparam logic [31:0] RESET_MARKER    = 32'h1ACF_FC1D;
   localparam logic [31:0] RESET_EST_CFG   = 32'h0000_0008;
 
