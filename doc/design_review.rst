@@ -12,8 +12,9 @@ Cecina-TCR design review
 The plan was reviewed against the requirements before design work started,
 by reviews of ordinary operation, of limits, errors and mode changes, and of
 the budgets. Each finding below gives the failing case, its severity, the
-fix now in the specification, and the test or run that covers it. The status
-column says whether that test or run exists and what it last showed.
+fix now in the specification, and the testbench run, unit bench, assertion
+or flow report that covers it. Testbench runs are those of ``cecina_tcr_tb``,
+selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +34,9 @@ column says whether that test or run exists and what it last showed.
      - A 1,024-bit decision register in the output stage is written at
        pi(j) and pi(j) + 512 during the last half-iteration, and bytes leave
        at one per cycle. The budget is 24 + 13,440 + 130 = 13,594 cycles.
-     - Testbench run ``workload`` prints ``FIGURE decode_latency_cycles``
-       (goal at most 14,000).
+     - Testbench run ``workload`` prints ``FIGURE decode_latency_cycles`` and
+       fails above 14,000. Unit bench ``tests/unit/decoder_tb.sv`` measures the
+       decoder-level latency of a block sent to an idle decoder.
    * - DR-2
      - With back-to-back blocks the estimate of block n is ready about
        14,800 cycles after its last symbol, long after block n + 1's marker,
@@ -43,9 +45,12 @@ column says whether that test or run exists and what it last showed.
      - Stored symbols stay raw. The engines apply block n's scale and phase
        to block n + 1 at the branch-metric input, whose decode starts at
        least 174,000 cycles later.
-     - Testbench run ``dr2``: amplitude step of 2 and phase step of 20
-       degrees during block n. ``EST_RESULT`` and block n + 1's bytes are
-       compared with the reference model given block n's estimate.
+     - Testbench run ``dr2``: gain 2 and a 20 degree phase step from step
+       512 of blocks n and n + 1, with n + 1 decoded with n's estimate, and a
+       chain of exponents 5, 4 and 6. Bytes, status and ``EST_RESULT`` are
+       compared bit-exact with the reference model. Unit bench
+       ``tests/unit/decoder_tb.sv`` runs a block sequence with amplitude and
+       phase steps and checks every byte, status and estimate.
    * - DR-3
      - A toggle handshake replays or loses an APB access after a reset of
        one domain: ``rst_n`` alone after an odd number of accesses replays
@@ -57,8 +62,14 @@ column says whether that test or run exists and what it last showed.
        through its synchronizer. The request is raised only while the core
        end is out of reset, and an access caught in flight ends with
        ``pslverr`` and is never replayed.
-     - Testbench runs ``reset_core`` and ``reset_apb``, with an access in
-       the first cycle after each reset ends.
+     - Testbench run ``reset_core``: ``rst_n`` alone after three writes with a
+       write just raised, accesses during the reset, writes from the first
+       ``pclk`` cycle after the release, a second ``rst_n`` after a write is
+       served but before ``pready``, and every register at its reset value.
+       Testbench run ``reset_apb``: ``presetn`` alone while a block is received
+       and again while it is decoded, with a write in flight that must never be
+       replayed. Unit bench ``tests/unit/apb_tb.sv`` covers the same cases on
+       the slave, the handshake and the register file.
    * - DR-4
      - One interleaver address generator and one swap cannot serve both
        reads and writes: in the interleaved half-iteration engine 0 reads
@@ -68,10 +79,12 @@ column says whether that test or run exists and what it last showed.
      - Reads use a generator that runs backward through each window. pi(j)
        travels through the LIFO with the branch inputs to address the
        write, and reads and writes have separate swaps.
-     - RTL assertions that no macro port gets two accesses in one cycle and
-       that the engines' write addresses differ in bit 9 only. Testbench
-       run ``inject`` compares bit-exact results of interleaved
-       half-iterations with the reference model.
+     - Assertions ``sym_port0_single``, ``sym_port1_single``,
+       ``ext_port1_single`` and ``ext_write_banks`` in ``decoder_control`` and
+       ``write_rows_paired`` in ``output_stage``. Testbench run ``inject``
+       decodes the interleaved case at 1 and 2 iterations bit-exact. Unit
+       bench ``tests/unit/logmap_engine_tb.sv`` compares every engine output
+       with the reference model, and ``tests/unit/decoder_tb.sv`` every byte.
    * - DR-5
      - The engine estimate left out its storage (window LIFO and boundary
        store, about 5,800 flip-flops), which put the decoder core at 73%
@@ -80,16 +93,16 @@ column says whether that test or run exists and what it last showed.
      - Engines budgeted at 12,500 cells each, the decoder core widened to
        1,300 um at no more than 60% density, and ``NUM_CORR`` set from the
        first synthesis.
-     - First synthesis reports cells per unit. Global placement density
-       map of the decoder core.
+     - Unit report of the first synthesis (specification section 10). The
+       decoder core density map, flow report at placement.
    * - DR-6
      - A 150 by 150 um guide cannot hold an engine's 16 ACS units: it fills
        to about 120% with adders fast enough for the loop.
      - serious
      - One guide per recursion (eight ACS units), sized from the
        synthesized area at about 60% density.
-     - Global placement with the guides, reporting the utilization inside
-       each guide and the ACS loop slack at the slow corner.
+     - Guide fill and the ``acs_loop`` path group at the slow corner, flow
+       report at placement.
    * - DR-7
      - With 30 um halos the channel between the extrinsic macros is at most
        about 127 um, and the region planned for symbol buffer B was 683.0 um
@@ -98,8 +111,8 @@ column says whether that test or run exists and what it last showed.
      - Channels derived per pair (187 um and 127 um at a 1,080 um core),
        region B widened, and the writer's path to block B routed beside the
        extrinsic macros.
-     - The floorplan check holds each macro inside its region, with its
-       orientation, halo and channel width.
+     - Floorplan check in CI (``scripts/check_floorplan.py``): region,
+       orientation, edge distance and channel width of each macro.
    * - DR-8
      - The timing budgets ignored the scan flop's setup of about 0.52 ns at
        the slow corner and the port register's 0.3 ns offset from the mean
@@ -107,8 +120,8 @@ column says whether that test or run exists and what it last showed.
      - minor
      - Budgets restated: ACS loop 10.8 ns, SRAM read 4.6 ns, sample input
        6.1 ns, outputs 6.0 ns. Stage margins derive from them.
-     - Placed timing at the slow corner with path groups for the ACS loop,
-       SRAM read data and the ports.
+     - Path groups ``acs_loop``, ``sram_read``, ``port_in`` and ``port_out`` at
+       the slow corner, flow report at placement.
    * - DR-9
      - An APB access whose setup phase falls in the first ``pclk`` cycle
        after ``presetn`` ends is missed by a bridge still held by its reset
@@ -117,6 +130,8 @@ column says whether that test or run exists and what it last showed.
      - minor
      - An idle bridge starts a transfer on ``psel`` with ``penable`` even
        without the setup phase.
-     - Testbench run ``reset_apb``: an access with its setup phase in the
-       first ``pclk`` cycle after ``presetn`` rises, expecting ``pready``
-       within a bounded number of cycles.
+     - Testbench run ``reset_apb``: accesses with and without a setup phase
+       in the first ``pclk`` cycle after ``presetn`` rises, expecting ``pready``
+       within 64 access cycles. Testbench run ``registers``: an access phase
+       without a setup phase. Unit bench ``tests/unit/apb_tb.sv``: first read
+       and first write after ``presetn``.

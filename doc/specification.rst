@@ -6,8 +6,8 @@
 Cecina-TCR telecommand receiver
 =================================
 
-1 Overview
-==========
+1 Design
+========
 
 Cecina-TCR is the telecommand receiver of a deep-space transponder. It takes
 8-bit I/Q samples of a 10.23 Mcps BPSK uplink at two samples per chip,
@@ -18,26 +18,31 @@ valid/ready stream with a block status word. Configuration uses APB3 on its
 own clock.
 
 The block is implemented flat as one level, ``cecina_tcr``, on sky130hd with
-six kit SRAM macros. Data flows from west to east: samples enter on the west
-edge, and the decoded stream, status and APB sit on the east edge.
+six kit SRAM macros. A hardened partition is not used, because routing is
+limited to li1 to met4 and a partition would add one more obstruction to an
+outline that the macros already cut. Data flows from west to east. Samples
+enter on the west edge, and the decoded stream, the status and APB sit on the
+east edge.
 
-The receiver works in four steps, repeated for every block:
+The receiver works in four steps, repeated for every block.
 
-1. The front end mixes the samples to baseband, correlates them against the
-   local Gold code in ``NUM_CORR`` parallel correlators, acquires code phase
-   and frequency and then tracks both with a Costas loop and a delay-locked
-   loop.
-2. Symbol accumulation forms one symbol per code period times 1 to 16, scales
-   it to a 6-bit LLR with a 4-bit quadrature residual, finds the 32-symbol
-   sync marker and writes the block into one half of a ping-pong symbol
-   buffer.
+1. The front end mixes the samples to baseband and correlates them against the
+   local Gold code in ``NUM_CORR`` parallel correlators. It acquires code phase
+   and frequency and then tracks both with a Costas loop, a delay-locked loop
+   and whole-sample code steps. ``NUM_CORR`` is set to 8.
+2. Symbol accumulation forms one symbol per 1 to 16 code periods and scales it
+   to a 6-bit LLR with a 4-bit quadrature residual. It finds the 32-symbol sync
+   marker and writes the block into one half of a ping-pong symbol buffer.
 3. The decoder runs 12 iterations (programmable) of two constituent log-MAP
-   decoders, each split over two engines that work on the two halves of the
-   block at one trellis step per cycle. The last half-iteration writes the
-   hard decisions into a 1,024-bit decision register.
+   decoders. Each is split over two engines that work on the two halves of the
+   block at one trellis step per cycle. The last half-iteration writes the hard
+   decisions into a 1,024-bit decision register.
 4. The output stage sends the 128 bytes. A code-aided estimator then
    correlates the re-encoded decisions with the stored symbols and computes a
    phase and scale correction, which the engines apply to the next block.
+
+The ports, the registers and every behaviour seen at them are specified in
+``doc/interface.rst``.
 
 2 Clocks, resets and modes
 ==========================
@@ -45,137 +50,124 @@ The receiver works in four steps, repeated for every block:
 2.1 Clocks
 ----------
 
-The block has two clocks, listed in the table below.
+The block has two clocks, listed below.
 
-=============  ===============================  =====================================
-Clock          Frequency                        Domain
-=============  ===============================  =====================================
-``clk_core``   81.84 MHz (constrained 12.218 ns)  every unit but the APB slave
-``pclk``       20 MHz, asynchronous             APB slave and handshake request side
-=============  ===============================  =====================================
+============  ======================================  ====================================
+Clock         Frequency                               Domain
+============  ======================================  ====================================
+``clk_core``  81.84 MHz (constrained at 12.218 ns)    every unit but the APB slave
+``pclk``      20 MHz, asynchronous                    APB slave and handshake request side
+============  ======================================  ====================================
 
 ``clk_core`` is eight times the chip rate and four times the nominal sample
-rate. The ``pclk`` domain and ``clk_core`` exchange register accesses only
-through a four-phase request and acknowledge handshake (section 6.2).
+rate. The two domains exchange register accesses only through a four-phase
+request and acknowledge handshake. The APB slave holds address and write data
+stable while its request is raised, and the core side holds the read data
+until the acknowledge falls, so only the request and the acknowledge cross
+through two-stage synchronizers. The engines run on a clock gate that is
+enabled from the set-up of a block until two edges after its last
+half-iteration.
 
 2.2 Resets
 ----------
 
 Each clock has its own active-low reset, asserted asynchronously and released
-through a two-stage synchronizer in its own domain.
+through a two-stage synchronizer in its own domain. The synchronizers are
+listed below.
 
-=============  ==================================================================
-Reset          Effect
-=============  ==================================================================
-``rst_n``      resets every ``clk_core`` register, the configuration registers
-               and both ends of the APB handshake
-``presetn``    resets the APB slave and both ends of the APB handshake
-=============  ==================================================================
+=====================  ===========  ==================  ====================================
+Instance               Clock        Input               Resets
+=====================  ===========  ==================  ====================================
+``u_reset_core``       clk_core     ``rst_n``           every core register
+``u_reset_apb``        APB clock    ``presetn``         the APB slave
+``u_reset_hs_core``    clk_core     ``rst_n`` and       core end of the handshake
+                                    ``presetn``
+``u_reset_core_apb``   APB clock    ``rst_n``           none. It tells the slave that the
+                                                        core is out of reset
+=====================  ===========  ==================  ====================================
 
-A reset of one domain alone behaves as follows.
-
-* ``rst_n`` alone: reception, decoding and output stop and return to their
-  reset state, every configuration register returns to its reset value, and
-  any block in the buffers is discarded. The APB slave stays out of reset.
-  While ``clk_core`` is in reset, and until its synchronizer has released it,
-  an APB access completes in its access phase with ``pslverr`` set and has no
-  effect. An access whose request was already raised when ``rst_n`` was
-  asserted also completes with ``pslverr`` set, and is never executed after
-  the release.
-* ``presetn`` alone: reception, decoding and output continue with the
-  configuration that they have. The APB slave holds ``pready`` low while
-  ``presetn`` is asserted and accepts nothing. The core end of the handshake
-  is cleared, so no register access is executed because of the reset. An
-  access in the first ``pclk`` cycle after ``presetn`` rises completes
-  normally.
-
-Because each reset clears both ends of the handshake and the request is
-raised only while the core end reports that it is out of reset, no access is
-lost silently or replayed.
+The APB end of the handshake is reset by the AND of the outputs of
+``u_reset_apb`` and ``u_reset_core_apb``. Either reset therefore clears both
+ends of the handshake, asserted at once in both domains and released in each
+through that domain's synchronizers. Because the slave and its request
+register are released by the same two synchronizers, a transfer that the
+slave starts never finds the request register still in reset. The slave
+raises a request only while the core is out of reset. An access that finds the
+core in reset is held for two extra ``pclk`` cycles before it is refused,
+because the core's release takes that long to reach the slave. The address and
+data hold registers are not reset. The register strobe on the core side is
+reset by the core reset alone. A strobe that has started when ``presetn`` is
+asserted then completes as one whole write, instead of being cut next to a
+clock edge. What each reset does at the ports is given in section 3 of
+``doc/interface.rst``.
 
 2.3 Modes
 ---------
 
 The two modes of the sign-off configuration are listed below.
 
-==============  ===========================================  ==========================
+==============  ===========================================  ================================
 Mode            Clocks                                       Case analysis
-==============  ===========================================  ==========================
+==============  ===========================================  ================================
 ``func``        ``clk_core`` 12.218 ns, ``pclk`` 50 ns       ``test_mode`` 0, ``scan_en`` 0
 ``scan_shift``  ``clk_core`` 50 ns drives every scan flop    ``test_mode`` 1, ``scan_en`` 1
-==============  ===========================================  ==========================
+==============  ===========================================  ================================
 
-With ``test_mode`` high, a clock multiplexer clocks the ``pclk`` domain from
-``clk_core``, both reset synchronizers pass their port through, and every
+With ``test_mode`` high, a clock multiplexer clocks the APB domain from
+``clk_core``, every reset synchronizer passes its input through, and every
 clock gate is enabled through its test input. Eight scan chains run from
 ``scan_in[7:0]`` to ``scan_out[7:0]``. They are inserted by the flow, so the
 RTL ties ``scan_out`` low.
 
-3 Ports
-=======
-
-The ports are listed below. Inputs are sampled on the rising edge of the
-clock named, and outputs change after it.
-
-=====================  =====  ======  ========  =============================================
-Port                   Dir    Width   Clock     Function
-=====================  =====  ======  ========  =============================================
-``clk_core``           in     1       --        core clock
-``rst_n``              in     1       --        core reset, active low
-``smp_valid``          in     1       clk_core  sample valid
-``smp_i``              in     8       clk_core  in-phase sample, two's complement
-``smp_q``              in     8       clk_core  quadrature sample, two's complement
-``dec_valid``          out    1       clk_core  decoded byte valid
-``dec_ready``          in     1       clk_core  decoded byte accepted
-``dec_data``           out    8       clk_core  decoded byte
-``dec_last``           out    1       clk_core  last byte of a block
-``dec_status``         out    16      clk_core  block status, valid with ``dec_last``
-``sts_code_lock``      out    1       clk_core  code tracking locked
-``sts_carrier_lock``   out    1       clk_core  carrier tracking locked
-``pclk``               in     1       --        APB clock
-``presetn``            in     1       --        APB reset, active low
-``paddr``              in     12      pclk      byte address
-``psel``               in     1       pclk      select
-``penable``            in     1       pclk      access phase
-``pwrite``             in     1       pclk      write
-``pwdata``             in     32      pclk      write data
-``prdata``             out    32      pclk      read data
-``pready``             out    1       pclk      transfer complete
-``pslverr``            out    1       pclk      transfer error
-``test_mode``          in     1       --        test mode, static
-``scan_en``            in     1       clk_core  scan shift enable
-``scan_in``            in     8       clk_core  scan chain inputs
-``scan_out``           out    8       clk_core  scan chain outputs
-=====================  =====  ======  ========  =============================================
-
-4 Receiver front end
+3 Receiver front end
 ====================
 
-4.1 Samples
------------
+3.1 Sample path
+---------------
 
-A sample is taken in every cycle in which ``smp_valid`` is high. The nominal
-rate is one sample every four cycles (20.46 Msps, two per chip), but the
-front end accepts a sample in every cycle. Samples have no back-pressure.
-While ``CTRL.RX_EN`` is low the front end ignores samples.
+The front end is one chain, ``receiver_front_end``, of seven units. A sample
+spends two cycles in the sample input (port register, then ``CTRL.RX_EN``
+gating), four in the carrier NCO and mixer and two in the bank input before it
+meets its chip at the head of the sample bus. The code generator runs on the
+mixed-sample valid and takes two cycles, which the two bank input registers
+match. The bus has one register stage for each group of four correlators, so
+group g sees a sample g cycles after group 0. Every unit accepts a sample in
+every cycle.
 
-4.2 Carrier NCO and mixer
+3.2 Carrier NCO and mixer
 -------------------------
 
-A 32-bit phase accumulator advances by the carrier frequency word for each
-sample. The frequency word is ``CARR_FREQ`` plus the acquisition bin offset
-plus the Costas loop correction. The top bits of the phase address a sine and
-cosine table, and a complex multiplier rotates each sample to baseband by
-multiplying it with exp(-j 2 pi phase / 2^32). A received carrier whose phase
-advances by ``CARR_FREQ`` per sample is therefore removed.
+The NCO and the mixer are defined in the table below.
 
-4.3 Code generator
+=============  ================================================================================
+Item           Definition
+=============  ================================================================================
+phase          32 bits, reset 0, advances by ``CARR_TRACK`` for each sample. ``CTRL.RX_EN``
+               never clears it
+split          bits 15:0 add in the sample's cycle, bits 31:16 one cycle later with the
+               registered carry
+table index    p = phase[31:26] of the sample (64 steps)
+table          s(k) = round(31 sin(2 pi (k + 0.5) / 64)) for k = 0 to 15, which is 2, 5, 8, 10,
+               13, 16, 18, 21, 23, 25, 27, 28, 29, 30, 31, 31
+quadrants      q = p[5:4], o = p[3:0]. For q = 0 to 3, sin is s(o), s(15 - o), -s(o),
+               -s(15 - o) and cos is s(15 - o), -s(o), -s(15 - o), s(o)
+rotation       I' = (I cos + Q sin + 64) >>> 7 and Q' = (Q cos - I sin + 64) >>> 7, with the
+               8 x 6 products registered
+output         7 bits two's complement, at most 45 in magnitude, gain 31 / 128 = 0.242
+=============  ================================================================================
+
+The half step in the table puts each entry at the centre of the phase interval
+that phase[31:26] selects, so truncating the phase adds no bias. The rotation
+multiplies each sample by exp(-j 2 pi phase / 2^32), so a received carrier
+whose phase advances by ``CARR_TRACK`` per sample is removed.
+
+3.3 Code generator
 ------------------
 
 The local code is the XOR of two Fibonacci shift registers R1 and R2 of
-``n`` = ``CODE_CFG.DEGREE`` (3 to 10) bits, with feedback taps ``CODE_TAPS``
-and start states ``CODE_INIT``. The chip is R1[0] xor R2[0], and each chip
-step updates both registers as
+n = ``CODE_CFG.DEGREE`` bits, with feedback taps ``CODE_TAPS`` and start states
+``CODE_INIT``. A degree below 3 is taken as 3 and one above 10 as 10. The chip
+is R1[0] xor R2[0], and each chip step updates both registers as
 
 .. code-block:: text
 
@@ -184,94 +176,306 @@ step updates both registers as
 
 Both registers restart from their start states every L = 2^n - 1 chips, so
 the code period is L chips whatever the taps. The chip after a restart is
-chip 0 of the code period. A
-32-bit code NCO advances by the code frequency word (``CODE_FREQ`` plus the
-delay-locked loop correction) for each sample and steps the code by one chip
-on each carry out. With the reset value 0x8000_0000 the code steps once every
-two samples.
+chip 0 of the code period. The code restarts (registers to their start states,
+chip count 0, code NCO 0, no slew pending) in every cycle with ``CTRL.RX_EN``
+low and in the cycle of a code register write.
 
-A tap delay line holds the code chip of the last ``NUM_CORR`` + 2 samples,
-so neighbouring taps lie half a chip apart. Taps 0, 1 and 2 are early,
-prompt and late.
+A 32-bit code NCO, split into halves like the carrier NCO, advances by
+``CODE_TRACK`` for each sample. The chip of a sample is the one before that
+sample's NCO step, and a carry steps the chip for the next sample. With the
+reset value 0x8000_0000 the code steps once every two samples.
 
-4.4 Correlator bank
+A tap line holds the chips of the last ``NUM_CORR`` samples. Tap k holds the
+chip of the sample k samples before the newest, so neighbouring taps lie half
+a chip apart, and correlator k uses tap k. Taps 0, 1 and 2 are early, prompt
+and late. Each tap also carries a flag that marks the first sample of chip 0,
+and the flag of tap 1 is the code epoch.
+
+Three commands move the code against the samples.
+
+* A slew of h samples holds the code NCO and the chip sequence for the next h
+  samples while the taps still shift, which delays the code by h half chips.
+* An advance adds the code NCO word once in the next cycle without a sample and
+  without a tap shift, which moves the code half a chip ahead.
+* When a slew ends (at once for h = 0) and after an advance, the first NCO
+  update keeps bit 31 of its sum and loads bits 30:0 with 0x4000_0000. At the
+  nominal rate this centres the NCO a quarter chip from either sample boundary.
+
+3.4 Correlator bank
 -------------------
 
-Each of the ``NUM_CORR`` correlators integrates the baseband I and Q samples
-multiplied by its tap's chip (+1 for chip 0, -1 for chip 1) and dumps the
-sums at the code epoch, the sample at which the prompt tap starts a code
-period. The samples travel along the bank on a pipelined bus.
+The correlators are defined in the table below.
 
-4.5 Acquisition and tracking
-----------------------------
+=============  ================================================================================
+Item           Definition
+=============  ================================================================================
+accumulators   18 bits two's complement for I and Q, wrapping without saturation
+input          mixed sample times +1 (chip 0) or -1 (chip 1) of the correlator's tap
+range          no overflow up to 2,900 full-scale samples in a period (L = 1,023 at two
+               samples per chip is 2,046)
+dump           at the prompt epoch the sums are copied to 18-bit dump registers and the
+               accumulators restart with the epoch sample
+epoch          one epoch for the whole bank, which travels along the bus with the samples
+scan           the dump registers form a shift chain towards correlator 0, whose dump is
+               the only one that the search reads
+=============  ================================================================================
 
-Acquisition searches code phase and frequency. For each frequency bin (0, +1,
--1, +2, -2, up to ``ACQ_CFG.BINS``, spaced ``ACQ_STEP``), the code is slewed
-in steps of ``NUM_CORR`` half chips, and each dwell of ``ACQ_CFG.DWELL`` + 1
-code periods measures the energy of every correlator. The search for a code
-of L chips takes 2L / ``NUM_CORR`` dwells per bin. When the largest energy
-exceeds ``ACQ_CFG.THRESH``, the code is slewed so that the detected tap
-becomes the prompt tap and tracking starts.
+Dumps are loaded only while the search is not waiting for or running a scan
+of the bank. The decision to load travels with the epoch along the bus, so all
+groups load the same period or none. While tracking, every dump is loaded.
+Early, prompt and late (correlators 0 to 2) are read in place after each dump.
 
-Tracking closes a Costas loop on the prompt correlator and a delay-locked
-loop on the early and late correlators, once per code period. Code lock is
-declared after eight consecutive prompt energies above ``LOCK_CFG.THRESH`` and
-lost after eight consecutive below it, which restarts acquisition. Carrier
-lock is declared while the prompt's in-phase magnitude exceeds twice its
-quadrature magnitude for eight consecutive periods.
+3.5 Magnitude and energy
+------------------------
 
-5 Symbols and the symbol buffer
-===============================
-
-5.1 Symbol accumulation
------------------------
-
-A symbol is the sum of M = ``CODE_CFG.SYM_PERIODS`` + 1 prompt dumps (SI,
-SQ). With the scale exponent e, the symbol's LLR and residual are
+One serial unit computes magnitudes and energies in three pipeline stages:
 
 .. code-block:: text
 
-   x = sat6(SI >>> e)      saturated to -31..31
-   r = sat4(SQ >>> e)      saturated to -7..7
+   a(v)   = v xor (v < 0 ? all ones : 0)                      one's complement, 17 bits
+   mag    = max(a(I), a(Q)) + floor(min(a(I), a(Q)) / 2)      18 bits
+   energy = min(65535, mag >> (n - 3))                        n = DEGREE
 
-where ``>>>`` is an arithmetic shift (rounding towards minus infinity). A
-positive LLR means bit 0. The exponent starts at ``SYM_CFG.SHIFT`` after
-reset. With ``CTRL.AGC_EN`` set, it is adjusted after each stored block from
-that block's 3,072 data symbols: it rises by one (up to 31) when more than 192
-of them are saturated (\|x\| = 31), and falls by one (down to 0) when none
-reaches a magnitude of 16. The new exponent applies from the next block, so
-every block is stored with one exponent, which is recorded with the block.
+The shift by n - 3 makes one threshold mean about the same signal level at
+every code length. For the test code (n = 3) there is no shift. Energies in
+this unit are what ``ACQ_CFG.THRESH`` and ``LOCK_CFG.THRESH`` are compared with.
 
-With M above one the symbol phase is not known in advance. While no block is
-being received, the accumulator slips its phase by one dump whenever 3,200
-symbols pass without a marker, so it finds the phase within M blocks of a
-continuous uplink.
+3.6 Search
+----------
 
-5.2 Sync marker and block framing
+The front end is in one of four states: idle (``CTRL.RX_EN`` low), search,
+verification and tracking. The search starts at bin 0 with nothing covered when
+``CTRL.RX_EN`` rises, on ``CTRL.ACQ_RESTART``, on a code register write, when
+code lock is lost and when a verification fails.
+
+A dwell is ``ACQ_CFG.DWELL`` + 1 scans of the bank. A scan follows one loaded
+dump, reads the head of the dump chain once per cycle for ``NUM_CORR`` cycles
+and shifts the chain in between. It starts up to ``NUM_CORR`` - 1 cycles after
+the last group has loaded, so that correlator c meets entry c of the energy
+store, a ring of ``NUM_CORR`` 16-bit words that turns by one word every cycle.
+The first scan of a dwell loads the store with the energies, and later scans
+add to them, saturating at 65,535. A dump is not scanned when it was taken
+during a slew, or when it is the first one after a slew, a bin change or a
+restart. The next loaded dump is used instead. A scan takes at most
+2 ``NUM_CORR`` + ``NUM_CORR`` / 4 + 2 cycles from the dump (20 at ``NUM_CORR`` =
+8), so at the nominal 56 cycles per period of the test code no period is
+skipped.
+
+After the last scan of a dwell the largest sum and its correlator d are taken,
+with the lowest index winning a tie. Then one of three steps follows.
+
+* When the sum reaches ``ACQ_CFG.THRESH``, the code is slewed by d - 1 samples
+  (2L - 1 for d = 0) and verified.
+* Otherwise, while fewer than 2L half chips are covered in the bin, the code is
+  slewed by ``NUM_CORR`` samples and the dwell repeats. A bin takes
+  ceil(2L / ``NUM_CORR``) dwells.
+* Otherwise the search moves to the next bin. The bins run 0, +1, -1, +2, -2 up
+  to plus and minus ``ACQ_CFG.BINS`` times ``ACQ_STEP``, then bin 0 again, and the
+  bin offset is added to ``CARR_FREQ``.
+
+3.7 Verification dwell
+----------------------
+
+Every correlator dumps at the prompt epoch, so a correlator d half chips from
+prompt integrates d samples of the neighbouring symbol. With data on the signal
+a neighbour of the true phase can therefore win the first dwell. After the slew
+the prompt sits on the detected phase and integrates whole symbols. A
+verification dwell, under the same rules and threshold, must find its largest
+sum on correlator 1. When another correlator wins, the code is slewed to it and
+verified again, up to four verification dwells. Below the threshold, or after
+four dwells without success, the search restarts. On success the state is
+tracking, and the Costas integrator starts from the bin offset.
+
+3.8 Tracking update and Costas loop
+-----------------------------------
+
+Every dump loaded while tracking starts the sequence below, counted in cycles
+from the cycle after the load. The next dump must come at least 8 cycles later,
+which every code period of 14 samples or more meets.
+
+======  ==================================================================================
+Step    Action
+======  ==================================================================================
+0       early into the magnitude unit, Costas error e_c taken, ``PROMPT`` loaded, prompt
+        dump to the symbol accumulator
+1       late into the magnitude unit
+2       prompt into the magnitude unit, mag(E) held
+3       mag(L) held, e_d = sat16(mag(E) - mag(L))
+4       carrier lock test and sample-step tests registered, e_d shifted
+5       code offset = e_d << min(DLL, 16), e_c shifted by KI, prompt energy registered
+6       integrator += e_c << min(KI, 16), code lock counters, e_c shifted by KP
+7       carrier offset = integrator + (e_c << min(KP, 16))
+======  ==================================================================================
+
+``CARR_TRACK`` = ``CARR_FREQ`` + carrier offset and ``CODE_TRACK`` = ``CODE_FREQ`` +
+code offset are added in every cycle, bits 15:0 in one cycle and bits 31:16 in
+the next with the carry. Outside tracking the carrier offset is the bin offset
+and the code offset is 0. The Costas loop is
+
+.. code-block:: text
+
+   e_c              = sat16(PI < 0 ? ~PQ : PQ)          PI, PQ = 18-bit prompt dump
+   integrator       = integrator + e_c * 2^min(KI, 16)  32 bits, wrapping, seeded with the bin offset
+   carrier offset   = integrator + e_c * 2^min(KP, 16)
+
+Both paths act on frequency, so the loop is of second order in phase.
+
+3.9 Code loop and sample steps
+------------------------------
+
+The delay-locked loop is of first order:
+
+.. code-block:: text
+
+   e_d          = sat16(mag(E) - mag(L))
+   code offset  = e_d * 2^min(DLL, 16)       held until the next update
+
+E ahead of L raises the code rate. The local code only takes whole-sample
+positions, so for a received code on whole samples E and L are equal and the
+loop integrates noise inside a dead zone of one sample (2^31 in NCO units).
+The NCO is centred in that zone after every slew and advance.
+
+When the received code moves by a whole sample, the prompt falls to 3/7 of its
+peak, and the first-order loop would need hundreds of periods to cross the
+zone. A sample step therefore acts at once. When the larger of mag(E) and
+mag(L) exceeds 5/4 of mag(P) in two consecutive periods, the code is moved by
+one sample towards it (a slew of one sample for late, an advance for early) and
+the NCO is centred. The sample steps do most of the code tracking, and the
+first-order loop only decides when the NCO carries across a sample.
+
+3.10 Lock detectors
+-------------------
+
+The two lock flags are defined below. Both are cleared in every state but
+tracking. The energy test acts in step 6 and the carrier test in step 4.
+
+=============  ====================================  ============================================
+Flag           Set                                   Cleared
+=============  ====================================  ============================================
+code lock      8 consecutive prompt energies at or   8 consecutive energies below it, which also
+               above ``LOCK_CFG.THRESH``             restarts the search, with or without lock
+carrier lock   8 consecutive periods with            8 consecutive periods failing the test
+               a(PI) > 2 a(PQ)
+=============  ====================================  ============================================
+
+3.11 Reset values for the test code
+-----------------------------------
+
+The reset values of the front-end registers are derived for the 7-chip test
+code at a complex amplitude A = 40 per sample and a noise of sigma 20 to 30 per
+component. They are listed below with the figures they rest on.
+
+* The prompt sum over a period is \|SI\| = 14 x 0.242 x 40 = 135.6, with a noise
+  of 0.242 sigma sqrt(14) = 27.2 at sigma = 30. ``SYM_CFG.SHIFT`` 3 puts x at
+  about 17 with a noise of 3.4. At 40 per component (A = 56.6) x is about 24,
+  and under 2% of the symbols saturate.
+* The energy per period is about 140 at the peak, 37 on noise and 65 on the
+  largest sidelobe (3/7). Over ``ACQ_CFG.DWELL`` + 1 = 8 periods the peak sums
+  to about 1,120 and the largest of 14 noise sums to about 420, so ``THRESH``
+  768 (0x300) separates them.
+* ``LOCK_CFG.THRESH`` 80 lies 2.2 sigma below the peak energy and above the
+  noise mean of 37, so eight low periods in a row do not occur on signal.
+* ``ACQ_CFG.BINS`` 0 suffices for the test code. Its coherent time is 0.68 us,
+  so an offset of 20 kHz costs nothing in detection and the Costas loop pulls it
+  in. ``ACQ_STEP`` 0x0010_0000 (about 5.0 kHz) is sized for the 1,023-chip code.
+* The Costas discriminator gain is K_d = 14 x 0.242 A = 135.6 counts per radian
+  at A = 40, and a word F held for one period turns the phase by
+  14 x 2 pi F / 2^32. The gains per period are K_p = K_d 2^KP x 2.048e-8 and
+  K_i = K_d 2^KI x 2.048e-8. With KP 15 and KI 10 they are 0.091 and 0.0028,
+  which gives a damping of 0.86, a natural frequency of 0.053 rad per period
+  and a noise bandwidth of about 44 kHz at the 1.46 MHz update rate. Doubling A
+  doubles both gains (damping 1.2), which stays stable.
+* ``LOOP_CFG.DLL`` 11 gives a noise walk of the code NCO of about 1.1e6 per
+  period at sigma = 30, so the NCO leaves its dead zone only after about 1e6
+  periods.
+
+4 Symbols and the symbol buffer
+===============================
+
+4.1 Symbol accumulation
+-----------------------
+
+A symbol is the sum of M = ``CODE_CFG.SYM_PERIODS`` + 1 prompt dumps, started
+with the first dump after tracking starts. With the scale exponent e, the
+symbol is defined in the table below.
+
+=============  ================================================================================
+Item           Definition
+=============  ================================================================================
+SI, SQ         22-bit sums of M prompt dumps
+x              sat6(SI >>> e), saturated to -31..31
+r              sat4(SQ >>> e), saturated to -7..7
+hard bit       1 when SI < 0, which is the same as x < 0
+=============  ================================================================================
+
+``>>>`` is an arithmetic shift, which rounds towards minus infinity. A positive
+LLR means bit 0. One shifter scales SI and then SQ.
+
+4.2 Gain control
+----------------
+
+The exponent is loaded from ``SYM_CFG.SHIFT`` in every cycle in which
+``CTRL.RX_EN`` is low. With ``CTRL.AGC_EN`` set, it is adjusted after the last
+tail symbol of every block that is received in full, from that block's 3,072
+data symbols. It rises by one (up to 31) when more than 192 of them have
+\|x\| = 31, and otherwise falls by one (down to 0) when none has \|x\| of 16 or
+more. The front end does not know whether a block was stored, so a block that
+is dropped for lack of a free half, or ignored during injection, adjusts the
+exponent too. An abandoned block leaves it unchanged. The new exponent applies
+from the next block, so every block is stored with one exponent, which is
+recorded with the block.
+
+4.3 Symbol phase slip
+---------------------
+
+With M above one the symbol phase is not known in advance. While tracking and
+while no block is being received, a counter counts symbols. It restarts at
+every marker, and at 3,200 symbols without a marker the next prompt dump is
+dropped and the counter restarts. Every later symbol then starts one code
+period later, so the accumulator finds the phase within M blocks of a
+continuous uplink. With M = 1 there is no slip.
+
+4.4 Sync marker and block framing
 ---------------------------------
 
 The transmitter sends each block as the 32-symbol sync marker ``MARKER``
 (first symbol is bit 31, bit value 0 sent as +1), followed by 3,072 data
-symbols and 12 tail symbols. The marker search compares the signs of the
-last 32 symbols with the marker. When at least ``SYM_CFG.MARKER_THRESH``
-agree, the block starts with the next symbol. When at least that many
-disagree, the block also starts, and every symbol of the block is negated
-before it is stored, which resolves the 180 degree ambiguity of the Costas
-loop. The block status records the inversion. The search is idle while a
-block is received.
+symbols and 12 tail symbols. The hard bits of the last 32 symbols shift through
+a history on every symbol. While no block is received, each new symbol
+compares the history with ``MARKER``. When at least ``SYM_CFG.MARKER_THRESH``
+signs agree, the block starts with the next symbol. Otherwise, when at least
+that many disagree, the block also starts, and every x and r of the block is
+negated after scaling and saturation before it is stored, which resolves the
+180 degree ambiguity of the Costas loop. The block status records the
+inversion. The comparison is idle while a block is received and for its last
+symbol, and the first comparison after a block is made on the symbol after its
+last tail symbol.
 
 The data symbols arrive in the order x_k, z_k, z'_k for k = 0 to 1,023, where
 x is the systematic bit, z the first parity and z' the second parity. The
 tail symbols arrive in the order x_1024, z_1024, x_1025, z_1025, x_1026,
 z_1026 of the first encoder, then the same six of the second encoder.
 
-5.3 Symbol buffer
+The symbol writer builds the word of step k from x, z and z' and writes it when
+z' arrives, then writes the tail symbols as ``{22'b0, r, x}`` at addresses 1,024
+to 1,035. The start of a block reaches the decoder one cycle after the marker
+decision, at least two code periods before its first word.
+
+4.5 Abandoned blocks
+--------------------
+
+A block that is being received is abandoned when the front end leaves tracking,
+when ``CTRL.RX_EN`` goes low or when ``CTRL.INJECT`` changes. Its half is
+freed, it is not counted, and the exponent is not updated.
+
+4.6 Symbol buffer
 -----------------
 
-The symbol buffer has two halves, A and B, each of two 512 x 32 macros: the
-low macro holds steps 0 to 511 and the high macro steps 512 to 1,023. One
-word holds one trellis step, as the table below gives. The tail symbols are
-held in registers beside each half, as LLR and residual.
+The symbol buffer has two halves, A and B, each of two 512 x 32 macros. The low
+macro holds steps 0 to 511 and the high macro steps 512 to 1,023. One word
+holds one trellis step, as the table below gives. The tail symbols are held in
+registers beside each half, as LLR and residual, because each macro holds
+exactly 512 steps.
 
 =======  =========================================
 Bits     Content
@@ -285,108 +489,28 @@ Bits     Content
 31:30    zero
 =======  =========================================
 
-Each half is in one of four states: free, filling, full (waiting for the
-decoder) and held (being decoded, output or estimated). A block whose marker
-is found while no half is free is dropped: it is not stored, ``BLOCK_COUNT``
-counts it, and the next decoded block's status reports it. Blocks are decoded
-in the order in which they were stored.
+Each half is in one of four states, listed below.
 
-5.4 Block injection
--------------------
+=====  ========  =======================================================================
+Code   State     Meaning
+=====  ========  =======================================================================
+0      free      holds no block
+1      filling   a block is being written
+2      full      the block is complete and waits for the decoder
+3      held      the block is being decoded, sent or estimated
+=====  ========  =======================================================================
 
-With ``CTRL.INJECT`` set, the symbol writer is disconnected from the symbol
-stream, and blocks are written over APB instead. A write of ``INJ_CMD.START``
-claims a free half (or counts a dropped block when none is free) and clears
-``INJ_ADDR``. Each write of ``INJ_DATA`` stores one word at ``INJ_ADDR`` (0 to
-1,023 for trellis steps, 1,024 to 1,035 for the tail symbols in the order of
-section 5.2, each as ``{r[3:0], x[5:0]}``) and increments ``INJ_ADDR``. A
-write of ``INJ_CMD.COMMIT`` hands the block to the decoder with the exponent
-``INJ_CMD.EXPONENT`` and the inversion flag clear. The injected block is then
-handled exactly like a received one. Injection serves production test and
-the verification of the decoder with known LLRs.
+A block start claims half A when it is free, otherwise half B. A start that
+finds no half free drops its block, which is counted but not stored. A start
+while a block is still being written abandons that block first, and the freed
+half counts as free for the new start. Blocks are decoded in the order in
+which they became full. A full block is taken only while ``CTRL.DEC_EN`` is set
+and no block is held, so at most one half is held at a time.
 
-6 Register interface
-====================
-
-6.1 Register map
-----------------
-
-Registers are 32 bits wide at word-aligned byte addresses, and ``paddr[1:0]``
-is ignored. Every register lives in the ``clk_core`` domain. An access to an
-address that the map does not list completes with ``pslverr`` set and has no
-effect. A write to a read-only register is ignored and completes without
-error. Unlisted bits read as zero.
-
-===========  ============  ====  ============  ====================================================
-Address      Name          Type  Reset         Fields
-===========  ============  ====  ============  ====================================================
-0x000        ``ID``        RO    0x5443_5201   block identifier
-0x004        ``CTRL``      RW    0x0000_0C00   [0] RX_EN, [1] DEC_EN, [2] EST_EN, [3] AGC_EN,
-                                               [4] INJECT, [11:8] ITER, [16] ACQ_RESTART (write 1)
-0x008        ``STATUS``    RO    0             [0] code lock, [1] carrier lock, [3:2] front-end
-                                               state, [5:4] half A state, [7:6] half B state,
-                                               [8] decoder busy, [9] output busy, [10] estimator
-                                               busy, [11] block being received
-0x00C        ``CODE_CFG``  RW    0x0000_0003   [3:0] DEGREE, [7:4] SYM_PERIODS
-0x010        ``CODE_TAPS`` RW    0x0003_0005   [9:0] taps of register 1, [25:16] taps of register 2
-0x014        ``CODE_INIT`` RW    0x0001_0001   [9:0] start of register 1, [25:16] start of register 2
-0x018        ``CARR_FREQ`` RW    0             carrier frequency word per sample
-0x01C        ``CODE_FREQ`` RW    0x8000_0000   code frequency word per sample
-0x020        ``ACQ_CFG``   RW    0x0700_0300   [15:0] THRESH, [20:16] BINS, [27:24] DWELL
-0x024        ``ACQ_STEP``  RW    0x0010_0000   frequency bin step
-0x028        ``LOOP_CFG``  RW    0x000B_0A0F   [4:0] Costas proportional shift, [12:8] Costas
-                                               integral shift, [20:16] DLL shift
-0x02C        ``LOCK_CFG``  RW    0x0000_0050   [15:0] THRESH
-0x030        ``SYM_CFG``   RW    0x0000_1E03   [4:0] SHIFT, [13:8] MARKER_THRESH
-0x034        ``MARKER``    RW    0x1ACF_FC1D   sync marker
-0x038        ``EST_CFG``   RW    0x0000_0008   [5:0] TARGET
-0x03C        ``EST_RESULT`` RO   0x0000_0100   [9:0] C, [25:16] S of the latest estimate
-0x040        ``BLOCK_COUNT`` RO  0             [15:0] blocks decoded, [31:16] blocks dropped
-0x044        ``CARR_TRACK`` RO   0             carrier frequency word in use
-0x048        ``CODE_TRACK`` RO   0x8000_0000   code frequency word in use
-0x04C        ``PROMPT``    RO    0             [15:0] prompt I, [31:16] prompt Q, saturated
-0x050        ``INJ_ADDR``  RO    0             [10:0] next injection address
-0x054        ``INJ_DATA``  WO    --            injection word (reads 0)
-0x058        ``INJ_CMD``   WO    --            [0] START, [1] COMMIT, [12:8] EXPONENT (reads 0)
-===========  ============  ====  ============  ====================================================
-
-The reset values of the front-end registers suit the 7-chip test code of
-section 10. The counters of ``BLOCK_COUNT`` saturate at 0xFFFF. ``ITER`` of 0
-is taken as 1.
-
-6.2 Access timing and the handshake
------------------------------------
-
-The APB slave accepts a transfer when ``psel`` and ``penable`` are high, even
-if it did not see the setup phase. It holds address and write data, raises a
-request into ``clk_core``, and completes the transfer with ``pready`` once the
-acknowledge returns. Read data are taken in ``clk_core`` when the request is
-served and are stable until the acknowledge falls. A transfer takes about six
-``pclk`` cycles. Requests and acknowledges follow the four-phase protocol:
-the slave lowers the request after the acknowledge, and starts no new request
-until the acknowledge has fallen.
-
-6.3 When a register takes effect
---------------------------------
-
-A configuration write takes effect in the ``clk_core`` cycle in which it is
-served, with these exceptions, which hold their value for a whole block.
-
-* ``CTRL.ITER`` and ``CTRL.EST_EN`` are sampled when a block's decode starts.
-* ``EST_CFG.TARGET`` is sampled when the estimator starts.
-* ``SYM_CFG.SHIFT`` loads the exponent only while ``CTRL.RX_EN`` is low.
-
-Changing ``CODE_CFG``, ``CODE_TAPS`` or ``CODE_INIT`` while ``CTRL.RX_EN`` is
-high restarts the code generator and acquisition. Clearing ``CTRL.RX_EN``
-abandons a block that is being received and frees its half. Clearing
-``CTRL.DEC_EN`` lets the decoder finish the block that it holds and take no
-new one. Setting or clearing ``CTRL.INJECT`` while a block is being written
-abandons that block.
-
-7 Turbo decoder
+5 Turbo decoder
 ===============
 
-7.1 Code
+5.1 Code
 --------
 
 The code is the LTE rate-1/3 turbo code with K = 1,024 (3GPP TS 36.212,
@@ -405,13 +529,13 @@ Both encoders start in state 0 and are terminated by three tail steps with
 u = s2 xor s3. The second encoder codes u'_j = u_pi(j), where the quadratic
 permutation is pi(j) = (31 j + 64 j^2) mod 1,024.
 
-7.2 Fixed-point formats
+5.2 Fixed-point formats
 -----------------------
 
 All quantities are two's complement. The LLR unit is a quarter of a nat,
 which gives the correction table of the max* operation four useful entries,
 as in "Analysis of Low Power Implementational Issues of Turbo-like Codes in
-Body Area Networks" (Li), section 3.1.
+Body Area Networks" (Li), section 3.1. The formats are listed below.
 
 =========================  ======  ==================================================
 Quantity                   Bits    Range and note
@@ -426,7 +550,7 @@ state metric               12      modulo 4,096
 LLR path sums              14      exact
 =========================  ======  ==================================================
 
-7.3 Correction at the branch-metric input
+5.3 Correction at the branch-metric input
 -----------------------------------------
 
 Every channel LLR y with its residual r is corrected with the block's
@@ -437,9 +561,9 @@ coefficients C and S before use:
    y' = sat7((y * C + r * S + 128) >>> 8)      saturated to -63..63
 
 C = 256 and S = 0 leave y unchanged. The coefficients of block n+1 come from
-the estimate of block n (section 8).
+the estimate of block n (section 6).
 
-7.4 Branch and state metrics
+5.4 Branch and state metrics
 ----------------------------
 
 With Ls the corrected systematic LLR, Lp the corrected parity LLR and La the
@@ -473,7 +597,12 @@ where a branch metric enters the 12-bit sum sign-extended. A known start
 state 0 is the metric vector (0, -256, -256, -256, -256, -256, -256, -256),
 and an unknown one is all zero.
 
-7.5 A-posteriori and extrinsic LLRs
+The operand order of max* matters only at a 12-bit difference of exactly
+-2,048, which the bound above rules out. It is fixed all the same. In the
+forward recursion operand a is the predecessor with the lower state number, and
+in the backward recursion operand a is the u = 0 branch, as written.
+
+5.5 A-posteriori and extrinsic LLRs
 -----------------------------------
 
 For step k the forward and backward metrics are first made relative to state
@@ -492,7 +621,7 @@ Here max* uses the exact difference. The hard decision is 1 when L_app is
 negative. In the last half-iteration the engines store sat8(L_app) in place
 of the extrinsic value.
 
-7.6 Iterations, windows and boundaries
+5.6 Iterations, windows and boundaries
 --------------------------------------
 
 One iteration is two half-iterations: the first decoder in natural order,
@@ -525,35 +654,46 @@ beta[512], engine 0 window 15            engine 1's beta[512], previous
 beta[1024], engine 1 window 15           tail metrics of this decoder
 =======================================  ==================================================
 
+Within a half-iteration beta[32(w+1)] exists twice, as the start value of
+window w's backward recursion and as the value that window w + 1's recursion
+computes. The LLR of a window's last step, k = 32w + 31, uses the start value,
+which is the value that enters the LIFO with that step's branch inputs. The
+boundary stored for the next half-iteration is the beta[32w] that each
+window's recursion computes in the current one.
+
 The tail metrics are computed once per block from the six tail symbols of
-each encoder, corrected as in section 7.3, with La = 0. Starting from
+each encoder, corrected as in section 5.3, with La = 0. Starting from
 beta[1027] = known state 0, each tail step k = 1026, 1025, 1024 has only the
 transition with u = s2 xor s3 from each state, so beta[k](s) =
 beta[k+1](next(s,u)) + g_k(u, p(s,u)) modulo 4,096.
 
-7.7 Schedule and latency
+5.7 Schedule and latency
 ------------------------
 
 A half-iteration reads its branch inputs backwards through each window,
 window 0 first, at one step per cycle for each engine, and takes 17 windows
-of 32 cycles plus the pipeline. A half-iteration starts only after every
-extrinsic write of the previous one has reached its macro. In the last
-half-iteration each engine writes its hard decisions into the output stage's
-decision register at pi(j) and pi(j) + 512. The latency from the last stored
-symbol to the last decoded byte, at 12 iterations with ``dec_ready`` held
-high, is budgeted below.
+of 32 cycles plus the pipeline. The outputs of each engine leave in ascending
+step order, one window behind the backward recursion. Counted from an engine's
+first branch input, the output of local step k leaves in cycle 40 + k and the
+half-iteration ends in cycle 552. Section 5 of ``doc/units.rst`` gives the
+engine interface cycle by cycle. A half-iteration starts only after every extrinsic write of
+the previous one has reached its macro. In the last half-iteration each engine
+writes its hard decisions into the output stage's decision register at pi(j)
+and pi(j) + 512. The latency from the last stored symbol to the last decoded
+byte, at 12 iterations with ``dec_ready`` held high, is listed below with the
+figure measured by the decoder unit bench (``tests/unit/decoder_tb.sv``).
 
-=============================================================  ==========
-Phase                                                          Cycles
-=============================================================  ==========
-hand-over of the block and tail metrics                        24
-24 half-iterations of 17 windows of 32 plus 16 pipeline cycles 13,440
-output of 128 bytes from the decision register                 130
-total                                                          13,594
-requirement                                                    14,000
-=============================================================  ==========
+===============================================================  ==========  ==========
+Phase                                                            Budget      Unit bench
+===============================================================  ==========  ==========
+hand-over of the block and tail metrics                          24
+24 half-iterations of 17 windows of 32 plus 16 pipeline cycles   13,440
+output of 128 bytes from the decision register                   130
+total                                                            13,594      13,470
+requirement                                                      14,000      14,000
+===============================================================  ==========  ==========
 
-7.8 Memory accesses
+5.8 Memory accesses
 -------------------
 
 The symbol and extrinsic macros are dual-port: port 0 reads and writes, port
@@ -567,7 +707,8 @@ Because pi(j + 512) = pi(j) + 512 modulo 1,024, the engines at steps j and
 j + 512 address the same word of opposite macros, and a 2 x 2 swap selected
 by bit 9 of pi(j) routes the data. Reads (backward pass over window w + 1)
 and writes (forward pass over window w) use separate address generators and
-separate swaps. No macro port receives two accesses in one cycle.
+separate swaps. No macro port receives two accesses in one cycle. The accesses
+are listed below.
 
 ============================  =====================================  ==================
 Access                        Port                                   Address
@@ -581,23 +722,25 @@ symbol writer                 symbol port 0 of the filling half      k
 estimator                     symbol and extrinsic port 1            k or pi(k)
 ============================  =====================================  ==================
 
-8 Code-aided estimator
+6 Code-aided estimator
 ======================
 
 After the output stage has sent a block, the estimator reads the block's
-stored symbols and the signs of its a-posteriori LLRs. It re-encodes the
-decisions and correlates each of the 3,072 data symbols with its re-encoded
-bit b (sign sigma = 1 - 2b):
+stored symbols and the signs of its a-posteriori LLRs. It runs after every
+decoded block, whatever ``CTRL.EST_EN`` is. It re-encodes the decisions and
+correlates each of the 3,072 data symbols with its re-encoded bit b (sign
+sigma = 1 - 2b):
 
 .. code-block:: text
 
    AI = sum of sigma * y      over the stored LLRs of x_k, z_k and z'_k
    AQ = sum of sigma * r      over their stored residuals
 
-The first pass runs over k in natural order with the decision at k (x and z);
-the second runs over j with the decision at pi(j), re-encoded by the second
+The first pass runs over k in natural order with the decision at k (x and z).
+The second runs over j with the decision at pi(j), re-encoded by the second
 encoder (z'). Both passes start the encoders in state 0 and ignore the tail.
-With D = AI^2 + AQ^2 and T = ``EST_CFG.TARGET``, the coefficients are
+With D = AI^2 + AQ^2 and T = ``EST_CFG.TARGET``, sampled when the estimator
+starts, the coefficients are
 
 .. code-block:: text
 
@@ -606,38 +749,168 @@ With D = AI^2 + AQ^2 and T = ``EST_CFG.TARGET``, the coefficients are
    C = 256, S = 0                                   when D = 0
 
 so that a symbol of the estimated amplitude and phase is mapped to T after
-correction. When block n + 1 starts decoding with ``CTRL.EST_EN`` set, the
-engines use block n's C and S, shifted left by one (saturating to -512..511)
-for each step by which block n + 1's exponent is below block n's, and right
-by one (arithmetic) for each step by which it is above. With ``CTRL.EST_EN``
-clear, or for the first block after reset, C = 256 and S = 0.
+correction. The latest C and S are kept with the exponent of their block.
+``CTRL.EST_EN``, sampled when a block's decode starts, only decides whether they
+are applied. When they are, the engines use them shifted left by one
+(saturating to -512..511) for each step by which the new block's exponent is
+below that of the estimated block, and right by one (arithmetic) for each step
+by which it is above. With ``CTRL.EST_EN`` clear, or before the first estimate
+after reset, C = 256 and S = 0. Status bit 11 is set only when a previous
+block's estimate was applied.
 
-9 Output stage
-==============
+7 Memories
+==========
 
-The output stage sends a decoded block as 128 bytes on ``dec_data``. Byte n
-holds decoded bits 8n to 8n + 7, with bit 8n in ``dec_data[7]``. A byte is
-transferred in a cycle in which ``dec_valid`` and ``dec_ready`` are both
-high. While ``dec_valid`` is high and ``dec_ready`` is low, the byte, ``dec_last``
-and ``dec_status`` hold. ``dec_last`` marks byte 127, and ``dec_status`` is valid
-on that beat only (zero otherwise), as the table below gives.
+The six macros are the kit's dual-port SRAMs, each behind a wrapper whose
+capture registers take the read data with no logic in front. They are listed
+below.
 
-=======  ====================================================================
-Bits     Content
-=======  ====================================================================
-7:0      block sequence number, counting decoded blocks from 0 after reset
-8        the marker was received inverted
-9        the block was injected over APB
-10       at least one block was dropped since the previous status
-11       the estimator's correction was applied to this block
-15:12    iterations performed
-=======  ====================================================================
+================================  =====================================  ==================================
+Instance                          Macro                                  Holds
+================================  =====================================  ==================================
+``sym_lo_a``, ``sym_hi_a``        ``sky130_sram_2kbyte_1rw1r_32x512_8``  block A, steps 0 to 511 and 512 to
+                                                                         1,023
+``sym_lo_b``, ``sym_hi_b``        ``sky130_sram_2kbyte_1rw1r_32x512_8``  block B, same split
+``ext_lo``, ``ext_hi``            ``sky130_sram_1kbyte_1rw1r_8x1024_8``  extrinsic values and a-posteriori
+                                                                         LLRs of bits 0 to 511 and 512 to
+                                                                         1,023
+================================  =====================================  ==================================
 
-The decoder starts a block only when the output stage and the estimator are
-idle, so a block held back by ``dec_ready`` delays the next decode but never
-loses a decision.
+Port 0 of a symbol macro serves the writer and the interleaved reads of the
+second decoder, and port 1 the sequential reads and the estimator. Port 0 of an
+extrinsic macro only writes, and port 1 serves the a-priori reads and the
+estimator. The estimator's addresses reach port 1 through a multiplexer that is
+static during an estimation, which is the only logic between an address
+register and an SRAM pin.
 
-10 Test code and verification figures
+8 Floorplan
+===========
+
+The die is a 4:1 slot between the ranging channel to the north and the
+telemetry modulator to the south. The core area is the macro and cell area at
+46% utilization. The six macros take 1.545 mm2, and the plan assumed 0.60 mm2
+of cells and taps, which gives (1.545 + 0.60) / 0.46 = 4.66 mm2 and a core of
+about 4,320 by 1,080 um. The flow recomputes the outline from the synthesized
+area with the same ratios. The regions run west to east in the order of the
+data, as listed below from the core's west edge at the planned size.
+
+==================  ============  ===============================================================
+Region              x (um)        Contents
+==================  ============  ===============================================================
+receiver front end  0 to 1,100    input registers at the west pins, NCO and mixer, code
+                                  generator, correlator bank around the middle of the sample
+                                  bus, loops, symbol accumulation at the east end
+symbol buffer A     1,130 to      ``sym_lo_a`` north (N), ``sym_hi_a`` south (FS)
+                    1,813
+decoder core        1,873 to      ``ext_lo`` north (N) and ``ext_hi`` south (FS) at its middle,
+                    3,173         engine 0 in the north half, engine 1 in the south half,
+                                  address generators, swaps, control and estimator along the
+                                  centre line, at no more than 60% local density
+symbol buffer B     3,233 to      ``sym_lo_b`` north (FN), ``sym_hi_b`` south (S)
+                    3,917
+output and APB      3,947 to the  output stage, APB slave, ``dec_``, ``sts_`` and APB pins
+                    east edge
+==================  ============  ===============================================================
+
+The orientations turn port 0 of every macro towards the horizontal channel
+between its pair, and port 1 of the symbol macros towards the decoder core. A
+30 um strip between each macro and its long core edge carries the port 1 data
+and holds rows with taps. The channel between a pair is the core height less
+the two strips and the two macro heights (416.54 um for a symbol macro and
+446.46 um for an extrinsic macro), which is about 187 um for the symbol pairs
+and 127 um for the extrinsic pair at a 1,080 um core. The symbol channels carry
+the clock trunk, the register bus and the writer's path to block B, which
+passes beside the extrinsic macros, not between them.
+
+Each recursion's eight ACS units are kept in a guide sized from their
+synthesized area at about 60% density, two guides for each engine.
+
+The power grid has met1 rails, met4 vertical straps between the macros and
+met5 horizontal straps across the whole die. The met5 straps stand for the chip
+grid and carry the block's power pins, and the SRAM rings join them. Static
+drop is held to 3% on each of VPWR and VGND with each SRAM taken as 4 mW, which
+sign-off adds to the SRAM's own Liberty power, so the estimate is slightly
+high. Signal and clock routing stays on li1 to met4. The clock enters at the
+west edge, and the tree is built along the channels with the SRAM clock pins
+balanced against the registers that capture their data.
+
+9 Timing budgets
+================
+
+The budgets below hold at the slow corner (ss, 1.60 V, 100 C) with 5% OCV, the
+10% derate on the typical-only SRAM views, 0.37 ns setup uncertainty and the
+scan flop's setup of about 0.52 ns. At the ports they also allow 0.3 ns between
+a port register's clock and the mean arrival. The ACS loop has (12.218 - 0.37 -
+0.52) / 1.05 = 10.8 ns. The sample input has 12.218 - 4.9 - 0.37 - 0.3 - 0.52 =
+6.1 ns, the outputs 12.218 - 5.5 - 0.37 - 0.3 = 6.0 ns including clock to
+output, and APB 50 - 27.5 - 1.5 = 21 ns. The budgets are listed below.
+
+=====================================  ===========================================================
+Path                                   Budget
+=====================================  ===========================================================
+max* ACS loop, register to register    10.8 ns available, 9.5 ns planned at placement
+SRAM read data to capture register     about 4.6 ns from the data's arrival after the falling edge,
+                                       with no logic before the register
+register to SRAM address and data      one cycle, 0.11 ns setup
+``smp_`` inputs to the first register  6.1 ns
+register to ``dec_`` and ``sts_``      6.0 ns including clock to output
+APB                                    21 ns in ``pclk``
+clock skew within ``clk_core``         0.7 ns, with port registers within 0.3 ns of the mean
+                                       arrival
+=====================================  ===========================================================
+
+No multicycle or false path is planned inside a clock. Crossings between
+``pclk`` and ``clk_core`` are synchronizers and handshake-held buses with a
+bounded maximum delay.
+
+10 Size
+=======
+
+The plan's per-unit cell estimates are replaced by the first synthesis (Yosys
+with the flow's script at ss_100C_1v60, ``NUM_CORR`` = 16). Both are listed
+below, where "(above)" marks a unit that the plan counted with the row above.
+
+===================================================  ==============  =================
+Unit                                                 Plan (cells)    Synthesis (cells)
+===================================================  ==============  =================
+sample input                                         150             35
+carrier NCO and mixer                                2,000           1,570
+code generator                                       700             657
+correlator bank                                      5,120           6,682
+acquisition and tracking                             3,000           3,524
+symbol accumulation                                  2,000           1,255
+symbol writer                                        (above)         274
+decoder control and interleaver                      1,500           5,487
+log-MAP engine, each                                 12,500          35,581
+code-aided estimator                                 1,500           2,060
+output stage                                         1,800           4,385
+register file                                        1,200           958
+APB slave and handshake                              (above)         343
+macro capture registers, synchronizers, clock cells                  about 330
+total                                                about 43,000    98,723
+===================================================  ==============  =================
+
+The front end totals 14,000 cells and the decoder control includes 1,707 for
+the tail metrics. One engine splits as listed below.
+
+=======================================  =================
+Part                                     Synthesis (cells)
+=======================================  =================
+window LIFO                              8,700
+boundary store                           5,954
+LLR unit                                 7,467
+ACS group, forward                       5,282
+ACS group, backward                      5,282
+branch metric                            1,292
+=======================================  =================
+
+Storage dominates. Enable flops are excluded by the flow's cell lists, so every
+stored bit of the LIFO and the boundary store costs a flop and an enable
+multiplexer. These figures are being reduced by the flow's cell choices.
+``NUM_CORR`` is set to 8, the smallest accepted value, because every value gives
+more than 38,000 cells.
+
+11 Test code and verification figures
 =====================================
 
 The reset values of ``CODE_CFG``, ``CODE_TAPS`` and ``CODE_INIT`` give a 7-chip
@@ -646,5 +919,7 @@ period per symbol a block then takes 3,116 symbols of 56 cycles, about 174,500
 cycles. The testbench's workload run decodes back-to-back blocks at 12
 iterations with ``dec_ready`` held high and prints
 ``FIGURE decode_latency_cycles N``, where N is the largest latency of any block
-in the run, counted from the cycle after the last tail symbol is stored to
-the cycle of the ``dec_last`` transfer.
+in the run. It counts from the cycle in which the last sample of the block's
+last tail symbol enters the design to the cycle of the ``dec_last`` transfer,
+which bounds the latency of section 5.7 from above by the depth of the front
+end.

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module cecina_tcr #(
-  parameter int NUM_CORR = 16
+  parameter int NUM_CORR = 8
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
@@ -73,7 +73,7 @@ module cecina_tcr #(
   );
 
   // Either reset clears both ends of the handshake, asserted at once and
-  // released in each domain through its own synchronizer.
+  // released in each domain through that domain's synchronizers.
   assign handshake_rst_n = rst_n && presetn;
 
   reset_sync u_reset_hs_core (
@@ -83,19 +83,17 @@ module cecina_tcr #(
     .rst_n_out (hs_core_rst_n)
   );
 
-  reset_sync u_reset_hs_apb (
-    .clk       (apb_clk),
-    .rst_n_in  (handshake_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (hs_apb_rst_n)
-  );
-
   reset_sync u_reset_core_apb (
     .clk       (apb_clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_ready)
   );
+
+  // The request side is released by the same two synchronizers that release
+  // the slave and its view of the core, so that a transfer which the slave
+  // starts never finds its request register still held in reset.
+  assign hs_apb_rst_n = apb_rst_n && core_ready;
 
   // ----------------------------------------------------------------------------
   // APB slave and register handshake

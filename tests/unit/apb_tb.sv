@@ -60,19 +60,14 @@ module apb_tb;
     .rst_n_out (hs_core_rst_n)
   );
 
-  reset_sync u_reset_hs_apb (
-    .clk       (pclk),
-    .rst_n_in  (hs_rst_n),
-    .test_mode (1'b0),
-    .rst_n_out (hs_apb_rst_n)
-  );
-
   reset_sync u_reset_core_apb (
     .clk       (pclk),
     .rst_n_in  (rst_n),
     .test_mode (1'b0),
     .rst_n_out (core_ready)
   );
+
+  assign hs_apb_rst_n = apb_rst_n && core_ready;
 
   // ----------------------------------------------------------------------------
   // APB slave and handshake
@@ -282,11 +277,11 @@ module apb_tb;
     '{12'h014, RW, 32'h0001_0001,                   32'h03FF_03FF},
     '{12'h018, RW, 32'h0000_0000,                   32'hFFFF_FFFF},
     '{12'h01C, RW, 32'h8000_0000,                   32'hFFFF_FFFF},
-    '{12'h020, RW, 32'h0000_0400,                   32'h0F1F_FFFF},
+    '{12'h020, RW, 32'h0700_0300,                   32'h0F1F_FFFF},
     '{12'h024, RW, 32'h0010_0000,                   32'hFFFF_FFFF},
-    '{12'h028, RW, 32'h000A_0C06,                   32'h001F_1F1F},
-    '{12'h02C, RW, 32'h0000_0200,                   32'h0000_FFFF},
-    '{12'h030, RW, 32'h0000_1E04,                   32'h0000_3F1F},
+    '{12'h028, RW, 32'h000B_0A0F,                   32'h001F_1F1F},
+    '{12'h02C, RW, 32'h0000_0050,                   32'h0000_FFFF},
+    '{12'h030, RW, 32'h0000_1E03,                   32'h0000_3F1F},
     '{12'h034, RW, 32'h1ACF_FC1D,                   32'hFFFF_FFFF},
     '{12'h038, RW, 32'h0000_0008,                   32'h0000_003F},
     '{12'h03C, RO, {6'd0, EST_S_VALUE, 6'd0, EST_C_VALUE}, 32'h0000_0000},
