@@ -85,6 +85,8 @@
       "+test=backpressure",
       "+test=acquisition",
       "+test=ambiguity",
+      "+test=symbols",
+      "+test=restart",
       "+test=reset_core",
       "+test=reset_apb"
     ]

@@ -1,0 +1,1555 @@
+// ----------------------------------------------------------------------------
+// cecina_tcr_tb.sv  Self-checking top-level testbench of Cecina-TCR
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module cecina_tcr_tb;
+
+  import tcr_bench_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  localparam real PCLK_PERIOD_NS = 50.0;
+
+  real         period_ns        = 12.218;
+  logic        clk_core         = 1'b0;
+  logic        pclk             = 1'b0;
+  logic        rst_n            = 1'b1;
+  logic        presetn          = 1'b1;
+  logic [63:0] cycle            = 64'd0;
+
+  logic        smp_valid;
+  logic [7:0]  smp_i;
+  logic [7:0]  smp_q;
+  logic        dec_valid;
+  logic        dec_ready        = 1'b1;
+  logic [7:0]  dec_data;
+  logic        dec_last;
+  logic [15:0] dec_status;
+  logic        sts_code_lock;
+  logic        sts_carrier_lock;
+  logic [11:0] paddr;
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        test_mode        = 1'b0;
+  logic        scan_en          = 1'b0;
+  logic [7:0]  scan_in          = 8'h00;
+  logic [7:0]  scan_out;
+
+  cecina_tcr dut (
+    .clk_core         (clk_core),
+    .rst_n            (rst_n),
+    .smp_valid        (smp_valid),
+    .smp_i            (smp_i),
+    .smp_q            (smp_q),
+    .dec_valid        (dec_valid),
+    .dec_ready        (dec_ready),
+    .dec_data         (dec_data),
+    .dec_last         (dec_last),
+    .dec_status       (dec_status),
+    .sts_code_lock    (sts_code_lock),
+    .sts_carrier_lock (sts_carrier_lock),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .paddr            (paddr),
+    .psel             (psel),
+    .penable          (penable),
+    .pwrite           (pwrite),
+    .pwdata           (pwdata),
+    .prdata           (prdata),
+    .pready           (pready),
+    .pslverr          (pslverr),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  tcr_transmitter transmitter (
+    .clk       (clk_core),
+    .cycle     (cycle),
+    .smp_valid (smp_valid),
+    .smp_i     (smp_i),
+    .smp_q     (smp_q)
+  );
+
+  tcr_apb_master apb (
+    .pclk    (pclk),
+    .paddr   (paddr),
+    .psel    (psel),
+    .penable (penable),
+    .pwrite  (pwrite),
+    .pwdata  (pwdata),
+    .prdata  (prdata),
+    .pready  (pready),
+    .pslverr (pslverr)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 12.218;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // pclk phase offset
+  initial begin
+    #7.3;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 64'd1;
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string       test_name        = "";
+  int          errors           = 0;
+  int          max_errors       = 20;
+  longint      cycle_limit      = 64'd400_000;
+  logic [31:0] seed             = 32'h0000_C0DE;
+  tcr_random   stimulus         = new(32'h0000_C0DE);
+  tcr_random   ready_random     = new(32'h0BAD_F00D);
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors in run %s", errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors = errors + 1;
+    $display("ERROR  cycle %0d  %s", cycle, message);
+    if (errors >= max_errors)
+      finish_run();
+  endfunction
+
+  function automatic void note(input string message);
+    $display("NOTE   cycle %0d  %s", cycle, message);
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (cycle > 64'(cycle_limit)) begin
+      fail($sformatf("watchdog: run %s exceeded %0d cycles", test_name, cycle_limit));
+      finish_run();
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // ==========================================================================
+  // Expected output and stream checks
+  // ==========================================================================
+
+  class expected_block;
+    block_bits_t bits;
+    logic [15:0] status;
+    logic [15:0] status_mask;
+    int          end_tag;
+    string       name;
+  endclass
+
+  expected_block expected [$];
+
+  int          byte_index       = 0;
+  int          blocks_done      = 0;
+  longint      latency_max      = 0;
+  longint      last_transfer    = 0;
+  logic        held_valid       = 1'b0;
+  logic        held_ready       = 1'b0;
+  logic [7:0]  held_data        = 8'h00;
+  logic        held_last        = 1'b0;
+  logic [15:0] held_status      = 16'h0;
+  logic        checking         = 1'b0;
+
+  // Core-side state that the testbench tracks for status words
+  logic [31:0] ctrl_value       = 32'h0000_0C00;
+  logic [31:0] target_value     = 32'h0000_0008;
+  int          decoded_count    = 0;
+
+  function automatic int iterations_of(input logic [31:0] ctrl);
+    return (ctrl[11:8] == 4'd0) ? 1 : int'(ctrl[11:8]);
+  endfunction
+
+  // Status of the next decoded block
+  function automatic logic [15:0] next_status(input logic inverted, input logic injected, input logic dropped);
+    logic corrected;
+
+    corrected = ctrl_value[2] && (decoded_count > 0);
+    return {4'(iterations_of(ctrl_value)), corrected, dropped, injected, inverted, 8'(decoded_count)};
+  endfunction
+
+  function automatic void expect_block(input block_bits_t bits,
+                                       input logic [15:0] status,
+                                       input int          end_tag,
+                                       input string       name);
+    expected_block entry;
+
+    entry             = new();
+    entry.bits        = bits;
+    entry.status      = status;
+    entry.status_mask = 16'hFFFF;
+    entry.end_tag     = end_tag;
+    entry.name        = name;
+    expected.push_back(entry);
+    decoded_count     = decoded_count + 1;
+  endfunction
+
+  function automatic void check_transfer();
+    expected_block entry;
+    logic [7:0]    byte_expected;
+    longint        latency;
+
+    if (expected.size() == 0) begin
+      fail($sformatf("unexpected byte 0x%02h (dec_last %0b)", dec_data, dec_last));
+      return;
+    end
+    entry         = expected[0];
+    byte_expected = block_byte(entry.bits, byte_index);
+    if (dec_data !== byte_expected)
+      fail($sformatf("%s byte %0d is 0x%02h, expected 0x%02h", entry.name, byte_index, dec_data, byte_expected));
+    if (dec_last !== (byte_index == BLOCK_BYTES - 1))
+      fail($sformatf("%s byte %0d has dec_last %0b", entry.name, byte_index, dec_last));
+    if (byte_index < BLOCK_BYTES - 1 && dec_last !== 1'b1) begin
+      byte_index = byte_index + 1;
+      return;
+    end
+
+    if ((dec_status & entry.status_mask) !== (entry.status & entry.status_mask))
+      fail($sformatf("%s status 0x%04h, expected 0x%04h", entry.name, dec_status, entry.status));
+    if (entry.end_tag >= 0) begin
+      if (!transmitter.block_end_cycle.exists(entry.end_tag)) begin
+        fail($sformatf("%s ended before its last symbol was sent", entry.name));
+      end else begin
+        latency = longint'(cycle) - transmitter.block_end_cycle[entry.end_tag];
+        if (latency > latency_max)
+          latency_max = latency;
+        note($sformatf("%s done, status 0x%04h, %0d cycles after its last sample", entry.name, dec_status, latency));
+      end
+    end else begin
+      note($sformatf("%s done, status 0x%04h", entry.name, dec_status));
+    end
+    void'(expected.pop_front());
+    byte_index    = 0;
+    blocks_done   = blocks_done + 1;
+    last_transfer = longint'(cycle);
+  endfunction
+
+  // Stream checks in every cycle
+  always @(posedge clk_core) begin
+    if (checking && rst_n === 1'b1) begin
+      if (held_valid && !held_ready) begin
+        if (dec_valid !== 1'b1)
+          fail("dec_valid fell while dec_ready was low");
+        else if (dec_data !== held_data || dec_last !== held_last || dec_status !== held_status)
+          fail($sformatf("output changed under back-pressure: 0x%02h/%0b/0x%04h was 0x%02h/%0b/0x%04h",
+                         dec_data, dec_last, dec_status, held_data, held_last, held_status));
+      end
+      if (!(dec_valid === 1'b1 && dec_last === 1'b1) && dec_status !== 16'h0)
+        fail($sformatf("dec_status 0x%04h outside the last beat", dec_status));
+      if (dec_valid === 1'b1 && dec_ready === 1'b1)
+        check_transfer();
+    end
+    held_valid  <= (dec_valid === 1'b1);
+    held_ready  <= (dec_ready === 1'b1);
+    held_data   <= dec_data;
+    held_last   <= dec_last;
+    held_status <= dec_status;
+  end
+
+  // ==========================================================================
+  // Reset and lock checks
+  // ==========================================================================
+
+  int          core_reset_cycles = 0;
+  logic        receiver_used     = 1'b0;
+  logic        hold_code_lock    = 1'b0;
+  int          apb_reset_cycles  = 0;
+
+  // The core reset is asserted asynchronously, so the outputs are checked
+  // from the first edge after it.
+  always @(posedge clk_core) begin
+    if (rst_n === 1'b0)
+      core_reset_cycles <= core_reset_cycles + 1;
+    else
+      core_reset_cycles <= 0;
+    if (checking && rst_n === 1'b0 && core_reset_cycles >= 1) begin
+      if (dec_valid !== 1'b0 || dec_status !== 16'h0)
+        fail("decoded stream active during core reset");
+      if (sts_code_lock !== 1'b0 || sts_carrier_lock !== 1'b0)
+        fail("lock flag set during core reset");
+    end
+    if (checking && rst_n === 1'b1 && !receiver_used && (sts_code_lock !== 1'b0 || sts_carrier_lock !== 1'b0))
+      fail("lock flag set before reception was enabled");
+    if (checking && hold_code_lock && sts_code_lock !== 1'b1)
+      fail("code lock lost during a block");
+  end
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b0)
+      apb_reset_cycles <= apb_reset_cycles + 1;
+    else
+      apb_reset_cycles <= 0;
+    if (checking && presetn === 1'b0 && apb_reset_cycles >= 1 && pready !== 1'b0)
+      fail("pready high while presetn is asserted");
+  end
+
+  // ==========================================================================
+  // Back-pressure
+  // ==========================================================================
+
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
+
+  ready_mode_t ready_mode       = READY_HIGH;
+  int          ready_percent    = 50;
+  int          last_stall       = 0;
+  int          stall_left       = 0;
+  logic        stalled_last     = 1'b0;
+
+  // Ready pattern
+  always @(negedge clk_core) begin
+    case (ready_mode)
+      READY_HIGH:   dec_ready = 1'b1;
+      READY_LOW:    dec_ready = 1'b0;
+      default:      dec_ready = (ready_random.below(100) < ready_percent);
+    endcase
+    if (dec_valid === 1'b1 && dec_last === 1'b1 && last_stall > 0 && !stalled_last) begin
+      stall_left   = last_stall;
+      stalled_last = 1'b1;
+    end
+    if (dec_valid !== 1'b1 || dec_last !== 1'b1)
+      stalled_last = 1'b0;
+    if (stall_left > 0) begin
+      dec_ready  = 1'b0;
+      stall_left = stall_left - 1;
+    end
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic apb_access(input  logic        write,
+                            input  logic [11:0] address,
+                            input  logic [31:0] data,
+                            output logic [31:0] read_data,
+                            output logic        error);
+    logic timed_out;
+
+    apb.transfer(write, address, data, read_data, error, timed_out);
+    if (timed_out)
+      fail($sformatf("APB %s at 0x%03h got no pready", write ? "write" : "read", address));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic        error;
+
+    apb_access(1'b1, address, data, read_data, error);
+    if (error !== 1'b0)
+      fail($sformatf("write of 0x%08h to 0x%03h gave pslverr", data, address));
+    if (address == REG_CTRL)
+      ctrl_value = data & 32'h0000_0F1F;
+    if (address == REG_EST_CFG)
+      target_value = data & 32'h0000_003F;
+    if (address == REG_CTRL && data[0])
+      receiver_used = 1'b1;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("read of 0x%03h gave pslverr", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address,
+                            input logic [31:0] value,
+                            input logic [31:0] mask,
+                            input string       what);
+    logic [31:0] data;
+
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, address, data, value, mask));
+  endtask
+
+  task automatic reg_expect_error(input logic write, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic        error;
+
+    apb_access(write, address, data, read_data, error);
+    if (error !== 1'b1)
+      fail($sformatf("%s at 0x%03h completed without pslverr", write ? "write" : "read", address));
+  endtask
+
+  task automatic write_ctrl(input logic [31:0] value);
+    reg_write(REG_CTRL, value);
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask,
+                             input logic [31:0] value,
+                             input int          attempts,
+                             input string       what);
+    logic [31:0] data;
+
+    for (int n = 0; n < attempts; n++) begin
+      reg_read(REG_STATUS, data);
+      if ((data & mask) == (value & mask))
+        return;
+    end
+    fail($sformatf("STATUS never reached 0x%08h under mask 0x%08h (%s), last 0x%08h", value, mask, what, data));
+  endtask
+
+  // ==========================================================================
+  // Injection
+  // ==========================================================================
+
+  logic [31:0] inject_image [];
+  logic [31:0] case_image   [0:2047];
+
+  // Words of a noise-free block with random magnitudes and residuals. The
+  // magnitudes stay large so that any correction the estimator makes keeps
+  // the decoded bits equal to the data.
+  function automatic void make_clean_words(input block_bits_t data);
+    block_bits_t parity;
+    block_bits_t parity_interleaved;
+    logic [11:0] tail;
+    logic [5:0]  llr [3];
+    logic [3:0]  residual [3];
+    logic        bits [3];
+
+    turbo_encode(data, parity, parity_interleaved, tail);
+    inject_image = new[INJECT_WORDS];
+    for (int k = 0; k < BLOCK_BITS; k++) begin
+      bits[0] = data[k];
+      bits[1] = parity[k];
+      bits[2] = parity_interleaved[k];
+      for (int n = 0; n < 3; n++) begin
+        llr[n]      = 6'(bits[n] ? -stimulus.range(12, 28) : stimulus.range(12, 28));
+        residual[n] = 4'(stimulus.range(-7, 7));
+      end
+      inject_image[k] = {2'b00, residual[2], residual[1], residual[0], llr[2], llr[1], llr[0]};
+    end
+    for (int n = 0; n < TAIL_SYMBOLS; n++) begin
+      llr[0]      = 6'(tail[n] ? -stimulus.range(12, 28) : stimulus.range(12, 28));
+      residual[0] = 4'(stimulus.range(-7, 7));
+      inject_image[BLOCK_BITS + n] = {22'h0, residual[0], llr[0]};
+    end
+  endfunction
+
+  task automatic inject_start();
+    reg_write(REG_INJ_CMD, INJ_START);
+  endtask
+
+  task automatic inject_data(input int first, input int count);
+    logic [31:0] words [];
+    int          burst_errors;
+    logic        timed_out;
+
+    words = new[count];
+    for (int n = 0; n < count; n++)
+      words[n] = inject_image[first + n];
+    apb.write_burst(REG_INJ_DATA, words, burst_errors, timed_out);
+    if (timed_out)
+      fail("INJ_DATA burst got no pready");
+    if (burst_errors != 0)
+      fail($sformatf("%0d INJ_DATA writes gave pslverr", burst_errors));
+  endtask
+
+  task automatic inject_commit(input int exponent);
+    reg_write(REG_INJ_CMD, INJ_COMMIT | (32'(exponent) << 8));
+  endtask
+
+  // Whole block
+  task automatic inject_block(input int exponent);
+    inject_start();
+    reg_expect(REG_INJ_ADDR, 32'h0, 32'hFFFF_FFFF, "INJ_ADDR after START");
+    inject_data(0, INJECT_WORDS);
+    reg_expect(REG_INJ_ADDR, 32'(INJECT_WORDS), 32'hFFFF_FFFF, "INJ_ADDR after a block");
+    inject_commit(exponent);
+  endtask
+
+  task automatic inject_clean_block(input string name, input int exponent);
+    block_bits_t data;
+
+    data = stimulus.block();
+    make_clean_words(data);
+    inject_block(exponent);
+    expect_block(data, next_status(1'b0, 1'b1, 1'b0), -1, name);
+  endtask
+
+  // Case files
+  localparam int CASE_EXPONENT   = 'h40C;
+  localparam int CASE_ITER       = 'h40D;
+  localparam int CASE_TARGET     = 'h40E;
+  localparam int CASE_CORRECTION = 'h40F;
+  localparam int CASE_STATUS     = 'h410;
+  localparam int CASE_ESTIMATE   = 'h411;
+  localparam int CASE_BYTES      = 'h412;
+
+  string       case_folder      = "tests/cases";
+
+  task automatic load_case(input string name, output logic valid);
+    for (int n = 0; n < 2048; n++)
+      case_image[n] = 32'hBAD0_BAD0;
+    $readmemh({case_folder, "/", name, ".hex"}, case_image);
+    valid = 1'b1;
+    for (int n = 0; n < CASE_BYTES + BLOCK_BYTES; n++)
+      if (case_image[n] === 32'hBAD0_BAD0)
+        valid = 1'b0;
+    if (case_image[CASE_ITER] > 32'd15 || case_image[CASE_EXPONENT] > 32'd31)
+      valid = 1'b0;
+    if (!valid) begin
+      fail($sformatf("case file %s/%s.hex is missing or malformed", case_folder, name));
+      return;
+    end
+    inject_image = new[INJECT_WORDS];
+    for (int n = 0; n < INJECT_WORDS; n++)
+      inject_image[n] = case_image[n];
+  endtask
+
+  function automatic block_bits_t case_bits();
+    block_bits_t bits;
+
+    for (int index = 0; index < BLOCK_BYTES; index++)
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        bits[8 * index + bit_index] = case_image[CASE_BYTES + index][7 - bit_index];
+    return bits;
+  endfunction
+
+  // Waiting for blocks
+  task automatic wait_blocks(input int count, input longint timeout, input string what);
+    longint start;
+
+    start = longint'(cycle);
+    while (blocks_done < count) begin
+      @(posedge clk_core);
+      if (longint'(cycle) - start > timeout) begin
+        fail($sformatf("%s: %0d of %0d blocks after %0d cycles", what, blocks_done, count, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Free half (state 0)
+  task automatic wait_free_half(input string what);
+    logic [31:0] status;
+
+    for (int n = 0; n < 200; n++) begin
+      reg_read(REG_STATUS, status);
+      if (status[5:4] == 2'b00 || status[7:6] == 2'b00)
+        return;
+    end
+    fail($sformatf("%s: no free half, STATUS 0x%08h", what, status));
+  endtask
+
+  task automatic wait_idle(input string what);
+    wait_cycles(64);
+    wait_status(32'h0000_0700, 32'h0, 400, what);
+  endtask
+
+  // ==========================================================================
+  // Reception
+  // ==========================================================================
+
+  int          next_tag         = 0;
+  logic [31:0] marker_value     = 32'h1ACF_FC1D;
+  logic        expect_inverted  = 1'b0;
+
+  task automatic reset_all();
+    #1.0;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(8);
+    checking = 1'b1;
+    @(negedge clk_core);
+    #1.3;
+    rst_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // Lock and polarity
+  int          carrier_low_cycles = 0;
+  logic        verbose            = 1'b0;
+
+  task automatic show_front_end();
+    logic [31:0] status;
+    logic [31:0] prompt;
+    logic [31:0] carrier;
+    logic [31:0] code;
+
+    reg_read(REG_STATUS, status);
+    reg_read(REG_PROMPT, prompt);
+    reg_read(REG_CARR_TRACK, carrier);
+    reg_read(REG_CODE_TRACK, code);
+    note($sformatf("STATUS 0x%08h PROMPT I %0d Q %0d CARR_TRACK 0x%08h CODE_TRACK 0x%08h", status,
+                   $signed(prompt[15:0]), $signed(prompt[31:16]), carrier, code));
+  endtask
+
+  always @(posedge clk_core)
+    if (sts_carrier_lock !== 1'b1)
+      carrier_low_cycles <= carrier_low_cycles + 1;
+
+  task automatic wait_lock(input longint timeout, output logic inverted);
+    longint      start;
+    logic [31:0] prompt;
+    logic [31:0] status;
+    int          carrier_drops;
+
+    start    = longint'(cycle);
+    inverted = 1'b0;
+    while (sts_code_lock !== 1'b1 || sts_carrier_lock !== 1'b1) begin
+      @(posedge clk_core);
+      if (verbose && (longint'(cycle) - start) % 4000 == 0)
+        show_front_end();
+      if (longint'(cycle) - start > timeout) begin
+        fail($sformatf("no lock within %0d cycles (code %0b carrier %0b)", timeout, sts_code_lock, sts_carrier_lock));
+        finish_run();
+      end
+    end
+    note($sformatf("locked after %0d cycles", longint'(cycle) - start));
+
+    // polarity from idle symbols (bit 0)
+    wait_cycles(32 * ((1 << transmitter.degree) - 1) * transmitter.sample_interval);
+    carrier_drops = carrier_low_cycles;
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h does not show code lock", status));
+    if (status[1] !== 1'b1 && carrier_low_cycles == carrier_drops && sts_carrier_lock === 1'b1)
+      fail($sformatf("STATUS 0x%08h does not show the carrier lock that the port shows", status));
+    reg_read(REG_PROMPT, prompt);
+    inverted = prompt[15];
+    if (prompt[15:0] == 16'h0)
+      fail("PROMPT in-phase value is zero after lock");
+    note($sformatf("PROMPT 0x%08h, carrier locked %s", prompt, inverted ? "inverted" : "upright"));
+  endtask
+
+  task automatic send_block(input string name, input logic inverted);
+    block_bits_t data;
+
+    data = stimulus.block();
+    transmitter.send_block(next_tag, data, marker_value);
+    expect_block(data, next_status(inverted, 1'b0, 1'b0), next_tag, name);
+    next_tag = next_tag + 1;
+  endtask
+
+  // Code lock through the blocks
+  task automatic hold_lock_until_sent();
+    hold_code_lock = 1'b1;
+    while (transmitter.queued() > 0)
+      @(posedge clk_core);
+    wait_cycles(4 * 56);
+    hold_code_lock = 1'b0;
+  endtask
+
+  task automatic check_estimate_plausible(input string what);
+    logic [31:0] result;
+    int          c_value;
+    int          s_value;
+
+    reg_read(REG_EST_RESULT, result);
+    c_value = int'($signed(result[9:0]));
+    s_value = int'($signed(result[25:16]));
+    note($sformatf("%s: EST_RESULT C %0d S %0d", what, c_value, s_value));
+    if (c_value < 6 * int'(target_value) || s_value > c_value / 4 || -s_value > c_value / 4)
+      fail($sformatf("%s: estimate C %0d S %0d does not match an upright, phase-locked block", what, c_value, s_value));
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Run helpers
+  // --------------------------------------------------------------------------
+
+  // Frequency and phase words
+  function automatic logic [31:0] frequency_word(input real hertz);
+    return 32'(longint'(hertz / 20.46e6 * 4294967296.0));
+  endfunction
+
+  function automatic logic [31:0] phase_word(input real degrees);
+    return 32'(longint'(degrees / 360.0 * 4294967296.0));
+  endfunction
+
+  task automatic check_registers(input string       what,
+                                 input int          override_index,
+                                 input logic [31:0] override_value,
+                                 input logic        include_front_end);
+    logic [31:0] value;
+
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      if (!include_front_end && (index == 2 || index == 17 || index == 18 || index == 19))
+        continue;
+      value = (index == override_index) ? override_value : register_reset(index);
+      reg_expect(12'(4 * index), value, 32'hFFFF_FFFF, {what, " ", register_name(index)});
+    end
+  endtask
+
+  // Testbench state at core reset
+  function automatic void core_reset_asserted();
+    expected.delete();
+    byte_index     = 0;
+    decoded_count  = 0;
+    ctrl_value     = 32'h0000_0C00;
+    target_value   = 32'h0000_0008;
+    receiver_used  = 1'b0;
+    hold_code_lock = 1'b0;
+  endfunction
+
+  task automatic start_transmitter(input real amplitude, input real sigma, input logic [31:0] carrier,
+                                   input real degrees, input int interval, input int jitter);
+    transmitter.amplitude       = amplitude;
+    transmitter.noise_sigma     = sigma;
+    transmitter.carrier_freq    = carrier;
+    transmitter.carrier_phase   = phase_word(degrees);
+    transmitter.sample_interval = interval;
+    transmitter.interval_jitter = jitter;
+    transmitter.start(stimulus.range(0, 13));
+  endtask
+
+  task automatic wait_symbols(input longint count);
+    longint target;
+
+    target = transmitter.symbols_sent + count;
+    while (transmitter.symbols_sent < target)
+      @(posedge clk_core);
+  endtask
+
+  // Tracking words, read once the loops have settled over a block. The words
+  // carry the loops' proportional terms, so the mean of 16 readings is
+  // compared with the carrier and the code rate.
+  task automatic check_tracking(input logic [31:0] carrier);
+    logic [31:0] track;
+    longint      carrier_sum;
+    longint      code_sum;
+    longint      spread_low;
+    longint      spread_high;
+
+    carrier_sum = 0;
+    code_sum    = 0;
+    spread_low  = 64'sh7FFF_FFFF;
+    spread_high = -64'sh7FFF_FFFF;
+    for (int n = 0; n < 16; n++) begin
+      reg_read(REG_CARR_TRACK, track);
+      carrier_sum = carrier_sum + longint'($signed(track - carrier));
+      if (longint'($signed(track - carrier)) < spread_low)
+        spread_low = longint'($signed(track - carrier));
+      if (longint'($signed(track - carrier)) > spread_high)
+        spread_high = longint'($signed(track - carrier));
+      reg_read(REG_CODE_TRACK, track);
+      code_sum = code_sum + longint'($signed(track - 32'h8000_0000));
+      wait_cycles(100);
+    end
+    note($sformatf("CARR_TRACK %0d from the carrier on average (%0d to %0d), CODE_TRACK %0d from 0x80000000",
+                   carrier_sum / 16, spread_low, spread_high, code_sum / 16));
+    if (carrier_sum / 16 > 64'sh0010_0000 || carrier_sum / 16 < -64'sh0010_0000)
+      fail($sformatf("CARR_TRACK is on average %0d from the carrier 0x%08h", carrier_sum / 16, carrier));
+    if (code_sum / 16 > 64'sh0100_0000 || code_sum / 16 < -64'sh0100_0000)
+      fail($sformatf("CODE_TRACK is on average %0d from 0x80000000", code_sum / 16));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // registers
+  // --------------------------------------------------------------------------
+
+  task automatic run_registers();
+    logic [31:0] unique_value [REGISTER_COUNT];
+    logic [11:0] unmapped [10];
+    logic [31:0] patterns [4];
+    logic [31:0] value;
+    logic [31:0] data;
+    logic        error;
+    logic        timed_out;
+
+    cycle_limit = 150_000;
+    unmapped    = '{12'h05C, 12'h060, 12'h064, 12'h080, 12'h084, 12'h0C4, 12'h104, 12'h404, 12'h804, 12'hFFC};
+    patterns    = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
+
+    // reset values
+    check_registers("reset value", -1, 32'h0, 1'b1);
+
+    // read-only and write-only registers
+    for (int index = 0; index < 21; index++) begin
+      if (register_writable(index) != 32'h0)
+        continue;
+      reg_write(12'(4 * index), 32'hFFFF_FFFF);
+      reg_expect(12'(4 * index), register_reset(index), 32'hFFFF_FFFF, {"after a write, read-only ", register_name(index)});
+    end
+    reg_expect(REG_INJ_DATA, 32'h0, 32'hFFFF_FFFF, "INJ_DATA");
+    reg_expect(REG_INJ_CMD, 32'h0, 32'hFFFF_FFFF, "INJ_CMD");
+
+    // writable bits both ways
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      if (register_writable(index) == 32'h0)
+        continue;
+      foreach (patterns[n]) begin
+        reg_write(12'(4 * index), patterns[n]);
+        reg_expect(12'(4 * index), patterns[n] & register_writable(index), 32'hFFFF_FFFF, {"pattern ", register_name(index)});
+      end
+      reg_write(12'(4 * index), register_reset(index));
+    end
+
+    // aliasing
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      unique_value[index] = (32'h9E37_79B9 * 32'(index + 1)) & register_writable(index);
+      if (index == 1)
+        unique_value[index] = unique_value[index] & ~CTRL_RX_EN;
+      if (register_writable(index) != 32'h0)
+        reg_write(12'(4 * index), unique_value[index]);
+    end
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      if (index == 2 || index == 17 || index == 18 || index == 19)
+        continue;
+      value = (register_writable(index) != 32'h0) ? unique_value[index] : register_reset(index);
+      reg_expect(12'(4 * index), value, 32'hFFFF_FFFF, {"own value ", register_name(index)});
+    end
+
+    // byte address bits
+    reg_expect(12'h001, ID_VALUE, 32'hFFFF_FFFF, "ID at 0x001");
+    reg_expect(12'h002, ID_VALUE, 32'hFFFF_FFFF, "ID at 0x002");
+    reg_expect(12'h003, ID_VALUE, 32'hFFFF_FFFF, "ID at 0x003");
+    reg_write(12'h037, 32'hC0FF_EE11);
+    reg_expect(REG_MARKER, 32'hC0FF_EE11, 32'hFFFF_FFFF, "MARKER written at 0x037");
+    unique_value[13] = 32'hC0FF_EE11;
+
+    // unmapped addresses
+    foreach (unmapped[n]) begin
+      reg_expect_error(1'b0, unmapped[n], 32'h0);
+      reg_expect_error(1'b1, unmapped[n], 32'hFFFF_FFFF);
+    end
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      if (index == 2 || index == 17 || index == 18 || index == 19)
+        continue;
+      value = (register_writable(index) != 32'h0) ? unique_value[index] : register_reset(index);
+      reg_expect(12'(4 * index), value, 32'hFFFF_FFFF, {"after unmapped writes, ", register_name(index)});
+    end
+
+    // access phase without setup phase
+    apb.transfer_without_setup(1'b0, REG_ID, 32'h0, data, error, timed_out);
+    if (timed_out || error !== 1'b0 || data !== ID_VALUE)
+      fail($sformatf("read without setup phase: data 0x%08h pslverr %0b timeout %0b", data, error, timed_out));
+    apb.transfer_without_setup(1'b1, REG_EST_CFG, 32'h0000_002A, data, error, timed_out);
+    if (timed_out || error !== 1'b0)
+      fail("write without setup phase failed");
+    reg_expect(REG_EST_CFG, 32'h0000_002A, 32'hFFFF_FFFF, "EST_CFG written without setup phase");
+
+    // INJ_ADDR follows START and INJ_DATA
+    for (int index = 0; index < REGISTER_COUNT; index++)
+      if (register_writable(index) != 32'h0)
+        reg_write(12'(4 * index), register_reset(index));
+    write_ctrl(CTRL_INJECT);
+    inject_start();
+    reg_expect(REG_INJ_ADDR, 32'h0, 32'hFFFF_FFFF, "INJ_ADDR after START");
+    make_clean_words(stimulus.block());
+    inject_data(0, 5);
+    reg_expect(REG_INJ_ADDR, 32'h5, 32'hFFFF_FFFF, "INJ_ADDR after five words");
+    inject_data(5, 1);
+    reg_expect(REG_INJ_ADDR, 32'h6, 32'hFFFF_FFFF, "INJ_ADDR after six words");
+    write_ctrl(32'h0000_0C00);
+    write_ctrl(CTRL_INJECT | 32'h0000_0C00);
+    inject_start();
+    reg_expect(REG_INJ_ADDR, 32'h0, 32'hFFFF_FFFF, "INJ_ADDR after a new START");
+    write_ctrl(32'h0000_0C00);
+    reg_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT after abandoned blocks");
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_07F0, "STATUS after abandoned blocks");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // control
+  // --------------------------------------------------------------------------
+
+  task automatic run_control();
+    block_bits_t data;
+    logic [31:0] status;
+
+    cycle_limit = 150_000;
+
+    // decoder disabled
+    write_ctrl(CTRL_INJECT);
+    data = stimulus.block();
+    make_clean_words(data);
+    inject_block(4);
+    wait_cycles(3000);
+    reg_read(REG_STATUS, status);
+    if (status[10:8] !== 3'b000 || ((status[5:4] == 2'b00) == (status[7:6] == 2'b00)))
+      fail($sformatf("STATUS 0x%08h does not show one full half and an idle decoder", status));
+
+    // ITER of 0 runs one iteration
+    write_ctrl(CTRL_INJECT | CTRL_DEC_EN);
+    expect_block(data, next_status(1'b0, 1'b1, 1'b0), -1, "block 0, one iteration");
+    wait_blocks(1, 20_000, "block 0");
+    wait_idle("block 0");
+
+    // INJECT cleared in a block
+    write_ctrl(CTRL_INJECT | CTRL_DEC_EN | 32'h0000_0300);
+    inject_start();
+    make_clean_words(stimulus.block());
+    inject_data(0, 100);
+    reg_expect(REG_INJ_ADDR, 32'd100, 32'hFFFF_FFFF, "INJ_ADDR after 100 words");
+    write_ctrl(CTRL_DEC_EN | 32'h0000_0300);
+    wait_status(32'h0000_07F0, 32'h0, 20, "both halves free after the abandoned block");
+    write_ctrl(CTRL_INJECT | CTRL_DEC_EN | 32'h0000_0300);
+
+    // both halves filled
+    inject_clean_block("block 1", 4);
+    inject_clean_block("block 2", 4);
+    wait_blocks(3, 40_000, "blocks 1 and 2");
+    wait_idle("block 2");
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0003, 32'hFFFF_FFFF, "BLOCK_COUNT after three blocks");
+
+    // EST_EN after blocks decoded without it
+    write_ctrl(CTRL_INJECT | CTRL_DEC_EN | CTRL_EST_EN | 32'h0000_0200);
+    inject_clean_block("block 3, corrected", 4);
+    wait_blocks(4, 20_000, "block 3");
+    wait_idle("block 3");
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0004, 32'hFFFF_FFFF, "BLOCK_COUNT after four blocks");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // inject and dr2
+  // --------------------------------------------------------------------------
+
+  // Short core reset
+  task automatic core_reset_pulse();
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    core_reset_asserted();
+    wait_cycles(6);
+    @(negedge clk_core);
+    #3.7;
+    rst_n = 1'b1;
+    repeat (8) @(posedge pclk);
+  endtask
+
+  // The estimate of a block is read after its estimator ends and before
+  // the estimator of the next block can end.
+  task automatic check_estimate(input int block, input int baseline, input logic [31:0] estimate, input string name);
+    wait_blocks(baseline + block + 1, 40_000, name);
+    wait_cycles(64);
+    wait_status(32'h0000_0400, 32'h0, 200, {name, " estimator done"});
+    reg_expect(REG_EST_RESULT, estimate, 32'h03FF_03FF, {name, " EST_RESULT"});
+  endtask
+
+  // Case chain after reset
+  task automatic run_chain(input string name, input int count);
+    logic [31:0] estimates [$];
+    string       names [$];
+    logic        valid;
+    int          baseline;
+    int          checked;
+
+    if (decoded_count != 0)
+      core_reset_pulse();
+    baseline = blocks_done;
+    checked  = 0;
+    write_ctrl(CTRL_INJECT | CTRL_DEC_EN | CTRL_EST_EN | 32'h0000_0C00);
+
+    for (int block = 0; block < count; block++) begin
+      names.push_back($sformatf("%s_%0d", name, block));
+
+      // free half
+      if (block >= 2) begin
+        check_estimate(checked, baseline, estimates[checked], names[checked]);
+        checked = checked + 1;
+        wait_free_half(names[block]);
+      end
+
+      load_case(names[block], valid);
+      if (!valid)
+        return;
+      inject_start();
+      inject_data(0, INJECT_WORDS);
+      reg_expect(REG_INJ_ADDR, 32'(INJECT_WORDS), 32'hFFFF_FFFF, {names[block], " INJ_ADDR"});
+
+      // ITER and TARGET are written only now, because the block before must
+      // already have started decoding and its estimator must have started.
+      if (block == 0 || case_image[CASE_TARGET] != target_value)
+        reg_write(REG_EST_CFG, case_image[CASE_TARGET]);
+      write_ctrl((ctrl_value & ~32'h0000_0F00) | (32'(case_image[CASE_ITER][3:0]) << 8));
+      inject_commit(int'(case_image[CASE_EXPONENT][4:0]));
+      expect_block(case_bits(), next_status(1'b0, 1'b1, 1'b0), -1, names[block]);
+      if (expected[expected.size() - 1].status[15:8] !== case_image[CASE_STATUS][7:0])
+        fail($sformatf("%s: status bits 0x%02h in the case, 0x%02h in this run", names[block],
+                       case_image[CASE_STATUS][7:0], expected[expected.size() - 1].status[15:8]));
+      estimates.push_back(case_image[CASE_ESTIMATE]);
+    end
+
+    while (checked < count) begin
+      check_estimate(checked, baseline, estimates[checked], names[checked]);
+      checked = checked + 1;
+    end
+  endtask
+
+  task automatic run_inject();
+    cycle_limit = 220_000;
+    run_chain("clean", 1);
+    run_chain("noisy", 1);
+    run_chain("interleaved", 2);
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0002, 32'hFFFF_FFFF, "BLOCK_COUNT");
+  endtask
+
+  task automatic run_dr2();
+    cycle_limit = 220_000;
+    run_chain("estimate_step", 2);
+    run_chain("saturation", 3);
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0003, 32'hFFFF_FFFF, "BLOCK_COUNT");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // backpressure
+  // --------------------------------------------------------------------------
+
+  task automatic run_backpressure();
+    logic [31:0] status;
+    longint      start;
+
+    cycle_limit = 200_000;
+    write_ctrl(CTRL_INJECT | CTRL_DEC_EN | 32'h0000_0200);
+
+    // stall on the first byte
+    ready_mode = READY_LOW;
+    inject_clean_block("block 0", 4);
+    start = longint'(cycle);
+    while (dec_valid !== 1'b1) begin
+      @(posedge clk_core);
+      if (longint'(cycle) - start > 10_000) begin
+        fail("block 0 never presented a byte");
+        break;
+      end
+    end
+    wait_cycles(300);
+    reg_read(REG_STATUS, status);
+    if (status[9] !== 1'b1 || status[8] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h does not show a busy output and an idle decoder", status));
+
+    // second block waits, third is dropped
+    inject_clean_block("block 1", 4);
+    wait_cycles(2000);
+    reg_read(REG_STATUS, status);
+    if (status[5:4] == 2'b00 || status[7:6] == 2'b00 || status[8] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h does not show both halves taken and the decoder waiting", status));
+    inject_start();
+    reg_expect(REG_BLOCK_COUNT, 32'h0001_0000, 32'hFFFF_0000, "dropped count");
+    expected[1].status[10] = 1'b1;
+
+    // random ready, stall on last beats
+    ready_mode    = READY_RANDOM;
+    ready_percent = 30;
+    last_stall    = 60;
+    wait_blocks(2, 60_000, "blocks 0 and 1");
+
+    // block after the drop
+    ready_percent = 85;
+    write_ctrl(CTRL_INJECT | CTRL_DEC_EN | 32'h0000_0100);
+    inject_clean_block("block 2", 4);
+    wait_blocks(3, 20_000, "block 2");
+    wait_idle("block 2");
+    reg_expect(REG_BLOCK_COUNT, 32'h0001_0003, 32'hFFFF_FFFF, "BLOCK_COUNT");
+    ready_mode = READY_HIGH;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    logic inverted;
+
+    cycle_limit = 460_000;
+
+    // Acquisition runs at a sample per cycle to save time. The blocks come
+    // at the nominal rate, which the latency figure and the power activity need.
+    start_transmitter(40.0, 20.0, frequency_word(5.0e3), 25.0, 1, 0);
+    reg_write(REG_CARR_FREQ, frequency_word(5.0e3));
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | CTRL_AGC_EN | 32'h0000_0C00);
+    wait_lock(20_000, inverted);
+    if (inverted)
+      fail("carrier locked inverted although it arrives at 25 degrees");
+    transmitter.sample_interval = 4;
+
+    send_block("workload block 0", inverted);
+    send_block("workload block 1", inverted);
+    hold_lock_until_sent();
+    check_tracking(frequency_word(5.0e3));
+    wait_blocks(2, 40_000, "workload");
+    wait_idle("workload");
+    check_estimate_plausible("workload");
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0002, 32'hFFFF_FFFF, "BLOCK_COUNT");
+
+    $display("FIGURE decode_latency_cycles %0d", latency_max);
+    if (latency_max > 14_000)
+      fail($sformatf("decode latency %0d cycles exceeds 14,000", latency_max));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // acquisition
+  // --------------------------------------------------------------------------
+
+  task automatic run_acquisition();
+    logic        inverted;
+    logic [31:0] carrier;
+
+    cycle_limit = 150_000;
+    carrier     = frequency_word(-17.0e3);
+
+    // other start states and marker
+    transmitter.init_first       = 10'h003;
+    transmitter.init_second      = 10'h006;
+    transmitter.marker           = 32'h0B8E_D3A5;
+    transmitter.marker_threshold = 28;
+    marker_value                 = 32'h0B8E_D3A5;
+    reg_write(REG_CODE_INIT, 32'h0006_0003);
+    reg_write(REG_MARKER, 32'h0B8E_D3A5);
+    reg_write(REG_SYM_CFG, 32'h0000_1C03);
+    reg_write(REG_ACQ_CFG, 32'h0704_0300);
+    start_transmitter(40.0, 24.0, carrier, real'(stimulus.range(0, 359)), 1, 0);
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | CTRL_AGC_EN | 32'h0000_0600);
+    wait_lock(20_000, inverted);
+    send_block("block after acquisition", inverted);
+    hold_lock_until_sent();
+
+    check_tracking(carrier);
+
+    wait_blocks(1, 40_000, "acquisition");
+    wait_idle("acquisition");
+    check_estimate_plausible("acquisition");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ambiguity
+  // --------------------------------------------------------------------------
+
+  task automatic run_ambiguity();
+    logic inverted;
+
+    cycle_limit = 150_000;
+    start_transmitter(40.0, 20.0, 32'h0, 200.0, 1, 0);
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | 32'h0000_0600);
+    wait_lock(20_000, inverted);
+    if (!inverted)
+      fail("carrier locked upright although it arrives at 200 degrees");
+
+    send_block("inverted block", 1'b1);
+    hold_lock_until_sent();
+    wait_blocks(1, 40_000, "ambiguity");
+    wait_idle("ambiguity");
+    check_estimate_plausible("ambiguity");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // symbols
+  // --------------------------------------------------------------------------
+
+  task automatic run_symbols();
+    logic        inverted;
+    logic        found;
+    logic [31:0] status;
+    block_bits_t data;
+
+    cycle_limit = 260_000;
+
+    // 15-chip code, M = 2
+    transmitter.degree         = 4;
+    transmitter.taps_first     = 10'h003;
+    transmitter.taps_second    = 10'h009;
+    transmitter.symbol_periods = 2;
+    reg_write(REG_CODE_CFG, 32'h0000_0014);
+    reg_write(REG_CODE_TAPS, 32'h0009_0003);
+    start_transmitter(48.0, 20.0, frequency_word(2.0e3), 30.0, 1, 0);
+    reg_write(REG_CARR_FREQ, frequency_word(2.0e3));
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | CTRL_AGC_EN | 32'h0000_0400);
+    wait_lock(30_000, inverted);
+
+    // The symbol phase of the design is not known, so a block whose marker
+    // is missed is cut short and sent again one code period later.
+    found = 1'b0;
+    for (int attempt = 0; attempt < 3 && !found; attempt++) begin
+      data = stimulus.block();
+      transmitter.send_block(next_tag, data, marker_value);
+      wait_symbols(32 + 64);
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_RECEIVING] === 1'b1) begin
+        found = 1'b1;
+        expect_block(data, next_status(inverted, 1'b0, 1'b0), next_tag, "block at two periods per symbol");
+      end else begin
+        note($sformatf("marker missed at symbol phase %0d", attempt));
+        transmitter.flush();
+        transmitter.skip_period();
+      end
+      next_tag = next_tag + 1;
+    end
+    if (!found) begin
+      fail("no marker found at either symbol phase");
+      return;
+    end
+
+    hold_lock_until_sent();
+    check_tracking(frequency_word(2.0e3));
+    wait_blocks(1, 30_000, "symbols");
+    wait_idle("symbols");
+    check_estimate_plausible("symbols");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // restart
+  // --------------------------------------------------------------------------
+
+  task automatic wait_lock_drop(input int timeout, input string what);
+    int waited;
+
+    waited = 0;
+    while (sts_code_lock !== 1'b0) begin
+      @(posedge clk_core);
+      waited = waited + 1;
+      if (waited > timeout) begin
+        fail($sformatf("code lock still set %0d cycles after %s", timeout, what));
+        return;
+      end
+    end
+    note($sformatf("code lock fell %0d cycles after %s", waited, what));
+  endtask
+
+  task automatic run_restart();
+    logic        inverted;
+    logic [31:0] status;
+    block_bits_t data;
+
+    cycle_limit = 200_000;
+    start_transmitter(40.0, 20.0, 32'h0, 25.0, 1, 0);
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | 32'h0000_0300);
+    wait_lock(20_000, inverted);
+
+    // ACQ_RESTART
+    reg_write(REG_CTRL, ctrl_value | CTRL_ACQ_RESTART);
+    wait_lock_drop(2_000, "ACQ_RESTART");
+    reg_expect(REG_CTRL, ctrl_value, 32'hFFFF_FFFF, "CTRL after ACQ_RESTART");
+    wait_lock(20_000, inverted);
+
+    // RX_EN cleared in a block
+    data = stimulus.block();
+    transmitter.send_block(next_tag, data, marker_value);
+    next_tag = next_tag + 1;
+    wait_symbols(32 + 600);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_RECEIVING] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h does not show a block being received", status));
+    write_ctrl(CTRL_DEC_EN | CTRL_EST_EN | 32'h0000_0300);
+    transmitter.flush();
+    wait_cycles(200);
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_0FF0, "STATUS after RX_EN cleared in a block");
+    reg_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT after an abandoned block");
+
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | 32'h0000_0300);
+    wait_lock(20_000, inverted);
+    send_block("block after RX_EN", inverted);
+    hold_lock_until_sent();
+    wait_blocks(1, 20_000, "block after RX_EN");
+
+    // loss of signal
+    transmitter.amplitude = 0.0;
+    wait_lock_drop(3_000, "loss of signal");
+    transmitter.amplitude = 40.0;
+    wait_lock(20_000, inverted);
+
+    // new code while receiving
+    transmitter.init_first  = 10'h005;
+    transmitter.init_second = 10'h002;
+    reg_write(REG_CODE_INIT, 32'h0002_0005);
+    wait_lock_drop(2_000, "CODE_INIT");
+    wait_lock(20_000, inverted);
+    send_block("block with a new code", inverted);
+    hold_lock_until_sent();
+    wait_blocks(2, 20_000, "block with a new code");
+    wait_idle("block with a new code");
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0002, 32'hFFFF_FFFF, "BLOCK_COUNT");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_core
+  // --------------------------------------------------------------------------
+
+  // rst_n during an access phase
+  task automatic core_reset_in_flight(input real delay_ns);
+    logic [31:0] data;
+    logic        error;
+    logic        timed_out;
+
+    fork
+      apb.transfer(1'b1, REG_CODE_FREQ, 32'h7FFF_0000, data, error, timed_out);
+      begin
+        wait (apb.access === 1'b1);
+        @(posedge pclk);
+        #(delay_ns);
+        rst_n = 1'b0;
+        core_reset_asserted();
+        transmitter.flush();
+      end
+    join
+    if (timed_out)
+      fail("write caught by rst_n got no pready");
+    else if (error !== 1'b1)
+      fail($sformatf("write caught by rst_n %0.1f ns into its access phase completed without pslverr", delay_ns));
+  endtask
+
+  // Release with writes from the first pclk cycle
+  task automatic core_release_with_access(output int success);
+    logic [31:0] data;
+    logic        error;
+
+    @(negedge clk_core);
+    #2.9;
+    rst_n   = 1'b1;
+    success = 0;
+    for (int attempt = 1; attempt <= 6; attempt++) begin
+      apb_access(1'b1, REG_EST_CFG, 32'(8'h20 + attempt), data, error);
+      if (error === 1'b0) begin
+        success = attempt;
+        break;
+      end
+    end
+    if (success == 0)
+      fail("no write succeeded in six attempts after rst_n rose");
+    else
+      note($sformatf("first write after rst_n rose succeeded at attempt %0d", success));
+  endtask
+
+  task automatic run_reset_core();
+    logic        inverted;
+    int          success;
+    int          baseline;
+    logic [31:0] data;
+    logic        error;
+
+    cycle_limit = 300_000;
+    start_transmitter(40.0, 20.0, 32'h0, 25.0, 2, 1);
+
+    // injected block, front end acquiring
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | CTRL_INJECT | 32'h0000_0400);
+    inject_clean_block("injected block", 4);
+    wait_blocks(1, 20_000, "injected block");
+    wait_idle("injected block");
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0001, 32'hFFFF_FFFF, "BLOCK_COUNT before reset");
+
+    // second block decoding, three writes
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | CTRL_INJECT | 32'h0000_0C00);
+    inject_clean_block("injected block lost in reset", 4);
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | 32'h0000_0C00);
+    reg_write(REG_EST_CFG, 32'h0000_002A);
+    reg_write(REG_ACQ_STEP, 32'h0012_3456);
+
+    // received block in progress
+    wait_lock(30_000, inverted);
+    send_block("received block lost in reset", inverted);
+    wait_symbols(32 + 150);
+
+    // rst_n with a write in flight
+    reg_read(REG_STATUS, data);
+    if (data[STATUS_RECEIVING] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h does not show a block being received before the reset", data));
+    note($sformatf("STATUS 0x%08h before rst_n", data));
+    core_reset_in_flight(2.0);
+    reg_expect_error(1'b0, REG_ID, 32'h0);
+    if (apb.last_wait > 8)
+      fail($sformatf("read during core reset took %0d access cycles", apb.last_wait));
+    reg_expect_error(1'b1, REG_CTRL, 32'h0000_0F03);
+    wait_cycles(60);
+
+    // release and first accesses
+    core_release_with_access(success);
+    check_registers("after core reset", 14, 32'(8'h20 + success), 1'b1);
+    wait_cycles(100);
+    reg_expect(REG_EST_CFG, 32'(8'h20 + success), 32'hFFFF_FFFF, "EST_CFG stays as written");
+
+    // rst_n after the write is served
+    core_reset_in_flight(45.0);
+    wait_cycles(30);
+    @(negedge clk_core);
+    #4.1;
+    rst_n = 1'b1;
+    wait_cycles(40);
+    check_registers("after the second core reset", -1, 32'h0, 1'b1);
+
+    // reception again
+    baseline = blocks_done;
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | 32'h0000_0400);
+    wait_lock(30_000, inverted);
+    send_block("received block after reset", inverted);
+    hold_lock_until_sent();
+    wait_blocks(baseline + 1, 40_000, "block after reset");
+    wait_idle("block after reset");
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0001, 32'hFFFF_FFFF, "BLOCK_COUNT after reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_apb
+  // --------------------------------------------------------------------------
+
+  // presetn pulse
+  task automatic apb_reset_pulse(input logic in_flight, input logic with_setup);
+    logic [31:0] value_before;
+    logic [31:0] data;
+    logic [31:0] value_after;
+    logic        error;
+    logic        timed_out;
+    int          ready_count;
+
+    reg_read(REG_EST_CFG, value_before);
+    if (in_flight) begin
+      fork
+        apb.transfer(1'b1, REG_EST_CFG, 32'h0000_002B, data, error, timed_out);
+        begin
+          wait (apb.access === 1'b1);
+          @(posedge pclk);
+          #2.0;
+          presetn           = 1'b0;
+          apb.abort_request = 1'b1;
+        end
+      join
+    end else begin
+      @(negedge pclk);
+      #3.0;
+      presetn = 1'b0;
+    end
+
+    apb.hold_access(1'b1, REG_EST_CFG, 32'h0000_003C, 6, ready_count);
+    if (ready_count != 0)
+      fail("an access was served while presetn was asserted");
+    repeat (3) @(posedge pclk);
+
+    @(posedge pclk);
+    fork
+      begin
+        if (with_setup)
+          apb.transfer(1'b0, REG_ID, 32'h0, data, error, timed_out);
+        else
+          apb.transfer_without_setup(1'b0, REG_ID, 32'h0, data, error, timed_out);
+      end
+      begin
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    if (timed_out)
+      fail("access in the first pclk cycle after presetn rose got no pready");
+    else if (error !== 1'b0 || data !== ID_VALUE)
+      fail($sformatf("access in the first pclk cycle after presetn rose: data 0x%08h pslverr %0b", data, error));
+    else
+      note($sformatf("access at presetn release done in %0d access cycles", apb.last_wait));
+
+    reg_read(REG_EST_CFG, value_after);
+    if (value_after !== value_before && !(in_flight && value_after === 32'h0000_002B))
+      fail($sformatf("EST_CFG 0x%08h after presetn, was 0x%08h", value_after, value_before));
+    wait_cycles(200);
+    reg_expect(REG_EST_CFG, value_after, 32'hFFFF_FFFF, "EST_CFG some time after presetn");
+    if (value_after !== value_before)
+      reg_write(REG_EST_CFG, value_before);
+  endtask
+
+  task automatic run_reset_apb();
+    logic        inverted;
+    logic [31:0] carrier;
+    logic [31:0] status;
+
+    cycle_limit = 200_000;
+    carrier     = frequency_word(3.0e3);
+    start_transmitter(40.0, 20.0, carrier, 25.0, 2, 1);
+
+    // harmless non-reset configuration
+    reg_write(REG_CARR_FREQ, carrier);
+    reg_write(REG_EST_CFG, 32'h0000_0012);
+    reg_write(REG_ACQ_STEP, 32'h0011_0000);
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | 32'h0000_0400);
+    wait_lock(30_000, inverted);
+
+    // presetn while receiving, then decoding
+    send_block("block across presetn", inverted);
+    fork
+      hold_lock_until_sent();
+    join_none
+    wait_symbols(32 + 1200);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_RECEIVING] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h does not show a block being received", status));
+    apb_reset_pulse(1'b1, 1'b1);
+    while (transmitter.queued() > 0)
+      @(posedge clk_core);
+    wait_cycles(400);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_DECODER_BUSY] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h does not show the decoder busy", status));
+    apb_reset_pulse(1'b0, 1'b0);
+    wait_blocks(1, 40_000, "block across presetn");
+    wait_idle("block across presetn");
+
+    // configuration unchanged
+    reg_expect(REG_CTRL, ctrl_value, 32'hFFFF_FFFF, "CTRL after presetn");
+    reg_expect(REG_CARR_FREQ, carrier, 32'hFFFF_FFFF, "CARR_FREQ after presetn");
+    reg_expect(REG_EST_CFG, 32'h0000_0012, 32'hFFFF_FFFF, "EST_CFG after presetn");
+    reg_expect(REG_ACQ_STEP, 32'h0011_0000, 32'hFFFF_FFFF, "ACQ_STEP after presetn");
+    for (int index = 3; index < 15; index++)
+      if (index != 6 && index != 9 && index != 14)
+        reg_expect(12'(4 * index), register_reset(index), 32'hFFFF_FFFF, {"after presetn ", register_name(index)});
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0001, 32'hFFFF_FFFF, "BLOCK_COUNT after presetn");
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("cases=%s", case_folder));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%h", seed)) begin
+      stimulus = new(seed);
+      transmitter.seed(seed ^ 32'h5A5A_1234);
+    end
+
+    reset_all();
+    $display("NOTE   run %s, clk_core period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "registers":    run_registers();
+      "control":      run_control();
+      "inject":       run_inject();
+      "dr2":          run_dr2();
+      "backpressure": run_backpressure();
+      "workload":     run_workload();
+      "acquisition":  run_acquisition();
+      "ambiguity":    run_ambiguity();
+      "symbols":      run_symbols();
+      "restart":      run_restart();
+      "reset_core":   run_reset_core();
+      "reset_apb":    run_reset_apb();
+      default:        fail($sformatf("unknown run '%s'", test_name));
+    endcase
+
+    if (expected.size() != 0)
+      fail($sformatf("%0d expected blocks never came out", expected.size()));
+    if (transmitter.false_markers != 0)
+      fail($sformatf("stimulus held %0d false marker windows", transmitter.false_markers));
+    finish_run();
+  end
+
+endmodule
