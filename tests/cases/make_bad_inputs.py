@@ -28,7 +28,9 @@ def fresh():
 
 
 def macro(block, token):
-    return [inst for inst in block.getInsts() if inst.getMaster().isBlock() and token in inst.getName()][0]
+    inst = [inst for inst in block.getInsts() if inst.getMaster().isBlock() and token in inst.getName()][0]
+    inst.setPlacementStatus("PLACED")
+    return inst
 
 
 # ----------------------------------------------------------------------------
@@ -38,16 +40,21 @@ def moved_macro(block, dbu):
     inst = macro(block, "sym_lo_a")
     x, y = inst.getLocation()
     inst.setLocation(x, y - 60 * dbu)
+    inst.setPlacementStatus("FIRM")
 
 
 def rotated_macro(block, dbu):
-    macro(block, "ext_hi").setOrient("R0")
+    inst = macro(block, "ext_hi")
+    inst.setOrient("R0")
+    inst.setPlacementStatus("FIRM")
 
 
 def overlapping_macro(block, dbu):
     other = macro(block, "sym_lo_a")
     inst = macro(block, "ext_lo")
     inst.setLocation(*other.getLocation())
+    inst.setPlacementStatus("FIRM")
+    other.setPlacementStatus("FIRM")
 
 
 def pin_on_long_edge(block, dbu):
@@ -103,10 +110,5 @@ function = Path("constraints/func.sdc").read_text()
 (constraints / "unmatched.sdc").write_text(
     function + "\n# Deliberately names a port that the block does not have.\nset_false_path -from [get_ports no_such_port]\n")
 (constraints / "unconstrained.sdc").write_text(
-    re.sub(r"^create_clock -name pclk .*$", "# pclk left without a clock", function, flags=re.M)
-    .replace("set apb_clock  [at_mean_arrival pclk]", "set apb_clock [list -clock clk_core]")
-    .replace("-from [get_clocks pclk] -to [get_clocks clk_core]", "-from [get_clocks clk_core] -to [get_clocks clk_core]")
-    .replace("-from [get_clocks clk_core] -to [get_clocks pclk]", "-from [get_clocks clk_core] -to [get_clocks clk_core]")
-    .replace("set_clock_uncertainty -setup 1.5  [get_clocks pclk]\n", "")
-    .replace("set_clock_uncertainty -hold  0.05 [get_clocks pclk]\n", ""))
+    re.sub(r"^set_output_delay .*\$stream_outputs\n", "", function, flags=re.M))
 print(f"wrote settings and constraints under {out}")

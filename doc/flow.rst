@@ -1,0 +1,466 @@
+=====================================
+Cecina-TCR implementation flow
+=====================================
+
+1 Design of the flow
+====================
+
+The block is implemented flat as ``cecina_tcr`` on sky130_fd_sc_hd with six
+kit SRAM macros. The flow is a chain of stages under make. Yosys maps the RTL,
+OpenROAD runs each later stage in a session of its own, and Python scripts on
+OpenDB place the macros and pins, swap and stitch the scan flops and draw the
+ACS units into their guides. Every stage reads the database that the stage
+before it wrote and writes its own under ``build/flow/``.
+
+A stage runs again only when the content of its inputs changes. Each stage
+keeps a hash of its scripts, settings, constraints and the hash of the stage
+before it (``build/flow/STAGE.hash``). The hash file is rewritten only when its
+value changes, so make compares real changes and never file dates. OpenROAD
+runs on eight threads in every stage (``set_thread_count`` from
+``flow/settings.tcl``), so runs repeat.
+
+The stages and their make targets are listed below.
+
+======================  ==============================  =======================================
+Target                  Writes                          Steps
+======================  ==============================  =======================================
+``kit``                 ``kit/``                        run-time technology views
+``synth``               ``synth.v``                     Yosys at ss_100C_1v60, unit report
+``floorplan``           ``floorplan.odb``               outline, macros, pins, rows, taps, scan swap
+``pdn``                 ``pdn.odb``                     rails, straps, SRAM rings, grid check
+``global_place``        ``global_place.odb``            timing-driven placement, ACS guides, scan
+                                                        chains, fan-out trees, legalization
+``place``               ``place.odb`` and reports       electrical and setup repair, detailed placement
+``layout_png``          ``layout.png``                  picture of the placed block
+``ci-flow``             ``logs/ci_*.log``               the flow through global placement and its checks
+``cts`` ... ``finish``  (not yet written)               hooks that fail until their scripts exist
+``signoff``, ``early``  ``build/signoff/...``           the sign-off command on the configuration
+======================  ==============================  =======================================
+
+``make place`` builds everything up to the placed database. ``BUILD`` and
+``DESIGN_JSON`` select another build folder and file list. ``CELL_AREA_UM2``
+overrides the synthesized cell area that sizes the core, for trial runs on a
+partial netlist only.
+
+2 Technology set-up
+===================
+
+``flow/scripts/setup_kit.py`` writes the run-time views into ``build/flow/kit``
+from the installed kit. It only tightens or removes, so the kit's decks still
+apply to the layout.
+
+==========================================  ====================================  ==========================================
+View                                        Source                                Change
+==========================================  ====================================  ==========================================
+``sky130_fd_sc_hd.tlef``                    platform LEF that sign-off reads      via resistance per cut added from the
+                                                                                  nominal kit LEF (mcon 9.3, via 4.5, via2
+                                                                                  and via3 3.41, via4 0.38 ohm), li1 sheet
+                                                                                  resistance raised from 12.2 to 12.8 ohm
+``sky130_sram_*.lef``                       kit SRAM LEF                          ``ANTENNAGATEAREA 0.06`` on every input
+                                                                                  pin, LEF version 5.7
+``sky130_sram_*.lib``, ``*_fast.lib``       kit SRAM Liberty (TT, 1.8 V, 25 C)    0.04 ns ``max_transition`` removed from
+                                                                                  ``addr0``, ``addr1`` and ``wmask0``
+``lifted_pins.txt``                         (written)                             the pins whose limit was removed
+==========================================  ====================================  ==========================================
+
+The technology LEF keeps every layer, so met5 remains available to the power
+grid. Signal and clock routing is restricted to met4 and below by
+``set_routing_layers`` in each stage instead, because a LEF without met5 would
+stop the grid's straps.
+
+The SRAMs' 0.04 ns input limit stops ``repair_design`` at the slow corner.
+Without it these pins fall back to the library's default limit of 0.5 ns, and
+sign-off holds them to the SDC's limit of 0.75 ns. The floorplan stage writes
+``build/flow/macro_pins.toml``, which names each instance's lifted pins for the
+sign-off configuration's ``[[timing.macro_pin]]``.
+
+The kit has typical views of the SRAMs only. No slow or fast views are derived,
+because no characterization data exists to scale them from, and sign-off times
+the typical view with a 10% derate at every corner. The flow reads that same
+view at both corners with the same derate (``constraints/common.sdc``). The
+fast-corner copy differs only in its library name, because OpenSTA reads a
+library name once. Every SRAM figure in the reports therefore rests on the
+typical view and is an estimate.
+
+3 Cell lists
+============
+
+The cell lists are plain files in ``flow/cells``, one cell or pattern per line
+with its reason.
+
+==========================  ==============================================================
+File                        Contents
+==========================  ==============================================================
+``dont_use.txt``            probe, low-power and tri-state cells, the kit's DRC exclusions
+                            (the ``_0`` sizes, ``buf_16``, ``fa_4``, ``mux4_4``, ``xor3``,
+                            ``xnor3``, ``clkdlybuf4s15_1``, ``clkdlybuf4s18_1``), enable flops
+                            and flops with both set and reset
+``synth_dont_use.txt``      scan flops, clock gates, clock and delay cells, latches, full and
+                            half adders, kept out of synthesis only
+``clock.txt``               ``clkbuf_16``, ``clkbuf_8``, ``clkbuf_4``, ``clkbuf_2``,
+                            ``clkinv_8``, ``clkinv_4``
+``hold.txt``                ``dlygate4sd1_1`` to ``dlygate4sd3_1``, ``clkdlybuf4s25_1``,
+                            ``clkdlybuf4s50_1``, ``buf_1``
+``tap.txt``                 ``tapvpwrvgnd_1`` at 14 um
+``fill.txt``                ``decap_12`` to ``decap_3``, then ``fill_8`` to ``fill_1``
+``scan.txt``                each flop and its scan twin
+==========================  ==============================================================
+
+Enable flops are excluded because their scan twin (``sedfxtp``) costs about
+0.39 ns at the slow corner against 0.18 ns for a plain scan flop. Full adders
+are excluded from synthesis because one takes about 1.2 ns at the slow corner.
+
+4 Per-layer RC
+==============
+
+``flow/rc/layer_rc.tcl`` sets the wire RC that placement and repair use until
+the table fitted against OpenRCX replaces it. Each layer is modelled as a
+minimum-width wire with a neighbour on each side one free track away, between
+the layers below and above it. Capacitance per micron is twice the coupling
+plus the ground term of the kit's OpenRCX rules at that spacing, and resistance
+is the rules' ``RESOVER`` value. The slow corner takes the ``max`` rules and the
+fast corner the ``min`` rules, as sign-off does. The values are listed below.
+
+======  =========================  ============  ==============  ==============  ==============
+Layer   Rules table                Spacing (um)  C max (fF/um)   C min (fF/um)   R max (ohm/um)
+======  =========================  ============  ==============  ==============  ==============
+li1     Metal 1 UNDER 2            0.765         0.0903          0.0756          91.0
+met1    Metal 2 OVER 1 UNDER 3     0.56          0.1432          0.1138          1.665
+met2    Metal 3 OVER 2 UNDER 4     0.84          0.1166          0.0914          1.665
+met3    Metal 4 OVER 3 UNDER 5     1.05          0.1640          0.1272          0.232
+met4    Metal 5 OVER 4             1.5           0.1303          0.1050          0.232
+======  =========================  ============  ==============  ==============  ==============
+
+Vias use the kit's nominal resistance per cut, the values that the IR check
+uses. Before routing, signal wires are estimated on the average of met2 and
+met3 and clock wires on met3 and met4.
+
+5 Stage margins
+===============
+
+A stage margin is the amount by which a stage's setup slack may be better than
+the sign-off slack at the same endpoint. The slack at a stage, less its margin,
+must never be better than the sign-off slack. The margins are set in
+``flow/margins.tcl`` and used as ``repair_timing -setup_margin`` at that stage.
+
+=================  ==========  =========================================================
+Stage              Margin      Optimism covered
+=================  ==========  =========================================================
+placement          0.45 ns     skew 0.15, wire detours 0.20, legalization and repair 0.10
+after CTS          0.25 ns     wire detours 0.20, legalization of tree buffers 0.05
+global route       0.10 ns     detailed-route detours, vias and coupling against global route
+hold (every one)   0.05 ns     fast-corner extraction against the estimate
+=================  ==========  =========================================================
+
+At placement the clocks are ideal. The setup uncertainty of 0.37 ns stands for
+jitter and the tree's global skew, but a launch and capture pair on a short
+path can still see up to about 0.15 ns of local skew against it once the tree
+is built. The ACS loop is about 10 ns of logic whose wires are short inside its
+guide, and Steiner estimates on such nets run about 10 to 20% below routed
+length, which is about 0.2 ns of the loop. Legalization and the repair that
+follows it move cells by a few microns and cost about 0.1 ns more. After CTS
+the skew is real and only the wire estimate and the tree buffers' legalization
+remain. At global route the parasitics come from the routing guides, and only
+the detailed router's detours and via counts are left.
+
+The SRAM arcs are timed from the same typical view with the same 10% derate in
+the flow as in sign-off, so no part of any margin covers the SRAM model. The
+margins assume that the typical view with that derate bounds the SRAM at the
+slow corner. If it does not, every SRAM path's slack is optimistic by the
+difference at every stage and at sign-off alike.
+
+The margins are fixed before the run that measures them. That run compares the
+slack at each stage with the sign-off slack at the endpoints of the 500 worst
+setup paths.
+
+6 Constraints
+=============
+
+Constraints are written by mode and arranged by clock and interface. Both modes
+source ``constraints/common.sdc`` for the port lists, drivers, loads, derates and
+resets, and take their port budgets from ``at_mean_arrival`` after the clocks,
+case analysis and loads are set.
+
+=========================  ==============  ===========================================================
+File                       Mode            Contents
+=========================  ==============  ===========================================================
+``func.sdc``               ``func``        ``clk_core`` 12.218 ns, ``pclk`` 50 ns, ``test_mode`` 0,
+                                           ``scan_en`` 0, crossings, port budgets
+``scan_shift.sdc``         ``scan_shift``  ``clk_core`` 50 ns, ``test_mode`` 1, ``scan_en`` 1, 20 ns
+                                           on every port
+``flow.sdc``               (flow only)     ``func.sdc`` with both test controls free, for repair
+``common.sdc``             both            drive ``buf_4``, load 10 fF, max transition 0.75 ns,
+                                           derates, resets
+=========================  ==============  ===========================================================
+
+The clocks are listed below.
+
+============  ==========  ==================  ================  ==========================
+Clock         Period      Setup uncertainty   Hold uncertainty  Mode
+============  ==========  ==================  ================  ==========================
+clk_core      12.218 ns   0.37 ns             0.05 ns           func
+pclk          50 ns       1.5 ns              0.05 ns           func
+clk_core      50 ns       0.37 ns             0.05 ns           scan_shift
+============  ==========  ==================  ================  ==========================
+
+The port budgets count from the mean clock arrival, with a minimum of 0 ns on
+every port.
+
+===============================================  ============  ===========  ============
+Ports                                            Clock         Input (ns)   Output (ns)
+===============================================  ============  ===========  ============
+``smp_valid``, ``smp_i``, ``smp_q``              clk_core      4.9
+``dec_ready``                                    clk_core      5.5
+``dec_*`` outputs, ``sts_*``                     clk_core                   5.5
+``paddr``, ``psel``, ``penable``, ``pwrite``,    pclk          27.5
+``pwdata``
+``prdata``, ``pready``, ``pslverr``              pclk                       27.5
+``scan_in``, ``scan_out`` (func)                 clk_core      4.887        4.887
+every data port (scan_shift)                     clk_core      20.0         20.0
+===============================================  ============  ===========  ============
+
+In ``func`` the scan pins keep the shift budget's share of the period (20 of
+50 ns), because the scan flops' SCD check is timed in every mode.
+
+Cell and net delays are derated by 5% early and late, and the SRAM cells by 10%
+because they have a typical view only. The crossings between ``pclk`` and
+``clk_core`` are bounded by ``set_max_delay -ignore_clock_latency`` of 10 ns in
+each direction with ``set_false_path -hold``. ``rst_n`` and ``presetn`` are
+asserted asynchronously and released through synchronizers, so they get the same
+10 ns bound and no hold check. No clock groups and no full false paths are used
+in a sign-off mode.
+
+In ``func`` the APB registers are clocked through the clock multiplexer, which
+case analysis holds on ``pclk``. OpenSTA's multiple-clock check ignores case
+analysis, so ``pclk`` is restated at the multiplexer output as the generated
+clock ``pclk_mux``, which the APB budgets and the crossings name. The resets
+carry an input delay of 0 ns beside their bound, only so that ``check_setup``
+does not report them.
+
+``flow.sdc`` leaves ``test_mode`` and ``scan_en`` free, so the shift paths are
+timed at the functional period and get hold repair. The two controls get a
+30 ns bound there (the shift period less its 20 ns outside), because they change
+only between shift and capture and ``scan_shift.sdc`` times them at 50 ns. With
+``test_mode`` free, ``clk_core`` also reaches the APB registers through the clock
+multiplexer, so that file alone cuts the APB pins' paths to and from
+``clk_core``. Sign-off reads ``func.sdc`` and
+``scan_shift.sdc`` only.
+
+7 Synthesis
+===========
+
+``flow/scripts/synth.tcl`` reads the file list, include folders and defines of
+``design.json`` with ``read_slang --keep-hierarchy``, with the kit cells and both
+SRAMs as black boxes from their Liberty. Assertions are ignored, and the ``VERBOSE`` parameter
+that the SRAM wrappers pass to the kit's simulation model is accepted without a
+matching parameter on the black box. Adders are built as Kogge-Stone prefix
+trees. Registers are split per bit and renamed after their outputs before
+``dfflibmap``.
+
+ABC maps against ss_100C_1v60 with both don't-use lists in two passes. The
+modules of the ACS recursion (``synth_speed_modules`` in ``flow/settings.tcl``:
+``acs``, ``max_star``, ``state_metric_unit``) are mapped first by
+``flow/scripts/abc_delay.script``, the classic delay mapper with sizing against
+a ``buf_1`` driver and a 5 fF load. Everything else is mapped by ABC's default
+script with a 12,218 ps delay target. The split is needed because ABC's default
+delay mapping turns the prefix adders back into ``maj3`` ripple chains, which
+its own delay model judges fast enough. On a test netlist of 32 ACS units this
+took the loop from 15.8 ns to 6.2 ns before placement, for 1.5 times the area
+of those units. Gates get public names before flattening, so every cell keeps
+its instance path and the floorplan finds units by name.
+
+The hierarchy is kept up to the per-unit report (``synth_units.rpt``, cells,
+area and flops per unit) and then flattened. ``stat -top`` fails on the macro
+wrappers in this Yosys, so the report adds the per-module figures itself.
+``--keep-hierarchy`` is marked experimental in ``read_slang``. If it fails on the
+RTL, ``--best-effort-hierarchy`` is the fallback.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+``flow/scripts/floorplan.py`` sizes the core from the synthesized netlist, with
+each flop counted at its scan twin's area. Taps take a share t = 0.46 / 28 =
+1.64% of the row area. With macro area M, cell area C and utilization u = 46%,
+the core area is
+
+    A = (M (1 - t) + C) / (u - t)
+
+and the core is sqrt(A / 4) high and four times as wide, on the row and site
+grid. With the six macros (M = 1.545 mm2) and the specification's estimate of
+0.60 mm2 of cells, the core is 4,370 by 1,093 um, against 4,320 by 1,080 um
+before taps were counted. The die adds 10 um on every side for the pins.
+
+8.2 Regions and macros
+----------------------
+
+The regions follow the data from west to east. The logic widths keep the ratio
+of the specification's floorplan (front end 1,100, decoder core 1,300 and output
+373 um at a 4,320 um core), scaled to the core that the area gives. Each symbol
+macro column has a 30 um keep-out on both sides, in which the rows are cut. The
+regions are listed below.
+
+=================  ==========================  ===================================
+Region             Width                       Contents
+=================  ==========================  ===================================
+front end          1,100 / 2,773 of the logic  sample input to symbol accumulation
+symbol buffer A    683.1 + 2 x 30 um           ``sym_lo_a`` (N), ``sym_hi_a`` (FS)
+decoder core       1,300 / 2,773 + 2 x 30 um   ``ext_lo`` (N), ``ext_hi`` (FS) at its middle
+symbol buffer B    683.1 + 2 x 30 um           ``sym_lo_b`` (FN), ``sym_hi_b`` (S)
+output and APB     373 / 2,773 of the logic    output stage, APB bridge
+=================  ==========================  ===================================
+
+The macros are found by master and by the name of their wrapper instance. Each
+sits 30 um from its long core edge, so the strip between macro and edge holds rows with
+taps for the port 1 data. The top edge of every macro is then moved towards
+the channel onto 0.8 um above a multiple of 6.9 um, where SRAM pins were seen
+to route, so the edge distance is 30 to 36.9 um. The channels follow from the
+core height h as h - 60 - 2 x 416.54 um for the symbol pairs and
+h - 60 - 2 x 446.46 um for the extrinsic pair, less the grid step, which is 187
+and 127 um at a 1,080 um core. Soft blockages cover the two symbol channels,
+which carry the clock trunk, the register bus and the writer's path to block B.
+
+8.3 Pins
+--------
+
+Signal pins are placed on met3 on the short edges only. The west edge holds
+``clk_core``, ``rst_n``, ``test_mode``, ``scan_en``, ``smp_*`` and ``scan_in``, and
+the east edge holds ``dec_*``, ``sts_*``, ``pclk``, ``presetn``, the APB pins and
+``scan_out``. ``scan_in[i]`` and ``scan_out[i]`` sit at the middle of the i-th of
+eight bands of the core height, and the other pins of an edge form one block at
+its middle, 2.72 um apart.
+
+8.4 ACS guides
+--------------
+
+Each recursion's eight ACS units get one guide, four in all. The guide is a
+square sized from the units' synthesized area at 60% density. The alpha guides
+sit west and the beta guides east of the extrinsic macros, engine 0 in the
+north half and engine 1 in the south half. The units are found by the patterns
+in ``acs_groups`` of ``flow/settings.tcl``.
+
+Global placement diverges with regions in the database (GPL-0305, each region
+reported at negative utilization), so the guides are kept in
+``acs_guides.txt``. After global placement ``guides.py`` creates an inclusive
+region for each, scales its units' placed positions into the box and adds them
+to the region's group, which detailed placement keeps them in.
+
+9 Power grid
+============
+
+The grid is built by ``flow/scripts/pdn.tcl`` and is listed below.
+
+========  ==============================  ======================  ==============
+Layer     Shape                           Width and pitch (um)    Connects
+========  ==============================  ======================  ==============
+met1      rails on every row              0.48                    cells
+met4      vertical straps between macros  1.6 at 56.0             met1, met5
+met5      horizontal straps, whole die    3.2 at 54.4             met4, SRAM rings
+========  ==============================  ======================  ==============
+
+The met5 straps stand for the chip grid and carry the block's ``VPWR`` and
+``VGND`` pins. The SRAMs' ``vccd1`` and ``vssd1`` connect to ``VPWR`` and ``VGND``,
+and their met4 rings join the met5 straps in a macro grid. The stage ends with
+``check_power_grid`` on both nets. Static drop (3% per rail, each SRAM at 4 mW)
+is measured by sign-off.
+
+10 Scan
+=======
+
+After the floorplan, ``scan_swap.py`` replaces every flop with its scan twin
+from ``flow/cells/scan.txt``, connects each SCE to ``scan_en`` and keeps the
+instance name. A flop without a twin stops the stage. After global placement,
+``scan_stitch.py`` splits the scan flops by height into eight bands of equal
+count, one for each ``scan_in`` pin in order of height, and walks each band from
+west to east in columns a quarter of the band high, up and down in turn. The
+chains are balanced to one flop. A chain whose last flop is a synchronizer's
+first stage (its D comes from a flop on another clock net or from a tie cell)
+ends on the nearest flop before it instead. The chains go to ``scan_chains.txt``
+and their summary to ``scan_chains.rpt``. No lockup latches are added, so a
+chain that crosses from ``clk_core`` into the APB domain relies on hold repair
+with ``flow.sdc``.
+
+11 Placement
+============
+
+Global placement is timing-driven at a target density of 0.62 with ``flow.sdc``.
+``conb_1`` gets one site of padding on each side to avoid npc.2. Nets with more
+than 100 loads are marked don't-touch during global placement, because the
+repair inside its timing-driven passes spent over 20 minutes on the 20,000
+scan enables alone, and those nets get their own trees afterwards. The guides
+and the chains follow.
+
+``repair_design`` strings a net of thousands of loads into one chain of
+repeaters, which put 60 buffers and about 30 ns between ``scan_en`` and its last
+scan flop on a 2,000-flop test netlist. ``fanout_tree.py`` therefore removes the
+buffers of the timing-driven passes and gives every non-clock net with more than
+100 loads (``scan_en``, the synchronized resets, wide enables) a tree of ``buf_8``
+by location, each buffer driving at most 24 loads at their centre. That netlist
+got ``scan_en`` to its flops in two levels. ``legalize.tcl`` then connects the
+supplies of the cells added so far and legalizes, so that the grid check in CI
+sees every cell on a row.
+
+``place.tcl`` runs ``repair_design`` with 10% slew and capacitance margins,
+detailed placement, ``repair_timing -setup`` with the placement margin, detailed
+placement again and ``check_placement``. Signals route on met1 to met4 and clocks
+on met3 to met4.
+
+The reports of the placed block are listed below.
+
+==========================  =================================================================
+Report                      Contents
+==========================  =================================================================
+``place_wns.rpt``           WNS and TNS at ss_100C_1v60 with ``func.sdc``, OCV and uncertainty
+``place_groups.rpt``        worst path of each group: ``acs_loop``, ``sram_read``, ``port_in``,
+                            ``port_out`` and the clocks
+``place_paths.rpt``         the same paths in full
+``place_density.rpt``       utilization, decoder core density map in 50 um bins, guide fill
+``place_electrical.rpt``    slew, capacitance and fanout violators
+``layout.png``              picture of the placed block
+==========================  =================================================================
+
+12 Checks in CI
+===============
+
+``make ci-flow`` runs the flow through global placement with the guides and the
+chains, then three checks on ``global_place.odb``. Each fails on its first
+fault, and a check that cannot run fails too.
+
+=====================================  ==============================================================
+Check                                  Fails on
+=====================================  ==============================================================
+``ci_check.tcl`` with ``func.sdc``     a constraint that matches nothing, any ``check_setup`` warning
+and with ``scan_shift.sdc``            (unconstrained endpoint, missing clock or delay), a macro that
+                                       is not fixed, not R0, MX, MY or R180, outside the core, off the
+                                       grid, over another macro or over a row, a supply pin off
+                                       ``VPWR`` or ``VGND``, a failed ``check_power_grid``
+``scripts/check_floorplan.py``         utilization outside 44 to 50%, a macro off its orientation,
+                                       edge distance (30 to 36.9 um), side keep-out or region order,
+                                       a channel below 170 um (symbol) or 110 um (extrinsic), a pin
+                                       off its edge, routing layers outside li1 to met4, a broken,
+                                       missing or unbalanced (over 10%) scan chain
+=====================================  ==============================================================
+
+``tests/check_cases.sh BUILD`` shows each check failing once. It writes broken
+copies of the placed block with ``tests/cases/make_bad_inputs.py`` (a macro moved
+into its channel, a macro turned, two macros overlapping, a pin on the long
+edge, a chain cut at its first flop, a cell's ``VPWR`` disconnected, met5 in the
+routing layers, an SDC naming a missing port, an SDC without ``pclk``) and expects
+the matching failure from each.
+
+13 Known limits
+===============
+
+The CTS, global-route, route and finish stages are hooks only. The fitted RC
+table and the margin run need the routed block. The SRAM timing rests on the
+typical view at every corner. The guides are applied after global placement,
+so the first global placement does not see them.
+
+Timing-driven global placement repairs the whole netlist in each of its two
+timing passes on one thread. It took 11 minutes on a 26,600-cell test netlist,
+and on the first full netlist (98,300 cells) its first pass had not finished
+after 17 minutes when the run was stopped. Setting ``place_timing_driven`` to 0
+in ``flow/settings.tcl`` skips those passes, and ``place.tcl`` still repairs
+timing.

@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# floorplan.py  Outline, macros, pins, rows, taps and ACS guides
+# ----------------------------------------------------------------------------
+import fnmatch
+import math
+import os
+import re
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from session import design, load, number, setting, tcl  # noqa: E402
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+block = load()
+tcl("repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO")
+tcl("repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI")
+
+# The tie cells land beside pins that have no place yet. Global placement
+# places them, and the grid check meanwhile sees no cell off its rails.
+for inst in block.getInsts():
+    if not inst.getMaster().isBlock() and inst.isPlaced():
+        inst.setPlacementStatus("NONE")
+
+db = block.getDb()
+dbu = block.getDbUnitsPerMicron()
+build_dir = os.environ["BUILD_DIR"]
+report = []
+
+
+def to_dbu(value):
+    return int(round(value * dbu))
+
+
+def to_um(value):
+    return value / dbu
+
+
+def snap(value, pitch, offset=0.0, mode="nearest"):
+    rounding = {"nearest": round, "down": math.floor, "up": math.ceil}[mode]
+    return round(rounding(round((value - offset) / pitch, 6)) * pitch + offset, 3)
+
+
+# ----------------------------------------------------------------------------
+# Area from the netlist, flops taken at their scan twin's size
+# ----------------------------------------------------------------------------
+masters = {master.getName(): master for lib in db.getLibs() for master in lib.getMasters()}
+scan_twin = dict(line.split()[:2] for line in open("flow/cells/scan.txt") if line.strip() and not line.startswith("#"))
+
+
+def master_area(master):
+    return to_um(master.getWidth()) * to_um(master.getHeight())
+
+
+cell_area = 0.0
+macro_area = 0.0
+macros = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        macro_area += master_area(master)
+        macros.append(inst)
+    else:
+        cell_area += master_area(masters[scan_twin.get(master.getName(), master.getName())])
+
+synthesized_area = cell_area
+if os.environ.get("CELL_AREA_UM2"):
+    cell_area = float(os.environ["CELL_AREA_UM2"])
+    report.append(f"cell area overridden to {cell_area:.0f} um2 (synthesized {synthesized_area:.0f} um2)")
+
+site = [site for lib in db.getLibs() for site in lib.getSites() if site.getName() == setting("site")][0]
+site_width = to_um(site.getWidth())
+row_height = to_um(site.getHeight())
+tap_master = masters[tcl("lindex [cell_list flow/cells/tap.txt] 0")]
+tap_distance = number("tap_distance")
+tap_share = to_um(tap_master.getWidth()) / (2 * tap_distance)
+
+utilization = number("utilization")
+aspect_ratio = number("aspect_ratio")
+core_area = (macro_area * (1 - tap_share) + cell_area) / (utilization - tap_share)
+core_height = snap(math.sqrt(core_area / aspect_ratio), row_height)
+core_width = snap(core_area / core_height, site_width)
+core_x = snap(number("die_margin"), site_width)
+core_y = snap(number("die_margin"), row_height)
+die_width = core_width + 2 * core_x
+die_height = core_height + 2 * core_y
+
+report.append(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, taps {100 * tap_share:.2f}% of rows")
+report.append(f"core {core_width:.2f} x {core_height:.2f} um ({core_area / 1e6:.3f} mm2 at {100 * utilization:.0f}%)")
+report.append(f"die  {die_width:.2f} x {die_height:.2f} um")
+
+tcl(f"initialize_floorplan -site {setting('site')} -die_area {{0 0 {die_width} {die_height}}} "
+    f"-core_area {{{core_x} {core_y} {core_x + core_width} {core_y + core_height}}}")
+tcl("source flow/scripts/tracks.tcl")
+
+# ----------------------------------------------------------------------------
+# Regions west to east
+# ----------------------------------------------------------------------------
+# The logic widths keep the ratio of 1,100 um front end, 1,300 um decoder core
+# and 373 um output at a 4,320 um core, scaled to the core that the area gives.
+halo = number("macro_side_halo")
+edge_distance = number("macro_edge_distance")
+
+
+def find_macro(token):
+    found = [inst for inst in macros if token in re.split(r"[./\\]+", inst.getName())]
+    if len(found) != 1:
+        sys.exit(f"floorplan: expected one macro named by {token}, found {[inst.getName() for inst in found]}")
+    return found[0]
+
+
+sym_lo_a, sym_hi_a = find_macro("sym_lo_a"), find_macro("sym_hi_a")
+sym_lo_b, sym_hi_b = find_macro("sym_lo_b"), find_macro("sym_hi_b")
+ext_lo, ext_hi = find_macro("ext_lo"), find_macro("ext_hi")
+sym_width = to_um(sym_lo_a.getMaster().getWidth())
+ext_width = to_um(ext_lo.getMaster().getWidth())
+
+logic_width = core_width - 2 * sym_width - 6 * halo
+weights = {"front_end": 1100.0, "decoder_core": 1300.0, "output_apb": 373.0}
+front_width = snap(logic_width * weights["front_end"] / sum(weights.values()), site_width)
+decoder_width = snap(logic_width * weights["decoder_core"] / sum(weights.values()), site_width)
+output_width = logic_width - front_width - decoder_width
+if decoder_width < ext_width + 2 * halo:
+    sys.exit(f"floorplan: decoder core {decoder_width:.0f} um cannot hold the extrinsic macros")
+
+regions = []
+x = 0.0
+for name, width in (("front_end", front_width), ("symbol_buffer_a", sym_width + 2 * halo),
+                    ("decoder_core", decoder_width + 2 * halo), ("symbol_buffer_b", sym_width + 2 * halo),
+                    ("output_apb", output_width)):
+    regions.append((name, x, x + width))
+    x += width
+region_x = {name: (low, high) for name, low, high in regions}
+report.append("regions from the core's west edge (um):")
+report += [f"  {name:16s} {low:9.1f} {high:9.1f}" for name, low, high in regions]
+
+# ----------------------------------------------------------------------------
+# Macros flush with the long edges, port 0 towards the channel
+# ----------------------------------------------------------------------------
+grid_pitch, grid_offset = (float(value) for value in setting("sram_grid").split())
+core_top = core_y + core_height
+
+
+def place_macro(inst, x_core, side, orient):
+    height = to_um(inst.getMaster().getHeight())
+    x_die = snap(core_x + x_core, site_width, core_x)
+    if side == "north":
+        top = snap(core_top - edge_distance, grid_pitch, grid_offset, "down")
+    else:
+        top = snap(core_y + edge_distance + height, grid_pitch, grid_offset, "up")
+    inst.setOrient(orient)
+    inst.setLocation(to_dbu(x_die), to_dbu(top - height))
+    inst.setPlacementStatus("FIRM")
+    box = inst.getBBox()
+    report.append(f"  {inst.getName():40s} {orient:5s} x {to_um(box.xMin()):9.2f} y {to_um(box.yMin()):8.2f}"
+                  f" to {to_um(box.yMax()):8.2f}")
+    return box
+
+
+report.append("macros (die coordinates, um):")
+sym_a_x = region_x["symbol_buffer_a"][0] + halo
+sym_b_x = region_x["symbol_buffer_b"][0] + halo
+decoder_low, decoder_high = region_x["decoder_core"]
+ext_x = (decoder_low + decoder_high - ext_width) / 2
+boxes = {
+    "sym_lo_a": place_macro(sym_lo_a, sym_a_x, "north", "R0"),
+    "sym_hi_a": place_macro(sym_hi_a, sym_a_x, "south", "MX"),
+    "ext_lo": place_macro(ext_lo, ext_x, "north", "R0"),
+    "ext_hi": place_macro(ext_hi, ext_x, "south", "MX"),
+    "sym_lo_b": place_macro(sym_lo_b, sym_b_x, "north", "MY"),
+    "sym_hi_b": place_macro(sym_hi_b, sym_b_x, "south", "R180"),
+}
+channels = {}
+if core_height < 2 * (edge_distance + to_um(ext_lo.getMaster().getHeight())) + 2 * halo:
+    sys.exit(f"floorplan: a {core_height:.0f} um core leaves no channel between the extrinsic macros")
+for pair, north, south in (("symbol_a", "sym_lo_a", "sym_hi_a"), ("extrinsic", "ext_lo", "ext_hi"),
+                           ("symbol_b", "sym_lo_b", "sym_hi_b")):
+    channels[pair] = (boxes[south].yMax(), boxes[north].yMin())
+    report.append(f"  channel {pair:10s} {to_um(boxes[north].yMin() - boxes[south].yMax()):7.2f} um")
+
+# ----------------------------------------------------------------------------
+# Pins on the short edges only
+# ----------------------------------------------------------------------------
+west_patterns = ["clk_core", "rst_n", "test_mode", "scan_en", "smp_valid", "smp_i*", "smp_q*"]
+east_patterns = ["dec_valid", "dec_ready", "dec_data*", "dec_last", "dec_status*", "sts_*", "pclk", "presetn",
+                 "psel", "penable", "pwrite", "pready", "pslverr", "paddr*", "pwdata*", "prdata*"]
+pin_layer = setting("pin_layer_west_east")
+pin_pitch = number("pin_pitch")
+track_pitch, track_offset = 0.68, 0.34
+
+ports = {bterm.getName(): bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")}
+
+
+def ports_matching(patterns):
+    names = []
+    for pattern in patterns:
+        names += sorted((name for name in ports if fnmatch.fnmatchcase(name, pattern) and name not in names), key=natural)
+    return names
+
+
+scan_in = sorted((name for name in ports if name.startswith("scan_in")), key=natural)
+scan_out = sorted((name for name in ports if name.startswith("scan_out")), key=natural)
+west = ports_matching(west_patterns)
+east = ports_matching(east_patterns)
+stray = set(ports) - set(west) - set(east) - set(scan_in) - set(scan_out)
+if stray:
+    sys.exit(f"floorplan: no edge for ports {sorted(stray)}")
+
+
+def place_edge(names, scan_names, x):
+    band = core_height / max(len(scan_names), 1)
+    taken = []
+    for index, name in enumerate(scan_names):
+        y = snap(core_y + band * (index + 0.5), track_pitch, track_offset)
+        taken.append(y)
+        tcl(f"place_pin -pin_name {{{name}}} -layer {pin_layer} -location {{{x} {y}}} -pin_size {{1.0 0.3}} "
+            "-force_to_die_boundary")
+    slots = []
+    step = 0
+    middle = core_y + core_height / 2
+    while len(slots) < len(names):
+        for sign in ((1,) if step == 0 else (1, -1)):
+            y = snap(middle + sign * step * pin_pitch, track_pitch, track_offset)
+            if all(abs(y - other) >= pin_pitch for other in taken) and y not in slots:
+                slots.append(y)
+        step += 1
+    for name, y in zip(names, sorted(slots[:len(names)], reverse=True)):
+        tcl(f"place_pin -pin_name {{{name}}} -layer {pin_layer} -location {{{x} {y}}} -pin_size {{1.0 0.3}} "
+            "-force_to_die_boundary")
+
+
+place_edge(west, scan_in, 0.0)
+place_edge(east, scan_out, die_width)
+report.append(f"pins: {len(west) + len(scan_in)} west, {len(east) + len(scan_out)} east on {pin_layer}")
+
+# ----------------------------------------------------------------------------
+# Rows, taps and channel blockages
+# ----------------------------------------------------------------------------
+row_halo = number("macro_row_halo")
+tcl(f"tapcell -distance {tap_distance} -tapcell_master {tap_master.getName()} "
+    f"-halo_width_x {halo} -halo_width_y {row_halo}")
+
+# The symbol channels carry the clock trunk, the register bus and the writer's
+# path to block B. Soft blockages keep global placement out of them.
+for pair in ("symbol_a", "symbol_b"):
+    low, high = channels[pair]
+    north = boxes["sym_lo_a" if pair == "symbol_a" else "sym_lo_b"]
+    blockage = odb.dbBlockage_create(block, north.xMin(), low, north.xMax(), high)
+    blockage.setSoft()
+
+# ----------------------------------------------------------------------------
+# ACS guides, one per recursion
+# ----------------------------------------------------------------------------
+# Global placement diverges with regions in the database (GPL-0305), so the
+# guides are kept in a file and applied after it by guides.py.
+acs_density = number("acs_density")
+groups = setting("acs_groups").split()
+ext_box = boxes["ext_lo"]
+middle_y = core_y + core_height / 2
+report.append(f"ACS guides at {100 * acs_density:.0f}% density:")
+guides = []
+for name, pattern in zip(groups[0::2], groups[1::2]):
+    members = [inst for inst in block.getInsts() if fnmatch.fnmatchcase(inst.getName().replace("\\", ""), pattern)]
+    if not members:
+        sys.exit(f"floorplan: no cell matches the ACS group {name} ({pattern})")
+    area = sum(master_area(masters[scan_twin.get(inst.getMaster().getName(), inst.getMaster().getName())])
+               for inst in members)
+    side = math.sqrt(area / acs_density)
+    if "alpha" in name:
+        center_x = (core_x + decoder_low + to_um(ext_box.xMin()) - halo) / 2
+    else:
+        center_x = (to_um(ext_box.xMax()) + halo + core_x + decoder_high) / 2
+    center_y = middle_y + (core_height / 4 if "engine0" in name else -core_height / 4)
+    x_low = snap(center_x - side / 2, site_width, core_x)
+    y_low = snap(center_y - side / 2, row_height, core_y)
+    x_high = snap(center_x + side / 2, site_width, core_x, "up")
+    y_high = snap(center_y + side / 2, row_height, core_y, "up")
+    guides.append(f"{name} {pattern} {x_low} {y_low} {x_high} {y_high}")
+    report.append(f"  {name:14s} {len(members):5d} cells {area:9.0f} um2  box {x_low:8.1f} {y_low:7.1f}"
+                  f" {x_high:8.1f} {y_high:7.1f}")
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+pin_lines = []
+for inst in macros:
+    for iterm in inst.getITerms():
+        if iterm.getNet() is None or iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        pin = iterm.getMTerm().getName()
+        if re.match(r"(addr0|addr1|wmask0)\[", pin):
+            pin_lines.append(f'"{inst.getName()}/{pin}"')
+with open(os.path.join(build_dir, "macro_pins.toml"), "w") as out:
+    out.write("[[timing.macro_pin]]\n")
+    out.write("name = [\n    " + ",\n    ".join(pin_lines) + ",\n]\n")
+    out.write('reason = "the kit limits these SRAM inputs to 0.04 ns, which no cell meets at ss"\n')
+
+with open(os.path.join(build_dir, "acs_guides.txt"), "w") as out:
+    out.write("\n".join(guides) + "\n")
+tcl(f"write_db {os.environ['ODB_OUT']}")
+with open(os.path.join(build_dir, "floorplan.rpt"), "w") as out:
+    out.write("\n".join(report) + "\n")
+print("\n".join(report))
