@@ -166,3 +166,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+include verification.mk
