@@ -67,6 +67,7 @@ module code_estimator (
   logic               negative_q;
   logic [7:0]         target_times_3;
   logic [47:0]        work;
+  logic [47:0]        work_written;
   logic [47:0]        operand;
   logic [16:0]        multiplier;
   logic [34:0]        energy;
@@ -229,9 +230,24 @@ module code_estimator (
     end
   end
 
+  // Chunk writes go through explicit selects: Yosys (read_slang) lost the
+  // indexed part-select on the left of a non-blocking assignment, so the
+  // synthesized estimator always returned zero.
+  always_comb begin
+    work_written = work;
+    case (chunk)
+      2'd0:    work_written[15:0]  = adder_sum[15:0];
+      2'd1:    work_written[31:16] = adder_sum[15:0];
+      default: work_written[47:32] = adder_sum[15:0];
+    endcase
+  end
+
   always_ff @(posedge clk_core) begin
-    if (subtract && !last_chunk) begin
-      partial[16 * chunk +: 16] <= adder_sum[15:0];
+    if (subtract && chunk == 2'd0) begin
+      partial[15:0] <= adder_sum[15:0];
+    end
+    if (subtract && chunk == 2'd1) begin
+      partial[31:16] <= adder_sum[15:0];
     end
   end
 
@@ -292,7 +308,7 @@ module code_estimator (
         end
 
         SQUARE_I: begin
-          work[16 * chunk +: 16] <= adder_sum[15:0];
+          work <= work_written;
           if (last_chunk) begin
             operand    <= operand << 1;
             multiplier <= multiplier >> 1;
@@ -307,7 +323,7 @@ module code_estimator (
         end
 
         SQUARE_Q: begin
-          work[16 * chunk +: 16] <= adder_sum[15:0];
+          work <= work_written;
           if (last_chunk) begin
             operand    <= operand << 1;
             multiplier <= multiplier >> 1;
@@ -335,7 +351,7 @@ module code_estimator (
         end
 
         NUMERATOR: begin
-          work[16 * chunk +: 16] <= adder_sum[15:0];
+          work <= work_written;
           if (last_chunk) begin
             operand    <= operand << 1;
             multiplier <= multiplier >> 1;
