@@ -866,49 +866,53 @@ bounded maximum delay.
 10 Size
 =======
 
-The plan's per-unit cell estimates are replaced by the first synthesis (Yosys
-with the flow's script at ss_100C_1v60, ``NUM_CORR`` = 16). Both are listed
-below, where "(above)" marks a unit that the plan counted with the row above.
+The plan's per-unit cell estimates are replaced by synthesis. The first
+synthesis (run 001, ``NUM_CORR`` = 16, enable flip-flops excluded and prefix
+adders everywhere) gave 98,303 cells, and no value of ``NUM_CORR`` from 8 to 24
+comes near the planned 38,000 because the engines' storage alone exceeds the
+plan's engine budget. ``NUM_CORR`` is therefore 8, the smallest accepted value.
+The flow now maps write-enabled storage to enable flip-flops and keeps prefix
+adders to the ACS recursion (run 002). The table below lists the plan's
+estimates against the current synthesis (Yosys with the flow's script at
+ss_100C_1v60, ``NUM_CORR`` = 8).
 
 ===================================================  ==============  =================
 Unit                                                 Plan (cells)    Synthesis (cells)
 ===================================================  ==============  =================
 sample input                                         150             35
-carrier NCO and mixer                                2,000           1,570
-code generator                                       700             657
-correlator bank                                      5,120           6,682
-acquisition and tracking                             3,000           3,524
-symbol accumulation                                  2,000           1,255
-symbol writer                                        (above)         274
-decoder control and interleaver                      1,500           5,487
-log-MAP engine, each                                 12,500          35,581
-code-aided estimator                                 1,500           2,060
-output stage                                         1,800           4,385
+carrier NCO and mixer                                2,000           1,528
+code generator                                       700             630
+correlator bank                                      5,120           3,164
+acquisition and tracking                             3,000           3,195
+symbol accumulation                                  2,000           1,243
+symbol writer                                        (above)         281
+decoder control and interleaver                      1,500           5,235
+log-MAP engine, each                                 12,500          24,806
+code-aided estimator                                 1,500           1,875
+output stage                                         1,800           3,548
 register file                                        1,200           958
-APB slave and handshake                              (above)         343
-macro capture registers, synchronizers, clock cells                  about 330
-total                                                about 43,000    98,723
+APB slave and handshake                              (above)         252
+macro capture registers, synchronizers, clock cells                  about 370
+total                                                about 43,000    71,996
 ===================================================  ==============  =================
 
-The front end totals 14,000 cells and the decoder control includes 1,707 for
-the tail metrics. One engine splits as listed below.
+The decoder control includes 1,815 cells for the tail metrics. One engine
+splits as listed below.
 
 =======================================  =================
 Part                                     Synthesis (cells)
 =======================================  =================
-window LIFO                              8,700
-boundary store                           5,954
-LLR unit                                 7,467
-ACS group, forward                       5,282
-ACS group, backward                      5,282
-branch metric                            1,292
+window LIFO                              5,346
+boundary store                           3,074
+LLR unit                                 4,106
+ACS group, forward                       4,899
+ACS group, backward                      4,899
+branch metric                            1,288
 =======================================  =================
 
-Storage dominates. Enable flops are excluded by the flow's cell lists, so every
-stored bit of the LIFO and the boundary store costs a flop and an enable
-multiplexer. These figures are being reduced by the flow's cell choices.
-``NUM_CORR`` is set to 8, the smallest accepted value, because every value gives
-more than 38,000 cells.
+The block is about 1.9 times the planned size and below the specification's
+ceiling of 76,000 cells. Its cell area of 0.918 mm2 sizes the core at 46%
+utilization, as ``doc/flow.rst`` derives.
 
 11 Test code and verification figures
 =====================================
