@@ -28,7 +28,7 @@ Target                  Writes                          Steps
 ``synth``               ``synth.v``                     Yosys at ss_100C_1v60, unit report
 ``floorplan``           ``floorplan.odb``               outline, macros, pins, rows, taps, scan swap
 ``pdn``                 ``pdn.odb``                     rails, straps, SRAM rings, grid check
-``global_place``        ``global_place.odb``            timing-driven placement, ACS guides, scan
+``global_place``        ``global_place.odb``            global placement, ACS guides, scan
                                                         chains, fan-out trees, legalization
 ``place``               ``place.odb`` and reports       electrical and setup repair, detailed placement
 ``layout_png``          ``layout.png``                  picture of the placed block
@@ -93,10 +93,11 @@ File                        Contents
 ==========================  ==============================================================
 ``dont_use.txt``            probe, low-power and tri-state cells, the kit's DRC exclusions
                             (the ``_0`` sizes, ``buf_16``, ``fa_4``, ``mux4_4``, ``xor3``,
-                            ``xnor3``, ``clkdlybuf4s15_1``, ``clkdlybuf4s18_1``), enable flops
-                            and flops with both set and reset
-``synth_dont_use.txt``      scan flops, clock gates, clock and delay cells, latches, full and
-                            half adders, kept out of synthesis only
+                            ``xnor3``, ``clkdlybuf4s15_1``, ``clkdlybuf4s18_1``), the enable
+                            flop with an inverted output and its twin, flops with both set
+                            and reset
+``synth_dont_use.txt``      scan flops (``sdf*``, ``sedf*``), clock gates, clock and delay
+                            cells, latches, full and half adders, kept out of synthesis only
 ``clock.txt``               ``clkbuf_16``, ``clkbuf_8``, ``clkbuf_4``, ``clkbuf_2``,
                             ``clkinv_8``, ``clkinv_4``
 ``hold.txt``                ``dlygate4sd1_1`` to ``dlygate4sd3_1``, ``clkdlybuf4s25_1``,
@@ -106,9 +107,11 @@ File                        Contents
 ``scan.txt``                each flop and its scan twin
 ==========================  ==============================================================
 
-Enable flops are excluded because their scan twin (``sedfxtp``) costs about
-0.39 ns at the slow corner against 0.18 ns for a plain scan flop. Full adders
-are excluded from synthesis because one takes about 1.2 ns at the slow corner.
+Synthesis may use the enable flop ``edfxtp_1``, which the scan swap turns into
+``sedfxtp_1``. That twin costs about 0.39 ns at the slow corner against 0.18 ns
+for a plain scan flop, which the storage paths can afford, and it saves the
+hold multiplexer in front of every stored bit. Full adders are excluded from
+synthesis because one takes about 1.2 ns at the slow corner.
 
 4 Per-layer RC
 ==============
@@ -253,13 +256,19 @@ multiplexer, so that file alone cuts the APB pins' paths to and from
 ``design.json`` with ``read_slang --keep-hierarchy``, with the kit cells and both
 SRAMs as black boxes from their Liberty. Assertions are ignored, and the ``VERBOSE`` parameter
 that the SRAM wrappers pass to the kit's simulation model is accepted without a
-matching parameter on the black box. Adders are built as Kogge-Stone prefix
-trees. Registers are split per bit and renamed after their outputs before
-``dfflibmap``.
+matching parameter on the black box. Adders of the ACS recursion
+(``synth_prefix_modules``: ``acs``, ``acs_candidate``, ``state_metric_unit``) are
+built as Kogge-Stone prefix trees, and every other adder as a ripple chain.
+Registers are split per bit and renamed after their outputs before
+``dfflibmap``. The metric registers of ``state_metric_unit``
+(``synth_plain_flop_modules``) are kept as plain flops with the enable in the
+logic, because as ``sedfxtp_1`` they would add about 0.32 ns of setup to the
+ACS loop (0.64 against 0.32 ns for ``sdfxtp_1``) without saving a gate in front
+of D.
 
 ABC maps against ss_100C_1v60 with both don't-use lists in two passes. The
-modules of the ACS recursion (``synth_speed_modules`` in ``flow/settings.tcl``:
-``acs``, ``max_star``, ``state_metric_unit``) are mapped first by
+modules of the ACS loop (``synth_speed_modules`` in ``flow/settings.tcl``:
+``acs`` and ``state_metric_unit``) are mapped first by
 ``flow/scripts/abc_delay.script``, the classic delay mapper with sizing against
 a ``buf_1`` driver and a 5 fF load. Everything else is mapped by ABC's default
 script with a 12,218 ps delay target. The split is needed because ABC's default
@@ -385,20 +394,23 @@ with ``flow.sdc``.
 11 Placement
 ============
 
-Global placement is timing-driven at a target density of 0.62 with ``flow.sdc``.
-``conb_1`` gets one site of padding on each side to avoid npc.2. Nets with more
-than 100 loads are marked don't-touch during global placement, because the
-repair inside its timing-driven passes spent over 20 minutes on the 20,000
-scan enables alone, and those nets get their own trees afterwards. The guides
-and the chains follow.
+Global placement runs at a target density of 0.62 with ``flow.sdc`` and without
+its timing-driven passes (``place_timing_driven`` 0), because their repair does
+not finish in useful time at this size (section 13). ``conb_1`` gets one site of
+padding on each side to avoid npc.2. Nets above the fan-out tree threshold are
+marked don't-touch during global placement, so that timing-driven passes, where
+enabled, leave them to their own trees. The guides and the chains follow.
 
 ``repair_design`` strings a net of thousands of loads into one chain of
 repeaters, which put 60 buffers and about 30 ns between ``scan_en`` and its last
 scan flop on a 2,000-flop test netlist. ``fanout_tree.py`` therefore removes the
 buffers of the timing-driven passes and gives every non-clock net with more than
-100 loads (``scan_en``, the synchronized resets, wide enables) a tree of ``buf_8``
-by location, each buffer driving at most 24 loads at their centre. That netlist
-got ``scan_en`` to its flops in two levels. ``legalize.tcl`` then connects the
+32 loads (``scan_en``, the synchronized resets, wide enables, the LIFO and
+boundary store word selects) a tree of ``buf_8`` by location, each buffer
+driving at most 24 loads at their centre. That netlist got ``scan_en`` to its
+flops in two levels. The threshold is low because synthesis leaves word selects
+of 33 to 100 loads on single-strength gates (``nor3b_1``, ``and3b_1``), whose
+slews reached 30 ns before repair. ``legalize.tcl`` then connects the
 supplies of the cells added so far and legalizes, so that the grid check in CI
 sees every cell on a row.
 
@@ -461,6 +473,11 @@ so the first global placement does not see them.
 Timing-driven global placement repairs the whole netlist in each of its two
 timing passes on one thread. It took 11 minutes on a 26,600-cell test netlist,
 and on the first full netlist (98,300 cells) its first pass had not finished
-after 17 minutes when the run was stopped. Setting ``place_timing_driven`` to 0
-in ``flow/settings.tcl`` skips those passes, and ``place.tcl`` still repairs
-timing.
+after 17 minutes when the run was stopped. ``place_timing_driven`` is therefore
+0 in ``flow/settings.tcl``, and ``place.tcl`` repairs timing on its own.
+
+On the full netlist (76,600 drivers) ``repair_design`` in ``place.tcl`` made no
+visible progress in 17 minutes with ``flow.sdc`` loaded, so ``make place`` does
+not yet finish at this size. With ``func.sdc`` instead, the same step visited
+60,000 drivers in about four minutes and then slowed down as much, so the free
+test controls of ``flow.sdc`` account for only part of the time.

@@ -14,8 +14,12 @@ set sram_masters         {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# Modules on the ACS recursion, mapped for delay.
-set synth_speed_modules  {acs max_star state_metric_unit}
+# Prefix adders only on the ACS recursion, ripple carries elsewhere.
+set synth_prefix_modules {acs acs_candidate state_metric_unit}
+# Modules mapped for delay by the classic mapper.
+set synth_speed_modules  {acs state_metric_unit}
+# Modules whose registers stay plain flops with the enable in the logic.
+set synth_plain_flop_modules {state_metric_unit}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -55,8 +59,8 @@ set strap_met5_pitch     54.4
 set signal_layers        {met1 met4}
 set clock_layers         {met3 met4}
 set place_density        0.62
-set place_timing_driven  1      ;# 0 skips the repair passes inside global placement
-set fanout_tree_threshold 100  ;# loads above which a net gets its own tree
+set place_timing_driven  0      ;# 1 repairs inside global placement, too slow at size
+set fanout_tree_threshold 32   ;# loads above which a net gets its own tree
 set fanout_tree_group    24
 set fanout_tree_buffer   sky130_fd_sc_hd__buf_8
 set max_slew_margin      10     ;# percent, repair_design

@@ -26,7 +26,7 @@ EAST_PINS          = ["dec_*", "sts_*", "pclk", "presetn", "paddr*", "psel", "pe
 ROUTING_LAYERS     = ["li1", "met1", "met2", "met3", "met4"]
 CHAINS             = 8
 CHAIN_BALANCE      = 0.10
-SCAN_MASTER        = re.compile(r"sky130_fd_sc_hd__sdf")
+SCAN_MASTER        = re.compile(r"sky130_fd_sc_hd__se?df")
 
 tech = Tech()
 design = Design(tech)

@@ -45,8 +45,15 @@ opt -fast -full
 memory_map
 opt -full
 
-# Parallel-prefix carry chains, because ripple adders miss the ACS loop at ss.
-techmap -map +/techmap.v -map +/choices/kogge-stone.v
+# Parallel-prefix carry chains on the ACS recursion, because ripple adders
+# miss the loop at ss. Elsewhere they would cost area for slack not needed.
+source flow/settings.tcl
+set prefix_selection {}
+foreach name $synth_prefix_modules {
+    lappend prefix_selection $name ${name}\$*
+}
+techmap -map +/techmap.v -map +/choices/kogge-stone.v {*}$prefix_selection
+techmap
 opt -fast
 
 # ----------------------------------------------------------------------------
@@ -55,6 +62,14 @@ opt -fast
 splitnets
 opt_clean
 yosys rename -wire t:*DFF*
+
+# The ACS metric registers keep a plain flop. As an enable flop, its scan twin
+# adds about 0.32 ns of setup to the loop and saves no gate in front of D.
+set plain_selection {}
+foreach name $synth_plain_flop_modules {
+    lappend plain_selection $name ${name}\$*
+}
+dffunmap -ce-only {*}$plain_selection
 dfflibmap -liberty $library {*}$dont_use
 
 # ----------------------------------------------------------------------------
@@ -64,7 +79,6 @@ dfflibmap -liberty $library {*}$dont_use
 # which it believes fast enough. The recursion units are therefore mapped by
 # the classic mapper with sizing against a driver and load, about 1.5 times
 # the area, and everything else by the default script.
-source flow/settings.tcl
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_1"
 puts $constraints "set_load 5.0"

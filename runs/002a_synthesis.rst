@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. 002_synthesis_cell_choices.rst  Enable flops and adder choice per unit
+.. 002a_synthesis.rst  Enable flops and adder choice per unit
 .. ---------------------------------------------------------------------------
 
 ==========================================

@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. 001_first_synthesis.rst  First synthesis of the full RTL
+.. 001a_synthesis.rst  First synthesis of the full RTL
 .. ---------------------------------------------------------------------------
 
 ====================================
