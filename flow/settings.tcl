@@ -59,6 +59,8 @@ set strap_met5_pitch     54.4
 set signal_layers        {met1 met4}
 set clock_layers         {met3 met4}
 set place_density        0.62
+set register_upsizes     {*/sky130_fd_sc_hd__*df*_2 */sky130_fd_sc_hd__*df*_4 */sky130_fd_sc_hd__*dl*_2
+                          */sky130_fd_sc_hd__*dl*_4 */sky130_fd_sc_hd__*dl*_8}
 set place_timing_driven  0      ;# 1 repairs inside global placement, too slow at size
 set fanout_tree_threshold 32   ;# loads above which a net gets its own tree
 set fanout_tree_group    24

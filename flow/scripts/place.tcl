@@ -8,6 +8,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
+# Registers keep their size until the clock tree exists. Resizing one changes
+# a pin on an ideal clock net of up to 15,000 sinks, which the repair then
+# estimates and times again for every change; repair_design stalled for over
+# 26 minutes that way and finishes in 2 with the sizes held.
+set_dont_use [get_lib_cells $register_upsizes]
 estimate_parasitics -placement
 repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 detailed_placement
