@@ -39,7 +39,7 @@ define run_logged
 	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; echo "[$(1)] failed, see $(LOGS)/$(1).log"; exit 1; }
 endef
 
-.PHONY: kit synth floorplan pdn global_place place reports layout_png ci-flow ci-checks \
+.PHONY: kit synth floorplan pdn global_place place reports layout_png placement_picture ci-flow ci-checks \
         cts grt route finish signoff early clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -130,6 +130,9 @@ $(BUILD)/place_wns.rpt: $(BUILD)/place.odb flow/scripts/reports.tcl flow/scripts
 	@cat $(BUILD)/place_wns.rpt $(BUILD)/place_groups.rpt $(BUILD)/place_density.rpt
 
 layout_png: $(BUILD)/layout.png
+
+placement_picture: $(BUILD)/global_place.odb flow/scripts/placement_picture.py
+	$(call run_logged,placement_picture,$(OR_PYTHON) flow/scripts/placement_picture.py $(BUILD)/global_place.odb doc/images/cecina_tcr_placed.png)
 
 $(BUILD)/layout.png: $(BUILD)/place.odb flow/scripts/layout_png.py
 	$(call run_logged,layout_def,$(OR_TCL) -db $(BUILD)/place.odb flow/scripts/write_def.tcl)
