@@ -88,3 +88,15 @@ apart (forward at x = 2,245 um, backward at x = 3,314 um), and the squeeze into
 them pulled the ACS units away from the LIFO and boundary store that they
 feed. The next run places each guide beside its engine's storage, and keeps
 the metric registers plain flip-flops as the synthesis now does.
+
+6 Layout
+========
+
+The picture of the legalized global placement
+(``doc/images/cecina_tcr_placed.png``, made by ``make placement_picture``)
+colours each cell by its unit. It shows two faults of the placement beyond the
+guides. The front end lies at the east edge, beside the register file that
+drives its configuration, instead of at the west pins, and the engines' LIFO
+and boundary store spread over the west region. Both lengthen the paths above.
+The next run needs placement regions for the front end (west of symbol buffer
+A) and for each engine (the decoder core), with the guides inside them.
