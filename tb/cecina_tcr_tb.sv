@@ -263,6 +263,8 @@ module cecina_tcr_tb;
       end
       if (!(dec_valid === 1'b1 && dec_last === 1'b1) && dec_status !== 16'h0)
         fail($sformatf("dec_status 0x%04h outside the last beat", dec_status));
+      if (dec_valid !== 1'b1 && dec_last !== 1'b0)
+        fail("dec_last high while dec_valid is low");
       if (dec_valid === 1'b1 && dec_ready === 1'b1)
         check_transfer();
     end
@@ -290,7 +292,7 @@ module cecina_tcr_tb;
     else
       core_reset_cycles <= 0;
     if (checking && rst_n === 1'b0 && core_reset_cycles >= 1) begin
-      if (dec_valid !== 1'b0 || dec_status !== 16'h0)
+      if (dec_valid !== 1'b0 || dec_last !== 1'b0 || dec_status !== 16'h0)
         fail("decoded stream active during core reset");
       if (sts_code_lock !== 1'b0 || sts_carrier_lock !== 1'b0)
         fail("lock flag set during core reset");
@@ -310,6 +312,25 @@ module cecina_tcr_tb;
       fail("pready high while presetn is asserted");
   end
 
+  // The APB outputs come from registers on the rising edge of pclk, so
+  // they are compared from 1 ns after one rising edge to 1 ns before the
+  // next. Only the assertion of presetn may change them in between.
+  logic [33:0] apb_response     = 34'h0;
+  logic        apb_reset_seen   = 1'b0;
+
+  always @(negedge presetn)
+    apb_reset_seen = 1'b1;
+
+  always @(posedge pclk) begin
+    #1.0;
+    apb_response   = {pready, pslverr, prdata};
+    apb_reset_seen = (presetn !== 1'b1);
+    #(PCLK_PERIOD_NS - 2.0);
+    if (checking && !apb_reset_seen && {pready, pslverr, prdata} !== apb_response)
+      fail($sformatf("APB outputs changed between rising edges of pclk: pready %0b pslverr %0b prdata 0x%08h, were %0b %0b 0x%08h",
+                     pready, pslverr, prdata, apb_response[33], apb_response[32], apb_response[31:0]));
+  end
+
   // ==========================================================================
   // Back-pressure
   // ==========================================================================
@@ -321,6 +342,7 @@ module cecina_tcr_tb;
   int          last_stall       = 0;
   int          stall_left       = 0;
   logic        stalled_last     = 1'b0;
+  logic        hold_last_beat   = 1'b0;
 
   // Ready pattern
   always @(negedge clk_core) begin
@@ -339,6 +361,8 @@ module cecina_tcr_tb;
       dec_ready  = 1'b0;
       stall_left = stall_left - 1;
     end
+    if (hold_last_beat && dec_valid === 1'b1 && dec_last === 1'b1)
+      dec_ready = 1'b0;
   end
 
   // ==========================================================================
@@ -1059,14 +1083,34 @@ module cecina_tcr_tb;
     last_stall    = 60;
     wait_blocks(2, 60_000, "blocks 0 and 1");
 
-    // block after the drop
-    ready_percent = 85;
+    // block after the drop, held on its last beat
+    ready_percent  = 85;
+    hold_last_beat = 1'b1;
     write_ctrl(CTRL_INJECT | CTRL_DEC_EN | 32'h0000_0100);
     inject_clean_block("block 2", 4);
-    wait_blocks(3, 20_000, "block 2");
-    wait_idle("block 2");
+    start = longint'(cycle);
+    while (!(dec_valid === 1'b1 && dec_last === 1'b1)) begin
+      @(posedge clk_core);
+      if (longint'(cycle) - start > 20_000) begin
+        fail("block 2 never reached its last beat");
+        break;
+      end
+    end
+    wait_cycles(100);
+    if (dec_valid !== 1'b1 || dec_last !== 1'b1 || byte_index != BLOCK_BYTES - 1)
+      fail($sformatf("block 2 left its last beat (dec_valid %0b dec_last %0b, byte %0d)", dec_valid, dec_last, byte_index));
+    else if (dec_data !== block_byte(expected[0].bits, BLOCK_BYTES - 1) || dec_status !== expected[0].status)
+      fail($sformatf("block 2 last beat 0x%02h status 0x%04h, expected 0x%02h status 0x%04h", dec_data, dec_status,
+                     block_byte(expected[0].bits, BLOCK_BYTES - 1), expected[0].status));
     reg_expect(REG_BLOCK_COUNT, 32'h0001_0003, 32'hFFFF_FFFF, "BLOCK_COUNT");
-    ready_mode = READY_HIGH;
+
+    // rst_n during the stall, block 2 never completes
+    core_reset_pulse();
+    hold_last_beat = 1'b0;
+    ready_mode     = READY_HIGH;
+    wait_cycles(200);
+    reg_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT after rst_n");
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_07F0, "STATUS after rst_n");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1106,12 +1150,84 @@ module cecina_tcr_tb;
   // acquisition
   // --------------------------------------------------------------------------
 
+  // Code lock is timed from the first sample after RX_EN rises. It needs
+  // DWELL + 1 scanned dumps in the search, as many in the verification and
+  // 8 prompt energies, with one dump per code period. A clean signal passes
+  // at most three dwells (two of bin 0 and one verification, or one and
+  // two), each after a slew and an unscanned dump. The upper bound assumes
+  // a period of 20 cycles or more, so that no dump goes unscanned.
+  task automatic timed_acquisition(input int offset, input int dwell);
+    longint period;
+    longint least;
+    longint most;
+    longint start;
+    longint waited;
+
+    period = 14 * longint'(transmitter.sample_interval);
+    least  = (2 * longint'(dwell) + 9) * period;
+    most   = (3 * longint'(dwell) + 19) * period;
+
+    transmitter.stop();
+    write_ctrl(ctrl_value & ~CTRL_RX_EN);
+    wait_cycles(2);
+    if (sts_code_lock !== 1'b0)
+      fail("code lock still set after RX_EN was cleared");
+    write_ctrl(ctrl_value | CTRL_RX_EN);
+
+    transmitter.start(offset);
+    start = longint'(cycle);
+    while (sts_code_lock !== 1'b1 && longint'(cycle) - start <= most)
+      @(posedge clk_core);
+    waited = longint'(cycle) - start;
+    note($sformatf("code phase %0d locked after %0d cycles (%0d to %0d allowed)", offset, waited, least, most));
+    if (sts_code_lock !== 1'b1)
+      fail($sformatf("code phase %0d: no code lock within %0d cycles", offset, most));
+    else if (waited < least)
+      fail($sformatf("code phase %0d: code lock after %0d cycles, before the %0d that the dwells and the lock count need",
+                     offset, waited, least));
+  endtask
+
   task automatic run_acquisition();
     logic        inverted;
     logic [31:0] carrier;
 
-    cycle_limit = 150_000;
+    cycle_limit = 200_000;
     carrier     = frequency_word(-17.0e3);
+
+    // DEGREE 2, taken as 3, for the whole run
+    reg_write(REG_CODE_CFG, 32'h0000_0002);
+
+    // NCO phase 0x0500_0000 (table step 1) from a single sample
+    reg_write(REG_CARR_FREQ, 32'h0500_0000);
+    write_ctrl(CTRL_RX_EN | 32'h0000_0C00);
+    transmitter.start_samples(1);
+    wait_cycles(20);
+    reg_write(REG_CARR_FREQ, 32'h0);
+
+    // Chips of (100, 18) and (-100, -18) mix to (25, 0) and (-25, 0) at
+    // that phase. Every prompt dump is then (350, 0), the Costas error stays
+    // 0 and the NCO stays where it is.
+    transmitter.amplitude       = $sqrt(100.0 * 100.0 + 18.0 * 18.0);
+    transmitter.noise_sigma     = 0.0;
+    transmitter.carrier_freq    = 32'h0;
+    transmitter.carrier_phase   = phase_word($atan2(18.0, 100.0) * 180.0 / 3.141592653589793);
+    transmitter.sample_interval = 2;
+    transmitter.interval_jitter = 0;
+    transmitter.start(5);
+    wait_lock(20_000, inverted);
+    if (inverted)
+      fail("carrier locked inverted on the clean signal");
+    reg_expect(REG_PROMPT, 32'h0000_015E, 32'hFFFF_FFFF, "PROMPT of the clean signal");
+    reg_expect(REG_CARR_TRACK, 32'h0000_0000, 32'hFFFF_FFFF, "CARR_TRACK of the clean signal");
+    reg_expect(REG_CODE_TRACK, 32'h8000_0000, 32'hFFFF_FFFF, "CODE_TRACK of the clean signal");
+
+    // lock time at every code phase
+    transmitter.amplitude   = 40.0;
+    transmitter.noise_sigma = 8.0;
+    for (int offset = 0; offset < 14; offset++)
+      timed_acquisition(offset, 7);
+    transmitter.stop();
+    write_ctrl(32'h0000_0C00);
 
     // other start states and marker
     transmitter.init_first       = 10'h003;
@@ -1141,20 +1257,47 @@ module cecina_tcr_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_ambiguity();
-    logic inverted;
+    logic        inverted;
+    logic [31:0] masks [4];
+    logic [31:0] result;
 
-    cycle_limit = 150_000;
-    start_transmitter(40.0, 20.0, 32'h0, 200.0, 1, 0);
-    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | 32'h0000_0600);
+    cycle_limit = 200_000;
+
+    // Exponent 9 from SHIFT. A received block, which injection keeps from
+    // being stored, lowers it to 8, because no symbol reaches 16.
+    reg_write(REG_SYM_CFG, 32'h0000_1E09);
+    start_transmitter(176.0, 4.0, 32'h0, 225.0, 1, 0);
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | CTRL_AGC_EN | CTRL_INJECT | 32'h0000_0600);
     wait_lock(20_000, inverted);
     if (!inverted)
-      fail("carrier locked upright although it arrives at 200 degrees");
+      fail("carrier locked upright although it arrives at 225 degrees");
+    transmitter.send_block(next_tag, stimulus.block(), marker_value);
+    next_tag = next_tag + 1;
+    hold_lock_until_sent();
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | CTRL_AGC_EN | 32'h0000_0600);
+
+    // Inverted markers with 29 of 32 signs disagreeing stay below
+    // MARKER_THRESH 30. The three agreeing signs sit at either end of
+    // each half of the marker.
+    masks = '{32'h0000_0007, 32'h0001_0003, 32'h8000_0003, 32'h8001_8000};
+    foreach (masks[n]) begin
+      transmitter.send_idle(40);
+      transmitter.send_pattern(marker_value ^ masks[n]);
+    end
+    transmitter.send_idle(40);
 
     send_block("inverted block", 1'b1);
     hold_lock_until_sent();
     wait_blocks(1, 40_000, "ambiguity");
     wait_idle("ambiguity");
     check_estimate_plausible("ambiguity");
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0001, 32'hFFFF_FFFF, "BLOCK_COUNT, ignored block neither decoded nor dropped");
+
+    // At exponent 8 no stored symbol exceeds 3 in magnitude, so C saturates.
+    // At a lower exponent the symbols grow and C falls below 511.
+    reg_read(REG_EST_RESULT, result);
+    if (result[9:0] !== 10'd511)
+      fail($sformatf("EST_RESULT C %0d after a block stored at exponent 8, expected 511", $signed(result[9:0])));
   endtask
 
   // --------------------------------------------------------------------------

@@ -59,6 +59,7 @@ module tcr_transmitter
   longint       symbols_sent        = 0;
   longint       samples_sent        = 0;
   int           false_markers       = 0;
+  int           samples_left        = 0;
 
   logic         queue_bit  [$];
   int           queue_tag  [$];
@@ -107,7 +108,14 @@ module tcr_transmitter
     symbol_tag       = -1;
     symbol_kind      = SYMBOL_IDLE;
     countdown        = 1;
+    samples_left     = 0;
     running          = 1'b1;
+  endfunction
+
+  // A fixed number of samples, then silence
+  function automatic void start_samples(input int count);
+    start(0);
+    samples_left = count;
   endfunction
 
   function automatic void stop();
@@ -148,6 +156,17 @@ module tcr_transmitter
     for (int n = 0; n < TAIL_SYMBOLS - 1; n++)
       push_symbol(tail[n], -1, SYMBOL_BODY);
     push_symbol(tail[TAIL_SYMBOLS - 1], tag, SYMBOL_BODY);
+  endfunction
+
+  // Marker-like window that must not start a block
+  function automatic void send_pattern(input logic [31:0] pattern);
+    for (int n = MARKER_BITS - 1; n >= 0; n--)
+      push_symbol(pattern[n], -1, SYMBOL_MARKER);
+  endfunction
+
+  function automatic void send_idle(input int count);
+    for (int n = 0; n < count; n++)
+      push_symbol(1'b0, -1, SYMBOL_IDLE);
   endfunction
 
   function automatic void push_symbol(input logic value, input int tag, input symbol_kind_t kind);
@@ -241,6 +260,10 @@ module tcr_transmitter
     if (running && countdown <= 1) begin
       smp_valid = 1'b1;
       make_sample();
+      if (samples_left > 0) begin
+        samples_left = samples_left - 1;
+        running      = (samples_left != 0);
+      end
       countdown = sample_interval + random_source.range(-interval_jitter, interval_jitter);
       if (countdown < 1)
         countdown = 1;
