@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. flow.rst  Cecina-TCR implementation flow
+.. ---------------------------------------------------------------------------
+
 =====================================
 Cecina-TCR implementation flow
 =====================================
@@ -414,8 +418,8 @@ slews reached 30 ns before repair. ``legalize.tcl`` then connects the
 supplies of the cells added so far and legalizes, so that the grid check in CI
 sees every cell on a row.
 
-``place.tcl`` runs ``repair_design`` with 10% slew and capacitance margins,
-detailed placement, ``repair_timing -setup`` with the placement margin, detailed
+``place.tcl`` holds the register sizes (see section 13), runs
+``repair_design`` with 10% slew and capacitance margins, detailed placement, ``repair_timing -setup`` with the placement margin, detailed
 placement again and ``check_placement``. Signals route on met1 to met4 and clocks
 on met3 to met4.
 
@@ -432,6 +436,9 @@ Report                      Contents
 ``place_electrical.rpt``    slew, capacitance and fanout violators
 ``layout.png``              picture of the placed block
 ==========================  =================================================================
+
+``make placement_picture`` draws the legalized global placement with each cell
+coloured by its unit into ``doc/images/cecina_tcr_placed.png``.
 
 12 Checks in CI
 ===============
@@ -476,8 +483,11 @@ and on the first full netlist (98,300 cells) its first pass had not finished
 after 17 minutes when the run was stopped. ``place_timing_driven`` is therefore
 0 in ``flow/settings.tcl``, and ``place.tcl`` repairs timing on its own.
 
-On the full netlist (76,600 drivers) ``repair_design`` in ``place.tcl`` made no
-visible progress in 17 minutes with ``flow.sdc`` loaded, so ``make place`` does
-not yet finish at this size. With ``func.sdc`` instead, the same step visited
-60,000 drivers in about four minutes and then slowed down as much, so the free
-test controls of ``flow.sdc`` account for only part of the time.
+Before the clock tree, the engines' gated clock is one ideal net of about
+15,000 sinks. Every register that ``repair_design`` resized changed a pin on
+it, and the repair then estimated and timed that net again, so the step
+stalled for over 26 minutes on the full netlist. ``place.tcl`` therefore keeps
+register sizes above the smallest out of the placement repair
+(``register_upsizes`` in ``flow/settings.tcl``), and ``repair_design`` then
+finishes in about two minutes (run 003). ``make place`` has not been run to
+the end on the committed scripts since that change.

@@ -27,10 +27,10 @@ figure and the run that made it.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | decode latency at 12 iterations | at most 14,000 cycles | 13,513 cycles | testbench `workload` under `signoff run --only bench` |
-| cells | about 38,000 planned, 76,000 ceiling | PLACEHOLDER_CELLS | PLACEHOLDER_CELLS_RUN |
-| setup at ss, 1.60 V, 100 C, clk_core 12.218 ns | met at sign-off | PLACEHOLDER_WNS | PLACEHOLDER_WNS_RUN |
-| utilization | 46% | PLACEHOLDER_UTIL | PLACEHOLDER_UTIL_RUN |
-| scan chains | eight, balanced within 10% | 8 chains of 2,676 to 2,677 flops | first CI flow run (NUM_CORR 16 netlist) |
+| cells | about 38,000 planned, 76,000 ceiling | 71,996 synthesized (0.918 mm2), `NUM_CORR` = 8 | run 002 (`runs/002a_synthesis.rst`) |
+| setup at ss, 1.60 V, 100 C, clk_core 12.218 ns | met at sign-off (placement goal -0.61 ns) | -2.63 ns after placement repair, not legalized; -10.47 ns at legalized global placement | run 003, run 002 |
+| utilization | 46% | 46.8% at global placement, core 4,803.8 x 1,202.2 um | run 002 |
+| scan chains | eight, balanced within 10% | 8 chains of 2,580 flops each | run 002 |
 | hold at ff, skew, IR drop, DRC, LVS | met at sign-off | not measured yet | none |
 | fitted layer RC, stage margins | within 10%, margins hold | not measured yet | none |
 
@@ -42,10 +42,28 @@ figure and the run that made it.
 | reference model | `model/turbo.py` (bit-exact decoder), AWGN check within 0.1 dB of floating-point log-MAP |
 | RTL | complete at full size, `NUM_CORR` = 8 |
 | testbench | twelve runs, all pass on RTL (`make bench`) |
-| mutants | see `signoff/pending` |
+| mutants | pass: 29 of 30 caught over all modules, 19 of 20 in control logic; the two survivors are in the correlator bank (see Known weaknesses) |
 | flow | synthesis, floorplan, power grid, scan, global placement and placement |
 | RTL freeze | not declared |
 | sign-off | not run in full; open items in `signoff/pending` |
+
+## Known weaknesses and open items
+
+Each item below was found by a run, a test or a reading of the design, and
+stays open until a run closes it.
+
+| Item | State |
+|---|---|
+| placed timing | the legalized global placement reads WNS -10.47 ns; placement repair by hand reaches -2.63 ns (run 003), short of the -0.61 ns goal at placement. The worst paths are wire: the placement picture shows the front end pulled to the east edge beside the register file and the engines' storage spread over the west region (run 003, section 6) |
+| `make place` | not run to completion on the committed scripts since the register-size fix of run 003; the figures of run 003 come from the same commands run by hand |
+| size | 71,996 cells against the planned 38,000 (ceiling 76,000); storage in the two engines is 16,840 cells |
+| mutant survivors | a dump condition of correlator 6 of the bank, and the bank's ready flag stuck on the epoch; no test at the ports separates them yet |
+| latency figure | the workload counts from the last sample of a block entering the design, an upper bound on the specification's count from the last stored symbol |
+| four-state simulation | Icarus rejects `inside` in `decoder_control.sv` and the property syntax of `logmap_engine.sv`; the short four-state reset check is not written |
+| clock tree, routing, GDS, whole sign-off | not done; the `cts`, `grt`, `route` and `finish` targets fail until their scripts exist |
+| flat timing | the block is one level, so there is no flat timing across a hierarchy to run |
+
+RTL freeze is not declared.
 
 ## Use
 
