@@ -114,7 +114,10 @@ and 19 of 20 in control logic are caught. Two survive, both in the correlator
 bank: the dump condition of correlator 6 inverted, and the bank's ready flag
 with its epoch input stuck at one. Lock times at all 14 code phases are the
 same cycle for cycle with either mutant, and no run yet shows a difference at
-the ports.
+the ports. In one of the two runs of the check a third mutant also survived,
+the register strobe of ``apb_core_port`` without its reset, which the other run
+set aside as changing nothing. A test that asserts ``rst_n`` in the cycle of a
+strobe would settle it.
 
 6 Not checked
 =============

@@ -57,7 +57,7 @@ stays open until a run closes it.
 | placed timing | the legalized global placement reads WNS -10.47 ns; placement repair by hand reaches -2.63 ns (run 003), short of the -0.61 ns goal at placement. The worst paths are wire: the placement picture shows the front end pulled to the east edge beside the register file and the engines' storage spread over the west region (run 003, section 6) |
 | `make place` | not run to completion on the committed scripts since the register-size fix of run 003; the figures of run 003 come from the same commands run by hand |
 | size | 71,996 cells against the planned 38,000 (ceiling 76,000); storage in the two engines is 16,840 cells |
-| mutant survivors | a dump condition of correlator 6 of the bank, and the bank's ready flag stuck on the epoch; no test at the ports separates them yet |
+| mutant survivors | a dump condition of correlator 6 of the bank, and the bank's ready flag stuck on the epoch; in one run also the APB core port's strobe without its reset; no test at the ports separates them yet |
 | latency figure | the workload counts from the last sample of a block entering the design, an upper bound on the specification's count from the last stored symbol |
 | four-state simulation | Icarus rejects `inside` in `decoder_control.sv` and the property syntax of `logmap_engine.sv`; the short four-state reset check is not written |
 | clock tree, routing, GDS, whole sign-off | not done; the `cts`, `grt`, `route` and `finish` targets fail until their scripts exist |
