@@ -131,8 +131,8 @@ $(BUILD)/place_wns.rpt: $(BUILD)/place.odb flow/scripts/reports.tcl flow/scripts
 
 layout_png: $(BUILD)/layout.png
 
-placement_picture: $(BUILD)/global_place.odb flow/scripts/placement_picture.py
-	$(call run_logged,placement_picture,$(OR_PYTHON) flow/scripts/placement_picture.py $(BUILD)/global_place.odb doc/images/cecina_tcr_placed.png)
+placement_picture: $(BUILD)/place.odb flow/scripts/placement_picture.py
+	$(call run_logged,placement_picture,$(OR_PYTHON) flow/scripts/placement_picture.py $(BUILD)/place.odb doc/images/cecina_tcr_placed.png)
 
 $(BUILD)/layout.png: $(BUILD)/place.odb flow/scripts/layout_png.py
 	$(call run_logged,layout_def,$(OR_TCL) -db $(BUILD)/place.odb flow/scripts/write_def.tcl)

@@ -489,5 +489,5 @@ it, and the repair then estimated and timed that net again, so the step
 stalled for over 26 minutes on the full netlist. ``place.tcl`` therefore keeps
 register sizes above the smallest out of the placement repair
 (``register_upsizes`` in ``flow/settings.tcl``), and ``repair_design`` then
-finishes in about two minutes (run 003). ``make place`` has not been run to
-the end on the committed scripts since that change.
+finishes in about two minutes (run 003). ``make place`` then completes in 16
+minutes on eight threads, at WNS -3.105 ns (run 004).

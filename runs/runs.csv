@@ -2,3 +2,4 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 001,2026-12-20,7ee3b57 NUM_CORR 16 untimed global placement,global_place,-29.281,-126985.703,,0.0993,,1167319,98894,47
 002,2026-12-20,NUM_CORR 8 enable flops and limited prefix adders; place stopped in repair_design,global_place,-10.472,-48523.848,,0.0988,,1077119,72352,46.8
 003,2026-12-20,run 002 netlist; repair by hand with register sizes held (not legalized),place (repair only),-2.63,-730.37,,,,,,46.8
+004,2026-12-20,make place on committed scripts (register sizes held),place,-3.105,-840.853,,,,1260117,140788,48.6

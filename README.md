@@ -28,8 +28,8 @@ figure and the run that made it.
 |---|---|---|---|
 | decode latency at 12 iterations | at most 14,000 cycles | 13,513 cycles | testbench `workload` under `signoff run --only bench` |
 | cells | about 38,000 planned, 76,000 ceiling | 71,996 synthesized (0.918 mm2), `NUM_CORR` = 8 | run 002 (`runs/002a_synthesis.rst`) |
-| setup at ss, 1.60 V, 100 C, clk_core 12.218 ns | met at sign-off (placement goal -0.61 ns) | -2.63 ns after placement repair, not legalized; -10.47 ns at legalized global placement | run 003, run 002 |
-| utilization | 46% | 46.8% at global placement, core 4,803.8 x 1,202.2 um | run 002 |
+| setup at ss, 1.60 V, 100 C, clk_core 12.218 ns | met at sign-off (placement goal -0.61 ns) | WNS -3.105 ns, TNS -840.9 ns at placement; ACS loop +2.127 ns, SRAM read +2.664 ns, ports in +0.891 ns and out +4.010 ns | run 004 (`make place`) |
+| utilization | 46% | 46.8% at global placement, 48.6% after placement repair, core 4,800.1 x 1,202.2 um | run 004 |
 | scan chains | eight, balanced within 10% | 8 chains of 2,580 flops each | run 002 |
 | hold at ff, skew, IR drop, DRC, LVS | met at sign-off | not measured yet | none |
 | fitted layer RC, stage margins | within 10%, margins hold | not measured yet | none |
@@ -54,8 +54,8 @@ stays open until a run closes it.
 
 | Item | State |
 |---|---|
-| placed timing | the legalized global placement reads WNS -10.47 ns; placement repair by hand reaches -2.63 ns (run 003), short of the -0.61 ns goal at placement. The worst paths are wire: the placement picture shows the front end pulled to the east edge beside the register file and the engines' storage spread over the west region (run 003, section 6) |
-| `make place` | not run to completion on the committed scripts since the register-size fix of run 003; the figures of run 003 come from the same commands run by hand |
+| placed timing | WNS -3.105 ns at placement (run 004), short of the -0.61 ns goal. The worst paths are the front end's Costas integrator and wire: the placement picture shows the front end pulled to the east edge beside the register file and the engines' storage spread over the west region (runs 003 and 004) |
+| `make place` | completes in 16 minutes on eight threads (run 004); `repair_timing` ends with RSZ-0062, and slew violations of up to 0.16 ns remain in the LLR units |
 | size | 71,996 cells against the planned 38,000 (ceiling 76,000); storage in the two engines is 16,840 cells |
 | mutant survivors | a dump condition of correlator 6 of the bank, and the bank's ready flag stuck on the epoch; in one run also the APB core port's strobe without its reset; no test at the ports separates them yet |
 | latency figure | the workload counts from the last sample of a block entering the design, an upper bound on the specification's count from the last stored symbol |
