@@ -33,6 +33,7 @@
     "rtl/receiver_front_end.sv",
     "rtl/register_file.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_capture.sv",
     "rtl/sram_extrinsic.sv",
     "rtl/sram_symbol.sv",
     "rtl/cecina_tcr.sv"

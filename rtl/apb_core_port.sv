@@ -5,7 +5,8 @@
 module apb_core_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        hs_rst_n,
+  input  logic        apb_reset_n,
+  input  logic        test_mode,
 
   input  logic        request,
   input  logic        request_write,
@@ -14,6 +15,8 @@ module apb_core_port (
   output logic        acknowledge,
   output logic [31:0] response_rdata,
   output logic        response_error,
+  output logic        port_ready,
+  input  logic        slave_ready,
 
   output logic        reg_write,
   output logic        reg_read,
@@ -24,30 +27,69 @@ module apb_core_port (
 );
 
   logic request_synced;
+  logic slave_ready_synced;
+  logic apb_ready;
+  logic quiet;
+  logic armed;
   logic serve;
   logic strobe;
   logic access_write;
 
   // ----------------------------------------------------------------------------
-  // Request synchronizer
+  // Synchronizers
   // ----------------------------------------------------------------------------
 
   bit_synchronizer u_request_sync (
     .clk   (clk),
-    .rst_n (hs_rst_n),
+    .rst_n (rst_n),
     .d     (request),
     .q     (request_synced)
   );
+
+  bit_synchronizer u_slave_ready_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (slave_ready),
+    .q     (slave_ready_synced)
+  );
+
+  // presetn clears only the capture flop in here. The handshake sees it
+  // through apb_ready, on clk edges.
+  reset_capture u_apb_capture (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .source_rst_n (apb_reset_n),
+    .quiet        (quiet),
+    .capture      (port_ready),
+    .source_ready (apb_ready)
+  );
+
+  assign quiet = !acknowledge && !strobe;
+
+  // ----------------------------------------------------------------------------
+  // Serving condition
+  // ----------------------------------------------------------------------------
+
+  // After rst_n the port waits until the slave reports that it has seen the
+  // reset, and then for a low request. A request raised before the slave
+  // knew of the reset has been abandoned by then and is never served.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!slave_ready_synced) begin
+      armed <= 1'b0;
+    end else if (!request_synced) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign serve = armed && apb_ready && request_synced && !acknowledge && !strobe;
 
   // ----------------------------------------------------------------------------
   // Register strobes
   // ----------------------------------------------------------------------------
 
-  assign serve = request_synced && !acknowledge && !strobe;
-
-  // The strobe is reset with the core and not with the handshake. A strobe
-  // already issued when presetn is asserted then completes as one clean write
-  // instead of being cut short next to a clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe <= 1'b0;
@@ -79,12 +121,12 @@ module apb_core_port (
     end
   end
 
-  always_ff @(posedge clk or negedge hs_rst_n) begin
-    if (!hs_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       acknowledge <= 1'b0;
     end else if (strobe) begin
       acknowledge <= 1'b1;
-    end else if (!request_synced) begin
+    end else if (!request_synced || !apb_ready) begin
       acknowledge <= 1'b0;
     end
   end

@@ -5,8 +5,8 @@
 module apb_slave (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        hs_rst_n,
-  input  logic        core_ready,
+  input  logic        core_reset_n,
+  input  logic        test_mode,
 
   input  logic [11:0] paddr,
   input  logic        psel,
@@ -23,7 +23,9 @@ module apb_slave (
   output logic [31:0] request_wdata,
   input  logic        acknowledge,
   input  logic [31:0] response_rdata,
-  input  logic        response_error
+  input  logic        response_error,
+  output logic        slave_ready,
+  input  logic        port_ready
 );
 
   typedef enum logic [1:0] {
@@ -34,7 +36,11 @@ module apb_slave (
 
   state_t     state;
   logic [1:0] ready_wait;
+  logic       core_ready;
+  logic       port_ready_synced;
+  logic       handshake_ready;
   logic       acknowledge_synced;
+  logic       quiet;
   logic       access;
   logic       start;
   logic       reject;
@@ -42,12 +48,38 @@ module apb_slave (
   logic       finish;
 
   // ----------------------------------------------------------------------------
-  // Acknowledge synchronizer
+  // Core reset and handshake state
   // ----------------------------------------------------------------------------
+
+  // The view of rst_n is not cleared by presetn. After an APB reset alone the
+  // slave then knows at once that the core is running, and it waits for the
+  // handshake instead of refusing the access.
+  reset_capture u_core_capture (
+    .clk          (clk),
+    .rst_n        (1'b1),
+    .test_mode    (test_mode),
+    .source_rst_n (core_reset_n),
+    .quiet        (quiet),
+    .capture      (slave_ready),
+    .source_ready (core_ready)
+  );
+
+  assign quiet = (state == IDLE) && !request;
+
+  bit_synchronizer u_port_ready_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (port_ready),
+    .q     (port_ready_synced)
+  );
+
+  // Resets act without synchronization in test mode, so there is nothing to
+  // wait for.
+  assign handshake_ready = port_ready_synced || test_mode;
 
   bit_synchronizer u_acknowledge_sync (
     .clk   (clk),
-    .rst_n (hs_rst_n),
+    .rst_n (rst_n),
     .d     (acknowledge),
     .q     (acknowledge_synced)
   );
@@ -59,8 +91,8 @@ module apb_slave (
   // An idle slave takes psel with penable as a transfer even when it missed
   // the setup phase, which happens right after its own reset is released.
   assign access  = (state == IDLE) && psel && penable;
-  assign reject  = access && !core_ready && (ready_wait == 2'd2);
-  assign start   = access && core_ready && !acknowledge_synced;
+  assign reject  = access && !core_ready && (ready_wait == 2'd3);
+  assign start   = access && core_ready && handshake_ready && !acknowledge_synced;
   assign abandon = (state == WAIT_ACK) && !core_ready;
   assign finish  = (state == WAIT_ACK) && core_ready && acknowledge_synced;
 
@@ -88,9 +120,9 @@ module apb_slave (
     end
   end
 
-  // An access that finds the core in reset is held for two more cycles before
-  // it is rejected. The core reset takes that long to cross into this clock,
-  // so an access that starts right after rst_n rises is served normally.
+  // An access that finds the core in reset is held for three more cycles
+  // before it is rejected. The release of rst_n takes that long to reach
+  // core_ready, so an access that starts right after it is served normally.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_wait <= 2'd0;
@@ -105,10 +137,9 @@ module apb_slave (
   // Request
   // ----------------------------------------------------------------------------
 
-  // Either reset clears the request, which belongs to the handshake. It is
-  // raised only while the core end is out of reset.
-  always_ff @(posedge clk or negedge hs_rst_n) begin
-    if (!hs_rst_n) begin
+  // rst_n reaches the request only through abandon, on a clean edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       request <= 1'b0;
     end else if (start) begin
       request <= 1'b1;

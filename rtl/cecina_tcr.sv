@@ -46,10 +46,6 @@ module cecina_tcr #(
   logic engine_clk;
   logic core_rst_n;
   logic apb_rst_n;
-  logic handshake_rst_n;
-  logic hs_core_rst_n;
-  logic hs_apb_rst_n;
-  logic core_ready;
 
   clock_mux u_pclk_mux (
     .clk_func    (pclk),
@@ -72,29 +68,6 @@ module cecina_tcr #(
     .rst_n_out (apb_rst_n)
   );
 
-  // Either reset clears both ends of the handshake, asserted at once and
-  // released in each domain through that domain's synchronizers.
-  assign handshake_rst_n = rst_n && presetn;
-
-  reset_sync u_reset_hs_core (
-    .clk       (clk_core),
-    .rst_n_in  (handshake_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (hs_core_rst_n)
-  );
-
-  reset_sync u_reset_core_apb (
-    .clk       (apb_clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_ready)
-  );
-
-  // The request side is released by the same two synchronizers that release
-  // the slave and its view of the core, so that a transfer which the slave
-  // starts never finds its request register still held in reset.
-  assign hs_apb_rst_n = apb_rst_n && core_ready;
-
   // ----------------------------------------------------------------------------
   // APB slave and register handshake
   // ----------------------------------------------------------------------------
@@ -106,6 +79,8 @@ module cecina_tcr #(
   logic        acknowledge;
   logic [31:0] response_rdata;
   logic        response_error;
+  logic        slave_ready;
+  logic        port_ready;
 
   logic        reg_write;
   logic        reg_read;
@@ -117,8 +92,8 @@ module cecina_tcr #(
   apb_slave u_apb (
     .clk            (apb_clk),
     .rst_n          (apb_rst_n),
-    .hs_rst_n       (hs_apb_rst_n),
-    .core_ready     (core_ready),
+    .core_reset_n   (rst_n),
+    .test_mode      (test_mode),
     .paddr          (paddr),
     .psel           (psel),
     .penable        (penable),
@@ -133,13 +108,17 @@ module cecina_tcr #(
     .request_wdata  (request_wdata),
     .acknowledge    (acknowledge),
     .response_rdata (response_rdata),
-    .response_error (response_error)
+    .response_error (response_error),
+    .slave_ready    (slave_ready),
+    .port_ready     (port_ready)
   );
 
+  // Each end takes the other domain's raw reset into its own capture flop.
   apb_core_port u_apb_core (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
-    .hs_rst_n       (hs_core_rst_n),
+    .apb_reset_n    (presetn),
+    .test_mode      (test_mode),
     .request        (request),
     .request_write  (request_write),
     .request_addr   (request_addr),
@@ -147,6 +126,8 @@ module cecina_tcr #(
     .acknowledge    (acknowledge),
     .response_rdata (response_rdata),
     .response_error (response_error),
+    .port_ready     (port_ready),
+    .slave_ready    (slave_ready),
     .reg_write      (reg_write),
     .reg_read       (reg_read),
     .reg_addr       (reg_addr),

@@ -14,12 +14,13 @@ module apb_tb;
   localparam real APB_PERIOD_NS  = 50.0;
   localparam int  APB_TIMEOUT    = 40;
 
-  logic clk_core = 1'b0;
-  logic pclk     = 1'b0;
-  logic rst_n    = 1'b0;
-  logic presetn  = 1'b0;
+  logic    clk_core       = 1'b0;
+  logic    pclk           = 1'b0;
+  logic    rst_n          = 1'b0;
+  logic    presetn        = 1'b0;
+  realtime core_period_ns = CORE_PERIOD_NS;
 
-  always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+  always #(core_period_ns / 2.0) clk_core = ~clk_core;
 
   initial begin
     #3.7;
@@ -27,17 +28,11 @@ module apb_tb;
   end
 
   // ----------------------------------------------------------------------------
-  // Reset synchronizers, as in the top level
+  // Resets and handshake, as in the top level
   // ----------------------------------------------------------------------------
 
   logic core_rst_n;
   logic apb_rst_n;
-  logic hs_rst_n;
-  logic hs_core_rst_n;
-  logic hs_apb_rst_n;
-  logic core_ready;
-
-  assign hs_rst_n = rst_n && presetn;
 
   reset_sync u_reset_core (
     .clk       (clk_core),
@@ -52,26 +47,6 @@ module apb_tb;
     .test_mode (1'b0),
     .rst_n_out (apb_rst_n)
   );
-
-  reset_sync u_reset_hs_core (
-    .clk       (clk_core),
-    .rst_n_in  (hs_rst_n),
-    .test_mode (1'b0),
-    .rst_n_out (hs_core_rst_n)
-  );
-
-  reset_sync u_reset_core_apb (
-    .clk       (pclk),
-    .rst_n_in  (rst_n),
-    .test_mode (1'b0),
-    .rst_n_out (core_ready)
-  );
-
-  assign hs_apb_rst_n = apb_rst_n && core_ready;
-
-  // ----------------------------------------------------------------------------
-  // APB slave and handshake
-  // ----------------------------------------------------------------------------
 
   logic [11:0] paddr   = '0;
   logic        psel    = 1'b0;
@@ -89,6 +64,8 @@ module apb_tb;
   logic        acknowledge;
   logic [31:0] response_rdata;
   logic        response_error;
+  logic        slave_ready;
+  logic        port_ready;
 
   logic        reg_write;
   logic        reg_read;
@@ -100,8 +77,8 @@ module apb_tb;
   apb_slave u_apb (
     .clk            (pclk),
     .rst_n          (apb_rst_n),
-    .hs_rst_n       (hs_apb_rst_n),
-    .core_ready     (core_ready),
+    .core_reset_n   (rst_n),
+    .test_mode      (1'b0),
     .paddr          (paddr),
     .psel           (psel),
     .penable        (penable),
@@ -116,13 +93,16 @@ module apb_tb;
     .request_wdata  (request_wdata),
     .acknowledge    (acknowledge),
     .response_rdata (response_rdata),
-    .response_error (response_error)
+    .response_error (response_error),
+    .slave_ready    (slave_ready),
+    .port_ready     (port_ready)
   );
 
   apb_core_port u_apb_core (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
-    .hs_rst_n       (hs_core_rst_n),
+    .apb_reset_n    (presetn),
+    .test_mode      (1'b0),
     .request        (request),
     .request_write  (request_write),
     .request_addr   (request_addr),
@@ -130,6 +110,8 @@ module apb_tb;
     .acknowledge    (acknowledge),
     .response_rdata (response_rdata),
     .response_error (response_error),
+    .port_ready     (port_ready),
+    .slave_ready    (slave_ready),
     .reg_write      (reg_write),
     .reg_read       (reg_read),
     .reg_addr       (reg_addr),
@@ -342,16 +324,100 @@ module apb_tb;
     end
   end
 
-  // Four-phase order on the handshake wires
-  logic request_seen     = 1'b0;
+  // Four-phase order on the handshake wires. The acknowledge may still answer
+  // a request that presetn has just withdrawn, because the core end sees the
+  // request through its synchronizer, so a request counts for five cycles
+  // after it falls.
+  int   request_age      = 100;
   logic acknowledge_seen = 1'b0;
 
   always @(negedge clk_core) begin
-    if (hs_core_rst_n && acknowledge && !acknowledge_seen && !request_seen) begin
+    if (core_rst_n && acknowledge && !acknowledge_seen && request_age > 5) begin
       fail("acknowledge raised without a request");
     end
-    request_seen     <= request;
-    acknowledge_seen <= acknowledge;
+    request_age      = request ? 0 : request_age + 1;
+    acknowledge_seen = acknowledge;
+  end
+
+  // A strobe lasts exactly one cycle, and two never follow each other
+  int strobe_length = 0;
+
+  always @(negedge clk_core) begin
+    if (reg_write || reg_read) begin
+      strobe_length++;
+    end else begin
+      strobe_length = 0;
+    end
+    if (strobe_length > 1) begin
+      fail($sformatf("register strobe high for %0d cycles", strobe_length));
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Reset isolation between the domains
+  // ----------------------------------------------------------------------------
+
+  // Every flop of the handshake, the register bus, the configuration and the
+  // APB response may change only on a rising edge of its own clock or with
+  // its own domain's reset. A change at any other time means that the other
+  // domain's reset reached it, or its D or enable, asynchronously. The
+  // dedicated capture flops are the only ones left out.
+  logic    isolation_checked = 1'b0;
+  realtime core_edge_ns      = -1.0;
+  realtime apb_edge_ns       = -1.0;
+  realtime core_reset_ns     = -1.0;
+  realtime apb_reset_ns      = -1.0;
+  int      core_async        = 0;
+  int      apb_async         = 0;
+
+  always @(posedge clk_core) begin
+    core_edge_ns = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    apb_edge_ns = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_ns = $realtime;
+  end
+
+  always @(negedge presetn) begin
+    apb_reset_ns = $realtime;
+  end
+
+  wire [336:0] core_flops = {
+    u_apb_core.request_synced, u_apb_core.strobe, u_apb_core.access_write, acknowledge,
+    response_error, response_rdata, reg_addr, reg_wdata,
+    rx_en, dec_en, est_en, agc_en, inject, iter, code_degree, sym_periods,
+    code_taps1, code_taps2, code_init1, code_init2, carr_freq, code_freq,
+    acq_thresh, acq_bins, acq_dwell, acq_step, costas_kp, costas_ki, dll_shift,
+    lock_thresh, sym_shift, marker_thresh, marker, est_target
+  };
+
+  wire [83:0]  apb_flops = {
+    u_apb.state, u_apb.ready_wait, u_apb.acknowledge_synced, u_apb.core_ready,
+    pready, pslverr, prdata, request, request_write, request_addr, request_wdata
+  };
+
+  always @(core_flops) begin
+    realtime changed_ns;
+    changed_ns = $realtime;
+    #0.001;
+    if (isolation_checked && changed_ns != core_edge_ns && changed_ns != core_reset_ns) begin
+      core_async++;
+      fail($sformatf("clk_core flop changed at %0.3f ns, off its clock and reset (edge %0.3f reset %0.3f)", changed_ns, core_edge_ns, core_reset_ns));
+    end
+  end
+
+  always @(apb_flops) begin
+    realtime changed_ns;
+    changed_ns = $realtime;
+    #0.001;
+    if (isolation_checked && changed_ns != apb_edge_ns && changed_ns != apb_reset_ns) begin
+      apb_async++;
+      fail($sformatf("pclk flop changed at %0.3f ns, off its clock and reset", changed_ns));
+    end
   end
 
   // ----------------------------------------------------------------------------
@@ -813,9 +879,213 @@ module apb_tb;
     finish_test(write ? "apb_reset_first_write" : "apb_reset_first_read", failures_at_start);
   endtask
 
+  // presetn in the clk_core cycle in which a write is served or strobed. The
+  // register must hold exactly the old or the new word, written at most once.
+  task automatic test_apb_reset_at_strobe(input logic strobe_cycle, input real offset_ns);
+    int          failures_at_start = failures;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] rdata;
+    int          writes_before;
+    int          writes_done;
+
+    old_word = 32'h0F1E_2D3C + $rtoi(offset_ns * 1000.0);
+    new_word = ~old_word;
+    apb_write(12'h018, old_word, 1'b0);
+    core_cycles(4);
+    writes_before = write_strobes;
+
+    @(negedge pclk);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b1;
+    paddr   = 12'h018;
+    pwdata  = new_word;
+    @(negedge pclk);
+    penable = 1'b1;
+
+    // Cycle of the serve decision or of the strobe
+    if (strobe_cycle) begin
+      wait (reg_write === 1'b1);
+    end else begin
+      wait (u_apb_core.serve === 1'b1);
+    end
+    #(offset_ns);
+    presetn = 1'b0;
+
+    apb_cycles(3);
+    psel    = 1'b0;
+    penable = 1'b0;
+    apb_cycles(2);
+    presetn = 1'b1;
+    apb_cycles(12);
+
+    writes_done = write_strobes - writes_before;
+    if (writes_done > 1) begin
+      fail($sformatf("%0d write strobes for one write cut by presetn", writes_done));
+    end
+    if (carr_freq !== old_word && carr_freq !== new_word) begin
+      fail($sformatf("CARR_FREQ 0x%08x is neither the old 0x%08x nor the new 0x%08x", carr_freq, old_word, new_word));
+    end
+    check_equal("CARR_FREQ against its strobes", carr_freq, (writes_done == 1) ? new_word : old_word);
+    apb_read(12'h018, rdata, 1'b0);
+    check_equal("CARR_FREQ read after presetn", rdata, carr_freq);
+    if (strobe_cycle) begin
+      finish_test($sformatf("apb_reset_at_strobe_%0.2fns", offset_ns), failures_at_start);
+    end else begin
+      finish_test($sformatf("apb_reset_at_serve_%0.2fns", offset_ns), failures_at_start);
+    end
+  endtask
+
+  // rst_n in the pclk cycle in which the slave starts a request or takes the
+  // acknowledge. The access ends once, and nothing is written after release.
+  task automatic test_core_reset_at_handshake(input logic finish_cycle, input real offset_ns, input real pulse_ns);
+    int          failures_at_start = failures;
+    logic [31:0] rdata;
+    logic        error;
+    int          cycles;
+    int          writes_at_release;
+    string       cycle_name;
+
+    apb_write(12'h018, 32'h2468_ACE0, 1'b0);
+    fork
+      apb_transfer(1'b1, 12'h018, 32'h1357_9BDF, rdata, error, cycles);
+      begin
+        if (finish_cycle) begin
+          wait (u_apb.finish === 1'b1);
+        end else begin
+          wait (u_apb.start === 1'b1);
+        end
+        #(offset_ns);
+        core_reset_pulse(pulse_ns);
+        writes_at_release = write_strobes;
+      end
+    join
+    if (!finish_cycle && error !== 1'b1) begin
+      fail("write whose request met rst_n completed without pslverr");
+    end
+    apb_cycles(20);
+    check_equal("write strobes after the release", write_strobes, writes_at_release);
+    apb_read(12'h018, rdata, 1'b0);
+    check_equal("CARR_FREQ after rst_n", rdata, 32'h0000_0000);
+    cycle_name = finish_cycle ? "finish" : "start";
+    $display("apb_tb: rst_n %0.2f ns into the %s cycle for %0.1f ns: pslverr %b after %0d cycles",
+             offset_ns, cycle_name, pulse_ns, error, cycles);
+    finish_test($sformatf("core_reset_at_%s_%0.2fns_%0.0fns", cycle_name, offset_ns, pulse_ns), failures_at_start);
+  endtask
+
+  // Access with its setup phase in the pclk cycle in which presetn rises
+  task automatic access_at_apb_release(
+    input  real         phase_ns,
+    input  logic        write,
+    input  logic [31:0] wdata,
+    output logic [31:0] rdata,
+    output logic        error,
+    output int          cycles
+  );
+    presetn = 1'b0;
+    apb_cycles(3);
+    #(phase_ns);
+    presetn = 1'b1;
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = 12'h034;
+    pwdata  = wdata;
+    @(negedge pclk);
+    penable = 1'b1;
+    cycles  = 1;
+    @(negedge pclk);
+    while (!pready && cycles < APB_TIMEOUT) begin
+      cycles++;
+      @(negedge pclk);
+    end
+    if (!pready) begin
+      fail("no pready for the first access after presetn");
+    end
+    rdata = prdata;
+    error = pslverr;
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  // presetn alone, then a write and a read in the first pclk cycle after it,
+  // at other clk_core periods and phases. Both must be served.
+  task automatic test_apb_reset_alone(input real period_ns, input real phase_ns);
+    int          failures_at_start = failures;
+    logic [31:0] word;
+    logic [31:0] rdata;
+    logic        error;
+    int          write_cycles;
+    int          read_cycles;
+
+    core_period_ns = period_ns;
+    core_cycles(4);
+    word = 32'hC0DE_0000 + $rtoi(period_ns * 10.0) + $rtoi(phase_ns * 1000.0);
+
+    access_at_apb_release(phase_ns, 1'b1, word, rdata, error, write_cycles);
+    if (error !== 1'b0) begin
+      fail("first write after presetn alone refused with pslverr");
+    end
+    check_equal("MARKER after the first write", marker, word);
+    access_at_apb_release(phase_ns, 1'b0, 32'd0, rdata, error, read_cycles);
+    if (error !== 1'b0) begin
+      fail("first read after presetn alone refused with pslverr");
+    end
+    check_equal("MARKER read first after presetn", rdata, word);
+    $display("apb_tb: clk_core %0.3f ns, phase %0.1f ns: first write %0d, first read %0d pclk cycles",
+             period_ns, phase_ns, write_cycles, read_cycles);
+    finish_test($sformatf("apb_reset_alone_%0.1fns_phase_%0.1fns", period_ns, phase_ns), failures_at_start);
+  endtask
+
+  // A real core reset at the same periods: refused at once, never a stall
+  task automatic test_core_reset_refused(input real period_ns);
+    int          failures_at_start = failures;
+    logic [31:0] rdata;
+    logic        error;
+    int          cycles;
+    int          reject_cycles;
+    int          writes_before;
+
+    core_period_ns = period_ns;
+    core_cycles(4);
+    @(negedge pclk);
+    #3.0;
+    rst_n = 1'b0;
+    writes_before = write_strobes;
+    apb_transfer(1'b1, 12'h034, 32'h0BAD_0BAD, rdata, error, cycles);
+    if (error !== 1'b1) begin
+      fail("write during rst_n completed without pslverr");
+    end
+    apb_transfer(1'b0, 12'h000, 32'd0, rdata, error, reject_cycles);
+    if (error !== 1'b1 || reject_cycles > 6) begin
+      fail($sformatf("read during rst_n: pslverr %b after %0d cycles", error, reject_cycles));
+    end
+    check_equal("strobes during rst_n", write_strobes, writes_before);
+
+    // Both resets, rst_n released first, access at the presetn release
+    presetn = 1'b0;
+    apb_cycles(2);
+    rst_n = 1'b1;
+    access_at_apb_release(7.0, 1'b1, 32'h0000_7E57, rdata, error, cycles);
+    if (error !== 1'b0) begin
+      fail("first write after both resets refused with pslverr");
+    end
+    check_equal("MARKER after both resets", marker, 32'h0000_7E57);
+    $display("apb_tb: clk_core %0.3f ns: read refused in %0d cycles, first write after both resets %0d",
+             period_ns, reject_cycles, cycles);
+    finish_test($sformatf("core_reset_refused_%0.1fns", period_ns), failures_at_start);
+  endtask
+
   // ----------------------------------------------------------------------------
   // Sequence
   // ----------------------------------------------------------------------------
+
+  localparam real STROBE_OFFSETS [5]    = '{0.05, 3.0, 6.1, 9.5, 12.15};
+  localparam real HANDSHAKE_OFFSETS [3] = '{0.05, 12.0, 24.9};
+  localparam real CORE_PERIODS [4]      = '{12.218, 23.9, 41.3, 87.1};
+  localparam real RELEASE_PHASES [3]    = '{0.0, 9.3, 21.7};
 
   initial begin
     #20.0;
@@ -823,6 +1093,7 @@ module apb_tb;
     #37.0;
     presetn = 1'b1;
     apb_cycles(4);
+    isolation_checked = 1'b1;
 
     test_reset_values();
     test_read_write();
@@ -835,6 +1106,24 @@ module apb_tb;
     test_apb_reset_first_cycle(1'b0);
     test_apb_reset_in_flight();
     test_apb_reset_first_cycle(1'b1);
+
+    foreach (STROBE_OFFSETS[i]) begin
+      test_apb_reset_at_strobe(1'b0, STROBE_OFFSETS[i]);
+      test_apb_reset_at_strobe(1'b1, STROBE_OFFSETS[i]);
+    end
+    foreach (HANDSHAKE_OFFSETS[i]) begin
+      test_core_reset_at_handshake(1'b0, HANDSHAKE_OFFSETS[i], 300.0);
+      test_core_reset_at_handshake(1'b1, HANDSHAKE_OFFSETS[i], 300.0);
+    end
+    test_core_reset_at_handshake(1'b0, 12.0, 15.0);
+    test_core_reset_at_handshake(1'b1, 12.0, 15.0);
+    foreach (CORE_PERIODS[i]) begin
+      foreach (RELEASE_PHASES[j]) begin
+        test_apb_reset_alone(CORE_PERIODS[i], RELEASE_PHASES[j]);
+      end
+      test_core_reset_refused(CORE_PERIODS[i]);
+    end
+    core_period_ns = CORE_PERIOD_NS;
 
     $display("apb_tb: %0d passed, %0d failed", tests_passed, tests_failed);
     if (tests_failed != 0) begin
