@@ -26,6 +26,7 @@ DEFAULTS = {
     "amplitude":         40.0,
     "noise_sigma":       8.0,
     "sym_periods":       0,
+    "symbol_offset":     0,
     "marker":            0x1ACFFC1D,
     "lead_symbols":      64,
     "trail_symbols":     64,
@@ -90,13 +91,16 @@ def samples(settings):
     periods = settings["sym_periods"] + 1
     chips_per_symbol = len(chips) * periods
 
-    # The code NCO steps the chip on each carry, as the receiver does.
+    # The code NCO steps the chip on each carry, as the receiver does. The
+    # symbols start symbol_offset code periods before the code, so the first
+    # symbol is cut short.
+    symbol_shift = settings["symbol_offset"] * len(chips)
     chip_count = settings["code_offset_chips"]
     code_acc = settings["code_phase"]
     carrier_acc = settings["carrier_phase"]
     values = []
-    while chip_count < len(stream) * chips_per_symbol:
-        symbol = stream[chip_count // chips_per_symbol] if chip_count >= 0 else 1
+    while chip_count + symbol_shift < len(stream) * chips_per_symbol:
+        symbol = stream[(chip_count + symbol_shift) // chips_per_symbol] if chip_count >= 0 else 1
         chip = 1 - 2 * chips[chip_count % len(chips)]
         angle = 2 * math.pi * carrier_acc / 2 ** 32
         values.append(settings["amplitude"] * symbol * chip * complex(math.cos(angle), math.sin(angle)))

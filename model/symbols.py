@@ -11,7 +11,8 @@ import turbo
 MARKER_SYMBOLS = 32
 DATA_SYMBOLS   = turbo.DATA_SYMBOLS
 BLOCK_SYMBOLS  = DATA_SYMBOLS + turbo.TAIL_SYMBOLS
-SLIP_SYMBOLS   = 3200
+MARKER_TIMEOUT = 3200
+SEARCH_SYMBOLS = 64
 AGC_HIGH_COUNT = 192
 
 
@@ -39,7 +40,6 @@ class SymbolPath:
         self.marker_thresh = marker_thresh
 
         self.dump_count = 0
-        self.drop_dump = False
         self.sum_i = 0
         self.sum_q = 0
         self.signs = 0
@@ -48,17 +48,52 @@ class SymbolPath:
         self.inverted = False
         self.block = []
         self.blocks = []
-        self.slips = []
         self.dumps_seen = 0
+
+        self.previous_sign = None
+        self.searching = False
+        self.search_dumps = 0
+        self.transitions = []
+        self.skip_dumps = 0
+        self.boundaries = []
+        self.start_search()
+
+    # ------------------------------------------------------------------------
+    # Symbol boundary search
+    # ------------------------------------------------------------------------
+
+    def start_search(self):
+        self.searching = self.dumps_per_symbol > 1
+        self.search_dumps = 0
+        self.transitions = [0] * self.dumps_per_symbol
+
+    def search(self, transition):
+        """Count sign changes at each offset; pick the offset with the most,
+        the lowest on a tie, and drop the dumps before it."""
+        self.transitions[self.search_dumps % self.dumps_per_symbol] += transition
+        self.search_dumps += 1
+        if self.search_dumps < SEARCH_SYMBOLS * self.dumps_per_symbol:
+            return
+        best = max(range(self.dumps_per_symbol), key=lambda offset: (self.transitions[offset], -offset))
+        self.searching = False
+        self.skip_dumps = best
+        self.boundaries.append((self.dumps_seen, best))
 
     # ------------------------------------------------------------------------
     # Dumps and symbols
     # ------------------------------------------------------------------------
 
     def dump(self, prompt_i, prompt_q):
+        """One prompt dump; the first call is the first dump while tracking."""
         self.dumps_seen += 1
-        if self.drop_dump:
-            self.drop_dump = False
+        sign = prompt_i < 0
+        transition = self.previous_sign is not None and sign != self.previous_sign
+        self.previous_sign = sign
+        if self.searching:
+            self.search(int(transition))
+            return
+        if self.skip_dumps:
+            self.skip_dumps -= 1
             return
         self.sum_i += prompt_i
         self.sum_q += prompt_q
@@ -91,12 +126,9 @@ class SymbolPath:
             self.idle_symbols = 0
             return
 
-        # The slip drops the next dump, so every later symbol starts one
-        # code period later.
-        if self.dumps_per_symbol > 1 and self.idle_symbols >= SLIP_SYMBOLS:
+        if self.dumps_per_symbol > 1 and self.idle_symbols >= MARKER_TIMEOUT:
             self.idle_symbols = 0
-            self.drop_dump = True
-            self.slips.append(self.dumps_seen)
+            self.start_search()
 
     # ------------------------------------------------------------------------
     # Blocks
@@ -162,7 +194,8 @@ def main():
                 handle.write(f"// exponent {block['exponent']}, inverted {int(block['inverted'])}\n")
                 for word in turbo.injection_words(block["words"], block["tail"]):
                     handle.write(f"{word:08x}\n")
-    print(f"{len(path.slips)} phase slips")
+    for dump, offset in path.boundaries:
+        print(f"symbol boundary at offset {offset}, chosen at dump {dump}")
 
 
 if __name__ == "__main__":

@@ -134,25 +134,39 @@ module acquisition_tracking #(
   logic [7:0]            step;
   logic [17:0]           magnitude_early;
   logic [17:0]           magnitude_late;
+  logic [17:0]           magnitude_prompt;
   logic                  early_ahead;
   logic                  late_ahead;
+  logic                  early_above;
+  logic                  late_above;
   logic [1:0]            early_count;
   logic [1:0]            late_count;
-  logic [20:0]           prompt_margin;
+  logic [10:0]           margin_low;
+  logic [10:0]           margin_high;
   logic                  sample_retard;
+  logic [10:0]           dll_low;
+  logic [18:0]           dll_difference;
   logic [15:0]           dll_error;
   logic [15:0]           costas_error;
-  logic [15:0]           shift_source;
-  logic [4:0]            shift_request;
-  logic [4:0]            shift_amount;
-  logic [31:0]           shifted;
-  logic [31:0]           shift_result;
+  logic [4:0]            gain_shift;
+  logic [31:0]           gain_product;
+  logic [7:0]            gain_byte [4];
+  logic [7:0]            integral_byte [4];
+  logic [8:0]            integral_sum [4];
+  logic                  integral_carry;
+  logic [7:0]            offset_byte [4];
+  logic [8:0]            offset_sum [4];
+  logic                  offset_carry;
   logic [31:0]           bin_step;
-  logic                  loop_tracking;
-  logic [31:0]           adder_sum;
+  logic [7:0]            bin_byte [4];
+  logic [8:0]            bin_sum [4];
+  logic [3:0]            bin_carry;
+  logic [3:0]            bin_carry_in;
+  logic [31:0]           bin_next;
   logic [31:0]           costas_integral;
   logic [31:0]           carrier_offset;
   logic [31:0]           code_offset;
+  logic [31:0]           carr_freq_held;
   logic [16:0]           carr_track_low;
   logic [16:0]           code_track_low;
   logic                  carr_track_carry;
@@ -181,6 +195,12 @@ module acquisition_tracking #(
     end else begin
       saturate16 = value[15:0];
     end
+  endfunction
+
+  // Shifts above 16 are taken as 16, which keeps a 16-bit error inside 32
+  // bits.
+  function automatic logic [31:0] gain32(input logic [15:0] value, input logic [4:0] shift);
+    gain32 = {{16{value[15]}}, value} << (shift > 5'd16 ? 5'd16 : shift);
   endfunction
 
   // One's complement, one below the true value for negative inputs
@@ -547,7 +567,9 @@ module acquisition_tracking #(
 
   // step[k] is high k cycles after the dumps of early, prompt and late were
   // loaded. Early, late and prompt enter the magnitude pipeline in steps 0
-  // to 2, the DLL is updated in step 5 and the Costas loop in steps 6 and 7.
+  // to 2. Every wide sum below is split into slices of at most 11 bits, one
+  // per step, so the last results (sample step, carrier offset) land in
+  // step 7.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
@@ -556,27 +578,57 @@ module acquisition_tracking #(
     end
   end
 
+  // Costas error and gain products. The KI product is loaded in step 1, and
+  // each byte is replaced by its KP byte as the integrator takes it.
+  assign gain_shift   = step[1] ? costas_ki : costas_kp;
+  assign gain_product = gain32(costas_error, gain_shift);
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      costas_error    <= '0;
-      magnitude_early <= '0;
-      magnitude_late  <= '0;
-      dll_error       <= '0;
+      costas_error <= '0;
+      for (int part = 0; part < 4; part++) begin
+        gain_byte[part] <= '0;
+      end
     end else begin
       if (step[0]) begin
         costas_error <= saturate16(19'($signed(prompt_q ^ {18{prompt_i[17]}})));
       end
 
+      for (int part = 0; part < 4; part++) begin
+        if (step[1] || step[2 + part]) begin
+          gain_byte[part] <= gain_product[8 * part +: 8];
+        end
+      end
+    end
+  end
+
+  // Magnitudes and DLL error, E - L in two slices
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_early  <= '0;
+      magnitude_late   <= '0;
+      magnitude_prompt <= '0;
+      dll_low          <= '0;
+      dll_difference   <= '0;
+    end else begin
       if (step[2]) begin
         magnitude_early <= magnitude;
       end
 
       if (step[3]) begin
         magnitude_late <= magnitude;
-        dll_error      <= saturate16($signed({1'b0, magnitude_early}) - $signed({1'b0, magnitude}));
+        dll_low        <= {1'b0, magnitude_early[9:0]} - {1'b0, magnitude[9:0]};
+      end
+
+      if (step[4]) begin
+        magnitude_prompt <= magnitude;
+        dll_difference   <= {9'({1'b0, magnitude_early[17:10]} - {1'b0, magnitude_late[17:10]} - {8'd0, dll_low[10]}),
+                             dll_low[9:0]};
       end
     end
   end
+
+  assign dll_error = saturate16(dll_difference);
 
   // ----------------------------------------------------------------------------
   // Sample steps
@@ -588,20 +640,36 @@ module acquisition_tracking #(
   // the larger of early and late exceeds 5/4 of prompt in two periods in a
   // row, the code is moved by one sample towards it at once: late by holding
   // it for a sample, early by one extra NCO step in a cycle without a sample.
-  assign prompt_margin = {3'b0, magnitude} + {1'b0, magnitude, 2'b00};
+  assign early_above   = {1'b0, magnitude_early[17:8]} > margin_high
+                         || ({1'b0, magnitude_early[17:8]} == margin_high && {magnitude_early[7:0], 2'b00} > margin_low[9:0]);
+  assign late_above    = {1'b0, magnitude_late[17:8]} > margin_high
+                         || ({1'b0, magnitude_late[17:8]} == margin_high && {magnitude_late[7:0], 2'b00} > margin_low[9:0]);
 
+  // 5 mag(P) in two slices
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      margin_low  <= '0;
+      margin_high <= '0;
       early_ahead <= 1'b0;
       late_ahead  <= 1'b0;
-    end else if (step[4]) begin
-      early_ahead <= {1'b0, magnitude_early, 2'b00} > prompt_margin && magnitude_early > magnitude_late;
-      late_ahead  <= {1'b0, magnitude_late, 2'b00} > prompt_margin && magnitude_late > magnitude_early;
+    end else begin
+      if (step[4]) begin
+        margin_low <= {1'b0, magnitude[9:0]} + {1'b0, magnitude[7:0], 2'b00};
+      end
+
+      if (step[5]) begin
+        margin_high <= {3'b0, magnitude_prompt[17:10]} + {1'b0, magnitude_prompt[17:8]} + {10'd0, margin_low[10]};
+      end
+
+      if (step[6]) begin
+        early_ahead <= early_above && !dll_difference[18] && dll_difference != '0;
+        late_ahead  <= late_above && dll_difference[18];
+      end
     end
   end
 
-  assign code_advance  = state == STATE_TRACK && step[5] && early_ahead && early_count == STEP_COUNT - 2'd1;
-  assign sample_retard = state == STATE_TRACK && step[5] && late_ahead && late_count == STEP_COUNT - 2'd1;
+  assign code_advance  = state == STATE_TRACK && step[7] && early_ahead && early_count == STEP_COUNT - 2'd1;
+  assign sample_retard = state == STATE_TRACK && step[7] && late_ahead && late_count == STEP_COUNT - 2'd1;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -610,7 +678,7 @@ module acquisition_tracking #(
     end else if (state != STATE_TRACK || code_advance || sample_retard) begin
       early_count <= '0;
       late_count  <= '0;
-    end else if (step[5]) begin
+    end else if (step[7]) begin
       early_count <= early_ahead ? early_count + 2'd1 : 2'd0;
       late_count  <= late_ahead ? late_count + 2'd1 : 2'd0;
     end
@@ -620,77 +688,98 @@ module acquisition_tracking #(
   // Loop arithmetic
   // ----------------------------------------------------------------------------
 
-  // One shifter and one adder serve the DLL, both Costas paths and the bin
-  // steps. Shifts above 16 are taken as 16, which keeps a 16-bit error
-  // inside 32 bits.
+  // The integrator adds one byte per step from step 2 to 5, and the carrier
+  // offset follows one step behind it, so byte k of both only sees bytes
+  // already updated. The offset is taken as a whole in step 7, so the NCO
+  // never sees a half-updated word.
   always_comb begin
-    if (step[4]) begin
-      shift_source  = dll_error;
-      shift_request = dll_shift;
-    end else if (step[5]) begin
-      shift_source  = costas_error;
-      shift_request = costas_ki;
-    end else begin
-      shift_source  = costas_error;
-      shift_request = costas_kp;
+    for (int part = 0; part < 4; part++) begin
+      integral_sum[part] = {1'b0, integral_byte[part]} + {1'b0, gain_byte[part]} + {8'd0, integral_carry && part != 0};
+      offset_sum[part]   = {1'b0, integral_byte[part]} + {1'b0, gain_byte[part]} + {8'd0, offset_carry && part != 0};
     end
   end
 
-  assign shift_amount = shift_request > 5'd16 ? 5'd16 : shift_request;
-  assign shifted      = {{16{shift_source[15]}}, shift_source} << shift_amount;
+  assign costas_integral = {integral_byte[3], integral_byte[2], integral_byte[1], integral_byte[0]};
 
   // Bins run 0, +1, -1, +2, -2 and so on. Negating the offset gives the next
   // negative bin, and one step minus the offset gives the next positive one.
-  // Outside tracking the shift register holds that step, and the adder
-  // subtracts the integrator from it.
+  // The subtraction runs as a skewed pipeline of four bytes, one cycle
+  // apart. Its operands hold from one bin change or restart to the next,
+  // which is a whole dwell, so the result has long settled when it is
+  // taken.
   assign bin_step = (bin_negative || bin_count == '0) ? acq_step : 32'd0;
+  assign bin_next     = {bin_byte[3], bin_byte[2], bin_byte[1], bin_byte[0]};
+  assign bin_carry_in = {bin_carry[2:0], 1'b1};
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      shift_result  <= '0;
-      loop_tracking <= 1'b0;
-    end else begin
-      loop_tracking <= state == STATE_TRACK;
-      if (state == STATE_TRACK) begin
-        shift_result <= shifted;
-      end else begin
-        shift_result <= bin_step;
-      end
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      bin_sum[part] = {1'b0, bin_step[8 * part +: 8]} + {1'b0, ~costas_integral[8 * part +: 8]} + {8'd0, bin_carry_in[part]};
     end
   end
 
-  assign adder_sum = shift_result + (costas_integral ^ {32{!loop_tracking}}) + {31'd0, !loop_tracking};
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_carry <= '0;
+      for (int part = 0; part < 4; part++) begin
+        bin_byte[part] <= '0;
+      end
+    end else begin
+      for (int part = 0; part < 4; part++) begin
+        bin_byte[part]  <= bin_sum[part][7:0];
+        bin_carry[part] <= bin_sum[part][8];
+      end
+    end
+  end
 
   // The proportional and integral paths both act on frequency. The offset
   // of the detected bin seeds the integrator.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      costas_integral <= '0;
-      carrier_offset  <= '0;
-      code_offset     <= '0;
+      integral_carry <= 1'b0;
+      offset_carry   <= 1'b0;
+      carrier_offset <= '0;
+      code_offset    <= '0;
+      for (int part = 0; part < 4; part++) begin
+        integral_byte[part] <= '0;
+        offset_byte[part]   <= '0;
+      end
     end else if (search_init || state == STATE_IDLE) begin
-      costas_integral <= '0;
-      carrier_offset  <= '0;
-      code_offset     <= '0;
+      integral_carry <= 1'b0;
+      offset_carry   <= 1'b0;
+      carrier_offset <= '0;
+      code_offset    <= '0;
+      for (int part = 0; part < 4; part++) begin
+        integral_byte[part] <= '0;
+        offset_byte[part]   <= '0;
+      end
     end else if (state != STATE_TRACK) begin
-      if (bin_change && bin_wrap) begin
-        costas_integral <= '0;
-      end else if (bin_change) begin
-        costas_integral <= adder_sum;
+      for (int part = 0; part < 4; part++) begin
+        if (bin_change && bin_wrap) begin
+          integral_byte[part] <= '0;
+        end else if (bin_change) begin
+          integral_byte[part] <= bin_next[8 * part +: 8];
+        end
       end
       carrier_offset <= costas_integral;
       code_offset    <= '0;
     end else begin
-      if (step[5]) begin
-        code_offset <= shift_result;
+      for (int part = 0; part < 4; part++) begin
+        if (step[2 + part]) begin
+          integral_byte[part] <= integral_sum[part][7:0];
+          integral_carry      <= integral_sum[part][8];
+        end
+        if (step[3 + part]) begin
+          offset_byte[part] <= offset_sum[part][7:0];
+          offset_carry      <= offset_sum[part][8];
+        end
       end
 
-      if (step[6]) begin
-        costas_integral <= adder_sum;
+      if (step[5]) begin
+        code_offset <= gain32(dll_error, dll_shift);
       end
 
       if (step[7]) begin
-        carrier_offset <= adder_sum;
+        carrier_offset <= {offset_byte[3], offset_byte[2], offset_byte[1], offset_byte[0]};
       end
     end
   end
@@ -698,22 +787,25 @@ module acquisition_tracking #(
   // The frequency words are added in two halves, and the upper half follows
   // the lower one a cycle later. A change therefore reaches the upper half
   // of the word one sample late at most, a phase error far below one step
-  // of the sine table.
-  assign carr_track_low = {1'b0, carr_freq[15:0]} + {1'b0, carrier_offset[15:0]};
+  // of the sine table. CARR_FREQ is held here first, because its register
+  // sits far from this unit.
+  assign carr_track_low = {1'b0, carr_freq_held[15:0]} + {1'b0, carrier_offset[15:0]};
   assign code_track_low = {1'b0, code_freq[15:0]} + {1'b0, code_offset[15:0]};
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      carr_freq_held   <= '0;
       carr_track       <= '0;
       code_track       <= 32'h8000_0000;
       carr_track_carry <= 1'b0;
       code_track_carry <= 1'b0;
     end else begin
+      carr_freq_held    <= carr_freq;
       carr_track[15:0]  <= carr_track_low[15:0];
       code_track[15:0]  <= code_track_low[15:0];
       carr_track_carry  <= carr_track_low[16];
       code_track_carry  <= code_track_low[16];
-      carr_track[31:16] <= carr_freq[31:16] + carrier_offset[31:16] + {15'd0, carr_track_carry};
+      carr_track[31:16] <= carr_freq_held[31:16] + carrier_offset[31:16] + {15'd0, carr_track_carry};
       code_track[31:16] <= code_freq[31:16] + code_offset[31:16] + {15'd0, code_track_carry};
     end
   end

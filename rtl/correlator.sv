@@ -22,8 +22,9 @@ module correlator (
   logic [6:0]  despread_q;
   logic [17:0] addend_i;
   logic [17:0] addend_q;
-  logic [17:0] base_i;
-  logic [17:0] base_q;
+  logic        restart;
+  logic [7:0]  first_i;
+  logic [7:0]  first_q;
   logic [17:0] sum_i;
   logic [17:0] sum_q;
   logic [17:0] accumulator_i;
@@ -41,11 +42,14 @@ module correlator (
   assign addend_i   = {{11{despread_i[6]}}, despread_i};
   assign addend_q   = {{11{despread_q[6]}}, despread_q};
 
-  assign base_i = (sample_valid && epoch) ? 18'd0 : accumulator_i;
-  assign base_q = (sample_valid && epoch) ? 18'd0 : accumulator_q;
-
-  assign sum_i = base_i + addend_i + {17'd0, chip};
-  assign sum_q = base_q + addend_q + {17'd0, chip};
+  // The epoch selects after the adder, so that its wide fan-out along the
+  // bus runs in parallel with the carry chain. The first sample of a period
+  // needs only eight bits.
+  assign restart = sample_valid && epoch;
+  assign first_i = {despread_i[6], despread_i} + {7'd0, chip};
+  assign first_q = {despread_q[6], despread_q} + {7'd0, chip};
+  assign sum_i   = accumulator_i + addend_i + {17'd0, chip};
+  assign sum_q   = accumulator_q + addend_q + {17'd0, chip};
 
   // ----------------------------------------------------------------------------
   // Integration
@@ -56,8 +60,8 @@ module correlator (
       accumulator_i <= '0;
       accumulator_q <= '0;
     end else begin
-      accumulator_i <= sum_i;
-      accumulator_q <= sum_q;
+      accumulator_i <= restart ? {{10{first_i[7]}}, first_i} : sum_i;
+      accumulator_q <= restart ? {{10{first_q[7]}}, first_q} : sum_q;
     end
   end
 

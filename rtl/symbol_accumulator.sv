@@ -31,16 +31,30 @@ module symbol_accumulator (
   // Block constants
   // ----------------------------------------------------------------------------
 
-  localparam logic [11:0] DATA_SYMBOLS  = 12'd3072;
-  localparam logic [11:0] LAST_SYMBOL   = 12'd3083;
-  localparam logic [11:0] SLIP_SYMBOLS  = 12'd3200;
-  localparam logic [11:0] AGC_SATURATED = 12'd192;
+  localparam logic [11:0] DATA_SYMBOLS   = 12'd3072;
+  localparam logic [11:0] LAST_SYMBOL    = 12'd3083;
+  localparam logic [11:0] MARKER_TIMEOUT = 12'd3200;
+  localparam logic [11:0] AGC_SATURATED  = 12'd192;
+  localparam logic [5:0]  LAST_PASS      = 6'd63;
 
   logic [3:0]         period_count;
   logic               period_last;
-  logic               slip_pending;
-  logic [11:0]        slip_count;
   logic               symbol_end;
+  logic [11:0]        idle_symbols;
+  logic               search_restart;
+
+  logic               boundary_search;
+  logic               boundary_align;
+  logic               boundary_decide;
+  logic [5:0]         search_pass;
+  logic               search_last_pass;
+  logic               previous_valid;
+  logic               previous_sign;
+  logic               transition;
+  logic [6:0]         transitions [16];
+  logic [6:0]         transitions_next;
+  logic [6:0]         best_transitions;
+  logic [3:0]         best_offset;
   logic signed [21:0] sum_i;
   logic signed [21:0] sum_q;
 
@@ -107,10 +121,10 @@ module symbol_accumulator (
   // Accumulation over M prompt dumps
   // ----------------------------------------------------------------------------
 
-  // With M above one, a slip drops one dump, which moves the symbol boundary
-  // by one code period.
+  // While the boundary search runs, period_count is the offset of the dump
+  // within the symbol, counted from the first dump of the search.
   assign period_last = period_count == sym_periods;
-  assign symbol_end  = track_dump && !slip_pending && period_last;
+  assign symbol_end  = track_dump && period_last && !boundary_search && !boundary_align;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,7 +135,11 @@ module symbol_accumulator (
       period_count <= '0;
       sum_i        <= '0;
       sum_q        <= '0;
-    end else if (track_dump && !slip_pending) begin
+    end else if (boundary_decide) begin
+      if (best_offset != '0) begin
+        period_count <= sym_periods + 4'd1 - best_offset;
+      end
+    end else if (track_dump) begin
       if (period_count == '0) begin
         sum_i <= 22'($signed(prompt_i));
         sum_q <= 22'($signed(prompt_q));
@@ -138,23 +156,100 @@ module symbol_accumulator (
     end
   end
 
+  // ----------------------------------------------------------------------------
+  // Symbol boundary search
+  // ----------------------------------------------------------------------------
+
+  // With M above one, the sign changes of the prompt between consecutive
+  // dumps are counted at each offset for 64 symbols, and the offset with the
+  // most becomes the first dump of a symbol. The search runs when tracking
+  // starts and again after 3,200 symbols without a marker. The restart
+  // waits for the marker test of the last symbol, so that a marker found on
+  // it still starts its block.
+  assign search_restart   = compare_valid && !marker_normal && !marker_inverted
+                            && idle_symbols == MARKER_TIMEOUT - 12'd1;
+  assign search_last_pass = search_pass == LAST_PASS;
+  assign transition       = previous_valid && prompt_i[17] != previous_sign;
+  assign transitions_next = transitions[period_count] + 7'(transition);
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      slip_pending <= 1'b0;
-      slip_count   <= '0;
+      idle_symbols <= '0;
     end else if (!tracking || receiving || sym_periods == '0) begin
-      slip_pending <= 1'b0;
-      slip_count   <= '0;
-    end else if (track_dump && slip_pending) begin
-      slip_pending <= 1'b0;
-    end else if (marker_normal || marker_inverted) begin
-      slip_count   <= '0;
-    end else if (symbol_end) begin
-      if (slip_count == SLIP_SYMBOLS - 12'd1) begin
-        slip_count   <= '0;
-        slip_pending <= 1'b1;
-      end else begin
-        slip_count   <= slip_count + 12'd1;
+      idle_symbols <= '0;
+    end else if (marker_normal || marker_inverted || search_restart) begin
+      idle_symbols <= '0;
+    end else if (compare_valid) begin
+      idle_symbols <= idle_symbols + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_valid <= 1'b0;
+      previous_sign  <= 1'b0;
+    end else if (!tracking) begin
+      previous_valid <= 1'b0;
+      previous_sign  <= 1'b0;
+    end else if (track_dump) begin
+      previous_valid <= 1'b1;
+      previous_sign  <= prompt_i[17];
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_search  <= 1'b0;
+      boundary_align   <= 1'b0;
+      boundary_decide  <= 1'b0;
+      search_pass      <= '0;
+      best_transitions <= '0;
+      best_offset      <= '0;
+      for (int offset = 0; offset < 16; offset++) begin
+        transitions[offset] <= '0;
+      end
+    end else if (!tracking || search_restart) begin
+      boundary_search  <= sym_periods != '0;
+      boundary_align   <= 1'b0;
+      boundary_decide  <= 1'b0;
+      search_pass      <= '0;
+      best_transitions <= '0;
+      best_offset      <= '0;
+      for (int offset = 0; offset < 16; offset++) begin
+        transitions[offset] <= '0;
+      end
+    end else begin
+      boundary_decide <= 1'b0;
+
+      if (track_dump && boundary_search) begin
+        for (int offset = 0; offset < 16; offset++) begin
+          if (period_count == 4'(offset)) begin
+            transitions[offset] <= transitions_next;
+          end
+        end
+
+        // Ties go to the lowest offset
+        if (search_last_pass && (period_count == '0 || transitions_next > best_transitions)) begin
+          best_transitions <= transitions_next;
+          best_offset      <= period_count;
+        end
+
+        if (period_last) begin
+          search_pass <= search_pass + 6'd1;
+          if (search_last_pass) begin
+            boundary_search <= 1'b0;
+            boundary_align  <= 1'b1;
+            boundary_decide <= 1'b1;
+          end
+        end
+      end
+
+      // The dumps before the chosen offset end a partial symbol, which is
+      // dropped.
+      if (boundary_decide && best_offset == '0) begin
+        boundary_align <= 1'b0;
+      end else if (track_dump && boundary_align && period_last) begin
+        boundary_align <= 1'b0;
       end
     end
   end

@@ -22,10 +22,10 @@ module frontend_tb #(
   localparam int          DATA_SYMBOLS     = 3072;
   localparam int          BLOCK_SYMBOLS    = 3084;
   localparam int          FRAME_SYMBOLS    = MARKER_SYMBOLS + BLOCK_SYMBOLS;
-  localparam int          PREAMBLE_SYMBOLS = 300;
+  localparam int          MAX_PREAMBLE     = 300;
   localparam int          TRAILER_SYMBOLS  = 40;
   localparam int          MAX_BLOCKS       = 2;
-  localparam int          MAX_SYMBOLS      = PREAMBLE_SYMBOLS + MAX_BLOCKS * FRAME_SYMBOLS + TRAILER_SYMBOLS;
+  localparam int          MAX_SYMBOLS      = MAX_PREAMBLE + MAX_BLOCKS * FRAME_SYMBOLS + TRAILER_SYMBOLS;
   localparam int          STEPS            = 1024;
   localparam int          TAIL_WORDS       = 12;
   localparam logic [31:0] MARKER           = 32'h1ACF_FC1D;
@@ -165,6 +165,9 @@ module frontend_tb #(
   bit    band_limited;
   int    valid_mode;
   int    periods_per_symbol;
+  int    symbol_offset;
+  int    preamble_symbols;
+  bit    exact_words;
   int    block_count;
   int    impairment;
   int    impairment_symbol;
@@ -180,8 +183,8 @@ module frontend_tb #(
   int    magnitude_spread;
   int    residual_limit;
 
-  int    slip_first_block [2];
   int    failures;
+  int    sixteen_offsets [4] = '{0, 5, 8, 13};
   int    run_failures;
   int    errors_logged;
 
@@ -210,7 +213,7 @@ module frontend_tb #(
   task automatic build_symbols();
     int position;
     position = 0;
-    for (int index = 0; index < PREAMBLE_SYMBOLS; index++) begin
+    for (int index = 0; index < preamble_symbols; index++) begin
       symbol_value[position] = ($urandom % 2 == 0) ? 1 : -1;
       position++;
     end
@@ -233,7 +236,7 @@ module frontend_tb #(
   endtask
 
   function automatic int block_first_symbol(input int block);
-    return PREAMBLE_SYMBOLS + block * FRAME_SYMBOLS + MARKER_SYMBOLS;
+    return preamble_symbols + block * FRAME_SYMBOLS + MARKER_SYMBOLS;
   endfunction
 
   // ----------------------------------------------------------------------------
@@ -274,10 +277,16 @@ module frontend_tb #(
     return 4;
   endfunction
 
+  // The symbols start symbol_offset code periods before the code does, so
+  // the first symbol is cut short.
+  function automatic int symbol_at(input real position);
+    return int'($floor((position + real'(symbol_offset * PERIOD_SAMPLES)) / real'(PERIOD_SAMPLES * periods_per_symbol)));
+  endfunction
+
   function automatic real chip_level(input real position);
     int symbol;
     int chip;
-    symbol = int'($floor(position / real'(PERIOD_SAMPLES * periods_per_symbol)));
+    symbol = symbol_at(position);
     chip   = int'($floor(position / real'(SAMPLES_PER_CHIP))) % CODE_LENGTH;
     return real'(symbol_value[symbol] * code_chip[chip]);
   endfunction
@@ -298,11 +307,12 @@ module frontend_tb #(
     real sample_q;
     bit  restarted;
     restarted    = 1'b0;
-    sample_count = int'(real'(symbol_total * PERIOD_SAMPLES * periods_per_symbol - code_delay) / (1.0 + code_ppm * 1.0e-6));
+    sample_count = int'(real'((symbol_total * periods_per_symbol - symbol_offset) * PERIOD_SAMPLES - code_delay)
+                        / (1.0 + code_ppm * 1.0e-6));
     @(negedge clk_core);
     for (int sample = 0; sample < sample_count; sample++) begin
       position = real'(sample) * (1.0 + code_ppm * 1.0e-6) + real'(code_delay);
-      symbol   = int'($floor(position / real'(PERIOD_SAMPLES * periods_per_symbol)));
+      symbol   = symbol_at(position);
       level    = amplitude * chip_level(position);
       boundary     = real'(SAMPLES_PER_CHIP) * $floor((position + 1.0) / real'(SAMPLES_PER_CHIP));
       if (band_limited && boundary > position) begin
@@ -434,6 +444,47 @@ module frontend_tb #(
              label, count, errors, magnitude_sum / count, saturated, residual_sum / count);
   endtask
 
+  // Without noise and with the carrier next to zero phase of the NCO table,
+  // every sample despreads to +-10, so SI is exactly +-140 M. The Costas loop
+  // dithers the NCO between the two table entries either side of zero phase,
+  // which leaves SQ a few counts from zero, so r is only held to +-1.
+  function automatic int clean_llr(input bit value);
+    int sum;
+    int shifted;
+    sum     = (value ? -140 : 140) * periods_per_symbol;
+    shifted = sum >>> sym_shift;
+    if (shifted > 31) begin
+      return 31;
+    end else if (shifted < -31) begin
+      return -31;
+    end
+    return shifted;
+  endfunction
+
+  task automatic check_clean_words(input int block);
+    int llr;
+    int residual;
+    int expected;
+    int mismatches;
+    mismatches = 0;
+    for (int index = 0; index < BLOCK_SYMBOLS; index++) begin
+      unpack_symbol(index, llr, residual);
+      expected = clean_llr(block_bits[block][index]);
+      if (llr != expected || residual > 1 || residual < -1) begin
+        if (mismatches < 4) begin
+          report_error($sformatf("block %0d symbol %0d: x %0d r %0d, expected x %0d and |r| at most 1",
+                                 block, index, llr, residual, expected));
+        end
+        mismatches++;
+      end
+    end
+    $display("    clean words: %0d of %0d symbols differ from x = %0d or %0d", mismatches, BLOCK_SYMBOLS,
+             clean_llr(1'b0), clean_llr(1'b1));
+    if (mismatches != 0) begin
+      report_error($sformatf("block %0d has %0d symbols unlike the clean reference", block, mismatches));
+    end
+  endtask
+
   task automatic check_block();
     int  block;
     int  errors;
@@ -518,6 +569,9 @@ module frontend_tb #(
 
     if (best_errors != 0) begin
       report_error($sformatf("block %0d has %0d sign errors", block, best_errors));
+    end
+    if (exact_words) begin
+      check_clean_words(block);
     end
     if (int'(blk_exponent) != expect_exponent[block]) begin
       report_error($sformatf("block %0d exponent %0d, expected %0d", block, blk_exponent, expect_exponent[block]));
@@ -627,8 +681,9 @@ module frontend_tb #(
     lock_dropped  = 1'b0;
     sym_periods   = 4'(periods_per_symbol - 1);
 
-    $display("RUN %s: %.0f Hz, %.0f degrees, amplitude %.0f, sigma %.0f, code delay %0d samples, code rate %.0f ppm, valid mode %0d, M %0d",
-             run_name, frequency_hz, phase_degrees, amplitude, sigma, code_delay, code_ppm, valid_mode, periods_per_symbol);
+    $display("RUN %s: %.0f Hz, %.1f degrees, amplitude %.0f, sigma %.0f, code delay %0d samples, code rate %.0f ppm, valid mode %0d, M %0d, symbol offset %0d",
+             run_name, frequency_hz, phase_degrees, amplitude, sigma, code_delay, code_ppm, valid_mode, periods_per_symbol,
+             symbol_offset);
     build_symbols();
     reset_dut();
     rx_en    = 1'b1;
@@ -712,6 +767,9 @@ module frontend_tb #(
     band_limited       = 1'b0;
     valid_mode         = VALID_EVERY_FOURTH;
     periods_per_symbol = 1;
+    symbol_offset      = 0;
+    preamble_symbols   = MAX_PREAMBLE;
+    exact_words        = 1'b0;
     block_count        = 2;
     impairment         = IMPAIR_NONE;
     impairment_symbol  = 0;
@@ -901,14 +959,10 @@ module frontend_tb #(
     run_reception();
 
     // Delays of 3 and 17 samples give the same code phase one code period
-    // apart, so exactly one of the two runs starts with the wrong symbol
-    // phase. That run loses block 0 and must find block 1 after a slip. The
-    // marker must match in all 32 symbols here, because at the wrong phase
-    // the 13 transitions of the marker give random signs, which meet a
-    // threshold of 30 about once in a hundred markers.
+    // apart, so the two runs start tracking at opposite symbol phases. The
+    // boundary search must put both on the right phase before block 0.
     for (int delay = 3; delay <= 17; delay += 14) begin
       set_defaults();
-      marker_thresh      = 6'd32;
       run_name           = $sformatf("two_periods_delay%0d", delay);
       frequency_hz       = -4000.0;
       phase_degrees      = 140.0;
@@ -916,14 +970,29 @@ module frontend_tb #(
       periods_per_symbol = 2;
       sym_shift          = 5'd4;
       expect_exponent    = '{4, 4};
-      latest_first_block = 1;
       run_reception();
-      slip_first_block[delay / 14] = first_block;
     end
-    if (slip_first_block[0] + slip_first_block[1] != 1) begin
-      $display("ERROR two_periods: first blocks %0d and %0d, expected 0 and 1 in either order",
-               slip_first_block[0], slip_first_block[1]);
-      failures++;
+
+    // Sixteen periods per symbol, with the transmitter's symbols starting at
+    // several offsets from its code. The receiver's first tracked dump lands
+    // at an arbitrary period of a symbol, and every stored LLR must still
+    // equal the clean value. At 120 symbols the preamble covers acquisition,
+    // the boundary search and the marker.
+    foreach (sixteen_offsets[entry]) begin
+      set_defaults();
+      run_name           = $sformatf("sixteen_periods_offset%0d", sixteen_offsets[entry]);
+      periods_per_symbol = 16;
+      symbol_offset      = sixteen_offsets[entry];
+      preamble_symbols   = 120;
+      block_count        = 1;
+      sigma              = 0.0;
+      phase_degrees      = 2.8624;
+      code_delay         = 6;
+      sym_shift          = 5'd7;
+      expect_exponent    = '{7, 7};
+      expect_inverted    = 0;
+      exact_words        = 1'b1;
+      run_reception();
     end
 
     set_defaults();
@@ -942,7 +1011,7 @@ module frontend_tb #(
   // ----------------------------------------------------------------------------
 
   initial begin
-    #(PERIOD_NS * 8.0e6);
+    #(PERIOD_NS * 24.0e6);
     $display("FRONTEND FAIL (watchdog)");
     $finish;
   end
