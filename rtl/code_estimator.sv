@@ -67,23 +67,25 @@ module code_estimator (
   logic               negative_q;
   logic [7:0]         target_times_3;
   logic [47:0]        work;
-  logic [47:0]        work_written;
+  logic [47:0]        work_next;
   logic [47:0]        operand;
+  logic [47:0]        operand_next;
   logic [16:0]        multiplier;
   logic [34:0]        energy;
   logic [4:0]         step_count;
   logic [9:0]         quotient;
   logic               second_result;
-  logic [1:0]         chunk;
+  logic [2:0]         chunk;
   logic               carry;
-  logic [15:0]        work_chunk;
-  logic [15:0]        operand_chunk;
+  logic [7:0]         work_chunk;
+  logic [7:0]         operand_chunk;
+  logic               dividing;
   logic               subtract;
-  logic [15:0]        adder_b;
+  logic               divide_add;
+  logic [7:0]         adder_b;
   logic               adder_carry;
-  logic [16:0]        adder_sum;
+  logic [8:0]         adder_sum;
   logic               last_chunk;
-  logic [31:0]        partial;
   logic [8:0]         clamped;
 
   // ----------------------------------------------------------------------------
@@ -205,16 +207,21 @@ module code_estimator (
   // Shared adder
   // ----------------------------------------------------------------------------
 
-  // The squares, the numerators 3 T |A| 2^18 and the restoring division share
-  // one 16-bit adder that works through the 48-bit operands a chunk per cycle,
-  // because a full-width carry chain does not fit the clock period.
-  assign work_chunk    = work[16 * chunk +: 16];
-  assign operand_chunk = operand[16 * chunk +: 16];
-  assign subtract      = phase == DIVIDE;
-  assign adder_b       = subtract ? ~operand_chunk : (multiplier[0] ? operand_chunk : 16'd0);
-  assign adder_carry   = (chunk == 2'd0) ? subtract : carry;
-  assign adder_sum     = {1'b0, work_chunk} + {1'b0, adder_b} + {16'd0, adder_carry};
-  assign last_chunk    = chunk == 2'd2;
+  // The squares, the numerators 3 T |A| 2^18 and the division share one
+  // 8-bit adder that works through the 48-bit operands in six chunks, a
+  // chunk per cycle, because a wider carry chain leaves too little of the
+  // period for placed wire. Both operands rotate by one chunk per cycle, so
+  // the adder always reads bits 7:0 and writes bits 47:40, and no chunk
+  // select sits on the carry path.
+  assign work_chunk    = work[7:0];
+  assign operand_chunk = operand[7:0];
+  assign subtract      = dividing && !divide_add;
+  assign adder_b       = (operand_chunk & {8{dividing || multiplier[0]}}) ^ {8{subtract}};
+  assign adder_carry   = (chunk == 3'd0) ? subtract : carry;
+  assign adder_sum     = {1'b0, work_chunk} + {1'b0, adder_b} + {8'd0, adder_carry};
+  assign last_chunk    = chunk == 3'd5;
+  assign work_next     = {adder_sum[7:0], work[47:8]};
+  assign operand_next  = {operand[7:0], operand[47:8]};
   assign clamped       = quotient[9] ? 9'd511 : quotient[8:0];
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -222,32 +229,11 @@ module code_estimator (
       chunk <= '0;
       carry <= 1'b0;
     end else if (phase == SQUARE_I || phase == SQUARE_Q || phase == NUMERATOR || phase == DIVIDE) begin
-      chunk <= last_chunk ? 2'd0 : chunk + 2'd1;
-      carry <= adder_sum[16];
+      chunk <= last_chunk ? 3'd0 : chunk + 3'd1;
+      carry <= adder_sum[8];
     end else begin
       chunk <= '0;
       carry <= 1'b0;
-    end
-  end
-
-  // Chunk writes go through explicit selects: Yosys (read_slang) lost the
-  // indexed part-select on the left of a non-blocking assignment, so the
-  // synthesized estimator always returned zero.
-  always_comb begin
-    work_written = work;
-    case (chunk)
-      2'd0:    work_written[15:0]  = adder_sum[15:0];
-      2'd1:    work_written[31:16] = adder_sum[15:0];
-      default: work_written[47:32] = adder_sum[15:0];
-    endcase
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (subtract && chunk == 2'd0) begin
-      partial[15:0] <= adder_sum[15:0];
-    end
-    if (subtract && chunk == 2'd1) begin
-      partial[31:16] <= adder_sum[15:0];
     end
   end
 
@@ -265,6 +251,8 @@ module code_estimator (
       negative_q     <= 1'b0;
       work           <= '0;
       operand        <= '0;
+      dividing       <= 1'b0;
+      divide_add     <= 1'b0;
       multiplier     <= '0;
       energy         <= '0;
       step_count     <= '0;
@@ -308,9 +296,10 @@ module code_estimator (
         end
 
         SQUARE_I: begin
-          work <= work_written;
+          work    <= work_next;
+          operand <= operand_next;
           if (last_chunk) begin
-            operand    <= operand << 1;
+            operand    <= operand_next << 1;
             multiplier <= multiplier >> 1;
             step_count <= step_count + 5'd1;
             if (step_count == 5'd16) begin
@@ -323,9 +312,10 @@ module code_estimator (
         end
 
         SQUARE_Q: begin
-          work <= work_written;
+          work    <= work_next;
+          operand <= operand_next;
           if (last_chunk) begin
-            operand    <= operand << 1;
+            operand    <= operand_next << 1;
             multiplier <= multiplier >> 1;
             step_count <= step_count + 5'd1;
             if (step_count == 5'd16) begin
@@ -351,13 +341,16 @@ module code_estimator (
         end
 
         NUMERATOR: begin
-          work <= work_written;
+          work    <= work_next;
+          operand <= operand_next;
           if (last_chunk) begin
-            operand    <= operand << 1;
+            operand    <= operand_next << 1;
             multiplier <= multiplier >> 1;
             step_count <= step_count + 5'd1;
             if (step_count == 5'd7) begin
               operand    <= {4'd0, energy, 9'd0};
+              dividing   <= 1'b1;
+              divide_add <= 1'b0;
               step_count <= '0;
               quotient   <= '0;
               phase      <= DIVIDE;
@@ -365,17 +358,22 @@ module code_estimator (
           end
         end
 
-        // Step 0 compares with 512 D, and a one there clamps the result to 511
+        // Non-restoring: the remainder is kept even when negative, and its
+        // sign (bit 47) makes the next step add instead of subtract. This gives
+        // the quotient of the restoring division without a restore select
+        // behind the carry chain. Step 0 compares with 512 D, and a one there
+        // clamps the result to 511.
         DIVIDE: begin
+          work    <= work_next;
+          operand <= operand_next;
           if (last_chunk) begin
-            if (adder_sum[16]) begin
-              work <= {adder_sum[15:0], partial};
-            end
-            quotient   <= {quotient[8:0], adder_sum[16]};
-            operand    <= operand >> 1;
+            divide_add <= adder_sum[7];
+            quotient   <= {quotient[8:0], !adder_sum[7]};
+            operand    <= operand_next >> 1;
             step_count <= step_count + 5'd1;
             if (step_count == 5'd9) begin
-              phase <= RESULT;
+              dividing <= 1'b0;
+              phase    <= RESULT;
             end
           end
         end
@@ -408,5 +406,14 @@ module code_estimator (
   end
 
   assign busy = phase != IDLE;
+
+  // ----------------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------------
+
+  // dividing is a decoded copy of the phase that keeps the phase compare off
+  // the adder's select lines.
+  dividing_follows_phase: assert property (@(posedge clk_core) disable iff (!rst_n)
+    dividing == (phase == DIVIDE));
 
 endmodule

@@ -1041,4 +1041,9 @@ module decoder_control (
   estimator_after_reads: assert property (@(posedge clk_core) disable iff (!rst_n)
     !estimating || (sym_p1_en_q == 4'd0 && ext_p1_en_q == 2'd0));
 
+  // The decisions and a-posteriori LLRs of a block stay until its last byte
+  // is taken and its estimate is done, however long dec_ready is held low.
+  decisions_kept: assert property (@(posedge clk_core) disable iff (!rst_n)
+    !((bit_we != 2'b00 || ext_p0_en != 2'b00) && (output_busy || est_busy)));
+
 endmodule

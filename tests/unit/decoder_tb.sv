@@ -21,6 +21,8 @@ module decoder_tb;
   localparam int SOURCE_WRITER = 1;
 
   localparam int  LATENCY_LIMIT = 14000;
+  localparam int  STALL_BYTE    = 40;
+  localparam int  STALL_CYCLES  = 40000;
   localparam real PERIOD_NS     = 12.218;
 
   logic [31:0] image [IMAGE_WORDS];
@@ -63,6 +65,9 @@ module decoder_tb;
   logic        blk_abort    = 1'b0;
   logic        dec_ready    = 1'b1;
   logic        random_ready = 1'b0;
+  logic        stall_active = 1'b0;
+  logic        stall_done   = 1'b0;
+  longint unsigned stall_start = 0;
 
   // ----------------------------------------------------------------------------
   // Device under test
@@ -442,8 +447,40 @@ module decoder_tb;
             fail($sformatf("block %0d byte %0d: status %04x outside the last byte", block, byte_count, dec_status));
           end
           byte_count++;
+          if (byte_count == STALL_BYTE && field(block, 10)[0]) begin
+            stall_active = 1'b1;
+            stall_start  = cycle;
+            $display("cycle %0d: block %0d stalled before byte %0d", cycle, block, STALL_BYTE);
+          end
         end
       end
+    end
+
+    // The stall outlasts the decode of a block that arrives during it, so a
+    // decode that did not wait for the held block would show in its bytes.
+    if (stall_active && cycle - stall_start >= STALL_CYCLES) begin
+      if (half_a_state != 2'd2 && half_b_state != 2'd2) begin
+        fail("no block waiting in a full half at the end of the stall");
+      end
+      stall_active = 1'b0;
+      stall_done   = 1'b1;
+      $display("cycle %0d: stall released", cycle);
+    end
+
+    if (stall_active) begin
+      dec_ready <= 1'b0;
+    end else if (random_ready) begin
+      dec_ready <= ($urandom % 4) != 0;
+    end else begin
+      dec_ready <= 1'b1;
+    end
+  end
+
+  // The decision register and the held half belong to one block from its
+  // decode to the end of its estimate
+  always @(posedge clk_core) begin
+    if (rst_n && decoder_busy && (output_busy || est_busy)) begin
+      fail("a decode overlaps the output or the estimate of the previous block");
     end
   end
 
@@ -585,14 +622,6 @@ module decoder_tb;
     end
   end
 
-  always @(posedge clk_core) begin
-    if (random_ready) begin
-      dec_ready <= ($urandom % 4) != 0;
-    end else begin
-      dec_ready <= 1'b1;
-    end
-  end
-
   // ----------------------------------------------------------------------------
   // Sequence
   // ----------------------------------------------------------------------------
@@ -624,6 +653,13 @@ module decoder_tb;
         latency_block = block;
       end else begin
         random_ready = 1'b1;
+      end
+
+      // The block after a stalled one is sent once the stall has begun
+      if (block > 0 && field(block - 1, 10)[0]) begin
+        while (!stall_active) begin
+          @(posedge clk_core);
+        end
       end
 
       if (field(block, 0) == MODE_DROP) begin
@@ -669,6 +705,11 @@ module decoder_tb;
     end
     if (half_a_state != 2'd0 || half_b_state != 2'd0) begin
       fail("a buffer half is not free at the end");
+    end
+    for (int block = 0; block < blocks; block++) begin
+      if (field(block, 10)[0] && !stall_done) begin
+        fail($sformatf("block %0d: the stall did not take place", block));
+      end
     end
 
     $display("FIGURE decode_latency_cycles %0d", latency);

@@ -31,7 +31,10 @@ SOURCE_WRITER = 1
 
 # Each entry is one block as the testbench sends it. Blocks marked as drops
 # are sent while both halves are occupied. dropped names the status flag
-# that the block's status must carry.
+# that the block's status must carry. A block with stall set has dec_ready
+# held low from its byte 40 for STALL_CYCLES in the testbench, and the next
+# two blocks arrive during that stall: one waits in the free half and the
+# other finds no half free.
 SEQUENCE = [
     dict(mode=MODE_DECODE, source=SOURCE_INJECT, exponent=4, iterations=12, est_en=1,
          ebn0=1.2, amplitude=1.0, phase=0.0, dropped=1, inverted=0),
@@ -49,6 +52,12 @@ SEQUENCE = [
          ebn0=3.0, amplitude=1.0, phase=180.0, dropped=0, inverted=0),
     dict(mode=MODE_DECODE, source=SOURCE_INJECT, exponent=4, iterations=1, est_en=1,
          ebn0=3.0, amplitude=0.0, phase=0.0, dropped=0, inverted=0),
+    dict(mode=MODE_DECODE, source=SOURCE_INJECT, exponent=4, iterations=12, est_en=1,
+         ebn0=1.5, amplitude=1.2, phase=12.0, dropped=0, inverted=0, stall=1),
+    dict(mode=MODE_DECODE, source=SOURCE_INJECT, exponent=5, iterations=12, est_en=1,
+         ebn0=1.5, amplitude=0.7, phase=-8.0, dropped=1, inverted=0),
+    dict(mode=MODE_DROP, source=SOURCE_INJECT, exponent=4, iterations=12, est_en=1,
+         ebn0=3.0, amplitude=1.0, phase=0.0, dropped=0, inverted=0),
     dict(mode=MODE_DECODE, source=SOURCE_WRITER, exponent=5, iterations=12, est_en=1,
          ebn0=1.4, amplitude=1.0, phase=10.0, dropped=0, inverted=0),
 ]
@@ -132,7 +141,7 @@ def write_image(path, entries, seed):
         header = [entry["mode"], entry["exponent"], entry["iterations"], entry["est_en"],
                   entry["status"], pair(entry["estimate"][1], entry["estimate"][0]),
                   pair(entry["applied"][1], entry["applied"][0]), entry["source"],
-                  entry["inverted"], entry["errors"]]
+                  entry["inverted"], entry["errors"], entry.get("stall", 0)]
         lines.append(f"@{base:x}")
         lines += [f"{value & 0xFFFFFFFF:08x}" for value in header]
         lines.append(f"@{base + DATA_OFFSET:x}")
