@@ -13,6 +13,8 @@ module branch_gamma (
 );
 
   logic [8:0] parity_wide;
+  logic [8:0] negative_sum;
+  logic [8:0] negative_carry;
 
   assign parity_wide   = {{2{parity[6]}}, parity};
 
@@ -20,9 +22,14 @@ module branch_gamma (
   assign gamma_00      = gamma_01 + parity_wide;
   assign gamma_10      = parity_wide;
 
-  // Candidate differences g(u,p) - g(!u,!p) of both operand orders
+  // Candidate differences g(u,p) - g(!u,!p) of both operand orders. The
+  // negation of g00 is formed from the operands, -(x + y) = ~x + ~y + 2,
+  // through one carry-save step, so that it does not wait for the sum.
   assign difference_01 = gamma_01 - parity_wide;
-  assign negative_00   = -gamma_00;
   assign negative_01   = parity_wide - gamma_01;
+  assign negative_00   = negative_sum + {negative_carry[7:0], 1'b0};
+
+  assign negative_sum   = ~gamma_01 ^ ~parity_wide ^ 9'd2;
+  assign negative_carry = (~gamma_01 & ~parity_wide) | ((~gamma_01 | ~parity_wide) & 9'd2);
 
 endmodule

@@ -33,6 +33,9 @@ module branch_metric (
   logic [7:0] apriori_q;
   logic [9:0] address_q;
 
+  logic [7:0] apriori_product_q;
+  logic [9:0] address_product_q;
+
   logic [6:0] sys_corrected;
   logic [6:0] par_corrected;
   logic [6:0] sys_corrected_q;
@@ -57,7 +60,10 @@ module branch_metric (
   // Correction
   // ==========================================================================
 
+  // The products are registered inside llr_correction, one cycle ahead of
+  // the corrected values.
   llr_correction u_sys_correction (
+    .clk_core    (clk_core),
     .y           (sys_q),
     .r           (sys_res_q),
     .c           (corr_c),
@@ -66,6 +72,7 @@ module branch_metric (
   );
 
   llr_correction u_par_correction (
+    .clk_core    (clk_core),
     .y           (par_q),
     .r           (par_res_q),
     .c           (corr_c),
@@ -74,10 +81,15 @@ module branch_metric (
   );
 
   always_ff @(posedge clk_core) begin
+    apriori_product_q <= apriori_q;
+    address_product_q <= address_q;
+  end
+
+  always_ff @(posedge clk_core) begin
     sys_corrected_q <= sys_corrected;
     par_corrected_q <= par_corrected;
-    apriori_qq      <= apriori_q;
-    address_qq      <= address_q;
+    apriori_qq      <= apriori_product_q;
+    address_qq      <= address_product_q;
   end
 
   // ==========================================================================

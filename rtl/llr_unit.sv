@@ -7,8 +7,10 @@ module llr_unit (
   input  logic        rst_n,
   input  logic        step_valid,
   input  logic        last,
-  input  logic [95:0] alpha,
-  input  logic [83:0] beta_relative,
+  input  logic [83:0] alpha_relative,
+  input  logic [83:0] beta_stored,
+  input  logic [83:0] beta_bypass,
+  input  logic        bypass,
   input  logic [8:0]  gamma_00,
   input  logic [8:0]  gamma_01,
   input  logic [8:0]  gamma_10,
@@ -19,15 +21,18 @@ module llr_unit (
   output logic        ext_decision
 );
 
-  localparam int STAGES = 5;
+  localparam int STAGES = 6;
 
   logic [STAGES-1:0] valid_pipe;
-  logic [8:0]        gamma_01_pipe [STAGES];
+  logic [8:0]        gamma_01_pipe [STAGES-2];
+  logic [8:0]        gamma_01_negative;
   logic [9:0]        address_pipe  [STAGES];
 
-  logic [11:0] alpha_relative  [8];
   logic [11:0] alpha_q         [8];
   logic [11:0] beta_q          [8];
+  logic [11:0] beta_bypass_state   [8];
+  logic [11:0] beta_path       [8];
+  logic        bypass_q;
   logic [8:0]  gamma_00_q;
   logic [8:0]  gamma_10_q;
 
@@ -41,7 +46,14 @@ module llr_unit (
   logic [13:0] level_3_q       [2];
 
   logic [14:0] llr_app;
+  logic [15:0] extrinsic_m0;
+  logic [15:0] extrinsic_m1;
+  logic [15:0] extrinsic_gamma;
+  logic [15:0] extrinsic_sum;
+  logic [15:0] extrinsic_carry;
   logic [15:0] llr_extrinsic;
+  logic [14:0] llr_app_q;
+  logic [15:0] llr_extrinsic_q;
   logic [15:0] llr_output;
   logic [7:0]  llr_saturated;
 
@@ -60,9 +72,12 @@ module llr_unit (
   always_ff @(posedge clk_core) begin
     gamma_01_pipe[0] <= gamma_01;
     address_pipe[0]  <= step_address;
-    for (int stage = 1; stage < STAGES; stage++) begin
+    for (int stage = 1; stage < STAGES - 2; stage++) begin
       gamma_01_pipe[stage] <= gamma_01_pipe[stage-1];
-      address_pipe[stage]  <= address_pipe[stage-1];
+    end
+    gamma_01_negative <= -gamma_01_pipe[STAGES-3];
+    for (int stage = 1; stage < STAGES; stage++) begin
+      address_pipe[stage] <= address_pipe[stage-1];
     end
   end
 
@@ -70,19 +85,28 @@ module llr_unit (
   // Stage 1: metrics relative to state 0
   // ==========================================================================
 
-  assign alpha_relative[0] = '0;
-  for (genvar state = 1; state < 8; state++) begin : g_alpha_relative
-    assign alpha_relative[state] = alpha[12*state +: 12] - alpha[11:0];
-  end
-
+  // The first step of a window takes its backward metrics from beta_bypass,
+  // which is already registered and arrives a cycle after bypass. They are
+  // selected in front of the path sums.
   always_ff @(posedge clk_core) begin
-    alpha_q    <= alpha_relative;
+    alpha_q[0] <= '0;
     beta_q[0]  <= '0;
     for (int state = 1; state < 8; state++) begin
-      beta_q[state] <= beta_relative[12*(state-1) +: 12];
+      alpha_q[state] <= alpha_relative[12*(state-1) +: 12];
+      beta_q[state]  <= beta_stored[12*(state-1) +: 12];
     end
+    bypass_q   <= bypass;
     gamma_00_q <= gamma_00;
     gamma_10_q <= gamma_10;
+  end
+
+  assign beta_bypass_state[0] = '0;
+  for (genvar state = 1; state < 8; state++) begin : g_beta_bypass
+    assign beta_bypass_state[state] = beta_bypass[12*(state-1) +: 12];
+  end
+
+  for (genvar state = 0; state < 8; state++) begin : g_beta_path
+    assign beta_path[state] = bypass_q ? beta_bypass_state[state] : beta_q[state];
   end
 
   // ==========================================================================
@@ -110,14 +134,18 @@ module llr_unit (
 
     assign path_sum[0][state] = {{2{alpha_q[state][11]}}, alpha_q[state]}
                               + {{5{gamma_u0[8]}}, gamma_u0}
-                              + {{2{beta_q[NEXT_0][11]}}, beta_q[NEXT_0]};
+                              + {{2{beta_path[NEXT_0][11]}}, beta_path[NEXT_0]};
     assign path_sum[1][state] = {{2{alpha_q[state][11]}}, alpha_q[state]}
                               + {{5{gamma_u1[8]}}, gamma_u1}
-                              + {{2{beta_q[NEXT_1][11]}}, beta_q[NEXT_1]};
+                              + {{2{beta_path[NEXT_1][11]}}, beta_path[NEXT_1]};
   end
 
   always_ff @(posedge clk_core) begin
-    path_sum_q <= path_sum;
+    for (int u = 0; u < 2; u++) begin
+      for (int state = 0; state < 8; state++) begin
+        path_sum_q[u][state] <= path_sum[u][state];
+      end
+    end
   end
 
   // ==========================================================================
@@ -149,18 +177,44 @@ module llr_unit (
   end
 
   always_ff @(posedge clk_core) begin
-    level_1_q <= level_1;
-    level_2_q <= level_2;
-    level_3_q <= level_3;
+    for (int u = 0; u < 2; u++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        level_1_q[u][pair] <= level_1[u][pair];
+      end
+      for (int pair = 0; pair < 2; pair++) begin
+        level_2_q[u][pair] <= level_2[u][pair];
+      end
+      level_3_q[u] <= level_3[u];
+    end
   end
 
   // ==========================================================================
-  // Stage 6: L_app, extrinsic value and decision
+  // Stage 6: L_app and extrinsic value
   // ==========================================================================
 
-  assign llr_app       = {level_3_q[0][13], level_3_q[0]} - {level_3_q[1][13], level_3_q[1]};
-  assign llr_extrinsic = {llr_app[14], llr_app} - {{7{gamma_01_pipe[STAGES-1][8]}}, gamma_01_pipe[STAGES-1]};
-  assign llr_output    = last ? {llr_app[14], llr_app} : llr_extrinsic;
+  // Both differences are formed side by side, L_e = m0 + ~m1 + 1 + (-g)
+  // through one carry-save step. |g| is at most 191, so -g fits nine bits.
+  assign llr_app         = {level_3_q[0][13], level_3_q[0]} - {level_3_q[1][13], level_3_q[1]};
+
+  assign extrinsic_m0    = {{2{level_3_q[0][13]}}, level_3_q[0]};
+  assign extrinsic_m1    = ~{{2{level_3_q[1][13]}}, level_3_q[1]};
+  assign extrinsic_gamma = {{7{gamma_01_negative[8]}}, gamma_01_negative};
+  assign extrinsic_sum   = extrinsic_m0 ^ extrinsic_m1 ^ extrinsic_gamma;
+  assign extrinsic_carry = {(extrinsic_m0[14:0] & extrinsic_m1[14:0])
+                          | (extrinsic_m0[14:0] & extrinsic_gamma[14:0])
+                          | (extrinsic_m1[14:0] & extrinsic_gamma[14:0]), 1'b1};
+  assign llr_extrinsic   = extrinsic_sum + extrinsic_carry;
+
+  always_ff @(posedge clk_core) begin
+    llr_app_q       <= llr_app;
+    llr_extrinsic_q <= llr_extrinsic;
+  end
+
+  // ==========================================================================
+  // Stage 7: saturation and decision
+  // ==========================================================================
+
+  assign llr_output = last ? {llr_app_q[14], llr_app_q} : llr_extrinsic_q;
 
   always_comb begin
     if ($signed(llr_output) > 16'sd127) begin
@@ -183,7 +237,7 @@ module llr_unit (
   always_ff @(posedge clk_core) begin
     ext_addr     <= address_pipe[STAGES-1];
     ext_value    <= llr_saturated;
-    ext_decision <= llr_app[14];
+    ext_decision <= llr_app_q[14];
   end
 
 endmodule

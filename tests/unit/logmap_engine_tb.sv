@@ -8,7 +8,7 @@ module logmap_engine_tb;
 
   localparam int MAX_HALVES = 24;
   localparam int STEPS      = 512;
-  localparam int MAX_CYCLES = 552;
+  localparam int MAX_CYCLES = 554;
 
   // ==========================================================================
   // Clock, reset and vectors
