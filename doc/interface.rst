@@ -84,9 +84,11 @@ Clock         Frequency                              Domain
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. A release therefore acts two rising
 edges of that domain's clock after the port rises, or three when the first
-stage resolves late. Either reset clears both ends of the register handshake,
-so no register access survives a reset of either domain. The reach of each
-reset is listed below.
+stage resolves late. Neither reset acts directly on a register of the other
+domain. The other end of the register handshake learns of a reset through a
+two-stage synchronizer and drops its part of the handshake on its own clock
+edge, so no register access survives a reset of either domain and a register
+write is never cut short. The reach of each reset is listed below.
 
 =============  ===========================================  =====================================
 Reset          Resets                                       Keeps running
@@ -120,25 +122,29 @@ access phase that it sees without a setup phase.
    * - Access
      - Response
    * - ``rst_n`` falls before ``pready`` has risen
-     - ``pready`` with ``pslverr`` within four wait states. The access is never
-       executed after the release. A write that reached its register before
-       the reset is undone by it.
+     - ``pready`` with ``pslverr`` within six wait states. An access whose
+       acknowledge reaches the slave in the two or three ``pclk`` edges that
+       the slave needs to learn of the reset completes normally instead. The
+       access is never executed after the release. A write that reached its
+       register before the reset is undone by it.
    * - ``rst_n`` falls after ``pready`` has risen
      - The response stands, and the reset then sets every register to its
        reset value.
    * - Access phase starts while ``rst_n`` is low, and ``rst_n`` rises after
        the first cycle of the access phase or not at all
-     - ``pready`` with ``pslverr`` after three wait states, no effect,
+     - ``pready`` with ``pslverr`` after four wait states, no effect,
        ``prdata`` 0.
    * - ``rst_n`` rises during the first cycle of the access phase
      - Either served normally or answered with ``pslverr`` without effect.
    * - ``rst_n`` rises before the access phase starts
-     - Served normally, with up to two extra wait states.
+     - Served normally, with up to three extra wait states.
 
-The slave learns that the core has left reset two ``pclk`` edges after
-``rst_n`` rises. An access that finds the core in reset is therefore held for
-two more cycles before it is refused, so an access that starts right after the
-release is served. A served access completes as if its access phase had started
+The slave learns that the core has left reset three ``pclk`` edges after
+``rst_n`` rises, and that it has entered reset two edges after ``rst_n`` falls,
+each one edge later when a synchronizer resolves late.
+An access that finds the core in reset is therefore held for three more cycles
+before it is refused, so an access that starts right after the release is
+served. A served access completes as if its access phase had started
 in the first cycle in which the slave sees the core out of reset.
 
 3.4 APB reset alone
@@ -148,16 +154,21 @@ in the first cycle in which the slave sees the core out of reset.
 output. While ``presetn`` is low, ``pready``, ``pslverr`` and ``prdata`` are low,
 and ``psel`` and ``penable`` are ignored. A transfer that ``presetn`` cuts gets no
 response. If it was a write, it may or may not have taken effect, depending on
-whether its register strobe had reached the core before the reset. It is never
-executed after the release.
+whether the core end took the request in the two or three ``clk_core`` cycles
+that it needs to learn of the reset. A write that takes effect is applied whole
+with one register strobe, and no other configuration changes. The transfer is
+never executed after the release.
 
 The slave leaves reset two ``pclk`` edges after ``presetn`` rises. From then on it
 takes ``psel`` with ``penable`` as an access even if it did not see the setup
 phase, so an access whose setup phase falls in the first ``pclk`` cycle after
-``presetn`` rises is served normally. It completes as if its access phase had
-started in the first cycle in which the slave is out of reset. The slave does
-not remember a transfer across ``presetn``. If ``psel`` and ``penable`` are still
-high when it leaves reset, they start a new transfer, which is executed.
+``presetn`` rises is served normally. The slave holds it with ``pready`` low
+until the core end reports that it has finished any access cut by the reset,
+and never refuses it for that. At the clocks of section 3.1 it completes two
+cycles later than an access phase that starts in the first cycle in which the
+slave is out of reset. The slave does not remember a transfer across
+``presetn``. If ``psel`` and ``penable`` are still high when it leaves reset,
+they start a new transfer, which is executed.
 
 3.5 Both resets
 ---------------
@@ -203,7 +214,9 @@ every cycle.
 
 After the transfer of byte 127, the decoder takes the next block only when
 the code-aided estimator has finished with this one, so a block held back
-by ``dec_ready`` delays the next decode but never loses a decision. Blocks leave
+by ``dec_ready`` delays the next decode but never loses a decision. A block
+that starts while one block is held and the other waits full is dropped and
+reported as section 5.2 gives. Blocks leave
 in the order in which they were completed in the symbol buffer. The decode
 latency is given in section 5.7 of ``doc/specification.rst``.
 
@@ -482,20 +495,24 @@ outcomes allowed.
    * - ``presetn`` asserted while a block is received, decoded or sent
      - Not affected.
    * - APB access while ``rst_n`` is low
-     - ``pslverr`` after three wait states, no effect (section 3.3).
+     - ``pslverr`` after four wait states, no effect (section 3.3).
    * - ``rst_n`` asserted during an APB access
-     - ``pslverr`` within four wait states unless ``pready`` had risen. Never
-       executed after the release. A write that reached its register is undone
-       by the reset.
+     - ``pslverr`` within six wait states, unless ``pready`` had risen or the
+       acknowledge reaches the slave before it learns of the reset (section
+       3.3), which completes the access normally. Never executed
+       after the release. A write that reached its register is undone by the
+       reset.
    * - APB access around the release of ``rst_n``
      - Served if ``rst_n`` rises before the access phase starts. Either served
        or refused with ``pslverr`` and no effect if it rises in the first cycle
        of the access phase. Refused if it rises later.
    * - ``presetn`` asserted during an APB access
-     - No response. Either executed or not for a write, never executed later.
+     - No response. Either executed whole or not for a write, never executed
+       later. No other register changes.
    * - APB access in the first ``pclk`` cycle after ``presetn`` rises
-     - Served, with or without a setup phase, four wait states after the slave
-       leaves reset.
+     - Served, with or without a setup phase, six wait states after the slave
+       leaves reset at the clocks of section 3.1. Never refused with
+       ``pslverr``.
    * - ``psel`` and ``penable`` held high across the release of ``presetn``
      - Taken as a new transfer and executed.
    * - Marker found, or ``INJ_CMD.START`` written, while no half is free
@@ -507,8 +524,9 @@ outcomes allowed.
      - Decoded in the order in which they became full.
    * - ``dec_ready`` low with a block waiting
      - The waiting block stays full and its decode starts only after byte 127
-       of the current block is transferred and the estimator has finished.
-       Markers found meanwhile with no half free are dropped.
+       of the current block is transferred and the estimator has finished,
+       however long the stall. Markers found meanwhile with no half free are
+       dropped and reported in the waiting block's status.
    * - ``CTRL.DEC_EN`` cleared during a decode
      - The block is decoded, sent and estimated. No further block is taken, so
        received blocks fill the free halves and are then dropped.

@@ -63,10 +63,10 @@ Clock         Frequency                               Domain
 rate. The two domains exchange register accesses only through a four-phase
 request and acknowledge handshake. The APB slave holds address and write data
 stable while its request is raised, and the core side holds the read data
-until the acknowledge falls, so only the request and the acknowledge cross
-through two-stage synchronizers. The engines run on a clock gate that is
-enabled from the set-up of a block until two edges after its last
-half-iteration.
+until the acknowledge falls, so only the request, the acknowledge and the two
+reset captures of section 2.2 cross through two-stage synchronizers. The
+engines run on a clock gate that is enabled from the set-up of a block until
+two edges after its last half-iteration.
 
 2.2 Resets
 ----------
@@ -80,26 +80,45 @@ Instance               Clock        Input               Resets
 =====================  ===========  ==================  ====================================
 ``u_reset_core``       clk_core     ``rst_n``           every core register
 ``u_reset_apb``        APB clock    ``presetn``         the APB slave
-``u_reset_hs_core``    clk_core     ``rst_n`` and       core end of the handshake
-                                    ``presetn``
-``u_reset_core_apb``   APB clock    ``rst_n``           none. It tells the slave that the
-                                                        core is out of reset
 =====================  ===========  ==================  ====================================
 
-The APB end of the handshake is reset by the AND of the outputs of
-``u_reset_apb`` and ``u_reset_core_apb``. Either reset therefore clears both
-ends of the handshake, asserted at once in both domains and released in each
-through that domain's synchronizers. Because the slave and its request
-register are released by the same two synchronizers, a transfer that the
-slave starts never finds the request register still in reset. The slave
-raises a request only while the core is out of reset. An access that finds the
-core in reset is held for two extra ``pclk`` cycles before it is refused,
-because the core's release takes that long to reach the slave. The address and
-data hold registers are not reset. The register strobe on the core side is
-reset by the core reset alone. A strobe that has started when ``presetn`` is
-asserted then completes as one whole write, instead of being cut next to a
-clock edge. What each reset does at the ports is given in section 3 of
-``doc/interface.rst``.
+Neither reset reaches the handshake, the register bus or the APB response
+registers of the other domain. Each end of the handshake takes the other domain's raw reset into a capture flop of its own,
+which that reset clears and nothing else does, and reads the flop through a
+two-stage synchronizer. The handshake therefore changes only on clock edges,
+and a register strobe that has started always completes. The two capture flops
+are listed below.
+
+==============================  ===========  ===========  ==================  ==========================
+Instance                        Clock        Cleared by   Own copy            Read by the other end as
+==============================  ===========  ===========  ==================  ==========================
+``u_apb.u_core_capture``        APB clock    ``rst_n``    ``core_ready``      ``slave_ready``
+``u_apb_core.u_apb_capture``    clk_core     ``presetn``  ``apb_ready``       ``port_ready``
+==============================  ===========  ===========  ==================  ==========================
+
+A capture flop is set again only after its own copy has shown the reset and
+its end of the handshake is quiet. A reset pulse of any width is therefore
+seen, and the other end finds the flop set only after this end has dropped
+the handshake. The copy of ``rst_n`` in the APB clock is not reset by
+``presetn``, so after an APB reset alone the slave knows at once that the core
+is running.
+
+After ``rst_n`` the core end serves no request until ``slave_ready`` shows
+that the slave has seen the reset, and then only after it has seen the request
+low. A request raised before the slave knew of the reset has by then been
+abandoned with ``pslverr``, so it is never served. After ``presetn`` the slave
+starts no transfer until ``port_ready`` shows that the core end has finished
+the strobe in hand and dropped its acknowledge. Such a transfer is held with
+``pready`` low, and only ``core_ready`` low gives ``pslverr``. An access that
+finds the core in reset is held for three extra ``pclk`` cycles before it is
+refused, because the release of ``rst_n`` takes that long to reach
+``core_ready``. Both orderings rely on ``pclk`` being at most twice as fast as
+``clk_core``, which the clocks of section 2.1 meet with a wide margin. With
+``test_mode`` high each own copy also follows its raw reset at once, and the
+slave does not wait for ``port_ready``. The capture flops still hold a pulse
+that falls between two clock edges, so a write cut by such a pulse is not
+executed after it. The address and data hold registers are not reset. What each reset does at the
+ports is given in section 3 of ``doc/interface.rst``.
 
 2.3 Modes
 ---------
@@ -298,18 +317,26 @@ Step    Action
 ======  ==================================================================================
 0       early into the magnitude unit, Costas error e_c taken, ``PROMPT`` loaded, prompt
         dump to the symbol accumulator
-1       late into the magnitude unit
-2       prompt into the magnitude unit, mag(E) held
-3       mag(L) held, e_d = sat16(mag(E) - mag(L))
-4       carrier lock test and sample-step tests registered, e_d shifted
-5       code offset = e_d << min(DLL, 16), e_c shifted by KI, prompt energy registered
-6       integrator += e_c << min(KI, 16), code lock counters, e_c shifted by KP
-7       carrier offset = integrator + (e_c << min(KP, 16))
+1       late into the magnitude unit, e_c << min(KI, 16) registered
+2       prompt into the magnitude unit, mag(E) held, integrator bits 7:0
+3       mag(L) held, mag(E) - mag(L) bits 9:0, integrator bits 15:8, offset bits 7:0
+4       carrier lock test registered, mag(E) - mag(L) bits 18:10, mag(P) held,
+        5 mag(P) bits 9:0, integrator bits 23:16, offset bits 15:8
+5       code offset = e_d << min(DLL, 16), 5 mag(P) bits 20:10, prompt energy registered,
+        integrator bits 31:24, offset bits 23:16
+6       sample-step tests registered, code lock counters, offset bits 31:24
+7       sample step, carrier offset = integrator + (e_c << min(KP, 16)) taken as one word
 ======  ==================================================================================
+
+Wide sums are added in slices of at most 11 bits, one slice per step with the
+carry registered in between. Each byte of the e_c << min(KI, 16) product is
+replaced by the same byte of e_c << min(KP, 16) in the step in which the
+integrator takes it, and the offset byte follows in the next step.
 
 ``CARR_TRACK`` = ``CARR_FREQ`` + carrier offset and ``CODE_TRACK`` = ``CODE_FREQ`` +
 code offset are added in every cycle, bits 15:0 in one cycle and bits 31:16 in
-the next with the carry. Outside tracking the carrier offset is the bin offset
+the next with the carry. ``CARR_FREQ`` is registered once in the front end
+before the sum. Outside tracking the carrier offset is the bin offset
 and the code offset is 0. The Costas loop is
 
 .. code-block:: text
@@ -395,9 +422,10 @@ component. They are listed below with the figures they rest on.
 4.1 Symbol accumulation
 -----------------------
 
-A symbol is the sum of M = ``CODE_CFG.SYM_PERIODS`` + 1 prompt dumps, started
-with the first dump after tracking starts. With the scale exponent e, the
-symbol is defined in the table below.
+A symbol is the sum of M = ``CODE_CFG.SYM_PERIODS`` + 1 prompt dumps. With
+M = 1 the first symbol starts with the first dump after tracking starts, and
+with M above one at the dump that the boundary search of section 4.3 chooses.
+With the scale exponent e, the symbol is defined in the table below.
 
 =============  ================================================================================
 Item           Definition
@@ -425,15 +453,49 @@ exponent too. An abandoned block leaves it unchanged. The new exponent applies
 from the next block, so every block is stored with one exponent, which is
 recorded with the block.
 
-4.3 Symbol phase slip
----------------------
+4.3 Symbol boundary search
+--------------------------
 
-With M above one the symbol phase is not known in advance. While tracking and
-while no block is being received, a counter counts symbols. It restarts at
-every marker, and at 3,200 symbols without a marker the next prompt dump is
-dropped and the counter restarts. Every later symbol then starts one code
-period later, so the accumulator finds the phase within M blocks of a
-continuous uplink. With M = 1 there is no slip.
+With M above one, code lock gives the start of a code period but not which of
+the M periods starts a symbol. The accumulator finds it from the sign changes
+of the prompt, which data can only cause at a symbol boundary. The search runs
+from the first dump after tracking starts, and again after 3,200 symbols have
+been compared with the marker without a match while no block is received. A
+marker found on the 3,200th symbol still starts its block. The rule is given
+in the table below.
+
+=============  ================================================================================
+Item           Rule
+=============  ================================================================================
+offset         k = 0 to M - 1, the position of a dump counted modulo M from the first dump
+               of the search
+transition     the prompt dump's PI differs in sign from the previous dump's PI. The first
+               dump after tracking starts has no previous dump and counts none
+counters       one 7-bit counter per offset (16 in all), cleared when the search starts
+dwell          64 M dumps (64 symbols), after which a counter holds at most 64
+decision       the offset with the largest count, the lowest offset on a tie (offset 0 when no
+               transition was seen)
+alignment      the dumps from the end of the dwell up to the chosen offset are dropped, and the
+               dump at that offset starts the first symbol
+=============  ================================================================================
+
+No symbols are formed while the search runs and until the first symbol starts,
+so no marker can be found during the 64 M to 65 M - 1 code periods that this
+takes. No register shows the search or its result. With M = 1 it does not run.
+
+With random data half of the boundaries carry a sign change, so the true offset
+collects about 32 counts and every other offset only the sign errors of single
+periods. At the reference level of section 3.11 the prompt of one period is
+135.6 against a noise of 27.2, a sign error probability of 3e-7, so the
+decision is practically certain. A wrong offset is chosen in about 3 of 10,000
+searches at a sign error probability of 0.1 per period (a prompt 1.3 times its
+noise) and in about 2 of 100 at 0.15. An idle sequence of alternating bits
+gives the true offset all 64 counts.
+
+A marker correlation at every offset was not chosen. On hard signs, every
+offset less than M / 2 from the boundary matches the marker on a clean signal,
+so it does not locate the boundary, and a soft correlation needs the last 32 M
+dumps stored. The counters take 112 flip-flops.
 
 4.4 Sync marker and block framing
 ---------------------------------
@@ -673,9 +735,13 @@ beta[k+1](next(s,u)) + g_k(u, p(s,u)) modulo 4,096.
 A half-iteration reads its branch inputs backwards through each window,
 window 0 first, at one step per cycle for each engine, and takes 17 windows
 of 32 cycles plus the pipeline. The outputs of each engine leave in ascending
-step order, one window behind the backward recursion. Counted from an engine's
-first branch input, the output of local step k leaves in cycle 40 + k and the
-half-iteration ends in cycle 552. Section 5 of ``doc/units.rst`` gives the
+step order, one window behind the backward recursion. A branch metric is
+ready four cycles after its branch input (input register, correction
+products, corrected LLRs, branch metrics). An output leaves seven cycles after
+the forward metric of its step (relative metrics, path sums, three max*
+levels, L_app and L_e, saturation). Counted from an engine's first branch
+input, the output of local step k therefore leaves in cycle 42 + k and the
+half-iteration ends in cycle 554. Section 5 of ``doc/units.rst`` gives the
 engine interface cycle by cycle. A half-iteration starts only after every extrinsic write of
 the previous one has reached its macro. In the last half-iteration each engine
 writes its hard decisions into the output stage's decision register at pi(j)
@@ -687,11 +753,26 @@ figure measured by the decoder unit bench (``tests/unit/decoder_tb.sv``).
 Phase                                                            Budget      Unit bench
 ===============================================================  ==========  ==========
 hand-over of the block and tail metrics                          24
-24 half-iterations of 17 windows of 32 plus 16 pipeline cycles   13,440
+24 half-iterations of 17 windows of 32 plus 18 pipeline cycles   13,488
 output of 128 bytes from the decision register                   130
-total                                                            13,594      13,470
+total                                                            13,642      13,544
 requirement                                                      14,000      14,000
 ===============================================================  ==========  ==========
+
+The decision register, the a-posteriori LLRs and the held half each hold one
+block, from its decode until its estimate is taken. A full block is therefore
+taken only after byte 127 of the previous block has been transferred and the
+estimator has finished with it, however long ``dec_ready`` is held low. Until
+then it waits in its half with its tail registers. The estimator finishes
+2,482 cycles after the transfer of byte 127 (2,264 when D = 0), and a waiting
+block's hand-over starts two cycles after that. The latency in the table
+applies to a block that finds the decoder idle.
+
+The decoder does not rely on the spacing of the blocks. With the 7-chip code
+at one code period per symbol, blocks complete 174,496 cycles apart, and a
+stall of ``dec_ready`` can outlast that. Block n + 1 then waits full in the
+other half. If block n is still held when block n + 2 starts, no half is free
+and block n + 2 is dropped (section 4.6).
 
 5.8 Memory accesses
 -------------------

@@ -268,9 +268,11 @@ that ``hi_interleaved`` names, so a half-iteration cut short by ``rst_n`` leaves
 nothing behind.
 
 ``llr_correction`` is combinational (y, r, c and s to ``y_corrected``). Each
-user registers its inputs and outputs. Its users are ``branch_metric`` in each
-engine and ``tail_metrics`` in the decoder, where it is the decoder's longest
-path.
+user registers its inputs and outputs. Its user is ``branch_metric`` in each
+engine. ``tail_metrics`` computes the same correction over two register
+stages, the two products and then their sum with rounding and saturation, from
+copies of C and S taken at ``start``. Its ``done`` comes 17 cycles after
+``start``.
 
 6 Decoder to output stage and estimator
 =======================================
@@ -311,6 +313,10 @@ Assertion                       Unit                  Holds that
 ``engines_in_step``             ``decoder_control``   both engines output in the same cycles
 ``estimator_after_reads``       ``decoder_control``   decoder reads have ended when the
                                                       estimator runs
+``decisions_kept``              ``decoder_control``   no decision or extrinsic write while a
+                                                      block is sent or estimated
+``dividing_follows_phase``      ``code_estimator``    the registered divide flag matches the
+                                                      phase
 ``write_rows_paired``           ``output_stage``      the two decision writes use one row
 ``start_when_idle``             ``output_stage``      a block starts only when the stage is idle
 ``start_when_idle``             ``logmap_engine``     ``hi_start`` never comes during a
