@@ -12,7 +12,7 @@ ENGINE_RTL  := $(addprefix rtl/,logmap_engine.sv branch_metric.sv branch_gamma.s
                acs.sv acs_candidate.sv boundary_store.sv window_lifo.sv llr_unit.sv max_star.sv)
 DECODER_RTL := $(addprefix rtl/,decoder_control.sv tail_metrics.sv qpp_address.sv output_stage.sv code_estimator.sv \
                sram_symbol.sv sram_extrinsic.sv clock_gate.sv) $(ENGINE_RTL)
-APB_RTL     := $(addprefix rtl/,reset_sync.sv bit_synchronizer.sv apb_slave.sv apb_core_port.sv register_file.sv)
+APB_RTL     := $(addprefix rtl/,reset_sync.sv bit_synchronizer.sv reset_capture.sv apb_slave.sv apb_core_port.sv register_file.sv)
 FRONT_RTL   := $(addprefix rtl/,sample_input.sv carrier_nco.sv code_generator.sv correlator.sv correlator_bank.sv \
                acquisition_tracking.sv symbol_accumulator.sv symbol_writer.sv receiver_front_end.sv)
 
@@ -61,6 +61,95 @@ unit-frontend:
 
 model-check:
 	$(PYTHON) model/check_decoder.py --ebn0 1.0 --blocks 4
+
+# ----------------------------------------------------------------------------
+# Scan flush of a placed or final database
+# ----------------------------------------------------------------------------
+SCAN_DB         ?= build/flow/place.odb
+SCAN_CHAINS     ?= $(dir $(SCAN_DB))scan_chains.txt
+SCAN_BUILD      ?= build/simchecks/scan
+CELL_LIBERTY    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+VERILATOR_GATES := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-UNOPTFLAT -Wno-MULTIDRIVEN --x-assign unique --x-initial unique
+SCAN_RUN        := +verilator+rand+reset+2 +verilator+seed+7
+
+.PHONY: scan-netlist scan-flush scan-flush-bad
+
+# scan_build DIR NETLIST
+define scan_build
+	@mkdir -p $(1)
+	$(PYTHON) tests/scan/chain_list.py --chains $(SCAN_BUILD)/scan_chains.txt --netlist $(2) --out $(1)/chains.svh
+	$(VERILATOR_GATES) --top-module scan_flush_tb -I$(1) -Mdir $(1)/obj tests/scan/scan_flush_tb.sv $(2) \
+	    $(SCAN_BUILD)/cells.v tests/scan/clock_gate_cells.v tests/scan/sram_stubs.v > $(1)/build.log 2>&1 \
+	    || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# The database is copied first because the flow may rewrite it during the run.
+scan-netlist:
+	@mkdir -p $(SCAN_BUILD)
+	rm -f $(SCAN_BUILD)/netlist.v
+	cp $(SCAN_DB) $(SCAN_BUILD)/design.odb
+	cp $(SCAN_CHAINS) $(SCAN_BUILD)/scan_chains.txt
+	SCAN_DB=$(SCAN_BUILD)/design.odb NETLIST=$(SCAN_BUILD)/netlist.v $(OPENROAD) -no_splash -exit tests/scan/write_netlist.tcl \
+	    > $(SCAN_BUILD)/netlist.log 2>&1 || { tail -20 $(SCAN_BUILD)/netlist.log; exit 1; }
+	@test -s $(SCAN_BUILD)/netlist.v || { echo "scan-netlist: no netlist written"; exit 1; }
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(CELL_LIBERTY); write_verilog -noattr $(SCAN_BUILD)/cells.v"
+
+scan-flush: scan-netlist
+	$(call scan_build,$(SCAN_BUILD)/good,$(SCAN_BUILD)/netlist.v)
+	timeout 300 $(SCAN_BUILD)/good/obj/Vscan_flush_tb $(SCAN_RUN) 2>&1 | tee $(SCAN_BUILD)/good/flush.log
+	@grep -q "^SCAN FLUSH PASS" $(SCAN_BUILD)/good/flush.log
+
+# Chains 2 and 5 swapped halfway and one flop of chain 6 bypassed: the flush
+# must fail on exactly those three, and this target passes only then.
+scan-flush-bad: scan-netlist
+	@mkdir -p $(SCAN_BUILD)/bad
+	$(PYTHON) tests/cases/make_bad_scan_netlist.py --chains $(SCAN_BUILD)/scan_chains.txt --netlist $(SCAN_BUILD)/netlist.v \
+	    --out $(SCAN_BUILD)/bad/netlist.v
+	$(call scan_build,$(SCAN_BUILD)/bad,$(SCAN_BUILD)/bad/netlist.v)
+	@if timeout 300 $(SCAN_BUILD)/bad/obj/Vscan_flush_tb $(SCAN_RUN) > $(SCAN_BUILD)/bad/flush.log 2>&1; then \
+	    cat $(SCAN_BUILD)/bad/flush.log; echo "scan-flush-bad: the flush passed a broken netlist"; exit 1; fi
+	@cat $(SCAN_BUILD)/bad/flush.log
+	@grep -q "SCAN FLUSH FAIL: 3 of 8 chains" $(SCAN_BUILD)/bad/flush.log \
+	    && grep -Eq "^2 .* none .* FAIL  scan_in\[5\] arrives" $(SCAN_BUILD)/bad/flush.log \
+	    && grep -Eq "^5 .* none .* FAIL  scan_in\[2\] arrives" $(SCAN_BUILD)/bad/flush.log \
+	    && grep -Eq "^6 .* $$(awk '$$2 == "scan_in[6]" {print $$4 - 1}' $(SCAN_BUILD)/scan_chains.txt) .* FAIL$$" $(SCAN_BUILD)/bad/flush.log \
+	    || { echo "scan-flush-bad: the flush failed, but not on chains 2, 5 and 6 as expected"; exit 1; }
+	@echo "scan-flush-bad: the broken netlist fails as expected"
+
+# ----------------------------------------------------------------------------
+# Four-state reset check of the RTL under Icarus
+# ----------------------------------------------------------------------------
+FOUR_STATE_BUILD ?= build/simchecks/four_state
+ICARUS_RTL       := iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s four_state_tb
+ICARUS_CELLS     := $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v
+
+.PHONY: four-state-sources four-state four-state-bad
+
+# four_state_run NAME FILE_LIST
+define four_state_run
+	$(ICARUS_RTL) -o $(FOUR_STATE_BUILD)/$(1).vvp tests/four_state/four_state_tb.sv $$(cat $(2)) $(ICARUS_CELLS) \
+	    > $(FOUR_STATE_BUILD)/$(1)_build.log 2>&1 || { grep -v "sorry: constant selects" $(FOUR_STATE_BUILD)/$(1)_build.log | tail -20; exit 1; }
+endef
+
+four-state-sources:
+	$(PYTHON) tests/four_state/icarus_sources.py --design $(DESIGN_JSON) --out $(FOUR_STATE_BUILD)/sources
+
+four-state: four-state-sources
+	$(call four_state_run,good,$(FOUR_STATE_BUILD)/sources/files.txt)
+	timeout 600 vvp -n $(FOUR_STATE_BUILD)/good.vvp 2>&1 | tee $(FOUR_STATE_BUILD)/good.log
+	@grep -q "^FOUR STATE PASS" $(FOUR_STATE_BUILD)/good.log
+
+# dec_valid without its reset must show as unknown from the first checked cycle.
+four-state-bad: four-state-sources
+	$(PYTHON) tests/cases/make_bad_reset_rtl.py --files $(FOUR_STATE_BUILD)/sources/files.txt --out $(FOUR_STATE_BUILD)/bad
+	$(call four_state_run,bad,$(FOUR_STATE_BUILD)/bad/files.txt)
+	@if timeout 600 vvp -n $(FOUR_STATE_BUILD)/bad.vvp > $(FOUR_STATE_BUILD)/bad.log 2>&1; then \
+	    cat $(FOUR_STATE_BUILD)/bad.log; echo "four-state-bad: the check passed an RTL copy without a reset"; exit 1; fi
+	@cat $(FOUR_STATE_BUILD)/bad.log
+	@grep -q "FOUR STATE FAIL: 1 of" $(FOUR_STATE_BUILD)/bad.log && grep -Eq "^dec_valid +1 +[0-9]+ +[0-9]+ " $(FOUR_STATE_BUILD)/bad.log \
+	    || { echo "four-state-bad: the check failed, but not on dec_valid alone as expected"; exit 1; }
+	@echo "four-state-bad: the RTL copy without the reset fails as expected"
 
 # ----------------------------------------------------------------------------
 # CI: every step runs, and the last line counts them
