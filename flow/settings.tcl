@@ -8,14 +8,16 @@
 set site                 unithd
 set corner_slow          ss_100C_1v60
 set corner_fast          ff_n40C_1v95
-set threads              8
+set threads              8      ;# FLOW_THREADS overrides, for side runs only
+if {[info exists ::env(FLOW_THREADS)]} { set threads $::env(FLOW_THREADS) }
 set sram_masters         {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# Prefix adders only on the ACS recursion, ripple carries elsewhere.
-set synth_prefix_modules {acs acs_candidate state_metric_unit}
+# Prefix adders on the ACS recursion and the LLR path sums, ripple carries
+# elsewhere.
+set synth_prefix_modules {acs acs_candidate state_metric_unit llr_unit}
 # Modules mapped for delay by the classic mapper.
 set synth_speed_modules  {acs state_metric_unit}
 # Modules whose registers stay plain flops with the enable in the logic.
@@ -35,6 +37,14 @@ set tap_distance         14.0
 set pin_layer_west_east  met3
 set pin_pitch            2.72
 set acs_density          0.60
+# Units that size each logic region: region, name patterns
+set region_units {
+    front_end     u_front_end.*
+    decoder_core  u_engine0.*,u_engine1.*,u_decoder.*,u_estimator.*
+    output_apb    u_output.*,u_regs.*,u_apb*
+}
+set front_end_min_width  600.0
+set output_min_width     500.0
 
 # Hierarchical name patterns of each recursion's eight ACS units.
 set acs_groups {
@@ -59,6 +69,17 @@ set strap_met5_pitch     54.4
 set signal_layers        {met1 met4}
 set clock_layers         {met3 met4}
 set place_density        0.62
+# Global placement only: unit, name pattern, region
+set gpl_fences {
+    front_end  u_front_end.*  west
+    engine0    u_engine0.*    decoder_north
+    engine1    u_engine1.*    decoder_south
+    decoder    u_decoder.*,u_estimator.*  decoder_middle
+    output     u_output.*,u_regs.*,u_apb*  east
+}
+set fence_middle_strip   240.0  ;# um between the engine fences
+set fence_min_piece      40.0   ;# um, narrower pieces of a fence are dropped
+set gpl_max_phi_coef     1.03   ;# the default 1.05 diverges with the fences (GPL-0307)
 set register_upsizes     {*/sky130_fd_sc_hd__*df*_2 */sky130_fd_sc_hd__*df*_4 */sky130_fd_sc_hd__*dl*_2
                           */sky130_fd_sc_hd__*dl*_4 */sky130_fd_sc_hd__*dl*_8}
 set place_timing_driven  0      ;# 1 repairs inside global placement, too slow at size
@@ -67,3 +88,25 @@ set fanout_tree_group    24
 set fanout_tree_buffer   sky130_fd_sc_hd__buf_8
 set max_slew_margin      10     ;# percent, repair_design
 set max_cap_margin       10     ;# percent, repair_design
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set cts_root_buffer      sky130_fd_sc_hd__clkbuf_16   ;# and at the clk_core pin
+set cts_gate_balance     {u_engine_gate.u_icg clk_core_regs}   ;# gate, free tree
+set cts_gate_tolerance   0.15   ;# ns, between the two trees' means
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set grt_adjustments      {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set grt_passes           50     ;# overflow passes before the stage fails
+set grt_map_bin          200    ;# um, congestion map
+set antenna_diode        sky130_fd_sc_hd__diode_2
+set antenna_iterations   5
+set antenna_ratio_margin 30     ;# percent below the LEF ratio
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set route_end_iteration  64

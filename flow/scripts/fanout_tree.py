@@ -58,7 +58,9 @@ for net, loads in wide:
         for index, group in enumerate(split(current)):
             name = f"fanout_{net.getId()}_{level}_{index}"
             buffer = odb.dbInst_create(block, buffer_master, name)
-            branch = odb.dbNet_create(block, name)
+            # The net takes another name than its driver, since Verilog
+            # keeps instances and nets in one name space.
+            branch = odb.dbNet_create(block, f"{name}_net")
             for load in group:
                 load.disconnect()
                 load.connect(branch)

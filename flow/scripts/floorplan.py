@@ -8,7 +8,6 @@ import os
 import re
 import sys
 
-import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from session import design, load, number, setting, tcl  # noqa: E402
@@ -102,8 +101,9 @@ tcl("source flow/scripts/tracks.tcl")
 # ----------------------------------------------------------------------------
 # Regions west to east
 # ----------------------------------------------------------------------------
-# The logic widths keep the ratio of 1,100 um front end, 1,300 um decoder core
-# and 373 um output at a 4,320 um core, scaled to the core that the area gives.
+# Each logic region gets a width that puts its units at the same density.
+# The decoder core also holds the extrinsic macros with their halos and the
+# long-edge distance, which come off its free area first.
 halo = number("macro_side_halo")
 edge_distance = number("macro_edge_distance")
 
@@ -120,12 +120,29 @@ sym_lo_b, sym_hi_b = find_macro("sym_lo_b"), find_macro("sym_hi_b")
 ext_lo, ext_hi = find_macro("ext_lo"), find_macro("ext_hi")
 sym_width = to_um(sym_lo_a.getMaster().getWidth())
 ext_width = to_um(ext_lo.getMaster().getWidth())
+ext_height = to_um(ext_lo.getMaster().getHeight())
 
+region_units = setting("region_units").split()
+unit_area = {}
+for name, patterns in zip(region_units[0::2], region_units[1::2]):
+    unit_area[name] = sum(master_area(masters[scan_twin.get(inst.getMaster().getName(), inst.getMaster().getName())])
+                          for inst in block.getInsts() if not inst.getMaster().isBlock()
+                          and any(fnmatch.fnmatchcase(inst.getName().replace("\\", ""), pattern)
+                                  for pattern in patterns.split(",")))
 logic_width = core_width - 2 * sym_width - 6 * halo
-weights = {"front_end": 1100.0, "decoder_core": 1300.0, "output_apb": 373.0}
-front_width = snap(logic_width * weights["front_end"] / sum(weights.values()), site_width)
-decoder_width = snap(logic_width * weights["decoder_core"] / sum(weights.values()), site_width)
-output_width = logic_width - front_width - decoder_width
+ext_blocked = 2 * (ext_width + 2 * halo) * (ext_height + edge_distance)
+region_density = sum(unit_area.values()) / (logic_width * core_height - ext_blocked)
+# The front end and output regions keep a floor width. The front end's fence
+# in global placement stalls when it is much narrower than the core is high.
+front_width = snap(max(unit_area["front_end"] / (region_density * core_height), number("front_end_min_width")),
+                   site_width)
+output_width = snap(max(unit_area["output_apb"] / (region_density * core_height), number("output_min_width")),
+                    site_width)
+decoder_width = logic_width - front_width - output_width
+free_area = {"front_end": front_width * core_height, "output_apb": output_width * core_height,
+             "decoder_core": decoder_width * core_height - ext_blocked}
+report.append("logic regions: " + ", ".join(f"{name} {area:.0f} um2 at {100 * area / free_area[name]:.1f}%"
+                                            for name, area in unit_area.items()))
 if decoder_width < ext_width + 2 * halo:
     sys.exit(f"floorplan: decoder core {decoder_width:.0f} um cannot hold the extrinsic macros")
 
@@ -167,7 +184,10 @@ report.append("macros (die coordinates, um):")
 sym_a_x = region_x["symbol_buffer_a"][0] + halo
 sym_b_x = region_x["symbol_buffer_b"][0] + halo
 decoder_low, decoder_high = region_x["decoder_core"]
-ext_x = (decoder_low + decoder_high - ext_width) / 2
+# The extrinsic macros stand at the west end of the decoder core, so that
+# the engines get one unbroken area each and their channel continues the one
+# between the symbol A macros.
+ext_x = decoder_low + halo
 boxes = {
     "sym_lo_a": place_macro(sym_lo_a, sym_a_x, "north", "R0"),
     "sym_hi_a": place_macro(sym_hi_a, sym_a_x, "south", "MX"),
@@ -247,12 +267,9 @@ tcl(f"tapcell -distance {tap_distance} -tapcell_master {tap_master.getName()} "
     f"-halo_width_x {halo} -halo_width_y {row_halo}")
 
 # The symbol channels carry the clock trunk, the register bus and the writer's
-# path to block B. Soft blockages keep global placement out of them.
-for pair in ("symbol_a", "symbol_b"):
-    low, high = channels[pair]
-    north = boxes["sym_lo_a" if pair == "symbol_a" else "sym_lo_b"]
-    blockage = odb.dbBlockage_create(block, north.xMin(), low, north.xMax(), high)
-    blockage.setSoft()
+# path to block B. No blockage is drawn over them: the unit fences of global
+# placement leave them to the few cells outside any fence, and global
+# placement counts a blockage as fixed area in every fence.
 
 # ----------------------------------------------------------------------------
 # ACS guides, one per recursion
@@ -273,9 +290,9 @@ for name, pattern in zip(groups[0::2], groups[1::2]):
                for inst in members)
     side = math.sqrt(area / acs_density)
     if "alpha" in name:
-        center_x = (core_x + decoder_low + to_um(ext_box.xMin()) - halo) / 2
+        center_x = to_um(ext_box.xMax()) + halo + (decoder_high - decoder_low - ext_width - 2 * halo) / 4
     else:
-        center_x = (to_um(ext_box.xMax()) + halo + core_x + decoder_high) / 2
+        center_x = to_um(ext_box.xMax()) + halo + 3 * (decoder_high - decoder_low - ext_width - 2 * halo) / 4
     center_y = middle_y + (core_height / 4 if "engine0" in name else -core_height / 4)
     x_low = snap(center_x - side / 2, site_width, core_x)
     y_low = snap(center_y - side / 2, row_height, core_y)

@@ -19,7 +19,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 set timing_driven [expr {$place_timing_driven ? "-timing_driven" : ""}]
-global_placement {*}$timing_driven -density $place_density -pad_left 0 -pad_right 0
+global_placement {*}$timing_driven -max_phi_coef $gpl_max_phi_coef -density $place_density -pad_left 0 -pad_right 0
 
 foreach net $wide_nets {
     $net setDoNotTouch 0
