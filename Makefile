@@ -100,15 +100,17 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.hash
 global_place: $(BUILD)/global_place.odb
 
 $(BUILD)/global_place.hash: $(BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $(BUILD)/pdn.hash $(CONSTRAINTS) flow/scripts/global_place.tcl flow/scripts/guides.py flow/scripts/scan_stitch.py \
-	    flow/scripts/fanout_tree.py flow/scripts/legalize.tcl
+	@$(STAMP) $@ $(BUILD)/pdn.hash $(CONSTRAINTS) flow/scripts/fences.py flow/scripts/global_place.tcl flow/scripts/guides.py flow/scripts/scan_stitch.py \
+	    flow/scripts/fanout_tree.py flow/scripts/clear_macros.py flow/scripts/legalize.tcl
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.hash
-	$(call run_logged,global_place,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/pdn.odb ODB_OUT=$(BUILD)/global_place_free.odb $(OR_TCL) flow/scripts/global_place.tcl)
+	$(call run_logged,fences,env ODB_IN=$(BUILD)/pdn.odb ODB_OUT=$(BUILD)/global_place_fenced.odb $(OR_PYTHON) flow/scripts/fences.py)
+	$(call run_logged,global_place,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/global_place_fenced.odb ODB_OUT=$(BUILD)/global_place_free.odb $(OR_TCL) flow/scripts/global_place.tcl)
 	$(call run_logged,guides,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/global_place_free.odb ODB_OUT=$(BUILD)/global_place_guided.odb $(OR_PYTHON) flow/scripts/guides.py)
 	$(call run_logged,scan_stitch,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/global_place_guided.odb ODB_OUT=$(BUILD)/global_place_stitched.odb $(OR_PYTHON) flow/scripts/scan_stitch.py)
 	$(call run_logged,fanout_tree,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/global_place_stitched.odb ODB_OUT=$(BUILD)/global_place_trees.odb $(OR_PYTHON) flow/scripts/fanout_tree.py)
-	$(call run_logged,legalize,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/global_place_trees.odb ODB_OUT=$@ $(OR_TCL) flow/scripts/legalize.tcl)
+	$(call run_logged,clear_macros,env ODB_IN=$(BUILD)/global_place_trees.odb ODB_OUT=$(BUILD)/global_place_cleared.odb $(OR_PYTHON) flow/scripts/clear_macros.py)
+	$(call run_logged,legalize,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/global_place_cleared.odb ODB_OUT=$@ $(OR_TCL) flow/scripts/legalize.tcl)
 	@cat $(BUILD)/scan_chains.rpt
 
 # ----------------------------------------------------------------------------
@@ -151,11 +153,130 @@ ci-checks:
 	@grep -h "^ci_check:\|^check_floorplan:\|^note:" $(LOGS)/ci_func.log $(LOGS)/ci_scan_shift.log $(LOGS)/ci_floorplan.log
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Flow checks beyond sign-off
 # ----------------------------------------------------------------------------
-cts grt route finish:
-	@echo "$@: no script yet; the stage reads $(BUILD)/place.odb and writes $(BUILD)/$@.odb"
-	@exit 1
+CHECKS        ?= build/flowchecks
+CHECK_PLACE   ?= $(BUILD)/place.odb
+CHECK_CTS     ?= $(BUILD)/cts.odb
+CHECK_GRT     ?= $(BUILD)/grt.odb
+CHECK_FINAL   ?= $(BUILD)/final.odb
+SIGNOFF_STA   ?= build/signoff/$(TOP)/timing/func/ss_100C_1v60/sta.tsv
+CHECK_LOGS    := $(CHECKS)/logs
+CHECK_CASES   := $(CHECKS)/cases
+CHECK_SDC     := SDC=constraints/func.sdc REPORT_DIR=$(CHECKS)
+CHECK_SPEF    := SPEF_MAX=$(CHECKS)/rcx_max.spef SPEF_MIN=$(CHECKS)/rcx_min.spef
+CHECK_SLACK   := SLACK_PLACE=$(CHECKS)/slack_place.tsv SLACK_CTS=$(CHECKS)/slack_cts.tsv \
+                 SLACK_GRT=$(CHECKS)/slack_grt.tsv SLACK_FINAL=$(CHECKS)/slack_final.tsv
+
+.PHONY: flow-checks flow-checks-bad
+
+# A check or step that fails is recorded and the next one still runs.
+define flow_check
+	@echo "[$(1)]"
+	@if $(2) > $(CHECK_LOGS)/$(1).log 2>&1; then status=0; else status=$$?; fi; \
+	verdict=$$(grep -h "^check_[a-z_]*: \(PASS\|FAIL\)" $(CHECK_LOGS)/$(1).log | tail -1 || true); \
+	if [ $$status -ne 0 ]; then reason=$$(tail -n 1 $(CHECK_LOGS)/$(1).log); \
+	    verdict="$${verdict:-$(1): FAIL, exit $$status, $$reason}"; verdict="$${verdict/: PASS/: FAIL}"; fi; \
+	echo "$${verdict:-$(1): FAIL, no verdict in $(CHECK_LOGS)/$(1).log}" | tee -a $(CHECK_LOGS)/verdicts.txt
+endef
+
+define flow_step
+	@echo "[$(1)]"
+	@$(2) > $(CHECK_LOGS)/$(1).log 2>&1 || \
+	    echo "$(1): FAIL, $$(tail -n 1 $(CHECK_LOGS)/$(1).log)" | tee -a $(CHECK_LOGS)/verdicts.txt
+endef
+
+# expect_failure NAME,PATTERN,COMMAND: the check must exit non-zero and print PATTERN.
+define expect_failure
+	@if $(3) > $(CHECK_CASES)/$(1).log 2>&1; then status=0; else status=$$?; fi; \
+	if [ $$status -ne 0 ] && grep -q -- "$(2)" $(CHECK_CASES)/$(1).log; then \
+	    echo "pass  $(1): $$(grep -m1 -- '^check_' $(CHECK_CASES)/$(1).log)"; \
+	else echo "FAIL  $(1): exit $$status, no line matching '$(2)' in $(CHECK_CASES)/$(1).log" \
+	    | tee -a $(CHECK_CASES)/unexpected.txt; fi
+endef
+
+flow-checks:
+	@mkdir -p $(CHECK_LOGS)
+	@rm -f $(CHECK_LOGS)/verdicts.txt $(CHECKS)/slack_*.tsv $(CHECKS)/rcx_*.spef
+	$(call flow_check,utilization,env ODB_IN=$(CHECK_FINAL) $(CHECK_SDC) $(OR_PYTHON) scripts/check_utilization.py)
+	$(call flow_check,scan_chains,env ODB_IN=$(CHECK_FINAL) $(CHECK_SDC) $(OR_PYTHON) scripts/check_scan_chains.py)
+	$(call flow_step,slack_place,env ODB_IN=$(CHECK_PLACE) STAGE=place OUT=$(CHECKS)/slack_place.tsv $(CHECK_SDC) $(OR_TCL) scripts/check_endpoint_slack.tcl)
+	$(call flow_step,slack_cts,env ODB_IN=$(CHECK_CTS) STAGE=cts OUT=$(CHECKS)/slack_cts.tsv $(CHECK_SDC) $(OR_TCL) scripts/check_endpoint_slack.tcl)
+	$(call flow_step,slack_grt,env ODB_IN=$(CHECK_GRT) STAGE=grt OUT=$(CHECKS)/slack_grt.tsv $(CHECK_SDC) $(OR_TCL) scripts/check_endpoint_slack.tcl)
+	$(call flow_step,slack_final,env ODB_IN=$(CHECK_FINAL) STAGE=final OUT=$(CHECKS)/slack_final.tsv $(CHECK_SPEF) $(CHECK_SDC) $(OR_TCL) scripts/check_endpoint_slack.tcl)
+	$(call flow_check,clock_skew_cts,env ODB_IN=$(CHECK_CTS) STAGE=cts $(CHECK_SDC) $(OR_TCL) scripts/check_clock_skew.tcl)
+	$(call flow_check,clock_skew_final,env ODB_IN=$(CHECK_FINAL) STAGE=final $(CHECK_SPEF) $(CHECK_SDC) $(OR_TCL) scripts/check_clock_skew.tcl)
+	$(call flow_check,rc_fit,env GRT_ODB=$(CHECK_GRT) ROUTE_ODB=$(CHECK_FINAL) $(CHECK_SPEF) $(CHECK_SLACK) $(CHECK_SDC) $(OR_PYTHON) scripts/check_rc_fit.py)
+	$(call flow_check,margins,env $(CHECK_SLACK) SIGNOFF_STA=$(SIGNOFF_STA) $(CHECK_SDC) $(PYTHON) scripts/check_margins.py)
+	@passed=$$(grep -c ": PASS" $(CHECK_LOGS)/verdicts.txt || true); failed=$$(grep -vc ": PASS" $(CHECK_LOGS)/verdicts.txt || true); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The RC and margin cases reuse the extraction and slack tables of the last
+# flow-checks run, so that run must come first.
+flow-checks-bad:
+	@mkdir -p $(CHECK_CASES) && rm -f $(CHECK_CASES)/unexpected.txt
+	@for case in crowded_decoder unbalanced_chains late_register files; do \
+	    source=$$([ $$case = late_register ] && echo $(CHECK_CTS) || echo $(CHECK_PLACE)); \
+	    env CASE=$$case ODB_IN=$$source CASE_DIR=$(CHECK_CASES) $(OR_PYTHON) tests/cases/make_flow_check_cases.py \
+	        > $(CHECK_CASES)/make_$$case.log 2>&1 || echo "could not make $$case, see $(CHECK_CASES)/make_$$case.log"; \
+	done
+	$(call expect_failure,utilization,decoder core [0-9.]*% over,env ODB_IN=$(CHECK_CASES)/crowded_decoder.odb REPORT_DIR=$(CHECK_CASES) $(OR_PYTHON) scripts/check_utilization.py)
+	$(call expect_failure,scan_chains,check_scan_chains: FAIL .* spread,env ODB_IN=$(CHECK_CASES)/unbalanced_chains.odb REPORT_DIR=$(CHECK_CASES) $(OR_PYTHON) scripts/check_scan_chains.py)
+	$(call expect_failure,clock_skew,error: ss sink skew,env ODB_IN=$(CHECK_CASES)/late_register.odb STAGE=late_register SDC=constraints/func.sdc REPORT_DIR=$(CHECK_CASES) $(OR_TCL) scripts/check_clock_skew.tcl)
+	$(call expect_failure,rc_fit,error: slow met[1-4] C,env GRT_ODB=$(CHECK_GRT) ROUTE_ODB=$(CHECK_FINAL) LAYER_RC=$(CHECK_CASES)/layer_rc_heavy.tcl $(CHECK_SPEF) $(CHECK_SLACK) REPORT_DIR=$(CHECK_CASES) $(OR_PYTHON) scripts/check_rc_fit.py)
+	$(call expect_failure,margins,check_margins: FAIL .* [1-9][0-9]* better,env $(CHECK_SLACK) SIGNOFF_STA=$(SIGNOFF_STA) MARGINS=$(CHECK_CASES)/margins_negative.tcl REPORT_DIR=$(CHECK_CASES) $(PYTHON) scripts/check_margins.py)
+	@if [ -s $(CHECK_CASES)/unexpected.txt ]; then echo "flow-checks-bad: $$(wc -l < $(CHECK_CASES)/unexpected.txt) checks did not fail as expected"; exit 1; fi
+	@echo "flow-checks-bad: every check failed on its bad input"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.hash: $(BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/place.hash flow/scripts/cts.tcl flow/scripts/stage_procs.tcl
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(call run_logged,cts,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/place.odb ODB_OUT=$@ REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/cts.tcl)
+	@cat $(BUILD)/cts_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+grt: $(BUILD)/grt.odb
+
+$(BUILD)/grt.hash: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts.hash flow/scripts/grt.tcl flow/scripts/stage_procs.tcl
+
+$(BUILD)/grt.odb: $(BUILD)/grt.hash
+	$(call run_logged,grt,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/cts.odb ODB_OUT=$@ REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/grt.tcl)
+	@cat $(BUILD)/grt_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.hash: $(BUILD)/grt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/grt.hash flow/scripts/route.tcl
+
+$(BUILD)/route.odb: $(BUILD)/route.hash
+	$(call run_logged,route,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/grt.odb ODB_OUT=$@ REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/route.tcl)
+	@cat $(BUILD)/route.rpt
+
+# ----------------------------------------------------------------------------
+# Final database, parasitics and GDS
+# ----------------------------------------------------------------------------
+finish: $(BUILD)/final.gds
+
+$(BUILD)/finish.hash: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.hash flow/scripts/finish.tcl flow/scripts/stage_procs.tcl flow/scripts/gds.py
+
+$(BUILD)/final.gds: $(BUILD)/finish.hash
+	$(call run_logged,finish,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/route.odb ODB_OUT=$(BUILD)/final.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/finish.tcl)
+	$(call run_logged,gds,$${PYTHON_EXE:-python3} flow/scripts/gds.py $(BUILD)/final.def $@)
+	@cat $(BUILD)/final_timing.rpt
+	@tail -1 $(LOGS)/gds.log
 
 signoff:
 	@test -f signoff/cecina_tcr.toml || { echo "signoff: signoff/cecina_tcr.toml is missing"; exit 1; }

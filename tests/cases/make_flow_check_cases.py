@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# make_flow_check_cases.py  Broken databases and files for the flow checks
+# ----------------------------------------------------------------------------
+# Run as: openroad -python -exit tests/cases/make_flow_check_cases.py with
+# CASE (one database edit below, or "files" for the RC table and margins),
+# ODB_IN (the good database) and CASE_DIR (where the broken copy goes).
+import os
+import re
+import sys
+from pathlib import Path
+
+import odb
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+out = Path(os.environ["CASE_DIR"])
+out.mkdir(parents=True, exist_ok=True)
+case = os.environ["CASE"]
+
+
+def fresh():
+    design.evalTclString(f"read_db {os.environ['ODB_IN']}")
+    block = design.getBlock()
+    if block is None:
+        sys.exit(f"make_flow_check_cases: cannot read {os.environ['ODB_IN']}")
+    return block
+
+
+def master(block, name):
+    found = block.getDb().findMaster(name)
+    if found is None:
+        sys.exit(f"make_flow_check_cases: no master {name}")
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Databases
+# ----------------------------------------------------------------------------
+def crowded_decoder(block):
+    # Unconnected buffers stacked in the middle of the decoder core add a
+    # quarter of its 1.44 mm2 of free area, well past the utilization limit.
+    buffer = master(block, "sky130_fd_sc_hd__buf_16")
+    core = block.getCoreArea()
+    x = (core.xMin() + core.xMax()) // 2
+    y = (core.yMin() + core.yMax()) // 2
+    dbu = block.getDbUnitsPerMicron()
+    count = int(0.25 * 1.44e6 * dbu ** 2 / (buffer.getWidth() * buffer.getHeight()))
+    for index in range(count):
+        inst = odb.dbInst_create(block, buffer, f"crowd_{index}")
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+    print(f"added {count} {buffer.getName()} at the decoder core's middle")
+
+
+def unbalanced_chains(block):
+    # The last 600 flops of chain 0 move to the end of chain 1.
+    def next_flop(net):
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if iterm.getMTerm().getName() == "SCD":
+                return iterm.getInst()
+            if re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate)_", iterm.getInst().getMaster().getName()):
+                for output in iterm.getInst().getITerms():
+                    found = next_flop(output.getNet()) if output.isOutputSignal() and output.getNet() else None
+                    if found is not None:
+                        return found
+        return None
+
+    def chain(index):
+        flops = []
+        flop = next_flop(block.findBTerm(f"scan_in[{index}]").getNet())
+        while flop is not None:
+            flops.append(flop)
+            flop = next_flop(flop.findITerm("Q").getNet())
+        return flops
+
+    first, second = chain(0), chain(1)
+    if len(first) < 1000 or not second:
+        sys.exit("make_flow_check_cases: chains 0 and 1 could not be traced")
+    cut = len(first) - 600
+    port_first = block.findBTerm("scan_out[0]")
+    port_second = block.findBTerm("scan_out[1]")
+    tail_net = port_first.getNet()
+    port_first.disconnect()
+    port_first.connect(first[cut - 1].findITerm("Q").getNet())
+    scan_data = first[cut].findITerm("SCD")
+    scan_data.disconnect()
+    scan_data.connect(second[-1].findITerm("Q").getNet())
+    port_second.disconnect()
+    port_second.connect(tail_net)
+    print(f"chain 0 cut to {cut} flops, chain 1 grown to {len(second) + 600}")
+
+
+def late_register(block):
+    # Three slow delay cells in front of one register's clock pin.
+    delay = master(block, "sky130_fd_sc_hd__clkdlybuf4s50_1")
+    target = next(inst for inst in block.getInsts()
+                  if inst.getName().startswith("u_output.") and inst.findITerm("CLK") is not None)
+    clock_pin = target.findITerm("CLK")
+    net = clock_pin.getNet()
+    clock_pin.disconnect()
+    x, y = target.getLocation()
+    for index in range(3):
+        inst = odb.dbInst_create(block, delay, f"late_clock_{index}")
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+        inst.findITerm("A").connect(net)
+        net = odb.dbNet_create(block, f"late_clock_net_{index}")
+        net.setSigType("CLOCK")
+        inst.findITerm("X").connect(net)
+    clock_pin.connect(net)
+    design.evalTclString("global_connect")
+    print(f"three delay cells ahead of {target.getName()}/CLK")
+
+
+edits = {"crowded_decoder": crowded_decoder, "unbalanced_chains": unbalanced_chains,
+         "late_register": late_register}
+if case in edits:
+    block = fresh()
+    edits[case](block)
+    design.evalTclString(f"write_db {out / (case + '.odb')}")
+    print(f"wrote {out / (case + '.odb')}")
+    sys.exit(0)
+if case != "files":
+    sys.exit(f"make_flow_check_cases: unknown case {case}")
+
+# ----------------------------------------------------------------------------
+# RC table and margins
+# ----------------------------------------------------------------------------
+# Twice the capacitance on every routed layer.
+table = Path("flow/rc/layer_rc.tcl").read_text()
+heavy, count = re.subn(r"(-layer met[1-4]\s+-resistance \S+ -capacitance )(\S+)",
+                       lambda match: f"{match.group(1)}{2.0 * float(match.group(2)):.4e}", table)
+if count != 8:
+    sys.exit(f"make_flow_check_cases: {count} met1 to met4 rows in flow/rc/layer_rc.tcl, 8 expected")
+(out / "layer_rc_heavy.tcl").write_text(heavy)
+
+# Margins that add 2 ns of slack at every stage instead of taking some.
+margins, count = re.subn(r"^(set\s+setup_margin_\w+\s+)\S+", r"\g<1>-2.00", Path("flow/margins.tcl").read_text(), flags=re.M)
+if count != 3:
+    sys.exit(f"make_flow_check_cases: {count} setup margins in flow/margins.tcl, 3 expected")
+(out / "margins_negative.tcl").write_text(margins)
+print(f"wrote layer_rc_heavy.tcl and margins_negative.tcl under {out}")
