@@ -3,3 +3,4 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 002,2026-12-20,NUM_CORR 8 enable flops and limited prefix adders; place stopped in repair_design,global_place,-10.472,-48523.848,,0.0988,,1077119,72352,46.8
 003,2026-12-20,run 002 netlist; repair by hand with register sizes held (not legalized),place (repair only),-2.63,-730.37,,,,,,46.8
 004,2026-12-20,make place on committed scripts (register sizes held),place,-3.105,-840.853,,,,1260117,140788,48.6
+005,2026-12-20,70c4643 unit fences in global placement; pipelined RTL,place,0.393,0.0,,,,1328045,150801,48.6
