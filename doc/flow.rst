@@ -37,7 +37,9 @@ Target                  Writes                          Steps
 ``place``               ``place.odb`` and reports       electrical and setup repair, detailed placement
 ``layout_png``          ``layout.png``                  picture of the placed block
 ``ci-flow``             ``logs/ci_*.log``               the flow through global placement and its checks
-``cts`` ... ``finish``  (not yet written)               hooks that fail until their scripts exist
+``flow-checks``         ``build/flowchecks/``           checks beyond sign-off, and
+                                                        ``flow-checks-bad`` on broken inputs
+``cts`` ... ``finish``  ``cts.odb`` ... ``final.gds``      clock trees, routing, final views (section 12)
 ``signoff``, ``early``  ``build/signoff/...``           the sign-off command on the configuration
 ======================  ==============================  =======================================
 
@@ -400,7 +402,7 @@ with ``flow.sdc``.
 
 Global placement runs at a target density of 0.62 with ``flow.sdc`` and without
 its timing-driven passes (``place_timing_driven`` 0), because their repair does
-not finish in useful time at this size (section 13). ``conb_1`` gets one site of
+not finish in useful time at this size (section 15). ``conb_1`` gets one site of
 padding on each side to avoid npc.2. Nets above the fan-out tree threshold are
 marked don't-touch during global placement, so that timing-driven passes, where
 enabled, leave them to their own trees. The guides and the chains follow.
@@ -418,7 +420,7 @@ slews reached 30 ns before repair. ``legalize.tcl`` then connects the
 supplies of the cells added so far and legalizes, so that the grid check in CI
 sees every cell on a row.
 
-``place.tcl`` holds the register sizes (see section 13), runs
+``place.tcl`` holds the register sizes (see section 15), runs
 ``repair_design`` with 10% slew and capacitance margins, detailed placement, ``repair_timing -setup`` with the placement margin, detailed
 placement again and ``check_placement``. Signals route on met1 to met4 and clocks
 on met3 to met4.
@@ -440,7 +442,158 @@ Report                      Contents
 ``make placement_picture`` draws the legalized global placement with each cell
 coloured by its unit into ``doc/images/cecina_tcr_placed.png``.
 
-12 Checks in CI
+12 Clock tree, routing and GDS
+==============================
+
+12.1 Stages
+-----------
+
+Four stages follow placement. Each reads the database of the stage before it
+from ``build/flow/`` and writes its own, and each hash covers the previous
+stage's hash and the stage's scripts, so a change of the settings or the SDC
+reaches them through the earlier stages' hashes. The stages are listed below.
+
+============  =====================  =======================  ==========================================
+Target        Script                 Writes                   Steps
+============  =====================  =======================  ==========================================
+``cts``       ``cts.tcl``            ``cts.odb``              clock trees, pin root buffer, SDC read
+                                                              again, setup and hold repair, detailed
+                                                              placement
+``grt``       ``grt.tcl``            ``grt.odb``              global route, repair on its parasitics,
+                                                              incremental route, antenna repair
+``route``     ``route.tcl``          ``route.odb``            decap and fill, detailed route, antenna
+                                                              check
+``finish``    ``finish.tcl``,        ``final.odb``,           fill check, supplies, DEF, netlist,
+              ``gds.py``             ``final.gds``            extraction per corner, final timing, GDS
+============  =====================  =======================  ==========================================
+
+``flow/scripts/stage_procs.tcl`` holds the hold repair and the reports that the
+stages have in common. The stages after ``cts`` set ``clock_tree_built`` before
+the SDC is read, so that the port budgets count from the registers' mean clock
+arrival (section 6), and they propagate every clock.
+
+12.2 Clock trees
+----------------
+
+``clock_tree_synthesis`` builds one tree for each clock net with the buffers of
+``clock.txt`` (``clkbuf_2`` to ``clkbuf_16``) and ``clkbuf_16`` at the root. It
+builds the register tree of ``clk_core``, the gated ``engine_clk`` behind
+``u_engine_gate.u_icg`` and the APB clock behind ``u_pclk_mux`` as trees of
+their own. The sinks are clustered automatically, because fixed cluster sizes
+gave deeper trees and more skew. Dummy loads are left out, since the builder
+takes them from cells outside ``clock.txt``, and no non-default rule is applied
+(``-apply_ndr none``), which avoids ODB-0445 in the repair and GRT-0183 in
+global route.
+
+The root of each tree stands at the centre of its sinks, about 2 mm from the
+``clk_core`` pin on the west edge. Driven from the SDC's ``buf_4``, that wire took
+0.9 ns with a 1.15 ns slew, above the 0.75 ns limit, so a ``clkbuf_16`` is
+inserted at the pin (``clkbuf_pin_clk_core``) after the tree is built.
+
+The tree builder balances the gated tree against the free one coarsely. On
+the run 004 placement it left the 15,000 sinks of ``engine_clk`` 0.32 ns ahead
+of the free ``clk_core`` registers at the slow corner. Those sinks set the mean
+arrival that the port budgets count from, so the port registers on the free
+tree sat up to 0.45 ns after it. ``cts.tcl`` therefore adds ``clkbuf_16``
+stages at the output of each gate in ``cts_gate_balance`` until the two trees'
+mean arrivals differ by less than ``cts_gate_tolerance`` (0.15 ns). One stage
+brought the offset to 0.12 ns. With the SRAM pins on the register tree, as
+described below, the builder's offset is 0.10 ns and no stage is added.
+
+The SRAMs launch their read data on the falling edge into rising-edge
+registers, so their clock pins are balanced against the registers that capture
+that data. The builder gave the twelve SRAM clock pins a tree of their own,
+whose leaf nets each ran across two SRAMs (an SRAM's ``clk0`` and ``clk1`` lie
+650 um apart), with slews of up to 0.49 ns at the slow corner. ``cts.tcl``
+therefore takes the pins off ``clk_core`` before the build and connects each to
+the nearest leaf of the ``clk_core`` register tree after it, 50 to 370 um away.
+Their slew is then at most 0.21 ns at the slow corner and 0.075 ns at the fast
+one. The clock-pin arrivals on run 004 after the stage, with placement
+parasitics, are listed below.
+
+======  ================  ======  ==========  ==========  ==========  ===========
+Corner  Sinks             Count   Min (ns)    Mean (ns)   Max (ns)    Spread (ns)
+======  ================  ======  ==========  ==========  ==========  ===========
+slow    registers         20,551  4.248       4.447       4.722       0.474
+slow    SRAM clock pins   12      4.361       4.520       4.685       0.324
+fast    registers         20,551  1.681       1.768       1.888       0.207
+fast    SRAM clock pins   12      1.730       1.800       1.873       0.143
+======  ================  ======  ==========  ==========  ==========  ===========
+
+The first tree, with fixed clusters of 25 sinks within 50 um, dummy loads and
+no pin buffer, spread the registers from 4.49 to 5.47 ns at the slow corner and
+put SRAM clock pins as late as 5.83 ns.
+
+After the tree the SDC is read again, and setup is repaired against
+``setup_margin_cts`` and hold against ``hold_margin`` at both corners. Hold
+repair may use only the cells of ``hold.txt``. The setup repair skips buffer
+removal, whose slew estimate stalled for over ten minutes on the first endpoint
+once the tree was in place. The stage writes ``cts_tree.rpt``,
+``cts_clocks.rpt`` (insertion delay and spread of the sinks of each clock and
+corner), ``cts_timing.rpt`` and ``cts_paths.rpt``.
+
+12.3 Global route
+-----------------
+
+Global route uses met1 to met4 with the capacity adjustments below, which are
+set in ``grt.tcl`` only, because the placer would read them too and inflate
+the cells. The soft blockages of the floorplan keep the SRAM channels free of
+logic.
+
+======  ==========  ====================================================
+Layer   Adjustment  Reason
+======  ==========  ====================================================
+met1    0.45        rails and pin access take much of the layer
+met2    0.35        pin access
+met3    0.10        long horizontal routes
+met4    0.10        long vertical routes between the met4 straps
+======  ==========  ====================================================
+
+The router is given ``grt_passes`` (50) passes to remove overflow. If any
+remains, the stage fails and leaves ``grt_congestion.rpt`` and
+``grt_congestion_map.rpt``, the overflow summed in 200 um bins. A clean route
+is followed by ``repair_design``, setup repair against ``setup_margin_grt`` and
+hold repair on the global-route parasitics, an incremental route of the changed
+nets and ``repair_antennas`` with ``diode_2``, five iterations and a 30% ratio
+margin. The SRAM LEF copies carry ``ANTENNAGATEAREA`` on every input
+(section 2), so the repair protects the nets into them too.
+
+12.4 Detailed route
+-------------------
+
+Decap and filler cells (``fill.txt``, largest first) fill every free site
+before detailed routing, because decap added after routing can break spacing to
+the wires over it. ``detailed_route`` then runs for at most 64 iterations, and
+``check_antennas`` follows. The stage fails on any DRC marker or antenna net
+and then keeps its database as ``route_unclean.odb`` only, so that make never
+takes it for the stage's output. ``route.rpt`` gives the markers, the antenna
+nets, the signal wire length and the runtime.
+
+12.5 Final views
+----------------
+
+``finish.tcl`` places filler in any site still free, connects the supplies and
+writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which
+drops the router's patches. OpenRCX then extracts the block once with each of
+the kit's rule sets and writes the SPEF of each corner, which the final timing
+reads back. The rule sets are listed below.
+
+======  =======================================  ======================
+Corner  Rules                                    SPEF
+======  =======================================  ======================
+slow    ``rules.openrcx.sky130A.max.calibre``    ``final_slow.spef``
+fast    ``rules.openrcx.sky130A.min.calibre``    ``final_fast.spef``
+======  =======================================  ======================
+
+``gds.py`` streams ``final.def`` with klayout through the kit's layer map
+(``sky130A.map``). Every LEF is given by its absolute path, because klayout
+resolves relative paths from the DEF's folder and otherwise drops the vias with
+only a warning. The cells' LEF abstracts are replaced by the kit's GDS of the
+standard cells and of the two SRAMs. The two SRAM files hold ten equal
+sub-cells, which the second read overwrites rather than doubling their shapes.
+The script fails on any cell without layout.
+
+13 Checks in CI
 ===============
 
 ``make ci-flow`` runs the flow through global placement with the guides and the
@@ -469,13 +622,116 @@ edge, a chain cut at its first flop, a cell's ``VPWR`` disconnected, met5 in the
 routing layers, an SDC naming a missing port, an SDC without ``pclk``) and expects
 the matching failure from each.
 
-13 Known limits
+14 Flow checks
+==============
+
+Sign-off judges the final layout against the specification. The flow checks
+measure what it does not: the utilization the routing needs, the clock tree
+after CTS and at the end, scan balance after repair, how well the estimates
+before routing follow extraction, and whether the stage margins hold.
+``make flow-checks`` runs them on the databases of ``BUILD`` (``CHECK_PLACE``,
+``CHECK_CTS``, ``CHECK_GRT`` and ``CHECK_FINAL`` name others) and writes the
+reports and tables under ``build/flowchecks/``. Each check prints one line
+``check_NAME: PASS`` or ``FAIL`` with its figures and exits non-zero on a
+failure. A missing database or table, an unreadable line or a crash fails
+the check too. The run goes on after a failure and ends with a pass and fail
+count.
+
+The checks and their bars are listed below.
+
+==============================  ===========  =================================================================
+Check                           Databases    Fails when
+==============================  ===========  =================================================================
+``check_utilization.py``        final        cell area over the core less the macros and their keep-outs
+                                             (30 um at the sides, 2 um at the ends) is above 68%, in the
+                                             whole core or in the decoder core between the symbol columns
+``check_scan_chains.py``        final        a chain traced from ``scan_in`` through the SCD pins does not
+                                             end at its ``scan_out``, a scan flop is on no chain, or the
+                                             longest chain is more than 10% longer than the shortest
+``check_clock_skew.tcl``        cts, final   the late arrival of ``clk_core`` at its register and SRAM clock
+                                             pins spreads by more than 0.7 ns at ss or ff, over all sinks or
+                                             between the two ends of the worst setup path to an endpoint
+``check_rc_fit.py``             grt, final   the global-route capacitance of a layer or of the whole block,
+                                             or the data path delay to one of the 500 worst endpoints at
+                                             ss, is more than 10% from OpenRCX extraction
+``check_margins.py``            place, cts,  at one of the 500 worst endpoints by sign-off setup slack, the
+                                grt          slack of a stage less its margin is above the sign-off slack
+==============================  ===========  =================================================================
+
+The utilization bar is the highest final utilization that routed clean on met1
+to met4 in the sign-off command's closing notes (68%, where 74% did not).
+Neither ``flow/settings.tcl`` nor the limits file sets one, so it is held in
+the script. Taps count as cells, and fill and decap cells do not.
+
+The chain trace passes through the buffers and delay cells that repair puts on
+scan paths. The clock check takes the late arrival of the rising edge at each
+sink at both corners and lists every sink in ``clock_latency_STAGE.txt``. Paths
+that end on the engines' clock gate are not counted as pairs, because the gate
+sits at the root of its tree and its enable register at a leaf.
+
+``check_endpoint_slack.tcl`` writes the setup slack of the worst path to every
+endpoint at ss with ``func.sdc``, one table a stage, which the RC and margin
+checks compare. Its stages are listed below.
+
+=========  ========================  ==========  ==================================================
+Table      Database                  Clocks      Parasitics
+=========  ========================  ==========  ==================================================
+place      ``place.odb``             ideal       placement estimate
+cts        ``cts.odb``               propagated  placement estimate
+grt        ``grt.odb``               propagated  global route, rebuilt from the guides in the database
+final      ``final.odb``             propagated  OpenRCX with the kit's max and min rules
+=========  ========================  ==========  ==================================================
+
+The final table's extraction is written to ``rcx_max.spef`` and ``rcx_min.spef``,
+which the clock check also reads on the final database. Both fail when a driver
+is left without extracted parasitics.
+
+The RC check takes the global-route capacitance of a layer as the length of its
+guides, less one gcell per run, times the capacitance of ``flow/rc/layer_rc.tcl``.
+The extracted capacitance of a layer is its routed length times a fitted value,
+found by least squares over the routed nets from each net's extracted total.
+The whole block is compared as the timer's wire capacitance of every net, which
+includes the connections to pins inside a gcell that the guides leave out.
+Resistance is fitted in the same way as capacitance, to each net's total less
+its vias at the table's resistance per cut. The fitted values are written in
+the form of ``flow/rc/layer_rc.tcl`` to ``build/flowchecks/layer_rc_fitted.tcl``,
+which keeps li1 and the vias from the table because li1 carries no routing.
+
+The margin check takes the sign-off slack from the setup rows of sign-off's
+``timing/func/ss_100C_1v60/sta.tsv`` (``SIGNOFF_STA``). While that run has not
+been made, it compares against the final table instead, and its report says
+which reference was used.
+
+Three limits of the specification are not repeated here, because sign-off
+judges them. Its clocks check holds the registers on port paths near the mean
+clock arrival, its crossings check fails a chain that ends on a
+synchronizer's first stage, and its goals check holds the decode latency to
+14,000 cycles.
+
+``make flow-checks-bad`` shows each check failing once. It writes broken inputs
+with ``tests/cases/make_flow_check_cases.py`` (the decoder core crowded with
+unconnected buffers, the last 600 flops of chain 0 moved to chain 1, three
+delay cells ahead of one register's clock pin, an RC table with twice the
+capacitance on met1 to met4, and margins of -2 ns) and expects the matching
+failure from each. The RC and margin cases reuse the tables of the last
+``make flow-checks`` run.
+
+15 Known limits
 ===============
 
-The CTS, global-route, route and finish stages are hooks only. The fitted RC
-table and the margin run need the routed block. The SRAM timing rests on the
-typical view at every corner. The guides are applied after global placement,
-so the first global placement does not see them.
+The fitted RC table and the margin run need the routed block. The SRAM
+timing rests on the typical view at every corner. The guides are applied after
+global placement, so the first global placement does not see them.
+
+The run 004 placement does not route. After eight passes the global router
+still found over 20,000 grid cells above capacity, the worst with 76 tracks of
+demand against 17, in rings round the four ACS guides and across the decoder
+core, whose 50 um bins hold 90 to 105% cells. Routes also crossed the symbol
+SRAMs of block A, because the channel between them cannot carry the traffic
+between the engines' storage west of them and the decoder core. Each pass took
+about three minutes, so the ``grt`` stage would fail only after its 50 passes.
+The ACS guides need more area or a lower density, and the engines' storage a
+region next to their logic, before detailed routing can start.
 
 Timing-driven global placement repairs the whole netlist in each of its two
 timing passes on one thread. It took 11 minutes on a 26,600-cell test netlist,

@@ -7,7 +7,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/place.odb"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# grt.tcl  Global route, timing and antenna repair
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+source flow/scripts/load.tcl
+source flow/scripts/stage_procs.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set report_dir $::env(REPORT_DIR)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The adjustments are set here and not before placement, because the placer
+# reads them too and inflates the cells.
+foreach {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set failed [catch {
+    global_route -congestion_iterations $grt_passes \
+        -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+} message]
+congestion_map $report_dir/grt_congestion.rpt $report_dir/grt_congestion_map.rpt $grt_map_bin
+if {$failed} { error $message }
+
+# ----------------------------------------------------------------------------
+# Timing repair on global-route parasitics
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+timing_summary $report_dir/grt_timing_before_repair.rpt
+
+global_route -start_incremental
+repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+# Buffer removal stalls with the tree in place, as in cts.tcl.
+repair_timing -setup -setup_margin $setup_margin_grt -skip_buffer_removal
+
+repair_hold
+
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_antennas -report_file $report_dir/grt_antennas.rpt
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Database and reports
+# ----------------------------------------------------------------------------
+write_db $::env(ODB_OUT)
+
+estimate_parasitics -global_routing
+timing_summary $report_dir/grt_timing.rpt
+clock_summary $report_dir/grt_clocks.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -digits 3 > $report_dir/grt_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3 >> $report_dir/grt_paths.rpt

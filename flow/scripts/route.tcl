@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# route.tcl  Decap and fill, detailed route, antenna check
+# ----------------------------------------------------------------------------
+set start [clock seconds]
+set ::clock_tree_built 1
+source flow/scripts/load.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set report_dir $::env(REPORT_DIR)
+
+# ----------------------------------------------------------------------------
+# Decap and fill
+# ----------------------------------------------------------------------------
+# Decap goes in before routing, because decap added to a routed block can
+# break spacing to the wires over it.
+filler_placement [cell_list flow/cells/fill.txt]
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set markers  [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
+
+# An unclean result is kept under another name, so that make never takes it
+# for the stage's output.
+if {$markers == 0 && $antennas == 0} {
+    write_db $::env(ODB_OUT)
+} else {
+    write_db $report_dir/route_unclean.odb
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+report_wire_length -net * -detailed_route -file $report_dir/route_wires.txt
+set length 0.0
+set file [open $report_dir/route_wires.txt]
+foreach line [lrange [split [read $file] "\n"] 1 end] {
+    if {[llength $line] >= 3} { set length [expr {$length + [lindex $line 2]}] }
+}
+close $file
+
+set file [open $report_dir/route.rpt w]
+puts $file [format "%-24s %12d"   "DRC markers"          $markers]
+puts $file [format "%-24s %12d"   "antenna nets"         $antennas]
+puts $file [format "%-24s %12.0f" "wire length (um)"     $length]
+puts $file [format "%-24s %12d"   "runtime (s)"          [expr {[clock seconds] - $start}]]
+close $file
+
+if {$markers > 0 || $antennas > 0} {
+    error "route: $markers DRC markers and $antennas antenna nets remain"
+}
