@@ -66,6 +66,81 @@ input_ns   = [0.0, 20.0]
 output_ns  = [0.0, 20.0]
 
 # ----------------------------------------------------------------------------
+# Crossings between clk_core and the APB clock
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request"]
+reason = "four-phase request, a level from one flop into two stages in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_core.acknowledge"]
+reason = "four-phase acknowledge, a level from one flop into two stages in the APB clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_core_capture.capture"]
+reason = "the APB side's capture of rst_n, read in clk_core as the slave's report that it has seen the core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_core.u_apb_capture.capture"]
+reason = "the core side's capture of presetn, read in the APB clock as the port's report that it is ready"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata"]
+to     = ["u_apb_core.access_write", "u_apb_core.reg_addr", "u_apb_core.reg_wdata"]
+reason = "held by the slave while the request is high; the core end takes them on serve, which follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_core.response_rdata", "u_apb_core.response_error"]
+to     = ["u_apb.prdata", "u_apb.pslverr"]
+reason = "held by the core end while the acknowledge is high; the slave takes them on finish, which follows from the synchronized acknowledge"
+
+# Each reset is asserted asynchronously and released through its own domain's
+# synchronizer.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_core.stage1", "u_reset_core.stage2"]
+reason = "rst_n: clk_core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_reset_apb.stage1", "u_reset_apb.stage2"]
+reason = "presetn: APB reset synchronizer"
+
+# Into the other domain each reset reaches only that domain's capture flop. The
+# flop holds itself until its own synchronizer has seen the reset, and both
+# domains read it only through two-flop synchronizers, which is not the
+# reset scheme's plain chain. The APB unit bench's reset-isolation monitor
+# checks that no handshake flop changes off its own clock or reset.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_apb.u_core_capture.capture"]
+reason = "rst_n clears the APB side's capture flop, which both clocks read only through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["presetn"]
+to     = ["u_apb_core.u_apb_capture.capture"]
+reason = "presetn clears the core side's capture flop, which both clocks read only through two-flop synchronizers"
+
+# Scan chains are stitched by place, so some end on an APB-clock flop. The
+# scan outputs carry shift data only and have no receiver in functional mode.
+[[crossing]]
+scheme = "other"
+from   = ["u_apb.*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "chain ends on APB-clock flops; scan_out is read only in scan shift, where test_mode clocks the APB domain from clk_core"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
