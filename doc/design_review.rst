@@ -135,3 +135,77 @@ selected with ``+test=NAME``.
        within 64 access cycles. Testbench run ``registers``: an access phase
        without a setup phase. Unit bench ``tests/unit/apb_tb.sv``: first read
        and first write after ``presetn``.
+
+2 Second review of the plan
+===========================
+
+A second reading of the plan against the requirements gave four more cases,
+each worked by hand before any run. Every case has a directed test that was
+run on the design as it stood; the result decided whether the design changed.
+Testbench runs are named as in section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Result
+     - Fix
+     - Test or run
+   * - DR-10
+     - With a 7-chip code and one period per symbol, blocks complete 174,496
+       cycles apart. If ``dec_ready`` is held low from byte 40 of block n
+       until cycle 200,000, block n + 1 could be decoded into the only
+       decision register and overwrite bytes 40 to 127 of block n and the
+       signs that its estimator reads.
+     - already handled
+     - None needed. A block is taken for decoding only when the decoder
+       control is idle, which it reaches after the previous block's last
+       byte and its estimate. The rule and the drop of a block n + 2 that
+       finds both halves held are now stated in the specification.
+     - Testbench run ``backpressure`` (the stall of the case, bytes, status and
+       estimate of both blocks). Unit bench ``decoder_tb``: a 40,000-cycle
+       stall while the next block completes and a third is dropped, and the
+       ``decisions_kept`` assertion. A copy whose decode does not wait fails
+       both.
+   * - DR-11
+     - ``presetn`` cleared the core end of the handshake asynchronously while
+       it drove the register write strobe, so configuration registers that
+       ``presetn`` does not reset could take part of a word. ``rst_n`` did
+       the same to the logic behind ``pready`` and ``pslverr``.
+     - fixed
+     - Each end takes the other domain's raw reset into one capture flop,
+       reads it through a two-flop synchronizer and drops its part of the
+       handshake on its own clock. A strobe already issued completes.
+     - Unit bench ``apb_tb``: a reset-isolation monitor over every
+       handshake, register-bus, configuration and response flop, and 18
+       cases with a reset falling in the serve, strobe, start or finish
+       cycle; the old RTL fails 33 of 45 tests. Testbench run ``reset_apb``
+       cuts writes to six registers at 30 phases.
+   * - DR-12
+     - With 16 code periods per symbol, code lock fixes the code period but
+       not which period starts a symbol. Accumulation that starts 8 periods
+       late mixes halves of two symbols, and the marker search cannot mend
+       the phase.
+     - fixed
+     - The symbol accumulator counts prompt sign changes at each of the M
+       offsets over 64 symbols and starts symbols at the offset with the
+       most, for about 490 cells.
+     - Unit bench ``frontend_tb``: M = 16 at offsets 0, 5, 8 and 13 store every
+       LLR exactly, and failed before. Testbench run ``symbols``: M = 2 offset
+       1 decoded, M = 16 offsets 0, 5 and 8 find the marker.
+   * - DR-13
+     - If ``presetn`` also reset the bridge's view of the core, the first
+       access after ``presetn`` alone would find the core reported in reset
+       and end with ``pslverr``, while waiting instead would stall an access
+       during a real ``rst_n``.
+     - already handled
+     - None needed. The bridge's report of ``rst_n`` is never reset by
+       ``presetn`` and alone gives ``pslverr``; a separate ready report from
+       the core end holds ``pready`` low after ``presetn`` until the access
+       can be served. The rework of DR-11 keeps this.
+     - Unit bench ``apb_tb``: presetn alone, then a write and a read in the
+       first ``pclk`` cycle at four ``clk_core`` periods and three phases, and
+       an access during ``rst_n`` ending with ``pslverr``. Testbench runs
+       ``reset_apb`` and ``reset_core``.
