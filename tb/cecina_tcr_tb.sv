@@ -12,13 +12,14 @@ module cecina_tcr_tb;
   // Clocks, resets and ports
   // ==========================================================================
 
-  localparam real PCLK_PERIOD_NS = 50.0;
-
   real         period_ns        = 12.218;
+  real         pclk_period_ns   = 50.0;
   logic        clk_core         = 1'b0;
   logic        pclk             = 1'b0;
   logic        rst_n            = 1'b1;
   logic        presetn          = 1'b1;
+  logic        pclk_run         = 1'b1;
+  logic        apb_clock;
   logic [63:0] cycle            = 64'd0;
 
   logic        smp_valid;
@@ -81,8 +82,11 @@ module cecina_tcr_tb;
     .smp_q     (smp_q)
   );
 
+  // In test mode the design clocks its APB side from clk_core
+  assign apb_clock = test_mode ? clk_core : pclk;
+
   tcr_apb_master apb (
-    .pclk    (pclk),
+    .pclk    (apb_clock),
     .paddr   (paddr),
     .psel    (psel),
     .penable (penable),
@@ -99,10 +103,14 @@ module cecina_tcr_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
-  // pclk phase offset
+  // pclk phase offset, and a stop at low level for test mode
   initial begin
     #7.3;
-    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+    forever begin
+      #(pclk_period_ns / 2.0);
+      if (pclk_run || pclk)
+        pclk = ~pclk;
+    end
   end
 
   always @(posedge clk_core)
@@ -318,14 +326,14 @@ module cecina_tcr_tb;
   logic [33:0] apb_response     = 34'h0;
   logic        apb_reset_seen   = 1'b0;
 
-  always @(negedge presetn)
+  always @(negedge presetn or test_mode)
     apb_reset_seen = 1'b1;
 
   always @(posedge pclk) begin
     #1.0;
     apb_response   = {pready, pslverr, prdata};
-    apb_reset_seen = (presetn !== 1'b1);
-    #(PCLK_PERIOD_NS - 2.0);
+    apb_reset_seen = (presetn !== 1'b1) || (test_mode !== 1'b0);
+    #(pclk_period_ns - 2.0);
     if (checking && !apb_reset_seen && {pready, pslverr, prdata} !== apb_response)
       fail($sformatf("APB outputs changed between rising edges of pclk: pready %0b pslverr %0b prdata 0x%08h, were %0b %0b 0x%08h",
                      pready, pslverr, prdata, apb_response[33], apb_response[32], apb_response[31:0]));
@@ -341,6 +349,8 @@ module cecina_tcr_tb;
   int          ready_percent    = 50;
   int          last_stall       = 0;
   int          stall_left       = 0;
+  int          stall_byte       = -1;
+  longint      stall_until      = 0;
   logic        stalled_last     = 1'b0;
   logic        hold_last_beat   = 1'b0;
 
@@ -362,6 +372,8 @@ module cecina_tcr_tb;
       stall_left = stall_left - 1;
     end
     if (hold_last_beat && dec_valid === 1'b1 && dec_last === 1'b1)
+      dec_ready = 1'b0;
+    if (stall_byte >= 0 && byte_index == stall_byte && longint'(cycle) < stall_until)
       dec_ready = 1'b0;
   end
 
@@ -897,6 +909,117 @@ module cecina_tcr_tb;
     write_ctrl(32'h0000_0C00);
     reg_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT after abandoned blocks");
     reg_expect(REG_STATUS, 32'h0, 32'h0000_07F0, "STATUS after abandoned blocks");
+
+    run_test_mode();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // test mode, within registers
+  // --------------------------------------------------------------------------
+
+  // With test_mode high the APB side runs on clk_core and both resets skip
+  // their synchronizers. pclk is stopped, so an access only completes through
+  // the clock multiplexer. After a release the handshake still waits for the
+  // two-stage synchronizers of the reset captures, but for no reset
+  // synchronizer, so a write set up right after the release may take at most
+  // two cycles more than one after a quiet handshake.
+  task automatic test_mode_release(input logic core, input int plain_wait, input logic [31:0] value);
+    logic [31:0] data;
+    logic        error;
+    logic        timed_out;
+
+    reg_write(REG_MARKER, 32'h0F1E_2D3C);
+    @(negedge clk_core);
+    if (core) begin
+      rst_n = 1'b0;
+      core_reset_asserted();
+    end else begin
+      presetn = 1'b0;
+    end
+    wait_cycles(3);
+    @(posedge clk_core);
+    #1.0;
+    if (core)
+      rst_n = 1'b1;
+    else
+      presetn = 1'b1;
+    apb.transfer(1'b1, REG_EST_CFG, value, data, error, timed_out);
+    if (timed_out || error !== 1'b0)
+      fail($sformatf("test mode: write after %s rose: pslverr %0b timeout %0b", core ? "rst_n" : "presetn", error, timed_out));
+    else if (apb.last_wait > plain_wait + 2)
+      fail($sformatf("test mode: write after %s rose took %0d access cycles, a plain write %0d", core ? "rst_n" : "presetn",
+                     apb.last_wait, plain_wait));
+    reg_expect(REG_EST_CFG, value, 32'hFFFF_FFFF, "test mode: EST_CFG after the release");
+    reg_expect(REG_MARKER, core ? register_reset(13) : 32'h0F1E_2D3C, 32'hFFFF_FFFF, "test mode: MARKER after the release");
+  endtask
+
+  // In test mode rst_n reaches the core without a synchronizer, so a pulse
+  // shorter than a clk_core cycle resets it without a clock edge. A pulse
+  // placed on each cycle of a write must leave the register at its reset
+  // value, because a write before the pulse is undone by it and a cut write
+  // is never executed after the release.
+  task automatic test_mode_short_resets();
+    logic [31:0] data;
+    logic        error;
+    logic        timed_out;
+
+    for (int edges = 1; edges <= 8; edges++) begin
+      reg_write(REG_MARKER, 32'h0F1E_2D3C);
+      fork
+        apb.transfer(1'b1, REG_MARKER, 32'h5A5A_0000 + 32'(edges), data, error, timed_out);
+        begin
+          wait (apb.access === 1'b1);
+          repeat (edges) @(posedge clk_core);
+          #2.0;
+          rst_n = 1'b0;
+          core_reset_asserted();
+          #4.0;
+          rst_n = 1'b1;
+        end
+      join
+      if (timed_out)
+        fail($sformatf("test mode: write cut by a short rst_n pulse after %0d edges got no pready", edges));
+      wait_cycles(4);
+      reg_read(REG_MARKER, data);
+      if (data !== register_reset(13))
+        fail($sformatf("test mode: MARKER reads 0x%08h after a short rst_n pulse %0d edges into a write (pslverr %0b)",
+                       data, edges, error));
+    end
+  endtask
+
+  task automatic run_test_mode();
+    int plain_wait;
+
+    @(negedge pclk);
+    pclk_run = 1'b0;
+    wait_cycles(4);
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    wait_cycles(4);
+
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in test mode");
+
+    // The reference write follows a quiet handshake, as the writes after a
+    // reset do.
+    wait_cycles(16);
+    reg_write(REG_EST_CFG, 32'h0000_0015);
+    plain_wait = apb.last_wait;
+    note($sformatf("test mode: a write takes %0d access cycles of clk_core", plain_wait));
+    reg_expect(REG_EST_CFG, 32'h0000_0015, 32'hFFFF_FFFF, "EST_CFG written in test mode");
+    reg_expect_error(1'b0, 12'h05C, 32'h0);
+
+    test_mode_release(1'b1, plain_wait, 32'h0000_0016);
+    test_mode_release(1'b0, plain_wait, 32'h0000_0017);
+    test_mode_short_resets();
+
+    // Both clocks are low at the switch, so the multiplexer makes no pulse
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    pclk_run  = 1'b1;
+    repeat (4) @(posedge pclk);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after test mode");
+    reg_write(REG_EST_CFG, register_reset(14));
+    reg_write(REG_MARKER, register_reset(13));
   endtask
 
   // --------------------------------------------------------------------------
@@ -905,9 +1028,10 @@ module cecina_tcr_tb;
 
   task automatic run_control();
     block_bits_t data;
+    block_bits_t second;
     logic [31:0] status;
 
-    cycle_limit = 150_000;
+    cycle_limit = 200_000;
 
     // decoder disabled
     write_ctrl(CTRL_INJECT);
@@ -919,10 +1043,20 @@ module cecina_tcr_tb;
     if (status[10:8] !== 3'b000 || ((status[5:4] == 2'b00) == (status[7:6] == 2'b00)))
       fail($sformatf("STATUS 0x%08h does not show one full half and an idle decoder", status));
 
+    // both halves full, decoded in the order they filled
+    second = stimulus.block();
+    make_clean_words(second);
+    inject_block(4);
+    wait_cycles(100);
+    reg_read(REG_STATUS, status);
+    if (status[10:4] !== 7'b000_1010)
+      fail($sformatf("STATUS 0x%08h does not show both halves full and an idle decoder", status));
+
     // ITER of 0 runs one iteration
     write_ctrl(CTRL_INJECT | CTRL_DEC_EN);
     expect_block(data, next_status(1'b0, 1'b1, 1'b0), -1, "block 0, one iteration");
-    wait_blocks(1, 20_000, "block 0");
+    expect_block(second, next_status(1'b0, 1'b1, 1'b0), -1, "block 0, second half");
+    wait_blocks(2, 30_000, "block 0 and the second half");
     wait_idle("block 0");
 
     // INJECT cleared in a block
@@ -938,16 +1072,16 @@ module cecina_tcr_tb;
     // both halves filled
     inject_clean_block("block 1", 4);
     inject_clean_block("block 2", 4);
-    wait_blocks(3, 40_000, "blocks 1 and 2");
+    wait_blocks(4, 40_000, "blocks 1 and 2");
     wait_idle("block 2");
-    reg_expect(REG_BLOCK_COUNT, 32'h0000_0003, 32'hFFFF_FFFF, "BLOCK_COUNT after three blocks");
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0004, 32'hFFFF_FFFF, "BLOCK_COUNT after four blocks");
 
     // EST_EN after blocks decoded without it
     write_ctrl(CTRL_INJECT | CTRL_DEC_EN | CTRL_EST_EN | 32'h0000_0200);
     inject_clean_block("block 3, corrected", 4);
-    wait_blocks(4, 20_000, "block 3");
+    wait_blocks(5, 20_000, "block 3");
     wait_idle("block 3");
-    reg_expect(REG_BLOCK_COUNT, 32'h0000_0004, 32'hFFFF_FFFF, "BLOCK_COUNT after four blocks");
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0005, 32'hFFFF_FFFF, "BLOCK_COUNT after five blocks");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1026,11 +1160,15 @@ module cecina_tcr_tb;
   endtask
 
   task automatic run_inject();
-    cycle_limit = 220_000;
+    cycle_limit = 360_000;
     run_chain("clean", 1);
     run_chain("noisy", 1);
     run_chain("interleaved", 2);
     reg_expect(REG_BLOCK_COUNT, 32'h0000_0002, 32'hFFFF_FFFF, "BLOCK_COUNT");
+
+    // negative C, D = 0 and exponent steps beyond ten
+    run_chain("estimator", 4);
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0004, 32'hFFFF_FFFF, "BLOCK_COUNT after the estimator chain");
   endtask
 
   task automatic run_dr2();
@@ -1111,6 +1249,88 @@ module cecina_tcr_tb;
     wait_cycles(200);
     reg_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT after rst_n");
     reg_expect(REG_STATUS, 32'h0, 32'h0000_07F0, "STATUS after rst_n");
+
+    run_long_stall();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // long stall, within backpressure
+  // --------------------------------------------------------------------------
+
+  // Expected C of a phase-locked block received at amplitude A. At SHIFT 3
+  // x is about 0.4238 A - 0.5, and C is about 256 T / x.
+  function automatic int received_c(input real amplitude);
+    return int'(256.0 * real'(target_value) / (0.4238 * amplitude - 0.5));
+  endfunction
+
+  task automatic check_estimate_near(input real amplitude, input string what);
+    logic [31:0] result;
+    int          c_value;
+    int          s_value;
+    int          expected_c;
+
+    reg_read(REG_EST_RESULT, result);
+    c_value    = int'($signed(result[9:0]));
+    s_value    = int'($signed(result[25:16]));
+    expected_c = received_c(amplitude);
+    note($sformatf("%s: EST_RESULT C %0d S %0d, about %0d expected", what, c_value, s_value, expected_c));
+    if (5 * c_value < 4 * expected_c || 5 * c_value > 6 * expected_c || 4 * s_value > c_value || -4 * s_value > c_value)
+      fail($sformatf("%s: EST_RESULT C %0d S %0d is not the estimate of a block at amplitude %0.0f", what, c_value,
+                     s_value, amplitude));
+  endtask
+
+  // Block n comes at a sample per cycle and block n + 1 at the nominal rate,
+  // so n + 1 is stored 174,496 cycles after n. dec_ready is low from byte 40
+  // of block n until 200,000 cycles after n's last sample. The blocks differ
+  // in amplitude so that EST_RESULT shows which of them was estimated.
+  task automatic run_long_stall();
+    logic        inverted;
+    logic [31:0] status;
+    longint      block_end;
+    int          first_tag;
+    int          baseline;
+
+    cycle_limit = 460_000;
+    baseline    = blocks_done;
+    start_transmitter(40.0, 16.0, 32'h0, 25.0, 1, 0);
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | 32'h0000_0C00);
+    wait_lock(20_000, inverted);
+
+    first_tag   = next_tag;
+    stall_byte  = 40;
+    stall_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    send_block("stalled block", inverted);
+    send_block("block behind the stall", inverted);
+    fork
+      hold_lock_until_sent();
+    join_none
+    while (!transmitter.block_end_cycle.exists(first_tag))
+      @(posedge clk_core);
+    block_end                   = transmitter.block_end_cycle[first_tag];
+    transmitter.amplitude       = 64.0;
+    transmitter.sample_interval = 4;
+    stall_until                 = block_end + 200_000;
+
+    // block n + 1 complete, block n still on byte 40
+    while (longint'(cycle) < block_end + 180_000)
+      @(posedge clk_core);
+    reg_read(REG_STATUS, status);
+    note($sformatf("STATUS 0x%08h during the stall", status));
+    if (dec_valid !== 1'b1 || byte_index != 40 || blocks_done != baseline)
+      fail($sformatf("stalled block is not waiting on byte 40 (dec_valid %0b, byte %0d)", dec_valid, byte_index));
+    if (status[10:8] !== 3'b010 || !({status[7:6], status[5:4]} == 4'b1011 || {status[7:6], status[5:4]} == 4'b1110))
+      fail($sformatf("STATUS 0x%08h during the stall does not show block n held, n + 1 full and the decoder idle", status));
+
+    // block n completes, then its estimate before n + 1 is estimated
+    wait_blocks(baseline + 1, 40_000, "stalled block");
+    wait_status(32'h0000_0100, 32'h0000_0100, 600, "decode of the block behind the stall");
+    check_estimate_near(40.0, "stalled block");
+    wait_blocks(baseline + 2, 40_000, "block behind the stall");
+    wait_idle("block behind the stall");
+    check_estimate_near(64.0, "block behind the stall");
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0002, 32'hFFFF_FFFF, "BLOCK_COUNT after the stall");
+    stall_byte = -1;
+    transmitter.stop();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1156,12 +1376,11 @@ module cecina_tcr_tb;
   // at most three dwells (two of bin 0 and one verification, or one and
   // two), each after a slew and an unscanned dump. The upper bound assumes
   // a period of 20 cycles or more, so that no dump goes unscanned.
-  task automatic timed_acquisition(input int offset, input int dwell);
+  task automatic timed_acquisition(input int offset, input int dwell, output longint waited);
     longint period;
     longint least;
     longint most;
     longint start;
-    longint waited;
 
     period = 14 * longint'(transmitter.sample_interval);
     least  = (2 * longint'(dwell) + 9) * period;
@@ -1190,8 +1409,10 @@ module cecina_tcr_tb;
   task automatic run_acquisition();
     logic        inverted;
     logic [31:0] carrier;
+    longint      waited;
+    int          first_dwell;
 
-    cycle_limit = 200_000;
+    cycle_limit = 300_000;
     carrier     = frequency_word(-17.0e3);
 
     // DEGREE 2, taken as 3, for the whole run
@@ -1221,11 +1442,24 @@ module cecina_tcr_tb;
     reg_expect(REG_CARR_TRACK, 32'h0000_0000, 32'hFFFF_FFFF, "CARR_TRACK of the clean signal");
     reg_expect(REG_CODE_TRACK, 32'h8000_0000, 32'hFFFF_FFFF, "CODE_TRACK of the clean signal");
 
-    // lock time at every code phase
-    transmitter.amplitude   = 40.0;
-    transmitter.noise_sigma = 8.0;
-    for (int offset = 0; offset < 14; offset++)
-      timed_acquisition(offset, 7);
+    // Lock time at every code phase, with the energy in the Q sums. The
+    // first dwell covers NUM_CORR = 8 of the 14 half-chip phases, so exactly
+    // 8 phases lock without a second dwell, which would add DWELL + 2
+    // periods. The Costas gains are at their minimum, so the NCO keeps the
+    // phase of the clean signal while the carrier is turned by 90 degrees.
+    transmitter.amplitude     = 40.0;
+    transmitter.noise_sigma   = 8.0;
+    transmitter.carrier_phase = transmitter.carrier_phase + phase_word(90.0);
+    first_dwell               = 0;
+    reg_write(REG_LOOP_CFG, 32'h000B_0000);
+    for (int offset = 0; offset < 14; offset++) begin
+      timed_acquisition(offset, 7, waited);
+      if (waited < (3 * 7 + 11) * 14 * longint'(transmitter.sample_interval))
+        first_dwell = first_dwell + 1;
+    end
+    if (first_dwell != 8)
+      fail($sformatf("%0d of 14 code phases locked in the first dwell, not 8", first_dwell));
+    reg_write(REG_LOOP_CFG, register_reset(10));
     transmitter.stop();
     write_ctrl(32'h0000_0C00);
 
@@ -1242,14 +1476,136 @@ module cecina_tcr_tb;
     start_transmitter(40.0, 24.0, carrier, real'(stimulus.range(0, 359)), 1, 0);
     write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | CTRL_AGC_EN | 32'h0000_0600);
     wait_lock(20_000, inverted);
+
+    // The code runs 122 ppm fast through the block, so the receiver must
+    // advance its code by whole samples several times. An advance needs a
+    // cycle without a sample, which the jitter leaves.
+    transmitter.code_freq       = 32'h8004_0000;
+    transmitter.interval_jitter = 1;
     send_block("block after acquisition", inverted);
     hold_lock_until_sent();
 
     check_tracking(carrier);
+    transmitter.code_freq       = 32'h8000_0000;
+    transmitter.interval_jitter = 0;
 
     wait_blocks(1, 40_000, "acquisition");
     wait_idle("acquisition");
     check_estimate_plausible("acquisition");
+
+    carrier_phase_step();
+    binned_acquisition();
+    saturated_prompt();
+  endtask
+
+  // A 95 degree carrier step takes the Costas loop longer than eight periods
+  // to pull in, so carrier lock falls and returns while code lock holds.
+  task automatic carrier_phase_step();
+    longint period;
+    longint start;
+    longint fallen;
+
+    period = 14 * longint'(transmitter.sample_interval);
+    if (sts_carrier_lock !== 1'b1)
+      fail("no carrier lock before the phase step");
+    hold_code_lock = 1'b1;
+    transmitter.carrier_phase = transmitter.carrier_phase + phase_word(95.0);
+    start = longint'(cycle);
+    while (sts_carrier_lock === 1'b1 && longint'(cycle) - start < 60 * period)
+      @(posedge clk_core);
+    fallen = longint'(cycle) - start;
+    if (sts_carrier_lock === 1'b1)
+      fail("carrier lock held through a 95 degree phase step");
+    else if (fallen < 7 * period)
+      fail($sformatf("carrier lock fell %0d cycles after the phase step, before eight failed periods", fallen));
+    while (sts_carrier_lock !== 1'b1 && longint'(cycle) - start < 400 * period)
+      @(posedge clk_core);
+    if (sts_carrier_lock !== 1'b1)
+      fail("carrier lock did not return after the phase step");
+    else
+      note($sformatf("carrier lock fell %0d and returned %0d cycles after a 95 degree step", fallen,
+                     longint'(cycle) - start));
+    hold_code_lock = 1'b0;
+  endtask
+
+  // ACQ_STEP of 1/16 cycle per sample leaves a neighbouring bin about 14%
+  // of the period's energy, far below THRESH. Noise alone first takes the
+  // search through bins 0, +1 and -1 and back to 0, then the signal one bin
+  // below zero is found.
+  task automatic binned_acquisition();
+    logic        inverted;
+    logic [31:0] carrier;
+
+    carrier = 32'hF000_0000;
+    transmitter.stop();
+    write_ctrl(ctrl_value & ~CTRL_RX_EN);
+    reg_write(REG_ACQ_STEP, 32'h1000_0000);
+    reg_write(REG_ACQ_CFG, 32'h0701_0300);
+    start_transmitter(0.0, 8.0, carrier, 40.0, 1, 0);
+    write_ctrl(ctrl_value | CTRL_RX_EN);
+    wait_cycles(4000);
+    if (sts_code_lock !== 1'b0)
+      fail("code lock on noise alone");
+    transmitter.amplitude = 40.0;
+    wait_lock(20_000, inverted);
+    check_tracking(carrier);
+  endtask
+
+  // A 1,023-chip code from reset without noise. Chips of (127, 8) mix to
+  // (31, 0) at NCO phase 0, where reset leaves it, so the Costas error stays
+  // 0 and the prompt sum of 2,046 samples exceeds the 16 bits of PROMPT.
+  // The transmitter's code starts four samples behind the receiver's, which
+  // puts the peak on a correlator of the first dwell.
+  task automatic saturated_prompt();
+    longint period;
+    longint start;
+
+    period = 2046;
+    transmitter.stop();
+    core_reset_pulse();
+    transmitter.degree              = 10;
+    transmitter.taps_first          = 10'h009;
+    transmitter.taps_second         = 10'h34D;
+    transmitter.init_first          = 10'h001;
+    transmitter.init_second         = 10'h001;
+    transmitter.amplitude           = $sqrt(127.0 * 127.0 + 8.0 * 8.0);
+    transmitter.noise_sigma         = 0.0;
+    transmitter.carrier_freq        = 32'h0;
+    transmitter.carrier_accumulator = 32'h0;
+    transmitter.carrier_phase       = phase_word($atan2(8.0, 127.0) * 180.0 / 3.141592653589793);
+    transmitter.code_freq           = 32'h8000_0000;
+    transmitter.sample_interval     = 1;
+    transmitter.interval_jitter     = 0;
+    reg_write(REG_CODE_CFG, 32'h0000_000A);
+    reg_write(REG_CODE_TAPS, 32'h034D_0009);
+    reg_write(REG_ACQ_CFG, 32'h0000_012C);
+    reg_write(REG_LOOP_CFG, 32'h000B_0000);
+    write_ctrl(CTRL_RX_EN | 32'h0000_0C00);
+    transmitter.start(2 * 1023 - 4);
+
+    start = longint'(cycle);
+    while (sts_code_lock !== 1'b1 || sts_carrier_lock !== 1'b1) begin
+      @(posedge clk_core);
+      if (longint'(cycle) - start > 24 * period) begin
+        fail("1,023-chip code: no lock within 24 periods");
+        return;
+      end
+    end
+    note($sformatf("1,023-chip code locked after %0d cycles", longint'(cycle) - start));
+    wait_cycles(2 * period);
+    reg_expect(REG_PROMPT, 32'h0000_7FFF, 32'hFFFF_FFFF, "PROMPT of a prompt sum above 32,767");
+    reg_expect(REG_CARR_TRACK, 32'h0000_0000, 32'hFFFF_FFFF, "CARR_TRACK with the Costas error at 0");
+
+    // The dump across the inversion starts the Costas loop, so only the
+    // in-phase half is compared after it.
+    transmitter.carrier_phase = transmitter.carrier_phase + phase_word(180.0);
+    for (int n = 0; n < 3; n++) begin
+      wait_cycles(period);
+      show_front_end();
+    end
+    reg_expect(REG_PROMPT, 32'h0000_8000, 32'h0000_FFFF, "PROMPT of a prompt sum below -32,768");
+    transmitter.stop();
+    write_ctrl(32'h0000_0C00);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1304,54 +1660,124 @@ module cecina_tcr_tb;
   // symbols
   // --------------------------------------------------------------------------
 
+  // Lock at the nominal sample rate, then put the transmitter's symbol
+  // boundaries offset periods after the receiver's first dump while
+  // tracking, and send alternating idle symbols through the boundary search
+  // of 64 symbols. Code lock rises with the eighth dump while tracking, about
+  // 20 cycles after the first sample of the period that the ninth dump
+  // closes is sent, and sample_interval 4 keeps that estimate well inside
+  // one period.
+  task automatic lock_with_symbol_offset(input int offset, output logic inverted);
+    longint      start;
+    longint      first_dump;
+    int          periods;
+    logic [31:0] prompt;
+
+    periods                     = transmitter.symbol_periods;
+    inverted                    = 1'b0;
+    transmitter.sample_interval = 4;
+    start                       = longint'(cycle);
+    while (sts_code_lock !== 1'b1) begin
+      @(posedge clk_core);
+      if (longint'(cycle) - start > 60_000) begin
+        fail($sformatf("%0d periods per symbol: no code lock within 60,000 cycles", periods));
+        return;
+      end
+    end
+    first_dump = transmitter.period_near(longint'(cycle) - 20) - 8;
+    transmitter.align_symbols(first_dump + longint'(offset));
+    transmitter.idle_alternate  = 1'b1;
+    transmitter.sample_interval = 1;
+    note($sformatf("code lock after %0d cycles, symbols offset %0d of %0d periods from period %0d", longint'(cycle) - start,
+                   offset, periods, first_dump));
+
+    while (transmitter.periods_sent < first_dump + 66 * longint'(periods))
+      @(posedge clk_core);
+    transmitter.idle_alternate = 1'b0;
+    wait_symbols(3);
+    if (sts_code_lock !== 1'b1 || sts_carrier_lock !== 1'b1)
+      fail($sformatf("%0d periods per symbol: lock lost during the boundary search", periods));
+    reg_read(REG_PROMPT, prompt);
+    inverted = prompt[15];
+  endtask
+
+  // Marker at 16 periods per symbol of the 7-chip code. The signal is clean
+  // and MARKER_THRESH 32 needs every marker sign. A full block would take
+  // 698,000 cycles, so the block is abandoned by ACQ_RESTART after its marker.
+  task automatic sixteen_period_marker(input int offset);
+    logic        inverted;
+    logic [31:0] status;
+    logic [31:0] count;
+
+    transmitter.stop();
+    write_ctrl(ctrl_value & ~CTRL_RX_EN);
+    reg_read(REG_BLOCK_COUNT, count);
+    transmitter.degree         = 3;
+    transmitter.taps_first     = 10'h005;
+    transmitter.taps_second    = 10'h003;
+    transmitter.symbol_periods = 16;
+    reg_write(REG_CODE_CFG, 32'h0000_00F3);
+    reg_write(REG_CODE_TAPS, 32'h0003_0005);
+    reg_write(REG_CARR_FREQ, 32'h0);
+    reg_write(REG_SYM_CFG, 32'h0000_2007);
+    start_transmitter(40.0, 8.0, 32'h0, 25.0, 4, 0);
+    write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | 32'h0000_0400);
+    lock_with_symbol_offset(offset, inverted);
+
+    transmitter.send_block(next_tag, stimulus.block(), marker_value);
+    next_tag = next_tag + 1;
+    wait_symbols(32 + 2);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_RECEIVING] !== 1'b1)
+      fail($sformatf("16 periods per symbol, symbols offset %0d periods: marker missed (STATUS 0x%08h)", offset, status));
+    else
+      note($sformatf("16 periods per symbol, symbols offset %0d periods: marker found", offset));
+
+    reg_write(REG_CTRL, ctrl_value | CTRL_ACQ_RESTART);
+    transmitter.flush();
+    wait_cycles(100);
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_0FF0, "STATUS after ACQ_RESTART abandoned the block");
+    reg_expect(REG_BLOCK_COUNT, count, 32'hFFFF_FFFF, "BLOCK_COUNT after ACQ_RESTART abandoned the block");
+  endtask
+
   task automatic run_symbols();
     logic        inverted;
-    logic        found;
     logic [31:0] status;
-    block_bits_t data;
 
-    cycle_limit = 260_000;
+    cycle_limit = 320_000;
 
-    // 15-chip code, M = 2
+    // 15-chip code, M = 2, symbols one period from the receiver's start
     transmitter.degree         = 4;
     transmitter.taps_first     = 10'h003;
     transmitter.taps_second    = 10'h009;
     transmitter.symbol_periods = 2;
     reg_write(REG_CODE_CFG, 32'h0000_0014);
     reg_write(REG_CODE_TAPS, 32'h0009_0003);
-    start_transmitter(48.0, 20.0, frequency_word(2.0e3), 30.0, 1, 0);
+    start_transmitter(48.0, 20.0, frequency_word(2.0e3), 30.0, 4, 0);
     reg_write(REG_CARR_FREQ, frequency_word(2.0e3));
     write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | CTRL_AGC_EN | 32'h0000_0400);
-    wait_lock(30_000, inverted);
+    lock_with_symbol_offset(1, inverted);
 
-    // The symbol phase of the design is not known, so a block whose marker
-    // is missed is cut short and sent again one code period later.
-    found = 1'b0;
-    for (int attempt = 0; attempt < 3 && !found; attempt++) begin
-      data = stimulus.block();
-      transmitter.send_block(next_tag, data, marker_value);
-      wait_symbols(32 + 64);
-      reg_read(REG_STATUS, status);
-      if (status[STATUS_RECEIVING] === 1'b1) begin
-        found = 1'b1;
-        expect_block(data, next_status(inverted, 1'b0, 1'b0), next_tag, "block at two periods per symbol");
-      end else begin
-        note($sformatf("marker missed at symbol phase %0d", attempt));
-        transmitter.flush();
-        transmitter.skip_period();
-      end
-      next_tag = next_tag + 1;
-    end
-    if (!found) begin
-      fail("no marker found at either symbol phase");
-      return;
+    send_block("block at two periods per symbol", inverted);
+    wait_symbols(32 + 64);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_RECEIVING] !== 1'b1) begin
+      fail($sformatf("2 periods per symbol, symbols offset 1 period: marker missed (STATUS 0x%08h)", status));
+      transmitter.flush();
+      void'(expected.pop_back());
+      decoded_count = decoded_count - 1;
+    end else begin
+      hold_lock_until_sent();
+      check_tracking(frequency_word(2.0e3));
+      wait_blocks(1, 30_000, "symbols");
+      wait_idle("symbols");
+      check_estimate_plausible("symbols");
     end
 
-    hold_lock_until_sent();
-    check_tracking(frequency_word(2.0e3));
-    wait_blocks(1, 30_000, "symbols");
-    wait_idle("symbols");
-    check_estimate_plausible("symbols");
+    // 7-chip code, M = 16, half a symbol, another offset and none
+    sixteen_period_marker(8);
+    sixteen_period_marker(5);
+    sixteen_period_marker(0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1405,8 +1831,13 @@ module cecina_tcr_tb;
 
     write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | 32'h0000_0300);
     wait_lock(20_000, inverted);
+
+    // The code runs 122 ppm slow through the block, so the receiver must
+    // retard its code by whole samples.
+    transmitter.code_freq = 32'h7FFC_0000;
     send_block("block after RX_EN", inverted);
     hold_lock_until_sent();
+    transmitter.code_freq = 32'h8000_0000;
     wait_blocks(1, 20_000, "block after RX_EN");
 
     // loss of signal
@@ -1449,10 +1880,19 @@ module cecina_tcr_tb;
         transmitter.flush();
       end
     join
+    // A write whose acknowledge reaches the slave within three pclk edges
+    // after rst_n falls completes normally. Before half a pclk period the
+    // request cannot have crossed to the core and back.
     if (timed_out)
       fail("write caught by rst_n got no pready");
-    else if (error !== 1'b1)
-      fail($sformatf("write caught by rst_n %0.1f ns into its access phase completed without pslverr", delay_ns));
+    else if (error !== 1'b1 && (delay_ns < 25.0 || apb.last_wait > 5))
+      fail($sformatf("write caught by rst_n %0.1f ns into its access phase completed without pslverr after %0d cycles",
+                     delay_ns, apb.last_wait));
+    else if (apb.last_wait > 7)
+      fail($sformatf("write caught by rst_n %0.1f ns into its access phase took %0d access cycles", delay_ns, apb.last_wait));
+    else
+      note($sformatf("write caught by rst_n %0.1f ns into its access phase: pslverr %0b after %0d access cycles", delay_ns,
+                     error, apb.last_wait));
   endtask
 
   // Release with writes from the first pclk cycle
@@ -1473,12 +1913,38 @@ module cecina_tcr_tb;
     end
     if (success == 0)
       fail("no write succeeded in six attempts after rst_n rose");
+    else if (success != 1)
+      fail($sformatf("first write after rst_n rose, set up after the release, succeeded only at attempt %0d", success));
     else
-      note($sformatf("first write after rst_n rose succeeded at attempt %0d", success));
+      note($sformatf("first write after rst_n rose succeeded in %0d access cycles", apb.last_wait));
+  endtask
+
+  // presetn pulsed while rst_n stays low. The first access after the slave
+  // leaves reset finds the core in reset and must be refused, not held.
+  task automatic apb_reset_in_core_reset();
+    logic [31:0] data;
+    logic        error;
+    logic        timed_out;
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    #6.0;
+    presetn = 1'b1;
+    apb.transfer(1'b1, REG_EST_CFG, 32'h0000_0033, data, error, timed_out);
+    if (timed_out)
+      fail("write after presetn with rst_n low got no pready");
+    else if (error !== 1'b1)
+      fail("write after presetn with rst_n low completed without pslverr");
+    else if (apb.last_wait > 10)
+      fail($sformatf("write after presetn with rst_n low took %0d access cycles", apb.last_wait));
+    else
+      note($sformatf("write after presetn with rst_n low refused in %0d access cycles", apb.last_wait));
   endtask
 
   task automatic run_reset_core();
     logic        inverted;
+    int          longest;
     int          success;
     int          baseline;
     logic [31:0] data;
@@ -1516,6 +1982,7 @@ module cecina_tcr_tb;
     if (apb.last_wait > 8)
       fail($sformatf("read during core reset took %0d access cycles", apb.last_wait));
     reg_expect_error(1'b1, REG_CTRL, 32'h0000_0F03);
+    apb_reset_in_core_reset();
     wait_cycles(60);
 
     // release and first accesses
@@ -1532,6 +1999,20 @@ module cecina_tcr_tb;
     rst_n = 1'b1;
     wait_cycles(40);
     check_registers("after the second core reset", -1, 32'h0, 1'b1);
+
+    // both resets, rst_n released first
+    @(negedge pclk);
+    presetn = 1'b0;
+    rst_n   = 1'b0;
+    core_reset_asserted();
+    wait_cycles(20);
+    @(negedge clk_core);
+    #1.9;
+    rst_n = 1'b1;
+    wait_cycles(20);
+    longest = 0;
+    presetn_release_write(17.0, 1'b1, 32'h0000_0035, longest);
+    reg_write(REG_EST_CFG, register_reset(14));
 
     // reception again
     baseline = blocks_done;
@@ -1609,6 +2090,122 @@ module cecina_tcr_tb;
       reg_write(REG_EST_CFG, value_before);
   endtask
 
+  // Configuration registers as last read
+  logic [31:0] config_image [REGISTER_COUNT];
+
+  task automatic read_config();
+    for (int index = 0; index < REGISTER_COUNT; index++)
+      if (register_writable(index) != 32'h0)
+        reg_read(12'(4 * index), config_image[index]);
+  endtask
+
+  task automatic check_config(input string what);
+    for (int index = 0; index < REGISTER_COUNT; index++)
+      if (register_writable(index) != 32'h0)
+        reg_expect(12'(4 * index), config_image[index], 32'hFFFF_FFFF, {what, ", ", register_name(index)});
+  endtask
+
+  // presetn falls delay_ns after the first access edge of a write, around
+  // the cycle in which the core strobes the register. The register must
+  // then hold exactly its old or its new value, and the others none changed.
+  task automatic apb_reset_in_write(input int index, input logic [31:0] flip, input real delay_ns, inout int executed);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic        error;
+    logic        timed_out;
+
+    old_value = config_image[index];
+    new_value = old_value ^ flip;
+    fork
+      apb.transfer(1'b1, 12'(4 * index), new_value, data, error, timed_out);
+      begin
+        wait (apb.access === 1'b1);
+        @(posedge pclk);
+        #(delay_ns);
+        presetn           = 1'b0;
+        apb.abort_request = 1'b1;
+      end
+    join
+    apb.abort_request = 1'b0;
+    repeat (2) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+
+    reg_read(12'(4 * index), data);
+    if (data === new_value)
+      executed = executed + 1;
+    else if (data !== old_value)
+      fail($sformatf("%s reads 0x%08h after presetn %0.1f ns into the write of 0x%08h, was 0x%08h",
+                     register_name(index), data, delay_ns, new_value, old_value));
+    config_image[index] = data;
+    check_config($sformatf("presetn %0.1f ns into a write of %s", delay_ns, register_name(index)));
+  endtask
+
+  // Live registers whose flipped bits reception and decoding can take
+  task automatic apb_reset_write_sweep(input int phases);
+    int          indices [6];
+    logic [31:0] flips [6];
+    logic [31:0] originals [REGISTER_COUNT];
+    int          executed;
+
+    indices = '{1, 6, 8, 9, 13, 14};
+    flips   = '{32'h0000_0F00, 32'h0000_FFFF, 32'h0F1F_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_003F};
+    read_config();
+    originals = config_image;
+    executed  = 0;
+    for (int phase = 0; phase < phases; phase++)
+      apb_reset_in_write(indices[phase % 6], flips[phase % 6], 1.0 + 2.9 * real'(phase), executed);
+    note($sformatf("%0d of %0d writes cut by presetn took effect", executed, phases));
+
+    foreach (indices[n])
+      if (config_image[indices[n]] !== originals[indices[n]])
+        reg_write(12'(4 * indices[n]), originals[indices[n]]);
+  endtask
+
+  // A write in the first pclk cycle after presetn rises, released release_ns
+  // after a rising edge of pclk. It must be served and read back.
+  task automatic presetn_release_write(input real release_ns, input logic with_setup, input logic [31:0] value,
+                                       inout int longest);
+    logic [31:0] data;
+    logic        error;
+    logic        timed_out;
+
+    @(posedge pclk);
+    #(release_ns);
+    presetn = 1'b1;
+    if (with_setup)
+      apb.transfer(1'b1, REG_EST_CFG, value, data, error, timed_out);
+    else
+      apb.transfer_without_setup(1'b1, REG_EST_CFG, value, data, error, timed_out);
+    if (timed_out)
+      fail($sformatf("write %0.1f ns after presetn rose got no pready", release_ns));
+    else if (error !== 1'b0)
+      fail($sformatf("write %0.1f ns after presetn rose%s ended with pslverr", release_ns,
+                     with_setup ? "" : ", without setup phase,"));
+    else if (apb.last_wait > (with_setup ? 9 : 10))
+      fail($sformatf("write %0.1f ns after presetn rose took %0d access cycles", release_ns, apb.last_wait));
+    if (apb.last_wait > longest)
+      longest = apb.last_wait;
+    reg_expect(REG_EST_CFG, value, 32'hFFFF_FFFF, $sformatf("EST_CFG written %0.1f ns after presetn rose", release_ns));
+  endtask
+
+  task automatic apb_first_write_sweep();
+    real releases [8];
+    int  longest;
+
+    releases = '{0.5, 6.1, 12.7, 19.3, 24.4, 26.2, 33.9, 48.8};
+    longest  = 0;
+    for (int n = 0; n < 16; n++) begin
+      @(negedge pclk);
+      presetn = 1'b0;
+      repeat (2) @(posedge pclk);
+      presetn_release_write(releases[n % 8], n < 8, 32'(6'h21 + n), longest);
+    end
+    note($sformatf("first writes after presetn served in at most %0d access cycles", longest));
+  endtask
+
   task automatic run_reset_apb();
     logic        inverted;
     logic [31:0] carrier;
@@ -1634,6 +2231,10 @@ module cecina_tcr_tb;
     reg_read(REG_STATUS, status);
     if (status[STATUS_RECEIVING] !== 1'b1)
       fail($sformatf("STATUS 0x%08h does not show a block being received", status));
+    apb_reset_write_sweep(30);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_RECEIVING] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h does not show the block still received after the presetn sweep", status));
     apb_reset_pulse(1'b1, 1'b1);
     while (transmitter.queued() > 0)
       @(posedge clk_core);
@@ -1642,6 +2243,8 @@ module cecina_tcr_tb;
     if (status[STATUS_DECODER_BUSY] !== 1'b1)
       fail($sformatf("STATUS 0x%08h does not show the decoder busy", status));
     apb_reset_pulse(1'b0, 1'b0);
+    apb_first_write_sweep();
+    reg_write(REG_EST_CFG, 32'h0000_0012);
     wait_blocks(1, 40_000, "block across presetn");
     wait_idle("block across presetn");
 
@@ -1670,8 +2273,14 @@ module cecina_tcr_tb;
       transmitter.seed(seed ^ 32'h5A5A_1234);
     end
 
+    // Runs that inject blocks over APB run pclk at 40 MHz, which halves the
+    // time of an injected block. The handshake allows pclk up to twice
+    // clk_core, and the other runs keep the 20 MHz access timing.
+    if (test_name == "control" || test_name == "inject" || test_name == "dr2" || test_name == "backpressure")
+      pclk_period_ns = 25.0;
+
     reset_all();
-    $display("NOTE   run %s, clk_core period %0.3f ns", test_name, period_ns);
+    $display("NOTE   run %s, clk_core period %0.3f ns, pclk period %0.1f ns", test_name, period_ns, pclk_period_ns);
     case (test_name)
       "registers":    run_registers();
       "control":      run_control();

@@ -35,6 +35,7 @@ module tcr_transmitter
   int          interval_jitter  = 0;
   logic [31:0] marker           = 32'h1ACF_FC1D;
   int          marker_threshold = 30;
+  logic        idle_alternate   = 1'b0;
 
   // ==========================================================================
   // State
@@ -60,6 +61,11 @@ module tcr_transmitter
   longint       samples_sent        = 0;
   int           false_markers       = 0;
   int           samples_left        = 0;
+  longint       periods_sent        = 0;
+  logic         idle_bit            = 1'b0;
+
+  // Start cycles of the last 64 code periods
+  longint       period_start [64];
 
   logic         queue_bit  [$];
   int           queue_tag  [$];
@@ -85,6 +91,8 @@ module tcr_transmitter
       register_second = init_second;
       chip_index      = 0;
       period_index    = period_index + 1;
+      periods_sent    = periods_sent + 1;
+      period_start[periods_sent % 64] = longint'(cycle);
     end else begin
       feedback_first  = ^(register_first & taps_first);
       feedback_second = ^(register_second & taps_second);
@@ -136,6 +144,34 @@ module tcr_transmitter
 
   function automatic int queued();
     return queue_bit.size();
+  endfunction
+
+  // Symbols start in the periods congruent to anchor modulo symbol_periods
+  function automatic void align_symbols(input longint anchor);
+    longint phase;
+
+    phase        = (periods_sent - anchor) % longint'(symbol_periods);
+    period_index = int'(phase < 0 ? phase + longint'(symbol_periods) : phase);
+  endfunction
+
+  // Period whose first sample was sent nearest to a cycle
+  function automatic longint period_near(input longint at_cycle);
+    longint best;
+    longint best_distance;
+    longint distance;
+
+    best          = periods_sent;
+    best_distance = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (longint period = periods_sent; period > periods_sent - 63 && period > 0; period--) begin
+      distance = period_start[period % 64] - at_cycle;
+      if (distance < 0)
+        distance = -distance;
+      if (distance < best_distance) begin
+        best          = period;
+        best_distance = distance;
+      end
+    end
+    return best;
   endfunction
 
   // Block frame
@@ -203,7 +239,8 @@ module tcr_transmitter
       symbol_tag  = queue_tag.pop_front();
       symbol_kind = queue_kind.pop_front();
     end else begin
-      symbol_bit  = 1'b0;
+      idle_bit    = idle_alternate ? !idle_bit : 1'b0;
+      symbol_bit  = idle_bit;
       symbol_tag  = -1;
       symbol_kind = SYMBOL_IDLE;
     end
