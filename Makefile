@@ -40,7 +40,7 @@ define run_logged
 endef
 
 .PHONY: kit synth floorplan pdn global_place place reports layout_png placement_picture ci-flow ci-checks \
-        cts grt route finish signoff early clean FORCE
+        cts grt route finish signoff signoff-run early clean FORCE
 
 # ----------------------------------------------------------------------------
 # Technology set-up
@@ -278,7 +278,22 @@ $(BUILD)/final.gds: $(BUILD)/finish.hash
 	@cat $(BUILD)/final_timing.rpt
 	@tail -1 $(LOGS)/gds.log
 
-signoff:
+# The whole sign-off from this checkout: every stage to GDS, the sign-off
+# command, then the project's own checks on the same databases. Each part
+# runs even when an earlier one fails, and the last line counts them.
+SIGNOFF_STEPS ?= signoff-run flow-checks scan-flush four-state
+
+signoff: $(BUILD)/final.gds
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step SCAN_DB=$(BUILD)/final.odb; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== signoff: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
 	@test -f signoff/cecina_tcr.toml || { echo "signoff: signoff/cecina_tcr.toml is missing"; exit 1; }
 	signoff run signoff/cecina_tcr.toml
 
