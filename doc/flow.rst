@@ -311,21 +311,26 @@ before taps were counted. The die adds 10 um on every side for the pins.
 8.2 Regions and macros
 ----------------------
 
-The regions follow the data from west to east. The logic widths keep the ratio
-of the specification's floorplan (front end 1,100, decoder core 1,300 and output
-373 um at a 4,320 um core), scaled to the core that the area gives. Each symbol
-macro column has a 30 um keep-out on both sides, in which the rows are cut. The
-regions are listed below.
+The regions follow the data from west to east. Each logic region gets the
+width that puts its units, at their synthesized area with scan twins, at one
+common density, with floors of 600 um for the front end and 500 um for the
+output region (``region_units``, ``front_end_min_width`` and
+``output_min_width``). A narrower fence stalls global placement. The
+extrinsic macros stand at the west end of the decoder core, so that the
+engines get one unbroken area each and no fence encloses a macro. Each macro
+column has a 30 um keep-out on both sides, in which the rows are cut. The
+regions of run 005 are listed below.
 
-=================  ==========================  ===================================
-Region             Width                       Contents
-=================  ==========================  ===================================
-front end          1,100 / 2,773 of the logic  sample input to symbol accumulation
-symbol buffer A    683.1 + 2 x 30 um           ``sym_lo_a`` (N), ``sym_hi_a`` (FS)
-decoder core       1,300 / 2,773 + 2 x 30 um   ``ext_lo`` (N), ``ext_hi`` (FS) at its middle
-symbol buffer B    683.1 + 2 x 30 um           ``sym_lo_b`` (FN), ``sym_hi_b`` (S)
-output and APB     373 / 2,773 of the logic    output stage, APB bridge
-=================  ==========================  ===================================
+=================  ===============  ======================================================
+Region             Width (um)       Contents
+=================  ===============  ======================================================
+front end          599.8            sample input to symbol writer, 17.1% dense
+symbol buffer A    683.1 + 2 x 30   ``sym_lo_a`` (N), ``sym_hi_a`` (FS)
+decoder core       2,276.6          ``ext_lo`` (N), ``ext_hi`` (FS) at its west end, then
+                                    both engines, decoder control and estimator, 40.7%
+symbol buffer B    683.1 + 2 x 30   ``sym_lo_b`` (FN), ``sym_hi_b`` (S)
+output and APB     500.1            output stage, register file, APB bridge, 12.6%
+=================  ===============  ======================================================
 
 The macros are found by master and by the name of their wrapper instance. Each
 sits 30 um from its long core edge, so the strip between macro and edge holds rows with
@@ -333,9 +338,11 @@ taps for the port 1 data. The top edge of every macro is then moved towards
 the channel onto 0.8 um above a multiple of 6.9 um, where SRAM pins were seen
 to route, so the edge distance is 30 to 36.9 um. The channels follow from the
 core height h as h - 60 - 2 x 416.54 um for the symbol pairs and
-h - 60 - 2 x 446.46 um for the extrinsic pair, less the grid step, which is 187
-and 127 um at a 1,080 um core. Soft blockages cover the two symbol channels,
-which carry the clock trunk, the register bus and the writer's path to block B.
+h - 60 - 2 x 446.46 um for the extrinsic pair, less the grid step: 314.9 and
+257.3 um at the 1,215.8 um core of run 005. The symbol channels carry the
+clock trunk, the register bus and the writer's path to block B. They get no
+blockage, because global placement counts a blockage as fixed area in every
+fence; the fences keep the units out of them.
 
 8.3 Pins
 --------
@@ -351,16 +358,17 @@ its middle, 2.72 um apart.
 --------------
 
 Each recursion's eight ACS units get one guide, four in all. The guide is a
-square sized from the units' synthesized area at 60% density. The alpha guides
-sit west and the beta guides east of the extrinsic macros, engine 0 in the
-north half and engine 1 in the south half. The units are found by the patterns
-in ``acs_groups`` of ``flow/settings.tcl``.
+square sized from the units' synthesized area at 45% density. At 60% the
+global route overflowed in rings around the beta guides (21,876 after three
+passes on run 005's placement, against 6,527 at 45%). The units are found by
+the patterns in ``acs_groups`` of ``flow/settings.tcl``.
 
-Global placement diverges with regions in the database (GPL-0305, each region
-reported at negative utilization), so the guides are kept in
-``acs_guides.txt``. After global placement ``guides.py`` creates an inclusive
-region for each, scales its units' placed positions into the box and adds them
-to the region's group, which detailed placement keeps them in.
+The floorplan writes each guide's size to ``acs_guides.txt``. After global
+placement ``guides.py`` centres each guide on its units as placement left
+them, moved clear of the macros, of the guides already drawn and of a 30 um
+halo, creates an inclusive region for it, scales its units' placed positions
+into the box and adds them to the region's group, which detailed placement
+keeps them in.
 
 9 Power grid
 ============
@@ -400,9 +408,18 @@ with ``flow.sdc``.
 11 Placement
 ============
 
-Global placement runs at a target density of 0.62 with ``flow.sdc`` and without
-its timing-driven passes (``place_timing_driven`` 0), because their repair does
-not finish in useful time at this size (section 15). ``conb_1`` gets one site of
+Global placement runs at a target density of 0.62 with ``flow.sdc``. ``fences.py`` first gives each unit an exclusive
+fence in its region (``gpl_fences``): the front end west of symbol buffer A,
+engine 0 in the north and engine 1 in the south part of the decoder core east
+of the extrinsic macros, the decoder control and estimator in a 240 um strip
+between them, and the output stage, register file and APB bridge east of
+symbol buffer B. ``guides.py`` removes the fences before the ACS guides are
+drawn, since repair buffers would join no group and be pushed out of them.
+With the fences, the default ``max_phi_coef`` of 1.05 diverged (GPL-0307),
+so it is 1.03. Without them, run 004 placed the front end at the east edge and
+spread engine 0's storage over the west region, and missed by 3.1 ns (run 005
+record). It runs without its timing-driven passes (``place_timing_driven`` 0),
+because their repair does not finish in useful time at this size (section 15). ``conb_1`` gets one site of
 padding on each side to avoid npc.2. Nets above the fan-out tree threshold are
 marked don't-touch during global placement, so that timing-driven passes, where
 enabled, leave them to their own trees. The guides and the chains follow.
@@ -416,7 +433,9 @@ boundary store word selects) a tree of ``buf_8`` by location, each buffer
 driving at most 24 loads at their centre. That netlist got ``scan_en`` to its
 flops in two levels. The threshold is low because synthesis leaves word selects
 of 33 to 100 loads on single-strength gates (``nor3b_1``, ``and3b_1``), whose
-slews reached 30 ns before repair. ``legalize.tcl`` then connects the
+slews reached 30 ns before repair. ``clear_macros.py`` moves any cell
+left on a macro or its halo to the nearest edge of that keep-out, since fan-out
+buffers go to the middle of their loads. ``legalize.tcl`` then connects the
 supplies of the cells added so far and legalizes, so that the grid check in CI
 sees every cell on a row.
 

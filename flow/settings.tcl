@@ -36,7 +36,7 @@ set sram_grid            {6.9 0.8}  ;# macro top edge on pitch plus offset
 set tap_distance         14.0
 set pin_layer_west_east  met3
 set pin_pitch            2.72
-set acs_density          0.60
+set acs_density          0.45   ;# 0.60 congested global route around the beta guides
 # Units that size each logic region: region, name patterns
 set region_units {
     front_end     u_front_end.*
