@@ -16,7 +16,7 @@ APB_RTL     := $(addprefix rtl/,reset_sync.sv bit_synchronizer.sv reset_capture.
 FRONT_RTL   := $(addprefix rtl/,sample_input.sv carrier_nco.sv code_generator.sv correlator.sv correlator_bank.sv \
                acquisition_tracking.sv symbol_accumulator.sv symbol_writer.sv receiver_front_end.sv)
 
-.PHONY: bench function unit unit-engine unit-decoder unit-apb unit-frontend model-check early-ci ci
+.PHONY: bench function unit unit-engine unit-decoder unit-apb unit-frontend model-check early-ci ci-scan ci
 
 # ----------------------------------------------------------------------------
 # Top-level testbench and mutants through the sign-off command
@@ -154,7 +154,11 @@ four-state-bad: four-state-sources
 # ----------------------------------------------------------------------------
 # CI: every step runs, and the last line counts them
 # ----------------------------------------------------------------------------
-CI_STEPS ?= function unit model-check ci-flow early-ci
+CI_STEPS ?= function unit model-check four-state ci-flow ci-scan early-ci
+
+# The scan flush on the stitched global placement that ci-flow leaves.
+ci-scan:
+	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(BUILD)/global_place.odb
 
 ci:
 	@passed=0; failed=0; \
