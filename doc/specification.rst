@@ -952,10 +952,11 @@ synthesis (run 001, ``NUM_CORR`` = 16, enable flip-flops excluded and prefix
 adders everywhere) gave 98,303 cells, and no value of ``NUM_CORR`` from 8 to 24
 comes near the planned 38,000 because the engines' storage alone exceeds the
 plan's engine budget. ``NUM_CORR`` is therefore 8, the smallest accepted value.
-The flow now maps write-enabled storage to enable flip-flops and keeps prefix
-adders to the ACS recursion (run 002). The table below lists the plan's
-estimates against the current synthesis (Yosys with the flow's script at
-ss_100C_1v60, ``NUM_CORR`` = 8).
+The flow maps write-enabled storage to enable flip-flops and keeps prefix
+adders to the ACS recursion and the LLR path sums. The table below lists the
+plan's estimates against the synthesis of run 005 (Yosys with the flow's
+script at ss_100C_1v60, ``NUM_CORR`` = 8), which includes the pipeline stages
+and the symbol-boundary search added for timing and review findings.
 
 ===================================================  ==============  =================
 Unit                                                 Plan (cells)    Synthesis (cells)
@@ -963,36 +964,36 @@ Unit                                                 Plan (cells)    Synthesis (
 sample input                                         150             35
 carrier NCO and mixer                                2,000           1,528
 code generator                                       700             630
-correlator bank                                      5,120           3,164
-acquisition and tracking                             3,000           3,195
-symbol accumulation                                  2,000           1,243
-symbol writer                                        (above)         281
-decoder control and interleaver                      1,500           5,235
-log-MAP engine, each                                 12,500          24,806
-code-aided estimator                                 1,500           1,875
+correlator bank                                      5,120           3,588
+acquisition and tracking                             3,000           3,900
+symbol accumulation and boundary search              2,000           1,846
+symbol writer                                        (above)         279
+decoder control and interleaver                      1,500           5,322
+log-MAP engine, each                                 12,500          27,909
+code-aided estimator                                 1,500           1,783
 output stage                                         1,800           3,548
 register file                                        1,200           958
-APB slave and handshake                              (above)         252
-macro capture registers, synchronizers, clock cells                  about 370
-total                                                about 43,000    71,996
+APB slave and handshake                              (above)         281
+macro capture registers, synchronizers, clock cells                  about 390
+total                                                about 43,000    79,536
 ===================================================  ==============  =================
 
-The decoder control includes 1,815 cells for the tail metrics. One engine
+The decoder control includes 1,902 cells for the tail metrics. One engine
 splits as listed below.
 
 =======================================  =================
 Part                                     Synthesis (cells)
 =======================================  =================
-window LIFO                              5,346
+window LIFO                              5,851
 boundary store                           3,074
-LLR unit                                 4,106
-ACS group, forward                       4,899
-ACS group, backward                      4,899
-branch metric                            1,288
+LLR unit                                 5,390
+ACS group, forward                       5,122
+ACS group, backward                      5,122
+branch metric                            1,539
 =======================================  =================
 
-The block is about 1.9 times the planned size and below the specification's
-ceiling of 76,000 cells. Its cell area of 0.918 mm2 sizes the core at 46%
+The block is about 2.1 times the planned size and above the ceiling of 76,000
+cells that the limits give. Its cell area of 0.965 mm2 sizes the core at 46%
 utilization, as ``doc/flow.rst`` derives.
 
 11 Test code and verification figures
