@@ -66,6 +66,14 @@ input_ns   = [0.0, 20.0]
 output_ns  = [0.0, 20.0]
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words; the bridge decodes paddr[11:2] and the byte offset is not used"
+
+# ----------------------------------------------------------------------------
 # Crossings between clk_core and the APB clock
 # ----------------------------------------------------------------------------
 [[crossing]]

@@ -17,8 +17,14 @@ set report_dir $::env(REPORT_DIR)
 foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# A first pass through the whole flow may go on with overflow
+# (GRT_ALLOW_OVERFLOW=1) after ten passes. The overflow is reported, and the
+# detailed route shows what it cannot mend.
+set allow_overflow [expr {[info exists ::env(GRT_ALLOW_OVERFLOW)] && $::env(GRT_ALLOW_OVERFLOW)}]
+set congestion_options [expr {$allow_overflow ? "-congestion_iterations 10 -allow_congestion" \
+                                                : "-congestion_iterations $grt_passes"}]
 set failed [catch {
-    global_route -congestion_iterations $grt_passes \
+    global_route {*}$congestion_options \
         -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 } message]
 congestion_map $report_dir/grt_congestion.rpt $report_dir/grt_congestion_map.rpt $grt_map_bin
@@ -38,7 +44,8 @@ repair_timing -setup -setup_margin $setup_margin_grt -skip_buffer_removal
 repair_hold
 
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt \
+    {*}[expr {$allow_overflow ? "-allow_congestion" : ""}]
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -24,8 +24,10 @@ set markers  [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 
 # An unclean result is kept under another name, so that make never takes it
-# for the stage's output.
-if {$markers == 0 && $antennas == 0} {
+# for the stage's output. A first pass (ROUTE_KEEP_MARKERS=1) keeps it as the
+# output, so that the rest of the flow and the sign-off can show every miss.
+set keep_markers [expr {[info exists ::env(ROUTE_KEEP_MARKERS)] && $::env(ROUTE_KEEP_MARKERS)}]
+if {($markers == 0 && $antennas == 0) || $keep_markers} {
     write_db $::env(ODB_OUT)
 } else {
     write_db $report_dir/route_unclean.odb
@@ -49,6 +51,6 @@ puts $file [format "%-24s %12.0f" "wire length (um)"     $length]
 puts $file [format "%-24s %12d"   "runtime (s)"          [expr {[clock seconds] - $start}]]
 close $file
 
-if {$markers > 0 || $antennas > 0} {
+if {($markers > 0 || $antennas > 0) && !$keep_markers} {
     error "route: $markers DRC markers and $antennas antenna nets remain"
 }
