@@ -19,14 +19,16 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+# A first pass (ROUTE_KEEP_MARKERS=1) stops the router after 20 iterations
+# and keeps what it has, so that the rest of the flow can show every miss.
+set keep_markers [expr {[info exists ::env(ROUTE_KEEP_MARKERS)] && $::env(ROUTE_KEEP_MARKERS)}]
+set end_iteration [expr {$keep_markers ? 20 : $route_end_iteration}]
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
 set markers  [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 
 # An unclean result is kept under another name, so that make never takes it
-# for the stage's output. A first pass (ROUTE_KEEP_MARKERS=1) keeps it as the
-# output, so that the rest of the flow and the sign-off can show every miss.
-set keep_markers [expr {[info exists ::env(ROUTE_KEEP_MARKERS)] && $::env(ROUTE_KEEP_MARKERS)}]
+# for the stage's output, except in a first pass.
 if {($markers == 0 && $antennas == 0) || $keep_markers} {
     write_db $::env(ODB_OUT)
 } else {
