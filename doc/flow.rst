@@ -556,7 +556,7 @@ corner), ``cts_timing.rpt`` and ``cts_paths.rpt``.
 
 Global route uses met1 to met4 with the capacity adjustments below, which are
 set in ``grt.tcl`` only, because the placer would read them too and inflate
-the cells. The soft blockages of the floorplan keep the SRAM channels free of
+the cells. The unit fences of global placement keep the SRAM channels free of
 logic.
 
 ======  ==========  ====================================================
@@ -577,6 +577,11 @@ nets and ``repair_antennas`` with ``diode_2``, five iterations and a 30% ratio
 margin. The SRAM LEF copies carry ``ANTENNAGATEAREA`` on every input
 (section 2), so the repair protects the nets into them too.
 
+A first pass through the whole flow may go on with overflow:
+``GRT_ALLOW_OVERFLOW=1`` stops the router after ten passes, keeps the route
+with its overflow reported and runs the same repairs. Such a pass serves to
+show every miss at sign-off, not to close the block.
+
 12.4 Detailed route
 -------------------
 
@@ -585,8 +590,10 @@ before detailed routing, because decap added after routing can break spacing to
 the wires over it. ``detailed_route`` then runs for at most 64 iterations, and
 ``check_antennas`` follows. The stage fails on any DRC marker or antenna net
 and then keeps its database as ``route_unclean.odb`` only, so that make never
-takes it for the stage's output. ``route.rpt`` gives the markers, the antenna
-nets, the signal wire length and the runtime.
+takes it for the stage's output. In a first pass (``ROUTE_KEEP_MARKERS=1``)
+the router stops after 20 iterations and its database is the stage's output,
+markers and all. ``route.rpt`` gives the markers, the antenna nets, the signal
+wire length and the runtime.
 
 12.5 Final views
 ----------------
