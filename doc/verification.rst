@@ -131,24 +131,43 @@ Bench                                Compares
 5 Mutants
 =========
 
-The sign-off command's mutant check passes: 27 of 30 mutants over all modules
-and 18 of 20 in control logic are caught, with one of each proved equivalent.
-The register strobe of ``apb_core_port`` without its reset is now caught by the
-``registers`` run, whose ``rst_n`` pulses fall between two ``clk_core`` edges in
-test mode. The survivors are listed below with the reason.
+The sign-off command's mutant check passes: 28 of 30 mutants over all modules
+and 18 of 20 in control logic are caught. The ``acquisition`` run was extended
+for one survivor, and its new check fails on that mutant in the mutant bench
+(the sign-off command's mutated netlist with ``+signoff_mutant``). The
+survivors are listed below with the check that now covers each or the reason
+why none does.
 
 ==========================================================  ===========================================
-Mutant                                                      Reason
+Mutant                                                      Result
 ==========================================================  ===========================================
-correlator 6, condition of the Q dump inverted              the I dump is intact and carried the
-                                                            energy. The ``acquisition`` run now puts
-                                                            the energy in Q
-bank ready flag with its epoch input stuck at one           no port shows it, because the load flag
-                                                            falls in the cycle after every dump
-bit 5 of the boundary search count at offset 6 stuck at 0   a clean count is 64 or 0, and the true
-                                                            offset wins with any count
-``max_star`` zero detect in the LLR tree of engine 1        not analysed
-``gain_byte`` load condition of the tracking loop inverted  not analysed
+``gain_byte`` load condition of the tracking loop inverted  ``acquisition``: at KP 3 and KI 1,
+                                                            ``CARR_TRACK`` must step by
+                                                            e(n) (2^KI + 2^KP) - e(n-1) 2^KP from one
+                                                            dump to the next, with e taken from
+                                                            ``PROMPT``. The reset gains leave the low
+                                                            byte of both products at zero, which hid
+                                                            the mutant
+``max_star`` zero detect in the LLR tree of engine 1        equivalent. The term is that of bit 14, so
+                                                            only differences from -16,384 to -16,369
+                                                            are misread, while path sums of 12-bit
+                                                            relative metrics and a 9-bit branch metric
+                                                            stay within 4,352 in magnitude
+bit 5 of the boundary search count at offset 6 stuck at 0   not caught. A decoy period inverted in
+                                                            three of four idle symbols, half a symbol
+                                                            from the boundary, gave two other offsets
+                                                            48 sign changes against 64. The marker was
+                                                            still found at boundary offsets 5, 6 and 7
+                                                            with the mutant, which suggests that none
+                                                            of them put the boundary on offset 6. The
+                                                            check was left out
+bank ready flag with its epoch input stuck at one           not caught. The flag can rise a cycle
+                                                            early only when a sample precedes the
+                                                            epoch sample by one cycle, the last group
+                                                            has loaded before the scan can start, and
+                                                            the ``acquisition`` run, which searches at
+                                                            a sample per cycle, reads the same lock
+                                                            times with and without it
 ==========================================================  ===========================================
 
 6 Scan and reset simulations

@@ -1495,6 +1495,7 @@ module cecina_tcr_tb;
 
     carrier_phase_step();
     binned_acquisition();
+    costas_arithmetic();
     saturated_prompt();
   endtask
 
@@ -1549,6 +1550,63 @@ module cecina_tcr_tb;
     transmitter.amplitude = 40.0;
     wait_lock(20_000, inverted);
     check_tracking(carrier);
+  endtask
+
+  // Costas loop arithmetic while tracking. At KP 3 and KI 1 the low bytes of
+  // both products are in use, which the reset gains leave at zero. The
+  // carrier offset must step by e(n) (2^KI + 2^KP) - e(n-1) 2^KP from one
+  // dump to the next. A sample every 48 cycles leaves 672 cycles per period
+  // for the reads of one dump, and a dump counts only when PROMPT reads the
+  // same before and after CARR_TRACK.
+  function automatic int costas_error(input logic [31:0] prompt);
+    return int'($signed(prompt[15] ? ~prompt[31:16] : prompt[31:16]));
+  endfunction
+
+  task automatic costas_arithmetic();
+    logic [31:0] prompt;
+    logic [31:0] confirm;
+    logic [31:0] track;
+    logic [31:0] previous_prompt;
+    logic [31:0] previous_track;
+    logic [31:0] step_expected;
+    longint      start;
+
+    hold_code_lock              = 1'b1;
+    transmitter.sample_interval = 48;
+    reg_write(REG_LOOP_CFG, 32'h000B_0103);
+    wait_cycles(3 * 14 * 48);
+    reg_read(REG_PROMPT, previous_prompt);
+
+    for (int dump = 0; dump < 10; dump++) begin
+      start = longint'(cycle);
+      do begin
+        reg_read(REG_PROMPT, prompt);
+        if (longint'(cycle) - start > 2 * 14 * 48) begin
+          fail("PROMPT unchanged for two periods at KP 3 and KI 1");
+          hold_code_lock = 1'b0;
+          return;
+        end
+      end while (prompt == previous_prompt);
+      reg_read(REG_CARR_TRACK, track);
+      reg_read(REG_PROMPT, confirm);
+      if (confirm !== prompt) begin
+        fail("PROMPT changed while CARR_TRACK was read");
+        hold_code_lock = 1'b0;
+        return;
+      end
+
+      step_expected = 32'(10 * costas_error(prompt) - 8 * costas_error(previous_prompt));
+      if (dump > 0 && track - previous_track !== step_expected)
+        fail($sformatf("CARR_TRACK stepped by %0d at PROMPT 0x%08h after 0x%08h, expected %0d",
+                       $signed(track - previous_track), prompt, previous_prompt, $signed(step_expected)));
+      previous_prompt = prompt;
+      previous_track  = track;
+    end
+
+    note($sformatf("Costas loop at KP 3 and KI 1 checked over 9 dumps, CARR_TRACK 0x%08h", track));
+    reg_write(REG_LOOP_CFG, register_reset(10));
+    transmitter.sample_interval = 1;
+    hold_code_lock              = 1'b0;
   endtask
 
   // A 1,023-chip code from reset without noise. Chips of (127, 8) mix to
