@@ -578,9 +578,11 @@ margin. The SRAM LEF copies carry ``ANTENNAGATEAREA`` on every input
 (section 2), so the repair protects the nets into them too.
 
 A first pass through the whole flow may go on with overflow:
-``GRT_ALLOW_OVERFLOW=1`` stops the router after ten passes, keeps the route
-with its overflow reported and runs the same repairs. Such a pass serves to
-show every miss at sign-off, not to close the block.
+``GRT_ALLOW_OVERFLOW=1`` stops the router after ten passes and keeps the route
+with its overflow reported. It skips the repairs, because ``repair_design`` on
+an overflowing route had not finished its first pass after 20 minutes, and
+goes on to the antenna repair. Such a pass serves to show every miss at
+sign-off, not to close the block.
 
 12.4 Detailed route
 -------------------

@@ -36,16 +36,20 @@ if {$failed} { error $message }
 estimate_parasitics -global_routing
 timing_summary $report_dir/grt_timing_before_repair.rpt
 
-global_route -start_incremental
-repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
-# Buffer removal stalls with the tree in place, as in cts.tcl.
-repair_timing -setup -setup_margin $setup_margin_grt -skip_buffer_removal
+# A first pass with overflow skips the repairs. On the overflowing route of
+# run 006 repair_design had not finished its first pass after 20 minutes, and
+# its parasitics would not be those of the final wires anyway.
+if {!$allow_overflow} {
+    global_route -start_incremental
+    repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+    # Buffer removal stalls with the tree in place, as in cts.tcl.
+    repair_timing -setup -setup_margin $setup_margin_grt -skip_buffer_removal
 
-repair_hold
+    repair_hold
 
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt \
-    {*}[expr {$allow_overflow ? "-allow_congestion" : ""}]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
