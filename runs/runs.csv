@@ -4,3 +4,4 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 003,2026-12-20,run 002 netlist; repair by hand with register sizes held (not legalized),place (repair only),-2.63,-730.37,,,,,,46.8
 004,2026-12-20,make place on committed scripts (register sizes held),place,-3.105,-840.853,,,,1260117,140788,48.6
 005,2026-12-20,70c4643 unit fences in global placement; pipelined RTL,place,0.393,0.0,,,,1328045,150801,48.6
+006,2026-12-20,aa459f1 make finish: CTS met; global route 50 passes,grt (failed on overflow),0.185,0.0,0.051,10939,,,,48.6
