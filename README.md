@@ -16,8 +16,8 @@ own clock.
 
 ![Placed block](doc/images/cecina_tcr_placed.png)
 
-The block is **not signed off**. The flow reaches placement; clock tree,
-routing, GDS and the whole sign-off run are not done yet (see Status).
+The block is **not signed off**. The open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -26,26 +26,29 @@ figure and the run that made it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| decode latency at 12 iterations | at most 14,000 cycles | 13,513 cycles | testbench `workload` under `signoff run --only bench` |
-| cells | about 38,000 planned, 76,000 ceiling | 71,996 synthesized (0.918 mm2), `NUM_CORR` = 8 | run 002 (`runs/002a_synthesis.rst`) |
-| setup at ss, 1.60 V, 100 C, clk_core 12.218 ns | met at sign-off (placement goal -0.61 ns) | WNS -3.105 ns, TNS -840.9 ns at placement; ACS loop +2.127 ns, SRAM read +2.664 ns, ports in +0.891 ns and out +4.010 ns | run 004 (`make place`) |
-| utilization | 46% | 46.8% at global placement, 48.6% after placement repair, core 4,800.1 x 1,202.2 um | run 004 |
-| scan chains | eight, balanced within 10% | 8 chains of 2,580 flops each | run 002 |
-| hold at ff, skew, IR drop, DRC, LVS | met at sign-off | not measured yet | none |
-| fitted layer RC, stage margins | within 10%, margins hold | not measured yet | none |
+| decode latency at 12 iterations | at most 14,000 cycles | 13,563 cycles | testbench `workload`, `signoff run --only bench` on commit 72543a5 (sign-off's `goals` judges it) |
+| cells | about 38,000 | 79,536 synthesized at `NUM_CORR` 8, the smallest bank | run 005 |
+| setup at placement, ss 1.60 V 100 C | WNS no worse than -0.61 ns | +0.388 ns, TNS 0 | run 005 (`make place`, commit aa459f1) |
+| setup and hold after the clock tree | met | setup +0.185 ns at ss; hold +0.362 ns at ss, +0.051 ns at ff | run 006 (`make finish`, commit aa459f1) |
+| clock skew | within 0.7 ns | registers' arrival spread 0.495 ns at ss, 0.183 ns at ff | run 006, `cts_clocks.rpt` |
+| global route | no overflow | 10,939 after 50 passes, around the ACS guides | run 006 |
+| utilization | 46% at the floorplan | 46.9% at global placement, 48.6% after repair | run 005 |
+| scan chains | eight, balanced within 10% | 8 chains of 2,704 to 2,705 flops | run 005 |
+| coverage | 90% of lines and branches | 99.65% of lines, 99.26% of branches | `signoff run --only coverage`, commit 72543a5 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (before the Costas check of commit cf9859f) | `signoff run --only mutants`, commit 72543a5 |
+| gate simulation, equivalence | pass | gatesim 24 of 24 and equiv 6 of 6 on the synthesized and post-CTS netlists | `signoff run --only gatesim,equiv` on run 006's clock-tree database |
+| DRC, LVS, IR drop, power, routed timing | met at sign-off | not yet measured on a routed block | run 007 (first pass) |
 
 ## Status
 
 | Item | State |
 |---|---|
-| specification, interface, design review | `doc/` |
+| specification, interface, design review | `doc/`; review findings DR-1 to DR-13 each have a test or run |
 | reference model | `model/turbo.py` (bit-exact decoder), AWGN check within 0.1 dB of floating-point log-MAP |
-| RTL | complete at full size, `NUM_CORR` = 8 |
-| testbench | twelve runs, all pass on RTL (`make bench`) |
-| mutants | pass: 29 of 30 caught over all modules, 19 of 20 in control logic; the two survivors are in the correlator bank (see Known weaknesses) |
-| flow | synthesis, floorplan, power grid, scan, global placement and placement |
-| RTL freeze | not declared |
-| sign-off | not run in full; open items in `signoff/pending` |
+| RTL | complete at full size, `NUM_CORR` 8 |
+| testbench | twelve runs in 28 to 32 s, all pass on RTL (`make bench`) and on the gate netlists |
+| flow | synthesis, floorplan, power grid, scan, fenced global placement, placement, clock tree, global route (fails on overflow), detailed route and GDS scripts; a first pass keeps the overflow and the markers |
+| RTL freeze | declared at commit 48ba8df, the last change to `rtl/`; later RTL changes need a reason from a report, a review or a failing test |
 
 ## Known weaknesses and open items
 
@@ -54,31 +57,31 @@ stays open until a run closes it.
 
 | Item | State |
 |---|---|
-| placed timing | WNS -3.105 ns at placement (run 004), short of the -0.61 ns goal. The worst paths are the front end's Costas integrator and wire: the placement picture shows the front end pulled to the east edge beside the register file and the engines' storage spread over the west region (runs 003 and 004) |
-| `make place` | completes in 16 minutes on eight threads (run 004); `repair_timing` ends with RSZ-0062, and slew violations of up to 0.16 ns remain in the LLR units |
-| size | 71,996 cells against the planned 38,000 (ceiling 76,000); storage in the two engines is 16,840 cells |
-| mutant survivors | a dump condition of correlator 6 of the bank, and the bank's ready flag stuck on the epoch; in one run also the APB core port's strobe without its reset; no test at the ports separates them yet |
-| latency figure | the workload counts from the last sample of a block entering the design, an upper bound on the specification's count from the last stored symbol |
-| four-state simulation | Icarus rejects `inside` in `decoder_control.sv` and the property syntax of `logmap_engine.sv`; the short four-state reset check is not written |
-| clock tree, routing, GDS, whole sign-off | not done; the `cts`, `grt`, `route` and `finish` targets fail until their scripts exist |
+| global route | 10,939 overflow after 50 passes (run 006): the four ACS guides and their surroundings hold the demand, and the symbol channels carry more. The guides need another shape or density, and the LLR unit and LIFO a fence beside them |
+| routed block | the first pass (run 007) routes over the overflow and keeps its markers; its DRC, LVS and timing figures are those of a dirty pass |
+| size | 79,536 cells, 2.1 times the 38,000 of the requirements and above the 76,000 ceiling of the limits; the engines' window storage alone is 17,850 cells |
+| `rtl` check | on the post-CTS netlist, 250 registers' next states and 10 SRAM address pins differ from the RTL as the check pairs them; all are elements of unpacked arrays (boundary stages, LLR metric arrays, SRAM address arrays) that the synthesized netlist names flattened. Gate simulation of every run and the equivalence proof pass on the same netlist, but the difference is not resolved |
+| mutant survivors | the boundary search's counter bit 5 at offset 6 (no port-level test places the boundary on that offset) and the correlator bank's ready flag stuck on the epoch (equivalent in every run seen, not proved); the max* zero-detect survivor is equivalent over the reachable inputs |
+| SRAM output load | ten SRAM `dout1` pins exceed their 0.03 pF limit by up to 0.01 pF at placement |
+| scan | three chains end on APB-clock flops; the crossing is listed as `other`, since the scan outputs carry shift data only |
+| decode latency | counted by the testbench from the last sample of a block entering the design, an upper bound on the specification's count |
 | flat timing | the block is one level, so there is no flat timing across a hierarchy to run |
-
-RTL freeze is not declared.
 
 ## Use
 
 The project needs the installed tools below, all on the machine image:
 the sign-off command `signoff`, OpenROAD with OpenSTA, Yosys with its built-in
-`read_slang`, Verilator, Icarus Verilog, Python 3 with NumPy, and the
-sky130A kit under `$PDK_ROOT`.
+`read_slang`, Verilator, Icarus Verilog, KLayout's Python module, Python 3
+with NumPy, and the sky130A kit under `$PDK_ROOT`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: testbench and mutants through `signoff`, unit benches, the model check, the flow through global placement with its checks, and `signoff run --early`; ends with a pass/fail count |
+| `make ci` | the test command: testbench and mutants through `signoff`, unit benches, the model check, the four-state check, the flow through global placement with its checks, the scan flush of that placement, and `signoff run --early`; ends with a pass/fail count |
 | `make bench` | `signoff run signoff/cecina_tcr.toml --only lock,design,bench` |
 | `make unit` | the engine, decoder, APB and front-end unit benches |
 | `make place` | synthesis to the placed database under `build/flow/` |
-| `make signoff` | the whole sign-off run (needs the stages not yet written) |
+| `make finish` | every stage to `build/flow/final.gds` |
+| `make signoff` | every stage to GDS, the whole `signoff run`, then the project's own checks: `flow-checks`, `scan-flush` on the final database and `four-state` |
 
 `build/` holds every generated file and is never committed.
 
@@ -89,11 +92,12 @@ sky130A kit under `$PDK_ROOT`.
 | `rtl/` | SystemVerilog, one module per file, top `cecina_tcr.sv` |
 | `tb/` | top-level testbench |
 | `tests/unit/` | unit benches and their vector generators |
-| `tests/cases/` | injection vectors written by `model/make_cases.py` |
+| `tests/scan/`, `tests/four_state/` | scan flush and four-state reset simulations |
+| `tests/cases/` | injection vectors and the bad inputs of the project's checks |
 | `model/` | reference model, channel and signal generator |
 | `constraints/` | SDC for `func` and `scan_shift` |
 | `flow/` | flow settings, cell lists, layer RC, stage margins, stage scripts |
-| `scripts/` | the project's own checks (floorplan and scan targets) |
+| `scripts/` | the project's own checks (floorplan, utilization, chains, skew, RC fit, margins) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and records |
-| `doc/` | specification, interface, units, design review, flow |
+| `doc/` | specification, interface, units, design review, flow, verification |
