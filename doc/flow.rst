@@ -581,7 +581,7 @@ A first pass through the whole flow may go on with overflow:
 ``GRT_ALLOW_OVERFLOW=1`` stops the router after ten passes and keeps the route
 with its overflow reported. It skips the repairs, because ``repair_design`` on
 an overflowing route had not finished its first pass after 20 minutes, and
-goes on to the antenna repair. Such a pass serves to show every miss at
+the antenna repair, whose first iteration had not finished after 40 minutes. Such a pass serves to show every miss at
 sign-off, not to close the block.
 
 12.4 Detailed route
@@ -593,7 +593,7 @@ the wires over it. ``detailed_route`` then runs for at most 64 iterations, and
 ``check_antennas`` follows. The stage fails on any DRC marker or antenna net
 and then keeps its database as ``route_unclean.odb`` only, so that make never
 takes it for the stage's output. In a first pass (``ROUTE_KEEP_MARKERS=1``)
-the router stops after 20 iterations and its database is the stage's output,
+the router stops after 3 iterations and its database is the stage's output,
 markers and all. ``route.rpt`` gives the markers, the antenna nets, the signal
 wire length and the runtime.
 

@@ -54,7 +54,12 @@ if {!$allow_overflow} {
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# A first pass with overflow skips the antenna repair too: each of its
+# iterations reroutes the overflowing block, and on run 007 the first one had
+# not finished after 40 minutes. The routed block's antenna check shows them.
+if {!$allow_overflow} {
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+}
 check_antennas -report_file $report_dir/grt_antennas.rpt
 global_connect
 check_placement -verbose

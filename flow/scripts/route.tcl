@@ -19,10 +19,10 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# A first pass (ROUTE_KEEP_MARKERS=1) stops the router after 20 iterations
+# A first pass (ROUTE_KEEP_MARKERS=1) stops the router after 3 iterations
 # and keeps what it has, so that the rest of the flow can show every miss.
 set keep_markers [expr {[info exists ::env(ROUTE_KEEP_MARKERS)] && $::env(ROUTE_KEEP_MARKERS)}]
-set end_iteration [expr {$keep_markers ? 20 : $route_end_iteration}]
+set end_iteration [expr {$keep_markers ? 3 : $route_end_iteration}]
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
 set markers  [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
