@@ -579,10 +579,10 @@ margin. The SRAM LEF copies carry ``ANTENNAGATEAREA`` on every input
 
 A first pass through the whole flow may go on with overflow:
 ``GRT_ALLOW_OVERFLOW=1`` stops the router after ten passes and keeps the route
-with its overflow reported. It skips the repairs, because ``repair_design`` on
-an overflowing route had not finished its first pass after 20 minutes, and
-the antenna repair, whose first iteration had not finished after 40 minutes. Such a pass serves to show every miss at
-sign-off, not to close the block.
+with its overflow reported. It skips the timing and antenna repairs, because
+on the overflowing route of run 007 ``repair_design`` had not finished its
+first pass after 20 minutes and the antenna repair its first iteration after
+40. Such a pass serves to show every miss at sign-off, not to close the block.
 
 12.4 Detailed route
 -------------------
