@@ -30,10 +30,10 @@ figure and the run that made it.
 | cells | about 38,000 | 79,536 synthesized at `NUM_CORR` 8, the smallest bank | run 005 |
 | setup at placement, ss 1.60 V 100 C | WNS no worse than -0.61 ns | +0.388 ns, TNS 0 | run 005 (`make place`, commit aa459f1) |
 | setup and hold after the clock tree | met | setup +0.185 ns at ss; hold +0.362 ns at ss, +0.051 ns at ff | run 006 (`make finish`, commit aa459f1) |
-| clock skew | within 0.7 ns | registers' arrival spread 0.495 ns at ss, 0.183 ns at ff | run 006, `cts_clocks.rpt` |
+| clock skew | within 0.7 ns | 0.495 ns over all sinks and 0.422 ns over launch-capture pairs at ss, 0.183 and 0.150 ns at ff | `scripts/check_clock_skew.tcl` on run 006's clock-tree database |
 | global route | no overflow | 10,939 after 50 passes, around the ACS guides | run 006 |
 | utilization | 46% at the floorplan | 46.9% at global placement, 48.6% after repair | run 005 |
-| scan chains | eight, balanced within 10% | 8 chains of 2,704 to 2,705 flops | run 005 |
+| scan chains | eight, balanced within 10% | 8 chains of 2,704 to 2,705 flops (21,638 scan flops), spread 0.0%; the scan flush passes every chain of the stitched placement in CI | `scripts/check_scan_chains.py` on run 006's clock-tree database |
 | coverage | 90% of lines and branches | 99.65% of lines, 99.26% of branches | `signoff run --only coverage`, commit 72543a5 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (before the Costas check of commit cf9859f) | `signoff run --only mutants`, commit 72543a5 |
 | gate simulation, equivalence | pass | gatesim 24 of 24 and equiv 6 of 6 on the synthesized and post-CTS netlists | `signoff run --only gatesim,equiv` on run 006's clock-tree database |
