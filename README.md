@@ -37,7 +37,7 @@ figure and the run that made it.
 | coverage | 90% of lines and branches | 99.65% of lines, 99.26% of branches | `signoff run --only coverage`, commit 72543a5 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (before the Costas check of commit cf9859f) | `signoff run --only mutants`, commit 72543a5 |
 | gate simulation, equivalence | pass | gatesim 24 of 24 and equiv 6 of 6 on the synthesized and post-CTS netlists | `signoff run --only gatesim,equiv` on run 006's clock-tree database |
-| DRC, LVS, IR drop, power, routed timing | met at sign-off | not yet measured on a routed block | run 007 (first pass) |
+| DRC, LVS, IR drop, power, routed timing | met at sign-off | not measured: the first pass over the overflow left 89,480 router markers after its first iteration and did not reach a GDS | run 007 |
 
 ## Status
 
@@ -58,7 +58,7 @@ stays open until a run closes it.
 | Item | State |
 |---|---|
 | global route | 10,939 overflow after 50 passes (run 006): the four ACS guides and their surroundings hold the demand, and the symbol channels carry more. The guides need another shape or density, and the LLR unit and LIFO a fence beside them |
-| routed block | the first pass (run 007) routes over the overflow and keeps its markers; its DRC, LVS and timing figures are those of a dirty pass |
+| routed block, whole sign-off | the first pass (run 007) over 4,439 overflow left 89,480 router markers after its first iteration and did not reach finish or a GDS, so no whole `signoff run` has been made; DRC, LVS, IR drop, power, extracted timing, the fitted RC and the stage margins are not measured |
 | size | 79,536 cells, 2.1 times the 38,000 of the requirements and above the 76,000 ceiling of the limits; the engines' window storage alone is 17,850 cells |
 | `rtl` check | on the post-CTS netlist, 250 registers' next states and 10 SRAM address pins differ from the RTL as the check pairs them; all are elements of unpacked arrays (boundary stages, LLR metric arrays, SRAM address arrays) that the synthesized netlist names flattened. Gate simulation of every run and the equivalence proof pass on the same netlist, but the difference is not resolved |
 | mutant survivors | the boundary search's counter bit 5 at offset 6 (no port-level test places the boundary on that offset) and the correlator bank's ready flag stuck on the epoch (equivalent in every run seen, not proved); the max* zero-detect survivor is equivalent over the reachable inputs |
