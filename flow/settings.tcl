@@ -31,12 +31,11 @@ set aspect_ratio         4.0    ;# core width over height
 set die_margin           10.0   ;# core to die edge, pins only
 set macro_edge_distance  30.0   ;# macro to the long core edge
 set macro_side_halo      30.0   ;# keep-out west and east of each macro
-set macro_row_halo       2.0    ;# rows cut above and below each macro
+set macro_row_halo       10.0   ;# rows cut above and below each macro, for pin access
 set sram_grid            {6.9 0.8}  ;# macro top edge on pitch plus offset
 set tap_distance         14.0
 set pin_layer_west_east  met3
 set pin_pitch            2.72
-set acs_density          0.45   ;# 0.60 congested global route around the beta guides
 # Units that size each logic region: region, name patterns
 set region_units {
     front_end     u_front_end.*
@@ -45,14 +44,6 @@ set region_units {
 }
 set front_end_min_width  600.0
 set output_min_width     500.0
-
-# Hierarchical name patterns of each recursion's eight ACS units.
-set acs_groups {
-    engine0_alpha  *u_engine0.*u_alpha_acs*
-    engine0_beta   *u_engine0.*u_beta_acs*
-    engine1_alpha  *u_engine1.*u_alpha_acs*
-    engine1_beta   *u_engine1.*u_beta_acs*
-}
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -26,7 +26,29 @@ def center(iterm):
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
+# A group never joins loads on two sides of a macro, because its net would
+# cross the macro on met4, the only layer left free there.
+side_halo = int(round(number("macro_side_halo") * block.getDbUnitsPerMicron()))
+macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+
+def zone(point):
+    x, y = point
+    for index, box in enumerate(macros):
+        if box.xMin() - side_halo <= x <= box.xMax() + side_halo:
+            if y < box.yMin():
+                return (index, "below")
+            if y > box.yMax():
+                return (index, "above")
+    return None
+
+
 def split(loads):
+    zones = {}
+    for load in loads:
+        zones.setdefault(zone(center(load)), []).append(load)
+    if len(zones) > 1:
+        return [group for part in zones.values() for group in split(part)]
     if len(loads) <= group_size:
         return [loads]
     points = [center(load) for load in loads]
@@ -56,6 +78,9 @@ for net, loads in wide:
     while len(current) > group_size:
         inputs = []
         for index, group in enumerate(split(current)):
+            if len(group) == 1 and level > 0:
+                inputs.append(group[0])
+                continue
             name = f"fanout_{net.getId()}_{level}_{index}"
             buffer = odb.dbInst_create(block, buffer_master, name)
             # The net takes another name than its driver, since Verilog

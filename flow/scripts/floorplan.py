@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# floorplan.py  Outline, macros, pins, rows, taps and ACS guides
+# floorplan.py  Outline, macros, pins, rows and taps
 # ----------------------------------------------------------------------------
 import fnmatch
 import math
@@ -272,37 +272,6 @@ tcl(f"tapcell -distance {tap_distance} -tapcell_master {tap_master.getName()} "
 # placement counts a blockage as fixed area in every fence.
 
 # ----------------------------------------------------------------------------
-# ACS guides, one per recursion
-# ----------------------------------------------------------------------------
-# Global placement diverges with regions in the database (GPL-0305), so the
-# guides are kept in a file and applied after it by guides.py.
-acs_density = number("acs_density")
-groups = setting("acs_groups").split()
-ext_box = boxes["ext_lo"]
-middle_y = core_y + core_height / 2
-report.append(f"ACS guides at {100 * acs_density:.0f}% density:")
-guides = []
-for name, pattern in zip(groups[0::2], groups[1::2]):
-    members = [inst for inst in block.getInsts() if fnmatch.fnmatchcase(inst.getName().replace("\\", ""), pattern)]
-    if not members:
-        sys.exit(f"floorplan: no cell matches the ACS group {name} ({pattern})")
-    area = sum(master_area(masters[scan_twin.get(inst.getMaster().getName(), inst.getMaster().getName())])
-               for inst in members)
-    side = math.sqrt(area / acs_density)
-    if "alpha" in name:
-        center_x = to_um(ext_box.xMax()) + halo + (decoder_high - decoder_low - ext_width - 2 * halo) / 4
-    else:
-        center_x = to_um(ext_box.xMax()) + halo + 3 * (decoder_high - decoder_low - ext_width - 2 * halo) / 4
-    center_y = middle_y + (core_height / 4 if "engine0" in name else -core_height / 4)
-    x_low = snap(center_x - side / 2, site_width, core_x)
-    y_low = snap(center_y - side / 2, row_height, core_y)
-    x_high = snap(center_x + side / 2, site_width, core_x, "up")
-    y_high = snap(center_y + side / 2, row_height, core_y, "up")
-    guides.append(f"{name} {pattern} {x_low} {y_low} {x_high} {y_high}")
-    report.append(f"  {name:14s} {len(members):5d} cells {area:9.0f} um2  box {x_low:8.1f} {y_low:7.1f}"
-                  f" {x_high:8.1f} {y_high:7.1f}")
-
-# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 pin_lines = []
@@ -318,8 +287,6 @@ with open(os.path.join(build_dir, "macro_pins.toml"), "w") as out:
     out.write("name = [\n    " + ",\n    ".join(pin_lines) + ",\n]\n")
     out.write('reason = "the kit limits these SRAM inputs to 0.04 ns, which no cell meets at ss"\n')
 
-with open(os.path.join(build_dir, "acs_guides.txt"), "w") as out:
-    out.write("\n".join(guides) + "\n")
 tcl(f"write_db {os.environ['ODB_OUT']}")
 with open(os.path.join(build_dir, "floorplan.rpt"), "w") as out:
     out.write("\n".join(report) + "\n")

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# legalize.tcl  Legal placement after the guides and the scan chains
+# legalize.tcl  Legal placement after the scan chains
 # ----------------------------------------------------------------------------
 source flow/scripts/load.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

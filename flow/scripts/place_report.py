@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# place_report.py  Utilization, decoder core density map, guide fill
+# place_report.py  Utilization and decoder core density map
 # ----------------------------------------------------------------------------
 import os
 import re
@@ -78,23 +78,6 @@ for row in reversed(density):
 total_used = sum(map(sum, used))
 total_free = sum(map(sum, free))
 lines.append(f"mean {100 * total_used / total_free:.1f}%, densest bin {100 * max(values):.1f}%")
-lines.append("")
-
-# ----------------------------------------------------------------------------
-# ACS guides
-# ----------------------------------------------------------------------------
-lines.append("ACS guide fill (all cells inside each guide over its area):")
-reported = set()
-for region in block.getRegions():
-    if region.getName() in reported:
-        continue
-    reported.add(region.getName())
-    box = region.getBoundaries()[0]
-    inside = sum(area(inst) for inst in cells
-                 if box.xMin() <= center(inst)[0] < box.xMax() and box.yMin() <= center(inst)[1] < box.yMax())
-    members = sum(len(group.getInsts()) for group in region.getGroups())
-    lines.append(f"  {region.getName():14s} {100 * inside / ((box.xMax() - box.xMin()) * (box.yMax() - box.yMin())):5.1f}%"
-                 f"  {members} member cells")
 
 with open(os.path.join(build_dir, "place_density.rpt"), "w") as out:
     out.write("\n".join(lines) + "\n")

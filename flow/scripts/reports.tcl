@@ -10,11 +10,9 @@ set out $::env(REPORT_DIR)
 # Path groups
 # ----------------------------------------------------------------------------
 set acs_registers {}
-foreach {name pattern} $acs_groups {
-    foreach register [all_registers -cells] {
-        if {[string match $pattern [string map {\\ {}} [get_full_name $register]]]} {
-            lappend acs_registers $register
-        }
+foreach register [all_registers -cells] {
+    if {[string match *u_engine?.u_*_acs* [string map {\\ {}} [get_full_name $register]]]} {
+        lappend acs_registers $register
     }
 }
 set srams {}

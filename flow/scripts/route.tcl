@@ -19,6 +19,9 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The router takes twelve threads, since it is most of the run and nothing
+# else runs beside it. Its result changes with the count, so the count is fixed.
+set_thread_count 12
 # A first pass (ROUTE_KEEP_MARKERS=1) stops the router after 3 iterations
 # and keeps what it has, so that the rest of the flow can show every miss.
 set keep_markers [expr {[info exists ::env(ROUTE_KEEP_MARKERS)] && $::env(ROUTE_KEEP_MARKERS)}]

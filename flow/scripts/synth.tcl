@@ -32,9 +32,12 @@ foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x102
 }
 
 # Assertions are for simulation. The SRAM wrappers set VERBOSE on the kit's
-# simulation model, which the Liberty black box does not have.
+# simulation model, which the Liberty black box does not have. Unpacked arrays
+# stay registers named by element and bit: inferred as memories, pairs of
+# elements were merged into wide words, and the register names no longer
+# matched the RTL's.
 read_slang {*}[split [string trim [read [open $out/synth_files.txt]]] "\n"] --top $top --keep-hierarchy \
-    --ignore-assertions -Wno-undefined-param-override
+    --ignore-assertions -Wno-undefined-param-override --no-implicit-memories
 hierarchy -check -top $top
 
 # ----------------------------------------------------------------------------
