@@ -32,18 +32,35 @@ foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x102
 }
 
 # Assertions are for simulation. The SRAM wrappers set VERBOSE on the kit's
-# simulation model, which the Liberty black box does not have. Unpacked arrays
-# stay registers named by element and bit: inferred as memories, pairs of
-# elements were merged into wide words, and the register names no longer
-# matched the RTL's.
+# simulation model, which the Liberty black box does not have.
 read_slang {*}[split [string trim [read [open $out/synth_files.txt]]] "\n"] --top $top --keep-hierarchy \
-    --ignore-assertions -Wno-undefined-param-override --no-implicit-memories
+    --ignore-assertions -Wno-undefined-param-override
 hierarchy -check -top $top
 
 # ----------------------------------------------------------------------------
 # Generic synthesis, hierarchy kept for the unit report
 # ----------------------------------------------------------------------------
-synth -top $top -run :fine
+# The coarse steps of synth, with memories kept at the width of their words.
+# Unpacked arrays become memories here and are mapped to registers named by
+# element and bit. Widened ports merged pairs of elements into one word, and
+# the register names then no longer matched the RTL's elements.
+synth -top $top -run :coarse
+yosys proc
+check
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
 opt -fast -full
 memory_map
 opt -full
