@@ -100,9 +100,11 @@ selected with ``+test=NAME``.
        to about 120% with adders fast enough for the loop.
      - serious
      - One guide per recursion (eight ACS units), sized from the
-       synthesized area at about 60% density.
-     - Guide fill and the ``acs_loop`` path group at the slow corner, flow
-       report at placement.
+       synthesized area at about 60% density. Such guides then overflowed
+       at global route, so the ACS units are now placed with their engine
+       and no guide.
+     - The ``acs_loop`` path group at the slow corner, flow report at
+       placement, and the global route's overflow.
    * - DR-7
      - With 30 um halos the channel between the extrinsic macros is at most
        about 127 um, and the region planned for symbol buffer B was 683.0 um

@@ -12,8 +12,8 @@ Cecina-TCR implementation flow
 The block is implemented flat as ``cecina_tcr`` on sky130_fd_sc_hd with six
 kit SRAM macros. The flow is a chain of stages under make. Yosys maps the RTL,
 OpenROAD runs each later stage in a session of its own, and Python scripts on
-OpenDB place the macros and pins, swap and stitch the scan flops and draw the
-ACS units into their guides. Every stage reads the database that the stage
+OpenDB place the macros and pins, swap and stitch the scan flops and move
+the SRAM read registers to their pins. Every stage reads the database that the stage
 before it wrote and writes its own under ``build/flow/``.
 
 A stage runs again only when the content of its inputs changes. Each stage
@@ -32,8 +32,8 @@ Target                  Writes                          Steps
 ``synth``               ``synth.v``                     Yosys at ss_100C_1v60, unit report
 ``floorplan``           ``floorplan.odb``               outline, macros, pins, rows, taps, scan swap
 ``pdn``                 ``pdn.odb``                     rails, straps, SRAM rings, grid check
-``global_place``        ``global_place.odb``            global placement, ACS guides, scan
-                                                        chains, fan-out trees, legalization
+``global_place``        ``global_place.odb``            global placement, SRAM read registers,
+                                                        scan chains, fan-out trees, legalization
 ``place``               ``place.odb`` and reports       electrical and setup repair, detailed placement
 ``layout_png``          ``layout.png``                  picture of the placed block
 ``ci-flow``             ``logs/ci_*.log``               the flow through global placement and its checks
@@ -354,21 +354,26 @@ the east edge holds ``dec_*``, ``sts_*``, ``pclk``, ``presetn``, the APB pins an
 eight bands of the core height, and the other pins of an edge form one block at
 its middle, 2.72 um apart.
 
-8.4 ACS guides
---------------
+8.4 SRAM read registers
+-----------------------
 
-Each recursion's eight ACS units get one guide, four in all. The guide is a
-square sized from the units' synthesized area at 45% density. At 60% the
-global route overflowed in rings around the beta guides (21,876 after three
-passes on run 005's placement, against 6,527 at 45%). The units are found by
-the patterns in ``acs_groups`` of ``flow/settings.tcl``.
+Each SRAM output feeds one capture flop with no logic between them (the
+wrappers' read registers). Global placement put these flops beside the logic
+that they feed, up to 2,700 um from their macro, so that nets from the pins on
+a macro's outer edge crossed the macro on met4, the only layer it leaves free.
+After global placement ``sram_registers.py`` moves each one to its ``dout`` pin,
+just outside the cut rows of the macro's edge, and legalization keeps it
+there. The long wire is then on the register's output, with a full period,
+rather than on the read data, which arrive after the falling edge.
 
-The floorplan writes each guide's size to ``acs_guides.txt``. After global
-placement ``guides.py`` centres each guide on its units as placement left
-them, moved clear of the macros, of the guides already drawn and of a 30 um
-halo, creates an inclusive region for it, scales its units' placed positions
-into the box and adds them to the region's group, which detailed placement
-keeps them in.
+The rows above and below each macro are cut back 10 um
+(``macro_row_halo``), so that the pins on the macro's long edges keep room for
+their wires.
+
+The ACS units have no guide. Squeezed into square guides at 45% and 60%
+density they left rings of overflow at global route (section 13), and without
+a guide placement keeps the ACS loop at +3.96 ns (three-pass probe on this
+netlist at placement).
 
 9 Power grid
 ============
@@ -413,8 +418,8 @@ fence in its region (``gpl_fences``): the front end west of symbol buffer A,
 engine 0 in the north and engine 1 in the south part of the decoder core east
 of the extrinsic macros, the decoder control and estimator in a 240 um strip
 between them, and the output stage, register file and APB bridge east of
-symbol buffer B. ``guides.py`` removes the fences before the ACS guides are
-drawn, since repair buffers would join no group and be pushed out of them.
+symbol buffer B. ``release_fences.py`` removes the fences after global
+placement, since repair buffers would join no group and be pushed out of them.
 With the fences, the default ``max_phi_coef`` of 1.05 diverged (GPL-0307),
 so it is 1.03. Without them, run 004 placed the front end at the east edge and
 spread engine 0's storage over the west region, and missed by 3.1 ns (run 005
@@ -422,7 +427,8 @@ record). It runs without its timing-driven passes (``place_timing_driven`` 0),
 because their repair does not finish in useful time at this size (section 15). ``conb_1`` gets one site of
 padding on each side to avoid npc.2. Nets above the fan-out tree threshold are
 marked don't-touch during global placement, so that timing-driven passes, where
-enabled, leave them to their own trees. The guides and the chains follow.
+enabled, leave them to their own trees. The SRAM read registers and the
+chains follow.
 
 ``repair_design`` strings a net of thousands of loads into one chain of
 repeaters, which put 60 buffers and about 30 ns between ``scan_en`` and its last
@@ -431,7 +437,9 @@ buffers of the timing-driven passes and gives every non-clock net with more than
 32 loads (``scan_en``, the synchronized resets, wide enables, the LIFO and
 boundary store word selects) a tree of ``buf_8`` by location, each buffer
 driving at most 24 loads at their centre. That netlist got ``scan_en`` to its
-flops in two levels. The threshold is low because synthesis leaves word selects
+flops in two levels. Loads beyond a macro's outer edge and those in the channel
+beside it go to separate groups, since a group's net would otherwise cross the
+macro. The threshold is low because synthesis leaves word selects
 of 33 to 100 loads on single-strength gates (``nor3b_1``, ``and3b_1``), whose
 slews reached 30 ns before repair. ``clear_macros.py`` moves any cell
 left on a macro or its halo to the nearest edge of that keep-out, since fan-out

@@ -903,8 +903,9 @@ and 127 um for the extrinsic pair at a 1,080 um core. The symbol channels carry
 the clock trunk, the register bus and the writer's path to block B, which
 passes beside the extrinsic macros, not between them.
 
-Each recursion's eight ACS units are kept in a guide sized from their
-synthesized area at about 60% density, two guides for each engine.
+The ACS units are placed with their engine and have no guide of their own,
+because square guides around them overflowed at global route. The SRAM read
+registers stand at their macro's data pins.
 
 The power grid has met1 rails, met4 vertical straps between the macros and
 met5 horizontal straps across the whole die. The met5 straps stand for the chip
