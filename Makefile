@@ -294,9 +294,12 @@ signoff: $(BUILD)/final.gds
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# A whole run records its figures in runs/signoff.csv, which is committed.
+SIGNOFF_FLAGS ?= --record
+
 signoff-run:
 	@test -f signoff/cecina_tcr.toml || { echo "signoff: signoff/cecina_tcr.toml is missing"; exit 1; }
-	signoff run signoff/cecina_tcr.toml
+	signoff run signoff/cecina_tcr.toml $(SIGNOFF_FLAGS)
 
 early: $(BUILD)/place.odb
 	@test -f signoff/cecina_tcr.toml || { echo "early: signoff/cecina_tcr.toml is missing"; exit 1; }

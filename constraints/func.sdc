@@ -68,9 +68,11 @@ set_output_delay {*}$core_clock -max 5.5 $stream_outputs
 set_output_delay {*}$core_clock -min 0.0 $stream_outputs
 
 # The resets are bounded by set_max_delay in common.sdc. A zero input delay
-# only keeps check_setup from reporting them as missing one.
-set_input_delay  {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay  {*}$apb_clock  0.0 [get_ports presetn]
+# only keeps check_setup from reporting them as missing one. It stands at the
+# clock's source, because at the mean arrival the tree's latency was added to
+# the reset's 10 ns bound.
+set_input_delay  -clock clk_core 0.0 [get_ports rst_n]
+set_input_delay  -clock pclk     0.0 [get_ports presetn]
 
 set_input_delay  {*}$apb_clock -max 27.5 $apb_inputs
 set_input_delay  {*}$apb_clock -min 0.0  $apb_inputs

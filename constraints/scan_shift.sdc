@@ -31,8 +31,10 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 
 # The resets are bounded by set_max_delay in common.sdc. A zero input delay
-# only keeps check_setup from reporting them as missing one.
-set_input_delay  {*}$core_clock 0.0 [get_ports {rst_n presetn}]
+# only keeps check_setup from reporting them as missing one. It stands at the
+# clock's source, because at the mean arrival the tree's latency was added to
+# the reset's 10 ns bound.
+set_input_delay  -clock clk_core 0.0 [get_ports {rst_n presetn}]
 
 set_input_delay  {*}$core_clock -max 20.0 $scan_inputs
 set_input_delay  {*}$core_clock -min 0.0  $scan_inputs

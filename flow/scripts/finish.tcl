@@ -12,7 +12,10 @@ set build_dir  $::env(BUILD_DIR)
 # ----------------------------------------------------------------------------
 # Fill, supplies, views
 # ----------------------------------------------------------------------------
-filler_placement [cell_list flow/cells/fill.txt]
+# Fill goes in after detailed route, so that antenna diodes still found room.
+# The decap cells of the list are left out, because added over routed wires
+# they can break spacing to them.
+filler_placement [lsearch -all -inline [cell_list flow/cells/fill.txt] *__fill_*]
 global_connect
 check_placement -verbose
 

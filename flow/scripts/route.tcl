@@ -1,20 +1,11 @@
 # ----------------------------------------------------------------------------
-# route.tcl  Decap and fill, detailed route, antenna check
+# route.tcl  Detailed route and antenna repair
 # ----------------------------------------------------------------------------
 set start [clock seconds]
 set ::clock_tree_built 1
 source flow/scripts/load.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set report_dir $::env(REPORT_DIR)
-
-# ----------------------------------------------------------------------------
-# Decap and fill
-# ----------------------------------------------------------------------------
-# Decap goes in before routing, because decap added to a routed block can
-# break spacing to the wires over it.
-filler_placement [cell_list flow/cells/fill.txt]
-global_connect
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -27,8 +18,17 @@ set_thread_count 12
 set keep_markers [expr {[info exists ::env(ROUTE_KEEP_MARKERS)] && $::env(ROUTE_KEEP_MARKERS)}]
 set end_iteration [expr {$keep_markers ? 3 : $route_end_iteration}]
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
-set markers  [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
+
+# Nets that the router took up to higher layers can break the antenna rule
+# again. They get diodes and another route, for up to three rounds.
+for {set round 1} {$round <= 3 && $antennas > 0 && !$keep_markers} {incr round} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+    global_connect
+    detailed_route -output_drc $report_dir/route_drc_$round.rpt -droute_end_iter $end_iteration -verbose 1
+    set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
+}
+set markers [drt::detailed_route_num_drvs]
 
 # An unclean result is kept under another name, so that make never takes it
 # for the stage's output, except in a first pass.
