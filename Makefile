@@ -100,14 +100,15 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.hash
 global_place: $(BUILD)/global_place.odb
 
 $(BUILD)/global_place.hash: $(BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $(BUILD)/pdn.hash $(CONSTRAINTS) flow/scripts/fences.py flow/scripts/global_place.tcl flow/scripts/release_fences.py flow/scripts/sram_registers.py flow/scripts/scan_stitch.py \
+	@$(STAMP) $@ $(BUILD)/pdn.hash $(CONSTRAINTS) flow/scripts/fences.py flow/scripts/global_place.tcl flow/scripts/release_fences.py flow/scripts/config_registers.py flow/scripts/sram_registers.py flow/scripts/scan_stitch.py \
 	    flow/scripts/fanout_tree.py flow/scripts/clear_macros.py flow/scripts/legalize.tcl
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.hash
 	$(call run_logged,fences,env ODB_IN=$(BUILD)/pdn.odb ODB_OUT=$(BUILD)/global_place_fenced.odb $(OR_PYTHON) flow/scripts/fences.py)
 	$(call run_logged,global_place,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/global_place_fenced.odb ODB_OUT=$(BUILD)/global_place_free.odb $(OR_TCL) flow/scripts/global_place.tcl)
 	$(call run_logged,release_fences,env ODB_IN=$(BUILD)/global_place_free.odb ODB_OUT=$(BUILD)/global_place_released.odb $(OR_PYTHON) flow/scripts/release_fences.py)
-	$(call run_logged,sram_registers,env ODB_IN=$(BUILD)/global_place_released.odb ODB_OUT=$(BUILD)/global_place_registers.odb $(OR_PYTHON) flow/scripts/sram_registers.py)
+	$(call run_logged,config_registers,env ODB_IN=$(BUILD)/global_place_released.odb ODB_OUT=$(BUILD)/global_place_configured.odb $(OR_PYTHON) flow/scripts/config_registers.py)
+	$(call run_logged,sram_registers,env ODB_IN=$(BUILD)/global_place_configured.odb ODB_OUT=$(BUILD)/global_place_registers.odb $(OR_PYTHON) flow/scripts/sram_registers.py)
 	$(call run_logged,scan_stitch,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/global_place_registers.odb ODB_OUT=$(BUILD)/global_place_stitched.odb $(OR_PYTHON) flow/scripts/scan_stitch.py)
 	$(call run_logged,fanout_tree,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/global_place_stitched.odb ODB_OUT=$(BUILD)/global_place_trees.odb $(OR_PYTHON) flow/scripts/fanout_tree.py)
 	$(call run_logged,clear_macros,env ODB_IN=$(BUILD)/global_place_trees.odb ODB_OUT=$(BUILD)/global_place_cleared.odb $(OR_PYTHON) flow/scripts/clear_macros.py)

@@ -32,8 +32,9 @@ Target                  Writes                          Steps
 ``synth``               ``synth.v``                     Yosys at ss_100C_1v60, unit report
 ``floorplan``           ``floorplan.odb``               outline, macros, pins, rows, taps, scan swap
 ``pdn``                 ``pdn.odb``                     rails, straps, SRAM rings, grid check
-``global_place``        ``global_place.odb``            global placement, SRAM read registers,
-                                                        scan chains, fan-out trees, legalization
+``global_place``        ``global_place.odb``            global placement, configuration and SRAM
+                                                        read registers, scan chains, fan-out
+                                                        trees, legalization
 ``place``               ``place.odb`` and reports       electrical and setup repair, detailed placement
 ``layout_png``          ``layout.png``                  picture of the placed block
 ``ci-flow``             ``logs/ci_*.log``               the flow through global placement and its checks
@@ -427,8 +428,18 @@ record). It runs without its timing-driven passes (``place_timing_driven`` 0),
 because their repair does not finish in useful time at this size (section 15). ``conb_1`` gets one site of
 padding on each side to avoid npc.2. Nets above the fan-out tree threshold are
 marked don't-touch during global placement, so that timing-driven passes, where
-enabled, leave them to their own trees. The SRAM read registers and the
-chains follow.
+enabled, leave them to their own trees. The configuration registers, the
+SRAM read registers and the chains follow.
+
+The register file is fenced with the APB end, where its address decode and
+read multiplexer belong. A configuration register whose loads lie more than
+1 mm away then fed the front end 4.3 mm off through eleven repeaters and
+missed setup by 0.56 ns at global route (run 008). ``config_registers.py``
+moves each such register, with the enable multiplexer in front of it, to the
+centre of its loads, so that only the write data and the read-back cross
+the die, each on a plain wire. Unfenced, the register file's decode went
+west with the registers, and the read-back then crossed the die twice and
+missed by 1.38 ns (run 009).
 
 ``repair_design`` strings a net of thousands of loads into one chain of
 repeaters, which put 60 buffers and about 30 ns between ``scan_en`` and its last

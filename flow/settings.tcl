@@ -60,14 +60,13 @@ set strap_met5_pitch     54.4
 set signal_layers        {met1 met4}
 set clock_layers         {met3 met4}
 set place_density        0.62
-# Global placement only: unit, name pattern, region. The register file has
-# no fence, so that each configuration register goes near the unit it feeds.
+# Global placement only: unit, name pattern, region
 set gpl_fences {
     front_end  u_front_end.*  west
     engine0    u_engine0.*    decoder_north
     engine1    u_engine1.*    decoder_south
     decoder    u_decoder.*,u_estimator.*  decoder_middle
-    output     u_output.*,u_apb*  east
+    output     u_output.*,u_regs.*,u_apb*  east
 }
 set fence_middle_strip   240.0  ;# um between the engine fences
 set fence_min_piece      40.0   ;# um, narrower pieces of a fence are dropped

@@ -7,3 +7,4 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 006,2026-12-20,aa459f1 make finish: CTS met; global route 50 passes,grt (failed on overflow),0.185,0.0,0.051,10939,,,,48.6
 007,2026-12-20,895bd01 first pass: global route with overflow; detailed route iteration 0,route (stopped in iteration 1),,,,4439,89480,,,
 008,2026-12-20,1e2d66b unguided placement; global route converged,grt,-1.827,-579.477,-0.028,0,,,,
+009,2026-12-20,a12fc27 register file unfenced; reset delays at the clock source,grt,-1.377,-32.912,0.055,0,,,,
