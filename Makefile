@@ -40,7 +40,7 @@ define run_logged
 endef
 
 .PHONY: kit synth floorplan pdn global_place place reports layout_png placement_picture ci-flow ci-checks \
-        cts grt route finish signoff signoff-run early clean FORCE
+        cts grt route eco finish signoff signoff-run early clean FORCE
 
 # ----------------------------------------------------------------------------
 # Technology set-up
@@ -267,15 +267,28 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 	@cat $(BUILD)/route.rpt
 
 # ----------------------------------------------------------------------------
+# Timing repair on the routed block
+# ----------------------------------------------------------------------------
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.hash flow/scripts/eco.tcl flow/scripts/stage_procs.tcl
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	$(call run_logged,eco_extract,env ECO_EXTRACT=1 ODB_IN=$(BUILD)/route.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
+	$(call run_logged,eco,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/route.odb ODB_OUT=$@ REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
+	@cat $(BUILD)/eco_timing_before.rpt
+
+# ----------------------------------------------------------------------------
 # Final database, parasitics and GDS
 # ----------------------------------------------------------------------------
 finish: $(BUILD)/final.gds
 
-$(BUILD)/finish.hash: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.hash flow/scripts/finish.tcl flow/scripts/stage_procs.tcl flow/scripts/gds.py
+$(BUILD)/finish.hash: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco.hash flow/scripts/finish.tcl flow/scripts/stage_procs.tcl flow/scripts/gds.py
 
 $(BUILD)/final.gds: $(BUILD)/finish.hash
-	$(call run_logged,finish,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/route.odb ODB_OUT=$(BUILD)/final.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/finish.tcl)
+	$(call run_logged,finish,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/eco.odb ODB_OUT=$(BUILD)/final.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/finish.tcl)
 	$(call run_logged,gds,$${PYTHON_EXE:-python3} flow/scripts/gds.py $(BUILD)/final.def $@)
 	@cat $(BUILD)/final_timing.rpt
 	@tail -1 $(LOGS)/gds.log

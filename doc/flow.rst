@@ -110,7 +110,7 @@ File                        Contents
 ``hold.txt``                ``dlygate4sd1_1`` to ``dlygate4sd3_1``, ``clkdlybuf4s25_1``,
                             ``clkdlybuf4s50_1``, ``buf_1``
 ``tap.txt``                 ``tapvpwrvgnd_1`` at 14 um
-``fill.txt``                ``decap_12`` to ``decap_3``, then ``fill_8`` to ``fill_1``
+``fill.txt``                ``decap_12`` to ``decap_3``, then ``fill_8`` to ``fill_1``; the final fill takes only the ``fill`` cells
 ``scan.txt``                each flop and its scan twin
 ==========================  ==============================================================
 
@@ -486,7 +486,7 @@ coloured by its unit into ``doc/images/cecina_tcr_placed.png``.
 12.1 Stages
 -----------
 
-Four stages follow placement. Each reads the database of the stage before it
+Five stages follow placement. Each reads the database of the stage before it
 from ``build/flow/`` and writes its own, and each hash covers the previous
 stage's hash and the stage's scripts, so a change of the settings or the SDC
 reaches them through the earlier stages' hashes. The stages are listed below.
@@ -499,9 +499,13 @@ Target        Script                 Writes                   Steps
                                                               placement
 ``grt``       ``grt.tcl``            ``grt.odb``              global route, repair on its parasitics,
                                                               incremental route, antenna repair
-``route``     ``route.tcl``          ``route.odb``            decap and fill, detailed route, antenna
-                                                              check
-``finish``    ``finish.tcl``,        ``final.odb``,           fill check, supplies, DEF, netlist,
+``route``     ``route.tcl``          ``route.odb``            detailed route, up to three rounds of
+                                                              antenna diodes and route
+``eco``       ``eco.tcl``            ``eco.odb``              extraction in a session of its own, then
+                                                              setup and hold repair on it, rerouting
+                                                              only the nets whose pins changed; a copy
+                                                              when nothing fails
+``finish``    ``finish.tcl``,        ``final.odb``,           filler cells, supplies, DEF, netlist,
               ``gds.py``             ``final.gds``            extraction per corner, final timing, GDS
 ============  =====================  =======================  ==========================================
 
@@ -606,20 +610,34 @@ first pass after 20 minutes and the antenna repair its first iteration after
 12.4 Detailed route
 -------------------
 
-Decap and filler cells (``fill.txt``, largest first) fill every free site
-before detailed routing, because decap added after routing can break spacing to
-the wires over it. ``detailed_route`` then runs for at most 64 iterations, and
-``check_antennas`` follows. The stage fails on any DRC marker or antenna net
-and then keeps its database as ``route_unclean.odb`` only, so that make never
-takes it for the stage's output. In a first pass (``ROUTE_KEEP_MARKERS=1``)
-the router stops after 3 iterations and its database is the stage's output,
-markers and all. ``route.rpt`` gives the markers, the antenna nets, the signal
-wire length and the runtime.
+``detailed_route`` runs for at most 64 iterations on twelve threads, a count
+fixed in ``route.tcl`` because the result changes with it. Nets that the
+router takes up to higher layers can break the antenna rule again, so
+``check_antennas`` follows, and while it finds a net, up to three times,
+``repair_antennas`` adds diodes and the router runs again. No cell is added
+before routing, so that the diodes find room. The stage fails on any DRC
+marker or antenna net and then keeps its database as ``route_unclean.odb``
+only, so that make never takes it for the stage's output. In a first pass
+(``ROUTE_KEEP_MARKERS=1``) the router stops after 3 iterations and its
+database is the stage's output, markers and all. ``route.rpt`` gives the
+markers, the antenna nets, the signal wire length and the runtime.
 
-12.5 Final views
+12.5 Repair on the routed block
+-------------------------------
+
+``eco.tcl`` first extracts the routed block in a session of its own, because
+extraction drops the router's patches from the database. A second session
+reads that SPEF and times both corners. When an endpoint fails, it repairs
+setup and hold in an incremental global route, legalizes, takes the wires off
+every net whose pins changed or moved, and routes again. When nothing fails,
+``eco.odb`` is a copy of ``route.odb``.
+
+12.6 Final views
 ----------------
 
-``finish.tcl`` places filler in any site still free, connects the supplies and
+``finish.tcl`` places filler cells (``fill_8`` to ``fill_1`` of ``fill.txt``; the
+list's decap cells are left out, since added over routed wires they can break
+spacing to them) in every free site, connects the supplies and
 writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which
 drops the router's patches. OpenRCX then extracts the block once with each of
 the kit's rule sets and writes the SPEF of each corner, which the final timing
