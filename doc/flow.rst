@@ -784,19 +784,19 @@ failure from each. The RC and margin cases reuse the tables of the last
 15 Known limits
 ===============
 
-The fitted RC table and the margin run need the routed block. The SRAM
-timing rests on the typical view at every corner. The guides are applied after
-global placement, so the first global placement does not see them.
+The SRAM timing rests on the typical view at every corner.
 
-The run 004 placement does not route. After eight passes the global router
-still found over 20,000 grid cells above capacity, the worst with 76 tracks of
-demand against 17, in rings round the four ACS guides and across the decoder
-core, whose 50 um bins hold 90 to 105% cells. Routes also crossed the symbol
-SRAMs of block A, because the channel between them cannot carry the traffic
-between the engines' storage west of them and the decoder core. Each pass took
-about three minutes, so the ``grt`` stage would fail only after its 50 passes.
-The ACS guides need more area or a lower density, and the engines' storage a
-region next to their logic, before detailed routing can start.
+The run 004 placement did not route: the four ACS guides concentrated two to
+four times the tracks' demand around them. Without guides, with the SRAM read
+registers at their pins and fan-out groups kept to one side of each macro,
+global route converged with no overflow (run 008). It then took 14 passes,
+and 42 once the configuration registers were moved to their loads (run 010),
+because their write data and read-back add about 270 wires across the die.
+
+Moving a configuration register takes only the logic in front of it that
+feeds nothing else. A word's shared write enable stays at the APB end, so the
+write path of ``u_regs.carr_freq[2]`` crossed the die twice and missed setup by
+2.1 ns at global route (run 010).
 
 Timing-driven global placement repairs the whole netlist in each of its two
 timing passes on one thread. It took 11 minutes on a 26,600-cell test netlist,

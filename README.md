@@ -27,17 +27,19 @@ figure and the run that made it.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | decode latency at 12 iterations | at most 14,000 cycles | 13,563 cycles | testbench `workload`, `signoff run --only bench` on commit 72543a5 (sign-off's `goals` judges it) |
-| cells | about 38,000 | 79,536 synthesized at `NUM_CORR` 8, the smallest bank | run 005 |
-| setup at placement, ss 1.60 V 100 C | WNS no worse than -0.61 ns | +0.388 ns, TNS 0 | run 005 (`make place`, commit aa459f1) |
-| setup and hold after the clock tree | met | setup +0.185 ns at ss; hold +0.362 ns at ss, +0.051 ns at ff | run 006 (`make finish`, commit aa459f1) |
-| clock skew | within 0.7 ns | 0.495 ns over all sinks and 0.422 ns over launch-capture pairs at ss, 0.183 and 0.150 ns at ff | `scripts/check_clock_skew.tcl` on run 006's clock-tree database |
-| global route | no overflow | 10,939 after 50 passes, around the ACS guides | run 006 |
-| utilization | 46% at the floorplan | 46.9% at global placement, 48.6% after repair | run 005 |
-| scan chains | eight, balanced within 10% | 8 chains of 2,704 to 2,705 flops (21,638 scan flops), spread 0.0%; the scan flush passes every chain of the stitched placement in CI | `scripts/check_scan_chains.py` on run 006's clock-tree database |
+| cells | about 38,000 | 79,656 synthesized at `NUM_CORR` 8, the smallest bank | run 010 |
+| setup at placement, ss 1.60 V 100 C | WNS no worse than -0.61 ns | +0.416 ns, TNS 0 | run 010 (commit 8068973) |
+| setup and hold after the clock tree | met | setup +0.603 ns at ss; hold +0.314 ns at ss, +0.056 ns at ff | run 010 |
+| global route | no overflow | no overflow after 42 passes | run 010 |
+| setup and hold at global route | met | setup -2.107 ns at ss (8 endpoints), hold -0.080 ns at ff (18 endpoints) | run 010 |
+| clock skew | within 0.7 ns | 0.527 ns over all sinks at ss with placement parasitics after the tree, 1.192 ns with global-route parasitics | run 010, `cts_clocks.rpt` and `grt_clocks.rpt` |
+| detailed route | no marker | 3 markers after 64 iterations, 268 antenna nets before the first antenna round | run 010 |
+| utilization | 46% at the floorplan | 48.6% after placement repair | run 010 |
+| scan chains | eight, balanced within 10% | 8 chains of 2,704 to 2,705 flops (21,638 scan flops), spread 0.0%; the scan flush passes every chain of the stitched placement in CI | run 010, `scan_chains.rpt` |
 | coverage | 90% of lines and branches | 99.65% of lines, 99.26% of branches | `signoff run --only coverage`, commit 72543a5 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (before the Costas check of commit cf9859f) | `signoff run --only mutants`, commit 72543a5 |
-| gate simulation, equivalence | pass | gatesim 24 of 24 and equiv 6 of 6 on the synthesized and post-CTS netlists | `signoff run --only gatesim,equiv` on run 006's clock-tree database |
-| DRC, LVS, IR drop, power, routed timing | met at sign-off | not measured: the first pass over the overflow left 89,480 router markers after its first iteration and did not reach a GDS | run 007 |
+| RTL against the netlist | pass | `rtl` 6 of 6 on the floorplan netlist of commit 1e2d66b | `signoff run --only rtl` |
+| DRC, LVS, IR drop, power, extracted timing | met at sign-off | not measured yet: no whole `signoff run` has been made | run 010 |
 
 ## Status
 
@@ -47,7 +49,7 @@ figure and the run that made it.
 | reference model | `model/turbo.py` (bit-exact decoder), AWGN check within 0.1 dB of floating-point log-MAP |
 | RTL | complete at full size, `NUM_CORR` 8 |
 | testbench | twelve runs in 28 to 32 s, all pass on RTL (`make bench`) and on the gate netlists |
-| flow | synthesis, floorplan, power grid, scan, fenced global placement, placement, clock tree, global route (fails on overflow), detailed route and GDS scripts; a first pass keeps the overflow and the markers |
+| flow | synthesis, floorplan, power grid, scan, fenced global placement with configuration and SRAM read registers moved to their loads and pins, placement, clock tree, global route, detailed route with antenna rounds, ECO on the routed block, GDS |
 | RTL freeze | declared at commit 48ba8df, the last change to `rtl/`; later RTL changes need a reason from a report, a review or a failing test |
 
 ## Known weaknesses and open items
@@ -57,12 +59,12 @@ stays open until a run closes it.
 
 | Item | State |
 |---|---|
-| global route | 10,939 overflow after 50 passes (run 006): the four ACS guides and their surroundings hold the demand, and the symbol channels carry more. The guides need another shape or density, and the LLR unit and LIFO a fence beside them |
-| routed block, whole sign-off | the first pass (run 007) over 4,439 overflow left 89,480 router markers after its first iteration and did not reach finish or a GDS, so no whole `signoff run` has been made; DRC, LVS, IR drop, power, extracted timing, the fitted RC and the stage margins are not measured |
-| size | 79,536 cells, 2.1 times the 38,000 of the requirements and above the 76,000 ceiling of the limits; the engines' window storage alone is 17,850 cells |
-| `rtl` check | on the post-CTS netlist, 250 registers' next states and 10 SRAM address pins differ from the RTL as the check pairs them; all are elements of unpacked arrays (boundary stages, LLR metric arrays, SRAM address arrays) that the synthesized netlist names flattened. Gate simulation of every run and the equivalence proof pass on the same netlist, but the difference is not resolved |
+| setup at global route | `u_regs.carr_freq[2]` misses by 2.1 ns (run 010): its word's shared write enable stays at the APB end while the register moved to the front end, so the write path crosses the die twice; `u_decoder.u_read_address` misses by up to 0.87 ns. Moving shared logic after its registers overflowed global route on a side run, so the fix is open |
+| clock skew | 1.19 ns over all sinks at ss with global-route parasitics (run 010), against 0.53 ns with placement parasitics; the extracted figure is not measured yet |
+| detailed route | 3 markers stayed from iteration 11 to the last of 64 (run 010), and 268 nets broke the antenna rule after the route, before the antenna rounds |
+| whole sign-off | no whole `signoff run` has been made; DRC, LVS, IR drop, power, extracted timing, the fitted RC and the stage margins are not measured |
+| size | 79,656 cells, 2.1 times the 38,000 of the requirements and above the 76,000 ceiling of the limits; the engines' window storage alone is 17,850 cells |
 | mutant survivors | the boundary search's counter bit 5 at offset 6 (no port-level test places the boundary on that offset) and the correlator bank's ready flag stuck on the epoch (equivalent in every run seen, not proved); the max* zero-detect survivor is equivalent over the reachable inputs |
-| SRAM output load | ten SRAM `dout1` pins exceed their 0.03 pF limit by up to 0.01 pF at placement |
 | scan | three chains end on APB-clock flops; the crossing is listed as `other`, since the scan outputs carry shift data only |
 | decode latency | counted by the testbench from the last sample of a block entering the design, an upper bound on the specification's count |
 | flat timing | the block is one level, so there is no flat timing across a hierarchy to run |
