@@ -798,6 +798,12 @@ feeds nothing else. A word's shared write enable stays at the APB end, so the
 write path of ``u_regs.carr_freq[2]`` crossed the die twice and missed setup by
 2.1 ns at global route (run 010).
 
+The core's met4 straps run across the SRAMs. On the mirrored ``sym_lo_b`` three
+of them pass beside ``dout1`` pins on the macro's top edge, and the router kept
+one short and two spacing markers there from iteration 11 to its last (run
+010). The straps need a cut at the macros' pin edges, such as a halo on the
+SRAM grid.
+
 Timing-driven global placement repairs the whole netlist in each of its two
 timing passes on one thread. It took 11 minutes on a 26,600-cell test netlist,
 and on the first full netlist (98,300 cells) its first pass had not finished
