@@ -54,5 +54,5 @@ began.
   straps placed clear of the ``dout1`` pins of the mirrored macros.
 - The shared write-enable logic should follow its registers. On a side run
   that moved every register-file cell whose loads had all moved (14 more
-  cells), global route overflowed after its 50 passes, so this needs another
-  shape, such as a copy of the enable for each moved word.
+  cells), global route still had 68 overflow after its 50 passes, so this
+  needs another shape, such as a copy of the enable for each moved word.
