@@ -44,8 +44,10 @@ iteration 3 and 3 after iteration 11, and kept those 3 to the last of its 64
 iterations (1 h 45 min in all). All three are met4 spacing or a short between
 ``VPWR`` and a ``dout1`` pin of ``sym_lo_b`` on its top edge, where the core's
 met4 straps cross the macro's edge beside the pins (``010_route_drc.rpt``).
-``check_antennas`` then found 268 nets in violation, and the antenna rounds
-began.
+``check_antennas`` then found 268 nets in violation. The first antenna round
+inserted 827 diodes, and its route (50 min) ended with 6 markers and 23
+antenna nets. The second round inserted 92 diodes and was still routing when
+this record was written, so no GDS and no sign-off run came of this run yet.
 
 3 Causes and fixes still open
 =============================
