@@ -391,7 +391,9 @@ met5      horizontal straps, whole die    3.2 at 54.4             met4, SRAM rin
 
 The met5 straps stand for the chip grid and carry the block's ``VPWR`` and
 ``VGND`` pins. The SRAMs' ``vccd1`` and ``vssd1`` connect to ``VPWR`` and ``VGND``,
-and their met4 rings join the met5 straps in a macro grid. The stage ends with
+and their met4 rings join the met5 straps in a macro grid. The core's met4
+straps stop 5 um short of each macro's long edges (the macro grid's halo), so
+that the pins there keep room for their wires. The stage ends with
 ``check_power_grid`` on both nets. Static drop (3% per rail, each SRAM at 4 mW)
 is measured by sign-off.
 
@@ -801,8 +803,10 @@ write path of ``u_regs.carr_freq[2]`` crossed the die twice and missed setup by
 The core's met4 straps run across the SRAMs. On the mirrored ``sym_lo_b`` three
 of them pass beside ``dout1`` pins on the macro's top edge, and the router kept
 one short and two spacing markers there from iteration 11 to its last (run
-010). The straps need a cut at the macros' pin edges, such as a halo on the
-SRAM grid.
+010). The straps now stop 5 um short of the macros' long edges. On the
+floorplan of run 010 that leaves no met4 strap end within 3 um of such an
+edge, where 32 were before, and both nets still pass the grid check. No
+routed run has used it yet.
 
 Timing-driven global placement repairs the whole netlist in each of its two
 timing passes on one thread. It took 11 minutes on a 26,600-cell test netlist,

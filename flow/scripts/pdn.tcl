@@ -29,7 +29,11 @@ add_pdn_connect -grid core -layers {met4 met5}
 # ----------------------------------------------------------------------------
 # SRAM rings to the met5 straps
 # ----------------------------------------------------------------------------
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -grid_over_boundary
+# The core straps stop 5 um short of each macro's long edges. Ending at the
+# edge, three of them stood beside dout1 pins of sym_lo_b, and the router
+# kept a short and two spacing markers there.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -grid_over_boundary \
+    -halo {0 5 0 5}
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
