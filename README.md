@@ -61,7 +61,7 @@ stays open until a run closes it.
 |---|---|
 | setup at global route | `u_regs.carr_freq[2]` misses by 2.1 ns (run 010): its word's shared write enable stays at the APB end while the register moved to the front end, so the write path crosses the die twice; `u_decoder.u_read_address` misses by up to 0.87 ns. Moving shared logic after its registers overflowed global route on a side run, so the fix is open |
 | clock skew | 1.19 ns over all sinks at ss with global-route parasitics (run 010), against 0.53 ns with placement parasitics; the extracted figure is not measured yet |
-| detailed route | 3 markers stayed from iteration 11 to the last of 64 (run 010), and 268 nets broke the antenna rule after the route; after the first antenna round (827 diodes) 6 markers and 23 antenna nets were left |
+| detailed route | 3 markers stayed from iteration 11 to the last of 64 (run 010), all where core met4 straps ended beside `sym_lo_b`'s `dout1` pins; the straps now stop 5 um short of the macros' long edges (commit 3d63dbf), which no routed run has used yet. 268 nets broke the antenna rule after the route, and after the first antenna round (827 diodes) 6 markers and 23 antenna nets were left |
 | whole sign-off | no whole `signoff run` has been made; DRC, LVS, IR drop, power, extracted timing, the fitted RC and the stage margins are not measured |
 | size | 79,656 cells, 2.1 times the 38,000 of the requirements and above the 76,000 ceiling of the limits; the engines' window storage alone is 17,850 cells |
 | mutant survivors | the boundary search's counter bit 5 at offset 6 (no port-level test places the boundary on that offset) and the correlator bank's ready flag stuck on the epoch (equivalent in every run seen, not proved); the max* zero-detect survivor is equivalent over the reachable inputs |
