@@ -44,10 +44,22 @@ iteration 3 and 3 after iteration 11, and kept those 3 to the last of its 64
 iterations (1 h 45 min in all). All three are met4 spacing or a short between
 ``VPWR`` and a ``dout1`` pin of ``sym_lo_b`` on its top edge, where the core's
 met4 straps cross the macro's edge beside the pins (``010_route_drc.rpt``).
-``check_antennas`` then found 268 nets in violation. The first antenna round
-inserted 827 diodes, and its route (50 min) ended with 6 markers and 23
-antenna nets. The second round inserted 92 diodes and was still routing when
-this record was written, so no GDS and no sign-off run came of this run yet.
+``check_antennas`` then found 268 nets in violation, and the stage's antenna
+rounds followed. They are listed below.
+
+=======  ======  =============  =======
+Round    Diodes  Antenna nets   Markers
+=======  ======  =============  =======
+route    --      268            3
+1        827     23             6
+2        92      4              --
+3        44      0              12
+=======  ======  =============  =======
+
+The stage took 3 h 36 min in all and left 7.03 m of signal wire. Its last
+report (``010_route_drc_final.rpt``) lists the 12 markers at the same three
+places on ``sym_lo_b``'s top edge, so the stage failed and kept its database as
+``route_unclean.odb``.
 
 3 Causes and fixes still open
 =============================

@@ -8,4 +8,4 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 007,2026-12-20,895bd01 first pass: global route with overflow; detailed route iteration 0,route (stopped in iteration 1),,,,4439,89480,,,
 008,2026-12-20,1e2d66b unguided placement; global route converged,grt,-1.827,-579.477,-0.028,0,,,,
 009,2026-12-20,a12fc27 register file unfenced; reset delays at the clock source,grt,-1.377,-32.912,0.055,0,,,,
-010,2026-12-20,8068973 configuration registers at their loads; d88c4d5 detailed route,route (antenna rounds),-2.107,-3.594,-0.080,0,3,1328794,150225,48.6
+010,2026-12-20,8068973 configuration registers at their loads; d88c4d5 detailed route,route (12 markers),-2.107,-3.594,-0.080,0,12,1328794,150225,48.6

@@ -33,7 +33,7 @@ figure and the run that made it.
 | global route | no overflow | no overflow after 42 passes | run 010 |
 | setup and hold at global route | met | setup -2.107 ns at ss (8 endpoints), hold -0.080 ns at ff (18 endpoints) | run 010 |
 | clock skew | within 0.7 ns | 0.527 ns over all sinks at ss with placement parasitics after the tree, 1.192 ns with global-route parasitics | run 010, `cts_clocks.rpt` and `grt_clocks.rpt` |
-| detailed route | no marker | 3 markers after 64 iterations; 6 markers and 23 antenna nets after the first antenna round | run 010 |
+| detailed route | no marker | 3 markers after 64 iterations; after three antenna rounds no antenna net and 12 markers at the same three places | run 010 |
 | utilization | 46% at the floorplan | 48.6% after placement repair | run 010 |
 | scan chains | eight, balanced within 10% | 8 chains of 2,704 to 2,705 flops (21,638 scan flops), spread 0.0%; the scan flush passes every chain of the stitched placement in CI | run 010, `scan_chains.rpt` |
 | coverage | 90% of lines and branches | 99.65% of lines, 99.26% of branches | `signoff run --only coverage`, commit 72543a5 |
@@ -61,7 +61,7 @@ stays open until a run closes it.
 |---|---|
 | setup at global route | `u_regs.carr_freq[2]` misses by 2.1 ns (run 010): its word's shared write enable stays at the APB end while the register moved to the front end, so the write path crosses the die twice; `u_decoder.u_read_address` misses by up to 0.87 ns. Moving shared logic after its registers overflowed global route on a side run, so the fix is open |
 | clock skew | 1.19 ns over all sinks at ss with global-route parasitics (run 010), against 0.53 ns with placement parasitics; the extracted figure is not measured yet |
-| detailed route | 3 markers stayed from iteration 11 to the last of 64 (run 010), all where core met4 straps ended beside `sym_lo_b`'s `dout1` pins; the straps now stop 5 um short of the macros' long edges (commit 3d63dbf), which no routed run has used yet. 268 nets broke the antenna rule after the route, and after the first antenna round (827 diodes) 6 markers and 23 antenna nets were left |
+| detailed route | 3 markers stayed from iteration 11 to the last of 64 (run 010), all where core met4 straps ended beside `sym_lo_b`'s `dout1` pins; the straps now stop 5 um short of the macros' long edges (commit 3d63dbf), which no routed run has used yet. 268 nets broke the antenna rule after the route; three antenna rounds (963 diodes) cleared them and left 12 markers at the same three places |
 | whole sign-off | no whole `signoff run` has been made; DRC, LVS, IR drop, power, extracted timing, the fitted RC and the stage margins are not measured |
 | size | 79,656 cells, 2.1 times the 38,000 of the requirements and above the 76,000 ceiling of the limits; the engines' window storage alone is 17,850 cells |
 | mutant survivors | the boundary search's counter bit 5 at offset 6 (no port-level test places the boundary on that offset) and the correlator bank's ready flag stuck on the epoch (equivalent in every run seen, not proved); the max* zero-detect survivor is equivalent over the reachable inputs |
