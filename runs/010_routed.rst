@@ -61,11 +61,52 @@ report (``010_route_drc_final.rpt``) lists the 12 markers at the same three
 places on ``sym_lo_b``'s top edge, so the stage failed and kept its database as
 ``route_unclean.odb``.
 
-3 Causes and fixes still open
+3 Partial sign-off
+==================
+
+``finish.tcl`` then ran by hand on ``route_unclean.odb`` (the ECO stage was not
+run, for lack of time), and ``gds.py`` wrote a 192 MB GDS. ``signoff run
+--only timing`` and ``--only placement,macros,grid,antenna,routing,power,ir``
+ran on that database, each in an out folder of its own. Neither is a whole
+sign-off run. The timing group's results are listed below
+(``runs/reports/010_signoff_timing.txt``).
+
+===========  ======  ==================================================================
+Check        Result  Figure
+===========  ======  ==================================================================
+parasitics   pass    3 of 3
+corners      pass    12 of 12
+sdc          pass    21 of 21
+constrained  pass    19 of 19
+exceptions   pass    3 of 3
+slack        fail    setup -3.560 ns at ss in func (110 endpoints, worst into
+                     ``u_regs.carr_freq[2]``); hold -0.231, -0.248 and -0.162 ns at ss,
+                     tt and ff in func (``u_regs.inj_data[1]`` to ``u_engine0.last_beta_q``
+                     scan input); hold -3.250 ns at ss in scan_shift
+                     (``u_apb_core.acknowledge`` into the APB synchronizer, clocked from
+                     ``clk_core`` through the test multiplexer)
+clocks       fail    port registers 0.849 ns from the mean arrival at ss in func (at
+                     most 0.5), 2.669 ns in scan_shift (at most 1.5); mean 6.89 ns
+electrical   fail    slew at ``clkbuf_0_clk_core/A`` 3.41 ns at ss (at most 0.75), with
+                     3,996 pins over at ss; 4 pins over capacitance; 71 ports meet logic
+                     with no buffer
+===========  ======  ==================================================================
+
+The clock root's slew is the cause of the slow and uneven tree: the wire from
+the pin buffer to the root buffer, about 2 mm with an antenna diode on it,
+has no repeater. The layout group passed placement (4 of 4), macros (11 of 11), grid (7 of 7)
+and antenna (1 of 1). Its routing, power and IR checks were still running
+when this record was written, and their results are not recorded.
+
+4 Causes and fixes still open
 =============================
 
 - The straps need a cut at the macros' pin edges: a halo on the SRAM grid, or
   straps placed clear of the ``dout1`` pins of the mirrored macros.
+- The clock root wire needs repeaters, so that the tree's slew, skew and
+  port-register offsets come back to the figures of the clock-tree stage.
+- The output ports need buffers (``buffer_ports``), and the scan_shift hold
+  across the APB synchronizer needs the APB branch balanced with ``clk_core``.
 - The shared write-enable logic should follow its registers. On a side run
   that moved every register-file cell whose loads had all moved (14 more
   cells), global route still had 68 overflow after its 50 passes, so this

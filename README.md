@@ -39,7 +39,9 @@ figure and the run that made it.
 | coverage | 90% of lines and branches | 99.65% of lines, 99.26% of branches | `signoff run --only coverage`, commit 72543a5 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (before the Costas check of commit cf9859f) | `signoff run --only mutants`, commit 72543a5 |
 | RTL against the netlist | pass | `rtl` 6 of 6 on the floorplan netlist of commit 1e2d66b | `signoff run --only rtl` |
-| DRC, LVS, IR drop, power, extracted timing | met at sign-off | not measured yet: no whole `signoff run` has been made | run 010 |
+| extracted timing, both modes, three corners | met at sign-off | setup -3.560 ns at ss (110 endpoints); hold -0.231, -0.248, -0.162 ns at ss, tt, ff in func and -3.250 ns at ss in scan_shift; port registers 0.849 ns from the mean clock arrival (at most 0.5); clock-root slew 3.41 ns | `signoff run --only timing` on run 010's final database (no ECO), not a whole run |
+| placement, macros, grid, antenna | pass | 4 of 4, 11 of 11, 7 of 7, 1 of 1 | `signoff run --only` on run 010's final database |
+| DRC, LVS, IR drop, power | met at sign-off | not measured: no whole `signoff run` has been made | -- |
 
 ## Status
 
@@ -60,7 +62,8 @@ stays open until a run closes it.
 | Item | State |
 |---|---|
 | setup at global route | `u_regs.carr_freq[2]` misses by 2.1 ns (run 010): its word's shared write enable stays at the APB end while the register moved to the front end, so the write path crosses the die twice; `u_decoder.u_read_address` misses by up to 0.87 ns. Moving shared logic after its registers overflowed global route on a side run, so the fix is open |
-| clock skew | 1.19 ns over all sinks at ss with global-route parasitics (run 010), against 0.53 ns with placement parasitics; the extracted figure is not measured yet |
+| clock tree | the wire from the pin buffer to the root buffer has no repeater: its slew at `clkbuf_0_clk_core/A` is 3.41 ns at ss after extraction (run 010), the mean insertion 6.89 ns and the port registers up to 0.849 ns from it. With global-route parasitics the spread over all sinks was 1.19 ns, against 0.53 ns with placement parasitics |
+| ports and scan_shift hold | 71 ports meet logic with no buffer; in scan_shift the APB synchronizer, clocked from `clk_core` through the test multiplexer, misses hold by 3.25 ns at ss (run 010) |
 | detailed route | 3 markers stayed from iteration 11 to the last of 64 (run 010), all where core met4 straps ended beside `sym_lo_b`'s `dout1` pins; the straps now stop 5 um short of the macros' long edges (commit 3d63dbf), which no routed run has used yet. 268 nets broke the antenna rule after the route; three antenna rounds (963 diodes) cleared them and left 12 markers at the same three places |
 | whole sign-off | no whole `signoff run` has been made; DRC, LVS, IR drop, power, extracted timing, the fitted RC and the stage margins are not measured |
 | size | 79,656 cells, 2.1 times the 38,000 of the requirements and above the 76,000 ceiling of the limits; the engines' window storage alone is 17,850 cells |
