@@ -16,8 +16,9 @@ own clock.
 
 ![Placed block](doc/images/cecina_tcr_placed.png)
 
-The block is **not signed off**. The open items are listed below and in
-`signoff/pending`.
+The block is **not signed off**. The open items are listed below.
+`signoff/pending` is not written yet, because no whole sign-off run has been
+made. The picture shows the placement of run 010.
 
 ## Targets and results
 
