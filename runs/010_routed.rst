@@ -94,9 +94,13 @@ electrical   fail    slew at ``clkbuf_0_clk_core/A`` 3.41 ns at ss (at most 0.75
 
 The clock root's slew is the cause of the slow and uneven tree: the wire from
 the pin buffer to the root buffer, about 2 mm with an antenna diode on it,
-has no repeater. The layout group passed placement (4 of 4), macros (11 of 11), grid (7 of 7)
-and antenna (1 of 1). Its routing, power and IR checks were still running
-when this record was written, and their results are not recorded.
+has no repeater. The layout group (``runs/reports/010_signoff_layout.txt``) passed placement
+(4 of 4, utilization 49.9%), macros (11 of 11), grid (7 of 7) and antenna
+(1 of 1). Power passed at 97.9 mW on the workload, of which 48.3 mW are the
+six SRAMs and 17.1 mW the clock. Static IR drop passed at 0.088% (1.58 mV),
+but the grid is fed over all of its met5 pin shapes, so this figure says
+little until the real supply points are given as ``power.sources``. Routing
+failed on the three strap markers alone (one met4 short, two met4 spacing).
 
 4 Causes and fixes still open
 =============================

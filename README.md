@@ -42,7 +42,9 @@ figure and the run that made it.
 | RTL against the netlist | pass | `rtl` 6 of 6 on the floorplan netlist of commit 1e2d66b | `signoff run --only rtl` |
 | extracted timing, both modes, three corners | met at sign-off | setup -3.560 ns at ss (110 endpoints); hold -0.231, -0.248, -0.162 ns at ss, tt, ff in func and -3.250 ns at ss in scan_shift; port registers 0.849 ns from the mean clock arrival (at most 0.5); clock-root slew 3.41 ns | `signoff run --only timing` on run 010's final database (no ECO), not a whole run |
 | placement, macros, grid, antenna | pass | 4 of 4, 11 of 11, 7 of 7, 1 of 1 | `signoff run --only` on run 010's final database |
-| DRC, LVS, IR drop, power | met at sign-off | not measured: no whole `signoff run` has been made | -- |
+| power, IR drop | IR drop within 3% per rail | 97.9 mW on the workload (SRAMs 48.3 mW, clock 17.1 mW); IR drop 0.088%, fed over every met5 pin shape, so an optimistic figure | `signoff run --only` on run 010's final database |
+| routing | no marker, no short | 1 met4 short and 2 met4 spacing errors at the strap ends beside `sym_lo_b`'s `dout1` pins | `signoff run --only` on run 010's final database |
+| DRC, LVS | clean at sign-off | not measured: no whole `signoff run` has been made | -- |
 
 ## Status
 
