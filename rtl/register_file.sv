@@ -136,21 +136,48 @@ module register_file (
   // Write decode
   // ----------------------------------------------------------------------------
 
-  assign write_ctrl      = reg_write && (reg_addr == ADDR_CTRL);
-  assign write_code_cfg  = reg_write && (reg_addr == ADDR_CODE_CFG);
-  assign write_code_taps = reg_write && (reg_addr == ADDR_CODE_TAPS);
-  assign write_code_init = reg_write && (reg_addr == ADDR_CODE_INIT);
-  assign write_carr_freq = reg_write && (reg_addr == ADDR_CARR_FREQ);
-  assign write_code_freq = reg_write && (reg_addr == ADDR_CODE_FREQ);
-  assign write_acq_cfg   = reg_write && (reg_addr == ADDR_ACQ_CFG);
-  assign write_acq_step  = reg_write && (reg_addr == ADDR_ACQ_STEP);
-  assign write_loop_cfg  = reg_write && (reg_addr == ADDR_LOOP_CFG);
-  assign write_lock_cfg  = reg_write && (reg_addr == ADDR_LOCK_CFG);
-  assign write_sym_cfg   = reg_write && (reg_addr == ADDR_SYM_CFG);
-  assign write_marker    = reg_write && (reg_addr == ADDR_MARKER);
-  assign write_est_cfg   = reg_write && (reg_addr == ADDR_EST_CFG);
-  assign write_inj_data  = reg_write && (reg_addr == ADDR_INJ_DATA);
-  assign write_inj_cmd   = reg_write && (reg_addr == ADDR_INJ_CMD);
+  // The decoded write enables are registered. Configuration words stand
+  // beside their loads, up to 4 mm from the APB port, and with the decode in
+  // the same cycle the path from reg_addr through the decode to carr_freq
+  // missed setup by 3.56 ns at the slow corner. A write now takes effect one
+  // cycle after the strobe. reg_wdata is still held then: the port serves a
+  // new access only when neither strobe nor acknowledge is high, and
+  // acknowledge rises on the cycle after the strobe.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ctrl      <= 1'b0;
+      write_code_cfg  <= 1'b0;
+      write_code_taps <= 1'b0;
+      write_code_init <= 1'b0;
+      write_carr_freq <= 1'b0;
+      write_code_freq <= 1'b0;
+      write_acq_cfg   <= 1'b0;
+      write_acq_step  <= 1'b0;
+      write_loop_cfg  <= 1'b0;
+      write_lock_cfg  <= 1'b0;
+      write_sym_cfg   <= 1'b0;
+      write_marker    <= 1'b0;
+      write_est_cfg   <= 1'b0;
+      write_inj_data  <= 1'b0;
+      write_inj_cmd   <= 1'b0;
+    end else begin
+      write_ctrl      <= reg_write && (reg_addr == ADDR_CTRL);
+      write_code_cfg  <= reg_write && (reg_addr == ADDR_CODE_CFG);
+      write_code_taps <= reg_write && (reg_addr == ADDR_CODE_TAPS);
+      write_code_init <= reg_write && (reg_addr == ADDR_CODE_INIT);
+      write_carr_freq <= reg_write && (reg_addr == ADDR_CARR_FREQ);
+      write_code_freq <= reg_write && (reg_addr == ADDR_CODE_FREQ);
+      write_acq_cfg   <= reg_write && (reg_addr == ADDR_ACQ_CFG);
+      write_acq_step  <= reg_write && (reg_addr == ADDR_ACQ_STEP);
+      write_loop_cfg  <= reg_write && (reg_addr == ADDR_LOOP_CFG);
+      write_lock_cfg  <= reg_write && (reg_addr == ADDR_LOCK_CFG);
+      write_sym_cfg   <= reg_write && (reg_addr == ADDR_SYM_CFG);
+      write_marker    <= reg_write && (reg_addr == ADDR_MARKER);
+      write_est_cfg   <= reg_write && (reg_addr == ADDR_EST_CFG);
+      write_inj_data  <= reg_write && (reg_addr == ADDR_INJ_DATA);
+      write_inj_cmd   <= reg_write && (reg_addr == ADDR_INJ_CMD);
+    end
+  end
 
   // ----------------------------------------------------------------------------
   // Configuration registers
