@@ -16,11 +16,16 @@ PASSING = ("sky130_fd_sc_hd__buf", "sky130_fd_sc_hd__clkbuf", "sky130_fd_sc_hd__
            "sky130_fd_sc_hd__dlymetal", "sky130_fd_sc_hd__clkdlybuf", "sky130_fd_sc_hd__inv",
            "sky130_fd_sc_hd__clkinv")
 
-scan_masters = {line.split()[1] for line in open("flow/cells/scan.txt") if line.strip() and not line.startswith("#")}
 tcl(f"read_db {os.environ['ODB_IN']}")
 block = design.getBlock()
 if block is None:
     sys.exit("check_scan_chains: no block in the database")
+# A scan flop is any master with a scan data pin. The list of scan twins in
+# flow/cells/scan.txt is not enough: timing repair upsizes flops to sizes
+# that it does not name (sedfxtp_2), and run 010's final database then
+# seemed to break five chains there.
+scan_masters = {inst.getMaster().getName() for inst in block.getInsts()
+                if inst.getMaster().findMTerm("SCD") is not None}
 
 
 # Repair and hold fixing put buffers and delay cells on the scan paths, so
