@@ -78,6 +78,7 @@ set fanout_tree_threshold 32   ;# loads above which a net gets its own tree
 set fanout_tree_group    24
 set fanout_tree_buffer   sky130_fd_sc_hd__buf_8
 set max_slew_margin      10     ;# percent, repair_design
+set port_buffer          sky130_fd_sc_hd__buf_4   ;# at every data port, placement stage
 set max_cap_margin       10     ;# percent, repair_design
 
 # ----------------------------------------------------------------------------
@@ -86,6 +87,11 @@ set max_cap_margin       10     ;# percent, repair_design
 set cts_root_buffer      sky130_fd_sc_hd__clkbuf_16   ;# and at the clk_core pin
 set cts_gate_balance     {u_engine_gate.u_icg clk_core_regs}   ;# gate, free tree
 set cts_gate_tolerance   0.15   ;# ns, between the two trees' means
+set cts_root_repeat      700    ;# um, between repeaters on the wire from the clk_core pin
+set cts_tap_reach        1500   ;# um, from the clock mux to its test-clock tap
+set cts_port_delay_cell  sky130_fd_sc_hd__clkbuf_2   ;# delays early port registers' clocks
+set cts_port_tolerance   0.25   ;# ns, port register against the mean arrival
+set cts_port_rounds      4
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -95,9 +101,9 @@ set grt_passes           50     ;# overflow passes before the stage fails
 set grt_map_bin          200    ;# um, congestion map
 set antenna_diode        sky130_fd_sc_hd__diode_2
 set antenna_iterations   5
-set antenna_ratio_margin 30     ;# percent below the LEF ratio
+set antenna_ratio_margin 50     ;# percent below the LEF ratio
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-set route_end_iteration  64
+set route_end_iteration  30

@@ -62,8 +62,35 @@ set dbu   [$block getDbUnitsPerMicron]
 set pin   [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set x     [expr {[[$block getCoreArea] xMin] / double($dbu) + 5.0}]
 set y     [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+set roots [[$block findNet clk_core] getITerms]
 insert_buffer -buffer_cell $cts_root_buffer -net clk_core -location [list $x $y] \
     -buffer_name clkbuf_pin_clk_core -net_name clk_core_pin
+
+# Run 010: the pin buffer drove the tree's two roots, 2.4 and 3.8 mm east,
+# over one wire, with a slew of 3.41 ns at the far root at ss (limit 0.75).
+# repair_clock_nets mends only the port's own net. Repeaters go in every
+# cts_root_repeat um along the wire, each driving the roots beyond it. The
+# tool appends a number to the names that it is given, so each new net is
+# found from a root's pin.
+proc pin_x {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+set root_x $x
+for {set index 0} {$index < 20} {incr index} {
+    set far {}
+    foreach iterm $roots {
+        if {[pin_x $iterm] - $root_x > $cts_root_repeat} { lappend far $iterm }
+    }
+    if {![llength $far]} break
+    set root_x [expr {$root_x + $cts_root_repeat}]
+    set names {}
+    foreach iterm $far { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    insert_buffer -buffer_cell $cts_root_buffer -net [[[lindex $far 0] getNet] getName] \
+        -load_pins [get_pins $names] -location [list $root_x $y] \
+        -buffer_name clkbuf_root_$index -net_name clk_core_root_$index
+    puts "cts: root repeater $index at x [format %.0f $root_x] um for [llength $far] roots"
+}
 
 # ----------------------------------------------------------------------------
 # Gated trees against the free one
@@ -98,14 +125,73 @@ foreach {name free_tree} $cts_gate_balance {
     set location [$gate getLocation]
     set x        [expr {[lindex $location 0] / double($dbu)}]
     set y        [expr {[lindex $location 1] / double($dbu)}]
-    for {set count 0} {$count < 3} {incr count} {
+    # With the root repeaters in place the gated tree can come out late
+    # instead; the free tree's root then gets the buffers.
+    set free_root [[[$block findNet $free_tree] getFirstOutput] getInst]
+    for {set count 0} {$count < 6} {incr count} {
         set offset [tree_offset [$output getName] $free_tree]
         puts "cts: $name tree [format %.3f $offset] ns ahead of $free_tree"
-        if {$offset < $cts_gate_tolerance} break
-        insert_buffer -buffer_cell $cts_root_buffer -net [$output getName] -location [list $x $y] \
-            -buffer_name clkbuf_gate_${count}_[$output getName]
+        if {abs($offset) < $cts_gate_tolerance} break
+        if {$offset > 0} {
+            insert_buffer -buffer_cell $cts_root_buffer -net [$output getName] -location [list $x $y] \
+                -buffer_name clkbuf_gate_${count}_[$output getName]
+        } else {
+            set input [$free_root findITerm A]
+            lassign [$free_root getLocation] root_x root_y
+            insert_buffer -buffer_cell $cts_root_buffer -net [[$input getNet] getName] \
+                -load_pins [get_pins [$free_root getName]/A] \
+                -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
+                -buffer_name clkbuf_free_${count}_$free_tree -net_name ${free_tree}_free_$count
+        }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Test clock of the APB registers
+# ----------------------------------------------------------------------------
+# In test mode the APB registers take clk_core through the clock mux. The
+# tree builder hung the mux's test input on the top tree after its delay
+# chain, so the APB registers were clocked 2.7 ns after the mean at ss, and
+# scan_shift missed hold by 3.25 ns into them (run 010). The test input moves
+# to the clock net within cts_tap_reach whose arrival, plus the mux and the
+# APB tree (measured on pclk), meets the clk_core mean.
+set mux_test  [[$block findInst u_pclk_mux.u_mux] findITerm A1]
+set core_mean [mean_register_arrival clk_core placement]
+set apb_mean  [mean_register_arrival pclk_mux placement]
+set branch    [expr {$apb_mean - [clock_arrival [get_pins u_pclk_mux.u_mux/A0] slow pclk]}]
+set target    [expr {$core_mean - $branch}]
+lassign [$mux_test getAvgXY] found mux_x mux_y
+set best ""
+foreach inst [$block getInsts] {
+    if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+    # Buffers of the ungated trees only
+    set name [$inst getName]
+    if {![string match *clk_core* $name] && ![string match clkbuf_root_* $name]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lassign [$output getAvgXY] found out_x out_y
+    if {(abs($out_x - $mux_x) + abs($out_y - $mux_y)) / double($dbu) > $cts_tap_reach} continue
+    set time [clock_arrival [get_pins [$inst getName]/X] slow clk_core]
+    if {$time eq ""} continue
+    set miss [expr {abs($time - $target)}]
+    if {$best eq "" || $miss < $best_miss} {
+        set best      $inst
+        set best_miss $miss
+        set best_time $time
+    }
+}
+puts [format "cts: clk_core mean %.3f ns, APB branch %.3f ns, test tap wanted at %.3f ns" \
+    $core_mean $branch $target]
+if {$best eq ""} { error "cts: no clk_core buffer within $cts_tap_reach um of the clock mux" }
+puts [format "cts: mux test input from [$best getName] at %.3f ns, was [[$mux_test getNet] getName] at %.3f ns" \
+    $best_time [clock_arrival [get_pins u_pclk_mux.u_mux/A1] slow clk_core]]
+$mux_test disconnect
+$mux_test connect [[$best findITerm X] getNet]
+
+# ----------------------------------------------------------------------------
+# Port registers against the mean arrival
+# ----------------------------------------------------------------------------
+balance_port_registers placement
 detailed_placement
 
 # ----------------------------------------------------------------------------

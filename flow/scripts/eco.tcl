@@ -29,6 +29,8 @@ foreach corner {slow fast} {
 timing_summary $report_dir/eco_timing_before.rpt
 set setup_failing [sta::endpoint_violation_count max]
 set hold_failing  [sta::endpoint_violation_count min]
+set electrical    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $setup_failing setup and $hold_failing hold endpoints fail, $electrical slew or load pins over"
 
 # ----------------------------------------------------------------------------
 # Repair round
@@ -48,7 +50,7 @@ proc pin_map {} {
     return $pins
 }
 
-if {$setup_failing == 0 && $hold_failing == 0} {
+if {$setup_failing == 0 && $hold_failing == 0 && $electrical == 0} {
     puts "eco: nothing to repair"
     file copy -force $::env(ODB_IN) $::env(ODB_OUT)
     exit
@@ -56,6 +58,11 @@ if {$setup_failing == 0 && $hold_failing == 0} {
 
 set before [pin_map]
 global_route -start_incremental
+# Run 010's routed block had four pins over their load limit, which no later
+# stage mends.
+if {$electrical > 0} {
+    repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+}
 if {$setup_failing > 0} {
     repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
 }

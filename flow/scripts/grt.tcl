@@ -41,6 +41,9 @@ timing_summary $report_dir/grt_timing_before_repair.rpt
 # its parasitics would not be those of the final wires anyway.
 if {!$allow_overflow} {
     global_route -start_incremental
+    # The tree's spread grew from 0.53 to 1.19 ns between placement and global
+    # route parasitics in run 010, so the port registers are balanced again.
+    balance_port_registers global_routing
     repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
     # Buffer removal stalls with the tree in place, as in cts.tcl.
     repair_timing -setup -setup_margin $setup_margin_grt -skip_buffer_removal

@@ -30,13 +30,10 @@ for {set round 1} {$round <= 3 && $antennas > 0 && !$keep_markers} {incr round} 
 }
 set markers [drt::detailed_route_num_drvs]
 
-# An unclean result is kept under another name, so that make never takes it
-# for the stage's output, except in a first pass.
-if {($markers == 0 && $antennas == 0) || $keep_markers} {
-    write_db $::env(ODB_OUT)
-} else {
-    write_db $report_dir/route_unclean.odb
-}
+# An unclean result is kept as well and the stage passes with a warning, so
+# that the rest of the flow and sign-off run on it; the sign-off checks of
+# routing, antennas and DRC then fail on what remains.
+write_db $::env(ODB_OUT)
 
 # ----------------------------------------------------------------------------
 # Report
@@ -56,6 +53,6 @@ puts $file [format "%-24s %12.0f" "wire length (um)"     $length]
 puts $file [format "%-24s %12d"   "runtime (s)"          [expr {[clock seconds] - $start}]]
 close $file
 
-if {($markers > 0 || $antennas > 0) && !$keep_markers} {
-    error "route: $markers DRC markers and $antennas antenna nets remain"
+if {$markers > 0 || $antennas > 0} {
+    puts "route: WARNING $markers DRC markers and $antennas antenna nets remain"
 }

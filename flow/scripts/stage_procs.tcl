@@ -20,15 +20,16 @@ proc timing_summary {path} {
     close $file
 }
 
-# Late arrival of a clock pin's rising edge at one corner, in ns.
-proc clock_arrival {pin corner} {
+# Late arrival of a clock pin's rising edge at one corner, in ns, of one
+# clock if it is named.
+proc clock_arrival {pin corner {clock ""}} {
     set vertex [lindex [$pin vertices] 0]
     set latest ""
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
         set path [$paths next]
-        if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> scene]} continue
-        if {$scene ne $corner} continue
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> scene name]} continue
+        if {$scene ne $corner || ($clock ne "" && $name ne $clock)} continue
         set time [sta::time_sta_ui [$path arrival]]
         if {$latest eq "" || $time > $latest} { set latest $time }
     }
@@ -128,4 +129,90 @@ proc congestion_map {report out bin} {
     for {set column 0} {$column < $columns} {incr column} { append line [format "%6d" [expr {$column * $bin}]] }
     puts $file $line
     close $file
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Mean arrival of one clock at the registers, at the slow corner, on placement
+# or global-routing parasitics.
+proc mean_register_arrival {clock parasitics} {
+    estimate_parasitics -$parasitics
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+        set time [clock_arrival $pin slow $clock]
+        if {$time ne ""} { lappend times $time }
+    }
+    mean $times
+}
+
+# Clock pins of the registers that the data ports of clk_core reach or are
+# reached from. The test controls, the resets, the scan ports and the APB
+# ports (whose registers are on pclk_mux) are left out.
+proc port_register_clock_pins {} {
+    set pins {}
+    set path_ends {}
+    foreach port [all_inputs] {
+        if {[regexp {^(clk_core|pclk|rst_n|presetn|test_mode|scan_en|scan_in.*)$} [get_name $port]]} continue
+        foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+            lappend path_ends [get_property $path_end endpoint]
+        }
+    }
+    foreach port [all_outputs] {
+        if {[string match scan_out* [get_name $port]]} continue
+        foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+            lappend path_ends [get_property $path_end startpoint]
+        }
+    }
+    foreach pin $path_ends {
+        set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter {name == CLK}]
+        if {![llength $clock_pin] || [clock_arrival $clock_pin slow clk_core] eq ""} continue
+        dict set pins [get_full_name $clock_pin] $clock_pin
+    }
+    dict values $pins
+}
+
+# The port budgets count from the mean arrival, and sign-off allows a port
+# register 0.5 ns from it; run 010 had 62 of 66 over, up to 0.85 ns early.
+# Early port registers get a delay buffer on their clock pins, a leaf net at a
+# time, for up to cts_port_rounds rounds. The caller legalizes the buffers.
+proc balance_port_registers {parasitics} {
+    global cts_port_rounds cts_port_tolerance cts_port_delay_cell
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set clock_pins [port_register_clock_pins]
+    for {set round 0} {$round < $cts_port_rounds} {incr round} {
+        set core_mean [mean_register_arrival clk_core $parasitics]
+        set early {}
+        set count 0
+        set late  0
+        foreach pin $clock_pins {
+            set time [clock_arrival $pin slow clk_core]
+            if {$time > $core_mean + $cts_port_tolerance} { incr late }
+            if {$time > $core_mean - $cts_port_tolerance} continue
+            dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+            incr count
+        }
+        puts "balance_port_registers: $parasitics round $round, of [llength $clock_pins] port registers\
+            $count early and $late late by over $cts_port_tolerance ns, mean [format %.3f $core_mean] ns"
+        if {!$count} break
+        set index 0
+        dict for {net pins} $early {
+            set xs {}
+            set ys {}
+            foreach pin $pins {
+                set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+                lassign [[$inst findITerm CLK] getAvgXY] found pin_x pin_y
+                lappend xs [expr {$pin_x / double($dbu)}]
+                lappend ys [expr {$pin_y / double($dbu)}]
+            }
+            insert_buffer -buffer_cell $cts_port_delay_cell -net $net -load_pins $pins \
+                -location [list [mean $xs] [mean $ys]] \
+                -buffer_name clkbuf_port_${parasitics}_${round}_$index \
+                -net_name clk_port_${parasitics}_${round}_$index
+            incr index
+        }
+    }
 }
