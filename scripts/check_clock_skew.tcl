@@ -25,12 +25,8 @@ foreach net [[ord::get_db_block] getNets] {
 if {[info exists ::env(SPEF_MAX)] && $::env(SPEF_MAX) ne ""} {
     read_spef -corner slow $::env(SPEF_MAX)
     read_spef -corner fast $::env(SPEF_MIN)
-    utl::redirectStringBegin
-    report_parasitic_annotation
-    set annotation [utl::redirectStringEnd]
-    if {[regexp {Found ([1-9][0-9]*) (partially )?unannotated} $annotation]} {
-        error "check_clock_skew: incomplete extraction, [string trim $annotation]"
-    }
+    source scripts/annotation.tcl
+    check_annotation check_clock_skew
     set parasitics "extracted ($::env(SPEF_MAX), $::env(SPEF_MIN))"
 } elseif {$routed} {
     error "check_clock_skew: $::env(ODB_IN) is routed, so SPEF_MAX and SPEF_MIN are needed"

@@ -11,6 +11,7 @@ if {$stage ni {place cts grt final}} { error "check_endpoint_slack: unknown STAG
 # Port budgets follow the tree from the clock tree on, as in sign-off.
 set ::clock_tree_built [expr {$stage ne "place"}]
 source flow/scripts/load.tcl
+source scripts/annotation.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # ----------------------------------------------------------------------------
@@ -42,14 +43,7 @@ switch $stage {
         read_spef -corner fast $::env(SPEF_MIN)
         set_propagated_clock [all_clocks]
 
-        # A net that shares its name with an instance loses its internal
-        # nodes in the SPEF reader, so a driver left without parasitics fails.
-        utl::redirectStringBegin
-        report_parasitic_annotation
-        set annotation [utl::redirectStringEnd]
-        if {[regexp {Found ([1-9][0-9]*) (partially )?unannotated} $annotation]} {
-            error "check_endpoint_slack: incomplete extraction, [string trim $annotation]"
-        }
+        check_annotation check_endpoint_slack
     }
 }
 

@@ -143,4 +143,21 @@ margins, count = re.subn(r"^(set\s+setup_margin_\w+\s+)\S+", r"\g<1>-2.00", Path
 if count != 3:
     sys.exit(f"make_flow_check_cases: {count} setup margins in flow/margins.tcl, 3 expected")
 (out / "margins_negative.tcl").write_text(margins)
-print(f"wrote layer_rc_heavy.tcl and margins_negative.tcl under {out}")
+
+# The extraction of the last flow-checks run less its first net, which the
+# read-back must then find without parasitics.
+spef = Path(os.environ.get("SPEF_IN", ""))
+if not spef.is_file():
+    sys.exit(f"make_flow_check_cases: SPEF_IN ({spef}) is not a file; run make flow-checks first")
+kept, skipping, cut = [], False, ""
+for line in spef.read_text().splitlines(keepends=True):
+    if not cut and line.startswith("*D_NET"):
+        skipping, cut = True, line.split()[1]
+    if not skipping:
+        kept.append(line)
+    elif line.startswith("*END"):
+        skipping = False
+if not cut:
+    sys.exit(f"make_flow_check_cases: no *D_NET in {spef}")
+(out / "rcx_max_cut.spef").write_text("".join(kept))
+print(f"wrote layer_rc_heavy.tcl, margins_negative.tcl and rcx_max_cut.spef (net {cut} left out) under {out}")
