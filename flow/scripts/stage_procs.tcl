@@ -203,8 +203,7 @@ proc balance_port_registers {parasitics} {
             set xs {}
             set ys {}
             foreach pin $pins {
-                set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-                lassign [[$inst findITerm CLK] getAvgXY] found pin_x pin_y
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
                 lappend xs [expr {$pin_x / double($dbu)}]
                 lappend ys [expr {$pin_y / double($dbu)}]
             }
