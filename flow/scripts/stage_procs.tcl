@@ -174,6 +174,29 @@ proc port_register_clock_pins {} {
     dict values $pins
 }
 
+# A buffer of one clock net, driving the given loads at (x, y) in um, made
+# in the database. insert_buffer stopped with a floating-point signal in the
+# legalizer's macro test when it ran after global route (run 011); the
+# caller's detailed_placement legalizes the buffer here, and global_connect
+# gives it its supplies.
+proc insert_clock_buffer {cell loads x y name net_name} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $cell]
+    set source [[lindex $loads 0] getNet]
+    set inst   [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $source
+    [$inst findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
 # The port budgets count from the mean arrival, and sign-off allows a port
 # register 0.5 ns from it; run 010 had 62 of 66 over, up to 0.85 ns early.
 # Early port registers get a delay buffer on their clock pins, a leaf net at a
@@ -207,10 +230,9 @@ proc balance_port_registers {parasitics} {
                 lappend xs [expr {$pin_x / double($dbu)}]
                 lappend ys [expr {$pin_y / double($dbu)}]
             }
-            insert_buffer -buffer_cell $cts_port_delay_cell -net $net -load_pins $pins \
-                -location [list [mean $xs] [mean $ys]] \
-                -buffer_name clkbuf_port_${parasitics}_${round}_$index \
-                -net_name clk_port_${parasitics}_${round}_$index
+            insert_clock_buffer $cts_port_delay_cell [lmap pin $pins { sta::sta_to_db_pin $pin }] \
+                [mean $xs] [mean $ys] clkbuf_port_${parasitics}_${round}_$index \
+                clk_port_${parasitics}_${round}_$index
             incr index
         }
     }
