@@ -41,9 +41,6 @@ timing_summary $report_dir/grt_timing_before_repair.rpt
 # its parasitics would not be those of the final wires anyway.
 if {!$allow_overflow} {
     global_route -start_incremental
-    # The tree's spread grew from 0.53 to 1.19 ns between placement and global
-    # route parasitics in run 010, so the port registers are balanced again.
-    balance_port_registers global_routing
     repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
     # Buffer removal stalls with the tree in place, as in cts.tcl.
     repair_timing -setup -setup_margin $setup_margin_grt -skip_buffer_removal
@@ -52,6 +49,20 @@ if {!$allow_overflow} {
 
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+
+    # The clock arrivals differ between placement and global-route parasitics
+    # (run 011: mean 4.94 against 6.79 ns), so the port registers are balanced
+    # again here, in one round. The early ones are found outside the
+    # incremental route: estimated inside it, after the buffers were made,
+    # repair_design stopped with EST-0104 (inconsistent parasitics state).
+    estimate_parasitics -global_routing
+    set early [early_port_registers [port_register_clock_pins] global_routing "after repair"]
+    if {[dict size $early]} {
+        global_route -start_incremental
+        insert_port_buffers $early grt
+        detailed_placement
+        global_route -end_incremental
+    }
 }
 
 # ----------------------------------------------------------------------------

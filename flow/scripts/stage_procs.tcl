@@ -200,40 +200,52 @@ proc insert_clock_buffer {cell loads x y name net_name} {
 # The port budgets count from the mean arrival, and sign-off allows a port
 # register 0.5 ns from it; run 010 had 62 of 66 over, up to 0.85 ns early.
 # Early port registers get a delay buffer on their clock pins, a leaf net at a
-# time, for up to cts_port_rounds rounds. The caller legalizes the buffers.
+# time. early_port_registers returns the early clock pins by net.
+proc early_port_registers {clock_pins parasitics label} {
+    global cts_port_tolerance
+    set core_mean [mean_register_arrival clk_core $parasitics]
+    set early {}
+    set count 0
+    set late  0
+    foreach pin $clock_pins {
+        set time [clock_arrival $pin slow clk_core]
+        if {$time > $core_mean + $cts_port_tolerance} { incr late }
+        if {$time > $core_mean - $cts_port_tolerance} continue
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        incr count
+    }
+    puts "port registers: $parasitics $label, of [llength $clock_pins] port registers\
+        $count early and $late late by over $cts_port_tolerance ns, mean [format %.3f $core_mean] ns"
+    return $early
+}
+
+# One cts_port_delay_cell at the centre of each net's early pins; the caller
+# legalizes them.
+proc insert_port_buffers {early label} {
+    global cts_port_delay_cell
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set index 0
+    dict for {net pins} $early {
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+            lappend xs [expr {$pin_x / double($dbu)}]
+            lappend ys [expr {$pin_y / double($dbu)}]
+        }
+        insert_clock_buffer $cts_port_delay_cell [lmap pin $pins { sta::sta_to_db_pin $pin }] \
+            [mean $xs] [mean $ys] clkbuf_port_${label}_$index clk_port_${label}_$index
+        incr index
+    }
+}
+
+# Rounds of the two on placement parasitics, for up to cts_port_rounds.
 proc balance_port_registers {parasitics} {
-    global cts_port_rounds cts_port_tolerance cts_port_delay_cell
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
+    global cts_port_rounds
     set clock_pins [port_register_clock_pins]
     for {set round 0} {$round < $cts_port_rounds} {incr round} {
-        set core_mean [mean_register_arrival clk_core $parasitics]
-        set early {}
-        set count 0
-        set late  0
-        foreach pin $clock_pins {
-            set time [clock_arrival $pin slow clk_core]
-            if {$time > $core_mean + $cts_port_tolerance} { incr late }
-            if {$time > $core_mean - $cts_port_tolerance} continue
-            dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
-            incr count
-        }
-        puts "balance_port_registers: $parasitics round $round, of [llength $clock_pins] port registers\
-            $count early and $late late by over $cts_port_tolerance ns, mean [format %.3f $core_mean] ns"
-        if {!$count} break
-        set index 0
-        dict for {net pins} $early {
-            set xs {}
-            set ys {}
-            foreach pin $pins {
-                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-                lappend xs [expr {$pin_x / double($dbu)}]
-                lappend ys [expr {$pin_y / double($dbu)}]
-            }
-            insert_clock_buffer $cts_port_delay_cell [lmap pin $pins { sta::sta_to_db_pin $pin }] \
-                [mean $xs] [mean $ys] clkbuf_port_${parasitics}_${round}_$index \
-                clk_port_${parasitics}_${round}_$index
-            incr index
-        }
+        set early [early_port_registers $clock_pins $parasitics "round $round"]
+        if {![dict size $early]} break
+        insert_port_buffers $early ${parasitics}_$round
     }
 }
