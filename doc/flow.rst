@@ -460,9 +460,12 @@ buffers go to the middle of their loads. ``legalize.tcl`` then connects the
 supplies of the cells added so far and legalizes, so that the grid check in CI
 sees every cell on a row.
 
-``place.tcl`` holds the register sizes (see section 15), runs
-``repair_design`` with 10% slew and capacitance margins, detailed placement, ``repair_timing -setup`` with the placement margin, detailed
-placement again and ``check_placement``. Signals route on met1 to met4 and clocks
+``place.tcl`` holds the register sizes (see section 15), puts a ``buf_4`` at
+every data port with ``buffer_ports`` (run 010 left 71 ports straight on logic,
+which sign-off's ``port_buffers`` item fails; run 011 got 74 input and 70
+output buffers), runs ``repair_design`` with 10% slew and capacitance margins,
+detailed placement, ``repair_timing -setup`` with the placement margin,
+detailed placement again and ``check_placement``. Signals route on met1 to met4 and clocks
 on met3 to met4.
 
 The reports of the placed block are listed below.
@@ -529,10 +532,15 @@ takes them from cells outside ``clock.txt``, and no non-default rule is applied
 (``-apply_ndr none``), which avoids ODB-0445 in the repair and GRT-0183 in
 global route.
 
-The root of each tree stands at the centre of its sinks, about 2 mm from the
-``clk_core`` pin on the west edge. Driven from the SDC's ``buf_4``, that wire took
-0.9 ns with a 1.15 ns slew, above the 0.75 ns limit, so a ``clkbuf_16`` is
-inserted at the pin (``clkbuf_pin_clk_core``) after the tree is built.
+The roots of the trees stand far from the ``clk_core`` pin on the west edge:
+in run 010 the register tree's root was 2.4 mm east of it and the top tree's
+3.8 mm. Driven from the SDC's ``buf_4``, that wire took 0.9 ns with a 1.15 ns
+slew, above the 0.75 ns limit, so a ``clkbuf_16`` is inserted at the pin
+(``clkbuf_pin_clk_core``) after the tree is built. That buffer alone still put
+a 3.41 ns slew on the far root's input after extraction in run 010, and
+``repair_clock_nets`` mends only the port's own net. ``cts.tcl`` therefore adds
+a ``clkbuf_16`` every ``cts_root_repeat`` (700 um) along the wire, each driving
+the roots beyond it; run 011 got five.
 
 The tree builder balances the gated tree against the free one coarsely. On
 the run 004 placement it left the 15,000 sinks of ``engine_clk`` 0.32 ns ahead
@@ -542,7 +550,41 @@ tree sat up to 0.45 ns after it. ``cts.tcl`` therefore adds ``clkbuf_16``
 stages at the output of each gate in ``cts_gate_balance`` until the two trees'
 mean arrivals differ by less than ``cts_gate_tolerance`` (0.15 ns). One stage
 brought the offset to 0.12 ns. With the SRAM pins on the register tree, as
-described below, the builder's offset is 0.10 ns and no stage is added.
+described below, the builder's offset is 0.10 ns and no stage is added. With
+the root repeaters the gated tree comes out late instead (0.77 ns in run 011),
+since the builder's delay chain ahead of the gate was sized for the slower
+root wire; the free tree's root then gets the ``clkbuf_16`` stages, five in run
+011, which left the two trees 0.054 ns apart.
+
+In test mode the APB registers take ``clk_core`` through the clock
+multiplexer ``u_pclk_mux``. The builder hung the multiplexer's test input on
+the top tree after its delay chain, 7.32 ns at the slow corner, so the APB
+registers were clocked 2.7 ns after the mean and scan_shift missed hold into
+them by 3.25 ns (run 010). ``cts.tcl`` moves the test input to the ungated
+``clk_core`` buffer within ``cts_tap_reach`` (1,500 um) whose arrival, plus the
+multiplexer and the APB tree measured on ``pclk``, comes nearest the
+``clk_core`` mean; in run 011 that was a buffer of the delay chain at 3.92 ns,
+against 4.00 ns wanted. The flow's SDC does not see these shift paths:
+``clk_core`` stops at the multiplexer, whose output carries ``pclk_mux`` only.
+A second generated clock there, for the flow's hold repair, was tried on run
+010's placement and dropped: with both corners loaded it took the slow
+latency up to the multiplexer at the fast corner too, and hold repair put
+2.7 ns of delay on the crossings, which broke setup by 3.9 ns.
+
+The port budgets count from the mean arrival, and sign-off allows a port
+register 0.5 ns from it (run 010: 62 of 66 over, up to 0.85 ns early).
+``stage_procs.tcl`` finds the registers that the data ports of ``clk_core``
+reach or are reached from, and gives each leaf net's early ones a ``clkbuf_2``
+on their clock pins until none is more than ``cts_port_tolerance`` (0.25 ns)
+early: after the tree for up to ``cts_port_rounds`` rounds on placement
+parasitics, and at global route in one round after the repair, since the two
+estimates differ. In run 011 none of 54 was early after the tree, at a mean of
+4.94 ns, and 17 were at global route, at a mean of 6.79 ns; one round left
+none. The buffers are made in the database (``insert_clock_buffer``), since
+``insert_buffer`` stopped with a floating-point signal in the legalizer after
+global route, and the early registers are found outside the incremental
+route, since estimated inside it after the buffers were made,
+``repair_design`` stopped with EST-0104 (inconsistent parasitics state).
 
 The SRAMs launch their read data on the falling edge into rising-edge
 registers, so their clock pins are balanced against the registers that capture
@@ -597,9 +639,11 @@ The router is given ``grt_passes`` (50) passes to remove overflow. If any
 remains, the stage fails and leaves ``grt_congestion.rpt`` and
 ``grt_congestion_map.rpt``, the overflow summed in 200 um bins. A clean route
 is followed by ``repair_design``, setup repair against ``setup_margin_grt`` and
-hold repair on the global-route parasitics, an incremental route of the changed
-nets and ``repair_antennas`` with ``diode_2``, five iterations and a 30% ratio
-margin. The SRAM LEF copies carry ``ANTENNAGATEAREA`` on every input
+hold repair on the global-route parasitics, an incremental route of the
+changed nets, the port registers' balance (section 12.2) and ``repair_antennas``
+with ``diode_2``, five iterations and a 50% ratio margin. At 30% (run 010), 268
+nets still broke the rule after detailed route and took three rounds of diodes
+and routing, about 35 minutes each. The SRAM LEF copies carry ``ANTENNAGATEAREA`` on every input
 (section 2), so the repair protects the nets into them too.
 
 A first pass through the whole flow may go on with overflow:
@@ -612,24 +656,28 @@ first pass after 20 minutes and the antenna repair its first iteration after
 12.4 Detailed route
 -------------------
 
-``detailed_route`` runs for at most 64 iterations on twelve threads, a count
-fixed in ``route.tcl`` because the result changes with it. Nets that the
-router takes up to higher layers can break the antenna rule again, so
-``check_antennas`` follows, and while it finds a net, up to three times,
-``repair_antennas`` adds diodes and the router runs again. No cell is added
-before routing, so that the diodes find room. The stage fails on any DRC
-marker or antenna net and then keeps its database as ``route_unclean.odb``
-only, so that make never takes it for the stage's output. In a first pass
-(``ROUTE_KEEP_MARKERS=1``) the router stops after 3 iterations and its
-database is the stage's output, markers and all. ``route.rpt`` gives the
-markers, the antenna nets, the signal wire length and the runtime.
+``detailed_route`` runs for at most ``route_end_iteration`` (30) iterations on
+twelve threads, a count fixed in ``route.tcl`` because the result changes with
+it. In run 010 the markers fell to 3 by iteration 11 and stayed there to the
+64th, an hour of routing that changed nothing. Nets that the router takes up
+to higher layers can break the antenna rule again, so ``check_antennas``
+follows, and while it finds a net, up to three times, ``repair_antennas`` adds
+diodes and the router runs again. No cell is added before routing, so that
+the diodes find room. Markers or antenna nets that remain are printed as a
+warning and the database is still the stage's output, so that the rest of the
+flow and sign-off run on it; sign-off's ``routing``, ``antenna`` and ``drc``
+checks then fail on them. In a first pass (``ROUTE_KEEP_MARKERS=1``) the router
+stops after 3 iterations. ``route.rpt`` gives the markers, the antenna nets,
+the signal wire length and the runtime.
 
 12.5 Repair on the routed block
 -------------------------------
 
 ``eco.tcl`` first extracts the routed block in a session of its own, because
 extraction drops the router's patches from the database. A second session
-reads that SPEF and times both corners. When an endpoint fails, it repairs
+reads that SPEF and times both corners. When an endpoint fails or a pin is
+over its slew or load limit, it runs ``repair_design`` (run 010's routed block
+had four pins over their load limit, which no later stage mends) and repairs
 setup and hold in an incremental global route, legalizes, takes the wires off
 every net whose pins changed or moved, and routes again. When nothing fails,
 ``eco.odb`` is a copy of ``route.odb``.

@@ -102,7 +102,44 @@ but the grid is fed over all of its met5 pin shapes, so this figure says
 little until the real supply points are given as ``power.sources``. Routing
 failed on the three strap markers alone (one met4 short, two met4 spacing).
 
-4 Causes and fixes still open
+4 Whole sign-off on the final database
+======================================
+
+``signoff run`` then ran in full on a copy of the same final database, the
+synthesis netlist and the GDS, on five cores, in 93 minutes
+(``runs/reports/010_signoff_all.txt``). The register file's write decode
+was registered (commit 61e7e93) while it ran, so its ``rtl`` check, which reads
+the RTL late in the run, compared the old netlist with the new RTL: its 3,360
+registers and 40 macro inputs that differ are not a finding about run 010.
+Its verdict was SIGNOFF FAIL with 22 checks passed. The checks that the
+partial runs had not reached are listed below.
+
+===========  ======  ==================================================================
+Check        Result  Figure
+===========  ======  ==================================================================
+design       pass    14 of 14
+size         pass    2 of 2
+structure    pass    7 of 7
+crossings    pass    13 of 13
+equiv        pass    6 of 6
+bench        pass    16 of 16, decode latency 13,563 cycles
+coverage     pass    3 of 3
+gatesim      pass    24 of 24
+mutants      pass    2 of 2
+goals        pass    1 of 1
+lvs          fail    10 of 11: the one met4 short between ``VPWR`` and
+                     ``sym_lo_b.macro_dout1[18]``
+drc          fail    3 of 5: 2 of m4.1 (width) and 2 of m4.2 (spacing), at the same three
+                     strap ends
+ir           pass    2 of 2, still fed over every met5 pin shape
+record       error   no row in ``runs/signoff.csv``, since the copy was run without
+                     ``--record``
+===========  ======  ==================================================================
+
+So apart from the three strap ends the layout was clean by the kit's DRC
+deck and by LVS.
+
+5 Causes and fixes still open
 =============================
 
 - The straps need a cut at the macros' pin edges: a halo on the SRAM grid, or
