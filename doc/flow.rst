@@ -579,7 +579,8 @@ on their clock pins until none is more than ``cts_port_tolerance`` (0.25 ns)
 early: after the tree for up to ``cts_port_rounds`` rounds on placement
 parasitics, and at global route in one round after the repair, since the two
 estimates differ. In run 011 none of 54 was early after the tree, at a mean of
-4.94 ns, and 17 were at global route, at a mean of 6.79 ns; one round left
+4.94 ns, and 19 were after the repair at global route, at a mean of 6.77 ns.
+On an earlier attempt of the same run, one round took 17 early registers to
 none. The buffers are made in the database (``insert_clock_buffer``), since
 ``insert_buffer`` stopped with a floating-point signal in the legalizer after
 global route, and the early registers are found outside the incremental
