@@ -21,8 +21,11 @@ detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $end_itera
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 
 # Nets that the router took up to higher layers can break the antenna rule
-# again. They get diodes and another route, for up to three rounds.
-for {set round 1} {$round <= 3 && $antennas > 0 && !$keep_markers} {incr round} {
+# again. They get diodes and another route, in one round: each round reroutes
+# for about 35 minutes (run 010, whose three rounds took 963 diodes), and
+# global route now repairs with a 50% ratio margin. What remains is left to
+# sign-off's antenna check.
+for {set round 1} {$round <= 1 && $antennas > 0 && !$keep_markers} {incr round} {
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
     global_connect
     detailed_route -output_drc $report_dir/route_drc_$round.rpt -droute_end_iter $end_iteration -verbose 1
