@@ -662,8 +662,9 @@ twelve threads, a count fixed in ``route.tcl`` because the result changes with
 it. In run 010 the markers fell to 3 by iteration 11 and stayed there to the
 64th, an hour of routing that changed nothing. Nets that the router takes up
 to higher layers can break the antenna rule again, so ``check_antennas``
-follows, and while it finds a net, up to three times, ``repair_antennas`` adds
-diodes and the router runs again. No cell is added before routing, so that
+follows, and if it finds a net, ``repair_antennas`` adds diodes and the
+router runs again, once: each such round rerouted for about 35 minutes in run
+010, which needed three. No cell is added before routing, so that
 the diodes find room. Markers or antenna nets that remain are printed as a
 warning and the database is still the stage's output, so that the rest of the
 flow and sign-off run on it; sign-off's ``routing``, ``antenna`` and ``drc``
