@@ -155,8 +155,12 @@ named after them in lower case (``rx_en``, ``dec_en``, ``est_en``, ``agc_en``,
 ``carr_freq[31:0]``, ``code_freq[31:0]``, ``acq_thresh[15:0]``, ``acq_bins[4:0]``,
 ``acq_dwell[3:0]``, ``acq_step[31:0]``, ``costas_kp[4:0]``, ``costas_ki[4:0]``,
 ``dll_shift[4:0]``, ``lock_thresh[15:0]``, ``sym_shift[4:0]``,
-``marker_thresh[5:0]``, ``marker[31:0]``, ``est_target[5:0]``). The strobes below
-are each high for one cycle, the cycle after the write.
+``marker_thresh[5:0]``, ``marker[31:0]``, ``est_target[5:0]``). The decoded
+write enables are registered, so a field takes its new value at the end of the
+cycle after the ``reg_write`` strobe; ``reg_wdata`` is still held then, since
+the core port serves no new access while the strobe or the acknowledge is
+high. The strobes below are each high for one cycle, the cycle after the
+field is written.
 
 =====================  ======================================================
 Strobe                 Meaning

@@ -55,7 +55,7 @@ figure and the run that made it.
 | RTL | complete at full size, `NUM_CORR` 8 |
 | testbench | twelve runs in 28 to 32 s, all pass on RTL (`make bench`) and on the gate netlists |
 | flow | synthesis, floorplan, power grid, scan, fenced global placement with configuration and SRAM read registers moved to their loads and pins, placement, clock tree, global route, detailed route with antenna rounds, ECO on the routed block, GDS |
-| RTL freeze | declared at commit 48ba8df, the last change to `rtl/`; later RTL changes need a reason from a report, a review or a failing test |
+| RTL freeze | declared at commit 48ba8df; later RTL changes need a reason from a report, a review or a failing test. One has followed: commit 61e7e93 registers the register file's write decode, because run 010's sign-off missed setup by 3.56 ns from `reg_addr` through the decode to `carr_freq` (the APB unit bench, 45 of 45, and the top-level bench, 16 of 16, pass on it) |
 
 ## Known weaknesses and open items
 
