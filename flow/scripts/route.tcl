@@ -16,16 +16,21 @@ set_thread_count 12
 # A first pass (ROUTE_KEEP_MARKERS=1) stops the router after 3 iterations
 # and keeps what it has, so that the rest of the flow can show every miss.
 set keep_markers [expr {[info exists ::env(ROUTE_KEEP_MARKERS)] && $::env(ROUTE_KEEP_MARKERS)}]
-set end_iteration [expr {$keep_markers ? 3 : $route_end_iteration}]
+# Run 010's markers fell to 3 by iteration 11 and no later iteration changed
+# them, so the route stops after 15 here; the ECO stage keeps
+# route_end_iteration.
+set end_iteration [expr {$keep_markers ? 3 : 15}]
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 
 # Nets that the router took up to higher layers can break the antenna rule
-# again. They get diodes and another route, in one round: each round reroutes
-# for about 35 minutes (run 010, whose three rounds took 963 diodes), and
-# global route now repairs with a 50% ratio margin. What remains is left to
+# again. They can get diodes and another route, in antenna_rounds rounds. Each
+# round reroutes for about 35 minutes (run 010, whose three rounds took 963
+# diodes); global route now repairs with a 50% ratio margin, which put 15,000
+# diodes in on run 011, so no round is run and what remains is left to
 # sign-off's antenna check.
-for {set round 1} {$round <= 1 && $antennas > 0 && !$keep_markers} {incr round} {
+set antenna_rounds 0
+for {set round 1} {$round <= $antenna_rounds && $antennas > 0 && !$keep_markers} {incr round} {
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
     global_connect
     detailed_route -output_drc $report_dir/route_drc_$round.rpt -droute_end_iter $end_iteration -verbose 1
