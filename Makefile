@@ -273,13 +273,22 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 # ----------------------------------------------------------------------------
 eco: $(BUILD)/eco.odb
 
+# ECO_REPAIR=0 passes the routed database through unrepaired, for a run that
+# must reach sign-off sooner; the run's record says so.
+ECO_REPAIR    ?= 1
+
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.hash flow/scripts/eco.tcl flow/scripts/stage_procs.tcl
+	@$(STAMP) $@ $(BUILD)/route.hash flow/scripts/eco.tcl flow/scripts/stage_procs.tcl =$(ECO_REPAIR)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
+ifeq ($(ECO_REPAIR),0)
+	@echo "[eco] ECO_REPAIR=0: the routed database is passed on unrepaired"
+	cp $(BUILD)/route.odb $@
+else
 	$(call run_logged,eco_extract,env ECO_EXTRACT=1 ODB_IN=$(BUILD)/route.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
 	$(call run_logged,eco,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/route.odb ODB_OUT=$@ REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
 	@cat $(BUILD)/eco_timing_before.rpt
+endif
 
 # ----------------------------------------------------------------------------
 # Final database, parasitics and GDS
