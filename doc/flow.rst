@@ -657,20 +657,21 @@ first pass after 20 minutes and the antenna repair its first iteration after
 12.4 Detailed route
 -------------------
 
-``detailed_route`` runs for at most ``route_end_iteration`` (30) iterations on
-twelve threads, a count fixed in ``route.tcl`` because the result changes with
-it. In run 010 the markers fell to 3 by iteration 11 and stayed there to the
-64th, an hour of routing that changed nothing. Nets that the router takes up
-to higher layers can break the antenna rule again, so ``check_antennas``
-follows, and if it finds a net, ``repair_antennas`` adds diodes and the
-router runs again, once: each such round rerouted for about 35 minutes in run
-010, which needed three. No cell is added before routing, so that
-the diodes find room. Markers or antenna nets that remain are printed as a
-warning and the database is still the stage's output, so that the rest of the
-flow and sign-off run on it; sign-off's ``routing``, ``antenna`` and ``drc``
-checks then fail on them. In a first pass (``ROUTE_KEEP_MARKERS=1``) the router
-stops after 3 iterations. ``route.rpt`` gives the markers, the antenna nets,
-the signal wire length and the runtime.
+``detailed_route`` runs for at most 15 iterations on twelve threads, a count
+fixed in ``route.tcl`` because the result changes with it. In run 010 the
+markers fell to 3 by iteration 11 and stayed there to the 64th, an hour of
+routing that changed nothing; in run 011 they fell to 64 by the 15th, still
+about 10 fewer an iteration. ``check_antennas`` follows. ``route.tcl`` can add
+diodes with ``repair_antennas`` and route again for ``antenna_rounds`` rounds,
+each about 35 minutes (run 010 needed three, 963 diodes, to clear 268 nets).
+It runs none at present, for time: run 011's global route had put in 17,302
+diodes at a 50% margin, and still 266 nets broke the rule after the router,
+which sign-off's ``antenna`` check fails. Markers or antenna nets that remain
+are printed as a warning and the database is still the stage's output, so
+that the rest of the flow and sign-off run on it; sign-off's ``routing``,
+``antenna`` and ``drc`` checks then fail on them. In a first pass
+(``ROUTE_KEEP_MARKERS=1``) the router stops after 3 iterations. ``route.rpt``
+gives the markers, the antenna nets, the signal wire length and the runtime.
 
 12.5 Repair on the routed block
 -------------------------------
@@ -682,7 +683,9 @@ over its slew or load limit, it runs ``repair_design`` (run 010's routed block
 had four pins over their load limit, which no later stage mends) and repairs
 setup and hold in an incremental global route, legalizes, takes the wires off
 every net whose pins changed or moved, and routes again. When nothing fails,
-``eco.odb`` is a copy of ``route.odb``.
+``eco.odb`` is a copy of ``route.odb``. ``make ... ECO_REPAIR=0`` skips the
+stage and copies ``route.odb`` as it is; run 011 did so to reach sign-off
+within its session, so the stage has not yet run on the block.
 
 12.6 Final views
 ----------------
@@ -848,15 +851,17 @@ because their write data and read-back add about 270 wires across the die.
 Moving a configuration register takes only the logic in front of it that
 feeds nothing else. A word's shared write enable stays at the APB end, so the
 write path of ``u_regs.carr_freq[2]`` crossed the die twice and missed setup by
-2.1 ns at global route (run 010).
+2.1 ns at global route and 3.56 ns at sign-off (run 010). The register file's
+write decode is now registered (commit 61e7e93), so that path starts at a
+register: run 011's worst setup endpoints at global route lie elsewhere.
 
 The core's met4 straps run across the SRAMs. On the mirrored ``sym_lo_b`` three
 of them pass beside ``dout1`` pins on the macro's top edge, and the router kept
 one short and two spacing markers there from iteration 11 to its last (run
 010). The straps now stop 5 um short of the macros' long edges. On the
 floorplan of run 010 that leaves no met4 strap end within 3 um of such an
-edge, where 32 were before, and both nets still pass the grid check. No
-routed run has used it yet.
+edge, where 32 were before, and both nets still pass the grid check. Run 011,
+routed with it, has no marker at a strap end.
 
 Timing-driven global placement repairs the whole netlist in each of its two
 timing passes on one thread. It took 11 minutes on a 26,600-cell test netlist,
