@@ -88,4 +88,78 @@ stage then placed fill, extracted both corners and wrote the GDS.
 ==========
 
 ``make signoff`` went on to the whole ``signoff run`` with ``--record`` on 14
-cores; its result is not in this record yet.
+cores (``runs/reports/011_signoff.txt``). The
+project's own checks ran beside it on the same final database, not after it,
+for time: ``flow-checks``, then ``scan-flush`` and ``four-state``. Its results
+are listed below.
+
+===========  ======  ==================================================================
+Check        Result  Figure
+===========  ======  ==================================================================
+design       pass    14 of 14
+size         pass    2 of 2, 79,947 synthesized cells
+structure    pass    7 of 7
+bench        pass    16 of 16
+equiv        pass    6 of 6
+coverage     pass    3 of 3
+crossings    pass    13 of 13
+placement    pass    4 of 4
+gatesim      pass    24 of 24
+grid         pass    7 of 7
+macros       pass    11 of 11
+parasitics   pass    3 of 3
+corners      pass    12 of 12
+rtl          pass    6 of 6 on the final netlist
+power        pass    4 of 4
+mutants      pass    2 of 2
+ir           pass    2 of 2, fed at both ends of each die-long met5 strap
+exceptions   pass    3 of 3
+constrained  pass    19 of 19
+sdc          pass    21 of 21
+antenna      fail    266 nets, worst ratio 1152 (at most 400) on ``acq_step[17]``
+electrical   fail    9 of 19: 7,602 pins over the slew limit at ss, worst 3.43 ns on
+                     ``engine0_last_beta[91]``, which carries 36 antenna diodes; 14
+                     pins over their load at ss, worst 403 fF on the same net. The
+                     71 unbuffered ports of run 010 are gone
+slack        fail    37 of 45: setup -1.160 ns at ss in func (72 endpoints), outputs
+                     -0.925 ns; hold -1.100, -0.760, -0.451 ns at ss, tt, ff in both
+                     modes, into ``u_decoder.alpha_boundary`` scan inputs. scan_shift
+                     setup is met and its APB synchronizer hold of -3.25 ns is gone
+clocks       fail    10 of 13: port registers up to 0.882 ns from the mean at ss in
+                     func, 7 of 67 (run 010: 62 of 66); scan_shift's port skew
+                     passes (run 010: 2.67 ns); clock slew 345 ps at tt on 49 pins
+lvs          fail    10 of 11: 8 shorts, in the two routing spots, one with ``VGND``
+routing      fail    4 of 9: 60 router markers (39 met1 and 1 met2 shorts, 18 met1 and 2
+                     met2 spacing) and 13 traced shorts, all in the two spots of the
+                     middle channel; none at a strap end
+drc          --      still running when this record was written
+===========  ======  ==================================================================
+
+The verdict had not been given when this record was written, since the DRC
+deck was still running; 20 checks had passed and the six that failed are rows
+of ``signoff/pending``.
+
+The project's checks on the final database are listed below
+(``runs/reports/011_flow_checks.txt``).
+
+================  ======  ==============================================================
+Check             Result  Figure
+================  ======  ==============================================================
+utilization       pass    34.5% of the core, 48.8% of the decoder core (at most 68%)
+scan chains       pass    8 chains of 2,706 to 2,707 flops, 21,653 of 21,653
+clock skew        fail    2.209 ns over all sinks at ss (insertion 6.86 to 9.07 ns),
+                          0.750 ns at ff (at most 0.7)
+RC fit            fail    layer capacitance 26 to 36% below OpenRCX's; 188 of the 500
+                          worst path delays off by over 10%, worst -16.0%
+margins           fail    against sign-off's slack: placement 497, clock tree 494 and
+                          global route 485 of 500 endpoints better, by up to 5.55 ns
+scan flush        pass    8 chains (Verilator, final netlist)
+four-state        pass    10 ports known in every cycle after reset
+================  ======  ==============================================================
+
+The RC fit and the margins say the same: the flow's estimates are optimistic.
+The layer table's capacitance is a quarter to a third low, and clock nets come
+out about twice as heavy on global-route parasitics as on placement ones, so
+each stage sees more slack than sign-off. The fitted table that the check
+writes (``layer_rc_fitted.tcl``) is the next run's input, with margins set from
+this run.

@@ -16,35 +16,36 @@ own clock.
 
 ![Placed block](doc/images/cecina_tcr_placed.png)
 
-The block is **not signed off**. The open items are listed below.
-`signoff/pending` is not written yet, because no whole sign-off run has been
-made. The picture shows the placement of run 010.
+The block is **not signed off**. The open items are listed below and in
+`signoff/pending`. The picture shows the placement of run 011.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run that made it.
+figure and the run that made it. Run 011 is the first `make signoff` run: from
+synthesis to GDS and a whole `signoff run` in both modes
+(`runs/011_signoff.rst`, `runs/signoff.csv`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| decode latency at 12 iterations | at most 14,000 cycles | 13,563 cycles | testbench `workload`, `signoff run --only bench` on commit 72543a5 (sign-off's `goals` judges it) |
-| cells | about 38,000 | 79,656 synthesized at `NUM_CORR` 8, the smallest bank | run 010 |
-| setup at placement, ss 1.60 V 100 C | WNS no worse than -0.61 ns | +0.416 ns, TNS 0 | run 010 (commit 8068973) |
-| setup and hold after the clock tree | met | setup +0.603 ns at ss; hold +0.314 ns at ss, +0.056 ns at ff | run 010 |
-| global route | no overflow | no overflow after 42 passes | run 010 |
-| setup and hold at global route | met | setup -2.107 ns at ss (8 endpoints), hold -0.080 ns at ff (18 endpoints) | run 010 |
-| clock skew | within 0.7 ns | 0.527 ns over all sinks at ss with placement parasitics after the tree, 1.192 ns with global-route parasitics | run 010, `cts_clocks.rpt` and `grt_clocks.rpt` |
-| detailed route | no marker | 3 markers after 64 iterations; after three antenna rounds no antenna net and 12 markers at the same three places | run 010 |
-| utilization | 46% at the floorplan | 48.6% after placement repair | run 010 |
-| scan chains | eight, balanced within 10% | 8 chains of 2,704 to 2,705 flops (21,638 scan flops), spread 0.0%; the scan flush passes every chain of the stitched placement in CI | run 010, `scan_chains.rpt` |
-| coverage | 90% of lines and branches | 99.65% of lines, 99.26% of branches | `signoff run --only coverage`, commit 72543a5 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (before the Costas check of commit cf9859f) | `signoff run --only mutants`, commit 72543a5 |
-| RTL against the netlist | pass | `rtl` 6 of 6 on the floorplan netlist of commit 1e2d66b | `signoff run --only rtl` |
-| extracted timing, both modes, three corners | met at sign-off | setup -3.560 ns at ss (110 endpoints); hold -0.231, -0.248, -0.162 ns at ss, tt, ff in func and -3.250 ns at ss in scan_shift; port registers 0.849 ns from the mean clock arrival (at most 0.5); clock-root slew 3.41 ns | `signoff run --only timing` on run 010's final database (no ECO), not a whole run |
-| placement, macros, grid, antenna | pass | 4 of 4, 11 of 11, 7 of 7, 1 of 1 | `signoff run --only` on run 010's final database |
-| power, IR drop | IR drop within 3% per rail | 97.9 mW on the workload (SRAMs 48.3 mW, clock 17.1 mW); IR drop 0.088%, fed over every met5 pin shape, so an optimistic figure | `signoff run --only` on run 010's final database |
-| routing | no marker, no short | 1 met4 short and 2 met4 spacing errors at the strap ends beside `sym_lo_b`'s `dout1` pins | `signoff run --only` on run 010's final database |
-| DRC, LVS | clean at sign-off | not measured: no whole `signoff run` has been made | -- |
+| decode latency at 12 iterations | at most 14,000 cycles | 13,563 cycles (bench figure); `goals` judges it | run 011, sign-off's `bench` and `goals` |
+| cells | about 38,000 | 79,947 synthesized at `NUM_CORR` 8, the smallest bank | run 011 |
+| setup at placement, ss 1.60 V 100 C | WNS no worse than -0.61 ns | +0.506 ns, TNS 0 | run 011 |
+| setup and hold after the clock tree | met | setup +0.623 ns at ss; hold +0.386 ns at ss, +0.050 ns at ff | run 011 |
+| global route | no overflow | no overflow | run 011 |
+| setup and hold at global route | met | -0.438 ns setup at ss (18 endpoints), -0.808 ns hold at ss (65 endpoints), after the port buffers and 17,302 antenna diodes that follow the repair | run 011 |
+| clock skew | within 0.7 ns | 2.209 ns over all sinks at ss on the final extraction (insertion 6.86 to 9.07 ns), 0.750 ns at ff; 0.40 ns at ss after the tree on placement parasitics. Fails | run 011, `flow-checks` |
+| detailed route | no marker | 64 markers after 15 iterations (44 shorts, 20 spacing, met1 and met2, in two spots of the middle channel), none at the strap ends; 266 antenna nets, no antenna round run | run 011 |
+| extracted timing, func and scan_shift, ss, tt, ff | met at sign-off | fails. Setup -1.160 ns at ss in func (72 endpoints, worst `u_decoder.block_phase[5]` to `u_apb_core.response_rdata[8]`), outputs -0.925 ns (`sts_carrier_lock`); hold -1.100, -0.760 and -0.451 ns at ss, tt and ff in both modes (scan links into late decoder leaves); scan_shift setup met and the APB synchronizer no longer fails hold (run 010: -3.25 ns). Port registers up to 0.882 ns from the mean arrival, 7 of 67 over 0.5 (run 010: 62 of 66); clock slew 345 ps at tt on 49 pins; 7,602 pins over the slew limit at ss, worst 3.43 ns on a net with 36 antenna diodes | run 011, whole `signoff run` |
+| DRC, LVS | clean at sign-off | LVS fails on 8 shorts in the two routing spots (10 of 11); DRC: the deck was still running when this was written (run 010: 4 errors, all at the strap ends that run 011 no longer has) | run 011, whole `signoff run` |
+| power, IR drop | IR drop within 3% per rail | IR drop passes (`ir` 2 of 2), fed only at both ends of each die-long met5 strap; 0.52% on run 010's layout with the same feed (`--only power,ir`). Power passes (`power` 4 of 4); run 010: 97.9 mW on the workload | run 011, whole `signoff run` |
+| utilization | 46% at the floorplan | 34.5% of the core less macros and halos, 48.8% in the decoder core (limit 68%), taps counted, fill not | run 011 |
+| scan chains | eight, balanced within 10% | 8 chains of 2,706 to 2,707 flops (21,653 scan flops), spread 0.0%; the scan flush passes all 8 chains of the final netlist | run 011, `flow-checks` and `scan-flush` |
+| coverage | 90% of lines and branches | passes (`coverage` 3 of 3); run 010's whole run: 99.65% of lines, 99.26% of branches | run 011, sign-off's `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | passes (`mutants` 2 of 2); run 010's whole run: 93.3%, 95.0% in control | run 011, sign-off's `mutants` |
+| fitted layer RC | within 10% per layer and on path delay | fails: the table's layer capacitance is 26 to 36% below OpenRCX's (fast met1 -36.2%), 188 of the 500 worst path delays differ by more than 10% (worst -16.0%) | run 011, `flow-checks` |
+| stage margins | no stage slack less its margin above sign-off's | fails against the sign-off slack at its 500 worst endpoints: placement 497 better (most +5.55 ns), after the tree 494 (+5.35 ns), global route 485 (+2.13 ns), with margins of 0.45, 0.60 and 0.10 ns | run 011, `flow-checks` |
+| whole sign-off | SIGNOFF PASS | not yet given: the run's DRC was still running when this was written, so `runs/signoff.csv` has no row yet. Every check that had finished and failed (antenna, electrical, slack, clocks, lvs, routing) is a row of `signoff/pending`; 20 checks passed | run 011 |
 
 ## Status
 
@@ -64,12 +65,13 @@ stays open until a run closes it.
 
 | Item | State |
 |---|---|
-| setup at global route | `u_regs.carr_freq[2]` misses by 2.1 ns (run 010): its word's shared write enable stays at the APB end while the register moved to the front end, so the write path crosses the die twice; `u_decoder.u_read_address` misses by up to 0.87 ns. Moving shared logic after its registers overflowed global route on a side run, so the fix is open |
-| clock tree | the wire from the pin buffer to the root buffer has no repeater: its slew at `clkbuf_0_clk_core/A` is 3.41 ns at ss after extraction (run 010), the mean insertion 6.89 ns and the port registers up to 0.849 ns from it. With global-route parasitics the spread over all sinks was 1.19 ns, against 0.53 ns with placement parasitics |
-| ports and scan_shift hold | 71 ports meet logic with no buffer; in scan_shift the APB synchronizer, clocked from `clk_core` through the test multiplexer, misses hold by 3.25 ns at ss (run 010) |
-| detailed route | 3 markers stayed from iteration 11 to the last of 64 (run 010), all where core met4 straps ended beside `sym_lo_b`'s `dout1` pins; the straps now stop 5 um short of the macros' long edges (commit 3d63dbf), which no routed run has used yet. 268 nets broke the antenna rule after the route; three antenna rounds (963 diodes) cleared them and left 12 markers at the same three places |
-| whole sign-off | no whole `signoff run` has been made; DRC, LVS, IR drop, power, extracted timing, the fitted RC and the stage margins are not measured |
-| size | 79,656 cells, 2.1 times the 38,000 of the requirements and above the 76,000 ceiling of the limits; the engines' window storage alone is 17,850 cells |
+| extracted timing and clocks | run 011 fails setup by 1.16 ns, outputs by 0.93 ns and hold by 1.10 ns at ss after extraction, with the ECO stage skipped; the clock tree spreads 2.2 ns at ss after extraction (0.40 ns on placement parasitics), and global route's antenna repair left a net with 36 diodes and a 3.43 ns slew. Every item is a row of `signoff/pending` |
+| clock tree estimates | with placement parasitics the tree's mean insertion is 4.93 ns at ss and its spread 0.40 ns; with global-route parasitics 6.83 and 1.75 ns (run 011), because the clock nets' wire capacitance comes out about twice as high there; the tree builder and the port-register balance after the tree work on the lower figures |
+| layer RC table | the layer capacitance of `flow/rc/layer_rc.tcl` is 25 to 38% below OpenRCX's on run 010's routed block, and 227 of the 500 worst path delays differ by more than 10% (`flow-checks` on run 010); the fitted table that the check writes has not been adopted, so that run 011 keeps the flow of run 010 |
+| antennas | global route's repair at a 50% ratio margin put in 17,302 diodes over five iterations (about 70 minutes) and left 15 nets (run 011); the router then ran no antenna round, for time. Sign-off's antenna check fails on 266 nets after routing, as run 010 had 268 before its three rounds: the diodes of global route do not reach what the router builds, so the router's own antenna rounds are needed again |
+| ECO stage | run 011 passed its routed database to the final stage unrepaired (`ECO_REPAIR=0`), to reach sign-off within the session; the ECO stage has not run on the block |
+| detailed route | run 011's router stopped after 15 iterations (30 in the settings, 64 before) and ran no antenna round: 64 markers remain in two met1 spots of the middle channel (run 011), and were still falling by about 10 an iteration |
+| size | 79,947 cells (run 011), 2.1 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
 | mutant survivors | the boundary search's counter bit 5 at offset 6 (no port-level test places the boundary on that offset) and the correlator bank's ready flag stuck on the epoch (equivalent in every run seen, not proved); the max* zero-detect survivor is equivalent over the reachable inputs |
 | scan | three chains end on APB-clock flops; the crossing is listed as `other`, since the scan outputs carry shift data only |
 | decode latency | counted by the testbench from the last sample of a block entering the design, an upper bound on the specification's count |
