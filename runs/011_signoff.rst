@@ -88,18 +88,27 @@ stage then placed fill, extracted both corners and wrote the GDS.
 ==========
 
 ``make signoff`` went on to the whole ``signoff run`` with ``--record`` on 14
-cores (``runs/reports/011_signoff.txt``). The
-project's own checks ran beside it on the same final database, not after it,
-for time: ``flow-checks``, then ``scan-flush`` and ``four-state``. Its results
-are listed below.
+cores. The project's own checks ran beside it on the same final database, not
+after it, for time: ``flow-checks``, then ``scan-flush`` and ``four-state``.
+That sign-off run was stopped with the session while its DRC deck was still
+running, after 20 checks had passed and six had failed. The whole
+``signoff run signoff/cecina_tcr.toml -j 8 --record`` was then run again on
+the same final database, unchanged, in the next session: it took 98 minutes,
+of which the DRC deck alone took 5,882 s, and gave the verdict **SIGNOFF OPEN**
+(22 checks passed, 7 open, every miss a row of ``signoff/pending``). Its log is
+``runs/reports/011_signoff.txt`` and its figures are the row of
+``runs/signoff.csv``. Its results are listed below; the figures of the stopped
+run were the same for every check that had finished in both.
 
 ===========  ======  ==================================================================
 Check        Result  Figure
 ===========  ======  ==================================================================
+lock         pass    2 of 2
 design       pass    14 of 14
 size         pass    2 of 2, 79,947 synthesized cells
 structure    pass    7 of 7
-bench        pass    16 of 16
+bench        pass    16 of 16, decode latency 13,563 cycles
+goals        pass    1 of 1
 equiv        pass    6 of 6
 coverage     pass    3 of 3
 crossings    pass    13 of 13
@@ -116,28 +125,32 @@ ir           pass    2 of 2, fed at both ends of each die-long met5 strap
 exceptions   pass    3 of 3
 constrained  pass    19 of 19
 sdc          pass    21 of 21
-antenna      fail    266 nets, worst ratio 1152 (at most 400) on ``acq_step[17]``
-electrical   fail    9 of 19: 7,602 pins over the slew limit at ss, worst 3.43 ns on
+antenna      open    266 nets, worst ratio 1152 (at most 400) on ``acq_step[17]``
+electrical   open    9 of 19: 7,602 pins over the slew limit at ss, worst 3.43 ns on
                      ``engine0_last_beta[91]``, which carries 36 antenna diodes; 14
                      pins over their load at ss, worst 403 fF on the same net. The
                      71 unbuffered ports of run 010 are gone
-slack        fail    37 of 45: setup -1.160 ns at ss in func (72 endpoints), outputs
+slack        open    37 of 45: setup -1.160 ns at ss in func (72 endpoints), outputs
                      -0.925 ns; hold -1.100, -0.760, -0.451 ns at ss, tt, ff in both
                      modes, into ``u_decoder.alpha_boundary`` scan inputs. scan_shift
                      setup is met and its APB synchronizer hold of -3.25 ns is gone
-clocks       fail    10 of 13: port registers up to 0.882 ns from the mean at ss in
+clocks       open    10 of 13: port registers up to 0.882 ns from the mean at ss in
                      func, 7 of 67 (run 010: 62 of 66); scan_shift's port skew
                      passes (run 010: 2.67 ns); clock slew 345 ps at tt on 49 pins
-lvs          fail    10 of 11: 8 shorts, in the two routing spots, one with ``VGND``
-routing      fail    4 of 9: 60 router markers (39 met1 and 1 met2 shorts, 18 met1 and 2
+lvs          open    10 of 11: 8 shorts, in the two routing spots, one with ``VGND``
+routing      open    4 of 9: 60 router markers (39 met1 and 1 met2 shorts, 18 met1 and 2
                      met2 spacing) and 13 traced shorts, all in the two spots of the
                      middle channel; none at a strap end
-drc          --      still running when this record was written
+drc          open    3 of 6: 21 errors, all in the two routing spots: 2 of m1.1 (width)
+                     and 1 of m2.2 (spacing) at x 4,386 to 4,394 um, 18 of m1.2
+                     (spacing) at x 3,407 um; the GDS holds every database shape
+                     and cell
 ===========  ======  ==================================================================
 
-The verdict had not been given when this record was written, since the DRC
-deck was still running; 20 checks had passed and the six that failed are rows
-of ``signoff/pending``.
+The verdict is SIGNOFF OPEN: 22 checks passed (``lock`` and ``goals``
+included), and antenna, electrical, slack, clocks, lvs, routing and drc are
+open, each under rows of ``signoff/pending``. Frozen, rebuilt, levels, faults
+and record were not applicable.
 
 The project's checks on the final database are listed below
 (``runs/reports/011_flow_checks.txt``).

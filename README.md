@@ -37,15 +37,15 @@ synthesis to GDS and a whole `signoff run` in both modes
 | clock skew | within 0.7 ns | 2.209 ns over all sinks at ss on the final extraction (insertion 6.86 to 9.07 ns), 0.750 ns at ff; 0.40 ns at ss after the tree on placement parasitics. Fails | run 011, `flow-checks` |
 | detailed route | no marker | 64 markers after 15 iterations (44 shorts, 20 spacing, met1 and met2, in two spots of the middle channel), none at the strap ends; 266 antenna nets, no antenna round run | run 011 |
 | extracted timing, func and scan_shift, ss, tt, ff | met at sign-off | fails. Setup -1.160 ns at ss in func (72 endpoints, worst `u_decoder.block_phase[5]` to `u_apb_core.response_rdata[8]`), outputs -0.925 ns (`sts_carrier_lock`); hold -1.100, -0.760 and -0.451 ns at ss, tt and ff in both modes (scan links into late decoder leaves); scan_shift setup met and the APB synchronizer no longer fails hold (run 010: -3.25 ns). Port registers up to 0.882 ns from the mean arrival, 7 of 67 over 0.5 (run 010: 62 of 66); clock slew 345 ps at tt on 49 pins; 7,602 pins over the slew limit at ss, worst 3.43 ns on a net with 36 antenna diodes | run 011, whole `signoff run` |
-| DRC, LVS | clean at sign-off | LVS fails on 8 shorts in the two routing spots (10 of 11); DRC: the deck was still running when this was written (run 010: 4 errors, all at the strap ends that run 011 no longer has) | run 011, whole `signoff run` |
-| power, IR drop | IR drop within 3% per rail | IR drop passes (`ir` 2 of 2), fed only at both ends of each die-long met5 strap; 0.52% on run 010's layout with the same feed (`--only power,ir`). Power passes (`power` 4 of 4); run 010: 97.9 mW on the workload | run 011, whole `signoff run` |
+| DRC, LVS | clean at sign-off | DRC: 21 errors, all at the router's leftover markers in the two routing spots (18 m1.2, 2 m1.1, 1 m2.2); LVS: 8 shorts in the same spots (10 of 11 items). No error at a strap end (run 010 had 4 there) | run 011, whole `signoff run` |
+| power, IR drop | IR drop within 3% per rail | IR drop 0.53% (`ir` 2 of 2), fed only at both ends of each die-long met5 strap; power 98.8 mW on the workload (`power` 4 of 4) | run 011, whole `signoff run` |
 | utilization | 46% at the floorplan | 34.5% of the core less macros and halos, 48.8% in the decoder core (limit 68%), taps counted, fill not | run 011 |
 | scan chains | eight, balanced within 10% | 8 chains of 2,706 to 2,707 flops (21,653 scan flops), spread 0.0%; the scan flush passes all 8 chains of the final netlist | run 011, `flow-checks` and `scan-flush` |
 | coverage | 90% of lines and branches | passes (`coverage` 3 of 3); run 010's whole run: 99.65% of lines, 99.26% of branches | run 011, sign-off's `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | passes (`mutants` 2 of 2); run 010's whole run: 93.3%, 95.0% in control | run 011, sign-off's `mutants` |
 | fitted layer RC | within 10% per layer and on path delay | fails: the table's layer capacitance is 26 to 36% below OpenRCX's (fast met1 -36.2%), 188 of the 500 worst path delays differ by more than 10% (worst -16.0%) | run 011, `flow-checks` |
 | stage margins | no stage slack less its margin above sign-off's | fails against the sign-off slack at its 500 worst endpoints: placement 497 better (most +5.55 ns), after the tree 494 (+5.35 ns), global route 485 (+2.13 ns), with margins of 0.45, 0.60 and 0.10 ns | run 011, `flow-checks` |
-| whole sign-off | SIGNOFF PASS | not yet given: the run's DRC was still running when this was written, so `runs/signoff.csv` has no row yet. Every check that had finished and failed (antenna, electrical, slack, clocks, lvs, routing) is a row of `signoff/pending`; 20 checks passed | run 011 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; antenna, electrical, slack, clocks, lvs, routing and drc are open, each under rows of `signoff/pending`. The whole run took 98 minutes on 8 cores, the DRC deck 5,882 s of it; its figures are the row of `runs/signoff.csv` | run 011, whole `signoff run` (`runs/reports/011_signoff.txt`) |
 
 ## Status
 
