@@ -285,9 +285,10 @@ ifeq ($(ECO_REPAIR),0)
 	@echo "[eco] ECO_REPAIR=0: the routed database is passed on unrepaired"
 	cp $(BUILD)/route.odb $@
 else
-	$(call run_logged,eco_extract,env ECO_EXTRACT=1 ODB_IN=$(BUILD)/route.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
-	$(call run_logged,eco,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/route.odb ODB_OUT=$@ REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
-	@cat $(BUILD)/eco_timing_before.rpt
+	$(call run_logged,eco_extract,env ECO_STEP=extract ODB_IN=$(BUILD)/route.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
+	$(call run_logged,eco_repair,env ECO_STEP=repair SDC=constraints/flow.sdc ODB_IN=$(BUILD)/route.odb ODB_OUT=$(BUILD)/eco_repaired.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
+	$(call run_logged,eco_route,env ECO_STEP=route SDC=constraints/flow.sdc ODB_IN=$(BUILD)/eco_repaired.odb ODB_OUT=$@ REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
+	@cat $(BUILD)/eco_timing_before.rpt $(BUILD)/eco.rpt
 endif
 
 # ----------------------------------------------------------------------------

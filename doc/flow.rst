@@ -142,8 +142,25 @@ met4    Metal 5 OVER 4             1.5           0.1303          0.1050         
 ======  =========================  ============  ==============  ==============  ==============
 
 Vias use the kit's nominal resistance per cut, the values that the IR check
-uses. Before routing, signal wires are estimated on the average of met2 and
-met3 and clock wires on met3 and met4.
+uses. Before routing, signal wires were meant to be estimated on the average
+of met2 and met3 and clock wires on met3 and met4 (``set_wire_rc -layers``).
+
+That last part does not hold. A side run with the table fitted on run 011's
+routed block in place of these start values gave placement and the clock
+tree the same figures to the last digit as run 011 (10,148 repair buffers,
+WNS +0.506 ns after placement, clock mean 4.933 ns). A probe on run 011's
+placement confirmed it: sourcing either table leaves the estimate of
+``u_decoder.block_phase[5]`` at 14.0 fF of wire, while an explicit
+``set_wire_rc -corner slow -signal -resistance 1.0e-03 -capacitance
+2.0e-04`` gives 34.0 fF and a worst slack of -1.86 ns in place of +0.51 ns.
+``set_wire_rc -layers`` takes the layers' values from the technology, not
+from the corner tables that ``set_layer_rc -corner`` writes, so placement,
+the tree and their repairs work on lighter wires than the table says; only
+the global-route estimates read the table. The next run sets
+``set_wire_rc -corner`` for each corner from the table itself. In the same
+side run, global route overflowed by 106 (95 on met3) where run 011 had none,
+so the fitted table changes the global route as well; that run was stopped
+there.
 
 5 Stage margins
 ===============
@@ -507,9 +524,10 @@ Target        Script                 Writes                   Steps
 ``route``     ``route.tcl``          ``route.odb``            detailed route, up to three rounds of
                                                               antenna diodes and route
 ``eco``       ``eco.tcl``            ``eco.odb``              extraction in a session of its own, then
-                                                              setup and hold repair on it, rerouting
-                                                              only the nets whose pins changed; a copy
-                                                              when nothing fails
+                                                              clock-net splits, slew, setup and hold
+                                                              repair on it, rerouting the nets whose
+                                                              pins changed and those with markers, one
+                                                              antenna round
 ``finish``    ``finish.tcl``,        ``final.odb``,           filler cells, supplies, DEF, netlist,
               ``gds.py``             ``final.gds``            extraction per corner, final timing, GDS
 ============  =====================  =======================  ==========================================
@@ -676,16 +694,54 @@ gives the markers, the antenna nets, the signal wire length and the runtime.
 12.5 Repair on the routed block
 -------------------------------
 
-``eco.tcl`` first extracts the routed block in a session of its own, because
-extraction drops the router's patches from the database. A second session
-reads that SPEF and times both corners. When an endpoint fails or a pin is
-over its slew or load limit, it runs ``repair_design`` (run 010's routed block
-had four pins over their load limit, which no later stage mends) and repairs
-setup and hold in an incremental global route, legalizes, takes the wires off
-every net whose pins changed or moved, and routes again. When nothing fails,
-``eco.odb`` is a copy of ``route.odb``. ``make ... ECO_REPAIR=0`` skips the
-stage and copies ``route.odb`` as it is; run 011 did so to reach sign-off
-within its session, so the stage has not yet run on the block.
+``eco.tcl`` runs in three sessions, chosen by ``ECO_STEP``, each writing what
+the next reads, so that the route can be started again without the repair.
+``extract`` extracts the routed block on its own, because extraction drops the
+router's patches from the database. ``repair`` reads that SPEF, times both
+corners, repairs the block in an incremental global route in steps 1 to 5
+below and writes ``eco_repaired.odb``. ``route`` runs steps 6 and 7 and writes
+``eco.odb``. The stage's own settings stand at the head of the script, so that
+changing them reruns this stage only.
+
+1. Clock nets over the SDC's slew limit (0.75 ns) at any load are split. Run
+   011's routed tree had one, ``clknet_5_7_0_clk_core_regs``, whose
+   ``clkbuf_16`` drove 12 leaf buffers from 1.4 mm away at a 2.64 ns slew;
+   the decoder leaves behind it came late and set the hold misses. The loads
+   are cut into groups along the net's long side, each at most
+   ``cts_root_repeat`` (700 um) long and at least two, and each group gets a
+   ``clkbuf_16`` at its centre (``insert_clock_buffer``).
+2. ``repair_design`` for pins over their slew or load limit, among them the
+   nets that global route's antenna repair loaded with diodes.
+3. Setup repair to a 0.05 ns margin, then hold repair with the cells of
+   ``hold.txt``. The resizer warns (EST-0027) that it has no estimated
+   parasitics and uses wire load models for the nets that it changes; the
+   other nets keep their extracted parasitics.
+4. Legalization with every cell that the repair did not make or resize held
+   in place (``LOCKED``), so that few nets lose their wires (3,970 on run
+   011's block, against 6,439 when every cell could move).
+5. Every net whose pins changed or moved loses its wires, and so does every
+   net that the router's marker report of ``route.odb`` names, so that the
+   route takes them afresh.
+6. ``detailed_route`` to ``route_end_iteration`` (30). The first two attempts
+   on run 011's block stopped 20 minutes in with DRT-1231, a pin without an
+   access point, on the reset pin of a flop whose reset net the ECO had
+   rerouted; the flop had neither moved nor had a neighbour move, and the
+   second attempt already held every unchanged cell in place. The stage
+   therefore captures the router's messages; for each pin that such an error
+   names, the cell's nets and every net whose route guide covers the cell
+   lose their wires, and the route starts again, up to four times. On run
+   011's block the third attempt cleared 52 such nets and went past the point
+   where the first two had stopped. Although only 3,988 nets had lost their
+   wires, the router's first iteration counted 93,731 violations at 90% of the
+   block, as many as a route from nothing (89,782 in run 011), so an ECO route
+   here costs about as much as the route stage (2 h 22 min for 15 iterations
+   in run 011).
+7. One round of ``repair_antennas`` at a 10% ratio margin and another route,
+   when nets still break the antenna rule.
+
+``eco.rpt`` counts what the stage found and left. ``make ... ECO_REPAIR=0``
+skips the stage and copies ``route.odb`` as it is; run 011 did so to reach
+sign-off within its session.
 
 12.6 Final views
 ----------------

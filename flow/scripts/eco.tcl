@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Timing repair on the routed block with extracted parasitics
+# eco.tcl  Repair of the routed block with extracted parasitics
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
 source flow/scripts/load.tcl
@@ -8,14 +8,35 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set report_dir $::env(REPORT_DIR)
-set_thread_count 12
+set start [clock seconds]
+# The router's result changes with the thread count, so the count is fixed.
+set_thread_count 10
+
+# Settings of this stage only, so that a change to them reruns this stage and
+# not the whole flow.
+set eco_setup_margin    0.05   ;# ns; an ECO round's slack came within 50 ps of sign-off's ('signoff help closing')
+set eco_clock_slew      0.75   ;# ns, the SDC's limit: a clock net over it is split
+set eco_antenna_rounds  1      ;# repair and reroute rounds after the ECO route
+set eco_antenna_margin  10     ;# percent below the LEF ratio, after routing
+
+# The stage runs in three sessions, ECO_STEP extract, repair and route, each
+# writing what the next reads, so that a route can be started again without
+# the repair before it.
+set step $::env(ECO_STEP)
+
+# Report lines of this stage, a label and a count each.
+proc write_counts {path access pairs} {
+    set file [open $path $access]
+    foreach {label value} $pairs { puts $file [format "%-28s %10d" $label $value] }
+    close $file
+}
 
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
 # Extraction drops the router's patches from the database, so it runs in a
-# session of its own (ECO_EXTRACT=1) and this one reads its SPEF.
-if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
+# session of its own and the repair reads its SPEF.
+if {$step eq "extract"} {
     set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
     foreach {corner rules} {slow max fast min} {
         extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
@@ -23,20 +44,14 @@ if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
     }
     exit
 }
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/eco_$corner.spef
-}
-timing_summary $report_dir/eco_timing_before.rpt
-set setup_failing [sta::endpoint_violation_count max]
-set hold_failing  [sta::endpoint_violation_count min]
-set electrical    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $setup_failing setup and $hold_failing hold endpoints fail, $electrical slew or load pins over"
 
 # ----------------------------------------------------------------------------
-# Repair round
+# Nets whose pins change lose their wires
 # ----------------------------------------------------------------------------
-# Only nets whose pins changed lose their wires, so the router redoes those
-# and leaves the rest of the block as it was.
+# Only those nets lose their wires. The router's first iteration still passes
+# over the whole block: on run 011's block it counted 93,731 violations at 90%
+# of it, as many as a route from nothing, so an ECO route costs about as much
+# as the route stage.
 proc pin_map {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
@@ -50,35 +65,228 @@ proc pin_map {} {
     return $pins
 }
 
-if {$setup_failing == 0 && $hold_failing == 0 && $electrical == 0} {
-    puts "eco: nothing to repair"
-    file copy -force $::env(ODB_IN) $::env(ODB_OUT)
+# The nets named in the router's marker report; their wires go too, so that
+# the ECO route takes them afresh.
+proc marker_nets {report} {
+    set names {}
+    if {![file exists $report]} { return $names }
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {[string match net:* $source]} { dict set names [string range $source 4 end] 1 }
+        }
+    }
+    close $file
+    return [dict keys $names]
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets over the slew limit
+# ----------------------------------------------------------------------------
+# Run 011's routed tree had one branch net, clknet_5_7_0_clk_core_regs, whose
+# clkbuf_16 drove 12 leaf buffers over 1,774 um at a 2.6 ns slew, so that the
+# leaves behind it came late and set the hold misses. Such a net's loads are
+# cut into groups along its long side, each no longer than cts_root_repeat,
+# and each group gets a cts_root_buffer at its centre.
+proc pin_slew {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[catch {set pin [get_pins $name]}] || $pin eq ""} { return 0.0 }
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} { return 0.0 }
+    return $slew
+}
+
+proc split_clock_nets {limit reach cell} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend loads $iterm
+            set worst [expr {max($worst, [pin_slew $iterm])}]
+        }
+        if {$worst <= $limit || [llength $loads] < 2} continue
+        set points {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+        }
+        set xs [lmap p $points {lindex $p 0}]
+        set ys [lmap p $points {lindex $p 1}]
+        set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis   [expr {$span_x >= $span_y ? 0 : 1}]
+        set span   [expr {max($span_x, $span_y)}]
+        set groups [expr {max(2, int(ceil($span / $reach)))}]
+        set groups [expr {min($groups, [llength $points])}]
+        set points [lsort -real -index $axis $points]
+        set size   [expr {double([llength $points]) / $groups}]
+        for {set g 0} {$g < $groups} {incr g} {
+            set part [lrange $points [expr {int(round($g * $size))}] [expr {int(round(($g + 1) * $size)) - 1}]]
+            set x [mean [lmap p $part {lindex $p 0}]]
+            set y [mean [lmap p $part {lindex $p 1}]]
+            set name eco_clkbuf_${split}_$g
+            insert_clock_buffer $cell [lmap p $part {lindex $p 2}] $x $y $name ${name}_net
+        }
+        puts "eco: clock net [$net getName] split in $groups, worst slew [format %.2f $worst] ns over [format %.0f $span] um"
+        incr split
+    }
+    return $split
+}
+
+# An ECO route can stop with DRT-1231 (a pin without an access point) on a
+# net that the ECO rerouted, as run 012's first two attempts did twenty
+# minutes into the route, on a reset pin of a cell that neither moved nor had
+# a neighbour move. The cell's nets and every net whose route guide covers the
+# cell then lose their wires, and the route starts again on the guides that
+# the nets keep, up to eco_route_attempts times.
+proc nets_over {inst} {
+    set box   [$inst getBBox]
+    set nets  {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        foreach guide [$net getGuides] {
+            set g [$guide getBox]
+            if {[$g xMin] < [$box xMax] && [$g xMax] > [$box xMin] && [$g yMin] < [$box yMax] && [$g yMax] > [$box yMin]} {
+                dict set nets [$net getName] $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+set eco_route_attempts 4
+proc route_eco {report} {
+    global route_end_iteration eco_route_attempts
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report -droute_end_iter $route_end_iteration -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} return
+        set cleared 0
+        foreach {- name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+            if {$inst eq "NULL"} continue
+            dict for {net_name net} [nets_over $inst] {
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
+            }
+            puts "eco: route attempt $attempt stopped on $name"
+        }
+        if {!$cleared} { error "eco: detailed route failed: $message" }
+        puts "eco: $cleared nets at those pins lose their wires"
+    }
+    error "eco: detailed route failed after $eco_route_attempts attempts"
+}
+
+# Cells that the repair leaves as they are stay where they are: the legalizer
+# moves only new and resized cells, so that few nets lose their wires and the
+# pins of untouched cells keep their access.
+proc placed_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $masters
+}
+
+proc legalize_changed {masters} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    puts "eco: [llength $locked] cells held in place while the others were legalized"
+}
+
+# ----------------------------------------------------------------------------
+# Repair session
+# ----------------------------------------------------------------------------
+if {$step eq "repair"} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(BUILD_DIR)/eco_$corner.spef
+    }
+    timing_summary $report_dir/eco_timing_before.rpt
+    set setup_failing [sta::endpoint_violation_count max]
+    set hold_failing  [sta::endpoint_violation_count min]
+    set electrical    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: $setup_failing setup and $hold_failing hold endpoints fail, $electrical slew or load pins over"
+
+    set before  [pin_map]
+    set masters [placed_masters]
+    global_route -start_incremental
+    set clock_splits [split_clock_nets $eco_clock_slew $cts_root_repeat $cts_root_buffer]
+    if {$electrical > 0} {
+        repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+    }
+    if {[sta::endpoint_violation_count max] > 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    }
+    if {[sta::endpoint_violation_count min] > 0} {
+        repair_hold
+    }
+    legalize_changed $masters
+    global_connect
+
+    set block [ord::get_db_block]
+    set changed 0
+    dict for {name members} [pin_map] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr changed
+    }
+    set marked 0
+    foreach name [marker_nets $report_dir/route_drc.rpt] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr marked }
+    }
+    puts "eco: $changed nets changed and $marked nets with router markers lose their wires"
+    global_route -end_incremental
+    write_db $::env(ODB_OUT)
+    write_counts $report_dir/eco.rpt w [list \
+        "setup endpoints failing" $setup_failing "hold endpoints failing" $hold_failing \
+        "slew or load pins over" $electrical "clock nets split" $clock_splits \
+        "nets rerouted" [expr {$changed + $marked}]]
     exit
 }
 
-set before [pin_map]
-global_route -start_incremental
-# Run 010's routed block had four pins over their load limit, which no later
-# stage mends.
-if {$electrical > 0} {
-    repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
-}
-if {$setup_failing > 0} {
-    repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
-}
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_connect
+# ----------------------------------------------------------------------------
+# Route session
+# ----------------------------------------------------------------------------
+route_eco $report_dir/eco_drc.rpt
+set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
 
-set block [ord::get_db_block]
-set changed 0
-dict for {name members} [pin_map] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr changed
+# Nets that the router took up to higher layers get diodes and another route.
+for {set round 1} {$round <= $eco_antenna_rounds && $antennas > 0} {incr round} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $eco_antenna_margin
+    global_connect
+    route_eco $report_dir/eco_drc.rpt
+    set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
 }
-puts "eco: $changed nets rerouted"
-global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set markers [drt::detailed_route_num_drvs]
 write_db $::env(ODB_OUT)
+
+write_counts $report_dir/eco.rpt a [list "DRC markers" $markers "antenna nets" $antennas \
+    "route runtime (s)" [expr {[clock seconds] - $start}]]
+if {$markers > 0 || $antennas > 0} {
+    puts "eco: WARNING $markers DRC markers and $antennas antenna nets remain"
+}
