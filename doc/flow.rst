@@ -730,8 +730,8 @@ changing them reruns this stage only.
    therefore captures the router's messages; for each pin that such an error
    names, the cell's nets and every net whose route guide covers the cell
    lose their wires, and the route starts again, up to four times. On run
-   011's block the third attempt cleared 52 such nets and went past the point
-   where the first two had stopped. Although only 3,988 nets had lost their
+   011's block the route session's first try stopped the same way; its retry,
+   with 52 nets cleared, went past the point where every try had stopped. Although only 3,988 nets had lost their
    wires, the router's first iteration counted 93,731 violations at 90% of the
    block, as many as a route from nothing (89,782 in run 011), so an ECO route
    here costs about as much as the route stage (2 h 22 min for 15 iterations
