@@ -248,7 +248,13 @@ for corner in CORNERS:
         lines.append(f"set_layer_rc -corner {corner} -layer {layer} -resistance {resistance:.4e} -capacitance {capacitance:.4e}")
 lines += ["", "# " + "-" * 76, "# Vias, both corners", "# " + "-" * 76, "foreach corner {slow fast} {"]
 lines += [f"    set_layer_rc -corner $corner -via {cut:4s} -resistance {vias[cut]}" for cut in CUTS.values()]
-lines += ["}", "", "set_wire_rc -signal -layers {met2 met3}", "set_wire_rc -clock  -layers {met3 met4}"]
+lines += ["}", "", "# Estimates before routing: signals on the mean of met2 and met3, clocks on",
+          "# the mean of met3 and met4, for each corner."]
+for corner in CORNERS:
+    for kind, pair in (("signal", ("met2", "met3")), ("clock ", ("met3", "met4"))):
+        resistance = sum(fitted[corner][layer][0] for layer in pair) / 2
+        capacitance = sum(fitted[corner][layer][1] for layer in pair) / 2
+        lines.append(f"set_wire_rc -corner {corner} -{kind} -resistance {resistance:.4e} -capacitance {capacitance:.4e}")
 with open(os.path.join(report_dir, "layer_rc_fitted.tcl"), "w") as out:
     out.write("\n".join(lines) + "\n")
 

@@ -56,7 +56,10 @@ foreach corner {slow fast} {
 # ----------------------------------------------------------------------------
 # Estimates before routing
 # ----------------------------------------------------------------------------
-# Signals are averaged over the two middle layers, clocks over the upper two,
-# where the tree is routed.
-set_wire_rc -signal -layers {met2 met3}
-set_wire_rc -clock  -layers {met3 met4}
+# Signals take the mean of met2 and met3, clocks the mean of met3 and met4,
+# where the tree is routed, for each corner. set_wire_rc -layers would take
+# the technology's values and not the corner tables above.
+set_wire_rc -corner slow -signal -resistance 9.4847e-04 -capacitance 1.4033e-04
+set_wire_rc -corner slow -clock  -resistance 2.3224e-04 -capacitance 1.4714e-04
+set_wire_rc -corner fast -signal -resistance 5.3185e-04 -capacitance 1.0929e-04
+set_wire_rc -corner fast -clock  -resistance 1.2699e-04 -capacitance 1.1610e-04
