@@ -142,25 +142,31 @@ met4    Metal 5 OVER 4             1.5           0.1303          0.1050         
 ======  =========================  ============  ==============  ==============  ==============
 
 Vias use the kit's nominal resistance per cut, the values that the IR check
-uses. Before routing, signal wires were meant to be estimated on the average
-of met2 and met3 and clock wires on met3 and met4 (``set_wire_rc -layers``).
+uses. Before routing, signal wires are estimated on the mean of the met2 and
+met3 values and clock wires on the mean of met3 and met4, for each corner,
+with ``set_wire_rc -corner``. The RC-fit check (section 14) writes its fitted
+table in the same form.
 
-That last part does not hold. A side run with the table fitted on run 011's
-routed block in place of these start values gave placement and the clock
-tree the same figures to the last digit as run 011 (10,148 repair buffers,
-WNS +0.506 ns after placement, clock mean 4.933 ns). A probe on run 011's
-placement confirmed it: sourcing either table leaves the estimate of
-``u_decoder.block_phase[5]`` at 14.0 fF of wire, while an explicit
-``set_wire_rc -corner slow -signal -resistance 1.0e-03 -capacitance
-2.0e-04`` gives 34.0 fF and a worst slack of -1.86 ns in place of +0.51 ns.
-``set_wire_rc -layers`` takes the layers' values from the technology, not
-from the corner tables that ``set_layer_rc -corner`` writes, so placement,
-the tree and their repairs work on lighter wires than the table says; only
-the global-route estimates read the table. The next run sets
-``set_wire_rc -corner`` for each corner from the table itself. In the same
-side run, global route overflowed by 106 (95 on met3) where run 011 had none,
-so the fitted table changes the global route as well; that run was stopped
-there.
+Up to run 011 the flow used ``set_wire_rc -layers`` there, which takes the
+layers' values from the technology and not from the corner tables that
+``set_layer_rc -corner`` writes, so only the global-route estimates read the
+table. A side run with the table fitted on run 011's routed block in place of
+the start values gave placement and the clock tree the same figures to the
+last digit as run 011 (10,148 repair buffers, WNS +0.506 ns after placement,
+clock mean 4.933 ns), and a probe on run 011's placement showed the cause:
+with either table ``u_decoder.block_phase[5]`` was estimated at 14.0 fF of
+wire, and with an explicit ``set_wire_rc -corner slow`` of 2.0e-4 pF/um at
+34.0 fF, with a worst slack of -1.86 ns in place of +0.51 ns. Placement, the
+tree and their repairs had thus worked on wires about half as heavy as
+extracted, which the margins check shows as stage slack far above sign-off's
+(section 14). In the same side run, global route overflowed by 106 (95 on
+met3) where run 011 had none, so the fitted table changes the global route
+too; that run was stopped there.
+
+With the per-corner setting and the start table, a side run on four threads
+placed the block with 17,224 repair buffers (10,148 in run 011) and a WNS of
+-0.062 ns after placement (TNS -0.123 ns, both misses at the output
+``sts_carrier_lock``), against +0.506 ns in run 011.
 
 5 Stage margins
 ===============
