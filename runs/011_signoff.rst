@@ -152,6 +152,23 @@ included), and antenna, electrical, slack, clocks, lvs, routing and drc are
 open, each under rows of ``signoff/pending``. Frozen, rebuilt, levels, faults
 and record were not applicable.
 
+Setup and hold per mode and corner, from the ``slack`` check's items, are
+listed below. TNS is the sum of the missing endpoints' slack; a dash means
+no endpoint missed. Setup counts register endpoints; the two output ports
+that miss at ss in func (``sts_carrier_lock``, ``sts_code_lock``) are counted
+apart: -0.925 ns, -1.223 ns in all.
+
+==========  ======  ============  ============  ==========  ============  ============  ==========
+Mode        Corner  Setup WNS     Setup TNS     Missing     Hold WNS      Hold TNS      Missing
+==========  ======  ============  ============  ==========  ============  ============  ==========
+func        ss      -1.160        -24.04        72          -1.100        -10.38        29
+func        tt      +3.038        --            0           -0.760        -15.21        89
+func        ff      +4.259        --            0           -0.451        -8.245        87
+scan_shift  ss      +2.668        --            0           -1.100        -10.38        29
+scan_shift  tt      +6.091        --            0           -0.760        -16.24        112
+scan_shift  ff      +7.560        --            0           -0.451        -10.09        120
+==========  ======  ============  ============  ==========  ============  ============  ==========
+
 The project's checks on the final database are listed below
 (``runs/reports/011_flow_checks.txt``).
 

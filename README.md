@@ -24,25 +24,28 @@ The block is **not signed off**. The open items are listed below and in
 The table gives each target of the specification against the latest measured
 figure and the run that made it. Run 011 is the first `make signoff` run: from
 synthesis to GDS and a whole `signoff run` in both modes
-(`runs/011_signoff.rst`, `runs/signoff.csv`).
+(`runs/011_signoff.rst`, `runs/signoff.csv`). Runs 012 and 013 came after it
+and reached no sign-off: the ECO stage on run 011's routed block
+(`runs/012_eco.rst`) and side runs of the pre-route wire RC
+(`runs/013_wire_rc.rst`); their figures stand under the open items below.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | decode latency at 12 iterations | at most 14,000 cycles | 13,563 cycles (bench figure); `goals` judges it | run 011, sign-off's `bench` and `goals` |
-| cells | about 38,000 | 79,947 synthesized at `NUM_CORR` 8, the smallest bank | run 011 |
+| cells and area | about 38,000 cells | 79,947 synthesized at `NUM_CORR` 8, the smallest bank; 113,660 placed with taps, buffers and 17,302 antenna diodes, 1.355 mm2 of cells, die 4,881.5 by 1,237.6 um (6.04 mm2) | run 011, whole `signoff run` |
 | setup at placement, ss 1.60 V 100 C | WNS no worse than -0.61 ns | +0.506 ns, TNS 0 | run 011 |
 | setup and hold after the clock tree | met | setup +0.623 ns at ss; hold +0.386 ns at ss, +0.050 ns at ff | run 011 |
 | global route | no overflow | no overflow | run 011 |
 | setup and hold at global route | met | -0.438 ns setup at ss (18 endpoints), -0.808 ns hold at ss (65 endpoints), after the port buffers and 17,302 antenna diodes that follow the repair | run 011 |
 | clock skew | within 0.7 ns | 2.209 ns over all sinks at ss on the final extraction (insertion 6.86 to 9.07 ns), 0.750 ns at ff; 0.40 ns at ss after the tree on placement parasitics. Fails | run 011, `flow-checks` |
 | detailed route | no marker | 64 markers after 15 iterations (44 shorts, 20 spacing, met1 and met2, in two spots of the middle channel), none at the strap ends; 266 antenna nets, no antenna round run | run 011 |
-| extracted timing, func and scan_shift, ss, tt, ff | met at sign-off | fails. Setup -1.160 ns at ss in func (72 endpoints, worst `u_decoder.block_phase[5]` to `u_apb_core.response_rdata[8]`), outputs -0.925 ns (`sts_carrier_lock`); hold -1.100, -0.760 and -0.451 ns at ss, tt and ff in both modes (scan links into late decoder leaves); scan_shift setup met and the APB synchronizer no longer fails hold (run 010: -3.25 ns). Port registers up to 0.882 ns from the mean arrival, 7 of 67 over 0.5 (run 010: 62 of 66); clock slew 345 ps at tt on 49 pins; 7,602 pins over the slew limit at ss, worst 3.43 ns on a net with 36 antenna diodes | run 011, whole `signoff run` |
+| extracted timing, func and scan_shift, ss, tt, ff | met at sign-off | fails. Setup -1.160 ns at ss in func (72 endpoints, worst `u_decoder.block_phase[5]` to `u_apb_core.response_rdata[8]`), outputs -0.925 ns (`sts_carrier_lock`); hold -1.100, -0.760 and -0.451 ns at ss, tt and ff in both modes (scan links into late decoder leaves); scan_shift setup met and the APB synchronizer no longer fails hold (run 010: -3.25 ns). Port registers up to 0.882 ns from the mean arrival, 7 of 67 over 0.5 (run 010: 62 of 66); clock slew 345 ps at tt on 49 pins; 7,602 pins over the slew limit at ss, worst 3.43 ns on a net with 36 antenna diodes | run 011, whole `signoff run`; WNS and TNS per mode and corner in `runs/011_signoff.rst`, section 3 |
 | DRC, LVS | clean at sign-off | DRC: 21 errors, all at the router's leftover markers in the two routing spots (18 m1.2, 2 m1.1, 1 m2.2); LVS: 8 shorts in the same spots (10 of 11 items). No error at a strap end (run 010 had 4 there) | run 011, whole `signoff run` |
 | power, IR drop | IR drop within 3% per rail | IR drop 0.53% (`ir` 2 of 2), fed only at both ends of each die-long met5 strap; power 98.8 mW on the workload (`power` 4 of 4) | run 011, whole `signoff run` |
 | utilization | 46% at the floorplan | 34.5% of the core less macros and halos, 48.8% in the decoder core (limit 68%), taps counted, fill not | run 011 |
 | scan chains | eight, balanced within 10% | 8 chains of 2,706 to 2,707 flops (21,653 scan flops), spread 0.0%; the scan flush passes all 8 chains of the final netlist | run 011, `flow-checks` and `scan-flush` |
-| coverage | 90% of lines and branches | passes (`coverage` 3 of 3); run 010's whole run: 99.65% of lines, 99.26% of branches | run 011, sign-off's `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | passes (`mutants` 2 of 2); run 010's whole run: 93.3%, 95.0% in control | run 011, sign-off's `mutants` |
+| coverage | 90% of lines and branches | 99.66% of lines, 99.26% of branches (`coverage` 3 of 3) | run 011, whole `signoff run` |
+| mutants | 26 of 30, 14 of 20 in control | 93.3% killed, 95.0% in control (`mutants` 2 of 2) | run 011, whole `signoff run` |
 | fitted layer RC | within 10% per layer and on path delay | fails: the table's layer capacitance is 26 to 36% below OpenRCX's (fast met1 -36.2%), 188 of the 500 worst path delays differ by more than 10% (worst -16.0%) | run 011, `flow-checks` |
 | stage margins | no stage slack less its margin above sign-off's | fails against the sign-off slack at its 500 worst endpoints: placement 497 better (most +5.55 ns), after the tree 494 (+5.35 ns), global route 485 (+2.13 ns), with margins of 0.45, 0.60 and 0.10 ns | run 011, `flow-checks` |
 | whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; antenna, electrical, slack, clocks, lvs, routing and drc are open, each under rows of `signoff/pending`. The whole run took 98 minutes on 8 cores, the DRC deck 5,882 s of it; its figures are the row of `runs/signoff.csv` | run 011, whole `signoff run` (`runs/reports/011_signoff.txt`) |
@@ -66,10 +69,10 @@ stays open until a run closes it.
 | Item | State |
 |---|---|
 | extracted timing and clocks | run 011 fails setup by 1.16 ns, outputs by 0.93 ns and hold by 1.10 ns at ss after extraction, with the ECO stage skipped; the clock tree spreads 2.2 ns at ss after extraction (0.40 ns on placement parasitics), and global route's antenna repair left a net with 36 diodes and a 3.43 ns slew. Every item is a row of `signoff/pending` |
-| clock tree estimates | with placement parasitics the tree's mean insertion is 4.93 ns at ss and its spread 0.40 ns; with global-route parasitics 6.83 and 1.75 ns (run 011), because the clock nets' wire capacitance comes out about twice as high there; the tree builder and the port-register balance after the tree work on the lower figures |
-| layer RC table | the layer capacitance of `flow/rc/layer_rc.tcl` is 25 to 38% below OpenRCX's on run 010's routed block, and 227 of the 500 worst path delays differ by more than 10% (`flow-checks` on run 010); the fitted table that the check writes has not been adopted, so that run 011 keeps the flow of run 010 |
+| clock tree estimates | with placement parasitics the tree's mean insertion was 4.93 ns at ss and its spread 0.40 ns; with global-route parasitics 6.83 and 1.75 ns, and 2.21 ns of spread after extraction (run 011). Cause found: `set_wire_rc -layers` took the technology's wire values, not the layer table, so placement and the tree saw wires about half as heavy as extracted. The flow now sets the pre-route wire RC per corner from the table; on a side run (run 013) the tree then came out at a mean of 5.61 ns and a spread of 0.78 ns at ss, with setup -0.089 ns after it (flow document, section 4) |
+| layer RC table | the table's layer capacitance is 26 to 36% below OpenRCX's on run 011's routed block, and 188 of the 500 worst path delays differ by more than 10% (`flow-checks`, run 011). The fitted table that the check writes is not adopted: with it in place of the start values a side run overflowed global route by 106 (95 on met3) where run 011 had none (run 013) |
 | antennas | global route's repair at a 50% ratio margin put in 17,302 diodes over five iterations (about 70 minutes) and left 15 nets (run 011); the router then ran no antenna round, for time. Sign-off's antenna check fails on 266 nets after routing, as run 010 had 268 before its three rounds: the diodes of global route do not reach what the router builds, so the router's own antenna rounds are needed again |
-| ECO stage | run 011 passed its routed database to the final stage unrepaired (`ECO_REPAIR=0`), to reach sign-off within the session; the ECO stage has not run on the block |
+| ECO stage | runs in three sessions (extract, repair, route). On run 011's routed block (run 012) the repair split the one slow clock branch and took the resizer's hold from -1.10 to +0.055 ns and setup from -1.16 to -0.375 ns, but its route, although only 3,988 nets had lost their wires, counted 115,227 violations after iteration 0, as a route from nothing does, and was stopped for time: an ECO route costs about what the route stage costs, 2 h 22 min here. The stage has not yet produced a routed database; a DRT-1231 stop on an untouched reset pin is retried with the cell's nets cleared, which passed it |
 | detailed route | run 011's router stopped after 15 iterations (30 in the settings, 64 before) and ran no antenna round: 64 markers remain in two met1 spots of the middle channel (run 011), and were still falling by about 10 an iteration |
 | size | 79,947 cells (run 011), 2.1 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
 | mutant survivors | the boundary search's counter bit 5 at offset 6 (no port-level test places the boundary on that offset) and the correlator bank's ready flag stuck on the epoch (equivalent in every run seen, not proved); the max* zero-detect survivor is equivalent over the reachable inputs |
