@@ -10,4 +10,4 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 009,2026-12-20,a12fc27 register file unfenced; reset delays at the clock source,grt,-1.377,-32.912,0.055,0,,,,
 010,2026-12-20,8068973 configuration registers at their loads; d88c4d5 detailed route,route (12 markers),-2.107,-3.594,-0.080,0,12,1328794,150225,48.6
 011,2026-12-21,61e7e93 RTL; make signoff on flow 47b6ff9 with ECO_REPAIR=0; SIGNOFF OPEN,signoff,-1.160,-24.04,-1.100,0,21,1355382,113660,34.5
-012,2026-12-21,4bdd1ef ECO stage on run 011's route.odb; route stopped after iteration 0 (115227 violations),eco (repair only),-0.375,,+0.055,0,,,,
+012,2026-12-21,4bdd1ef ECO stage on run 011's route.odb; slacks are the resizer's after repair; route stopped after iteration 0 (115227 violations),eco (repair only),-0.375,,+0.055,0,,,,
