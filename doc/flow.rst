@@ -166,7 +166,10 @@ too; that run was stopped there.
 With the per-corner setting and the start table, a side run on four threads
 placed the block with 17,224 repair buffers (10,148 in run 011) and a WNS of
 -0.062 ns after placement (TNS -0.123 ns, both misses at the output
-``sts_carrier_lock``), against +0.506 ns in run 011.
+``sts_carrier_lock``), against +0.506 ns in run 011; after the tree the
+clock's mean was 5.61 ns and its spread 0.78 ns at ss. Its global route
+overflowed by 207, mostly in the estimator's spot of the middle channel
+(``runs/013_wire_rc.rst``).
 
 5 Stage margins
 ===============
