@@ -11,5 +11,5 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 010,2026-12-20,8068973 configuration registers at their loads; d88c4d5 detailed route,route (12 markers),-2.107,-3.594,-0.080,0,12,1328794,150225,48.6
 011,2026-12-21,61e7e93 RTL; make signoff on flow 47b6ff9 with ECO_REPAIR=0; SIGNOFF OPEN,signoff,-1.160,-24.04,-1.100,0,21,1355382,113660,34.5
 012,2026-12-21,4bdd1ef ECO stage on run 011's route.odb; slacks are the resizer's after repair; route stopped after iteration 0 (115227 violations),eco (repair only),-0.375,,+0.055,0,,,,
-013a,2026-12-21,side run: fitted layer table with set_wire_rc -layers; placement and tree as run 011,grt (overflow),+0.623,0,+0.050,106,,,,
-013b,2026-12-21,side run e32b3dc: per-corner set_wire_rc from the start table; 4 threads,grt (overflow),-0.089,-0.164,+0.052,207,,,,
+013a,2026-12-21,side run: fitted layer table with set_wire_rc -layers; placement and tree as run 011; slacks after the tree,grt (overflow),+0.623,0,+0.050,106,,,,
+013b,2026-12-21,side run e32b3dc: per-corner set_wire_rc from the start table; 4 threads; slacks after the tree,grt (overflow),-0.089,-0.164,+0.052,207,,,,
