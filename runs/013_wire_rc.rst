@@ -92,3 +92,13 @@ passes to clear its overflow, so the route is near its limit, and in both side
 runs a change of the estimates tipped it over. Those two spots, not the wire
 RC, are the next thing to mend: the per-corner wire RC is kept, since it makes
 placement and the tree judge the wires that extraction finds.
+
+The two spots are crowded with wires rather than cells. On run 011's
+``place.odb``, a probe (cell area by unit inside each box) found the first
+box, x 3,000 to 3,600 um and y 400 to 800 um, 56.9% filled, and its core, x
+3,200 to 3,600 um and y 550 to 750 um, 54.5% filled, 42% of it estimator
+cells and 35% decoder cells, in the middle channel that also carries the
+engines' and the decoder's traffic along the die. The second box, x 1,400 to
+1,800 um and y 400 to 600 um, holds only 6.2% of cells, almost all repair
+buffers: it lies at the top edge of ``ext_hi``, whose pins face the channel.
+

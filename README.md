@@ -74,7 +74,7 @@ stays open until a run closes it.
 | antennas | global route's repair at a 50% ratio margin put in 17,302 diodes over five iterations (about 70 minutes) and left 15 nets (run 011); the router then ran no antenna round, for time. Sign-off's antenna check fails on 266 nets after routing, as run 010 had 268 before its three rounds: the diodes of global route do not reach what the router builds, so the router's own antenna rounds are needed again |
 | ECO stage | runs in three sessions (extract, repair, route). On run 011's routed block (run 012) the repair split the one slow clock branch and took the resizer's hold from -1.10 to +0.055 ns and setup from -1.16 to -0.375 ns, but its route, although only 3,988 nets had lost their wires, counted 115,227 violations after iteration 0, as a route from nothing does, and was stopped for time: an ECO route costs about what the route stage costs, 2 h 22 min here. The stage has not yet produced a routed database; a DRT-1231 stop on an untouched reset pin is retried with the cell's nets cleared, which passed it |
 | detailed route | run 011's router stopped after 15 iterations (30 in the settings, 64 before) and ran no antenna round: 64 markers remain in two met1 spots of the middle channel (run 011), and were still falling by about 10 an iteration |
-| routing hot spots | global route is near its limit: run 011 needed 37 of 50 passes to clear overflow, and both side runs of run 013 overflowed (106 and 207), most of it at x 3,000 to 3,600 um, y 400 to 800 um in the estimator's part of the middle channel, where run 011's router also left its 64 markers, and beside the extrinsic SRAMs at x 1,400 to 1,800 um. Not yet mended |
+| routing hot spots | global route is near its limit: run 011 needed 37 of 50 passes to clear overflow, and both side runs of run 013 overflowed (106 and 207), most of it at x 3,000 to 3,600 um, y 400 to 800 um in the estimator's part of the middle channel, where run 011's router also left its 64 markers, and beside the extrinsic SRAMs at x 1,400 to 1,800 um. Both are crowded with wires, not cells (57% and 6% of their area filled on run 011's placement): the middle channel's traffic along the die and the pins of `ext_hi`. Not yet mended |
 | size | 79,947 cells (run 011), 2.1 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
 | mutant survivors | the boundary search's counter bit 5 at offset 6 (no port-level test places the boundary on that offset) and the correlator bank's ready flag stuck on the epoch (equivalent in every run seen, not proved); the max* zero-detect survivor is equivalent over the reachable inputs |
 | scan | three chains end on APB-clock flops; the crossing is listed as `other`, since the scan outputs carry shift data only |
