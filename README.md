@@ -58,7 +58,7 @@ and reached no sign-off: the ECO stage on run 011's routed block
 | reference model | `model/turbo.py` (bit-exact decoder), AWGN check within 0.1 dB of floating-point log-MAP |
 | RTL | complete at full size, `NUM_CORR` 8 |
 | testbench | twelve runs in 28 to 32 s, all pass on RTL (`make bench`) and on the gate netlists |
-| flow | synthesis, floorplan, power grid, scan, fenced global placement with configuration and SRAM read registers moved to their loads and pins, placement, clock tree, global route, detailed route with antenna rounds, ECO on the routed block, GDS |
+| flow | synthesis, floorplan, power grid, scan, fenced global placement with configuration and SRAM read registers moved to their loads and pins, placement, clock tree, global route with antenna repair, detailed route (its antenna rounds set to none since run 011), the ECO stage on the routed block (its repair ran on run 011's block, its route has not yet finished), GDS. The per-corner pre-route wire RC (commit e32b3dc) has run only to global route, in side run 013b |
 | RTL freeze | declared at commit 48ba8df; later RTL changes need a reason from a report, a review or a failing test. One has followed: commit 61e7e93 registers the register file's write decode, because run 010's sign-off missed setup by 3.56 ns from `reg_addr` through the decode to `carr_freq` (the APB unit bench, 45 of 45, and the top-level bench, 16 of 16, pass on it) |
 
 ## Known weaknesses and open items
@@ -69,7 +69,7 @@ stays open until a run closes it.
 | Item | State |
 |---|---|
 | extracted timing and clocks | run 011 fails setup by 1.16 ns, outputs by 0.93 ns and hold by 1.10 ns at ss after extraction, with the ECO stage skipped; the clock tree spreads 2.2 ns at ss after extraction (0.40 ns on placement parasitics), and global route's antenna repair left a net with 36 diodes and a 3.43 ns slew. Every item is a row of `signoff/pending` |
-| clock tree estimates | with placement parasitics the tree's mean insertion was 4.93 ns at ss and its spread 0.40 ns; with global-route parasitics 6.83 and 1.75 ns, and 2.21 ns of spread after extraction (run 011). Cause found: `set_wire_rc -layers` took the technology's wire values, not the layer table, so placement and the tree saw wires about half as heavy as extracted. The flow now sets the pre-route wire RC per corner from the table; on a side run (run 013) the tree then came out at a mean of 5.61 ns and a spread of 0.78 ns at ss, with setup -0.089 ns after it (flow document, section 4) |
+| clock tree estimates | with placement parasitics the tree's mean insertion was 4.93 ns at ss and its spread 0.40 ns; with global-route parasitics 6.83 and 1.75 ns, and 2.21 ns of spread after extraction (run 011). Cause found: `set_wire_rc -layers` took the technology's wire values, not the layer table, so placement and the tree saw wires about half as heavy as extracted. The flow now sets the pre-route wire RC per corner from the table; on a side run (run 013b) the tree then came out at a mean of 5.61 ns and a spread of 0.78 ns at ss, with setup -0.089 ns after it (flow document, section 4). No run has yet gone past global route with it |
 | layer RC table | the table's layer capacitance is 26 to 36% below OpenRCX's on run 011's routed block, and 188 of the 500 worst path delays differ by more than 10% (`flow-checks`, run 011). The fitted table that the check writes is not adopted: with it in place of the start values a side run overflowed global route by 106 (95 on met3) where run 011 had none (run 013) |
 | antennas | global route's repair at a 50% ratio margin put in 17,302 diodes over five iterations (about 70 minutes) and left 15 nets (run 011); the router then ran no antenna round, for time. Sign-off's antenna check fails on 266 nets after routing, as run 010 had 268 before its three rounds: the diodes of global route do not reach what the router builds, so the router's own antenna rounds are needed again |
 | ECO stage | runs in three sessions (extract, repair, route). On run 011's routed block (run 012) the repair split the one slow clock branch and took the resizer's hold from -1.10 to +0.055 ns and setup from -1.16 to -0.375 ns, but its route, although only 3,988 nets had lost their wires, counted 115,227 violations after iteration 0, as a route from nothing does, and was stopped for time: an ECO route costs about what the route stage costs, 2 h 22 min here. The stage has not yet produced a routed database; a DRT-1231 stop on an untouched reset pin is retried with the cell's nets cleared, which passed it |
