@@ -942,3 +942,17 @@ register sizes above the smallest out of the placement repair
 (``register_upsizes`` in ``flow/settings.tcl``), and ``repair_design`` then
 finishes in about two minutes (run 003). ``make place`` then completes in 16
 minutes on eight threads, at WNS -3.105 ns (run 004).
+
+Global route is near its limit. Run 011 needed 37 of its 50 passes to clear
+the overflow, and both side runs of run 013, whose estimates differed, ended
+with overflow after 50 (106 and 207). Most of it lies in the middle channel at
+x 3,000 to 3,600 um, where run 011's router also left its 64 markers and where
+the estimator's and the decoder's cells meet the traffic along the die, and
+at the top edge of ``ext_hi``. Both places are crowded with wires, not cells
+(57% and 6% filled on run 011's placement; ``runs/013_wire_rc.rst``).
+
+An ECO route costs a route. On run 011's block, with 3,988 nets stripped of
+their wires, the router's first iteration counted 115,227 violations, as a
+route from nothing does, so the ECO stage is for the last few violations and
+misses are to be closed before detailed route (``runs/012_eco.rst``).
+
