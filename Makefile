@@ -162,6 +162,7 @@ CHECK_PLACE   ?= $(BUILD)/place.odb
 CHECK_CTS     ?= $(BUILD)/cts.odb
 CHECK_GRT     ?= $(BUILD)/grt.odb
 CHECK_FINAL   ?= $(BUILD)/final.odb
+CHECK_FLOORPLAN ?= $(BUILD)/floorplan.odb
 SIGNOFF_STA   ?= build/signoff/$(TOP)/timing/func/ss_100C_1v60/sta.tsv
 CHECK_LOGS    := $(CHECKS)/logs
 CHECK_CASES   := $(CHECKS)/cases
@@ -200,7 +201,7 @@ endef
 flow-checks:
 	@mkdir -p $(CHECK_LOGS)
 	@rm -f $(CHECK_LOGS)/verdicts.txt $(CHECKS)/slack_*.tsv $(CHECKS)/rcx_*.spef
-	$(call flow_check,utilization,env ODB_IN=$(CHECK_FINAL) $(CHECK_SDC) $(OR_PYTHON) scripts/check_utilization.py)
+	$(call flow_check,utilization,env FLOORPLAN_ODB=$(CHECK_FLOORPLAN) ODB_IN=$(CHECK_FINAL) $(CHECK_SDC) $(OR_PYTHON) scripts/check_utilization.py)
 	$(call flow_check,scan_chains,env ODB_IN=$(CHECK_FINAL) $(CHECK_SDC) $(OR_PYTHON) scripts/check_scan_chains.py)
 	$(call flow_step,slack_place,env ODB_IN=$(CHECK_PLACE) STAGE=place OUT=$(CHECKS)/slack_place.tsv $(CHECK_SDC) $(OR_TCL) scripts/check_endpoint_slack.tcl)
 	$(call flow_step,slack_cts,env ODB_IN=$(CHECK_CTS) STAGE=cts OUT=$(CHECKS)/slack_cts.tsv $(CHECK_SDC) $(OR_TCL) scripts/check_endpoint_slack.tcl)
@@ -217,13 +218,15 @@ flow-checks:
 # flow-checks run, so that run must come first.
 flow-checks-bad:
 	@mkdir -p $(CHECK_CASES) && rm -f $(CHECK_CASES)/unexpected.txt
-	@for case in crowded_decoder unbalanced_chains late_register files; do \
-	    source=$$([ $$case = late_register ] && echo $(CHECK_CTS) || echo $(CHECK_PLACE)); \
+	@for case in crowded_decoder unbalanced_chains late_register small_core files; do \
+	    source=$$(case $$case in late_register) echo $(CHECK_CTS);; small_core) echo $(CHECK_FLOORPLAN);; \
+	        *) echo $(CHECK_PLACE);; esac); \
 	    env CASE=$$case ODB_IN=$$source CASE_DIR=$(CHECK_CASES) SPEF_IN=$(CHECKS)/rcx_max.spef \
 	        $(OR_PYTHON) tests/cases/make_flow_check_cases.py \
 	        > $(CHECK_CASES)/make_$$case.log 2>&1 || echo "could not make $$case, see $(CHECK_CASES)/make_$$case.log"; \
 	done
-	$(call expect_failure,utilization,decoder core [0-9.]*% over,env ODB_IN=$(CHECK_CASES)/crowded_decoder.odb REPORT_DIR=$(CHECK_CASES) $(OR_PYTHON) scripts/check_utilization.py)
+	$(call expect_failure,utilization,decoder core [0-9.]*% over,env FLOORPLAN_ODB=$(CHECK_FLOORPLAN) ODB_IN=$(CHECK_CASES)/crowded_decoder.odb REPORT_DIR=$(CHECK_CASES) $(OR_PYTHON) scripts/check_utilization.py)
+	$(call expect_failure,utilization_floorplan,at the floorplan [0-9.]*% is not,env FLOORPLAN_ODB=$(CHECK_CASES)/small_core.odb ODB_IN=$(CHECK_FINAL) REPORT_DIR=$(CHECK_CASES) $(OR_PYTHON) scripts/check_utilization.py)
 	$(call expect_failure,scan_chains,check_scan_chains: FAIL .* spread,env ODB_IN=$(CHECK_CASES)/unbalanced_chains.odb REPORT_DIR=$(CHECK_CASES) $(OR_PYTHON) scripts/check_scan_chains.py)
 	$(call expect_failure,clock_skew,error: ss sink skew,env ODB_IN=$(CHECK_CASES)/late_register.odb STAGE=late_register SDC=constraints/func.sdc REPORT_DIR=$(CHECK_CASES) $(OR_TCL) scripts/check_clock_skew.tcl)
 	$(call expect_failure,rc_fit,error: slow met[1-4] C,env GRT_ODB=$(CHECK_GRT) ROUTE_ODB=$(CHECK_FINAL) LAYER_RC=$(CHECK_CASES)/layer_rc_heavy.tcl $(CHECK_SPEF) $(CHECK_SLACK) REPORT_DIR=$(CHECK_CASES) $(OR_PYTHON) scripts/check_rc_fit.py)

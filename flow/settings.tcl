@@ -26,8 +26,11 @@ set synth_plain_flop_modules {state_metric_unit}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set utilization          0.46   ;# cells, taps and macros over the core
-set aspect_ratio         4.0    ;# core width over height
+# The outline is held at the one that 46% utilization (cells, taps and macros
+# over the core) gave at RTL freeze, a 4:1 slot; the floorplan reports the
+# utilization that the netlist now gives in it.
+set die_size             {4881.52 1237.60}   ;# um
+set utilization          0.46   ;# target, cells, taps and macros over the core
 set die_margin           10.0   ;# core to die edge, pins only
 set macro_edge_distance  30.0   ;# macro to the long core edge
 set macro_side_halo      30.0   ;# keep-out west and east of each macro

@@ -3,10 +3,13 @@
 # check_utilization.py  Cell utilization of the core and decoder core
 # ----------------------------------------------------------------------------
 # Run as: openroad -python -exit scripts/check_utilization.py
-# with ODB_IN (any placed database) and REPORT_DIR (default build/flowchecks).
+# with FLOORPLAN_ODB (the floorplan's database), ODB_IN (any placed database)
+# and REPORT_DIR (default build/flowchecks).
 import os
 import re
 import sys
+
+import odb
 
 sys.path.insert(0, "flow/scripts")
 from session import design, number, tcl  # noqa: E402
@@ -15,6 +18,10 @@ from session import design, number, tcl  # noqa: E402
 # notes, sky130hd at size). Neither the settings nor the limits file sets a
 # bar, so it stands here.
 LIMIT = 68.0
+# The specification's utilization counts cells, taps and macros over the core
+# at the floorplan. Its 46% is held to the nearest whole percent.
+TARGET = 46.0
+TOLERANCE = 0.5
 FILL = {line.split()[0] for line in open("flow/cells/fill.txt") if line.strip() and not line.startswith("#")}
 
 tcl(f"read_db {os.environ['ODB_IN']}")
@@ -94,26 +101,49 @@ for name, (low_x, high_x) in regions.items():
     results[name] = (100.0 * used / free, used / dbu ** 2, free / dbu ** 2, (high_x - low_x) / dbu)
 
 # ----------------------------------------------------------------------------
+# Specification figure at the floorplan
+# ----------------------------------------------------------------------------
+floorplan_path = os.environ.get("FLOORPLAN_ODB", "")
+if not floorplan_path or not os.path.exists(floorplan_path):
+    sys.exit(f"check_utilization: no floorplan database ({floorplan_path or 'FLOORPLAN_ODB unset'})")
+floorplan_db = odb.dbDatabase.create()
+odb.read_db(floorplan_db, floorplan_path)
+floorplan = floorplan_db.getChip().getBlock()
+floorplan_core = floorplan.getCoreArea()
+floorplan_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in floorplan.getInsts()
+                     if inst.getMaster().getName() not in FILL)
+specification = 100.0 * floorplan_area / (floorplan_core.dx() * floorplan_core.dy())
+
+# ----------------------------------------------------------------------------
 # Report and verdict
 # ----------------------------------------------------------------------------
 failed = [name for name, result in results.items() if result[0] > LIMIT]
-lines = [f"database  {os.environ['ODB_IN']}",
+off_target = abs(specification - TARGET) > TOLERANCE
+lines = [f"floorplan {floorplan_path}",
+         f"utilization at the floorplan {specification:.2f}% (cells, taps and macros over the core; "
+         f"target {TARGET:.0f}% within {TOLERANCE} points)",
+         "",
+         f"database  {os.environ['ODB_IN']}",
          f"limit     {LIMIT:.0f}% of the core less macros and halos ({side_halo / dbu:.0f} um sides, "
          f"{row_halo / dbu:.0f} um ends), taps counted, fill and decap not",
          "",
          f"{'region':14s} {'width (um)':>11s} {'cells (um2)':>13s} {'free (um2)':>13s} {'utilization':>12s}"]
 for name, (percent, used, free, width) in results.items():
     lines.append(f"{name:14s} {width:11.1f} {used:13.0f} {free:13.0f} {percent:11.1f}%")
-verdict = "FAIL" if failed else "PASS"
-summary = (f"check_utilization: {verdict} core {results['core'][0]:.1f}%, decoder core "
-           f"{results['decoder core'][0]:.1f}%, limit {LIMIT:.0f}%")
-lines += [""] + [f"error: {name} {results[name][0]:.1f}% over the {LIMIT:.0f}% limit" for name in failed] + [summary]
+errors = [f"error: {name} {results[name][0]:.1f}% over the {LIMIT:.0f}% limit" for name in failed]
+if off_target:
+    errors.append(f"error: utilization at the floorplan {specification:.2f}% is not {TARGET:.0f}%")
+verdict = "FAIL" if errors else "PASS"
+summary = (f"check_utilization: {verdict} {specification:.2f}% at the floorplan (target {TARGET:.0f}%); "
+           f"placed, core less macros and halos {results['core'][0]:.1f}%, decoder core "
+           f"{results['decoder core'][0]:.1f}% (limit {LIMIT:.0f}%)")
+lines += [""] + errors + [summary]
 
 report_dir = os.environ.get("REPORT_DIR", "build/flowchecks")
 os.makedirs(report_dir, exist_ok=True)
 with open(os.path.join(report_dir, "utilization.rpt"), "w") as out:
     out.write("\n".join(lines) + "\n")
-for name in failed:
-    print(f"error: {name} {results[name][0]:.1f}% over the {LIMIT:.0f}% limit")
+for line in errors:
+    print(line)
 print(summary)
-sys.exit(1 if failed else 0)
+sys.exit(1 if errors else 0)

@@ -62,3 +62,10 @@ sky130_sram_1kbyte_1rw1r_8x1024_8 = 4.0
 [[goal]]
 figure = "bench_decode_latency_cycles"
 max = 14000
+
+# The outline that the specification's 46% utilization gives at RTL freeze
+# (cells, taps and macros over the core at floorplan; 6.04 mm2 of die on the
+# frozen netlist), with 0.3% for row snapping and the changes that reports call for.
+[[goal]]
+figure = "die_area_um2"
+max = 6060000

@@ -80,19 +80,19 @@ tap_master = masters[tcl("lindex [cell_list flow/cells/tap.txt] 0")]
 tap_distance = number("tap_distance")
 tap_share = to_um(tap_master.getWidth()) / (2 * tap_distance)
 
-utilization = number("utilization")
-aspect_ratio = number("aspect_ratio")
-core_area = (macro_area * (1 - tap_share) + cell_area) / (utilization - tap_share)
-core_height = snap(math.sqrt(core_area / aspect_ratio), row_height)
-core_width = snap(core_area / core_height, site_width)
+die_width, die_height = (float(value) for value in setting("die_size").split())
 core_x = snap(number("die_margin"), site_width)
 core_y = snap(number("die_margin"), row_height)
-die_width = core_width + 2 * core_x
-die_height = core_height + 2 * core_y
+core_width = snap(die_width - 2 * core_x, site_width, mode="down")
+core_height = snap(die_height - 2 * core_y, row_height, mode="down")
+core_area = core_width * core_height
+utilization = (macro_area * (1 - tap_share) + cell_area) / core_area + tap_share
 
 report.append(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, taps {100 * tap_share:.2f}% of rows")
-report.append(f"core {core_width:.2f} x {core_height:.2f} um ({core_area / 1e6:.3f} mm2 at {100 * utilization:.0f}%)")
-report.append(f"die  {die_width:.2f} x {die_height:.2f} um")
+report.append(f"core {core_width:.2f} x {core_height:.2f} um ({core_area / 1e6:.3f} mm2)")
+report.append(f"die  {die_width:.2f} x {die_height:.2f} um ({die_width * die_height / 1e6:.3f} mm2)")
+report.append(f"utilization {100 * utilization:.2f}% (cells, taps and macros over the core; "
+              f"target {100 * number('utilization'):.0f}%)")
 
 tcl(f"initialize_floorplan -site {setting('site')} -die_area {{0 0 {die_width} {die_height}}} "
     f"-core_area {{{core_x} {core_y} {core_x + core_width} {core_y + core_height}}}")

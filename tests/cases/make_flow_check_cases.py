@@ -116,8 +116,19 @@ def late_register(block):
     print(f"three delay cells ahead of {target.getName()}/CLK")
 
 
+def small_core(block):
+    # The core loses a tenth of its width, which puts the floorplan's
+    # utilization about five points over its target.
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    width = int(core.dx() * 0.9)
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMin() + width + 2 * (core.xMin() - die.xMin()), die.yMax()))
+    block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMin() + width, core.yMax()))
+    print(f"core cut from {core.dx() / block.getDbUnitsPerMicron():.1f} to {width / block.getDbUnitsPerMicron():.1f} um")
+
+
 edits = {"crowded_decoder": crowded_decoder, "unbalanced_chains": unbalanced_chains,
-         "late_register": late_register}
+         "late_register": late_register, "small_core": small_core}
 if case in edits:
     block = fresh()
     edits[case](block)
