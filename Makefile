@@ -277,11 +277,14 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 eco: $(BUILD)/eco.odb
 
 # ECO_REPAIR=0 passes the routed database through unrepaired, for a run that
-# must reach sign-off sooner; the run's record says so.
+# must reach sign-off sooner; the run's record says so. ECO_THREADS replaces
+# the stage's ten threads for a side run, and is hashed, because the router's
+# result changes with the count.
 ECO_REPAIR    ?= 1
+ECO_THREADS   ?=
 
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.hash flow/scripts/eco.tcl flow/scripts/stage_procs.tcl =$(ECO_REPAIR)
+	@$(STAMP) $@ $(BUILD)/route.hash flow/scripts/eco.tcl flow/scripts/stage_procs.tcl =$(ECO_REPAIR) =$(ECO_THREADS)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 ifeq ($(ECO_REPAIR),0)
@@ -311,7 +314,7 @@ $(BUILD)/final.gds: $(BUILD)/finish.hash
 # The whole sign-off from this checkout: every stage to GDS, the sign-off
 # command, then the project's own checks on the same databases. Each part
 # runs even when an earlier one fails, and the last line counts them.
-SIGNOFF_STEPS ?= signoff-run flow-checks scan-flush four-state
+SIGNOFF_STEPS ?= signoff-run flow-checks scan-flush four-state views views-check
 
 signoff: $(BUILD)/final.gds
 	@passed=0; failed=0; \

@@ -778,6 +778,45 @@ standard cells and of the two SRAMs. The two SRAM files hold ten equal
 sub-cells, which the second read overwrites rather than doubling their shapes.
 The script fails on any cell without layout.
 
+12.7 Hand-off views
+-------------------
+
+``make views`` (``views.mk``) writes the hand-off views from ``final.odb`` into
+``build/flow/views/`` and runs no stage of the flow, so it follows ``make
+finish``. ``make views-check`` checks each view once, and ``make views-bad``
+shows every check failing on a broken copy written by
+``tests/cases/make_bad_views.py``. Both are part of ``make signoff``. The
+views and their checks are listed below.
+
+=====================  ==========================================  ===========================================
+View                   Written by                                  Checked against
+=====================  ==========================================  ===========================================
+GDS, DEF               copy of ``final.gds``, ``write_def``        netlist ports, instances, die, GDS top cell
+LEF abstract           ``views_lef.py``                            netlist ports and directions, pins on the
+                                                                   short edges, obstructions li1 to met4,
+                                                                   supplies on met5 only
+netlists               ``write_verilog``, with and without         the database's ports, supply pins present
+                       ``-include_pwr_gnd``                        only in the power netlist
+SPEF ss, tt, ff        the flow's max and min extraction, and      every net of the netlist with two or more
+                       the nominal rules at tt                     connections annotated
+Liberty ss, tt, ff     ``write_timing_model``, one session a       the block's own STA at its ports, within
+                       corner                                      50 ps or 1% of the arc
+SDC func, scan_shift   the committed constraints as they are       ``check_setup`` on the final database
+=====================  ==========================================  ===========================================
+
+Each timing model is written in a session that loads only its corner's Liberty
+and SPEF, because with several corners loaded the fast model gets the slow
+clock-to-output and hides hold misses at the top. The model's SDC is made by
+``views_sdc.py`` from ``func.sdc`` without ``set_driving_cell``, which
+``write_timing_model`` would count into every arc, and with ``pclk`` in place
+of the multiplexed ``pclk_mux``, for which the writer gave the APB pins no arcs.
+The writer also drops the SDC's 5% derates, so the models' input setup and hold
+carry none of the block's own on-chip variation (on run 011, 0.575 and
+0.450 ns at ss), and a top must add that margin or time the block flat. The
+SDC is shipped as written rather than through ``write_sdc``, because
+``at_mean_arrival`` takes the budgets' reference register from the layout and
+corner that the reader loads.
+
 13 Checks in CI
 ===============
 

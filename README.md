@@ -95,7 +95,8 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `make unit` | the engine, decoder, APB and front-end unit benches |
 | `make place` | synthesis to the placed database under `build/flow/` |
 | `make finish` | every stage to `build/flow/final.gds` |
-| `make signoff` | every stage to GDS, the whole `signoff run`, then the project's own checks: `flow-checks`, `scan-flush` on the final database and `four-state` |
+| `make signoff` | every stage to GDS, the whole `signoff run`, then the project's own checks: `flow-checks`, `scan-flush` on the final database and `four-state`, and the hand-off views with their checks |
+| `make views`, `make views-check` | the hand-off views from `final.odb` (GDS, DEF, LEF abstract, netlists, SPEF and Liberty at ss, tt and ff, SDC) and one check of each; `make views-bad` shows each check failing on a broken view |
 
 `build/` holds every generated file and is never committed.
 
@@ -114,4 +115,4 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 | `scripts/` | the project's own checks (floorplan, utilization, chains, skew, RC fit, margins) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and records |
-| `doc/` | specification, interface, units, design review, flow, verification |
+| `doc/` | specification, interface, units, design review, flow, verification, integration notes |
