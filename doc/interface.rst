@@ -250,8 +250,18 @@ block after ``rst_n`` even with ``CTRL.EST_EN`` set.
 5.3 Lock flags
 --------------
 
-``sts_code_lock`` and ``sts_carrier_lock`` follow ``STATUS[0]`` and ``STATUS[1]``
-one ``clk_core`` cycle later. Both are low while the front end is not tracking.
+The lock flag ports follow the lock detectors of ``STATUS`` with the lag listed
+below. Both are low while the front end is not tracking.
+
+======================  ==============  ===========================
+Port                    Follows         Lag in ``clk_core`` cycles
+======================  ==============  ===========================
+``sts_code_lock``       ``STATUS[0]``   2
+``sts_carrier_lock``    ``STATUS[1]``   2
+======================  ==============  ===========================
+
+The second cycle is an output register beside the pins on the east edge,
+since the front end that sets the flags sits at the west edge.
 
 6 Registers
 ===========

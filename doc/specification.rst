@@ -936,10 +936,29 @@ SRAM read data to capture register     about 4.6 ns from the data's arrival afte
 register to SRAM address and data      one cycle, 0.11 ns setup
 ``smp_`` inputs to the first register  6.1 ns
 register to ``dec_`` and ``sts_``      6.0 ns including clock to output
+field to its register-file copy        one cycle, wire only after the source's own logic
+register-file copy to read data        one cycle, through the read multiplexer
 APB                                    21 ns in ``pclk``
 clock skew within ``clk_core``         0.7 ns, with port registers within 0.3 ns of the mean
                                        arrival
 =====================================  ===========================================================
+
+Every stream, status and APB output is driven by a register in the unit beside
+its pin, so no port path crosses the die. Every field that a read returns is
+copied into the register file ahead of the read multiplexer, so the long wires
+from the configuration registers, which the flow places beside their loads,
+and from the status sources end on a register. The copies load in every cycle
+and the core end of the handshake takes the address on the same edge, so a
+read adds no cycle and ``pready`` keeps its four wait states. The register
+stages of the changed ports are listed below.
+
+=====================  ==========================================  ============
+Port                   Register stages                             Added cycles
+=====================  ==========================================  ============
+``sts_code_lock``      front end, then output stage                1
+``sts_carrier_lock``   front end, then output stage                1
+``prdata``             register-file copy, then read multiplexer   0
+=====================  ==========================================  ============
 
 No multicycle or false path is planned inside a clock. Crossings between
 ``pclk`` and ``clk_core`` are synchronizers and handshake-held buses with a

@@ -32,7 +32,7 @@ Instance                    Module                  Function
 ``u_engine_gate``           ``clock_gate``          clock of both engines
 ``u_engine0``               ``logmap_engine``       steps 0 to 511 (gated clock)
 ``u_engine1``               ``logmap_engine``       steps 512 to 1,023 (gated clock)
-``u_output``                ``output_stage``        decision register and byte stream
+``u_output``                ``output_stage``        decision register, byte stream, lock flag ports
 ``u_estimator``             ``code_estimator``      code-aided phase and scale estimate
 ``sym_lo_a``, ``sym_hi_a``  ``sram_symbol``         symbol buffer half A
 ``sym_lo_b``, ``sym_hi_b``  ``sram_symbol``         symbol buffer half B
@@ -148,7 +148,10 @@ Signal                      From            Meaning
 
 ``register_file`` takes the strobes ``reg_write``, ``reg_read``, the word
 address ``reg_addr[9:0]`` and ``reg_wdata[31:0]``, and returns ``reg_rdata[31:0]``
-and ``reg_error`` in the same cycle. The register file's outputs to the units are registered fields of the register map,
+and ``reg_error`` in the same cycle. Every readable field is copied into a
+register of ``register_file`` in every cycle, and ``reg_rdata`` is multiplexed
+from those copies, so a read returns the fields of the cycle before its strobe
+and no long wire reaches the read multiplexer. The register file's outputs to the units are registered fields of the register map,
 named after them in lower case (``rx_en``, ``dec_en``, ``est_en``, ``agc_en``,
 ``inject``, ``iter[3:0]``, ``code_degree[3:0]``, ``sym_periods[3:0]``,
 ``code_taps1[9:0]``, ``code_taps2[9:0]``, ``code_init1[9:0]``, ``code_init2[9:0]``,

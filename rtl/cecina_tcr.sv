@@ -268,6 +268,8 @@ module cecina_tcr #(
   logic        blk_inverted;
   logic [4:0]  blk_exponent;
   logic        blk_abort;
+  logic        front_code_lock;
+  logic        front_carrier_lock;
 
   receiver_front_end #(
     .NUM_CORR (NUM_CORR)
@@ -317,8 +319,8 @@ module cecina_tcr #(
     .code_track       (code_track),
     .prompt_i         (prompt_i),
     .prompt_q         (prompt_q),
-    .sts_code_lock    (sts_code_lock),
-    .sts_carrier_lock (sts_carrier_lock)
+    .sts_code_lock    (front_code_lock),
+    .sts_carrier_lock (front_carrier_lock)
   );
 
   // ----------------------------------------------------------------------------
@@ -643,21 +645,26 @@ module cecina_tcr #(
   // Output stage and estimator
   // ----------------------------------------------------------------------------
 
+  // The lock flag ports are registered again here, at the east edge.
   output_stage u_output (
-    .clk_core   (clk_core),
-    .rst_n      (core_rst_n),
-    .bit_we     (bit_we),
-    .bit_addr0  (bit_addr0),
-    .bit_addr1  (bit_addr1),
-    .bit_value  (bit_value),
-    .start      (output_start),
-    .status     (output_status),
-    .busy       (output_busy),
-    .dec_valid  (dec_valid),
-    .dec_ready  (dec_ready),
-    .dec_data   (dec_data),
-    .dec_last   (dec_last),
-    .dec_status (dec_status)
+    .clk_core         (clk_core),
+    .rst_n            (core_rst_n),
+    .bit_we           (bit_we),
+    .bit_addr0        (bit_addr0),
+    .bit_addr1        (bit_addr1),
+    .bit_value        (bit_value),
+    .start            (output_start),
+    .status           (output_status),
+    .busy             (output_busy),
+    .dec_valid        (dec_valid),
+    .dec_ready        (dec_ready),
+    .dec_data         (dec_data),
+    .dec_last         (dec_last),
+    .dec_status       (dec_status),
+    .code_lock        (front_code_lock),
+    .carrier_lock     (front_carrier_lock),
+    .sts_code_lock    (sts_code_lock),
+    .sts_carrier_lock (sts_carrier_lock)
   );
 
   code_estimator u_estimator (

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// output_stage.sv  Decision register and decoded byte stream
+// output_stage.sv  Decision register, decoded byte stream and lock flags
 // ----------------------------------------------------------------------------
 
 module output_stage (
@@ -16,7 +16,11 @@ module output_stage (
   input  logic        dec_ready,
   output logic [7:0]  dec_data,
   output logic        dec_last,
-  output logic [15:0] dec_status
+  output logic [15:0] dec_status,
+  input  logic        code_lock,
+  input  logic        carrier_lock,
+  output logic        sts_code_lock,
+  output logic        sts_carrier_lock
 );
 
   localparam int BITS  = 1024;
@@ -137,6 +141,24 @@ module output_stage (
       busy <= 1'b1;
     end else if (dec_valid && dec_ready && dec_last) begin
       busy <= 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Lock flag ports
+  // ----------------------------------------------------------------------------
+
+  // The flags are registered again here, beside their pins on the east edge.
+  // Driven from the front end at the west edge, they missed the output budget
+  // by 0.93 ns at the slow corner. The ports lag the front end's flags by one
+  // more cycle.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      sts_code_lock    <= 1'b0;
+      sts_carrier_lock <= 1'b0;
+    end else begin
+      sts_code_lock    <= code_lock;
+      sts_carrier_lock <= carrier_lock;
     end
   end
 

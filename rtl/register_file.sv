@@ -350,6 +350,93 @@ module register_file (
   end
 
   // ----------------------------------------------------------------------------
+  // Read-back capture
+  // ----------------------------------------------------------------------------
+
+  logic [31:0] ctrl_word;
+  logic [31:0] status_word;
+  logic [31:0] code_cfg_word;
+  logic [31:0] code_taps_word;
+  logic [31:0] code_init_word;
+  logic [31:0] acq_cfg_word;
+  logic [31:0] loop_cfg_word;
+  logic [31:0] lock_cfg_word;
+  logic [31:0] sym_cfg_word;
+  logic [31:0] est_cfg_word;
+  logic [31:0] est_result_word;
+  logic [31:0] block_count_word;
+  logic [31:0] prompt_word;
+  logic [31:0] inj_addr_word;
+
+  assign ctrl_word        = {20'd0, iter, 3'd0, inject, agc_en, est_en, dec_en, rx_en};
+  assign status_word      = {20'd0, receiving, estimator_busy, output_busy, decoder_busy,
+                             half_b_state, half_a_state, fe_state, carrier_lock, code_lock};
+  assign code_cfg_word    = {24'd0, sym_periods, code_degree};
+  assign code_taps_word   = {6'd0, code_taps2, 6'd0, code_taps1};
+  assign code_init_word   = {6'd0, code_init2, 6'd0, code_init1};
+  assign acq_cfg_word     = {4'd0, acq_dwell, 3'd0, acq_bins, acq_thresh};
+  assign loop_cfg_word    = {11'd0, dll_shift, 3'd0, costas_ki, 3'd0, costas_kp};
+  assign lock_cfg_word    = {16'd0, lock_thresh};
+  assign sym_cfg_word     = {18'd0, marker_thresh, 3'd0, sym_shift};
+  assign est_cfg_word     = {26'd0, est_target};
+  assign est_result_word  = {6'd0, est_s, 6'd0, est_c};
+  assign block_count_word = {blocks_dropped, blocks_decoded};
+  assign prompt_word      = {prompt_q, prompt_i};
+  assign inj_addr_word    = {21'd0, inj_addr};
+
+  logic [31:0] ctrl_read;
+  logic [31:0] status_read;
+  logic [31:0] code_cfg_read;
+  logic [31:0] code_taps_read;
+  logic [31:0] code_init_read;
+  logic [31:0] carr_freq_read;
+  logic [31:0] code_freq_read;
+  logic [31:0] acq_cfg_read;
+  logic [31:0] acq_step_read;
+  logic [31:0] loop_cfg_read;
+  logic [31:0] lock_cfg_read;
+  logic [31:0] sym_cfg_read;
+  logic [31:0] marker_read;
+  logic [31:0] est_cfg_read;
+  logic [31:0] est_result_read;
+  logic [31:0] block_count_read;
+  logic [31:0] carr_track_read;
+  logic [31:0] code_track_read;
+  logic [31:0] prompt_read;
+  logic [31:0] inj_addr_read;
+
+  // Every readable field is registered here, ahead of the read multiplexer.
+  // The flow moves the configuration registers beside their loads and the
+  // status comes from units across the die, so the long wires end on these
+  // flops and the multiplexer sees only local inputs. With the status
+  // multiplexed in the same cycle, the read-back from the decoder missed setup
+  // by 1.16 ns at the slow corner. The copies load in every cycle and the core
+  // port loads a read's address on the same edge, so a read returns the fields
+  // of the cycle before its strobe, all from that one cycle.
+  always_ff @(posedge clk) begin
+    ctrl_read        <= ctrl_word;
+    status_read      <= status_word;
+    code_cfg_read    <= code_cfg_word;
+    code_taps_read   <= code_taps_word;
+    code_init_read   <= code_init_word;
+    carr_freq_read   <= carr_freq;
+    code_freq_read   <= code_freq;
+    acq_cfg_read     <= acq_cfg_word;
+    acq_step_read    <= acq_step;
+    loop_cfg_read    <= loop_cfg_word;
+    lock_cfg_read    <= lock_cfg_word;
+    sym_cfg_read     <= sym_cfg_word;
+    marker_read      <= marker;
+    est_cfg_read     <= est_cfg_word;
+    est_result_read  <= est_result_word;
+    block_count_read <= block_count_word;
+    carr_track_read  <= carr_track;
+    code_track_read  <= code_track;
+    prompt_read      <= prompt_word;
+    inj_addr_read    <= inj_addr_word;
+  end
+
+  // ----------------------------------------------------------------------------
   // Read multiplexer
   // ----------------------------------------------------------------------------
 
@@ -357,99 +444,29 @@ module register_file (
     reg_rdata = 32'd0;
     mapped    = 1'b1;
     case (reg_addr)
-      ADDR_ID: begin
-        reg_rdata = ID_VALUE;
-      end
-      ADDR_CTRL: begin
-        reg_rdata[0]    = rx_en;
-        reg_rdata[1]    = dec_en;
-        reg_rdata[2]    = est_en;
-        reg_rdata[3]    = agc_en;
-        reg_rdata[4]    = inject;
-        reg_rdata[11:8] = iter;
-      end
-      ADDR_STATUS: begin
-        reg_rdata[0]    = code_lock;
-        reg_rdata[1]    = carrier_lock;
-        reg_rdata[3:2]  = fe_state;
-        reg_rdata[5:4]  = half_a_state;
-        reg_rdata[7:6]  = half_b_state;
-        reg_rdata[8]    = decoder_busy;
-        reg_rdata[9]    = output_busy;
-        reg_rdata[10]   = estimator_busy;
-        reg_rdata[11]   = receiving;
-      end
-      ADDR_CODE_CFG: begin
-        reg_rdata[3:0]  = code_degree;
-        reg_rdata[7:4]  = sym_periods;
-      end
-      ADDR_CODE_TAPS: begin
-        reg_rdata[9:0]   = code_taps1;
-        reg_rdata[25:16] = code_taps2;
-      end
-      ADDR_CODE_INIT: begin
-        reg_rdata[9:0]   = code_init1;
-        reg_rdata[25:16] = code_init2;
-      end
-      ADDR_CARR_FREQ: begin
-        reg_rdata = carr_freq;
-      end
-      ADDR_CODE_FREQ: begin
-        reg_rdata = code_freq;
-      end
-      ADDR_ACQ_CFG: begin
-        reg_rdata[15:0]  = acq_thresh;
-        reg_rdata[20:16] = acq_bins;
-        reg_rdata[27:24] = acq_dwell;
-      end
-      ADDR_ACQ_STEP: begin
-        reg_rdata = acq_step;
-      end
-      ADDR_LOOP_CFG: begin
-        reg_rdata[4:0]   = costas_kp;
-        reg_rdata[12:8]  = costas_ki;
-        reg_rdata[20:16] = dll_shift;
-      end
-      ADDR_LOCK_CFG: begin
-        reg_rdata[15:0] = lock_thresh;
-      end
-      ADDR_SYM_CFG: begin
-        reg_rdata[4:0]  = sym_shift;
-        reg_rdata[13:8] = marker_thresh;
-      end
-      ADDR_MARKER: begin
-        reg_rdata = marker;
-      end
-      ADDR_EST_CFG: begin
-        reg_rdata[5:0] = est_target;
-      end
-      ADDR_EST_RESULT: begin
-        reg_rdata[9:0]   = est_c;
-        reg_rdata[25:16] = est_s;
-      end
-      ADDR_BLOCK_COUNT: begin
-        reg_rdata[15:0]  = blocks_decoded;
-        reg_rdata[31:16] = blocks_dropped;
-      end
-      ADDR_CARR_TRACK: begin
-        reg_rdata = carr_track;
-      end
-      ADDR_CODE_TRACK: begin
-        reg_rdata = code_track;
-      end
-      ADDR_PROMPT: begin
-        reg_rdata[15:0]  = prompt_i;
-        reg_rdata[31:16] = prompt_q;
-      end
-      ADDR_INJ_ADDR: begin
-        reg_rdata[10:0] = inj_addr;
-      end
-      ADDR_INJ_DATA, ADDR_INJ_CMD: begin
-        reg_rdata = 32'd0;
-      end
-      default: begin
-        mapped = 1'b0;
-      end
+      ADDR_ID:                     reg_rdata = ID_VALUE;
+      ADDR_CTRL:                   reg_rdata = ctrl_read;
+      ADDR_STATUS:                 reg_rdata = status_read;
+      ADDR_CODE_CFG:               reg_rdata = code_cfg_read;
+      ADDR_CODE_TAPS:              reg_rdata = code_taps_read;
+      ADDR_CODE_INIT:              reg_rdata = code_init_read;
+      ADDR_CARR_FREQ:              reg_rdata = carr_freq_read;
+      ADDR_CODE_FREQ:              reg_rdata = code_freq_read;
+      ADDR_ACQ_CFG:                reg_rdata = acq_cfg_read;
+      ADDR_ACQ_STEP:               reg_rdata = acq_step_read;
+      ADDR_LOOP_CFG:               reg_rdata = loop_cfg_read;
+      ADDR_LOCK_CFG:               reg_rdata = lock_cfg_read;
+      ADDR_SYM_CFG:                reg_rdata = sym_cfg_read;
+      ADDR_MARKER:                 reg_rdata = marker_read;
+      ADDR_EST_CFG:                reg_rdata = est_cfg_read;
+      ADDR_EST_RESULT:             reg_rdata = est_result_read;
+      ADDR_BLOCK_COUNT:            reg_rdata = block_count_read;
+      ADDR_CARR_TRACK:             reg_rdata = carr_track_read;
+      ADDR_CODE_TRACK:             reg_rdata = code_track_read;
+      ADDR_PROMPT:                 reg_rdata = prompt_read;
+      ADDR_INJ_ADDR:               reg_rdata = inj_addr_read;
+      ADDR_INJ_DATA, ADDR_INJ_CMD: reg_rdata = 32'd0;
+      default:                     mapped    = 1'b0;
     endcase
   end
 

@@ -138,6 +138,10 @@ module decoder_tb;
   logic [7:0]  dec_data;
   logic        dec_last;
   logic [15:0] dec_status;
+  logic        code_lock    = 1'b0;
+  logic        carrier_lock = 1'b0;
+  logic        sts_code_lock;
+  logic        sts_carrier_lock;
 
   logic        est_start;
   logic        est_busy;
@@ -351,20 +355,24 @@ module decoder_tb;
   end
 
   output_stage u_output (
-    .clk_core   (clk_core),
-    .rst_n      (rst_n),
-    .bit_we     (bit_we),
-    .bit_addr0  (bit_addr0),
-    .bit_addr1  (bit_addr1),
-    .bit_value  (bit_value),
-    .start      (output_start),
-    .status     (output_status),
-    .busy       (output_busy),
-    .dec_valid  (dec_valid),
-    .dec_ready  (dec_ready),
-    .dec_data   (dec_data),
-    .dec_last   (dec_last),
-    .dec_status (dec_status)
+    .clk_core         (clk_core),
+    .rst_n            (rst_n),
+    .bit_we           (bit_we),
+    .bit_addr0        (bit_addr0),
+    .bit_addr1        (bit_addr1),
+    .bit_value        (bit_value),
+    .start            (output_start),
+    .status           (output_status),
+    .busy             (output_busy),
+    .dec_valid        (dec_valid),
+    .dec_ready        (dec_ready),
+    .dec_data         (dec_data),
+    .dec_last         (dec_last),
+    .dec_status       (dec_status),
+    .code_lock        (code_lock),
+    .carrier_lock     (carrier_lock),
+    .sts_code_lock    (sts_code_lock),
+    .sts_carrier_lock (sts_carrier_lock)
   );
 
   code_estimator u_estimator (
@@ -499,6 +507,37 @@ module decoder_tb;
     held_data   <= dec_data;
     held_last   <= dec_last;
     held_status <= dec_status;
+  end
+
+  // Lock flag ports: pseudo-random flags in every cycle, which the ports must
+  // show one cycle later, and low in reset. The flags come from their own
+  // LFSR, so that the dec_ready sequence of $urandom stays as it was.
+  logic [15:0] lock_lfsr         = 16'hACE1;
+  logic [1:0]  lock_previous     = 2'b00;
+  logic        lock_armed        = 1'b0;
+  int          lock_checks       = 0;
+  int          code_lock_high    = 0;
+  int          carrier_lock_high = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      if (cycle > 0 && {sts_code_lock, sts_carrier_lock} !== 2'b00) begin
+        fail("lock flag port high in reset");
+      end
+    end else if (lock_armed) begin
+      if ({sts_code_lock, sts_carrier_lock} !== lock_previous) begin
+        fail($sformatf("lock flag ports %02b, expected %02b from the cycle before",
+                       {sts_code_lock, sts_carrier_lock}, lock_previous));
+      end
+      lock_checks++;
+      code_lock_high    += int'(sts_code_lock);
+      carrier_lock_high += int'(sts_carrier_lock);
+    end
+    lock_armed    <= rst_n;
+    lock_previous <= {code_lock, carrier_lock};
+    lock_lfsr     <= {1'b0, lock_lfsr[15:1]} ^ (lock_lfsr[0] ? 16'hB400 : 16'h0000);
+    code_lock     <= lock_lfsr[0];
+    carrier_lock  <= lock_lfsr[7];
   end
 
   always @(posedge clk_core) begin
@@ -710,6 +749,11 @@ module decoder_tb;
       if (field(block, 10)[0] && !stall_done) begin
         fail($sformatf("block %0d: the stall did not take place", block));
       end
+    end
+
+    if (code_lock_high == 0 || code_lock_high == lock_checks || carrier_lock_high == 0
+        || carrier_lock_high == lock_checks) begin
+      fail($sformatf("lock flag ports not seen both high and low in %0d cycles", lock_checks));
     end
 
     $display("FIGURE decode_latency_cycles %0d", latency);
