@@ -342,3 +342,4 @@ clean:
 
 FORCE:
 include verification.mk
+include views.mk

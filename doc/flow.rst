@@ -123,53 +123,54 @@ synthesis because one takes about 1.2 ns at the slow corner.
 4 Per-layer RC
 ==============
 
-``flow/rc/layer_rc.tcl`` sets the wire RC that placement and repair use until
-the table fitted against OpenRCX replaces it. Each layer is modelled as a
-minimum-width wire with a neighbour on each side one free track away, between
-the layers below and above it. Capacitance per micron is twice the coupling
-plus the ground term of the kit's OpenRCX rules at that spacing, and resistance
-is the rules' ``RESOVER`` value. The slow corner takes the ``max`` rules and the
-fast corner the ``min`` rules, as sign-off does. The values are listed below.
+``flow/rc/layer_rc.tcl`` sets the wire RC that placement, the clock tree,
+their repairs and global route use. Its metal rows are fitted against OpenRCX
+on a routed block by the RC-fit check (section 14, ``check_rc_fit.py``), and
+the start values that came before them are kept in its header. The start
+values model each layer as a minimum-width wire with a neighbour on each side
+one free track away, between the layers below and above it: capacitance per
+micron is twice the coupling plus the ground term of the kit's OpenRCX rules
+at that spacing, and resistance is the rules' ``RESOVER`` value. The fit came
+out 26 to 36% above them in capacitance, because routed wires run beside more
+neighbours than one free track leaves. The slow corner takes the ``max`` rules
+and the fast corner the ``min`` rules, as sign-off does. Both tables are
+listed below (fitted over 96,602 nets of run 011's routed block).
 
-======  =========================  ============  ==============  ==============  ==============
-Layer   Rules table                Spacing (um)  C max (fF/um)   C min (fF/um)   R max (ohm/um)
-======  =========================  ============  ==============  ==============  ==============
-li1     Metal 1 UNDER 2            0.765         0.0903          0.0756          91.0
-met1    Metal 2 OVER 1 UNDER 3     0.56          0.1432          0.1138          1.665
-met2    Metal 3 OVER 2 UNDER 4     0.84          0.1166          0.0914          1.665
-met3    Metal 4 OVER 3 UNDER 5     1.05          0.1640          0.1272          0.232
-met4    Metal 5 OVER 4             1.5           0.1303          0.1050          0.232
-======  =========================  ============  ==============  ==============  ==============
+======  ============  ==============  ==============  ==============  ==============  ==============
+Layer   Spacing (um)  C max start     C max fitted    C min fitted    R max fitted    R min fitted
+                      (fF/um)         (fF/um)         (fF/um)         (ohm/um)        (ohm/um)
+======  ============  ==============  ==============  ==============  ==============  ==============
+li1     0.765         0.0903          0.0903          0.0756          91.0            51.1
+met1    0.56          0.1432          0.1881          0.1620          1.678           0.944
+met2    0.84          0.1166          0.1769          0.1339          1.711           0.963
+met3    1.05          0.1640          0.2323          0.1939          0.237           0.130
+met4    1.5           0.1303          0.1901          0.1534          0.228           0.124
+======  ============  ==============  ==============  ==============  ==============  ==============
 
-Vias use the kit's nominal resistance per cut, the values that the IR check
-uses. Before routing, signal wires are estimated on the mean of the met2 and
-met3 values and clock wires on the mean of met3 and met4, for each corner,
-with ``set_wire_rc -corner``. The RC-fit check (section 14) writes its fitted
-table in the same form.
+li1 carries no routing and keeps its start values. Vias use the kit's nominal
+resistance per cut, the values that the IR check uses. Before routing, signal
+wires are estimated on the mean of the met2 and met3 rows and clock wires on
+the mean of met3 and met4, for each corner, with ``set_wire_rc -corner``. The
+RC-fit check writes its fitted table in the same form, so that a later fit
+replaces the file as a whole.
 
 Up to run 011 the flow used ``set_wire_rc -layers`` there, which takes the
 layers' values from the technology and not from the corner tables that
 ``set_layer_rc -corner`` writes, so only the global-route estimates read the
-table. A side run with the table fitted on run 011's routed block in place of
-the start values gave placement and the clock tree the same figures to the
-last digit as run 011 (10,148 repair buffers, WNS +0.506 ns after placement,
-clock mean 4.933 ns), and a probe on run 011's placement showed the cause:
-with either table ``u_decoder.block_phase[5]`` was estimated at 14.0 fF of
-wire, and with an explicit ``set_wire_rc -corner slow`` of 2.0e-4 pF/um at
-34.0 fF, with a worst slack of -1.86 ns in place of +0.51 ns. Placement, the
-tree and their repairs had thus worked on wires about half as heavy as
+table. A side run with the fitted table and ``-layers`` gave placement and
+the clock tree the same figures to the last digit as run 011, and a probe on
+run 011's placement showed the cause: with either table
+``u_decoder.block_phase[5]`` was estimated at 14.0 fF of wire, and with an
+explicit ``set_wire_rc -corner slow`` of 2.0e-4 pF/um at 34.0 fF. Placement,
+the tree and their repairs had thus worked on wires about half as heavy as
 extracted, which the margins check shows as stage slack far above sign-off's
-(section 14). In the same side run, global route overflowed by 106 (95 on
-met3) where run 011 had none, so the fitted table changes the global route
-too; that run was stopped there.
+(section 14).
 
-With the per-corner setting and the start table, a side run on four threads
-placed the block with 17,224 repair buffers (10,148 in run 011) and a WNS of
--0.062 ns after placement (TNS -0.123 ns, both misses at the output
-``sts_carrier_lock``), against +0.506 ns in run 011; after the tree the
-clock's mean was 5.61 ns and its spread 0.78 ns at ss. Its global route
-overflowed by 207, mostly in the estimator's spot of the middle channel
-(``runs/013_wire_rc.rst``).
+The repair buffers show the weight of the wires. Placement's ``repair_design``
+put in 10,148 buffers in run 011, 17,224 with the start table set per corner
+(run 013) and 26,416 with the fitted table (run 014). The clock tree's mean
+insertion at ss rose from 4.93 ns (run 011) to 5.61 and 7.15 ns with the
+stock tree, which led to the trunk of section 12.2.
 
 5 Stage margins
 ===============
@@ -323,17 +324,21 @@ RTL, ``--best-effort-hierarchy`` is the fallback.
 8.1 Outline
 -----------
 
-``flow/scripts/floorplan.py`` sizes the core from the synthesized netlist, with
-each flop counted at its scan twin's area. Taps take a share t = 0.46 / 28 =
-1.64% of the row area. With macro area M, cell area C and utilization u = 46%,
-the core area is
+The outline is held at the one that the specification's 46% gave on the
+netlist at RTL freeze: a die of 4,881.52 by 1,237.60 um (6.04 mm2, a 4:1
+slot), set as ``die_size`` in the settings, with the core 10 um inside it on
+the row and site grid. ``flow/scripts/floorplan.py`` reports the utilization
+that the netlist gives in it, with each flop counted at its scan twin's area
+and the taps at a share t = 0.46 / 28 = 1.64% of the row area. With macro area
+M, cell area C and core area A it is
 
-    A = (M (1 - t) + C) / (u - t)
+    u = (M (1 - t) + C) / A + t
 
-and the core is sqrt(A / 4) high and four times as wide, on the row and site
-grid. With the six macros (M = 1.545 mm2) and the specification's estimate of
-0.60 mm2 of cells, the core is 4,370 by 1,093 um, against 4,320 by 1,080 um
-before taps were counted. The die adds 10 um on every side for the pins.
+The outline was first sized by solving this for A at u = 46%, which gave the
+same die on the frozen netlist (45.98% by the check of section 14, run 011).
+Held fixed, it no longer grows with later RTL changes, and the limits' goal
+on the die area (at most 6,060,000 um2) holds. The die adds 10 um on every side
+for the pins.
 
 8.2 Regions and macros
 ----------------------
@@ -525,13 +530,15 @@ reaches them through the earlier stages' hashes. The stages are listed below.
 ============  =====================  =======================  ==========================================
 Target        Script                 Writes                   Steps
 ============  =====================  =======================  ==========================================
-``cts``       ``cts.tcl``            ``cts.odb``              clock trees, pin root buffer, SDC read
-                                                              again, setup and hold repair, detailed
-                                                              placement
+``cts``       ``cts.tcl``            ``cts.odb``              trunk and taps, trees under them, roots
+                                                              and leaves balanced, test clock tap, port
+                                                              registers, SDC read again, setup and hold
+                                                              repair, detailed placement
 ``grt``       ``grt.tcl``            ``grt.odb``              global route, repair on its parasitics,
-                                                              incremental route, antenna repair
-``route``     ``route.tcl``          ``route.odb``            detailed route, up to three rounds of
-                                                              antenna diodes and route
+                                                              leaf trim and port registers again,
+                                                              antenna repair, repair after the diodes
+``route``     ``route.tcl``          ``route.odb``            detailed route to ``route_end_iteration``,
+                                                              antenna rounds
 ``eco``       ``eco.tcl``            ``eco.odb``              extraction in a session of its own, then
                                                               clock-net splits, slew, setup and hold
                                                               repair on it, rerouting the nets whose
@@ -549,49 +556,74 @@ arrival (section 6), and they propagate every clock.
 12.2 Clock trees
 ----------------
 
-``clock_tree_synthesis`` builds one tree for each clock net with the buffers of
-``clock.txt`` (``clkbuf_2`` to ``clkbuf_16``) and ``clkbuf_16`` at the root. It
-builds the register tree of ``clk_core``, the gated ``engine_clk`` behind
-``u_engine_gate.u_icg`` and the APB clock behind ``u_pclk_mux`` as trees of
-their own. The sinks are clustered automatically, because fixed cluster sizes
-gave deeper trees and more skew. Dummy loads are left out, since the builder
-takes them from cells outside ``clock.txt``, and no non-default rule is applied
-(``-apply_ndr none``), which avoids ODB-0445 in the repair and GRT-0183 in
-global route.
+``clk_core`` enters at the west pin, and its free registers spread over the
+whole 4.9 mm of the die, while the 16,000 engine registers sit behind the
+clock gate ``u_engine_gate.u_icg`` in the decoder core. Built by the tree
+builder from one root, the free registers' H-tree ran level wires of over a
+millimetre. On the fitted wire RC (section 4) that tree came out at a mean
+insertion of 7.15 ns and a spread of 0.94 ns at ss (run 014, first tree), and
+up to run 011, on wires half as heavy as extracted, its 0.40 ns spread after
+the tree became 2.2 ns after extraction.
 
-The roots of the trees stand far from the ``clk_core`` pin on the west edge:
-in run 010 the register tree's root was 2.4 mm east of it and the top tree's
-3.8 mm. Driven from the SDC's ``buf_4``, that wire took 0.9 ns with a 1.15 ns
-slew, above the 0.75 ns limit, so a ``clkbuf_16`` is inserted at the pin
-(``clkbuf_pin_clk_core``) after the tree is built. That buffer alone still put
-a 3.41 ns slew on the far root's input after extraction in run 010, and
-``repair_clock_nets`` mends only the port's own net. ``cts.tcl`` therefore adds
-a ``clkbuf_16`` every ``cts_root_repeat`` (700 um) along the wire, each driving
-the roots beyond it; run 011 got five.
+``cts.tcl`` therefore builds the distribution itself and leaves the local
+trees to the builder:
 
-The tree builder balances the gated tree against the free one coarsely. On
-the run 004 placement it left the 15,000 sinks of ``engine_clk`` 0.32 ns ahead
-of the free ``clk_core`` registers at the slow corner. Those sinks set the mean
-arrival that the port budgets count from, so the port registers on the free
-tree sat up to 0.45 ns after it. ``cts.tcl`` therefore adds ``clkbuf_16``
-stages at the output of each gate in ``cts_gate_balance`` until the two trees'
-mean arrivals differ by less than ``cts_gate_tolerance`` (0.15 ns). One stage
-brought the offset to 0.12 ns. With the SRAM pins on the register tree, as
-described below, the builder's offset is 0.10 ns and no stage is added. With
-the root repeaters the gated tree comes out late instead (0.77 ns in run 011),
-since the builder's delay chain ahead of the gate was sized for the slower
-root wire; the free tree's root then gets the ``clkbuf_16`` stages, five in run
-011, which left the two trees 0.054 ns apart.
+- the free registers are cut into columns ``cts_tap_pitch`` (600 um) wide,
+  and each column gets a ``clkbuf_16`` tap at the centre of its registers
+  (nine taps);
+- a trunk of ``clkbuf_16`` repeaters, one every ``cts_root_repeat`` (700 um),
+  runs east from the pin along the middle of the core, and the taps, the
+  engine clock gate and the clock multiplexer's test input hang on the trunk
+  segment at their x;
+- the trunk's segments get a non-default rule of twice the width and spacing
+  on every layer;
+- the tree builder then builds one tree under each tap and under the gated
+  and APB clock nets (``-clk_nets``), so that it does not buffer the trunk
+  again.
+
+The trees' roots are then balanced. The latest root's mean arrival at ss
+sets the target, and every earlier tap gets a delay cell ahead of it, or an
+earlier gate one at its output, chosen by how early it is (``clkdlybuf4s50_1``
+about 0.85 ns, ``clkdlybuf4s25_1`` about 0.5 ns, ``clkbuf_2`` about 0.2 ns at
+ss), until every root is within ``cts_gate_tolerance`` (0.15 ns). In run 014 the
+roots stood between 2.51 and 5.57 ns before and between 5.32 and 5.63 ns after
+five rounds; the engine tree was the latest. A leaf trim follows: every leaf
+net whose registers' mean arrival lies more than ``cts_leaf_tolerance``
+(0.15 ns) before the median of all sinks gets a delay cell ahead of its
+driver, in up to three rounds. A net that also drives clock buffers is not
+trimmed, since delaying it would delay the branch below it. Late leaves
+cannot be sped up this way: the builder already uses ``clkbuf_16``
+throughout. Global route trims the early leaves again in one round on its
+own parasitics (section 12.3).
+
+The clock-pin arrivals of run 014 after the stage, with placement
+parasitics on the fitted table, are listed below against the builder's own
+tree on the same placement.
+
+======  ================  ======  ==========  ==========  ==========  ===========
+Corner  Tree              Count   Min (ns)    Mean (ns)   Max (ns)    Spread (ns)
+======  ================  ======  ==========  ==========  ==========  ===========
+slow    builder's own     21,561  6.885       7.147       7.823       0.938
+slow    trunk and taps    21,561  5.362       5.540       5.961       0.600
+fast    builder's own     21,561  2.526       2.608       2.855       0.329
+fast    trunk and taps    21,561  1.967       2.049       2.285       0.318
+======  ================  ======  ==========  ==========  ==========  ===========
+
+The twelve SRAM clock pins, which join the nearest leaves of the taps' trees
+(below), arrived between 5.58 and 6.09 ns at ss, so that the spread over all
+clock pins was 0.73 ns. The late end is the SRAM pins and a few leaves of the
+front end and of the decoder in the symbol A region.
 
 In test mode the APB registers take ``clk_core`` through the clock
 multiplexer ``u_pclk_mux``. The builder hung the multiplexer's test input on
 the top tree after its delay chain, 7.32 ns at the slow corner, so the APB
 registers were clocked 2.7 ns after the mean and scan_shift missed hold into
 them by 3.25 ns (run 010). ``cts.tcl`` moves the test input to the ungated
-``clk_core`` buffer within ``cts_tap_reach`` (1,500 um) whose arrival, plus the
-multiplexer and the APB tree measured on ``pclk``, comes nearest the
-``clk_core`` mean; in run 011 that was a buffer of the delay chain at 3.92 ns,
-against 4.00 ns wanted. The flow's SDC does not see these shift paths:
+``clk_core`` buffer of the trunk, a tap or a tap's tree within
+``cts_tap_reach`` (1,500 um) whose arrival, plus the multiplexer and the APB
+tree measured on ``pclk``, comes nearest the ``clk_core`` mean; in run 014 that
+was the first buffer of the east tap's tree at 4.61 ns, against 4.49 ns
+wanted. The flow's SDC does not see these shift paths:
 ``clk_core`` stops at the multiplexer, whose output carries ``pclk_mux`` only.
 A second generated clock there, for the flow's hold repair, was tried on run
 010's placement and dropped: with both corners loaded it took the slow
@@ -620,23 +652,8 @@ that data. The builder gave the twelve SRAM clock pins a tree of their own,
 whose leaf nets each ran across two SRAMs (an SRAM's ``clk0`` and ``clk1`` lie
 650 um apart), with slews of up to 0.49 ns at the slow corner. ``cts.tcl``
 therefore takes the pins off ``clk_core`` before the build and connects each to
-the nearest leaf of the ``clk_core`` register tree after it, 50 to 370 um away.
-Their slew is then at most 0.21 ns at the slow corner and 0.075 ns at the fast
-one. The clock-pin arrivals on run 004 after the stage, with placement
-parasitics, are listed below.
-
-======  ================  ======  ==========  ==========  ==========  ===========
-Corner  Sinks             Count   Min (ns)    Mean (ns)   Max (ns)    Spread (ns)
-======  ================  ======  ==========  ==========  ==========  ===========
-slow    registers         20,551  4.248       4.447       4.722       0.474
-slow    SRAM clock pins   12      4.361       4.520       4.685       0.324
-fast    registers         20,551  1.681       1.768       1.888       0.207
-fast    SRAM clock pins   12      1.730       1.800       1.873       0.143
-======  ================  ======  ==========  ==========  ==========  ===========
-
-The first tree, with fixed clusters of 25 sinks within 50 um, dummy loads and
-no pin buffer, spread the registers from 4.49 to 5.47 ns at the slow corner and
-put SRAM clock pins as late as 5.83 ns.
+the nearest leaf of the taps' trees after it. Their slew is then at most
+0.21 ns at the slow corner and 0.075 ns at the fast one (run 004).
 
 After the tree the SDC is read again, and setup is repaired against
 ``setup_margin_cts`` and hold against ``hold_margin`` at both corners. Hold

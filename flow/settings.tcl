@@ -62,13 +62,14 @@ set strap_met5_pitch     54.4
 # ----------------------------------------------------------------------------
 set signal_layers        {met1 met4}
 set clock_layers         {met3 met4}
-set place_density        0.62
+set place_density        0.50
 # Global placement only: unit, name pattern, region
 set gpl_fences {
     front_end  u_front_end.*  west
     engine0    u_engine0.*    decoder_north
     engine1    u_engine1.*    decoder_south
-    decoder    u_decoder.*,u_estimator.*  decoder_middle
+    decoder    u_decoder.*    decoder_middle
+    estimator  u_estimator.*  symbol_b_channel
     output     u_output.*,u_regs.*,u_apb*  east
 }
 set fence_middle_strip   240.0  ;# um between the engine fences
@@ -88,9 +89,13 @@ set max_cap_margin       10     ;# percent, repair_design
 # Clock tree
 # ----------------------------------------------------------------------------
 set cts_root_buffer      sky130_fd_sc_hd__clkbuf_16   ;# and at the clk_core pin
-set cts_gate_balance     {u_engine_gate.u_icg clk_core_regs}   ;# gate, free tree
-set cts_gate_tolerance   0.15   ;# ns, between the two trees' means
-set cts_root_repeat      700    ;# um, between repeaters on the wire from the clk_core pin
+set cts_tap_pitch        600    ;# um, width of a column of free registers under one tap
+set cts_root_repeat      700    ;# um, between trunk repeaters from the clk_core pin
+set cts_gates            {u_engine_gate.u_icg}   ;# clock gates whose trees are balanced with the taps'
+set cts_gate_tolerance   0.15   ;# ns, between a root's mean and the latest root's
+set cts_root_rounds      8
+set cts_leaf_tolerance   0.15   ;# ns, leaf mean against the median of all sinks
+set cts_leaf_rounds      3
 set cts_tap_reach        1500   ;# um, from the clock mux to its test-clock tap
 set cts_port_delay_cell  sky130_fd_sc_hd__clkbuf_2   ;# delays early port registers' clocks
 set cts_port_tolerance   0.25   ;# ns, port register against the mean arrival
@@ -104,7 +109,7 @@ set grt_passes           50     ;# overflow passes before the stage fails
 set grt_map_bin          200    ;# um, congestion map
 set antenna_diode        sky130_fd_sc_hd__diode_2
 set antenna_iterations   5
-set antenna_ratio_margin 50     ;# percent below the LEF ratio
+set antenna_ratio_margin 10     ;# percent below the LEF ratio
 
 # ----------------------------------------------------------------------------
 # Detailed route

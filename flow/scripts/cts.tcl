@@ -29,22 +29,111 @@ foreach inst [$block getInsts] {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Trunk and taps
+# ----------------------------------------------------------------------------
+# clk_core enters at the west pin and its free registers spread over the
+# whole 4.9 mm die. Built from one root, the tree builder's H-tree ran level
+# wires of over a millimetre and came out at a mean of 7.15 ns with a 0.94 ns
+# spread at ss on the fitted wire RC. The free registers are instead cut into
+# columns of cts_tap_pitch um, each fed by a tap buffer at its centre, and a
+# trunk of repeaters every cts_root_repeat um runs east from the pin along the
+# middle of the core. Taps, the engine clock gate and the clock mux's test
+# input hang on the trunk segment at their x; the tree builder then builds one
+# tree under each tap and under the gate, and the roots are balanced after.
+set dbu      [$block getDbUnitsPerMicron]
+set core     [$block getCoreArea]
+set pin      [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set trunk_y  [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set pin_x    [expr {[$core xMin] / double($dbu) + 5.0}]
+set pin_y    [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+set port_net [$block findNet clk_core]
+
+set free_sinks {}
+set trunk_loads {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match *lclkp* [$master getName]]} {
+        lappend free_sinks $iterm
+    } else {
+        lappend trunk_loads $iterm
+    }
+}
+
+# One tap a column of free registers
+set columns {}
+foreach iterm $free_sinks {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend columns [expr {int(($x / double($dbu) - [$core xMin] / double($dbu)) / $cts_tap_pitch)}] $iterm
+}
+set tap_nets {}
+foreach column [lsort -integer [dict keys $columns]] {
+    set loads [dict get $columns $column]
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs [expr {$x / double($dbu)}]
+        lappend ys [expr {$y / double($dbu)}]
+    }
+    insert_clock_buffer $cts_root_buffer $loads [mean $xs] [mean $ys] clkbuf_tap_$column clk_tap_$column
+    lappend trunk_loads [[$block findInst clkbuf_tap_$column] findITerm A]
+    lappend tap_nets clk_tap_$column
+}
+
+# Trunk from the pin, with a repeater at the start of each segment
+set reach 0.0
+foreach iterm $trunk_loads {
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {max($reach, $x / double($dbu))}]
+}
+set segments [expr {max(1, int(ceil(($reach - $pin_x) / $cts_root_repeat)))}]
+set source   [[$block findBTerm clk_core] getNet]
+set trunk_nets {}
+for {set segment 0} {$segment < $segments} {incr segment} {
+    set x [expr {$segment == 0 ? $pin_x : $pin_x + $segment * $cts_root_repeat}]
+    set y [expr {$segment == 0 ? $pin_y : $trunk_y}]
+    set master [[ord::get_db] findMaster $cts_root_buffer]
+    set inst [odb::dbInst_create $block $master clkbuf_trunk_$segment]
+    set net  [odb::dbNet_create $block clk_trunk_$segment]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $source
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend trunk_nets $net
+    set source $net
+}
+foreach iterm $trunk_loads {
+    lassign [$iterm getAvgXY] found x y
+    set segment [expr {min($segments - 1, max(0, int(floor(($x / double($dbu) - $pin_x) / $cts_root_repeat))))}]
+    $iterm disconnect
+    $iterm connect [lindex $trunk_nets $segment]
+}
+# The trunk's segments are up to cts_root_repeat long and carry every
+# arrival, so they get twice the width and spacing on every layer.
+create_ndr -name clock_trunk -spacing *2 -width *2
+foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
+puts "cts: [llength $tap_nets] taps over [llength $free_sinks] free registers, trunk of $segments segments to x [format %.0f $reach] um"
+
+# The tree builder takes the taps and the gated and APB nets; the trunk is
+# left as built, since without the list it would be buffered again.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
-    -dont_use_dummy_load -apply_ndr none -repair_clock_nets
+clock_tree_synthesis -clk_nets [concat $tap_nets engine_clk apb_clk] -buf_list $clock_buffers \
+    -root_buf $cts_root_buffer -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
 report_cts -out_file $report_dir/cts_tree.rpt
 
-# Each SRAM clock pin joins the nearest leaf of its clock's register tree, so
+# Each SRAM clock pin joins the nearest leaf of the free registers' trees, so
 # it is balanced with the registers that capture its read data.
 set leaves {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]} { lappend leaves $inst }
+    if {[string match clkbuf_leaf_*_clk_tap_* [$inst getName]]} { lappend leaves $inst }
 }
 foreach {iterm clock_net} $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
     set nearest ""
     foreach inst $leaves {
-        if {![string match clkbuf_leaf_*_$clock_net* [$inst getName]]} continue
         lassign [$inst getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$nearest eq "" || $distance < $shortest} {
@@ -55,95 +144,24 @@ foreach {iterm clock_net} $sram_clock_pins {
     $iterm connect [[$nearest findITerm X] getNet]
 }
 
-# The tree's root stands at the centre of its sinks, about 2 mm from the west
-# pin, and the pin's buf_4 driver took 0.9 ns with a 1.15 ns slew into that
-# wire. A root buffer at the pin drives it instead.
-set dbu   [$block getDbUnitsPerMicron]
-set pin   [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set x     [expr {[[$block getCoreArea] xMin] / double($dbu) + 5.0}]
-set y     [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
-set roots [[$block findNet clk_core] getITerms]
-insert_buffer -buffer_cell $cts_root_buffer -net clk_core -location [list $x $y] \
-    -buffer_name clkbuf_pin_clk_core -net_name clk_core_pin
-
-# Run 010: the pin buffer drove the tree's two roots, 2.4 and 3.8 mm east,
-# over one wire, with a slew of 3.41 ns at the far root at ss (limit 0.75).
-# repair_clock_nets mends only the port's own net. Repeaters go in every
-# cts_root_repeat um along the wire, each driving the roots beyond it. The
-# tool appends a number to the names that it is given, so each new net is
-# found from a root's pin.
-proc pin_x {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
-set root_x $x
-for {set index 0} {$index < 20} {incr index} {
-    set far {}
-    foreach iterm $roots {
-        if {[pin_x $iterm] - $root_x > $cts_root_repeat} { lappend far $iterm }
-    }
-    if {![llength $far]} break
-    set root_x [expr {$root_x + $cts_root_repeat}]
-    set names {}
-    foreach iterm $far { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-    insert_buffer -buffer_cell $cts_root_buffer -net [[[lindex $far 0] getNet] getName] \
-        -load_pins [get_pins $names] -location [list $root_x $y] \
-        -buffer_name clkbuf_root_$index -net_name clk_core_root_$index
-    puts "cts: root repeater $index at x [format %.0f $root_x] um for [llength $far] roots"
-}
-
 # ----------------------------------------------------------------------------
-# Gated trees against the free one
+# Roots against each other
 # ----------------------------------------------------------------------------
-# The tree builder balances a gated tree against the free one coarsely, and
-# left the engines' tree up to 0.3 ns ahead at the slow corner. Its 15,000
-# sinks set the mean arrival that the port budgets count from, so the free
-# tree's port registers sat up to 0.45 ns after it. Buffers go in at the gate's
-# output until the two means differ by less than cts_gate_tolerance.
-proc tree_offset {early_net late_net} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set times {}
-    foreach pin [all_registers -clock_pins] {
-        set net [get_name [get_nets -of_objects $pin]]
-        foreach tree [list $early_net $late_net] {
-            if {![string match *_$tree $net] && $net ne $tree} continue
-            set time [clock_arrival $pin slow]
-            if {$time ne ""} { dict lappend times $tree $time }
-        }
-    }
-    dict for {tree values} $times {
-        dict set means $tree [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
-    expr {[dict get $means $late_net] - [dict get $means $early_net]}
-}
-
 set_propagated_clock [all_clocks]
-foreach {name free_tree} $cts_gate_balance {
-    set gate     [$block findInst $name]
-    set output   [[$gate findITerm GCLK] getNet]
-    set location [$gate getLocation]
-    set x        [expr {[lindex $location 0] / double($dbu)}]
-    set y        [expr {[lindex $location 1] / double($dbu)}]
-    # With the root repeaters in place the gated tree can come out late
-    # instead; the free tree's root then gets the buffers.
-    set free_root [[[$block findNet $free_tree] getFirstOutput] getInst]
-    for {set count 0} {$count < 6} {incr count} {
-        set offset [tree_offset [$output getName] $free_tree]
-        puts "cts: $name tree [format %.3f $offset] ns ahead of $free_tree"
-        if {abs($offset) < $cts_gate_tolerance} break
-        if {$offset > 0} {
-            insert_buffer -buffer_cell $cts_root_buffer -net [$output getName] -location [list $x $y] \
-                -buffer_name clkbuf_gate_${count}_[$output getName]
-        } else {
-            set input [$free_root findITerm A]
-            lassign [$free_root getLocation] root_x root_y
-            insert_buffer -buffer_cell $cts_root_buffer -net [[$input getNet] getName] \
-                -load_pins [get_pins [$free_root getName]/A] \
-                -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
-                -buffer_name clkbuf_free_${count}_$free_tree -net_name ${free_tree}_free_$count
-        }
-    }
+set target ""
+for {set round 0} {$round < $cts_root_rounds} {incr round} {
+    lassign [root_plan placement "cts round $round" $target] early target
+    if {![dict size $early]} break
+    apply_root_plan $early cts_$round
+}
+
+# ----------------------------------------------------------------------------
+# Leaves against the median
+# ----------------------------------------------------------------------------
+for {set round 0} {$round < $cts_leaf_rounds} {incr round} {
+    set plan [leaf_trim_plan placement $cts_leaf_tolerance]
+    if {![dict size [lindex $plan 0]] && ![llength [lindex $plan 1]]} break
+    apply_leaf_trim $plan cts_$round
 }
 
 # ----------------------------------------------------------------------------
@@ -166,7 +184,7 @@ foreach inst [$block getInsts] {
     if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
     # Buffers of the ungated trees only
     set name [$inst getName]
-    if {![string match *clk_core* $name] && ![string match clkbuf_root_* $name]} continue
+    if {![string match *clk_tap_* $name] && ![string match clkbuf_t*_* $name]} continue
     set output [$inst findITerm X]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     lassign [$output getAvgXY] found out_x out_y

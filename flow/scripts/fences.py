@@ -36,6 +36,7 @@ def find_macro(token):
 # both engines.
 sym_a = find_macro("sym_lo_a")
 sym_b = find_macro("sym_lo_b")
+sym_b_south = find_macro("sym_hi_b")
 ext = find_macro("ext_lo")
 middle = (core.yMin() + core.yMax()) // 2
 decoder_west = ext.xMax() + halo
@@ -46,6 +47,7 @@ boxes = {
     "decoder_south": (decoder_west, core.yMin(), decoder_east, middle - strip // 2),
     "decoder_middle": (decoder_west, middle - strip // 2, decoder_east, middle + strip // 2),
     "east":          (sym_b.xMax() + halo, core.yMin(), core.xMax(), core.yMax()),
+    "symbol_b_channel": (sym_b.xMin(), sym_b_south.yMax(), sym_b.xMax(), sym_b.yMin()),
 }
 
 # ----------------------------------------------------------------------------

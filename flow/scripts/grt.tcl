@@ -55,6 +55,26 @@ if {!$allow_overflow} {
     # again here, in one round. The early ones are found outside the
     # incremental route: estimated inside it, after the buffers were made,
     # repair_design stopped with EST-0104 (inconsistent parasitics state).
+    # The routed trunk came out slower than its estimate, more so towards the
+    # east, so the roots are balanced again on the routed clock wires, and
+    # the early leaves trimmed in one round, before the port registers are
+    # balanced against the new mean. The roots' delay cells are made outside
+    # the incremental route, as the port buffers are, and routed with them.
+    set early [lindex [root_plan global_routing grt] 0]
+    if {[dict size $early]} {
+        global_route -start_incremental
+        apply_root_plan $early grt
+        detailed_placement
+        global_route -end_incremental
+    }
+    set plan [leaf_trim_plan global_routing $cts_leaf_tolerance]
+    if {[dict size [lindex $plan 0]]} {
+        global_route -start_incremental
+        apply_leaf_trim [list [lindex $plan 0] {}] grt
+        detailed_placement
+        global_route -end_incremental
+    }
+
     estimate_parasitics -global_routing
     set early [early_port_registers [port_register_clock_pins] global_routing "after repair"]
     if {[dict size $early]} {
@@ -73,6 +93,7 @@ if {!$allow_overflow} {
 # not finished after 40 minutes. The routed block's antenna check shows them.
 if {!$allow_overflow} {
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+
 }
 check_antennas -report_file $report_dir/grt_antennas.rpt
 global_connect

@@ -16,10 +16,10 @@ set_thread_count 12
 # A first pass (ROUTE_KEEP_MARKERS=1) stops the router after 3 iterations
 # and keeps what it has, so that the rest of the flow can show every miss.
 set keep_markers [expr {[info exists ::env(ROUTE_KEEP_MARKERS)] && $::env(ROUTE_KEEP_MARKERS)}]
-# Run 010's markers fell to 3 by iteration 11 and no later iteration changed
-# them, so the route stops after 15 here; the ECO stage keeps
-# route_end_iteration.
-set end_iteration [expr {$keep_markers ? 3 : 15}]
+# Run 011's route stopped after 15 iterations with 64 markers left, still
+# falling by about 10 an iteration, so the route now runs to
+# route_end_iteration; the later iterations work only where markers remain.
+set end_iteration [expr {$keep_markers ? 3 : $route_end_iteration}]
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 

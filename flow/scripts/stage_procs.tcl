@@ -249,3 +249,157 @@ proc balance_port_registers {parasitics} {
         insert_port_buffers $early ${parasitics}_$round
     }
 }
+
+# ----------------------------------------------------------------------------
+# Leaf trim
+# ----------------------------------------------------------------------------
+# The tree builder balances its H-tree on the wires it plans, and run 013's
+# tree, timed on the fitted layer table, spread its leaves over 1.1 ns at the
+# slow corner (decoder leaves in the engines' area late, the estimator's
+# early). Each leaf net of clk_core is measured by its sinks' mean arrival
+# against the median of all sinks. An early leaf gets a delay cell ahead of
+# its driver, sized by how early it is; a late leaf's driver becomes the
+# largest clock buffer. Port delay buffers are left to the port balance.
+proc leaf_trim_plan {parasitics tolerance} {
+    estimate_parasitics -$parasitics
+    sta::worst_slack_cmd max
+    set all {}
+    set leaves {}
+    foreach pin [all_registers -clock_pins] {
+        set time [clock_arrival $pin slow clk_core]
+        if {$time eq ""} continue
+        lappend all $time
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $time
+    }
+    set all    [lsort -real $all]
+    set median [lindex $all [expr {[llength $all] / 2}]]
+    set block  [ord::get_db_block]
+    set early  {}
+    set late   {}
+    dict for {name times} $leaves {
+        set net    [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match *clkbuf_* [[$inst getMaster] getName]] || [string match clkbuf_port_* [$inst getName]]} continue
+        # A net that also drives clock buffers is not a leaf: delaying it
+        # would delay the whole branch below it.
+        set branch 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ![$master isSequential] && ![$master isBlock]} { set branch 1; break }
+        }
+        if {$branch} continue
+        set offset [expr {[mean $times] - $median}]
+        if {$offset < -$tolerance} { dict set early $name [expr {-$offset}] }
+        if {$offset > $tolerance}  { lappend late $name }
+    }
+    puts [format "leaf trim: %s, median %.3f ns, spread %.3f ns, %d leaves early and %d late by over %.2f ns" \
+        $parasitics $median [expr {[lindex $all end] - [lindex $all 0]}] [dict size $early] [llength $late] $tolerance]
+    list $early $late
+}
+
+proc apply_leaf_trim {plan label} {
+    global cts_root_buffer
+    lassign $plan early late
+    set block [ord::get_db_block]
+    set index 0
+    dict for {name need} $early {
+        set cell [expr {$need >= 0.45 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" :
+                        $need >= 0.25 ? "sky130_fd_sc_hd__clkdlybuf4s25_1" : "sky130_fd_sc_hd__clkbuf_2"}]
+        set driver [[[$block findNet $name] getFirstOutput] getInst]
+        set input  [$driver findITerm A]
+        lassign [$driver getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_clock_buffer $cell [list $input] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+            clkbuf_trim_${label}_$index clk_trim_${label}_$index
+        incr index
+    }
+    set master [[ord::get_db] findMaster $cts_root_buffer]
+    set resized 0
+    foreach name $late {
+        set driver [[[$block findNet $name] getFirstOutput] getInst]
+        if {[[$driver getMaster] getName] eq $cts_root_buffer} continue
+        $driver swapMaster $master
+        incr resized
+    }
+    puts "leaf trim: $index delay cells, $resized leaf drivers resized"
+}
+
+# ----------------------------------------------------------------------------
+# Root balance
+# ----------------------------------------------------------------------------
+# The roots are the taps of the trunk (nets clk_tap_*) and the outputs of the
+# clock gates of cts_gates. Each is measured by its registers' mean arrival at
+# ss; the latest root sets the target, and an earlier tap gets a delay cell
+# ahead of it, an earlier gate one at its output, until every root is within
+# cts_gate_tolerance of the target.
+proc root_means {roots} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+        set net [get_name [get_nets -of_objects $pin]]
+        foreach root $roots {
+            if {![string match *_$root $net] && $net ne $root} continue
+            set time [clock_arrival $pin slow clk_core]
+            if {$time ne ""} { dict lappend times $root $time }
+            break
+        }
+    }
+    set means {}
+    dict for {root values} $times { dict set means $root [mean $values] }
+    return $means
+}
+
+# Delay of each cell ahead of a tap at ss, measured on run 014's trees:
+# clkdlybuf4s50_1 about 0.85 ns, clkdlybuf4s25_1 about 0.5 ns, clkbuf_2
+# about 0.2 ns.
+proc delay_cell {need} {
+    expr {$need >= 0.75 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" :
+          $need >= 0.40 ? "sky130_fd_sc_hd__clkdlybuf4s25_1" : "sky130_fd_sc_hd__clkbuf_2"}
+}
+
+proc root_plan {parasitics label {target ""}} {
+    global cts_gates cts_gate_tolerance
+    set block [ord::get_db_block]
+    set roots {}
+    foreach net [$block getNets] {
+        if {[string match clk_tap_* [$net getName]]} { lappend roots [$net getName] }
+    }
+    foreach name $cts_gates {
+        lappend roots [[[[$block findInst $name] findITerm GCLK] getNet] getName]
+    }
+    estimate_parasitics -$parasitics
+    set means [root_means $roots]
+    if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
+    puts "roots: $label, [join [lmap {root time} $means { format %s:%.2f $root $time }]],\
+        target [format %.3f $target] ns"
+    set early {}
+    dict for {root time} $means {
+        if {$time < $target - $cts_gate_tolerance} { dict set early $root [expr {$target - $time}] }
+    }
+    list $early $target
+}
+
+proc apply_root_plan {early label} {
+    global cts_gates
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set gates {}
+    foreach name $cts_gates {
+        dict set gates [[[$block findInst $name] findITerm GCLK] getNet] $name
+    }
+    dict for {root need} $early {
+        if {[string match clk_tap_* $root]} {
+            set inst  [$block findInst clkbuf_[string range $root 4 end]]
+            set loads [list [$inst findITerm A]]
+        } else {
+            set net   [$block findNet $root]
+            set inst  [$block findInst [dict get $gates $net]]
+            set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+        }
+        lassign [$inst getLocation] x y
+        insert_clock_buffer [delay_cell $need] $loads [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+            clkbuf_delay_${label}_$root clk_delay_${label}_$root
+    }
+}
