@@ -936,20 +936,23 @@ SRAM read data to capture register     about 4.6 ns from the data's arrival afte
 register to SRAM address and data      one cycle, 0.11 ns setup
 ``smp_`` inputs to the first register  6.1 ns
 register to ``dec_`` and ``sts_``      6.0 ns including clock to output
-field to its register-file copy        one cycle, wire only after the source's own logic
-register-file copy to read data        one cycle, through the read multiplexer
+status to its register-file copy       one cycle, wire only after the source's own logic
+copy or shadow to read data            one cycle, through the read multiplexer
 APB                                    21 ns in ``pclk``
 clock skew within ``clk_core``         0.7 ns, with port registers within 0.3 ns of the mean
                                        arrival
 =====================================  ===========================================================
 
 Every stream, status and APB output is driven by a register in the unit beside
-its pin, so no port path crosses the die. Every field that a read returns is
-copied into the register file ahead of the read multiplexer, so the long wires
-from the configuration registers, which the flow places beside their loads,
-and from the status sources end on a register. The copies load in every cycle
-and the core end of the handshake takes the address on the same edge, so a
-read adds no cycle and ``pready`` keeps its four wait states. The register
+its pin, so no port path crosses the die. Every status field that a read
+returns is copied into the register file ahead of the read multiplexer, so the
+long wires from the status sources end on a register; the copies load in every
+cycle and the core end of the handshake takes the address on the same edge.
+Every configuration field has a shadow register in the register file, written
+with the field from the same write data, which only the read multiplexer
+loads. The flow places the configuration registers beside their loads, and
+their outputs then need not come back across the die. A read adds no cycle and
+``pready`` keeps its four wait states. The register
 stages of the changed ports are listed below.
 
 =====================  ==========================================  ============
@@ -957,7 +960,7 @@ Port                   Register stages                             Added cycles
 =====================  ==========================================  ============
 ``sts_code_lock``      front end, then output stage                1
 ``sts_carrier_lock``   front end, then output stage                1
-``prdata``             register-file copy, then read multiplexer   0
+``prdata``             copy or shadow, then read multiplexer       0
 =====================  ==========================================  ============
 
 No multicycle or false path is planned inside a clock. Crossings between

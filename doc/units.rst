@@ -148,10 +148,14 @@ Signal                      From            Meaning
 
 ``register_file`` takes the strobes ``reg_write``, ``reg_read``, the word
 address ``reg_addr[9:0]`` and ``reg_wdata[31:0]``, and returns ``reg_rdata[31:0]``
-and ``reg_error`` in the same cycle. Every readable field is copied into a
-register of ``register_file`` in every cycle, and ``reg_rdata`` is multiplexed
-from those copies, so a read returns the fields of the cycle before its strobe
-and no long wire reaches the read multiplexer. The register file's outputs to the units are registered fields of the register map,
+and ``reg_error`` in the same cycle. Every status field that a read returns is
+copied into a register of ``register_file`` in every cycle, so a read returns the
+status of the cycle before its strobe. Every configuration field has a shadow
+register, written with it from ``reg_wdata`` under an enable of its own, and a
+read of a configuration word returns the shadows. No long wire thus reaches
+the read multiplexer: the flow moves the fields beside their loads and leaves
+the shadows. The shadows and their enables carry ``(* keep *)``, since Yosys
+merges flops with equal inputs. The register file's outputs to the units are registered fields of the register map,
 named after them in lower case (``rx_en``, ``dec_en``, ``est_en``, ``agc_en``,
 ``inject``, ``iter[3:0]``, ``code_degree[3:0]``, ``sym_periods[3:0]``,
 ``code_taps1[9:0]``, ``code_taps2[9:0]``, ``code_init1[9:0]``, ``code_init2[9:0]``,

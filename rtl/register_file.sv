@@ -130,6 +130,19 @@ module register_file (
   logic write_est_cfg;
   logic write_inj_data;
   logic write_inj_cmd;
+  logic write_ctrl_shadow;
+  logic write_code_cfg_shadow;
+  logic write_code_taps_shadow;
+  logic write_code_init_shadow;
+  logic write_carr_freq_shadow;
+  logic write_code_freq_shadow;
+  logic write_acq_cfg_shadow;
+  logic write_acq_step_shadow;
+  logic write_loop_cfg_shadow;
+  logic write_lock_cfg_shadow;
+  logic write_sym_cfg_shadow;
+  logic write_marker_shadow;
+  logic write_est_cfg_shadow;
   logic mapped;
 
   // ----------------------------------------------------------------------------
@@ -143,6 +156,13 @@ module register_file (
   // cycle after the strobe. reg_wdata is still held then: the port serves a
   // new access only when neither strobe nor acknowledge is high, and
   // acknowledge rises on the cycle after the strobe.
+  //
+  // The read-back shadows take their own copy of each enable. With a shared
+  // enable, ABC shares the AND of enable and data and maps a field's hold
+  // multiplexer as nand2, inv and o21ai, whose inverter stays here when the
+  // flow moves the field to its loads. The block is kept, because Yosys
+  // merges equal flops.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ctrl      <= 1'b0;
@@ -160,6 +180,19 @@ module register_file (
       write_est_cfg   <= 1'b0;
       write_inj_data  <= 1'b0;
       write_inj_cmd   <= 1'b0;
+      write_ctrl_shadow      <= 1'b0;
+      write_code_cfg_shadow  <= 1'b0;
+      write_code_taps_shadow <= 1'b0;
+      write_code_init_shadow <= 1'b0;
+      write_carr_freq_shadow <= 1'b0;
+      write_code_freq_shadow <= 1'b0;
+      write_acq_cfg_shadow   <= 1'b0;
+      write_acq_step_shadow  <= 1'b0;
+      write_loop_cfg_shadow  <= 1'b0;
+      write_lock_cfg_shadow  <= 1'b0;
+      write_sym_cfg_shadow   <= 1'b0;
+      write_marker_shadow    <= 1'b0;
+      write_est_cfg_shadow   <= 1'b0;
     end else begin
       write_ctrl      <= reg_write && (reg_addr == ADDR_CTRL);
       write_code_cfg  <= reg_write && (reg_addr == ADDR_CODE_CFG);
@@ -176,6 +209,19 @@ module register_file (
       write_est_cfg   <= reg_write && (reg_addr == ADDR_EST_CFG);
       write_inj_data  <= reg_write && (reg_addr == ADDR_INJ_DATA);
       write_inj_cmd   <= reg_write && (reg_addr == ADDR_INJ_CMD);
+      write_ctrl_shadow      <= reg_write && (reg_addr == ADDR_CTRL);
+      write_code_cfg_shadow  <= reg_write && (reg_addr == ADDR_CODE_CFG);
+      write_code_taps_shadow <= reg_write && (reg_addr == ADDR_CODE_TAPS);
+      write_code_init_shadow <= reg_write && (reg_addr == ADDR_CODE_INIT);
+      write_carr_freq_shadow <= reg_write && (reg_addr == ADDR_CARR_FREQ);
+      write_code_freq_shadow <= reg_write && (reg_addr == ADDR_CODE_FREQ);
+      write_acq_cfg_shadow   <= reg_write && (reg_addr == ADDR_ACQ_CFG);
+      write_acq_step_shadow  <= reg_write && (reg_addr == ADDR_ACQ_STEP);
+      write_loop_cfg_shadow  <= reg_write && (reg_addr == ADDR_LOOP_CFG);
+      write_lock_cfg_shadow  <= reg_write && (reg_addr == ADDR_LOCK_CFG);
+      write_sym_cfg_shadow   <= reg_write && (reg_addr == ADDR_SYM_CFG);
+      write_marker_shadow    <= reg_write && (reg_addr == ADDR_MARKER);
+      write_est_cfg_shadow   <= reg_write && (reg_addr == ADDR_EST_CFG);
     end
   end
 
@@ -314,6 +360,184 @@ module register_file (
   end
 
   // ----------------------------------------------------------------------------
+  // Read-back shadows
+  // ----------------------------------------------------------------------------
+
+  logic        rx_en_shadow;
+  logic        dec_en_shadow;
+  logic        est_en_shadow;
+  logic        agc_en_shadow;
+  logic        inject_shadow;
+  logic [3:0]  iter_shadow;
+  logic [3:0]  code_degree_shadow;
+  logic [3:0]  sym_periods_shadow;
+  logic [9:0]  code_taps1_shadow;
+  logic [9:0]  code_taps2_shadow;
+  logic [9:0]  code_init1_shadow;
+  logic [9:0]  code_init2_shadow;
+  logic [31:0] carr_freq_shadow;
+  logic [31:0] code_freq_shadow;
+  logic [15:0] acq_thresh_shadow;
+  logic [4:0]  acq_bins_shadow;
+  logic [3:0]  acq_dwell_shadow;
+  logic [31:0] acq_step_shadow;
+  logic [4:0]  costas_kp_shadow;
+  logic [4:0]  costas_ki_shadow;
+  logic [4:0]  dll_shift_shadow;
+  logic [15:0] lock_thresh_shadow;
+  logic [4:0]  sym_shift_shadow;
+  logic [5:0]  marker_thresh_shadow;
+  logic [31:0] marker_shadow;
+  logic [5:0]  est_target_shadow;
+
+  // Every field has a shadow, written with it, that only the read multiplexer
+  // loads. The flow moves a field beside its loads and leaves its shadow here,
+  // so no read-back wire crosses the die. The shadows are kept, so that no
+  // optimization folds them into their fields.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_en_shadow  <= RESET_CTRL[0];
+      dec_en_shadow <= RESET_CTRL[1];
+      est_en_shadow <= RESET_CTRL[2];
+      agc_en_shadow <= RESET_CTRL[3];
+      inject_shadow <= RESET_CTRL[4];
+      iter_shadow   <= RESET_CTRL[11:8];
+    end else if (write_ctrl_shadow) begin
+      rx_en_shadow  <= reg_wdata[0];
+      dec_en_shadow <= reg_wdata[1];
+      est_en_shadow <= reg_wdata[2];
+      agc_en_shadow <= reg_wdata[3];
+      inject_shadow <= reg_wdata[4];
+      iter_shadow   <= reg_wdata[11:8];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_degree_shadow <= RESET_CODE_CFG[3:0];
+      sym_periods_shadow <= RESET_CODE_CFG[7:4];
+    end else if (write_code_cfg_shadow) begin
+      code_degree_shadow <= reg_wdata[3:0];
+      sym_periods_shadow <= reg_wdata[7:4];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_taps1_shadow <= RESET_CODE_TAPS[9:0];
+      code_taps2_shadow <= RESET_CODE_TAPS[25:16];
+    end else if (write_code_taps_shadow) begin
+      code_taps1_shadow <= reg_wdata[9:0];
+      code_taps2_shadow <= reg_wdata[25:16];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_init1_shadow <= RESET_CODE_INIT[9:0];
+      code_init2_shadow <= RESET_CODE_INIT[25:16];
+    end else if (write_code_init_shadow) begin
+      code_init1_shadow <= reg_wdata[9:0];
+      code_init2_shadow <= reg_wdata[25:16];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carr_freq_shadow <= RESET_CARR_FREQ;
+    end else if (write_carr_freq_shadow) begin
+      carr_freq_shadow <= reg_wdata;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_freq_shadow <= RESET_CODE_FREQ;
+    end else if (write_code_freq_shadow) begin
+      code_freq_shadow <= reg_wdata;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acq_thresh_shadow <= RESET_ACQ_CFG[15:0];
+      acq_bins_shadow   <= RESET_ACQ_CFG[20:16];
+      acq_dwell_shadow  <= RESET_ACQ_CFG[27:24];
+    end else if (write_acq_cfg_shadow) begin
+      acq_thresh_shadow <= reg_wdata[15:0];
+      acq_bins_shadow   <= reg_wdata[20:16];
+      acq_dwell_shadow  <= reg_wdata[27:24];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acq_step_shadow <= RESET_ACQ_STEP;
+    end else if (write_acq_step_shadow) begin
+      acq_step_shadow <= reg_wdata;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      costas_kp_shadow <= RESET_LOOP_CFG[4:0];
+      costas_ki_shadow <= RESET_LOOP_CFG[12:8];
+      dll_shift_shadow <= RESET_LOOP_CFG[20:16];
+    end else if (write_loop_cfg_shadow) begin
+      costas_kp_shadow <= reg_wdata[4:0];
+      costas_ki_shadow <= reg_wdata[12:8];
+      dll_shift_shadow <= reg_wdata[20:16];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_thresh_shadow <= RESET_LOCK_CFG[15:0];
+    end else if (write_lock_cfg_shadow) begin
+      lock_thresh_shadow <= reg_wdata[15:0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_shift_shadow     <= RESET_SYM_CFG[4:0];
+      marker_thresh_shadow <= RESET_SYM_CFG[13:8];
+    end else if (write_sym_cfg_shadow) begin
+      sym_shift_shadow     <= reg_wdata[4:0];
+      marker_thresh_shadow <= reg_wdata[13:8];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_shadow <= RESET_MARKER;
+    end else if (write_marker_shadow) begin
+      marker_shadow <= reg_wdata;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_target_shadow <= RESET_EST_CFG[5:0];
+    end else if (write_est_cfg_shadow) begin
+      est_target_shadow <= reg_wdata[5:0];
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Command strobes
   // ----------------------------------------------------------------------------
 
@@ -350,7 +574,7 @@ module register_file (
   end
 
   // ----------------------------------------------------------------------------
-  // Read-back capture
+  // Read-back words
   // ----------------------------------------------------------------------------
 
   logic [31:0] ctrl_word;
@@ -368,36 +592,28 @@ module register_file (
   logic [31:0] prompt_word;
   logic [31:0] inj_addr_word;
 
-  assign ctrl_word        = {20'd0, iter, 3'd0, inject, agc_en, est_en, dec_en, rx_en};
+  assign ctrl_word        = {20'd0, iter_shadow, 3'd0, inject_shadow, agc_en_shadow, est_en_shadow,
+                             dec_en_shadow, rx_en_shadow};
   assign status_word      = {20'd0, receiving, estimator_busy, output_busy, decoder_busy,
                              half_b_state, half_a_state, fe_state, carrier_lock, code_lock};
-  assign code_cfg_word    = {24'd0, sym_periods, code_degree};
-  assign code_taps_word   = {6'd0, code_taps2, 6'd0, code_taps1};
-  assign code_init_word   = {6'd0, code_init2, 6'd0, code_init1};
-  assign acq_cfg_word     = {4'd0, acq_dwell, 3'd0, acq_bins, acq_thresh};
-  assign loop_cfg_word    = {11'd0, dll_shift, 3'd0, costas_ki, 3'd0, costas_kp};
-  assign lock_cfg_word    = {16'd0, lock_thresh};
-  assign sym_cfg_word     = {18'd0, marker_thresh, 3'd0, sym_shift};
-  assign est_cfg_word     = {26'd0, est_target};
+  assign code_cfg_word    = {24'd0, sym_periods_shadow, code_degree_shadow};
+  assign code_taps_word   = {6'd0, code_taps2_shadow, 6'd0, code_taps1_shadow};
+  assign code_init_word   = {6'd0, code_init2_shadow, 6'd0, code_init1_shadow};
+  assign acq_cfg_word     = {4'd0, acq_dwell_shadow, 3'd0, acq_bins_shadow, acq_thresh_shadow};
+  assign loop_cfg_word    = {11'd0, dll_shift_shadow, 3'd0, costas_ki_shadow, 3'd0, costas_kp_shadow};
+  assign lock_cfg_word    = {16'd0, lock_thresh_shadow};
+  assign sym_cfg_word     = {18'd0, marker_thresh_shadow, 3'd0, sym_shift_shadow};
+  assign est_cfg_word     = {26'd0, est_target_shadow};
   assign est_result_word  = {6'd0, est_s, 6'd0, est_c};
   assign block_count_word = {blocks_dropped, blocks_decoded};
   assign prompt_word      = {prompt_q, prompt_i};
   assign inj_addr_word    = {21'd0, inj_addr};
 
-  logic [31:0] ctrl_read;
+  // ----------------------------------------------------------------------------
+  // Status capture
+  // ----------------------------------------------------------------------------
+
   logic [31:0] status_read;
-  logic [31:0] code_cfg_read;
-  logic [31:0] code_taps_read;
-  logic [31:0] code_init_read;
-  logic [31:0] carr_freq_read;
-  logic [31:0] code_freq_read;
-  logic [31:0] acq_cfg_read;
-  logic [31:0] acq_step_read;
-  logic [31:0] loop_cfg_read;
-  logic [31:0] lock_cfg_read;
-  logic [31:0] sym_cfg_read;
-  logic [31:0] marker_read;
-  logic [31:0] est_cfg_read;
   logic [31:0] est_result_read;
   logic [31:0] block_count_read;
   logic [31:0] carr_track_read;
@@ -405,29 +621,17 @@ module register_file (
   logic [31:0] prompt_read;
   logic [31:0] inj_addr_read;
 
-  // Every readable field is registered here, ahead of the read multiplexer.
-  // The flow moves the configuration registers beside their loads and the
-  // status comes from units across the die, so the long wires end on these
-  // flops and the multiplexer sees only local inputs. With the status
-  // multiplexed in the same cycle, the read-back from the decoder missed setup
-  // by 1.16 ns at the slow corner. The copies load in every cycle and the core
-  // port loads a read's address on the same edge, so a read returns the fields
-  // of the cycle before its strobe, all from that one cycle.
+  // Status from the other units is registered here, ahead of the read
+  // multiplexer, so that its long wires end on these flops. Multiplexed in the
+  // same cycle, the read-back from the decoder missed setup by 1.16 ns at the
+  // slow corner. The copies load in every cycle and the core port loads a
+  // read's address on the same edge, so a read returns the status of the cycle
+  // before its strobe. A configuration word is read from its shadows in the
+  // strobe cycle itself, which returns the same value. A shadow takes a write
+  // at the end of the cycle after the strobe, and in that cycle the acknowledge
+  // is high, so no read is served.
   always_ff @(posedge clk) begin
-    ctrl_read        <= ctrl_word;
     status_read      <= status_word;
-    code_cfg_read    <= code_cfg_word;
-    code_taps_read   <= code_taps_word;
-    code_init_read   <= code_init_word;
-    carr_freq_read   <= carr_freq;
-    code_freq_read   <= code_freq;
-    acq_cfg_read     <= acq_cfg_word;
-    acq_step_read    <= acq_step;
-    loop_cfg_read    <= loop_cfg_word;
-    lock_cfg_read    <= lock_cfg_word;
-    sym_cfg_read     <= sym_cfg_word;
-    marker_read      <= marker;
-    est_cfg_read     <= est_cfg_word;
     est_result_read  <= est_result_word;
     block_count_read <= block_count_word;
     carr_track_read  <= carr_track;
@@ -445,20 +649,20 @@ module register_file (
     mapped    = 1'b1;
     case (reg_addr)
       ADDR_ID:                     reg_rdata = ID_VALUE;
-      ADDR_CTRL:                   reg_rdata = ctrl_read;
+      ADDR_CTRL:                   reg_rdata = ctrl_word;
       ADDR_STATUS:                 reg_rdata = status_read;
-      ADDR_CODE_CFG:               reg_rdata = code_cfg_read;
-      ADDR_CODE_TAPS:              reg_rdata = code_taps_read;
-      ADDR_CODE_INIT:              reg_rdata = code_init_read;
-      ADDR_CARR_FREQ:              reg_rdata = carr_freq_read;
-      ADDR_CODE_FREQ:              reg_rdata = code_freq_read;
-      ADDR_ACQ_CFG:                reg_rdata = acq_cfg_read;
-      ADDR_ACQ_STEP:               reg_rdata = acq_step_read;
-      ADDR_LOOP_CFG:               reg_rdata = loop_cfg_read;
-      ADDR_LOCK_CFG:               reg_rdata = lock_cfg_read;
-      ADDR_SYM_CFG:                reg_rdata = sym_cfg_read;
-      ADDR_MARKER:                 reg_rdata = marker_read;
-      ADDR_EST_CFG:                reg_rdata = est_cfg_read;
+      ADDR_CODE_CFG:               reg_rdata = code_cfg_word;
+      ADDR_CODE_TAPS:              reg_rdata = code_taps_word;
+      ADDR_CODE_INIT:              reg_rdata = code_init_word;
+      ADDR_CARR_FREQ:              reg_rdata = carr_freq_shadow;
+      ADDR_CODE_FREQ:              reg_rdata = code_freq_shadow;
+      ADDR_ACQ_CFG:                reg_rdata = acq_cfg_word;
+      ADDR_ACQ_STEP:               reg_rdata = acq_step_shadow;
+      ADDR_LOOP_CFG:               reg_rdata = loop_cfg_word;
+      ADDR_LOCK_CFG:               reg_rdata = lock_cfg_word;
+      ADDR_SYM_CFG:                reg_rdata = sym_cfg_word;
+      ADDR_MARKER:                 reg_rdata = marker_shadow;
+      ADDR_EST_CFG:                reg_rdata = est_cfg_word;
       ADDR_EST_RESULT:             reg_rdata = est_result_read;
       ADDR_BLOCK_COUNT:            reg_rdata = block_count_read;
       ADDR_CARR_TRACK:             reg_rdata = carr_track_read;

@@ -24,12 +24,13 @@ detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $end_itera
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 
 # Nets that the router took up to higher layers can break the antenna rule
-# again. They can get diodes and another route, in antenna_rounds rounds. Each
+# again. They get diodes and another route, in antenna_rounds rounds. Each
 # round reroutes for about 35 minutes (run 010, whose three rounds took 963
-# diodes); global route now repairs with a 50% ratio margin, which put 15,000
-# diodes in on run 011, so no round is run and what remains is left to
-# sign-off's antenna check.
-set antenna_rounds 0
+# diodes). Run 011 ran none and left 266 nets to sign-off's antenna check,
+# though global route had put in 17,302 diodes at a 50% ratio margin; global
+# route now repairs at a 10% margin and what the router built gets one round
+# of its own.
+set antenna_rounds 1
 for {set round 1} {$round <= $antenna_rounds && $antennas > 0 && !$keep_markers} {incr round} {
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
     global_connect
