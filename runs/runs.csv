@@ -13,3 +13,6 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 012,2026-12-21,4bdd1ef ECO stage on run 011's route.odb; slacks are the resizer's after repair; route stopped after iteration 0 (115227 violations),eco (repair only),-0.375,,+0.055,0,,,,
 013a,2026-12-21,side run: fitted layer table with set_wire_rc -layers; placement and tree as run 011; slacks after the tree,grt (overflow),+0.623,0,+0.050,106,,,,
 013b,2026-12-21,side run e32b3dc: per-corner set_wire_rc from the start table; 4 threads; slacks after the tree,grt (overflow),-0.089,-0.164,+0.052,207,,,,
+014,2026-12-21,side run: fitted table per corner from placement on; density 0.50; builder's tree; 6 threads; slack after placement,grt (stopped),-2.532,,,,,,,
+014c,2026-12-21,side run: run 014 placement with the trunk-and-taps tree; antenna margin 10%; slacks after the tree,grt (overflow),-2.683,,+0.057,326,,,,
+015,2026-12-21,side run: as 014c with the estimator fenced in the symbol-B channel; result lost with the machine,grt (not finished),,,,,,,,
