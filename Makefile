@@ -39,7 +39,7 @@ define run_logged
 	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; echo "[$(1)] failed, see $(LOGS)/$(1).log"; exit 1; }
 endef
 
-.PHONY: kit synth floorplan pdn global_place place reports layout_png placement_picture ci-flow ci-checks \
+.PHONY: kit synth floorplan pdn global_place place reports layout_png placement_picture clock_picture ci-flow ci-checks \
         cts grt route eco finish signoff signoff-run early clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -134,6 +134,9 @@ $(BUILD)/place_wns.rpt: $(BUILD)/place.odb flow/scripts/reports.tcl flow/scripts
 	@cat $(BUILD)/place_wns.rpt $(BUILD)/place_groups.rpt $(BUILD)/place_density.rpt
 
 layout_png: $(BUILD)/layout.png
+
+clock_picture: $(BUILD)/cts.odb flow/scripts/clock_picture.py
+	$(call run_logged,clock_picture,$(OR_PYTHON) flow/scripts/clock_picture.py $(BUILD)/cts.odb doc/images/cecina_tcr_clock.png)
 
 placement_picture: $(BUILD)/place.odb flow/scripts/placement_picture.py
 	$(call run_logged,placement_picture,$(OR_PYTHON) flow/scripts/placement_picture.py $(BUILD)/place.odb doc/images/cecina_tcr_placed.png)

@@ -49,6 +49,18 @@ Target                  Writes                          Steps
 overrides the synthesized cell area that sizes the core, for trial runs on a
 partial netlist only.
 
+A run restarts from the stage whose inputs changed. After an edit of
+``grt.tcl``, for example, ``make signoff`` keeps ``cts.odb`` and runs global
+route and every later stage again. The hashes also cover the file names that
+they read, among them the build folder's, so a database copied into another
+``BUILD`` folder does not count as built there. A side run that starts from a
+saved stage therefore runs that stage's script by hand, with the
+``ODB_IN``, ``ODB_OUT``, ``SDC`` and ``REPORT_DIR`` settings of its Makefile
+rule, and writes into its own folder. ``FLOW_THREADS`` sets the thread count
+of such a run; the closing run keeps the pinned counts (eight, and twelve in
+detailed route), since the placer and the router give other results on
+another count.
+
 2 Technology set-up
 ===================
 

@@ -2,11 +2,10 @@
 # placement_picture.py  Placed block as a PNG, cells coloured by unit
 # ----------------------------------------------------------------------------
 import os
-import struct
 import sys
-import zlib
 
-from openroad import Design, Tech
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture import open_block, write_png  # noqa: E402
 
 WIDTH = 960
 MARGIN = 4
@@ -34,32 +33,11 @@ def unit_colour(name):
     return OTHER
 
 
-def write_png(path, width, height, pixels):
-    raw = b"".join(b"\x00" + bytes(row) for row in pixels)
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as stream:
-        stream.write(b"\x89PNG\r\n\x1a\n")
-        stream.write(chunk(b"IHDR", header))
-        stream.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        stream.write(chunk(b"IEND", b""))
-
-
 # ----------------------------------------------------------------------------
 # Read the database
 # ----------------------------------------------------------------------------
 database, picture = sys.argv[1], sys.argv[2]
-tech = Tech()
-design = Design(tech)
-design.readDb(database)
-block = design.getBlock()
-die = block.getDieArea()
-scale = (WIDTH - 2 * MARGIN) / die.dx()
-height = int(die.dy() * scale) + 2 * MARGIN
+session, block, die, scale, height = open_block(database, WIDTH, MARGIN)
 
 # ----------------------------------------------------------------------------
 # Cell area per pixel and unit

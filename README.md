@@ -59,7 +59,7 @@ and reached no sign-off: the ECO stage on run 011's routed block
 | RTL | complete at full size, `NUM_CORR` 8 |
 | testbench | twelve runs in 28 to 32 s, all pass on RTL (`make bench`) and on the gate netlists |
 | flow | synthesis, floorplan, power grid, scan, fenced global placement with configuration and SRAM read registers moved to their loads and pins, placement, clock tree, global route with antenna repair, detailed route (its antenna rounds set to none since run 011), the ECO stage on the routed block (its repair ran on run 011's block, its route has not yet finished), GDS. The per-corner pre-route wire RC (commit e32b3dc) has run only to global route, in side run 013b |
-| RTL freeze | declared at commit 48ba8df; later RTL changes need a reason from a report, a review or a failing test. Two have followed. Commit 61e7e93 registers the register file's write decode, because run 010's sign-off missed setup by 3.56 ns from `reg_addr` through the decode to `carr_freq` (the APB unit bench, 45 of 45, and the top-level bench, 16 of 16, pass on it). Commit 3e91765 copies every readable field into the register file ahead of the read multiplexer and registers the lock flag ports again at the east edge (one more cycle on `sts_code_lock` and `sts_carrier_lock`), because run 011's sign-off missed setup by 1.160 ns on the read-back from `u_decoder` and the output budget by 0.925 ns on `sts_carrier_lock`; the unit benches, the bench (16 of 16), coverage (99.65% of lines, 99.26% of branches), mutants (28 of 30, 19 of 20 in control) and the four-state check pass on it |
+| RTL freeze | declared at commit 48ba8df; later RTL changes need a reason from a report, a review or a failing test. Three have followed. Commit 61e7e93 registers the register file's write decode, because run 010's sign-off missed setup by 3.56 ns from `reg_addr` through the decode to `carr_freq` (the APB unit bench, 45 of 45, and the top-level bench, 16 of 16, pass on it). Commit 3e91765 copies every readable field into the register file ahead of the read multiplexer and registers the lock flag ports again at the east edge (one more cycle on `sts_code_lock` and `sts_carrier_lock`), because run 011's sign-off missed setup by 1.160 ns on the read-back from `u_decoder` and the output budget by 0.925 ns on `sts_carrier_lock`; the unit benches, the bench (16 of 16), coverage (99.65% of lines, 99.26% of branches), mutants (28 of 30, 19 of 20 in control) and the four-state check pass on it. Commit dcdb51f gives every configuration field a shadow register in the register file that feeds the read multiplexer, because 286 of the 692 nets across the symbol-B channel's mouth, where global route overflowed in run 014, were configuration registers' outputs running back to the read multiplexer; the APB unit bench (45 of 45) and the bench (16 of 16) pass on it |
 
 ## Known weaknesses and open items
 
