@@ -16,7 +16,7 @@ APB_RTL     := $(addprefix rtl/,reset_sync.sv bit_synchronizer.sv reset_capture.
 FRONT_RTL   := $(addprefix rtl/,sample_input.sv carrier_nco.sv code_generator.sv correlator.sv correlator_bank.sv \
                acquisition_tracking.sv symbol_accumulator.sv symbol_writer.sv receiver_front_end.sv)
 
-.PHONY: bench function unit unit-engine unit-decoder unit-apb unit-frontend model-check early-ci ci-scan ci
+.PHONY: bench function unit unit-engine unit-decoder unit-apb unit-apb-bad unit-frontend model-check early-ci ci-scan ci
 
 # ----------------------------------------------------------------------------
 # Top-level testbench and mutants through the sign-off command
@@ -33,7 +33,7 @@ early-ci: $(BUILD)/global_place.odb
 # ----------------------------------------------------------------------------
 # Unit benches
 # ----------------------------------------------------------------------------
-unit: unit-engine unit-decoder unit-apb unit-frontend
+unit: unit-engine unit-decoder unit-apb unit-apb-bad unit-frontend
 
 unit-engine:
 	@mkdir -p $(UNIT_BUILD)/engine
@@ -53,6 +53,19 @@ unit-apb:
 	@mkdir -p $(UNIT_BUILD)/apb
 	$(VERILATOR_UNIT) --top-module apb_tb -Mdir $(UNIT_BUILD)/apb/obj tests/unit/apb_tb.sv $(APB_RTL) > $(UNIT_BUILD)/apb/build.log
 	$(UNIT_BUILD)/apb/obj/Vapb_tb | grep -E "passed|PASS|FAIL"
+
+# The bench on a core port that changes reg_wdata with a write enable high
+# must fail on the monitor of the configuration writes' two cycles.
+unit-apb-bad:
+	@mkdir -p $(UNIT_BUILD)/apb_bad
+	$(PYTHON) tests/cases/make_unheld_wdata.py --rtl rtl/apb_core_port.sv --out $(UNIT_BUILD)/apb_bad/apb_core_port.sv
+	$(VERILATOR_UNIT) --top-module apb_tb -Mdir $(UNIT_BUILD)/apb_bad/obj tests/unit/apb_tb.sv \
+	    $(filter-out rtl/apb_core_port.sv,$(APB_RTL)) $(UNIT_BUILD)/apb_bad/apb_core_port.sv > $(UNIT_BUILD)/apb_bad/build.log
+	@if $(UNIT_BUILD)/apb_bad/obj/Vapb_tb > $(UNIT_BUILD)/apb_bad/run.log 2>&1; then \
+	    echo "unit-apb-bad: the bench passed on a core port that changes reg_wdata"; exit 1; fi
+	@grep -q "reg_wdata changed .* with a write enable high" $(UNIT_BUILD)/apb_bad/run.log \
+	    || { echo "unit-apb-bad: the bench failed, but not on the reg_wdata monitor"; exit 1; }
+	@echo "unit-apb-bad: the bench fails on the core port that changes reg_wdata, as expected"
 
 unit-frontend:
 	@mkdir -p $(UNIT_BUILD)/frontend

@@ -54,6 +54,20 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {pclk pclk_mux}]
 
 # ----------------------------------------------------------------------------
+# Configuration writes
+# ----------------------------------------------------------------------------
+# A register-file field takes reg_wdata at the end of the cycle after the
+# strobe, under its registered write enable, and the core port holds reg_wdata
+# from the strobe until its next access. The flow places the fields beside
+# their loads, up to 4 mm from the port, so the data gets two cycles. The APB
+# unit bench fails if reg_wdata changes in a cycle with a write enable high.
+set config_write_data [get_cells u_apb_core.reg_wdata*]
+set config_write_regs [get_pins -filter "full_name =~ u_regs.*" [all_registers -data_pins]]
+set_multicycle_path 2 -setup -from $config_write_data -to $config_write_regs
+# Hold stays at the launch edge.
+set_multicycle_path 1 -hold -from $config_write_data -to $config_write_regs
+
+# ----------------------------------------------------------------------------
 # Port budgets from the mean clock arrival
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl

@@ -295,6 +295,18 @@ multiplexer, so that file alone cuts the APB pins' paths to and from
 ``clk_core``. Sign-off reads ``func.sdc`` and
 ``scan_shift.sdc`` only.
 
+One multicycle path is set inside ``clk_core``. A register-file field takes
+``reg_wdata`` at the end of the cycle after the strobe, under its registered
+write enable, and the core port holds ``reg_wdata`` from the strobe until its
+next access. The flow places the fields beside their loads (section 11), so
+the write data crosses up to 4 mm of the die, which took 45 repeaters and
+missed setup by 1.108 ns at global route in run 016. The paths from
+``u_apb_core.reg_wdata`` to the data pins of the register file's flops
+therefore get two cycles for setup, with hold at the launch edge. The APB unit
+bench checks the condition in every cycle: it fails if ``reg_wdata`` changes
+while a write enable is high, and ``make unit-apb-bad`` shows it failing on a
+copy of the core port that changes ``reg_wdata`` after the strobe.
+
 7 Synthesis
 ===========
 
@@ -313,15 +325,19 @@ ACS loop (0.64 against 0.32 ns for ``sdfxtp_1``) without saving a gate in front
 of D.
 
 ABC maps against ss_100C_1v60 with both don't-use lists in two passes. The
-modules of the ACS loop (``synth_speed_modules`` in ``flow/settings.tcl``:
-``acs`` and ``state_metric_unit``) are mapped first by
+modules of the ACS loop and the LLR unit (``synth_speed_modules`` in
+``flow/settings.tcl``: ``acs``, ``state_metric_unit`` and ``llr_unit``) are
+mapped first by
 ``flow/scripts/abc_delay.script``, the classic delay mapper with sizing against
 a ``buf_1`` driver and a 5 fF load. Everything else is mapped by ABC's default
 script with a 12,218 ps delay target. The split is needed because ABC's default
 delay mapping turns the prefix adders back into ``maj3`` ripple chains, which
 its own delay model judges fast enough. On a test netlist of 32 ACS units this
 took the loop from 15.8 ns to 6.2 ns before placement, for 1.5 times the area
-of those units. Gates get public names before flattening, so every cell keeps
+of those units. The LLR unit's three-operand path sums came out of the default
+script as seven ``maj3`` stages (5.0 ns at ss), and with 3.5 ns of wire in
+front of them missed setup by 1.077 ns at global route in run 016 (31
+endpoints in engine 1). Gates get public names before flattening, so every cell keeps
 its instance path and the floorplan finds units by name.
 
 The hierarchy is kept up to the per-unit report (``synth_units.rpt``, cells,
@@ -459,11 +475,12 @@ with ``flow.sdc``.
 11 Placement
 ============
 
-Global placement runs at a target density of 0.62 with ``flow.sdc``. ``fences.py`` first gives each unit an exclusive
+Global placement runs at a target density of 0.50 with ``flow.sdc``. ``fences.py`` first gives each unit an exclusive
 fence in its region (``gpl_fences``): the front end west of symbol buffer A,
 engine 0 in the north and engine 1 in the south part of the decoder core east
-of the extrinsic macros, the decoder control and estimator in a 240 um strip
-between them, and the output stage, register file and APB bridge east of
+of the extrinsic macros, the decoder control in a 240 um strip between them,
+the estimator in the channel between the symbol-B macros, next to the data
+that it reads, and the output stage, register file and APB bridge east of
 symbol buffer B. ``release_fences.py`` removes the fences after global
 placement, since repair buffers would join no group and be pushed out of them.
 With the fences, the default ``max_phi_coef`` of 1.05 diverged (GPL-0307),
@@ -481,10 +498,14 @@ read multiplexer belong. A configuration register whose loads lie more than
 1 mm away then fed the front end 4.3 mm off through eleven repeaters and
 missed setup by 0.56 ns at global route (run 008). ``config_registers.py``
 moves each such register, with the enable multiplexer in front of it, to the
-centre of its loads, so that only the write data and the read-back cross
-the die, each on a plain wire. Unfenced, the register file's decode went
+centre of its loads, so that only the write data crosses the die, on a plain
+wire with two cycles (section 6). Unfenced, the register file's decode went
 west with the registers, and the read-back then crossed the die twice and
-missed by 1.38 ns (run 009).
+missed by 1.38 ns (run 009). The read-back now comes from shadow registers
+that stay in the register file. A write enable whose loads lie more than 1 mm
+away moves half way from its decode to their centre, since it has one cycle
+for each leg: at the APB end, ``write_ctrl`` to ``rx_en`` missed setup by
+0.521 ns at global route (run 016).
 
 ``repair_design`` strings a net of thousands of loads into one chain of
 repeaters, which put 60 buffers and about 30 ns between ``scan_en`` and its last

@@ -19,7 +19,7 @@ set sram_masters         {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1
 # elsewhere.
 set synth_prefix_modules {acs acs_candidate state_metric_unit llr_unit}
 # Modules mapped for delay by the classic mapper.
-set synth_speed_modules  {acs state_metric_unit}
+set synth_speed_modules  {acs state_metric_unit llr_unit}
 # Modules whose registers stay plain flops with the enable in the logic.
 set synth_plain_flop_modules {state_metric_unit}
 

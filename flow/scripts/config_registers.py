@@ -76,6 +76,39 @@ for inst in block.getInsts():
 
 lines.append(f"{moved} configuration registers moved to their loads")
 print(lines[-1])
+
+# The write enables stayed at the APB end, and the enable of a moved register
+# then crossed the die in its one cycle: write_ctrl to rx_en missed setup by
+# 0.52 ns at global route (run 016). An enable whose loads lie more than 1 mm
+# off now moves half way from its decode to their centre, so that the decode
+# and the loads each get half the way in their cycle.
+enables = 0
+for inst in block.getInsts():
+    if not inst.getName().startswith(home[0] + "write_") or not is_register(inst):
+        continue
+    output = inst.findITerm("Q")
+    if output is None or output.getNet() is None:
+        continue
+    loads = [iterm.getInst() for iterm in output.getNet().getITerms() if iterm.isInputSignal()]
+    if not loads:
+        continue
+    points = [center(load) for load in loads]
+    load_x = sum(x for x, _ in points) // len(points)
+    load_y = sum(y for _, y in points) // len(points)
+    x, y = center(inst)
+    if math.hypot(load_x - x, load_y - y) < reach:
+        continue
+    data = inst.findITerm("D").getNet()
+    decode = data.getFirstOutput() if data is not None else None
+    source_x, source_y = center(decode.getInst()) if decode is not None else (x, y)
+    target_x, target_y = (source_x + load_x) // 2, (source_y + load_y) // 2
+    inst.setLocation(int(target_x), int(target_y))
+    inst.setPlacementStatus("PLACED")
+    enables += 1
+    lines.append(f"{inst.getName():50s} {(target_x - x) / dbu:8.0f} {(target_y - y) / dbu:7.0f} um"
+                 f"  {len(loads):4d} loads, write enable")
+lines.append(f"{enables} write enables moved half way to their loads")
+print(lines[-1])
 with open(os.path.join(os.environ["BUILD_DIR"], "config_registers.rpt"), "w") as out:
     out.write("\n".join(lines) + "\n")
 tcl(f"write_db {os.environ['ODB_OUT']}")

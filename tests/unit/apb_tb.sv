@@ -353,6 +353,24 @@ module apb_tb;
     end
   end
 
+  // The SDC gives reg_wdata two cycles to the fields, so it must hold in every
+  // cycle in which a write enable is high.
+  logic        write_enable;
+  logic [31:0] wdata_before;
+
+  assign write_enable = u_regs.write_ctrl || u_regs.write_code_cfg || u_regs.write_code_taps
+                     || u_regs.write_code_init || u_regs.write_carr_freq || u_regs.write_code_freq
+                     || u_regs.write_acq_cfg || u_regs.write_acq_step || u_regs.write_loop_cfg
+                     || u_regs.write_lock_cfg || u_regs.write_sym_cfg || u_regs.write_marker
+                     || u_regs.write_est_cfg || u_regs.write_inj_data || u_regs.write_inj_cmd;
+
+  always @(negedge clk_core) begin
+    if (core_rst_n && write_enable && reg_wdata != wdata_before) begin
+      fail($sformatf("reg_wdata changed from 0x%08x to 0x%08x with a write enable high", wdata_before, reg_wdata));
+    end
+    wdata_before = reg_wdata;
+  end
+
   // ----------------------------------------------------------------------------
   // Reset isolation between the domains
   // ----------------------------------------------------------------------------

@@ -41,5 +41,6 @@ a make target expects the check to fail on each of them.
 | `make_bad_inputs.py` | placed blocks with a moved, turned or overlapping macro, a pin on a long edge, a broken chain or a floating supply, and broken settings and constraints | `tests/check_cases.sh` (CI) |
 | `make_bad_reset_rtl.py` | RTL with an output left unknown after reset | `four-state` |
 | `make_bad_scan_netlist.py` | a netlist with a broken scan chain | `scan-flush` |
+| `make_unheld_wdata.py` | a core port that changes `reg_wdata` in the cycle after the strobe | `unit-apb-bad` |
 | `make_flow_check_cases.py` | a crowded decoder core, unbalanced chains, a late register, a shrunk core, a doubled RC table, negative margins, a cut SPEF | `flow-checks-bad` |
 | `make_bad_views.py` | a LEF with a pin on a long edge, a dropped pin or supplies off met5, a scaled Liberty arc, a netlist without a port or supplies, a DEF without a pin, a truncated GDS, a cut SPEF, an SDC without the sample-input delays | `views-bad` |
