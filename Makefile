@@ -135,10 +135,13 @@ $(BUILD)/place_wns.rpt: $(BUILD)/place.odb flow/scripts/reports.tcl flow/scripts
 
 layout_png: $(BUILD)/layout.png
 
-clock_picture: $(BUILD)/cts.odb flow/scripts/clock_picture.py
+clock_picture:
+	@test -f $(BUILD)/cts.odb || { echo "clock_picture: $(BUILD)/cts.odb is missing"; exit 1; }
 	$(call run_logged,clock_picture,$(OR_PYTHON) flow/scripts/clock_picture.py $(BUILD)/cts.odb doc/images/cecina_tcr_clock.png)
 
-placement_picture: $(BUILD)/place.odb flow/scripts/placement_picture.py
+# The pictures read a stage's database as it stands and run no stage.
+placement_picture:
+	@test -f $(BUILD)/place.odb || { echo "placement_picture: $(BUILD)/place.odb is missing"; exit 1; }
 	$(call run_logged,placement_picture,$(OR_PYTHON) flow/scripts/placement_picture.py $(BUILD)/place.odb doc/images/cecina_tcr_placed.png)
 
 $(BUILD)/layout.png: $(BUILD)/place.odb flow/scripts/layout_png.py
