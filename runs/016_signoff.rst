@@ -1,0 +1,106 @@
+.. ---------------------------------------------------------------------------
+.. 016_signoff.rst  make signoff on the fitted RC, trunk tree and shadows
+.. ---------------------------------------------------------------------------
+
+==========================================================
+Run 016: make signoff on the fitted RC, trunk and shadows
+==========================================================
+
+1 Run
+=====
+
+``make signoff ECO_REPAIR=0`` ran from an empty build folder on commit dcdb51f,
+on eight threads (the router on its twelve). It is the first full run with
+the per-corner fitted wire RC from placement on, the trunk-and-taps clock
+tree, the estimator in the symbol-B channel and the configuration shadows in
+the register file (runs 014 and 015). The ECO stage passed the routed
+database on unrepaired, since an ECO route still costs a full route.
+
+While the route ran, ``make clock_picture`` was started in the same build
+folder. Its rule then named ``cts.odb`` as a prerequisite, so make rebuilt
+synthesis, floorplan, power grid, global placement and placement on the newer
+commit 1913e11 before it was stopped in the clock tree. Run 016's own
+``floorplan.odb`` and ``place.odb`` were overwritten; its tree, global route
+and all later databases were not. The picture rules now run no stage. The
+figures below for placement were read from run 016's logs before that.
+
+2 Stages
+========
+
+=======================  =========  =========  ===============  ===================
+Stage                    WNS (ns)   TNS (ns)   Hold (ns)        Notes
+=======================  =========  =========  ===============  ===================
+synthesis                --         --         --               80,274 cells
+floorplan                --         --         --               46.25% utilization
+placement, repair        -0.362     -55.4      --               19,802 buffers
+clock tree, before       -0.531     -7.708     -0.303 ss        62 setup, 43 hold
+clock tree, repaired     -0.328     -3.483     +0.050 ff        26 setup
+global route, before     -1.132     -44.614    +0.051 ff        171 setup
+global route, final      -1.108     -67.039    -0.032 ff        212 setup, 2 hold
+=======================  =========  =========  ===============  ===================
+
+Placement's ``repair_design`` put in 19,802 buffers, against 26,416 in run
+014 on the same wire RC: the configuration registers no longer send their
+outputs back to the read multiplexer.
+
+Global route converged with no overflow after 13 of its 50 extra passes, in
+3 min 17 s, where run 014c had failed with 326. Its antenna repair at a 10%
+ratio margin put in 1,378 diodes in five iterations (1,058, 173, 89, 46 and
+12) and left no antenna net, against 17,302 diodes at a 50% margin in run
+011.
+
+3 Clock tree
+============
+
+The trunk had seven segments and nine taps. The roots' balance took the taps
+from 2.44 to 6.35 ns to within 0.15 ns of the engine tree's 6.35 ns in six
+rounds, and the leaf trim put in 65 delay cells in three rounds. The clock
+pins' arrivals are listed below (``cts_clocks.rpt`` and ``grt_clocks.rpt``).
+
+======================  ======  ==========  ==========  ==========  ===========
+Stage                   Corner  Min (ns)    Mean (ns)   Max (ns)    Spread (ns)
+======================  ======  ==========  ==========  ==========  ===========
+clock tree              ss      6.113       6.308       7.021       0.908
+clock tree              ff      2.231       2.323       2.567       0.336
+global route            ss      7.137       7.339       7.918       0.782
+global route            ff      2.616       2.696       2.919       0.303
+======================  ======  ==========  ==========  ==========  ===========
+
+The latest registers after the tree were SRAM read registers on the far
+edges of the symbol-B macros, at 7.02 ns: their tap sits in the channel
+between the macros, and its tree reaches them through ``clkbuf_2_3_0`` with a
+0.37 pF load and a 0.56 ns slew. A probe moved the seven clock buffers that
+stood more than 150 um from their registers' centre to it; the latest
+register then came at 7.05 ns, so that was not the cause. A side run with
+three taps a column, one for each third of the core's height, balanced its 17
+roots to a mean of 7.3 ns, 1 ns later than one tap a column, since the taps'
+long stubs loaded the trunk, and its leaf spread (0.52 ns) was no better; it
+was not kept. The clock picture is ``doc/images/cecina_tcr_clock.png``.
+
+4 Setup at global route
+=======================
+
+Of the 212 setup endpoints at global route, the causes were as listed below.
+
+====================================================  =========  ==========
+Start to end                                          Endpoints  Worst (ns)
+====================================================  =========  ==========
+``u_apb_core.reg_wdata`` to configuration fields      165        -1.108
+``u_engine1.u_llr.bypass_q`` to ``path_sum_q``        31         -1.077
+``u_regs.write_*`` enables to their fields            6          -0.521
+``u_decoder.half_index`` to ``sym_p0_addr``           9          -0.056
+other                                                 1          -0.083
+====================================================  =========  ==========
+
+The write data ran 4.3 mm to ``carr_freq`` through 45 repeaters. The path is
+two cycles in the design, since the core port holds ``reg_wdata`` from the
+strobe until its next access and a field loads it under a registered enable,
+so the constraints now say so. The write enables have one cycle each way and
+now stand half way to their fields. The LLR path sum was seven ``maj3``
+stages (5.0 ns) behind 3.5 ns of wire, and the LLR unit is now mapped by the
+classic delay mapper. These changes are commit 1913e11, tried in run 017.
+
+5 Route and sign-off
+====================
+
+To be filled in from the route, final and sign-off reports.
