@@ -1032,13 +1032,30 @@ register sizes above the smallest out of the placement repair
 finishes in about two minutes (run 003). ``make place`` then completes in 16
 minutes on eight threads, at WNS -3.105 ns (run 004).
 
-Global route is near its limit. Run 011 needed 37 of its 50 passes to clear
-the overflow, and both side runs of run 013, whose estimates differed, ended
-with overflow after 50 (106 and 207). Most of it lies in the middle channel at
-x 3,000 to 3,600 um, where run 011's router also left its 64 markers and where
-the estimator's and the decoder's cells meet the traffic along the die, and
-at the top edge of ``ext_hi``. Both places are crowded with wires, not cells
-(57% and 6% filled on run 011's placement; ``runs/013_wire_rc.rst``).
+Global route was near its limit up to run 015. Run 011 needed 37 of its 50
+passes, and with the fitted wire RC run 014c failed with an overflow of 326
+at the west mouth of the channel between the symbol-B macros, which every
+east-west wire at that x must pass. A cut there counted 692 nets, 286 of them
+the register file's, most of them configuration registers' outputs running
+back to the read multiplexer. With shadow registers for the read-back and the
+estimator fenced into the channel, runs 016 and 017 routed globally with no
+overflow (``runs/016_signoff.rst``). The channel stays the block's narrowest
+passage, so any new wire along the die should be counted against it.
+
+The specification's 46% utilization at the floorplan is held to the nearest
+whole percent on the fixed outline, and run 017's netlist gives 46.48%. Any
+growth of the cell area, such as another unit on the classic delay mapper,
+must be paid for elsewhere or the utilization check fails.
+
+The clock tree's late registers are leaves that the trim cannot speed up,
+since every leaf driver is already a ``clkbuf_16``. In runs 016 and 017 they
+are the SRAM read registers on the far edges of the symbol-B macros, reached
+from a tap in the channel through branches of about 600 um, and they set the
+spread on global-route parasitics (0.782 and 1.009 ns at ss). Moving leaf
+drivers to their registers' centre, splitting each column into three taps,
+and hoisting late leaves one level up the tree were each tried on the
+databases of runs 016 and 017 without a gain (``runs/016_signoff.rst``,
+section 3).
 
 An ECO route costs a route. On run 011's block, with 3,988 nets stripped of
 their wires, the router's first iteration counted 115,227 violations, as a

@@ -75,7 +75,10 @@ register then came at 7.05 ns, so that was not the cause. A side run with
 three taps a column, one for each third of the core's height, balanced its 17
 roots to a mean of 7.3 ns, 1 ns later than one tap a column, since the taps'
 long stubs loaded the trunk, and its leaf spread (0.52 ns) was no better; it
-was not kept. The clock picture is ``doc/images/cecina_tcr_clock.png``.
+was not kept. A third probe, on run 017's tree, hung every leaf that the trim
+found late on the input net of its parent buffer: the 208 leaves so moved
+loaded two upper nets of ``clk_tap_0``, and the spread rose to 2.06 ns. The
+clock picture is ``doc/images/cecina_tcr_clock.png``.
 
 4 Setup at global route
 =======================
