@@ -10,7 +10,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set report_dir $::env(REPORT_DIR)
 set start [clock seconds]
 # The router's result changes with the thread count, so the count is fixed.
-set_thread_count 10
+# ECO_THREADS replaces it for a side run.
+set eco_threads 10
+if {[info exists ::env(ECO_THREADS)] && $::env(ECO_THREADS) ne ""} { set eco_threads $::env(ECO_THREADS) }
+set_thread_count $eco_threads
 
 # Settings of this stage only, so that a change to them reruns this stage and
 # not the whole flow.
@@ -21,7 +24,8 @@ set eco_antenna_margin  10     ;# percent below the LEF ratio, after routing
 
 # The stage runs in three sessions, ECO_STEP extract, repair and route, each
 # writing what the next reads, so that a route can be started again without
-# the repair before it.
+# the repair before it. The database keeps each net's wires and guides
+# between sessions, and the router keeps the wires it reads.
 set step $::env(ECO_STEP)
 
 # Report lines of this stage, a label and a count each.
@@ -48,10 +52,10 @@ if {$step eq "extract"} {
 # ----------------------------------------------------------------------------
 # Nets whose pins change lose their wires
 # ----------------------------------------------------------------------------
-# Only those nets lose their wires. The router's first iteration still passes
-# over the whole block: on run 011's block it counted 93,731 violations at 90%
-# of it, as many as a route from nothing, so an ECO route costs about as much
-# as the route stage.
+# Only those nets lose their wires, and the nets that global_route
+# -end_incremental reroutes lose theirs there. The router routes the nets
+# without wires and leaves the others as they are, but every iteration still
+# visits each tile of the block.
 proc pin_map {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
@@ -144,7 +148,7 @@ proc split_clock_nets {limit reach cell} {
 # minutes into the route, on a reset pin of a cell that neither moved nor had
 # a neighbour move. The cell's nets and every net whose route guide covers the
 # cell then lose their wires, and the route starts again on the guides that
-# the nets keep, up to eco_route_attempts times.
+# the nets keep.
 proc nets_over {inst} {
     set box   [$inst getBBox]
     set nets  {}
@@ -165,28 +169,31 @@ proc nets_over {inst} {
     return $nets
 }
 
-set eco_route_attempts 4
+# The new start must be a new session. A second detailed_route in the same
+# session keeps the failed call's markers, counts them again in every
+# iteration and never clears them, so it runs to the last iteration. The
+# cleared database is written to eco_retry.odb and the session ends with
+# status 3, and the Makefile starts the route session again on that file.
 proc route_eco {report} {
-    global route_end_iteration eco_route_attempts
+    global route_end_iteration
     set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report -droute_end_iter $route_end_iteration -verbose 1} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} return
-        set cleared 0
-        foreach {- name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-            set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-            if {$inst eq "NULL"} continue
-            dict for {net_name net} [nets_over $inst] {
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
-            }
-            puts "eco: route attempt $attempt stopped on $name"
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $route_end_iteration -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} return
+    set cleared 0
+    foreach {- name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {$inst eq "NULL"} continue
+        dict for {net_name net} [nets_over $inst] {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
         }
-        if {!$cleared} { error "eco: detailed route failed: $message" }
-        puts "eco: $cleared nets at those pins lose their wires"
+        puts "eco: route stopped on $name"
     }
-    error "eco: detailed route failed after $eco_route_attempts attempts"
+    if {!$cleared} { error "eco: detailed route failed: $message" }
+    puts "eco: $cleared nets at those pins lose their wires, the route starts again in a new session"
+    write_db $::env(BUILD_DIR)/eco_retry.odb
+    exit 3
 }
 
 # Cells that the repair leaves as they are stay where they are: the legalizer
@@ -261,11 +268,17 @@ if {$step eq "repair"} {
     }
     puts "eco: $changed nets changed and $marked nets with router markers lose their wires"
     global_route -end_incremental
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} { incr unrouted }
+    }
+    puts "eco: $unrouted nets without wires go to the router"
     write_db $::env(ODB_OUT)
     write_counts $report_dir/eco.rpt w [list \
         "setup endpoints failing" $setup_failing "hold endpoints failing" $hold_failing \
         "slew or load pins over" $electrical "clock nets split" $clock_splits \
-        "nets rerouted" [expr {$changed + $marked}]]
+        "nets rerouted" $unrouted]
     exit
 }
 
@@ -285,8 +298,9 @@ for {set round 1} {$round <= $eco_antenna_rounds && $antennas > 0} {incr round} 
 set markers [drt::detailed_route_num_drvs]
 write_db $::env(ODB_OUT)
 
+set sessions [expr {[info exists ::env(ECO_ROUTE_SESSION)] ? $::env(ECO_ROUTE_SESSION) : 1}]
 write_counts $report_dir/eco.rpt a [list "DRC markers" $markers "antenna nets" $antennas \
-    "route runtime (s)" [expr {[clock seconds] - $start}]]
+    "route sessions" $sessions "route runtime (s)" [expr {[clock seconds] - $start}]]
 if {$markers > 0 || $antennas > 0} {
     puts "eco: WARNING $markers DRC markers and $antennas antenna nets remain"
 }
