@@ -781,26 +781,32 @@ changing them reruns this stage only.
 5. Every net whose pins changed or moved loses its wires, and so does every
    net that the router's marker report of ``route.odb`` names, so that the
    route takes them afresh.
-6. ``detailed_route`` to ``route_end_iteration`` (30). The first two attempts
-   on run 011's block stopped 20 minutes in with DRT-1231, a pin without an
-   access point, on the reset pin of a flop whose reset net the ECO had
-   rerouted; the flop had neither moved nor had a neighbour move, and the
-   second attempt already held every unchanged cell in place. The stage
-   therefore captures the router's messages; for each pin that such an error
-   names, the cell's nets and every net whose route guide covers the cell
-   lose their wires, and the route starts again, up to four times. On run
-   011's block the route session's first try stopped the same way; its retry,
-   with 52 nets cleared, went past the point where every try had stopped. Although only 3,988 nets had lost their
-   wires, the router's first iteration counted 93,731 violations at 90% of the
-   block, as many as a route from nothing (89,782 in run 011), so an ECO route
-   here costs about as much as the route stage (2 h 22 min for 15 iterations
-   in run 011).
+6. ``detailed_route`` to ``route_end_iteration`` (30). Each net keeps its
+   wires and its route guide in the database between sessions, and the
+   router routes only the nets without wires: those whose pins changed or
+   moved, those that ``global_route -end_incremental`` rerouted and those
+   that the marker report names. Every iteration still visits each tile of
+   the block, so the route costs pin access and a few passes over the block.
+   A route that stops with DRT-1231, a pin without an access point, clears
+   the wires of the cell's nets and of every net whose route guide covers the
+   cell, writes ``eco_retry.odb`` and ends with status 3; the Makefile then
+   starts a new route session on that file, up to four
+   (``ECO_ROUTE_SESSIONS``). The retry must be a new session, because a
+   second ``detailed_route`` in one session keeps the first call's markers,
+   counts them in every iteration and runs to its last. Run 012's retry did
+   so and started at 115,227 violations. On a test block of 11,400 instances
+   the ECO route took 5 minutes to no marker, against 26 minutes for a full
+   route, and an in-session retry stayed at 434 markers from its fifth
+   iteration to its thirtieth.
 7. One round of ``repair_antennas`` at a 10% ratio margin and another route,
    when nets still break the antenna rule.
 
-``eco.rpt`` counts what the stage found and left. ``make ... ECO_REPAIR=0``
-skips the stage and copies ``route.odb`` as it is; run 011 did so to reach
-sign-off within its session.
+``eco.rpt`` counts what the stage found and left, and how many route sessions
+it took. ``make ... ECO_REPAIR=0`` skips the stage and copies ``route.odb`` as
+it is; runs 011 and 016 did so to reach sign-off within their session. The
+antenna round of step 7, and that of the route stage, are still a second
+route in the same session, which is safe only when the first route ended
+with no marker.
 
 12.6 Final views
 ----------------
@@ -1057,8 +1063,9 @@ and hoisting late leaves one level up the tree were each tried on the
 databases of runs 016 and 017 without a gain (``runs/016_signoff.rst``,
 section 3).
 
-An ECO route costs a route. On run 011's block, with 3,988 nets stripped of
-their wires, the router's first iteration counted 115,227 violations, as a
-route from nothing does, so the ECO stage is for the last few violations and
-misses are to be closed before detailed route (``runs/012_eco.rst``).
+An ECO route on this block still visits every tile in each iteration. Run
+012's ECO route started at 115,227 violations because its retry ran in the
+session whose route had stopped; the stage now retries in a new session
+(section 12.5), which has been measured only on a test block of 11,400
+instances.
 
