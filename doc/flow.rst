@@ -647,6 +647,24 @@ The twelve SRAM clock pins, which join the nearest leaves of the taps' trees
 clock pins was 0.73 ns. The late end is the SRAM pins and a few leaves of the
 front end and of the decoder in the symbol A region.
 
+On the full runs the tree came out as listed below (``cts_clocks.rpt`` and
+``grt_clocks.rpt``, registers only). The picture of run 016's tree is
+``doc/images/cecina_tcr_clock.png``: the trunk in red, each tap's branch in a
+colour of its own.
+
+======  =========================  ==========  ==========  ==========  ===========
+Run     Stage, ss                  Min (ns)    Mean (ns)   Max (ns)    Spread (ns)
+======  =========================  ==========  ==========  ==========  ===========
+016     after the tree             6.113       6.308       7.021       0.908
+016     global route               7.137       7.339       7.918       0.782
+017     after the tree             6.108       6.302       6.758       0.650
+017     global route               6.620       6.900       7.629       1.009
+======  =========================  ==========  ==========  ==========  ===========
+
+The mean rises by 0.6 to 1.0 ns from placement parasitics to global route, and
+the late end is the SRAM read registers on the far edges of the symbol-B
+macros (section 15).
+
 In test mode the APB registers take ``clk_core`` through the clock
 multiplexer ``u_pclk_mux``. The builder hung the multiplexer's test input on
 the top tree after its delay chain, 7.32 ns at the slow corner, so the APB
@@ -872,6 +890,32 @@ carry none of the block's own on-chip variation (on run 011, 0.575 and
 SDC is shipped as written rather than through ``write_sdc``, because
 ``at_mean_arrival`` takes the budgets' reference register from the layout and
 corner that the reader loads.
+
+12.8 Run times
+--------------
+
+The stage times of run 016, from an empty build folder on this machine (15
+cores, eight threads a stage and twelve in detailed route), are listed below.
+
+=====================  ==========  ===========================================
+Stage                  Time        Notes
+=====================  ==========  ===========================================
+synthesis              2 min       80,274 cells
+floorplan, power grid  2 min
+global placement       4 min       fences, configuration and SRAM registers,
+                                   scan stitching, fan-out trees
+placement              20 min      19,802 repair buffers
+clock tree             4 min       trunk, taps, roots and leaves, repair
+global route           18 min      13 overflow passes, repair, 1,378 diodes
+detailed route         2 h 20 min  30 iterations to no marker, one antenna
+                                   round (147 diodes)
+finish                 5 min       fill, extraction of both corners, GDS
+whole sign-off         about 100   ``signoff run -j 8`` (run 011: 98 min, the
+                       min         DRC deck 5,882 s of it)
+=====================  ==========  ===========================================
+
+A side run of the same flow on three threads, beside run 016's route, took
+1 h 9 min from synthesis to the end of global route (run 017).
 
 13 Checks in CI
 ===============
