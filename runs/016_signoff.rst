@@ -103,7 +103,38 @@ now stand half way to their fields. The LLR path sum was seven ``maj3``
 stages (5.0 ns) behind 3.5 ns of wire, and the LLR unit is now mapped by the
 classic delay mapper. These changes are commit 1913e11, tried in run 017.
 
-5 Route and sign-off
-====================
+5 Route
+=======
 
-To be filled in from the route, final and sign-off reports.
+Detailed route on twelve threads reached no marker after 15 iterations
+(72,309 after iteration 0, 5,879 after iteration 3, 201 after 8, 30 after
+12, none after 14), where run 011 had stopped at 15 with 64. The antenna
+check then found 56 nets; one round put in 147 diodes at a 10% ratio margin,
+and the second route went from 1,892 violations to none in seven iterations
+and left no antenna net (``route.rpt``). The stage took 2 h 20 min (8,410 s),
+and the signal wire is 5.98 m long, against 7.12 m in run 011.
+
+The final stage's own timing on the extracted block, with the constraints of
+commit 1913e11 (the two-cycle write data), is listed below.
+
+=======  ======  ==========  ==========  =========
+Corner   Check   WNS (ns)    TNS (ns)    Failing
+=======  ======  ==========  ==========  =========
+ss       setup   -0.737      -6.169      16
+ss       hold    +0.250      0
+ff       setup   +4.563      0
+ff       hold    -0.020      -0.074      8
+=======  ======  ==========  ==========  =========
+
+6 ECO on the routed block
+=========================
+
+The ECO stage of commit be6c598 ran by hand on run 016's ``route.odb`` in a
+folder of its own, on six threads. Extraction took 2 minutes and the repair
+4 minutes: it fixed 44 slew violations (37 resized, 3 buffers), took setup
+from -0.737 to -0.445 ns (14 endpoints left, all the LLR path sums of engine
+1 that run 017's mapping removes) and hold to +0.051 ns with 45 delay
+cells, while 108,941 cells stayed in place. 469 nets went to the router
+without wires. Its pin access took 10 minutes, and iteration 0 counted 1,400
+violations, against 115,227 in run 012, and iteration 1 439, each in about
+4.5 minutes.
