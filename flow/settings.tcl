@@ -96,7 +96,9 @@ set cts_gate_tolerance   0.15   ;# ns, between a root's mean and the latest root
 set cts_root_rounds      8
 set cts_leaf_tolerance   0.15   ;# ns, leaf mean against the median of all sinks
 set cts_leaf_rounds      3
+set cts_leaf_reach       150    ;# um, a leaf driver further from its registers' centre moves there
 set cts_tap_reach        1500   ;# um, from the clock mux to its test-clock tap
+set cts_test_clock_lead  0.2    ;# ns, APB registers' test clock ahead of the clk_core mean
 set cts_port_delay_cell  sky130_fd_sc_hd__clkbuf_2   ;# delays early port registers' clocks
 set cts_port_tolerance   0.25   ;# ns, port register against the mean arrival
 set cts_port_rounds      4

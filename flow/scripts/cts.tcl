@@ -145,6 +145,38 @@ foreach {iterm clock_net} $sram_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf drivers beside their registers
+# ----------------------------------------------------------------------------
+# The builder left some leaf drivers in the channels between the macros, up
+# to 540 um from the SRAM read registers on the macros' far edges that they
+# drive. Run 016's sign-off found 125 clock pins over the 150 ps slew limit at
+# tt, the worst at 444 ps on sym_lo_a.p1_rdata[14]. A driver whose registers'
+# centre lies more than cts_leaf_reach away moves to that centre.
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_trunk_* $name] || [string match clkbuf_tap_* $name]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || (![$master isSequential] && ![$master isBlock])} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    lassign [$output getAvgXY] found driver_x driver_y
+    if {hypot([mean $xs] - $driver_x, [mean $ys] - $driver_y) < $cts_leaf_reach * $dbu} continue
+    $inst setLocation [expr {round([mean $xs] - [[$inst getMaster] getWidth] / 2)}] [expr {round([mean $ys])}]
+    incr moved
+}
+detailed_placement
+puts "cts: $moved leaf drivers moved to their registers"
+
+# ----------------------------------------------------------------------------
 # Roots against each other
 # ----------------------------------------------------------------------------
 set_propagated_clock [all_clocks]
@@ -172,12 +204,15 @@ for {set round 0} {$round < $cts_leaf_rounds} {incr round} {
 # chain, so the APB registers were clocked 2.7 ns after the mean at ss, and
 # scan_shift missed hold by 3.25 ns into them (run 010). The test input moves
 # to the clock net within cts_tap_reach whose arrival, plus the mux and the
-# APB tree (measured on pclk), meets the clk_core mean.
+# APB tree (measured on pclk), meets the clk_core mean less
+# cts_test_clock_lead. At the mean itself, run 016's scan_shift mode missed
+# hold by up to 0.116 ns at tt from the APB inputs, whose budgets count from
+# that mean, to u_apb.request_addr.
 set mux_test  [[$block findInst u_pclk_mux.u_mux] findITerm A1]
 set core_mean [mean_register_arrival clk_core placement]
 set apb_mean  [mean_register_arrival pclk_mux placement]
 set branch    [expr {$apb_mean - [clock_arrival [get_pins u_pclk_mux.u_mux/A0] slow pclk]}]
-set target    [expr {$core_mean - $branch}]
+set target    [expr {$core_mean - $branch - $cts_test_clock_lead}]
 lassign [$mux_test getAvgXY] found mux_x mux_y
 set best ""
 foreach inst [$block getInsts] {
