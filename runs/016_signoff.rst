@@ -126,7 +126,72 @@ ff       setup   +4.563      0
 ff       hold    -0.020      -0.074      8
 =======  ======  ==========  ==========  =========
 
-6 ECO on the routed block
+6 Sign-off
+==========
+
+The whole ``signoff run signoff/cecina_tcr.toml -j 8 --record`` took 78
+minutes (the DRC deck to 4,648 s) and gave **SIGNOFF FAIL**: 22 checks passed
+and seven failed (``runs/reports/016_signoff.txt``, ``runs/signoff.csv``). Its
+results by class are listed below.
+
+=============  =========================================================================
+Check          Result
+=============  =========================================================================
+routing,       every item passes; each check fails only on its row of
+antenna, drc,  ``signoff/pending`` from run 011, which nothing fails under any more
+lvs
+slack          setup -0.737 ns at ss in func, 16 endpoints, all
+               ``u_engine1.u_llr.bypass_q`` to ``path_sum_q``; hold -0.020 ns at ff in
+               func on 8 scan links; hold in scan_shift -0.015, -0.116 and -0.102 ns
+               at ss, tt and ff, ``paddr`` and ``pwdata`` to ``u_apb.request_addr``;
+               outputs met, where run 011 missed by 0.925 ns
+clocks         clock-pin slew 444 ps at tt on ``sym_lo_a.p1_rdata[14]``, 125 of 22,097
+               pins over 150 ps; port registers within their limit (run 011: 0.882 ns)
+electrical     39 pins over the slew limit at ss, worst 1.014 ns at
+               ``u_engine1.forward_gamma_10[0]`` (run 011: 7,602, worst 3.43 ns);
+               capacitance met
+=============  =========================================================================
+
+Coverage, mutants (28 of 30, 19 of 20 in control), the bench, gate
+simulation, equivalence, crossings, IR drop and power (106.8 mW) pass. The
+sign-off's own synthesis count and the equivalence check read
+``build/flow/synth.v``, which the stray rebuild of section 1 had replaced by
+commit 1913e11's netlist (85,404 cells) of the same RTL; run 016's own
+synthesis gave 80,274 cells. Before ``flow-checks`` ran, run 016's
+``floorplan.odb`` and ``place.odb`` were rebuilt from commit dcdb51f in a
+worktree on eight threads, with the same repair counts to the cell (19,802
+buffers, 3,167 resized), and copied back.
+
+7 Flow checks
+==============
+
+``flow-checks`` ran on the final database after the sign-off, with the
+rebuilt placement and floorplan. Its verdicts are listed below.
+
+==============  ======  =================================================================
+Check           Result  Figure
+==============  ======  =================================================================
+utilization     pass    46.23% at the floorplan; placed 36.9% of the core less macros
+                        and halos, 50.5% in the decoder core (limit 68%)
+scan chains     pass    8 chains of 2,762 to 2,763 flops, spread 0.0%
+skew, tree      fail    0.908 ns at ss (6.113 to 7.021 ns), 0.351 ns at ff
+skew, final     fail    0.853 ns at ss (6.170 to 7.022 ns; pairs 0.692 ns), 0.406 ns at ff
+RC fit          fail    met1 -2.1%, met2 -3.6%, met3 +13.0%, met4 +12.6% at ss; the
+                        timer's total +23.8% at ss and +24.8% at ff; 28 of the 500 worst
+                        path delays beyond 10%, worst +12.6%
+margins         fail    placement 151 endpoints better (most +1.317 ns at
+                        ``u_output.byte_index[6]``), tree 31 (+0.460 ns), global route
+                        8 (+0.122 ns), against margins of 0.45, 0.60 and 0.10 ns
+==============  ======  =================================================================
+
+The scan flush passed all eight chains of the final netlist and the
+four-state check passed. Against run 011 (skew 2.209 ns, RC 26 to 36% low,
+margins failing on 485 to 497 endpoints by up to 5.55 ns), the fitted table
+and the trunk brought each figure near its limit. The fitted table of this run
+(met3 and met4 5 to 9% lighter than run 011's) and margins set from these
+differences are the inputs of the next run.
+
+8 ECO on the routed block
 =========================
 
 The ECO stage of commit be6c598 ran by hand on run 016's ``route.odb`` in a

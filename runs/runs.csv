@@ -16,5 +16,5 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 014,2026-12-21,side run: fitted table per corner from placement on; density 0.50; builder's tree; 6 threads; slack after placement,grt (stopped),-2.532,,,,,,,
 014c,2026-12-21,side run: run 014 placement with the trunk-and-taps tree; antenna margin 10%; slacks after the tree,grt (overflow),-2.683,,+0.057,326,,,,
 015,2026-12-21,side run: as 014c with the estimator fenced in the symbol-B channel; result lost with the machine,grt (not finished),,,,,,,,
-016,2026-12-21,dcdb51f make signoff ECO_REPAIR=0: fitted RC per corner, trunk tree, estimator in the symbol-B channel, configuration shadows; slacks at global route,grt,-1.108,-67.039,-0.032,0,,,,46.25
+016,2026-12-21,dcdb51f make signoff ECO_REPAIR=0 (constraints of 1913e11 at sign-off): fitted RC per corner, trunk tree, estimator in the symbol-B channel, configuration shadows; SIGNOFF FAIL (slack clocks electrical),signoff,-0.737,-6.169,-0.116,0,0,1455400,108988,46.23
 017,2026-12-21,side run 1913e11 on 3 threads: reg_wdata two cycles, write enables half way, LLR unit on the delay mapper; slacks at global route,grt,-0.249,-1.625,-0.015,0,,,,46.50

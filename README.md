@@ -17,38 +17,43 @@ own clock.
 ![Placed block](doc/images/cecina_tcr_placed.png)
 
 The block is **not signed off**. The open items are listed below and in
-`signoff/pending`. The picture shows the placement of run 011.
+`signoff/pending`. The picture shows the placement of run 016; the clock tree
+of the same run is `doc/images/cecina_tcr_clock.png`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run that made it. Run 011 is the first `make signoff` run: from
-synthesis to GDS and a whole `signoff run` in both modes
-(`runs/011_signoff.rst`, `runs/signoff.csv`). Runs 012 and 013 came after it
-and reached no sign-off: the ECO stage on run 011's routed block
-(`runs/012_eco.rst`) and side runs of the pre-route wire RC
-(`runs/013_wire_rc.rst`); their figures stand under the open items below.
+figure and the run that made it. Run 016 is the latest `make signoff` run:
+from an empty build folder on commit dcdb51f, through GDS and a whole
+`signoff run` in both modes on the constraints of commit 1913e11, with the ECO
+stage skipped (`runs/016_signoff.rst`, `runs/signoff.csv`). Run 017 is a side
+run of commit 1913e11 to global route (`runs/017_setup_fixes.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| decode latency at 12 iterations | at most 14,000 cycles | 13,563 cycles (bench figure); `goals` judges it | run 011, sign-off's `bench` and `goals` |
-| cells and area | about 38,000 cells | 79,947 synthesized at `NUM_CORR` 8, the smallest bank; 113,660 placed with taps, buffers and 17,302 antenna diodes, 1.355 mm2 of cells, die 4,881.5 by 1,237.6 um (6.04 mm2) | run 011, whole `signoff run` |
-| setup at placement, ss 1.60 V 100 C | WNS no worse than -0.61 ns | +0.506 ns, TNS 0 | run 011 |
-| setup and hold after the clock tree | met | setup +0.623 ns at ss; hold +0.386 ns at ss, +0.050 ns at ff | run 011 |
-| global route | no overflow | no overflow | run 011 |
-| setup and hold at global route | met | -0.438 ns setup at ss (18 endpoints), -0.808 ns hold at ss (65 endpoints), after the port buffers and 17,302 antenna diodes that follow the repair | run 011 |
-| clock skew | within 0.7 ns | 2.209 ns over all sinks at ss on the final extraction (insertion 6.86 to 9.07 ns), 0.750 ns at ff; 0.40 ns at ss after the tree on placement parasitics. Fails | run 011, `flow-checks` |
-| detailed route | no marker | 64 markers after 15 iterations (44 shorts, 20 spacing, met1 and met2, in two spots of the middle channel), none at the strap ends; 266 antenna nets, no antenna round run | run 011 |
-| extracted timing, func and scan_shift, ss, tt, ff | met at sign-off | fails. Setup -1.160 ns at ss in func (72 endpoints, worst `u_decoder.block_phase[5]` to `u_apb_core.response_rdata[8]`), outputs -0.925 ns (`sts_carrier_lock`); hold -1.100, -0.760 and -0.451 ns at ss, tt and ff in both modes (scan links into late decoder leaves); scan_shift setup met and the APB synchronizer no longer fails hold (run 010: -3.25 ns). Port registers up to 0.882 ns from the mean arrival, 7 of 67 over 0.5 (run 010: 62 of 66); clock slew 345 ps at tt on 49 pins; 7,602 pins over the slew limit at ss, worst 3.43 ns on a net with 36 antenna diodes | run 011, whole `signoff run`; WNS and TNS per mode and corner in `runs/011_signoff.rst`, section 3 |
-| DRC, LVS | clean at sign-off | DRC: 21 errors, all at the router's leftover markers in the two routing spots (18 m1.2, 2 m1.1, 1 m2.2); LVS: 8 shorts in the same spots (10 of 11 items). No error at a strap end (run 010 had 4 there) | run 011, whole `signoff run` |
-| power, IR drop | IR drop within 3% per rail | IR drop 0.53% (`ir` 2 of 2), fed only at both ends of each die-long met5 strap; power 98.8 mW on the workload (`power` 4 of 4) | run 011, whole `signoff run` |
-| utilization | 46% at the floorplan | 34.5% of the core less macros and halos, 48.8% in the decoder core (limit 68%), taps counted, fill not | run 011 |
-| scan chains | eight, balanced within 10% | 8 chains of 2,706 to 2,707 flops (21,653 scan flops), spread 0.0%; the scan flush passes all 8 chains of the final netlist | run 011, `flow-checks` and `scan-flush` |
-| coverage | 90% of lines and branches | 99.66% of lines, 99.26% of branches (`coverage` 3 of 3) | run 011, whole `signoff run` |
-| mutants | 26 of 30, 14 of 20 in control | 93.3% killed, 95.0% in control (`mutants` 2 of 2) | run 011, whole `signoff run` |
-| fitted layer RC | within 10% per layer and on path delay | fails: the table's layer capacitance is 26 to 36% below OpenRCX's (fast met1 -36.2%), 188 of the 500 worst path delays differ by more than 10% (worst -16.0%) | run 011, `flow-checks` |
-| stage margins | no stage slack less its margin above sign-off's | fails against the sign-off slack at its 500 worst endpoints: placement 497 better (most +5.55 ns), after the tree 494 (+5.35 ns), global route 485 (+2.13 ns), with margins of 0.45, 0.60 and 0.10 ns | run 011, `flow-checks` |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; antenna, electrical, slack, clocks, lvs, routing and drc are open, each under rows of `signoff/pending`. The whole run took 98 minutes on 8 cores, the DRC deck 5,882 s of it; its figures are the row of `runs/signoff.csv` | run 011, whole `signoff run` (`runs/reports/011_signoff.txt`) |
+| decode latency at 12 iterations | at most 14,000 cycles | 13,563 cycles (bench figure); `goals` passes | run 016, whole `signoff run` |
+| cells and area | about 38,000 cells | 80,274 synthesized at `NUM_CORR` 8, the smallest bank (85,410 with the LLR unit mapped for delay, run 017); 1.455 mm2 of placed cells with taps, buffers and 1,525 antenna diodes; die 4,881.5 by 1,237.6 um (6.04 mm2) | run 016 |
+| setup at placement, ss 1.60 V 100 C | WNS no worse than -0.61 ns | -0.325 ns, TNS -1.565 ns | run 016 |
+| setup and hold after the clock tree | met | setup -0.328 ns at ss (26 endpoints); hold +0.344 ns at ss, +0.050 ns at ff. Run 017: setup +0.207 ns, hold +0.051 ns at ff | runs 016 and 017 |
+| global route | no overflow | no overflow after 13 of 50 passes, 1,378 antenna diodes, no antenna net left | run 016 |
+| setup and hold at global route | met | -1.108 ns setup at ss on 212 endpoints, -0.032 ns hold at ff on 2; run 017, with the write data on two cycles, the write enables half way and the LLR unit mapped for delay: -0.249 ns on 15, -0.015 ns on 2 | runs 016 and 017 |
+| clock skew | within 0.7 ns | 0.853 ns over all registers at ss on the final extraction (insertion 6.170 to 7.022 ns; 0.692 ns over launch and capture pairs), 0.406 ns at ff. Fails, where run 011 had 2.209 ns. After the tree, on placement parasitics, 0.908 ns at ss | run 016, `flow-checks` |
+| detailed route | no marker | no marker after 15 of 30 iterations; one antenna round (147 diodes) left no antenna net | run 016 |
+| extracted timing, func and scan_shift, ss, tt and ff | met at sign-off | fails. Setup -0.737 ns at ss in func on 16 endpoints, all the LLR path sums of engine 1; hold -0.020 ns at ff in func on 8 scan links, and -0.116 ns at tt in scan_shift on 43 APB inputs; outputs met, port registers within their limit; clock slew 444 ps at tt on 125 of 22,097 clock pins; 39 pins over the slew limit at ss (worst 1.014 ns) | run 016, whole `signoff run` |
+| DRC, LVS | clean at sign-off | clean: the DRC deck, LVS, routing and antenna checks pass on their items, and fail only because `signoff/pending` still held run 011's rows for them | run 016, whole `signoff run` |
+| power, IR drop | IR drop within 3% per rail | `ir` 2 of 2, fed at both ends of each die-long met5 strap; power 106.8 mW on the workload (`power` 4 of 4) | run 016, whole `signoff run` |
+| utilization | 46% at the floorplan | 46.23% by the check (cells, taps and macros over the core at the floorplan); placed, 36.9% of the core less macros and halos and 50.5% in the decoder core (limit 68%) | run 016, `flow-checks` |
+| scan chains | eight, balanced within 10% | 8 chains of 2,762 to 2,763 flops (22,097 scan flops), spread 0.0%; the scan flush passes all 8 chains of the final netlist, and the four-state check passes | run 016, `flow-checks`, `scan-flush`, `four-state` |
+| coverage | 90% of lines and branches | `coverage` 3 of 3 | run 016, whole `signoff run` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 killed (`mutants` 2 of 2) | run 016, whole `signoff run` |
+| fitted layer RC | within 10% per layer and on path delay | fails: met1 and met2 within 5%, met3 +13.0% and met4 +12.6% at ss against OpenRCX (the table was fitted on run 011's block); the timer's total wire capacitance +23.8% at ss and +24.8% at ff; 28 of the 500 worst path delays beyond 10% (worst +12.6%). Run 016's own fit is adopted for the next run | run 016, `flow-checks` |
+| stage margins | no stage slack less its margin above sign-off's | fails at the 500 worst endpoints: placement 151 better (most +1.317 ns, margin 0.45), after the tree 31 (+0.460 ns, margin 0.60), global route 8 (+0.122 ns, margin 0.10); run 011 had 497, 494 and 485 (up to +5.55 ns) | run 016, `flow-checks` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack, clocks and electrical fail on the items above, and routing, antenna, DRC and LVS only on run 011's pending rows, which are now removed. The run took 78 minutes on eight cores | run 016, whole `signoff run` (`runs/reports/016_signoff.txt`) |
+
+The ECO stage, run by hand on run 016's routed block in a folder of its own,
+fixed the 39 slew pins and the func hold misses, took setup to -0.445 ns and
+routed its 469 nets to no marker and no antenna net in two route sessions (48
+minutes), the first stopped by DRT-1231 (`runs/016_signoff.rst`, section 6).
 
 ## Status
 
@@ -58,7 +63,7 @@ and reached no sign-off: the ECO stage on run 011's routed block
 | reference model | `model/turbo.py` (bit-exact decoder), AWGN check within 0.1 dB of floating-point log-MAP |
 | RTL | complete at full size, `NUM_CORR` 8 |
 | testbench | twelve runs in 28 to 32 s, all pass on RTL (`make bench`) and on the gate netlists |
-| flow | synthesis, floorplan, power grid, scan, fenced global placement with configuration and SRAM read registers moved to their loads and pins, placement, clock tree, global route with antenna repair, detailed route (its antenna rounds set to none since run 011), the ECO stage on the routed block (its repair ran on run 011's block, its route has not yet finished), GDS. The per-corner pre-route wire RC (commit e32b3dc) has run only to global route, in side run 013b |
+| flow | synthesis, floorplan, power grid, scan, fenced global placement with configuration registers, write enables and SRAM read registers moved toward their loads and pins, placement on the fitted per-corner wire RC, a trunk-and-taps clock tree, global route with antenna repair, detailed route to no marker with one antenna round, the ECO stage (repair and an incremental route with retries in new sessions), GDS, hand-off views |
 | RTL freeze | declared at commit 48ba8df; later RTL changes need a reason from a report, a review or a failing test. Three have followed. Commit 61e7e93 registers the register file's write decode, because run 010's sign-off missed setup by 3.56 ns from `reg_addr` through the decode to `carr_freq` (the APB unit bench, 45 of 45, and the top-level bench, 16 of 16, pass on it). Commit 3e91765 copies every readable field into the register file ahead of the read multiplexer and registers the lock flag ports again at the east edge (one more cycle on `sts_code_lock` and `sts_carrier_lock`), because run 011's sign-off missed setup by 1.160 ns on the read-back from `u_decoder` and the output budget by 0.925 ns on `sts_carrier_lock`; the unit benches, the bench (16 of 16), coverage (99.65% of lines, 99.26% of branches), mutants (28 of 30, 19 of 20 in control) and the four-state check pass on it. Commit dcdb51f gives every configuration field a shadow register in the register file that feeds the read multiplexer, because 286 of the 692 nets across the symbol-B channel's mouth, where global route overflowed in run 014, were configuration registers' outputs running back to the read multiplexer; the APB unit bench (45 of 45) and the bench (16 of 16) pass on it |
 
 ## Known weaknesses and open items
@@ -68,18 +73,17 @@ stays open until a run closes it.
 
 | Item | State |
 |---|---|
-| extracted timing and clocks | run 011 fails setup by 1.16 ns, outputs by 0.93 ns and hold by 1.10 ns at ss after extraction, with the ECO stage skipped; the clock tree spreads 2.2 ns at ss after extraction (0.40 ns on placement parasitics), and global route's antenna repair left a net with 36 diodes and a 3.43 ns slew. Every item is a row of `signoff/pending` |
-| clock tree estimates | with placement parasitics the tree's mean insertion was 4.93 ns at ss and its spread 0.40 ns; with global-route parasitics 6.83 and 1.75 ns, and 2.21 ns of spread after extraction (run 011). Cause found: `set_wire_rc -layers` took the technology's wire values, not the layer table, so placement and the tree saw wires about half as heavy as extracted. The flow now sets the pre-route wire RC per corner from the table; on a side run (run 013b) the tree then came out at a mean of 5.61 ns and a spread of 0.78 ns at ss, with setup -0.089 ns after it (flow document, section 4). No run has yet gone past global route with it |
-| layer RC table | the table's layer capacitance is 26 to 36% below OpenRCX's on run 011's routed block, and 188 of the 500 worst path delays differ by more than 10% (`flow-checks`, run 011). The fitted table that the check writes is not adopted: with it in place of the start values a side run overflowed global route by 106 (95 on met3) where run 011 had none (run 013) |
-| antennas | global route's repair at a 50% ratio margin put in 17,302 diodes over five iterations (about 70 minutes) and left 15 nets (run 011); the router then ran no antenna round, for time. Sign-off's antenna check fails on 266 nets after routing, as run 010 had 268 before its three rounds: the diodes of global route do not reach what the router builds, so the router's own antenna rounds are needed again |
-| ECO stage | runs in three sessions (extract, repair, route). On run 011's routed block (run 012) the repair split the one slow clock branch and took the resizer's hold from -1.10 to +0.055 ns and setup from -1.16 to -0.375 ns, but its route, although only 3,988 nets had lost their wires, counted 115,227 violations after iteration 0, as a route from nothing does, and was stopped for time: an ECO route costs about what the route stage costs, 2 h 22 min here. The stage has not yet produced a routed database; a DRT-1231 stop on an untouched reset pin is retried with the cell's nets cleared, which passed it |
-| detailed route | run 011's router stopped after 15 iterations (30 in the settings, 64 before) and ran no antenna round: 64 markers remain in two met1 spots of the middle channel (run 011), and were still falling by about 10 an iteration |
-| routing hot spots | global route is near its limit: run 011 needed 37 of 50 passes to clear overflow, and both side runs of run 013 overflowed (106 and 207), most of it at x 3,000 to 3,600 um, y 400 to 800 um in the estimator's part of the middle channel, where run 011's router also left its 64 markers, and beside the extrinsic SRAMs at x 1,400 to 1,800 um. Both are crowded with wires, not cells (57% and 6% of their area filled on run 011's placement): the middle channel's traffic along the die and the pins of `ext_hi`. Not yet mended |
-| size | 79,947 cells (run 011), 2.1 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
-| mutant survivors | the boundary search's counter bit 5 at offset 6 (no port-level test places the boundary on that offset) and the correlator bank's ready flag stuck on the epoch (equivalent in every run seen, not proved); the max* zero-detect survivor is equivalent over the reachable inputs |
+| extracted timing | run 016 misses setup by 0.737 ns on the LLR path sums of engine 1, which run 017's mapping removes; func hold by 0.020 ns at ff on 8 scan links and 39 slew pins, both of which the ECO stage fixed on the same block; and scan_shift hold by 0.116 ns at tt on the APB inputs, which `flow.sdc` leaves untimed in test clocking. The tree stage now clocks the APB registers 0.2 ns ahead of the mean in test mode; not yet run |
+| clock slew and late leaves | 125 clock pins over 150 ps at tt in run 016 (444 ps), on leaf nets that the tree builder drove from the channels between the macros to the SRAM read registers on their far edges, up to 540 um away. The tree stage now moves such drivers to their registers (nine on run 017's placement); not yet routed. The same registers are the clock's late end (spread 0.78 to 1.01 ns at ss on global-route parasitics), which three probes did not move (flow document, section 15) |
+| stage margins and RC fit | both fail on run 016 (above). The margins for the next run are set from run 016's differences, and the layer table is run 016's fit; neither has been judged by a run yet |
+| ECO stage | its route is now incremental in violations (1,400 after iteration 0 on run 016's block, against 115,227 in run 012), but every iteration still visits the whole block (about 4.5 minutes), and DRT-1231 on an untouched reset pin recurs, each retry costing a new pin access (10 minutes) |
+| utilization | 46.48% at the floorplan on run 017's netlist, at the top of the specification's 46% held to the nearest whole percent; the netlist cannot grow further on the fixed outline |
+| size | 80,274 cells (run 016), 85,410 with the LLR unit mapped for delay, 2.1 to 2.2 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
+| mutant survivors | in run 016's sign-off: the symbol accumulator's `transitions[47]` stuck at 0 (bit 5 of 7; no test yet reaches it), the max* zero-detect (equivalent over the reachable inputs) and the correlator bank's ready flag stuck on the epoch (equivalent in every run seen, not proved) |
 | scan | three chains end on APB-clock flops; the crossing is listed as `other`, since the scan outputs carry shift data only |
 | decode latency | counted by the testbench from the last sample of a block entering the design, an upper bound on the specification's count |
 | flat timing | the block is one level, so there is no flat timing across a hierarchy to run |
+| integration notes | `doc/integration.rst` still gives run 011's views and figures; run 016's views were made by its `make signoff` but the notes were not regenerated from them |
 
 ## Use
 
