@@ -143,20 +143,22 @@ values model each layer as a minimum-width wire with a neighbour on each side
 one free track away, between the layers below and above it: capacitance per
 micron is twice the coupling plus the ground term of the kit's OpenRCX rules
 at that spacing, and resistance is the rules' ``RESOVER`` value. The fit came
-out 26 to 36% above them in capacitance, because routed wires run beside more
+out 24 to 50% above them in capacitance, because routed wires run beside more
 neighbours than one free track leaves. The slow corner takes the ``max`` rules
 and the fast corner the ``min`` rules, as sign-off does. Both tables are
-listed below (fitted over 96,602 nets of run 011's routed block).
+listed below, fitted over 107,702 nets of run 016's routed block. Run 011's
+fit (96,602 nets) was used before it, and run 016's RC-fit check found it
+13.0% heavy on met3 and 12.6% on met4 against that run's extraction.
 
 ======  ============  ==============  ==============  ==============  ==============  ==============
 Layer   Spacing (um)  C max start     C max fitted    C min fitted    R max fitted    R min fitted
                       (fF/um)         (fF/um)         (fF/um)         (ohm/um)        (ohm/um)
 ======  ============  ==============  ==============  ==============  ==============  ==============
 li1     0.765         0.0903          0.0903          0.0756          91.0            51.1
-met1    0.56          0.1432          0.1881          0.1620          1.678           0.944
-met2    0.84          0.1166          0.1769          0.1339          1.711           0.963
-met3    1.05          0.1640          0.2323          0.1939          0.237           0.130
-met4    1.5           0.1303          0.1901          0.1534          0.228           0.124
+met1    0.56          0.1432          0.1775          0.1524          1.693           0.952
+met2    0.84          0.1166          0.1748          0.1345          1.714           0.964
+met3    1.05          0.1640          0.2121          0.1787          0.234           0.128
+met4    1.5           0.1303          0.1791          0.1509          0.233           0.128
 ======  ============  ==============  ==============  ==============  ==============  ==============
 
 li1 carries no routing and keeps its start values. Vias use the kit's nominal
@@ -189,38 +191,38 @@ stock tree, which led to the trunk of section 12.2.
 
 A stage margin is the amount by which a stage's setup slack may be better than
 the sign-off slack at the same endpoint. The slack at a stage, less its margin,
-must never be better than the sign-off slack. The margins are set in
-``flow/margins.tcl`` and used as ``repair_timing -setup_margin`` at that stage.
+must never be better than the sign-off slack at the endpoints of the 500 worst
+setup paths. The margins are set in ``flow/margins.tcl`` and are fixed before
+the run that they judge, from the differences that the run before measured.
+Each stage repairs setup to a target of its own, also in that file, since the
+largest difference falls on few endpoints and repairing every path to it
+would only cost area.
 
-=================  ==========  =========================================================
-Stage              Margin      Optimism covered
-=================  ==========  =========================================================
-placement          0.45 ns     skew 0.15, wire detours 0.20, legalization and repair 0.10
-after CTS          0.25 ns     wire detours 0.20, legalization of tree buffers 0.05
-global route       0.10 ns     detailed-route detours, vias and coupling against global route
-hold (every one)   0.05 ns     fast-corner extraction against the estimate
-=================  ==========  =========================================================
+The margins for the run after run 016 are listed below. Each is run 016's
+largest difference, with that run's margin added back, rounded up.
 
-At placement the clocks are ideal. The setup uncertainty of 0.37 ns stands for
-jitter and the tree's global skew, but a launch and capture pair on a short
-path can still see up to about 0.15 ns of local skew against it once the tree
-is built. The ACS loop is about 10 ns of logic whose wires are short inside its
-guide, and Steiner estimates on such nets run about 10 to 20% below routed
-length, which is about 0.2 ns of the loop. Legalization and the repair that
-follows it move cells by a few microns and cost about 0.1 ns more. After CTS
-the skew is real and only the wire estimate and the tree buffers' legalization
-remain. At global route the parasitics come from the routing guides, and only
-the detailed router's detours and via counts are left.
+=================  ==========  ==========  =============================================
+Stage              Margin      Repair to   Run 016's largest difference, at
+=================  ==========  ==========  =============================================
+placement          1.80 ns     0.45 ns     1.767 ns, ``u_output.byte_index[6]``
+after CTS          1.10 ns     0.60 ns     1.060 ns, ``u_estimator.word[2]``
+global route       0.25 ns     0.10 ns     0.222 ns, ``u_output.sts_code_lock``
+hold (every one)   0.05 ns     0.05 ns     not measured by the check
+=================  ==========  ==========  =============================================
+
+At placement the clocks are ideal and the port budgets count from an ideal
+mean arrival, so the tree's skew and its mean, which the budgets of the output
+stage follow, are missing; the largest differences lie at the output stage
+for that reason. After the tree only the wire estimate and the repairs of the
+later stages remain, and at global route the detailed router's detours, vias
+and coupling. Run 011, on wire RC about a third lighter than extraction, had
+differences of up to 5.55 ns, and run 016, on the fitted table, up to 1.77 ns.
 
 The SRAM arcs are timed from the same typical view with the same 10% derate in
 the flow as in sign-off, so no part of any margin covers the SRAM model. The
 margins assume that the typical view with that derate bounds the SRAM at the
 slow corner. If it does not, every SRAM path's slack is optimistic by the
 difference at every stage and at sign-off alike.
-
-The margins are fixed before the run that measures them. That run compares the
-slack at each stage with the sign-off slack at the endpoints of the 500 worst
-setup paths.
 
 6 Constraints
 =============

@@ -1,11 +1,19 @@
 # ----------------------------------------------------------------------------
 # margins.tcl  Setup and hold margins by stage
 # ----------------------------------------------------------------------------
-# Slack at a stage less its margin must not be better than the sign-off slack.
-# The SRAM arcs use the same typical view and 10% derate as sign-off, so no
-# part of a margin covers the SRAM model itself.
+# Slack at a stage less its margin must not be better than the sign-off slack
+# at any of the 500 worst endpoints. The SRAM arcs use the same typical view
+# and 10% derate as sign-off, so no part of a margin covers the SRAM model
+# itself. Each margin is the largest difference that run 016 measured at its
+# stage, with its own margin added back, rounded up.
+set setup_margin_place   1.80   ;# ideal clocks: run 016 +1.317 over 0.45, at u_output.byte_index[6]
+set setup_margin_cts     1.10   ;# propagated clocks, Steiner wires: +0.460 over 0.60, at u_estimator.word[2]
+set setup_margin_grt     0.25   ;# global-route parasitics: +0.122 over 0.10, at u_output.sts_code_lock
 
-set setup_margin_place   0.45   ;# ideal clocks, Steiner wires, repair to come
-set setup_margin_cts     0.60   ;# propagated clocks, Steiner wires; 0.25 left -0.55 ns at global route
-set setup_margin_grt     0.10   ;# global-route parasitics
+# Each stage repairs setup to a target of its own. Repaired to its margin,
+# placement would work for 1.8 ns on every path, while the difference is
+# largest on few endpoints.
+set setup_repair_place   0.45
+set setup_repair_cts     0.60
+set setup_repair_grt     0.10
 set hold_margin          0.05   ;# every stage that repairs hold

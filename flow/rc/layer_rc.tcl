@@ -23,27 +23,28 @@
 #   met4   Metal 5 OVER 4          1.5       3.4571e-05  3.5869e-05  1.2699e-04
 #
 # Units are pF/um and kohm/um. The metal rows below are not these starting
-# values but the fit of scripts/check_rc_fit.py to OpenRCX on run 011's routed
-# block (96,602 nets), whose capacitance came out 26 to 36% above the start
-# table; li1 and the vias keep the values above.
+# values but the fit of scripts/check_rc_fit.py to OpenRCX on run 016's routed
+# block (107,702 nets). Run 011's fit, 26 to 36% above the start table, was
+# used before it, and on run 016 came out 13% heavy on met3 and met4. li1 and
+# the vias keep the values above.
 
 # ----------------------------------------------------------------------------
 # Slow corner, max rules
 # ----------------------------------------------------------------------------
 set_layer_rc -corner slow -layer li1  -resistance 9.0983e-02 -capacitance 9.0272e-05
-set_layer_rc -corner slow -layer met1 -resistance 1.6776e-03 -capacitance 1.8807e-04
-set_layer_rc -corner slow -layer met2 -resistance 1.7110e-03 -capacitance 1.7691e-04
-set_layer_rc -corner slow -layer met3 -resistance 2.3688e-04 -capacitance 2.3234e-04
-set_layer_rc -corner slow -layer met4 -resistance 2.2763e-04 -capacitance 1.9008e-04
+set_layer_rc -corner slow -layer met1 -resistance 1.6926e-03 -capacitance 1.7748e-04
+set_layer_rc -corner slow -layer met2 -resistance 1.7136e-03 -capacitance 1.7476e-04
+set_layer_rc -corner slow -layer met3 -resistance 2.3410e-04 -capacitance 2.1212e-04
+set_layer_rc -corner slow -layer met4 -resistance 2.3334e-04 -capacitance 1.7910e-04
 
 # ----------------------------------------------------------------------------
 # Fast corner, min rules
 # ----------------------------------------------------------------------------
 set_layer_rc -corner fast -layer li1  -resistance 5.1144e-02 -capacitance 7.5579e-05
-set_layer_rc -corner fast -layer met1 -resistance 9.4397e-04 -capacitance 1.6203e-04
-set_layer_rc -corner fast -layer met2 -resistance 9.6278e-04 -capacitance 1.3393e-04
-set_layer_rc -corner fast -layer met3 -resistance 1.2956e-04 -capacitance 1.9391e-04
-set_layer_rc -corner fast -layer met4 -resistance 1.2437e-04 -capacitance 1.5341e-04
+set_layer_rc -corner fast -layer met1 -resistance 9.5241e-04 -capacitance 1.5243e-04
+set_layer_rc -corner fast -layer met2 -resistance 9.6420e-04 -capacitance 1.3451e-04
+set_layer_rc -corner fast -layer met3 -resistance 1.2800e-04 -capacitance 1.7867e-04
+set_layer_rc -corner fast -layer met4 -resistance 1.2757e-04 -capacitance 1.5086e-04
 
 # ----------------------------------------------------------------------------
 # Vias, both corners
@@ -61,7 +62,7 @@ foreach corner {slow fast} {
 # Signals take the mean of met2 and met3, clocks the mean of met3 and met4,
 # where the tree is routed, for each corner. set_wire_rc -layers would take
 # the technology's values and not the corner tables above.
-set_wire_rc -corner slow -signal -resistance 9.7394e-04 -capacitance 2.0463e-04
-set_wire_rc -corner slow -clock  -resistance 2.3226e-04 -capacitance 2.1121e-04
-set_wire_rc -corner fast -signal -resistance 5.4617e-04 -capacitance 1.6392e-04
-set_wire_rc -corner fast -clock  -resistance 1.2696e-04 -capacitance 1.7366e-04
+set_wire_rc -corner slow -signal -resistance 9.7383e-04 -capacitance 1.9344e-04
+set_wire_rc -corner slow -clock  -resistance 2.3372e-04 -capacitance 1.9561e-04
+set_wire_rc -corner fast -signal -resistance 5.4610e-04 -capacitance 1.5659e-04
+set_wire_rc -corner fast -clock  -resistance 1.2778e-04 -capacitance 1.6477e-04

@@ -264,7 +264,7 @@ timing_summary $report_dir/cts_timing_before_repair.rpt
 # Buffer removal is skipped. Its slew estimate names every pin behind the
 # buffer, and with the tree in place it stalled for over ten minutes on its
 # first endpoint.
-repair_timing -setup -setup_margin $setup_margin_cts -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_repair_cts -skip_buffer_removal
 detailed_placement
 
 estimate_parasitics -placement

@@ -43,7 +43,7 @@ if {!$allow_overflow} {
     global_route -start_incremental
     repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
     # Buffer removal stalls with the tree in place, as in cts.tcl.
-    repair_timing -setup -setup_margin $setup_margin_grt -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_repair_grt -skip_buffer_removal
 
     repair_hold
 

@@ -26,7 +26,7 @@ detailed_placement
 # Setup repair against the placement margin
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin_place
+repair_timing -setup -setup_margin $setup_repair_place
 detailed_placement
 optimize_mirroring
 global_connect
