@@ -202,4 +202,36 @@ from -0.737 to -0.445 ns (14 endpoints left, all the LLR path sums of engine
 cells, while 108,941 cells stayed in place. 469 nets went to the router
 without wires. Its pin access took 10 minutes, and iteration 0 counted 1,400
 violations, against 115,227 in run 012, and iteration 1 439, each in about
-4.5 minutes.
+4.5 minutes. In iteration 2 the router stopped with DRT-1231 on
+``u_front_end.u_nco.mix_i[6]``'s reset pin, a flop that had not moved; the
+stage cleared six nets, and a second session routed from 1,417 violations to
+none in seven iterations and left no antenna net. The ECO route took 48
+minutes in all (``runs/reports/016_eco.rpt``).
+
+The ECO'd block was finished (fill, extraction, GDS) and signed off by hand in
+a folder of its own, without the bench, coverage, mutants and gate
+simulation, which do not change with it. Its results are listed below
+against run 016's.
+
+==============================  ==============================  ==============================
+Item                            Run 016, routed                 After the ECO
+==============================  ==============================  ==============================
+setup, func, ss                 -0.737 ns, 16 endpoints         -0.709 ns, 18 endpoints
+hold, func, ff                  -0.020 ns, 8 endpoints          met
+hold, scan_shift, tt            -0.116 ns, 43 endpoints         -0.184 ns, 43 endpoints
+slew pins over at ss            39, worst 1.014 ns              45, worst 0.971 ns
+clock-pin slew at tt            444 ps, 125 pins                444 ps, 125 pins
+routing, LVS                    clean                           3 opens and 6 min-area errors
+                                                                on ``clk_trunk_0``, ``_1`` and
+                                                                ``_4``
+==============================  ==============================  ==============================
+
+The repair's own figures (-0.445 ns, hold met, no slew pin) did not hold on
+the new extraction: the resizer times the nets that it changed on wire-load
+models (EST-0027), and the new slew pins lie in cells beside the ones it
+mended. Hold in scan_shift got worse, since the repair times ``flow.sdc``
+only. Worst, three of the clock trunk's segments, which carry the
+non-default rule of twice the width and spacing, were among the nets that
+the incremental global route cleared, and the router left them open without
+a marker. The ECO stage is therefore not yet usable on this block: it must
+keep the trunk's wires, and its repair must be judged on a new extraction.

@@ -51,9 +51,11 @@ run of commit 1913e11 to global route (`runs/017_setup_fixes.rst`).
 | whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack, clocks and electrical fail on the items above, and routing, antenna, DRC and LVS only on run 011's pending rows, which are now removed. The run took 78 minutes on eight cores | run 016, whole `signoff run` (`runs/reports/016_signoff.txt`) |
 
 The ECO stage, run by hand on run 016's routed block in a folder of its own,
-fixed the 39 slew pins and the func hold misses, took setup to -0.445 ns and
-routed its 469 nets to no marker and no antenna net in two route sessions (48
-minutes), the first stopped by DRT-1231 (`runs/016_signoff.rst`, section 6).
+routed its 469 nets to no marker in two route sessions (48 minutes, the first
+stopped by DRT-1231), where run 012's ECO route started at 115,227 violations.
+Its sign-off, however, found three clock-trunk nets open, setup at -0.709 ns,
+45 slew pins and scan_shift hold at -0.184 ns (`runs/016_signoff.rst`,
+section 8).
 
 ## Status
 
@@ -76,14 +78,14 @@ stays open until a run closes it.
 | extracted timing | run 016 misses setup by 0.737 ns on the LLR path sums of engine 1, which run 017's mapping removes; func hold by 0.020 ns at ff on 8 scan links and 39 slew pins, both of which the ECO stage fixed on the same block; and scan_shift hold by 0.116 ns at tt on the APB inputs, which `flow.sdc` leaves untimed in test clocking. The tree stage now clocks the APB registers 0.2 ns ahead of the mean in test mode; not yet run |
 | clock slew and late leaves | 125 clock pins over 150 ps at tt in run 016 (444 ps), on leaf nets that the tree builder drove from the channels between the macros to the SRAM read registers on their far edges, up to 540 um away. The tree stage now moves such drivers to their registers (nine on run 017's placement); not yet routed. The same registers are the clock's late end (spread 0.78 to 1.01 ns at ss on global-route parasitics), which three probes did not move (flow document, section 15) |
 | stage margins and RC fit | both fail on run 016 (above). The margins for the next run are set from run 016's differences, and the layer table is run 016's fit; neither has been judged by a run yet |
-| ECO stage | its route is now incremental in violations (1,400 after iteration 0 on run 016's block, against 115,227 in run 012), but every iteration still visits the whole block (about 4.5 minutes), and DRT-1231 on an untouched reset pin recurs, each retry costing a new pin access (10 minutes) |
+| ECO stage | its route is now incremental in violations (1,400 after iteration 0 on run 016's block, against 115,227 in run 012), but every iteration still visits the whole block (about 4.5 minutes), and DRT-1231 on an untouched reset pin recurs, each retry costing a new pin access (10 minutes). On run 016's block it left three segments of the clock trunk, which carry a non-default rule, open without a marker, and its repair's figures did not hold on the new extraction; not usable until both are mended |
 | utilization | 46.48% at the floorplan on run 017's netlist, at the top of the specification's 46% held to the nearest whole percent; the netlist cannot grow further on the fixed outline |
 | size | 80,274 cells (run 016), 85,410 with the LLR unit mapped for delay, 2.1 to 2.2 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
 | mutant survivors | in run 016's sign-off: the symbol accumulator's `transitions[47]` stuck at 0 (bit 5 of 7; no test yet reaches it), the max* zero-detect (equivalent over the reachable inputs) and the correlator bank's ready flag stuck on the epoch (equivalent in every run seen, not proved) |
 | scan | three chains end on APB-clock flops; the crossing is listed as `other`, since the scan outputs carry shift data only |
 | decode latency | counted by the testbench from the last sample of a block entering the design, an upper bound on the specification's count |
 | flat timing | the block is one level, so there is no flat timing across a hierarchy to run |
-| integration notes | `doc/integration.rst` still gives run 011's views and figures; run 016's views were made by its `make signoff` but the notes were not regenerated from them |
+| integration notes | `doc/integration.rst` gives run 016's views and figures; run 017 and later changes are not yet in them |
 
 ## Use
 
