@@ -1112,6 +1112,11 @@ section 3).
 An ECO route on this block still visits every tile in each iteration. Run
 012's ECO route started at 115,227 violations because its retry ran in the
 session whose route had stopped; the stage now retries in a new session
-(section 12.5), which has been measured only on a test block of 11,400
-instances.
+(section 12.5). On run 016's block the ECO route then converged in two
+sessions and 48 minutes, but left three segments of the clock trunk, which
+carry a non-default rule and which the incremental global route had cleared,
+open without a router marker, and the repair's slack, taken on wire-load
+estimates for the nets it changed, did not hold on the new extraction
+(``runs/016_signoff.rst``, section 8). The stage is not used until it keeps
+the trunk's wires and judges its repair on a new extraction.
 
