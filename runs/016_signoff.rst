@@ -78,7 +78,9 @@ long stubs loaded the trunk, and its leaf spread (0.52 ns) was no better; it
 was not kept. A third probe, on run 017's tree, hung every leaf that the trim
 found late on the input net of its parent buffer: the 208 leaves so moved
 loaded two upper nets of ``clk_tap_0``, and the spread rose to 2.06 ns. The
-clock picture is ``doc/images/cecina_tcr_clock.png``.
+clock picture is ``doc/images/cecina_tcr_clock.png``, and the placement
+picture ``doc/images/cecina_tcr_placed.png`` is run 016's, from the rebuilt
+placement.
 
 4 Setup at global route
 =======================
