@@ -267,6 +267,19 @@ if {$step eq "repair"} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr marked }
     }
     puts "eco: $changed nets changed and $marked nets with router markers lose their wires"
+
+    # The router leaves a non-default-rule net that it reads back with wires
+    # in pieces and reports no marker: on run 016's block the ECO route cut
+    # three trunk nets and left met3 and met4 below minimum area on them. A
+    # full route lays those nets whole, so the ECO route lays them afresh on
+    # their guides.
+    set trunks 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr trunks
+    }
+    puts "eco: $trunks nets with a non-default rule lose their wires"
     global_route -end_incremental
 
     set unrouted 0
@@ -278,7 +291,7 @@ if {$step eq "repair"} {
     write_counts $report_dir/eco.rpt w [list \
         "setup endpoints failing" $setup_failing "hold endpoints failing" $hold_failing \
         "slew or load pins over" $electrical "clock nets split" $clock_splits \
-        "nets rerouted" $unrouted]
+        "trunk nets laid afresh" $trunks "nets rerouted" $unrouted]
     exit
 }
 
