@@ -20,7 +20,7 @@ File                       Content
                            interleaver, byte packing, a random source of its own
 ``tb/tcr_transmitter.sv``  uplink samples: Gold code, BPSK, carrier frequency and phase,
                            amplitude, noise, code periods per symbol placed on a chosen code
-                           period, marker, framed blocks, alternating idle symbols, sample
+                           period, marker, framed blocks, idle symbols in a repeating pattern of four, sample
                            spacing with jitter
 ``tb/tcr_apb_master.sv``   APB3 master: transfer, burst, access without a setup phase, abort
                            on reset, time-out
@@ -87,7 +87,9 @@ Run               Checks                                                        
 ``symbols``       15-chip code at two code periods per symbol with the symbols one        symbols, boundary search
                   period from the receiver's start, decoded, then the 7-chip code at
                   16 periods per symbol with the symbols 8, 5 and 0 periods off, marker
-                  with all 32 signs, block abandoned by ACQ_RESTART
+                  with all 32 signs, block abandoned by ACQ_RESTART, and 9 periods off
+                  with idle symbols in pairs and the middle period of one in four
+                  inverted, so that offset 9 has 33 sign changes against 16
 ``restart``       ACQ_RESTART, RX_EN cleared mid-block, loss of signal, code change       front-end control
 ``reset_core``    ``rst_n`` alone in mid-traffic, a write caught in flight, accesses      DR-3
                   during and right after the reset, registers at reset values,
@@ -99,7 +101,7 @@ Run               Checks                                                        
                   changed, a write at 8 release points with and without a setup phase
 ================  ======================================================================  ==============================
 
-All twelve runs pass on the RTL in 32.3 s of simulation together under the
+All twelve runs pass on the RTL in 14.7 s of simulation together under the
 sign-off command's bench check, which reports ``bench_decode_latency_cycles`` =
 13,563. Front-end runs other than the workload send a sample every one to three
 cycles, which the sample interface must accept, so that they stay short. The
@@ -131,12 +133,14 @@ Bench                                Compares
 5 Mutants
 =========
 
-The sign-off command's mutant check passes: 28 of 30 mutants over all modules
-and 18 of 20 in control logic are caught. The ``acquisition`` run was extended
-for one survivor, and its new check fails on that mutant in the mutant bench
-(the sign-off command's mutated netlist with ``+signoff_mutant``). The
-survivors are listed below with the check that now covers each or the reason
-why none does.
+The sign-off command's mutant check passes: 29 of 30 mutants over all modules
+and 19 of 20 in control logic are caught. The ``acquisition`` and ``symbols``
+runs were each extended for one survivor. Each new check fails on its mutant in
+the mutant bench (the sign-off command's mutated netlist with
+``+signoff_mutant``) and passes without it. The ``symbols`` run, for example,
+ends with ``BENCH FAIL`` at ``+signoff_mutant=4`` and with ``BENCH PASS`` when
+the plusarg is left out. The survivors are listed below with the check that
+now covers each or the reason why none does.
 
 ==========================================================  ===========================================
 Mutant                                                      Result
@@ -153,21 +157,34 @@ Mutant                                                      Result
                                                             are misread, while path sums of 12-bit
                                                             relative metrics and a 9-bit branch metric
                                                             stay within 4,352 in magnitude
-bit 5 of the boundary search count at offset 6 stuck at 0   not caught. A decoy period inverted in
-                                                            three of four idle symbols, half a symbol
-                                                            from the boundary, gave two other offsets
-                                                            48 sign changes against 64. The marker was
-                                                            still found at boundary offsets 5, 6 and 7
-                                                            with the mutant, which suggests that none
-                                                            of them put the boundary on offset 6. The
-                                                            check was left out
-bank ready flag with its epoch input stuck at one           not caught. The flag can rise a cycle
-                                                            early only when a sample precedes the
-                                                            epoch sample by one cycle, the last group
-                                                            has loaded before the scan can start, and
-                                                            the ``acquisition`` run, which searches at
-                                                            a sample per cycle, reads the same lock
-                                                            times with and without it
+bit 5 of the boundary search count at offset 9 stuck at 0   ``symbols``: symbols 9 periods off at 16
+                                                            periods per symbol, idle symbols in pairs
+                                                            (33 sign changes at offset 9) and the
+                                                            middle period of one idle symbol in four
+                                                            inverted (16 at offsets 1 and 2). The
+                                                            mutant reads offset 9 as 1, takes
+                                                            offset 1, half a symbol off, and misses
+                                                            the marker. The flattened bit 47 is in
+                                                            the count of offset 9, because offset 0
+                                                            holds the top seven bits, so a boundary
+                                                            at offset 6 could not show the mutant
+bank ready flag with its epoch input stuck at one           not caught, and equivalent by the
+                                                            reasoning below, which no tool has
+                                                            proved. Without the epoch term the
+                                                            flag also rises a cycle early when a
+                                                            sample precedes the epoch sample by one
+                                                            cycle. The true flag follows in the next
+                                                            cycle and comes before the scan slot in
+                                                            the scan control, so every scan starts in
+                                                            the same cycle. After a dump that is not
+                                                            scanned the bank is freed a cycle early,
+                                                            but a load in that cycle needs an epoch
+                                                            sample two cycles after the last one,
+                                                            and a code period takes at least 7
+                                                            samples during the search.
+                                                            Lock times at one sample every one, two
+                                                            and three cycles are the same with and
+                                                            without the mutant
 ==========================================================  ===========================================
 
 6 Scan and reset simulations

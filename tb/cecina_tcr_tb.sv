@@ -1718,14 +1718,22 @@ module cecina_tcr_tb;
   // symbols
   // --------------------------------------------------------------------------
 
+  // Idle patterns, sent from bit 3
+  localparam logic [3:0] IDLE_ZERO      = 4'b0000;
+  localparam logic [3:0] IDLE_ALTERNATE = 4'b1010;
+  localparam logic [3:0] IDLE_PAIRS     = 4'b1001;
+  localparam logic [3:0] MIDDLE_NONE    = 4'b0000;
+  localparam logic [3:0] MIDDLE_ONE     = 4'b1000;
+
   // Lock at the nominal sample rate, then put the transmitter's symbol
   // boundaries offset periods after the receiver's first dump while
-  // tracking, and send alternating idle symbols through the boundary search
-  // of 64 symbols. Code lock rises with the eighth dump while tracking, about
+  // tracking, and send the idle pattern through the boundary search of 64
+  // symbols. Code lock rises with the eighth dump while tracking, about
   // 20 cycles after the first sample of the period that the ninth dump
   // closes is sent, and sample_interval 4 keeps that estimate well inside
   // one period.
-  task automatic lock_with_symbol_offset(input int offset, output logic inverted);
+  task automatic lock_with_symbol_offset(input int offset, input logic [3:0] idle, input logic [3:0] middle,
+                                         output logic inverted);
     longint      start;
     longint      first_dump;
     int          periods;
@@ -1744,14 +1752,14 @@ module cecina_tcr_tb;
     end
     first_dump = transmitter.period_near(longint'(cycle) - 20) - 8;
     transmitter.align_symbols(first_dump + longint'(offset));
-    transmitter.idle_alternate  = 1'b1;
+    transmitter.set_idle(idle, middle);
     transmitter.sample_interval = 1;
     note($sformatf("code lock after %0d cycles, symbols offset %0d of %0d periods from period %0d", longint'(cycle) - start,
                    offset, periods, first_dump));
 
     while (transmitter.periods_sent < first_dump + 66 * longint'(periods))
       @(posedge clk_core);
-    transmitter.idle_alternate = 1'b0;
+    transmitter.set_idle(IDLE_ZERO, MIDDLE_NONE);
     wait_symbols(3);
     if (sts_code_lock !== 1'b1 || sts_carrier_lock !== 1'b1)
       fail($sformatf("%0d periods per symbol: lock lost during the boundary search", periods));
@@ -1759,10 +1767,11 @@ module cecina_tcr_tb;
     inverted = prompt[15];
   endtask
 
-  // Marker at 16 periods per symbol of the 7-chip code. The signal is clean
+  // Marker at M periods per symbol of the 7-chip code. The signal is clean
   // and MARKER_THRESH 32 needs every marker sign. A full block would take
-  // 698,000 cycles, so the block is abandoned by ACQ_RESTART after its marker.
-  task automatic sixteen_period_marker(input int offset);
+  // 698,000 cycles at M = 16, so the block is abandoned by ACQ_RESTART after
+  // its marker.
+  task automatic marker_at_periods(input int periods, input int offset, input logic [3:0] idle, input logic [3:0] middle);
     logic        inverted;
     logic [31:0] status;
     logic [31:0] count;
@@ -1773,23 +1782,24 @@ module cecina_tcr_tb;
     transmitter.degree         = 3;
     transmitter.taps_first     = 10'h005;
     transmitter.taps_second    = 10'h003;
-    transmitter.symbol_periods = 16;
-    reg_write(REG_CODE_CFG, 32'h0000_00F3);
+    transmitter.symbol_periods = periods;
+    reg_write(REG_CODE_CFG, {24'h0, 4'(periods - 1), 4'h3});
     reg_write(REG_CODE_TAPS, 32'h0003_0005);
     reg_write(REG_CARR_FREQ, 32'h0);
     reg_write(REG_SYM_CFG, 32'h0000_2007);
     start_transmitter(40.0, 8.0, 32'h0, 25.0, 4, 0);
     write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | 32'h0000_0400);
-    lock_with_symbol_offset(offset, inverted);
+    lock_with_symbol_offset(offset, idle, middle, inverted);
 
     transmitter.send_block(next_tag, stimulus.block(), marker_value);
     next_tag = next_tag + 1;
     wait_symbols(32 + 2);
     reg_read(REG_STATUS, status);
     if (status[STATUS_RECEIVING] !== 1'b1)
-      fail($sformatf("16 periods per symbol, symbols offset %0d periods: marker missed (STATUS 0x%08h)", offset, status));
+      fail($sformatf("%0d periods per symbol, symbols offset %0d periods: marker missed (STATUS 0x%08h)", periods, offset,
+                     status));
     else
-      note($sformatf("16 periods per symbol, symbols offset %0d periods: marker found", offset));
+      note($sformatf("%0d periods per symbol, symbols offset %0d periods: marker found", periods, offset));
 
     reg_write(REG_CTRL, ctrl_value | CTRL_ACQ_RESTART);
     transmitter.flush();
@@ -1802,7 +1812,7 @@ module cecina_tcr_tb;
     logic        inverted;
     logic [31:0] status;
 
-    cycle_limit = 320_000;
+    cycle_limit = 360_000;
 
     // 15-chip code, M = 2, symbols one period from the receiver's start
     transmitter.degree         = 4;
@@ -1814,7 +1824,7 @@ module cecina_tcr_tb;
     start_transmitter(48.0, 20.0, frequency_word(2.0e3), 30.0, 4, 0);
     reg_write(REG_CARR_FREQ, frequency_word(2.0e3));
     write_ctrl(CTRL_RX_EN | CTRL_DEC_EN | CTRL_EST_EN | CTRL_AGC_EN | 32'h0000_0400);
-    lock_with_symbol_offset(1, inverted);
+    lock_with_symbol_offset(1, IDLE_ALTERNATE, MIDDLE_NONE, inverted);
 
     send_block("block at two periods per symbol", inverted);
     wait_symbols(32 + 64);
@@ -1833,9 +1843,16 @@ module cecina_tcr_tb;
     end
 
     // 7-chip code, M = 16, half a symbol, another offset and none
-    sixteen_period_marker(8);
-    sixteen_period_marker(5);
-    sixteen_period_marker(0);
+    marker_at_periods(16, 8, IDLE_ALTERNATE, MIDDLE_NONE);
+    marker_at_periods(16, 5, IDLE_ALTERNATE, MIDDLE_NONE);
+    marker_at_periods(16, 0, IDLE_ALTERNATE, MIDDLE_NONE);
+
+    // Symbols 9 periods off. Idle pairs give offset 9 about the 32 sign
+    // changes of random data, and the middle period of one idle symbol in
+    // four is inverted, which gives offsets 1 and 2 about 16 each. Offset 1
+    // is half a symbol off, so the marker is found only when the offset with
+    // the most changes wins.
+    marker_at_periods(16, 9, IDLE_PAIRS, MIDDLE_ONE);
   endtask
 
   // --------------------------------------------------------------------------

@@ -35,7 +35,8 @@ module tcr_transmitter
   int          interval_jitter  = 0;
   logic [31:0] marker           = 32'h1ACF_FC1D;
   int          marker_threshold = 30;
-  logic        idle_alternate   = 1'b0;
+  logic [3:0]  idle_pattern     = 4'b0000;
+  logic [3:0]  idle_middle      = 4'b0000;
 
   // ==========================================================================
   // State
@@ -62,7 +63,8 @@ module tcr_transmitter
   int           false_markers       = 0;
   int           samples_left        = 0;
   longint       periods_sent        = 0;
-  logic         idle_bit            = 1'b0;
+  int           idle_position       = 0;
+  logic         middle_inverted     = 1'b0;
 
   // Start cycles of the last 64 code periods
   longint       period_start [64];
@@ -140,6 +142,14 @@ module tcr_transmitter
   // Symbol boundary one period earlier
   function automatic void skip_period();
     period_index = period_index + 1;
+  endfunction
+
+  // Idle symbols repeat a 4-symbol pattern, sent from bit 3. A symbol whose
+  // bit is set in middle has its middle code period inverted.
+  function automatic void set_idle(input logic [3:0] pattern, input logic [3:0] middle);
+    idle_pattern  = pattern;
+    idle_middle   = middle;
+    idle_position = 0;
   endfunction
 
   function automatic int queued();
@@ -235,14 +245,16 @@ module tcr_transmitter
     if (symbol_tag >= 0)
       block_end_cycle[symbol_tag] = longint'(cycle);
     if (queue_bit.size() > 0) begin
-      symbol_bit  = queue_bit.pop_front();
-      symbol_tag  = queue_tag.pop_front();
-      symbol_kind = queue_kind.pop_front();
+      symbol_bit      = queue_bit.pop_front();
+      symbol_tag      = queue_tag.pop_front();
+      symbol_kind     = queue_kind.pop_front();
+      middle_inverted = 1'b0;
     end else begin
-      idle_bit    = idle_alternate ? !idle_bit : 1'b0;
-      symbol_bit  = idle_bit;
-      symbol_tag  = -1;
-      symbol_kind = SYMBOL_IDLE;
+      symbol_bit      = idle_pattern[3 - idle_position % 4];
+      symbol_tag      = -1;
+      symbol_kind     = SYMBOL_IDLE;
+      middle_inverted = idle_middle[3 - idle_position % 4];
+      idle_position   = idle_position + 1;
     end
     symbols_sent = symbols_sent + 1;
     check_marker_window();
@@ -269,6 +281,8 @@ module tcr_transmitter
     logic chip;
 
     chip  = register_first[0] ^ register_second[0];
+    if (middle_inverted && period_index == symbol_periods / 2)
+      chip = !chip;
     sign  = (chip ^ symbol_bit) ? -1.0 : 1.0;
     angle = TWO_PI * real'(carrier_accumulator + carrier_phase) / 4294967296.0;
     smp_i = quantize(amplitude * sign * $cos(angle) + noise_sigma * random_source.gaussian());
