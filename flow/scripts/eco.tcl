@@ -18,7 +18,7 @@ set_thread_count $eco_threads
 # Settings of this stage only, so that a change to them reruns this stage and
 # not the whole flow.
 set eco_setup_margin    0.05   ;# ns; an ECO round's slack came within 50 ps of sign-off's ('signoff help closing')
-set eco_clock_slew      0.75   ;# ns, the SDC's limit: a clock net over it is split
+set eco_clock_slew      0.20   ;# ns at ss, 150 ps at tt (ratio 1.47 on run 018's worst leaf net): a clock net over it is split
 set eco_antenna_rounds  1      ;# repair and reroute rounds after the ECO route
 set eco_antenna_margin  10     ;# percent below the LEF ratio, after routing
 
@@ -90,9 +90,13 @@ proc marker_nets {report} {
 # ----------------------------------------------------------------------------
 # Run 011's routed tree had one branch net, clknet_5_7_0_clk_core_regs, whose
 # clkbuf_16 drove 12 leaf buffers over 1,774 um at a 2.6 ns slew, so that the
-# leaves behind it came late and set the hold misses. Such a net's loads are
-# cut into groups along its long side, each no longer than cts_root_repeat,
-# and each group gets a cts_root_buffer at its centre.
+# leaves behind it came late and set the hold misses. In run 018 a clkbuf_16
+# drove SRAM read registers on both long edges of sym_hi_a, 440 um apart, at
+# 262 ps at tt. Such a net's loads are cut into groups along its long side,
+# each no longer than cts_root_repeat. The group nearest the driver stays on
+# it, so that those registers come no later, and every other group gets a
+# cts_root_buffer at its centre. Only leaf nets, whose loads are all
+# registers, macros or clock gates, are split.
 proc pin_slew {iterm} {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     if {[catch {set pin [get_pins $name]}] || $pin eq ""} { return 0.0 }
@@ -106,15 +110,18 @@ proc split_clock_nets {limit reach cell} {
     set dbu   [$block getDbUnitsPerMicron]
     set split 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
+        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
         set loads {}
         set worst 0.0
+        set driver ""
+        set leaf 1
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            if {[regexp {clkbuf|clkinv|clkdly|__buf_|__inv_} [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
             lappend loads $iterm
             set worst [expr {max($worst, [pin_slew $iterm])}]
         }
-        if {$worst <= $limit || [llength $loads] < 2} continue
+        if {!$leaf || $worst <= $limit || [llength $loads] < 2 || $driver eq ""} continue
         set points {}
         foreach iterm $loads {
             lassign [[$iterm getInst] getLocation] x y
@@ -130,10 +137,22 @@ proc split_clock_nets {limit reach cell} {
         set groups [expr {min($groups, [llength $points])}]
         set points [lsort -real -index $axis $points]
         set size   [expr {double([llength $points]) / $groups}]
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set driver_x [expr {double($driver_x) / $dbu}]
+        set driver_y [expr {double($driver_y) / $dbu}]
+        set parts {}
+        set nearest 0
         for {set g 0} {$g < $groups} {incr g} {
             set part [lrange $points [expr {int(round($g * $size))}] [expr {int(round(($g + 1) * $size)) - 1}]]
             set x [mean [lmap p $part {lindex $p 0}]]
             set y [mean [lmap p $part {lindex $p 1}]]
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$g == 0 || $distance < $nearest_distance} { set nearest $g; set nearest_distance $distance }
+            lappend parts [list $part $x $y]
+        }
+        for {set g 0} {$g < $groups} {incr g} {
+            if {$g == $nearest} continue
+            lassign [lindex $parts $g] part x y
             set name eco_clkbuf_${split}_$g
             insert_clock_buffer $cell [lmap p $part {lindex $p 2}] $x $y $name ${name}_net
         }
@@ -224,6 +243,65 @@ proc legalize_changed {masters} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew misses that repair_design leaves
+# ----------------------------------------------------------------------------
+# repair_design judges the nets that it changes by wire load when no
+# parasitics were estimated, and with extracted parasitics it left 23 of 39
+# slew misses on run 016's block, among them a311oi_1 drivers at 0.97 ns.
+# The drivers of the misses that remain are sized up within their family,
+# which keeps their nets' extracted wires, so the slew is timed exactly.
+proc escaped {name} { return [string map {[ \\[ ] \\]} $name] }
+
+proc slew_drivers {} {
+    sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![string match "*VIOLATED*" $line]} continue
+        set pin [get_pins -quiet [escaped [lindex $line 0]]]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    return [dict keys $drivers]
+}
+
+proc next_size {master} {
+    set dont_use [cell_list flow/cells/dont_use.txt]
+    if {![regexp {^(.*__[a-z0-9]+_)([0-9]+)$} $master -> family size]} { return "" }
+    set best ""
+    foreach cell [get_lib_cells -quiet */${family}*] {
+        set name [get_name $cell]
+        if {![regexp {_([0-9]+)$} $name -> other] || [string range $name 0 end-[string length $other]] ne $family} continue
+        if {$other <= $size} continue
+        set banned 0
+        foreach pattern $dont_use { if {[string match $pattern $name]} { set banned 1 } }
+        if {$banned} continue
+        if {$best eq "" || $other < $best_size} { set best $name; set best_size $other }
+    }
+    return $best
+}
+
+proc upsize_slew_drivers {passes} {
+    set resized 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set changed 0
+        foreach name [slew_drivers] {
+            set inst [get_cells [escaped $name]]
+            set bigger [next_size [get_property $inst ref_name]]
+            if {$bigger eq ""} { puts "eco: $name has no larger size"; continue }
+            replace_cell $inst $bigger
+            incr changed
+        }
+        incr resized $changed
+        if {!$changed} break
+    }
+    return $resized
+}
+
+# ----------------------------------------------------------------------------
 # Repair session
 # ----------------------------------------------------------------------------
 if {$step eq "repair"} {
@@ -243,12 +321,19 @@ if {$step eq "repair"} {
     if {$electrical > 0} {
         repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
     }
+    set upsized [upsize_slew_drivers 4]
+    # A pin swap is timed here on the extracted wires of the pins before the
+    # swap. On run 016's block 45 swaps and 5 resizes gave -0.445 ns in this
+    # session and -0.709 ns after the route, so setup is repaired by sizing.
     if {[sta::endpoint_violation_count max] > 0} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_pin_swap
     }
     if {[sta::endpoint_violation_count min] > 0} {
         repair_hold
     }
+    incr upsized [upsize_slew_drivers 4]
+    set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: $upsized drivers sized up for slew, $electrical_after slew or load pins still over"
     legalize_changed $masters
     global_connect
 
@@ -290,7 +375,9 @@ if {$step eq "repair"} {
     write_db $::env(ODB_OUT)
     write_counts $report_dir/eco.rpt w [list \
         "setup endpoints failing" $setup_failing "hold endpoints failing" $hold_failing \
-        "slew or load pins over" $electrical "clock nets split" $clock_splits \
+        "slew or load pins over" $electrical "drivers sized up for slew" $upsized \
+        "slew or load pins left" $electrical_after \
+        "clock nets split" $clock_splits \
         "trunk nets laid afresh" $trunks "nets rerouted" $unrouted]
     exit
 }
