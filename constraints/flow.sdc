@@ -18,12 +18,6 @@ set test_clocks [get_clocks clk_core]
 # The APB pins are not driven in test mode, so their paths to and from the
 # registers in test clocking are not timed.
 set_false_path -from $apb_inputs -to $test_clocks
-
-# Sign-off's scan_shift mode times the APB inputs' hold into those registers
-# from the mean arrival of clk_core. In run 018 it missed by 0.054 ns at ff
-# where func passed by 0.080 ns, so the inputs' hold is repaired here with
-# 0.3 ns more than func needs, about twice that gap.
-set_input_delay {*}$apb_clock -min -0.3 $apb_inputs
 # The APB outputs likewise.
 set_false_path -from $test_clocks -to $apb_outputs
 

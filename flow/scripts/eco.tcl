@@ -308,6 +308,13 @@ if {$step eq "repair"} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(BUILD_DIR)/eco_$corner.spef
     }
+
+    # Sign-off's scan_shift mode times the APB inputs' hold into the
+    # registers in test clocking, which flow.sdc leaves untimed, from the
+    # mean arrival of clk_core. In run 018 it missed by 0.054 ns at ff where
+    # func passed by 0.080 ns, so this repair gives the inputs 0.3 ns more
+    # hold than func needs, about twice that gap.
+    set_input_delay {*}[at_mean_arrival pclk_mux] -min -0.3 [get_ports {paddr* psel penable pwrite pwdata*}]
     timing_summary $report_dir/eco_timing_before.rpt
     set setup_failing [sta::endpoint_violation_count max]
     set hold_failing  [sta::endpoint_violation_count min]
