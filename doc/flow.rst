@@ -198,15 +198,17 @@ Each stage repairs setup to a target of its own, also in that file, since the
 largest difference falls on few endpoints and repairing every path to it
 would only cost area.
 
-The margins for the run after run 016 are listed below. Each is run 016's
-largest difference, with that run's margin added back, rounded up.
+The margins for the run after run 018 are listed below. Each is the largest
+difference that run 016 or run 018 measured at its stage, with that run's
+margin added back, rounded up. Run 018, judged on the margins of run 016, held
+at placement and after the tree and missed at global route.
 
 =================  ==========  ==========  =============================================
-Stage              Margin      Repair to   Run 016's largest difference, at
+Stage              Margin      Repair to   Largest difference, run and endpoint
 =================  ==========  ==========  =============================================
-placement          1.80 ns     0.45 ns     1.767 ns, ``u_output.byte_index[6]``
-after CTS          1.10 ns     0.60 ns     1.060 ns, ``u_estimator.word[2]``
-global route       0.25 ns     0.10 ns     0.222 ns, ``u_output.sts_code_lock``
+placement          1.80 ns     0.45 ns     1.767 ns, run 016, ``u_output.byte_index[6]``
+after CTS          1.10 ns     0.60 ns     1.060 ns, run 016, ``u_estimator.word[2]``
+global route       0.50 ns     0.10 ns     0.466 ns, run 018, ``u_output.sts_code_lock``
 hold (every one)   0.05 ns     0.05 ns     not measured by the check
 =================  ==========  ==========  =============================================
 
