@@ -68,7 +68,8 @@ electrical     79 pins over the slew limit at ss, worst 1.428 ns at an ``a311oi_
 antenna        one clock leaf, ``clknet_4_7__leaf_clk_tap_4``, at ratio 442 (limit 400)
 =============  =========================================================================
 
-Routing, DRC and LVS are clean, as are the bench (16 of 16), coverage,
+The lock check was not applicable in the clone, and its line is left out of
+the excerpt. Routing, DRC and LVS are clean, as are the bench (16 of 16), coverage,
 mutants (28 of 30, 19 of 20 in control, on the bench of commit 87d1be9),
 gate simulation, equivalence, crossings, IR drop and power (106.6 mW).
 
