@@ -784,25 +784,41 @@ below and writes ``eco_repaired.odb``. ``route`` runs steps 6 and 7 and writes
 ``eco.odb``. The stage's own settings stand at the head of the script, so that
 changing them reruns this stage only.
 
-1. Clock nets over the SDC's slew limit (0.75 ns) at any load are split. Run
-   011's routed tree had one, ``clknet_5_7_0_clk_core_regs``, whose
-   ``clkbuf_16`` drove 12 leaf buffers from 1.4 mm away at a 2.64 ns slew;
-   the decoder leaves behind it came late and set the hold misses. The loads
-   are cut into groups along the net's long side, each at most
-   ``cts_root_repeat`` (700 um) long and at least two, and each group gets a
-   ``clkbuf_16`` at its centre (``insert_clock_buffer``).
-2. ``repair_design`` for pins over their slew or load limit, among them the
-   nets that global route's antenna repair loaded with diodes.
-3. Setup repair to a 0.05 ns margin, then hold repair with the cells of
-   ``hold.txt``. The resizer warns (EST-0027) that it has no estimated
-   parasitics and uses wire load models for the nets that it changes; the
-   other nets keep their extracted parasitics.
+1. Leaf clock nets, whose loads are all registers, macros or clock gates,
+   are split when a load's slew exceeds 0.20 ns at ss. Sign-off holds clock
+   pins to 150 ps at tt, and run 018's worst leaf, a ``clkbuf_16`` that drove
+   SRAM read registers on both long edges of ``sym_hi_a`` 440 um apart, had
+   262 ps at tt and 386 ps at ss, a ratio of 1.47. The loads are cut into
+   groups along the net's long side, each at most ``cts_root_repeat`` (700
+   um) long and at least two. The group nearest the driver stays on it, so
+   that those registers come no later, and every other group gets a
+   ``clkbuf_16`` at its centre (``insert_clock_buffer``). Nets with a
+   non-default rule, the trunk and taps, are never split.
+2. ``repair_design`` for pins over their slew or load limit, then the drivers
+   of the misses that it leaves are sized up within their family
+   (``upsize_slew_drivers``), which keeps their nets' extracted wires. The
+   resizer judges the nets that it changes on wire-load models when no
+   parasitics were estimated (EST-0027), and on run 016's block
+   ``repair_design`` alone left 23 of 39 misses, among them ``a311oi_1``
+   drivers at 0.97 ns. With the sizing, 2 were left, both on cells without
+   a larger size.
+3. Setup repair to a 0.05 ns margin by sizing, without pin swaps. A swap is
+   timed here on the extracted wires of the pins before it, and on run 016's
+   block 45 swaps and 5 resizes gave -0.445 ns in the session and -0.709 ns
+   after the route. Then hold repair with the cells of ``hold.txt``, with the
+   APB inputs' minimum delay set 0.3 ns below func's. Sign-off's scan_shift
+   mode times their hold into the registers in test clocking, which
+   ``flow.sdc`` leaves untimed, and run 018 missed it by 0.054 ns at ff where
+   func passed by 0.080 ns. The driver sizing of step 2 runs once more.
 4. Legalization with every cell that the repair did not make or resize held
    in place (``LOCKED``), so that few nets lose their wires (3,970 on run
    011's block, against 6,439 when every cell could move).
 5. Every net whose pins changed or moved loses its wires, and so does every
    net that the router's marker report of ``route.odb`` names, so that the
-   route takes them afresh.
+   route takes them afresh. The nets with a non-default rule lose theirs too.
+   Reading such wires back, the router left three of run 016's trunk nets in
+   pieces without a marker. Laid afresh on their guides, the same repair
+   passed the sign-off command's parasitics and LVS checks.
 6. ``detailed_route`` to ``route_end_iteration`` (30). Each net keeps its
    wires and its route guide in the database between sessions, and the
    router routes only the nets without wires: those whose pins changed or
