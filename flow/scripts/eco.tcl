@@ -18,7 +18,7 @@ set_thread_count $eco_threads
 # Settings of this stage only, so that a change to them reruns this stage and
 # not the whole flow.
 set eco_setup_margin    0.05   ;# ns; an ECO round's slack came within 50 ps of sign-off's ('signoff help closing')
-set eco_clock_slew      0.20   ;# ns at ss, 150 ps at tt (ratio 1.47 on run 018's worst leaf net): a clock net over it is split
+set eco_clock_slew      0.75   ;# ns, the SDC's limit: a clock net over it is split
 set eco_antenna_rounds  1      ;# repair and reroute rounds after the ECO route
 set eco_antenna_margin  10     ;# percent below the LEF ratio, after routing
 
@@ -90,13 +90,15 @@ proc marker_nets {report} {
 # ----------------------------------------------------------------------------
 # Run 011's routed tree had one branch net, clknet_5_7_0_clk_core_regs, whose
 # clkbuf_16 drove 12 leaf buffers over 1,774 um at a 2.6 ns slew, so that the
-# leaves behind it came late and set the hold misses. In run 018 a clkbuf_16
-# drove SRAM read registers on both long edges of sym_hi_a, 440 um apart, at
-# 262 ps at tt. Such a net's loads are cut into groups along its long side,
-# each no longer than cts_root_repeat. The group nearest the driver stays on
-# it, so that those registers come no later, and every other group gets a
-# cts_root_buffer at its centre. Only leaf nets, whose loads are all
-# registers, macros or clock gates, are split.
+# leaves behind it came late and set the hold misses. Such a net's loads are
+# cut into groups along its long side, each no longer than cts_root_repeat.
+# The group nearest the driver stays on it, so that those registers come no
+# later, and every other group gets a cts_root_buffer at its centre. Only
+# leaf nets, whose loads are all registers, macros or clock gates, are split.
+# Run 019 split every leaf over 0.20 ns at ss, for the 150 ps limit at tt:
+# the worst clock pin stayed at 279 ps, the spread at ss rose from 0.779 to
+# 1.278 ns and two scan links cut between groups missed hold, so only the
+# SDC's limit applies here and clock-pin slew is left to the tree stage.
 proc pin_slew {iterm} {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     if {[catch {set pin [get_pins $name]}] || $pin eq ""} { return 0.0 }
@@ -243,13 +245,13 @@ proc legalize_changed {masters} {
 }
 
 # ----------------------------------------------------------------------------
-# Slew misses that repair_design leaves
+# Slew misses on extracted wires
 # ----------------------------------------------------------------------------
 # repair_design judges the nets that it changes by wire load when no
 # parasitics were estimated, and with extracted parasitics it left 23 of 39
 # slew misses on run 016's block, among them a311oi_1 drivers at 0.97 ns.
-# The drivers of the misses that remain are sized up within their family,
-# which keeps their nets' extracted wires, so the slew is timed exactly.
+# The drivers of the misses are instead sized up within their family, which
+# keeps their nets' extracted wires, so the slew is timed exactly.
 proc escaped {name} { return [string map {[ \\[ ] \\]} $name] }
 
 proc slew_drivers {} {
@@ -325,9 +327,9 @@ if {$step eq "repair"} {
     set masters [placed_masters]
     global_route -start_incremental
     set clock_splits [split_clock_nets $eco_clock_slew $cts_root_repeat $cts_root_buffer]
-    if {$electrical > 0} {
-        repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
-    }
+    # repair_design is not run here. In run 019 it buffered a 712 um net with
+    # a clkbuf_1 that it timed on wire load, and the routed net reached
+    # 3.69 ns of slew, so slew is repaired by sizing alone.
     set upsized [upsize_slew_drivers 4]
     # A pin swap is timed here on the extracted wires of the pins before the
     # swap. On run 016's block 45 swaps and 5 resizes gave -0.445 ns in this
