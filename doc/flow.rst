@@ -161,6 +161,33 @@ met3    1.05          0.1640          0.2121          0.1787          0.234     
 met4    1.5           0.1303          0.1791          0.1509          0.233           0.128
 ======  ============  ==============  ==============  ==============  ==============  ==============
 
+The RC-fit check of run 018, the first run on this table, compared global
+route's estimate with OpenRCX on the routed block (``runs/reports/018_flowchecks.txt``).
+Its capacitance per layer, guide length times the table against routed
+length times the new fit, is listed below.
+
+======  ==========  ==========  ==========  ==========  ==========  ==========
+Layer   ss GR (pF)  ss RCX      ss diff.    ff GR (pF)  ff RCX      ff diff.
+======  ==========  ==========  ==========  ==========  ==========  ==========
+met1    341.5       374.1       -8.7%       293.3       320.9       -8.6%
+met2    314.7       328.3       -4.2%       242.2       252.6       -4.1%
+met3    419.6       413.7       +1.4%       353.4       347.7       +1.6%
+met4    49.4        45.7        +8.2%       41.6        38.6        +7.8%
+total   1,379.4     1,189.2     +16.0%      1,148.6     975.6       +17.7%
+======  ==========  ==========  ==========  ==========  ==========  ==========
+
+Every layer fits within 10%, and the new fit moves no value by more than 2%,
+so the table stands. The timer's total at global route is 16 to 18% above
+extraction, while the layers sum to 3% below it. The check reads the
+difference as the estimate's wire for pin connections inside each gcell,
+which the guides leave out; no probe has confirmed that. Either way the
+estimate is pessimistic. Over the 500 worst setup paths
+global route's data path delay was 1.3% to 10.7% longer than extraction's
+(median 6.3%): 91 paths within 5%, 406 from 5% to 10% and 3 beyond 10%, the
+worst ``u_engine1.beta_next_q[14]``, ``u_engine1.u_beta_acs.metric[20]`` and
+``metric[14]`` at +10.7%. The check therefore fails on the total and on
+those three paths, both on the pessimistic side.
+
 li1 carries no routing and keeps its start values. Vias use the kit's nominal
 resistance per cut, the values that the IR check uses. Before routing, signal
 wires are estimated on the mean of the met2 and met3 rows and clock wires on
@@ -914,28 +941,38 @@ corner that the reader loads.
 12.8 Run times
 --------------
 
-The stage times of run 016, from an empty build folder on this machine (15
-cores, eight threads a stage and twelve in detailed route), are listed below.
+The stage times of run 018, from an empty build folder on this machine (15
+cores, eight threads a stage and twelve in detailed route), are listed below,
+with run 016's where they differ much.
 
 =====================  ==========  ===========================================
 Stage                  Time        Notes
 =====================  ==========  ===========================================
-synthesis              2 min       80,274 cells
+synthesis              2 min       85,711 cells
 floorplan, power grid  2 min
 global placement       4 min       fences, configuration and SRAM registers,
                                    scan stitching, fan-out trees
-placement              20 min      19,802 repair buffers
-clock tree             4 min       trunk, taps, roots and leaves, repair
-global route           18 min      13 overflow passes, repair, 1,378 diodes
-detailed route         2 h 20 min  30 iterations to no marker, one antenna
-                                   round (147 diodes)
+placement              4 min       18,947 repair buffers (run 016: 20 min,
+                                   19,802 buffers)
+clock tree             6 min       trunk, taps, roots and leaves, repair
+global route           7 min       13 overflow passes, repair, 1,644 diodes
+                                   (run 016: 18 min)
+detailed route         71 min      22 iterations to no marker, one antenna
+                                   round (218 diodes); run 016 took 2 h 20
+                                   min while other jobs shared the machine
+ECO                    45 min      run 019 on ten threads: extraction 2 min,
+                                   repair 3 min, route 37 min in two
+                                   sessions
 finish                 5 min       fill, extraction of both corners, GDS
-whole sign-off         about 100   ``signoff run -j 8`` (run 011: 98 min, the
-                       min         DRC deck 5,882 s of it)
+whole sign-off         51 to 60    ``signoff run -j 8``, the DRC deck the
+                       min         longest part
 =====================  ==========  ===========================================
 
-A side run of the same flow on three threads, beside run 016's route, took
-1 h 9 min from synthesis to the end of global route (run 017).
+From an empty build folder, ``make signoff`` with the ECO stage skipped took
+96 minutes to GDS and 2 hours 52 minutes with the sign-off, the flow
+checks, the scan flush and the views (run 018). A side run of the flow on
+three threads took 1 h 9 min from synthesis to the end of global route (run
+017).
 
 13 Checks in CI
 ===============
@@ -1118,23 +1155,32 @@ growth of the cell area, such as another unit on the classic delay mapper,
 must be paid for elsewhere or the utilization check fails.
 
 The clock tree's late registers are leaves that the trim cannot speed up,
-since every leaf driver is already a ``clkbuf_16``. In runs 016 and 017 they
-are the SRAM read registers on the far edges of the symbol-B macros, reached
-from a tap in the channel through branches of about 600 um, and they set the
-spread on global-route parasitics (0.782 and 1.009 ns at ss). Moving leaf
-drivers to their registers' centre, splitting each column into three taps,
-and hoisting late leaves one level up the tree were each tried on the
-databases of runs 016 and 017 without a gain (``runs/016_signoff.rst``,
-section 3).
+since every leaf driver is already a ``clkbuf_16``. In runs 016 to 019 they
+are SRAM read registers on the macros' long edges. The tree builder clusters
+the read registers of both edges of a macro onto one leaf net, so that one
+driver reaches registers 440 um apart through the channel (run 018), which
+gives 262 ps of clock-pin slew at tt where 150 ps is allowed and sets the
+final spread (0.779 ns at ss). Moving leaf drivers to their registers' centre
+puts the driver inside the macro's shadow, splitting each column into three
+taps loaded the trunk, hoisting late leaves one level raised the spread to
+2.06 ns (``runs/016_signoff.rst``, section 3), and splitting such nets in the
+ECO kept 279 ps and raised the spread to 1.278 ns (run 019). The tree stage
+must cluster each macro edge's registers on their own leaf driver; that is
+not yet built.
 
 An ECO route on this block still visits every tile in each iteration. Run
 012's ECO route started at 115,227 violations because its retry ran in the
 session whose route had stopped; the stage now retries in a new session
-(section 12.5). On run 016's block the ECO route then converged in two
-sessions and 48 minutes, but left three segments of the clock trunk, which
-carry a non-default rule and which the incremental global route had cleared,
-open without a router marker, and the repair's slack, taken on wire-load
-estimates for the nets it changed, did not hold on the new extraction
-(``runs/016_signoff.rst``, section 8). The stage is not used until it keeps
-the trunk's wires and judges its repair on a new extraction.
+(section 12.5). The router left three trunk segments, which carry a
+non-default rule, open without a marker when it read their wires back (run
+016's block), so such nets are now laid afresh. On run 018's block the stage
+(run 019) then routed 925 nets to no marker in 37 minutes over two sessions,
+and LVS, routing and parasitics stayed clean. Every ECO route on that block
+stopped once with DRT-1231 on the reset pin of
+``u_front_end.u_track.absolute_i[13]``, a flop that had not moved, which
+costs a second pin access of about 6 minutes. The resizer in the repair
+session times the nets that it changes on wire-load models: run 019's
+``repair_design`` buffered a 712 um net with a ``clkbuf_1`` that routed to
+3.69 ns, so the stage now repairs slew by sizing drivers on the extracted
+wires alone.
 

@@ -96,7 +96,7 @@ proc marker_nets {report} {
 # later, and every other group gets a cts_root_buffer at its centre. Only
 # leaf nets, whose loads are all registers, macros or clock gates, are split.
 # Run 019 split every leaf over 0.20 ns at ss, for the 150 ps limit at tt:
-# the worst clock pin stayed at 279 ps, the spread at ss rose from 0.779 to
+# the worst clock pin stayed at 279 ps, the spread at ss rose from 0.769 to
 # 1.278 ns and two scan links cut between groups missed hold, so only the
 # SDC's limit applies here and clock-pin slew is left to the tree stage.
 proc pin_slew {iterm} {
