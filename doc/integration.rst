@@ -15,21 +15,21 @@ sky130A with the sky130_fd_sc_hd cells and six kit SRAM macros (four
 ``sky130_sram_1kbyte_1rw1r_8x1024_8``). Its core runs on ``clk_core`` at
 81.84 MHz and its APB3 slave on ``pclk``. Signal pins lie on met3 on the two
 short edges, the supplies are the block's met5 straps, and every layer from
-li1 to met4 is used inside the block. The main figures of run 016 are listed
-below.
+li1 to met4 is used inside the block. The main figures of run 018, the
+latest full run from an empty build folder, are listed below.
 
 =============================  =====================================================================
-Item                           Value (run 016)
+Item                           Value (run 018)
 =============================  =====================================================================
 die                            4,881.52 by 1,237.60 um (6.04 mm2), origin at 0, 0
 core                           10.12 um inside the west and east edges, 10.88 um inside the others
-placed cells                   108,982, of which 1,525 antenna diodes
-cell area                      1.455 mm2, macros 1.545 mm2
+placed cells                   113,158, of which 1,862 antenna diodes
+cell area                      1.446 mm2, macros 1.545 mm2
 signal pins                    149 on met3: 29 on the west edge, 120 on the east
 supply pins                    ``VPWR`` and ``VGND``, met5 straps across the die
 routing inside the block       li1 to met4
 clocks                         ``clk_core`` 12.218 ns, ``pclk`` 50 ns
-power on the workload          106.8 mW at tt_025C_1v80
+power on the workload          106.6 mW at tt_025C_1v80
 =============================  =====================================================================
 
 Every figure in these notes that carries a run number was measured on that
@@ -42,24 +42,24 @@ current, and the figures are to be refreshed with them.
 ``make views`` writes the views from ``final.odb`` of the build folder into
 its ``views/`` folder, ``make views-check`` checks each one, and ``make
 views-bad`` shows each check failing on a broken copy. The views are listed
-below with their sizes on run 016.
+below with their sizes on run 018.
 
 =====================================  ==============  ==================================================
 File                                   Size (bytes)    Content
 =====================================  ==============  ==================================================
-``cecina_tcr.gds``                     189,691,728     layout, a copy of the flow's ``final.gds``
-``cecina_tcr.def``                     169,799,080     placed and routed design, fill included
-``cecina_tcr.lef``                     54,268          abstract: pins, li1 to met4 obstructions, met5
+``cecina_tcr.gds``                     194,319,122     layout, a copy of the flow's ``final.gds``
+``cecina_tcr.def``                     174,139,928     placed and routed design, fill included
+``cecina_tcr.lef``                     54,249          abstract: pins, li1 to met4 obstructions, met5
                                                        supply pins, antenna figures of each pin
-``cecina_tcr.v``                       40,242,573      gate netlist without supply pins
-``cecina_tcr_pwr.v``                   71,581,975      gate netlist with ``VPWR`` and ``VGND`` on every cell
-``cecina_tcr_ss_100C_1v60.lib``        117,159         timing model at ss, 1.60 V, 100 C
-``cecina_tcr_tt_025C_1v80.lib``        117,128         timing model at tt, 1.80 V, 25 C
+``cecina_tcr.v``                       40,838,578      gate netlist without supply pins
+``cecina_tcr_pwr.v``                   72,576,476      gate netlist with ``VPWR`` and ``VGND`` on every cell
+``cecina_tcr_ss_100C_1v60.lib``        117,147         timing model at ss, 1.60 V, 100 C
+``cecina_tcr_tt_025C_1v80.lib``        117,127         timing model at tt, 1.80 V, 25 C
 ``cecina_tcr_ff_n40C_1v95.lib``        117,148         timing model at ff, 1.95 V, -40 C
-``cecina_tcr_ss_100C_1v60.spef``       154,493,678     extraction with the kit's max rules
-``cecina_tcr_tt_025C_1v80.spef``       152,861,800     extraction with the kit's nominal rules
-``cecina_tcr_ff_n40C_1v95.spef``       151,453,778     extraction with the kit's min rules
-``sdc/func.sdc``                       4,575           functional mode as sign-off reads it
+``cecina_tcr_ss_100C_1v60.spef``       160,279,948     extraction with the kit's max rules
+``cecina_tcr_tt_025C_1v80.spef``       158,545,040     extraction with the kit's nominal rules
+``cecina_tcr_ff_n40C_1v95.spef``       157,074,802     extraction with the kit's min rules
+``sdc/func.sdc``                       5,474           functional mode as sign-off reads it
 ``sdc/scan_shift.sdc``                 2,464           scan shift mode as sign-off reads it
 ``sdc/common.sdc``                     2,528           boundary, derates and resets, sourced by both
 =====================================  ==============  ==================================================
@@ -91,10 +91,10 @@ inputs and ``scan_in``, and the east edge holds the decoded stream, the lock
 flags, the APB port and ``scan_out``. The pins of one edge form a block at its
 middle, 2.72 um apart, except ``scan_in[i]`` and ``scan_out[i]``, which sit at
 the middle of the i-th of eight bands of the core height. No signal pin lies
-on the north or south edge. The pins of run 016 are listed below from north
+on the north or south edge. The pins of run 018 are listed below from north
 to south, west edge first, with the centre of each.
 
-.. begin generated pin table: written by flow/scripts/views_pin_table.py from cecina_tcr.def (run 016); do not edit by hand.
+.. begin generated pin table: written by flow/scripts/views_pin_table.py from cecina_tcr.def (run 018); do not edit by hand.
 
 ================  ======  ====  =====  ========  ========  ===========
 Pin               Dir     Edge  Layer  x (um)    y (um)    Size (um)
@@ -276,39 +276,39 @@ registers and the engines' clock gate hanging on it, and the block's own trees
 below the taps.
 ``pclk`` enters on the east edge and reaches the APB registers through the
 clock multiplexer ``u_pclk_mux``. The insertion delay of ``clk_core`` to its
-register and SRAM clock pins in run 016 is listed below, as the late rising
+register and SRAM clock pins in run 018 is listed below, as the late rising
 arrival of the final extraction with the sign-off derates.
 
 ======  ==========  ==========  ==========  ==========
 Corner  Min (ns)    Mean (ns)   Max (ns)    Skew (ns)
 ======  ==========  ==========  ==========  ==========
-ss      6.170       6.408       7.022       0.852
-ff      2.309       2.409       2.715       0.406
+ss      5.725       5.997       6.504       0.779
+ff      2.158       2.264       2.529       0.371
 ======  ==========  ==========  ==========  ==========
 
 The timing models carry the insertion of each clock as their clock-tree arcs,
-without derates. Their figures of run 016 are listed below, from the smallest
+without derates. Their figures of run 018 are listed below, from the smallest
 value of the minimum arcs' tables to the largest of the maximum arcs'.
 
 ======  ========================  ========================
 Corner  ``clk_core`` (ns)         ``pclk`` (ns)
 ======  ========================  ========================
-ss      5.464 to 6.609            0.898 to 1.369
-tt      3.107 to 3.811            0.502 to 0.692
-ff      2.089 to 2.558            0.337 to 0.427
+ss      5.144 to 6.120            0.894 to 1.369
+tt      2.931 to 3.545            0.500 to 0.691
+ff      1.971 to 2.383            0.335 to 0.427
 ======  ========================  ========================
 
 4.2 Port budgets
 ----------------
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pin. At ss in run 016 that mean was 6.103 ns after the edge
+not from the clock pin. At ss in run 018 that mean was 5.712 ns after the edge
 at ``clk_core`` (sign-off's own measure, midway between early and late
-arrival). The top must therefore clock the registers that exchange data with
-the block at about that arrival, so that the budgets below hold between them.
-The port registers sat up to 0.463 ns from the mean in run 016, where
-sign-off allows 0.5 ns (3.447 ns at tt and 2.294 ns at ff for the mean). The budgets of each group of ports are
-listed below.
+arrival), and it was 3.240 ns at tt and 2.156 ns at ff. The top must
+therefore clock the registers that exchange data with the block at about that
+arrival, so that the budgets below hold between them. The port registers of
+``clk_core`` sat up to 0.358 ns from the mean at ss in run 018, where sign-off
+allows 0.5 ns. The budgets of each group of ports are listed below.
 
 ================================================  ==========  =========  ==========
 Ports                                             Clock       Max (ns)   Min (ns)
@@ -351,24 +351,25 @@ nothing reads them. The two resets carry setup arcs that stand for the
 block's 10 ns bound, not for a clocked path.
 
 The models must be timed with propagated clocks. With ideal clocks OpenSTA
-takes each model's own clock-tree insertion out of its arcs, and the
-clock-to-output of ``dec_last`` at ss then reads -0.39 ns in place of 8.17 ns.
+takes each model's own clock-tree insertion out of its arcs. On run 016's
+models the clock-to-output of ``dec_last`` at ss read -0.39 ns in place of
+8.17 ns, and these two figures were not measured again on run 018.
 
 ``write_timing_model`` writes the arcs without the SDC's OCV derates. The
 check therefore times the block without them and holds every arc of the
 model to that, within 50 ps or 1% of the arc, whichever is more. It then
 times both again with the block's 5% derates, applied on the block to every
 cell and net and on the model to its cell delays, as a top would apply them.
-The figures of run 016 are listed below. A positive figure means that the
+The figures of run 018 are listed below. A positive figure means that the
 model shows more slack than the block.
 
 ======  ====================  =========================  =========================  ==================  ==================
 Corner  Worst difference      Input setup, with OCV      Input hold, with OCV       Output setup, with  Output hold, with
         without OCV (ns)      (ns)                       (ns)                       OCV (ns)            OCV (ns)
 ======  ====================  =========================  =========================  ==================  ==================
-ss      +0.045                +0.516 (``dec_ready``)     +0.412 (``scan_in[0]``)    -0.032              +0.043
-tt      +0.027                +0.280 (``dec_ready``)     +0.231 (``scan_in[0]``)    -0.020              +0.025
-ff      -0.019                +0.184 (``dec_ready``)     +0.154 (``scan_in[0]``)    -0.014              +0.018
+ss      +0.045                +0.430 (``dec_ready``)     +0.374 (``scan_in[6]``)    -0.031              +0.042
+tt      +0.026                +0.235 (``dec_ready``)     +0.210 (``scan_in[6]``)    -0.019              +0.025
+ff      -0.019                +0.154 (``dec_ready``)     +0.141 (``scan_in[6]``)    -0.014              +0.018
 ======  ====================  =========================  =========================  ==================  ==================
 
 The outputs follow the block within 50 ps once the top derates the model's
@@ -376,9 +377,9 @@ cell delays by 0.95 early and 1.05 late. The input checks are constraint
 values that the top's derates do not scale, so they leave out the block's own
 OCV. A top that times the block by these models must therefore add the input
 column's figure of its corner as margin on setup and on hold at every input
-of the block, or time the block flat from the netlist and SPEF. In run 016
+of the block, or time the block flat from the netlist and SPEF. In run 018
 the worst difference without OCV lies at an output at every corner
-(``scan_out[3]`` at ss and tt, ``dec_data[6]`` at ff). Its tables lie above
+(``scan_out[2]`` at ss and tt, ``dec_data[4]`` at ff). Its tables lie above
 the block's own timing even at their smallest load, and the output pin's
 capacitance of 1 to 3 fF is added to the load again when the model is used.
 
@@ -395,13 +396,14 @@ each shape. The top connects to the straps on met5 or from above.
 The static drop was measured with each supply fed only at both ends of each
 die-long strap, at x 12.12 and 4,868.94 um (44 points on ``VPWR``, 46 on
 ``VGND``), as a ring round the block feeds it. With ideal supplies at those
-points and the power of the workload below, the worst drop was 0.54% of
-1.80 V, 9.8 mV, against a limit of 3% per rail (run 016; run 011 had 0.53%). Feeding the
-straps at fewer points, or through a top grid with a drop of its own, adds to
-that figure.
+points and the power of the workload below, the worst drop in run 018 was
+0.54% of 1.80 V (9.8 mV, on ``VGND``) against a limit of 3% per rail, as in
+run 016. Feeding the straps at fewer points, or through a top grid with a drop
+of its own, adds to that figure.
 
-The block took 106.8 mW on the sign-off workload in func at tt_025C_1v80 (run
-016), of which 23.6 mW in the clock tree and 48.3 mW in the SRAMs. The activity came from a simulation without cell delays, so glitch
+The block took 106.6 mW on the sign-off workload in func at tt_025C_1v80 (run
+018), of which 23.2 mW in the clock tree and 48.3 mW in the SRAMs. The
+activity came from a simulation without cell delays, so glitch
 power is left out. The SRAMs count only with what their Liberty and the
 sign-off limits (4 mW each) state, so their share is an estimate.
 
@@ -424,10 +426,10 @@ antenna check counts the block's side of each net.
 ======
 
 Eight scan chains run from ``scan_in[7:0]`` on the west edge to
-``scan_out[7:0]`` on the east edge. In run 016 they held 2,762 to 2,763 flops
-each, 22,097 in all, and the scan flush passed all eight on the final
-netlist. Chains 2, 3 and 4 end on flops of the APB domain. No lockup latch is
-used.
+``scan_out[7:0]`` on the east edge. In run 018 they held 2,762 to 2,763 flops
+each, 22,097 in all. Chains 2, 3 and 4 end on flops of the APB domain. No
+lockup latch is used. The scan flush of ``make signoff`` passed all eight
+chains on run 018's final netlist.
 
 For shift, ``test_mode`` is held high for the whole test and ``scan_en`` is
 high while shifting. ``clk_core`` then clocks every scan flop, the APB
@@ -445,14 +447,23 @@ ports and their functions are in section 2 of the same document.
 10 Known limits
 ===============
 
-The block is not signed off. Run 016's sign-off ended SIGNOFF FAIL, with
-routing, antennas, DRC and LVS clean, and with extracted setup missed by
-0.737 ns at ss on the LLR path sums of one engine, hold by 0.020 ns at ff in
-func and by 0.116 ns at tt in scan_shift at the APB inputs, clock-pin slew of
-up to 444 ps at tt on 125 pins, 39 pins over the slew limit at ss, and a
-clock spread of 0.85 ns at ss after extraction. Each open item is described
-in the Cecina-TCR read-me, section Known weaknesses and open items. Views
-built from such a database describe that database, misses included.
+The block is not signed off. Run 018's sign-off ended SIGNOFF FAIL, with
+routing, DRC and LVS clean and setup and func hold met at every corner. Hold
+in scan_shift was missed by 0.043 ns at tt and 0.054 ns at ff on 43
+endpoints, from ``pwdata`` and ``paddr`` to the APB request registers.
+Clock-pin slew reached 262 ps at tt, and 87 clock pins were over 150 ps. At
+ss 79 pins were over the slew limit, and 3 at tt. One clock leaf net broke
+the antenna rule (ratio 442 against 400), and the clock spread after
+extraction was 0.78 ns at ss against a limit of 0.7 ns. Each open item is
+described in the Cecina-TCR read-me, section Known weaknesses and open items.
+Views built from such a database describe that database, misses included.
+
+Run 019 took run 018's routed block through the ECO stage. It mended the APB
+hold, the antenna net and most of the slew pins, but its own repairs made new
+misses (a net with 3.69 ns of slew at ss, a pin over the capacitance limit,
+hold missed on scan links in both modes and a wider clock spread). These
+notes are therefore based on run 018, not on run 019, as described in the run
+record Run 019, section 3 Sign-off.
 
 Every SRAM path is timed from the kit's typical view with a 10% derate at
 every corner, since the kit has no slow or fast view of the SRAMs.

@@ -23,39 +23,35 @@ of the same run is `doc/images/cecina_tcr_clock.png`.
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run that made it. Run 016 is the latest `make signoff` run:
-from an empty build folder on commit dcdb51f, through GDS and a whole
-`signoff run` in both modes on the constraints of commit 1913e11, with the ECO
-stage skipped (`runs/016_signoff.rst`, `runs/signoff.csv`). Run 017 is a side
-run of commit 1913e11 to global route (`runs/017_setup_fixes.rst`).
+figure and the run that made it. Run 018 is the latest `make signoff` run
+from an empty build folder: commit 87d1be9 in a fresh clone, through GDS and
+a whole `signoff run` in both modes, with the ECO stage skipped
+(`runs/018_signoff.rst`). Run 019 is `make signoff` on commit 0e684ce in a
+clone whose build folder was a copy of run 018's: the stage stamps found
+every stage to detailed route unchanged, so it ran the ECO stage, the final
+stage, the whole sign-off and the project's checks on run 018's routed block
+(`runs/019_eco.rst`). `runs/signoff.csv` holds run 019's figures.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| decode latency at 12 iterations | at most 14,000 cycles | 13,563 cycles (bench figure); `goals` passes | run 016, whole `signoff run` |
-| cells and area | about 38,000 cells | 80,274 synthesized at `NUM_CORR` 8, the smallest bank (85,410 with the LLR unit mapped for delay, run 017); 1.455 mm2 of placed cells with taps, buffers and 1,525 antenna diodes; die 4,881.5 by 1,237.6 um (6.04 mm2) | run 016 |
-| setup at placement, ss 1.60 V 100 C | WNS no worse than -0.61 ns | -0.325 ns, TNS -1.565 ns | run 016 |
-| setup and hold after the clock tree | met | setup -0.328 ns at ss (26 endpoints); hold +0.344 ns at ss, +0.050 ns at ff. Run 017: setup +0.207 ns, hold +0.051 ns at ff | runs 016 and 017 |
-| global route | no overflow | no overflow after 13 of 50 passes, 1,378 antenna diodes, no antenna net left | run 016 |
-| setup and hold at global route | met | -1.108 ns setup at ss on 212 endpoints, -0.032 ns hold at ff on 2; run 017, with the write data on two cycles, the write enables half way and the LLR unit mapped for delay: -0.249 ns on 15, -0.015 ns on 2 | runs 016 and 017 |
-| clock skew | within 0.7 ns | 0.853 ns over all registers at ss on the final extraction (insertion 6.170 to 7.022 ns; 0.692 ns over launch and capture pairs), 0.406 ns at ff. Fails, where run 011 had 2.209 ns. After the tree, on placement parasitics, 0.908 ns at ss | run 016, `flow-checks` |
-| detailed route | no marker | no marker after 15 of 30 iterations; one antenna round (147 diodes) left no antenna net | run 016 |
-| extracted timing, func and scan_shift, ss, tt and ff | met at sign-off | fails. Setup -0.737 ns at ss in func on 16 endpoints, all the LLR path sums of engine 1; hold -0.020 ns at ff in func on 8 scan links, and -0.116 ns at tt in scan_shift on 43 APB inputs; outputs met, port registers within their limit; clock slew 444 ps at tt on 125 of 22,097 clock pins; 39 pins over the slew limit at ss (worst 1.014 ns) | run 016, whole `signoff run` |
-| DRC, LVS | clean at sign-off | clean: the DRC deck, LVS, routing and antenna checks pass on their items, and fail only because `signoff/pending` still held run 011's rows for them | run 016, whole `signoff run` |
-| power, IR drop | IR drop within 3% per rail | `ir` 2 of 2, fed at both ends of each die-long met5 strap; power 106.8 mW on the workload (`power` 4 of 4) | run 016, whole `signoff run` |
-| utilization | 46% at the floorplan | 46.23% by the check (cells, taps and macros over the core at the floorplan); placed, 36.9% of the core less macros and halos and 50.5% in the decoder core (limit 68%) | run 016, `flow-checks` |
-| scan chains | eight, balanced within 10% | 8 chains of 2,762 to 2,763 flops (22,097 scan flops), spread 0.0%; the scan flush passes all 8 chains of the final netlist, and the four-state check passes | run 016, `flow-checks`, `scan-flush`, `four-state` |
-| coverage | 90% of lines and branches | `coverage` 3 of 3 | run 016, whole `signoff run` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 killed (`mutants` 2 of 2) | run 016, whole `signoff run` |
-| fitted layer RC | within 10% per layer and on path delay | fails: met1 and met2 within 5%, met3 +13.0% and met4 +12.6% at ss against OpenRCX (the table was fitted on run 011's block); the timer's total wire capacitance +23.8% at ss and +24.8% at ff; 28 of the 500 worst path delays beyond 10% (worst +12.6%). Run 016's own fit is adopted for the next run | run 016, `flow-checks` |
-| stage margins | no stage slack less its margin above sign-off's | fails at the 500 worst endpoints: placement 151 better (most +1.317 ns, margin 0.45), after the tree 31 (+0.460 ns, margin 0.60), global route 8 (+0.122 ns, margin 0.10); run 011 had 497, 494 and 485 (up to +5.55 ns) | run 016, `flow-checks` |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack, clocks and electrical fail on the items above, and routing, antenna, DRC and LVS only on run 011's pending rows, which are now removed. The run took 78 minutes on eight cores | run 016, whole `signoff run` (`runs/reports/016_signoff.txt`) |
-
-The ECO stage, run by hand on run 016's routed block in a folder of its own,
-routed its 469 nets to no marker in two route sessions (48 minutes, the first
-stopped by DRT-1231), where run 012's ECO route started at 115,227 violations.
-Its sign-off, however, found three clock-trunk nets open, setup at -0.709 ns,
-45 slew pins and scan_shift hold at -0.184 ns (`runs/016_signoff.rst`,
-section 8).
+| decode latency at 12 iterations | at most 14,000 cycles | 13,563 cycles (bench figure); `goals` passes | runs 018 and 019, whole `signoff run` |
+| cells and area | about 38,000 cells | 85,711 synthesized at `NUM_CORR` 8, the smallest bank, with the LLR unit mapped for delay; 1.446 mm2 of placed cells with taps, buffers and diodes; die 4,881.5 by 1,237.6 um (6.04 mm2) | run 018 |
+| setup after the clock tree | met | +0.402 ns at ss; hold +0.048 ns at ff | run 018 |
+| global route | no overflow | no overflow after 13 of 50 passes, 1,644 antenna diodes | run 018 |
+| setup and hold at global route | met | -0.248 ns setup at ss on 2 endpoints, -0.046 ns hold at ff on 4 | run 018 |
+| detailed route | no marker | no marker after 22 of 30 iterations in 71 minutes; one antenna round (218 diodes) left one antenna net, a clock leaf | run 018 |
+| extracted timing, func and scan_shift, ss, tt and ff | met at sign-off | setup met at every corner (+0.170 ns at ss; run 016 -0.737 ns). Run 018: hold in scan_shift -0.054 ns at ff on 43 APB inputs, 79 slew pins at ss (worst 1.428 ns), clock-pin slew 262 ps at tt on 87 pins. Run 019, after the ECO: the APB inputs and the antenna net met, setup +0.165 ns; hold -0.085 ns on 2 to 4 scan links of `sym_hi_b`'s read registers, 14 slew pins (worst 3.692 ns on a net that the ECO buffered) and one capacitance pin, clock-pin slew 279 ps at tt on 29 pins | runs 018 and 019, whole `signoff run` |
+| DRC, LVS | clean at sign-off | clean: DRC, LVS, routing and parasitics pass; antenna passes after the ECO | runs 018 and 019, whole `signoff run` |
+| clock skew | within 0.7 ns | 0.779 ns over all registers at ss on the final extraction (0.705 ns over launch and capture pairs), 0.371 ns at ff; after the tree 0.615 ns at ss, which passes. The ECO's leaf splits raised the final spread of run 019 to 1.278 ns on the final stage's report | run 018, `flow-checks` |
+| power, IR drop | IR drop within 3% per rail | `ir` 2 of 2; power 106.6 mW on the workload (`power` 4 of 4) | run 018, whole `signoff run` |
+| utilization | 46% at the floorplan | 46.48% by the check (cells, taps and macros over the core at the floorplan); 50.6% in the decoder core (limit 68%) | run 018, `flow-checks` |
+| scan chains | eight, balanced within 10% | 8 chains of 2,762 to 2,763 flops (22,097 scan flops), spread 0.0%; the scan flush passes all 8 chains of the final netlist, and the four-state check passes | run 018, `flow-checks`, `scan-flush`, `four-state` |
+| coverage | 90% of lines and branches | `coverage` 3 of 3 | run 019, whole `signoff run` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 caught (`mutants` 2 of 2); the new `symbols` check catches survivor 4 | run 019, whole `signoff run` |
+| fitted layer RC | within 10% per layer and on path delay | fails: every layer within 10% (met1 -8.7%, met2 -4.2%, met3 +1.4%, met4 +8.2% at ss), but the timer's total wire capacitance at global route is +16.0% at ss and +17.7% at ff, and 3 of the 500 worst path delays are beyond 10% (worst +10.7%) | run 018, `flow-checks` |
+| stage margins | no stage slack less its margin above sign-off's | fails at global route only: 19 endpoints better by up to 0.216 ns (margin 0.25); placement and the tree hold. The global-route margin is 0.50 ns for the next run | run 018, `flow-checks` |
+| hand-off views | every view built and checked | `make views` and `views-check` 12 of 12 | run 018 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL. Run 018: 24 checks pass; antenna and slack fail, clocks and electrical open, and slack also fails on run 016's stale setup row. Run 019: 25 checks pass; slack and electrical fail and clocks is open, on the items above | runs 018 and 019 (`runs/reports/018_signoff.txt`, `019_signoff.txt`) |
 
 ## Status
 
@@ -64,7 +60,7 @@ section 8).
 | specification, interface, design review | `doc/`; review findings DR-1 to DR-13 each have a test or run |
 | reference model | `model/turbo.py` (bit-exact decoder), AWGN check within 0.1 dB of floating-point log-MAP |
 | RTL | complete at full size, `NUM_CORR` 8 |
-| testbench | twelve runs in 28 to 32 s, all pass on RTL (`make bench`) and on the gate netlists |
+| testbench | twelve runs, 14.7 s of simulation together, all pass on RTL (`make bench`) and on the gate netlists |
 | flow | synthesis, floorplan, power grid, scan, fenced global placement with configuration registers, write enables and SRAM read registers moved toward their loads and pins, placement on the fitted per-corner wire RC, a trunk-and-taps clock tree, global route with antenna repair, detailed route to no marker with one antenna round, the ECO stage (repair and an incremental route with retries in new sessions), GDS, hand-off views |
 | RTL freeze | declared at commit 48ba8df; later RTL changes need a reason from a report, a review or a failing test. Three have followed. Commit 61e7e93 registers the register file's write decode, because run 010's sign-off missed setup by 3.56 ns from `reg_addr` through the decode to `carr_freq` (the APB unit bench, 45 of 45, and the top-level bench, 16 of 16, pass on it). Commit 3e91765 copies every readable field into the register file ahead of the read multiplexer and registers the lock flag ports again at the east edge (one more cycle on `sts_code_lock` and `sts_carrier_lock`), because run 011's sign-off missed setup by 1.160 ns on the read-back from `u_decoder` and the output budget by 0.925 ns on `sts_carrier_lock`; the unit benches, the bench (16 of 16), coverage (99.65% of lines, 99.26% of branches), mutants (28 of 30, 19 of 20 in control) and the four-state check pass on it. Commit dcdb51f gives every configuration field a shadow register in the register file that feeds the read multiplexer, because 286 of the 692 nets across the symbol-B channel's mouth, where global route overflowed in run 014, were configuration registers' outputs running back to the read multiplexer; the APB unit bench (45 of 45) and the bench (16 of 16) pass on it |
 
@@ -75,17 +71,17 @@ stays open until a run closes it.
 
 | Item | State |
 |---|---|
-| extracted timing | run 016 misses setup by 0.737 ns on the LLR path sums of engine 1, which run 017's mapping removes; func hold by 0.020 ns at ff on 8 scan links and 39 slew pins, both of which the ECO stage fixed on the same block; and scan_shift hold by 0.116 ns at tt on the APB inputs, which `flow.sdc` leaves untimed in test clocking. The tree stage now clocks the APB registers 0.2 ns ahead of the mean in test mode; not yet run |
-| clock slew and late leaves | 125 clock pins over 150 ps at tt in run 016 (444 ps), on leaf nets that the tree builder drove from the channels between the macros to the SRAM read registers on their far edges, up to 540 um away. The tree stage now moves such drivers to their registers (nine on run 017's placement); not yet routed. The same registers are the clock's late end (spread 0.78 to 1.01 ns at ss on global-route parasitics), which three probes did not move (flow document, section 15) |
-| stage margins and RC fit | both fail on run 016 (above). The margins for the next run are set from run 016's differences, and the layer table is run 016's fit; neither has been judged by a run yet |
-| ECO stage | its route is now incremental in violations (1,400 after iteration 0 on run 016's block, against 115,227 in run 012), but every iteration still visits the whole block (about 4.5 minutes), and DRT-1231 on an untouched reset pin recurs, each retry costing a new pin access (10 minutes). On run 016's block it left three segments of the clock trunk, which carry a non-default rule, open without a marker, and its repair's figures did not hold on the new extraction; not usable until both are mended |
+| extracted timing | run 018 meets setup everywhere and misses only scan_shift hold on the APB inputs (0.054 ns at ff), which the ECO stage mends with a 0.3 ns margin (run 019). The ECO of run 019 made new misses of its own, listed in the ECO row |
+| clock slew and late leaves | 87 clock pins over 150 ps at tt in run 018 (262 ps), on leaf nets that drive SRAM read registers on both long edges of a macro from one `clkbuf_16`, 440 um apart. The same registers are the clock's late end, which sets the final skew (0.779 ns at ss). Splitting such nets in the ECO (run 019) kept 279 ps and made the spread worse; the fix belongs in the tree stage, which must give each macro edge its own leaf driver, and is not yet built |
+| stage margins and RC fit | run 018 holds the placement and tree margins and misses at global route by 0.216 ns; the margin is now 0.50 ns, not yet judged. Every layer fits within 10%, but the timer's total at global route counts 16 to 18% more capacitance than extraction, which the layers do not explain; the flow's own reading is that the estimate adds pin connections inside each gcell, not yet confirmed |
+| ECO stage | keeps the trunk whole (nets with a non-default rule are laid afresh), routes its changes to no marker in 37 minutes over two sessions (DRT-1231 recurs on `u_front_end.u_track.absolute_i[13]`'s reset pin) and mended hold, antenna and most slew in run 019. There `repair_design`, timing changed nets on wire load, put a `clkbuf_1` on a 712 um net that routed to 3.69 ns, and the leaf splits raised the spread; both are removed (commit 064f6b6), which a side ECO judges below |
 | utilization | 46.48% at the floorplan on run 017's netlist, at the top of the specification's 46% held to the nearest whole percent; the netlist cannot grow further on the fixed outline |
-| size | 80,274 cells (run 016), 85,410 with the LLR unit mapped for delay, 2.1 to 2.2 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
-| mutant survivors | in run 016's sign-off: the symbol accumulator's `transitions[47]` stuck at 0 (bit 5 of 7; no test yet reaches it), the max* zero-detect (equivalent over the reachable inputs) and the correlator bank's ready flag stuck on the epoch (equivalent in every run seen, not proved) |
+| size | 85,711 cells (run 018, the LLR unit mapped for delay), 2.3 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
+| mutant survivors | in run 019's sign-off: the max* zero-detect (equivalent over the reachable inputs, by reasoning) and the correlator bank's ready flag stuck on the epoch (equivalent by reasoning and scratch runs, not proved by a tool); the symbol accumulator's survivor is now caught by the `symbols` run |
 | scan | three chains end on APB-clock flops; the crossing is listed as `other`, since the scan outputs carry shift data only |
 | decode latency | counted by the testbench from the last sample of a block entering the design, an upper bound on the specification's count |
 | flat timing | the block is one level, so there is no flat timing across a hierarchy to run |
-| integration notes | `doc/integration.rst` gives run 016's views and figures; run 017 and later changes are not yet in them |
+| integration notes | `doc/integration.rst` gives run 016's views and figures; runs 018 and 019 are not yet in them |
 
 ## Use
 
