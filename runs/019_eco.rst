@@ -73,3 +73,16 @@ Commit 064f6b6 therefore repairs slew in the ECO by driver sizing alone and
 splits a clock net only over the SDC's 0.75 ns. The bench (16 of 16, with
 the new ``symbols`` check), coverage, mutants (29 of 30 and 19 of 20, where
 run 018 had 28 of 30), gate simulation, equivalence, IR drop and power pass.
+
+4 Flow checks
+=============
+
+``flow-checks`` on the ECO'd block gave the verdicts below. Utilization and
+the chains pass as in run 018. The final skew is 1.278 ns at ss (5.717 to
+6.995 ns; pairs 1.040 ns) and 0.520 ns at ff, from the leaf splits. The RC
+fit fails with 14 of the 500 worst path delays beyond 10% (worst -12.2%), and
+the margins fail at placement (11 endpoints, most +1.952 ns), after the tree
+(11, +2.296 ns) and at global route (36, +2.315 ns). Both follow from the
+ECO's changes, which no stage before it saw, chiefly the 3.69 ns net, so they
+judge the ECO rather than the stage estimates; run 018's figures stand for
+those (``runs/018_signoff.rst``, section 4).
