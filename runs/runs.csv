@@ -20,3 +20,4 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 017,2026-12-21,side run 1913e11 on 3 threads: reg_wdata two cycles, write enables half way, LLR unit on the delay mapper; slacks at global route,grt,-0.249,-1.625,-0.015,0,,,,46.50
 018,2026-12-21,87d1be9 make signoff ECO_REPAIR=0 from an empty build folder: run 017's setup fixes, leaf drivers moved, APB test clock 0.2 ns ahead, run 016's fitted table and margins; SIGNOFF FAIL (antenna 1 net; scan_shift hold; clock and signal slew),signoff,+0.170,0,-0.054,0,0,1445600,113158,46.48
 019,2026-12-21,0e684ce make signoff in a clone whose build folder was run 018's copy (every stage to route unchanged by its stamps): the ECO stage with trunk nets laid afresh and leaf splits at 0.20 ns; SIGNOFF FAIL (slack: scan-link hold; electrical: one ECO buffer; clocks: slew),signoff,+0.165,0,-0.085,0,0,1447133,113273,46.48
+020,2026-12-21,side ECO of 064f6b6 on run 018's route.odb (8 threads): sizing alone for slew, no clock split; sign-off --only antenna parasitics electrical slack clocks: slack met in both modes; 3 slew pins at 0.771 ns; 1 antenna net; clock-pin slew 262 ps,eco,+0.164,0,+0.052,0,0,,,46.48

@@ -19,7 +19,7 @@ set_thread_count $eco_threads
 # not the whole flow.
 set eco_setup_margin    0.05   ;# ns; an ECO round's slack came within 50 ps of sign-off's ('signoff help closing')
 set eco_clock_slew      0.75   ;# ns, the SDC's limit: a clock net over it is split
-set eco_antenna_rounds  1      ;# repair and reroute rounds after the ECO route
+set eco_antenna_rounds  2      ;# repair and reroute rounds after the ECO route; run 020 left one net after one
 set eco_antenna_margin  10     ;# percent below the LEF ratio, after routing
 
 # The stage runs in three sessions, ECO_STEP extract, repair and route, each
@@ -329,7 +329,11 @@ if {$step eq "repair"} {
     set clock_splits [split_clock_nets $eco_clock_slew $cts_root_repeat $cts_root_buffer]
     # repair_design is not run here. In run 019 it buffered a 712 um net with
     # a clkbuf_1 that it timed on wire load, and the routed net reached
-    # 3.69 ns of slew, so slew is repaired by sizing alone.
+    # 3.69 ns of slew, so slew is repaired by sizing alone. The sizing works
+    # to the SDC's 0.75 ns less max_slew_margin, since in run 020 three pins
+    # that this session counted within the limit came out at 0.771 ns after
+    # the route.
+    set_max_transition [expr {0.75 * (100 - $max_slew_margin) / 100.0}] [current_design]
     set upsized [upsize_slew_drivers 4]
     # A pin swap is timed here on the extracted wires of the pins before the
     # swap. On run 016's block 45 swaps and 5 resizes gave -0.445 ns in this

@@ -40,9 +40,9 @@ stage, the whole sign-off and the project's checks on run 018's routed block
 | global route | no overflow | no overflow after 13 of 50 passes, 1,644 antenna diodes | run 018 |
 | setup and hold at global route | met | -0.248 ns setup at ss on 2 endpoints, -0.046 ns hold at ff on 4 | run 018 |
 | detailed route | no marker | no marker after 22 of 30 iterations in 71 minutes; one antenna round (218 diodes) left one antenna net, a clock leaf | run 018 |
-| extracted timing, func and scan_shift, ss, tt and ff | met at sign-off | setup met at every corner (+0.170 ns at ss; run 016 -0.737 ns). Run 018: hold in scan_shift -0.054 ns at ff on 43 APB inputs, 79 slew pins at ss (worst 1.428 ns), clock-pin slew 262 ps at tt on 87 pins. Run 019, after the ECO: the APB inputs and the antenna net met, setup +0.165 ns; hold -0.085 ns on 2 to 4 scan links of `sym_hi_b`'s read registers, 14 slew pins (worst 3.692 ns on a net that the ECO buffered) and one capacitance pin, clock-pin slew 279 ps at tt on 29 pins | runs 018 and 019, whole `signoff run` |
+| extracted timing, func and scan_shift, ss, tt and ff | met at sign-off | setup met at every corner (+0.170 ns at ss; run 016 -0.737 ns). Run 018: hold in scan_shift -0.054 ns at ff on 43 APB inputs, 79 slew pins at ss (worst 1.428 ns), clock-pin slew 262 ps at tt on 87 pins. Run 019, after the ECO: the APB inputs and the antenna net met, setup +0.165 ns; hold -0.085 ns on 2 to 4 scan links of `sym_hi_b`'s read registers, 14 slew pins (worst 3.692 ns on a net that the ECO buffered) and one capacitance pin, clock-pin slew 279 ps at tt on 29 pins. Run 020, a side ECO of commit 064f6b6 on the same routed block signed off for antenna, parasitics, electrical, slack and clocks only: slack met in both modes at every corner (setup +0.164 ns, hold +0.052 ns at ff), 3 slew pins at 0.771 ns, one antenna net, clock-pin slew 262 ps | runs 018 and 019, whole `signoff run`; run 020 (`runs/020_eco.rst`) |
 | DRC, LVS | clean at sign-off | clean: DRC, LVS, routing and parasitics pass; antenna passes after the ECO | runs 018 and 019, whole `signoff run` |
-| clock skew | within 0.7 ns | 0.779 ns over all registers at ss on the final extraction (0.705 ns over launch and capture pairs), 0.371 ns at ff; after the tree 0.615 ns at ss, which passes. The ECO's leaf splits raised the final spread of run 019 to 1.278 ns on the final stage's report | run 018, `flow-checks` |
+| clock skew | within 0.7 ns | 0.779 ns over all registers at ss on the final extraction (0.705 ns over launch and capture pairs), 0.371 ns at ff; after the tree 0.615 ns at ss, which passes. The ECO's leaf splits raised run 019's final skew to 1.278 ns at ss (`flow-checks`) | run 018, `flow-checks` |
 | power, IR drop | IR drop within 3% per rail | `ir` 2 of 2; power 106.6 mW on the workload (`power` 4 of 4) | run 018, whole `signoff run` |
 | utilization | 46% at the floorplan | 46.48% by the check (cells, taps and macros over the core at the floorplan); 50.6% in the decoder core (limit 68%) | run 018, `flow-checks` |
 | scan chains | eight, balanced within 10% | 8 chains of 2,762 to 2,763 flops (22,097 scan flops), spread 0.0%; the scan flush passes all 8 chains of the final netlist, and the four-state check passes | run 018, `flow-checks`, `scan-flush`, `four-state` |
@@ -74,7 +74,7 @@ stays open until a run closes it.
 | extracted timing | run 018 meets setup everywhere and misses only scan_shift hold on the APB inputs (0.054 ns at ff), which the ECO stage mends with a 0.3 ns margin (run 019). The ECO of run 019 made new misses of its own, listed in the ECO row |
 | clock slew and late leaves | 87 clock pins over 150 ps at tt in run 018 (262 ps), on leaf nets that drive SRAM read registers on both long edges of a macro from one `clkbuf_16`, 440 um apart. The same registers are the clock's late end, which sets the final skew (0.779 ns at ss). Splitting such nets in the ECO (run 019) kept 279 ps and made the spread worse; the fix belongs in the tree stage, which must give each macro edge its own leaf driver, and is not yet built |
 | stage margins and RC fit | run 018 holds the placement and tree margins and misses at global route by 0.216 ns; the margin is now 0.50 ns, not yet judged. Every layer fits within 10%, but the timer's total at global route counts 16 to 18% more capacitance than extraction, which the layers do not explain; the flow's own reading is that the estimate adds pin connections inside each gcell, not yet confirmed |
-| ECO stage | keeps the trunk whole (nets with a non-default rule are laid afresh), routes its changes to no marker in 37 minutes over two sessions (DRT-1231 recurs on `u_front_end.u_track.absolute_i[13]`'s reset pin) and mended hold, antenna and most slew in run 019. There `repair_design`, timing changed nets on wire load, put a `clkbuf_1` on a 712 um net that routed to 3.69 ns, and the leaf splits raised the spread; both are removed (commit 064f6b6), which a side ECO judges below |
+| ECO stage | keeps the trunk whole (nets with a non-default rule are laid afresh), routes its changes to no marker in 37 minutes over two sessions (DRT-1231 recurs on `u_front_end.u_track.absolute_i[13]`'s reset pin) and mended hold, antenna and most slew in run 019. There `repair_design`, timing changed nets on wire load, put a `clkbuf_1` on a 712 um net that routed to 3.69 ns, and the leaf splits raised the spread; both are removed (commit 064f6b6). The side ECO of run 020 then met slack everywhere and left 3 slew pins 21 ps over and one antenna net; the stage now sizes to the limit less 10% and runs two antenna rounds, not yet run |
 | utilization | 46.48% at the floorplan on run 017's netlist, at the top of the specification's 46% held to the nearest whole percent; the netlist cannot grow further on the fixed outline |
 | size | 85,711 cells (run 018, the LLR unit mapped for delay), 2.3 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
 | mutant survivors | in run 019's sign-off: the max* zero-detect (equivalent over the reachable inputs, by reasoning) and the correlator bank's ready flag stuck on the epoch (equivalent by reasoning and scratch runs, not proved by a tool); the symbol accumulator's survivor is now caught by the `symbols` run |
