@@ -86,3 +86,7 @@ the margins fail at placement (11 endpoints, most +1.952 ns), after the tree
 ECO's changes, which no stage before it saw, chiefly the 3.69 ns net, so they
 judge the ECO rather than the stage estimates; run 018's figures stand for
 those (``runs/018_signoff.rst``, section 4).
+
+The scan flush passed all eight chains of the ECO'd netlist, the four-state
+check passed, and ``make views`` with its checks passed 12 of 12, the
+Liberty models within 19 to 44 ps of the block's own timing.
