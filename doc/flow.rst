@@ -690,11 +690,16 @@ Run     Stage, ss                  Min (ns)    Mean (ns)   Max (ns)    Spread (n
 016     global route               7.137       7.339       7.918       0.782
 017     after the tree             6.108       6.302       6.758       0.650
 017     global route               6.620       6.900       7.629       1.009
+018     after the tree             5.912       6.094       6.433       0.521
+018     global route               6.447       6.657       7.068       0.621
+018     final, extracted           5.725       5.997       6.504       0.769
 ======  =========================  ==========  ==========  ==========  ===========
 
 The mean rises by 0.6 to 1.0 ns from placement parasitics to global route, and
-the late end is the SRAM read registers on the far edges of the symbol-B
-macros (section 15).
+the late end is the SRAM read registers on the macros' long edges (section
+15). The picture is run 018's tree: the leaf nets that fan out from the
+channels across the symbol-A and symbol-B macros to both of their edges are
+those registers' nets.
 
 In test mode the APB registers take ``clk_core`` through the clock
 multiplexer ``u_pclk_mux``. The builder hung the multiplexer's test input on

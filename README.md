@@ -17,7 +17,7 @@ own clock.
 ![Placed block](doc/images/cecina_tcr_placed.png)
 
 The block is **not signed off**. The open items are listed below and in
-`signoff/pending`. The picture shows the placement of run 016; the clock tree
+`signoff/pending`. The picture shows the placement of run 018; the clock tree
 of the same run is `doc/images/cecina_tcr_clock.png`.
 
 ## Targets and results
