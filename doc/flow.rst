@@ -678,10 +678,10 @@ The twelve SRAM clock pins, which join the nearest leaves of the taps' trees
 clock pins was 0.73 ns. The late end is the SRAM pins and a few leaves of the
 front end and of the decoder in the symbol A region.
 
-On the full runs the tree came out as listed below (``cts_clocks.rpt`` and
-``grt_clocks.rpt``, registers only). The picture of run 016's tree is
-``doc/images/cecina_tcr_clock.png``: the trunk in red, each tap's branch in a
-colour of its own.
+On the full runs the tree came out as listed below (``cts_clocks.rpt``,
+``grt_clocks.rpt`` and ``final_clocks.rpt``, registers only). The picture of
+run 018's tree is ``doc/images/cecina_tcr_clock.png``: the trunk in red, each
+tap's branch in a colour of its own.
 
 ======  =========================  ==========  ==========  ==========  ===========
 Run     Stage, ss                  Min (ns)    Mean (ns)   Max (ns)    Spread (ns)
