@@ -94,9 +94,11 @@ set cts_root_repeat      700    ;# um, between trunk repeaters from the clk_core
 set cts_gates            {u_engine_gate.u_icg}   ;# clock gates whose trees are balanced with the taps'
 set cts_gate_tolerance   0.15   ;# ns, between a root's mean and the latest root's
 set cts_root_rounds      8
-set cts_leaf_tolerance   0.15   ;# ns, leaf mean against the median of all sinks
+set cts_leaf_tolerance   0.15   ;# ns, leaf mean against the reference arrival
+set cts_leaf_quantile    0.75   ;# the reference: this quantile of all sinks' arrivals at ss
 set cts_leaf_rounds      3
 set cts_leaf_reach       150    ;# um, a leaf driver further from its registers' centre moves there
+set cts_leaf_span        300    ;# um, width plus height: a leaf net whose sinks span more is split among siblings
 set cts_tap_reach        1500   ;# um, from the clock mux to its test-clock tap
 set cts_test_clock_lead  0.2    ;# ns, APB registers' test clock ahead of the clk_core mean
 set cts_port_delay_cell  sky130_fd_sc_hd__clkbuf_2   ;# delays early port registers' clocks

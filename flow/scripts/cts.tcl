@@ -89,6 +89,11 @@ foreach iterm $trunk_loads {
     set reach [expr {max($reach, $x / double($dbu))}]
 }
 set segments [expr {max(1, int(ceil(($reach - $pin_x) / $cts_root_repeat)))}]
+proc trunk_segment {iterm} {
+    global pin_x cts_root_repeat segments dbu
+    lassign [$iterm getAvgXY] found x y
+    expr {min($segments - 1, max(0, int(floor(($x / double($dbu) - $pin_x) / $cts_root_repeat))))}
+}
 set source   [[$block findBTerm clk_core] getNet]
 set trunk_nets {}
 for {set segment 0} {$segment < $segments} {incr segment} {
@@ -106,8 +111,7 @@ for {set segment 0} {$segment < $segments} {incr segment} {
     set source $net
 }
 foreach iterm $trunk_loads {
-    lassign [$iterm getAvgXY] found x y
-    set segment [expr {min($segments - 1, max(0, int(floor(($x / double($dbu) - $pin_x) / $cts_root_repeat))))}]
+    set segment [trunk_segment $iterm]
     $iterm disconnect
     $iterm connect [lindex $trunk_nets $segment]
 }
@@ -123,6 +127,18 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat $tap_nets engine_clk apb_clk] -buf_list $clock_buffers \
     -root_buf $cts_root_buffer -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
 report_cts -out_file $report_dir/cts_tree.rpt
+
+# Trunk loads on the segment at their x after the build. In run 018 the
+# engine clock gate stood at x 2,748 um after the tree stage, 780 um west of
+# where placement had put it, yet hung on the segment for its old x: the
+# segment's wire ran 1,590 um and gave the gate's clock pin 274 ps at tt.
+foreach iterm $trunk_loads {
+    set net [lindex $trunk_nets [trunk_segment $iterm]]
+    if {[$iterm getNet] eq $net} continue
+    puts "cts: [[$iterm getInst] getName] moved from [[$iterm getNet] getName] to [$net getName]"
+    $iterm disconnect
+    $iterm connect $net
+}
 
 # Each SRAM clock pin joins the nearest leaf of the free registers' trees, so
 # it is balanced with the registers that capture its read data.
@@ -143,6 +159,130 @@ foreach {iterm clock_net} $sram_clock_pins {
     }
     $iterm connect [[$nearest findITerm X] getNet]
 }
+
+# ----------------------------------------------------------------------------
+# Wide leaf nets split among siblings
+# ----------------------------------------------------------------------------
+# Run 018's 87 clock pins over the 150 ps slew limit at tt (worst 262 ps) all
+# sat on nine leaf nets whose sinks spanned 440 to 1,270 um: small trees whose
+# last level drove registers on both long edges of a macro, and the leaves
+# that the SRAM clock pins had joined. A leaf net whose sinks span more than
+# cts_leaf_span um (width plus height) is cut at the widest gap along its
+# longer side, again until each group fits. The group with the most sinks
+# stays on the driver. Each other group gets a driver at the same depth of
+# the tree, so that its arrival stays near the others' (run 019's ECO split
+# added a level and spread the leaves by 1.28 ns): a sibling of the nearest
+# leaf driver of the same root, fed from that driver's input, when that
+# driver is within cts_leaf_span um of the group; otherwise a pair, the first
+# fed where the nearest leaf's parent is fed and placed half-way, the second
+# at the group. A first try fed every sibling from its own leaf's parent and
+# stretched one parent net of clk_tap_0 over 800 um to an SRAM clock pin: the
+# leaves below it came 0.35 ns after the median. The trims after balance the
+# new drivers.
+proc span_of {points} {
+    set xs [lmap p $points {lindex $p 0}]
+    set ys [lmap p $points {lindex $p 1}]
+    list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+         [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc cut_at_gaps {points span} {
+    lassign [span_of $points] span_x span_y
+    if {$span_x + $span_y <= $span || [llength $points] < 2} { return [list $points] }
+    set axis   [expr {$span_x >= $span_y ? 0 : 1}]
+    set points [lsort -real -index $axis $points]
+    set cut 1
+    set widest -1.0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} { set widest $gap; set cut $i }
+    }
+    concat [cut_at_gaps [lrange $points 0 [expr {$cut - 1}]] $span] \
+           [cut_at_gaps [lrange $points $cut end] $span]
+}
+
+proc clock_root {name} {
+    if {[regexp {(clk_tap_[0-9]+|engine_clk|apb_clk)$} $name root]} { return $root }
+    return ""
+}
+
+proc instance_xy {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+proc split_wide_leaves {span} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set wide    {}
+    set drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set name [[$driver getInst] getName]
+        if {![string match *clkbuf* [[[$driver getInst] getMaster] getName]] || [regexp {^clkbuf_(trunk|tap|port)_} $name]} continue
+        set points {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![$master isSequential] && ![$master isBlock]} { set leaf 0; break }
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+        }
+        if {!$leaf || [llength $points] < 2} continue
+        lappend drivers [concat [list [$driver getInst]] [instance_xy [$driver getInst]] [list [clock_root [$net getName]]]]
+        lassign [span_of $points] span_x span_y
+        if {$span_x + $span_y > $span} { lappend wide $net $points }
+    }
+    set buffers 0
+    set pairs   0
+    foreach {net points} $wide {
+        set driver [[$net getFirstOutput] getInst]
+        set root   [clock_root [$net getName]]
+        set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [cut_at_gaps $points $span]]
+        lassign [span_of $points] span_x span_y
+        puts [format "cts: leaf %s, %d sinks over %.0f um, in %d groups" [$net getName] [llength $points] \
+            [expr {$span_x + $span_y}] [llength $groups]]
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            set x [mean [lmap p $group {lindex $p 0}]]
+            set y [mean [lmap p $group {lindex $p 1}]]
+            set nearest  $driver
+            set shortest ""
+            foreach candidate $drivers {
+                lassign $candidate inst leaf_x leaf_y leaf_root
+                if {$leaf_root ne $root} continue
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$shortest eq "" || $distance < $shortest} { set nearest $inst; set shortest $distance }
+            }
+            set new_net split_${index}_[$net getName]
+            set cell    [[$driver getMaster] getName]
+            insert_clock_buffer $cell [lmap p $group {lindex $p 2}] $x $y clkbuf_$new_net $new_net
+            set second [$block findInst clkbuf_$new_net]
+            set parent [[[$nearest findITerm A] getNet] getFirstOutput]
+            if {$shortest ne "" && $shortest > $span && $parent ne "NULL" && [[$parent getInst] findITerm A] ne "NULL"} {
+                # A pair: the first half-way from the nearest leaf's parent
+                lassign [instance_xy [$parent getInst]] parent_x parent_y
+                insert_clock_buffer $cell [list [$second findITerm A]] [expr {($parent_x + $x) / 2}] \
+                    [expr {($parent_y + $y) / 2}] clkbuf_feed_$new_net feed_$new_net
+                set first [$block findInst clkbuf_feed_$new_net]
+                [$first findITerm A] disconnect
+                [$first findITerm A] connect [[[$parent getInst] findITerm A] getNet]
+                incr pairs
+            } else {
+                [$second findITerm A] disconnect
+                [$second findITerm A] connect [[$nearest findITerm A] getNet]
+            }
+            incr index
+            incr buffers
+        }
+    }
+    puts "cts: [expr {[llength $wide] / 2}] leaf nets over $span um split, $buffers new leaf drivers, $pairs of them fed by a pair"
+}
+split_wide_leaves $cts_leaf_span
 
 # ----------------------------------------------------------------------------
 # Leaf drivers beside their registers

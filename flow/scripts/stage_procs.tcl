@@ -257,10 +257,16 @@ proc balance_port_registers {parasitics} {
 # tree, timed on the fitted layer table, spread its leaves over 1.1 ns at the
 # slow corner (decoder leaves in the engines' area late, the estimator's
 # early). Each leaf net of clk_core is measured by its sinks' mean arrival
-# against the median of all sinks. An early leaf gets a delay cell ahead of
-# its driver, sized by how early it is; a late leaf's driver becomes the
-# largest clock buffer. Port delay buffers are left to the port balance.
+# against a reference arrival. An early leaf gets a delay cell ahead of its
+# driver, sized by how early it is; a late leaf's driver becomes the largest
+# clock buffer. Port delay buffers are left to the port balance. The
+# reference was the median of all sinks until run 018; a tail of late leaves
+# that no buffer can speed (whole branches of one tap's tree, 0.3 ns after
+# the median) then set the spread with the earliest leaves, so the reference
+# is now the cts_leaf_quantile of all sinks, and the early side is pulled up
+# towards the tail.
 proc leaf_trim_plan {parasitics tolerance} {
+    global cts_leaf_quantile
     estimate_parasitics -$parasitics
     sta::worst_slack_cmd max
     set all {}
@@ -272,7 +278,7 @@ proc leaf_trim_plan {parasitics tolerance} {
         dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $time
     }
     set all    [lsort -real $all]
-    set median [lindex $all [expr {[llength $all] / 2}]]
+    set median [lindex $all [expr {int([llength $all] * $cts_leaf_quantile)}]]
     set block  [ord::get_db_block]
     set early  {}
     set late   {}
@@ -294,7 +300,7 @@ proc leaf_trim_plan {parasitics tolerance} {
         if {$offset < -$tolerance} { dict set early $name [expr {-$offset}] }
         if {$offset > $tolerance}  { lappend late $name }
     }
-    puts [format "leaf trim: %s, median %.3f ns, spread %.3f ns, %d leaves early and %d late by over %.2f ns" \
+    puts [format "leaf trim: %s, reference %.3f ns, spread %.3f ns, %d leaves early and %d late by over %.2f ns" \
         $parasitics $median [expr {[lindex $all end] - [lindex $all 0]}] [dict size $early] [llength $late] $tolerance]
     list $early $late
 }
