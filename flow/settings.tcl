@@ -94,6 +94,7 @@ set cts_root_repeat      700    ;# um, between trunk repeaters from the clk_core
 set cts_gates            {u_engine_gate.u_icg}   ;# clock gates whose trees are balanced with the taps'
 set cts_gate_tolerance   0.15   ;# ns, between a root's mean and the latest root's
 set cts_root_rounds      8
+set cts_branch_tolerance 0.10   ;# ns, a branch against its latest sibling
 set cts_leaf_tolerance   0.15   ;# ns, leaf mean against the reference arrival
 set cts_leaf_quantile    0.75   ;# the reference: this quantile of all sinks' arrivals at ss
 set cts_leaf_rounds      3

@@ -317,9 +317,11 @@ detailed_placement
 puts "cts: $moved leaf drivers moved to their registers"
 
 # ----------------------------------------------------------------------------
-# Roots against each other
+# Branches within each tree, then roots against each other
 # ----------------------------------------------------------------------------
 set_propagated_clock [all_clocks]
+branch_trim placement $cts_branch_tolerance cts
+detailed_placement
 set target ""
 for {set round 0} {$round < $cts_root_rounds} {incr round} {
     lassign [root_plan placement "cts round $round" $target] early target

@@ -311,8 +311,7 @@ proc apply_leaf_trim {plan label} {
     set block [ord::get_db_block]
     set index 0
     dict for {name need} $early {
-        set cell [expr {$need >= 0.45 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" :
-                        $need >= 0.25 ? "sky130_fd_sc_hd__clkdlybuf4s25_1" : "sky130_fd_sc_hd__clkbuf_2"}]
+        set cell [nearest_delay_cell $need]
         set driver [[[$block findNet $name] getFirstOutput] getInst]
         set input  [$driver findITerm A]
         lassign [$driver getLocation] x y
@@ -330,6 +329,95 @@ proc apply_leaf_trim {plan label} {
         incr resized
     }
     puts "leaf trim: $index delay cells, $resized leaf drivers resized"
+}
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+# The tree builder balances each tree on its own wire model. On run 018's
+# placement with the wide leaves split, the branches one level above the
+# leaves of clk_tap_0 spread from 5.20 to 5.57 ns at ss, while the leaf trim
+# can only move a leaf against a reference of all sinks. Here every branch
+# net, whose loads are all clock buffers, is balanced from the leaves up: at
+# each height, a child whose subtree's mean arrival is more than tolerance
+# before its latest sibling's gets a delay cell ahead of its driver, and the
+# tree is timed again before the next height. The trees stop at the taps and
+# at the gates' outputs.
+proc clock_buffer_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    expr {[regexp {clkbuf|clkdlybuf} [[$inst getMaster] getName]] && ![regexp {^clkbuf_(trunk|tap)_} [$inst getName]]}
+}
+
+proc branch_heights {} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set times    {}
+    set parents  {}
+    set heights  {}
+    foreach pin [all_registers -clock_pins] {
+        set time [clock_arrival $pin slow clk_core]
+        if {$time eq ""} continue
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        set height 0
+        while {[clock_buffer_net $net]} {
+            set name [$net getName]
+            dict lappend times $name $time
+            if {![dict exists $heights $name] || [dict get $heights $name] < $height} { dict set heights $name $height }
+            set above [[[$net getFirstOutput] getInst] findITerm A]
+            if {$above eq "NULL" || [$above getNet] eq "NULL"} break
+            dict set parents $name [[$above getNet] getName]
+            set net [$above getNet]
+            incr height
+        }
+    }
+    list $times $parents $heights
+}
+
+proc branch_trim {parasitics tolerance label} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set total 0
+    for {set height 1} {$height < 16} {incr height} {
+        estimate_parasitics -$parasitics
+        lassign [branch_heights] times parents heights
+        # Children of each branch net of this height
+        set children {}
+        dict for {child parent} $parents {
+            if {![dict exists $heights $parent] || [dict get $heights $parent] != $height} continue
+            dict lappend children $parent $child
+        }
+        if {![dict size $children]} break
+        set early {}
+        dict for {parent kids} $children {
+            set net [$block findNet $parent]
+            # Pure branch nets only: a net that also clocks registers directly
+            # cannot be balanced by delaying its children.
+            set mixed 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isSequential] || [[[$iterm getInst] getMaster] isBlock])} { set mixed 1; break }
+            }
+            if {$mixed || [llength $kids] < 2} continue
+            set means {}
+            foreach kid $kids { dict set means $kid [mean [dict get $times $kid]] }
+            set latest [tcl::mathfunc::max {*}[dict values $means]]
+            dict for {kid time} $means {
+                if {$latest - $time > $tolerance} { dict set early $kid [expr {$latest - $time}] }
+            }
+        }
+        set index 0
+        dict for {kid need} $early {
+            set driver [[[$block findNet $kid] getFirstOutput] getInst]
+            lassign [$driver getLocation] x y
+            insert_clock_buffer [nearest_delay_cell $need] [list [$driver findITerm A]] [expr {$x / double($dbu)}] \
+                [expr {$y / double($dbu)}] clkbuf_branch_${label}_${height}_$index clk_branch_${label}_${height}_$index
+            incr index
+        }
+        puts "branch trim: $parasitics $label, height $height, [dict size $children] branch nets, $index delay cells"
+        incr total $index
+    }
+    return $total
 }
 
 # ----------------------------------------------------------------------------
@@ -363,6 +451,15 @@ proc root_means {roots} {
 proc delay_cell {need} {
     expr {$need >= 0.75 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" :
           $need >= 0.40 ? "sky130_fd_sc_hd__clkdlybuf4s25_1" : "sky130_fd_sc_hd__clkbuf_2"}
+}
+
+# The cell whose delay is nearest the need, for the branch and leaf trims.
+# The leaf trim chose clkdlybuf4s25_1 from 0.25 ns and clkdlybuf4s50_1 from
+# 0.45 ns of need, up to 0.4 ns over; with the branch trim ahead of it, that
+# widened the spread at the tree stage from 0.51 to 0.57 ns.
+proc nearest_delay_cell {need} {
+    expr {$need >= 0.675 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" :
+          $need >= 0.35  ? "sky130_fd_sc_hd__clkdlybuf4s25_1" : "sky130_fd_sc_hd__clkbuf_2"}
 }
 
 proc root_plan {parasitics label {target ""}} {
