@@ -594,10 +594,12 @@ reaches them through the earlier stages' hashes. The stages are listed below.
 ============  =====================  =======================  ==========================================
 Target        Script                 Writes                   Steps
 ============  =====================  =======================  ==========================================
-``cts``       ``cts.tcl``            ``cts.odb``              trunk and taps, trees under them, roots
-                                                              and leaves balanced, test clock tap, port
-                                                              registers, SDC read again, setup and hold
-                                                              repair, detailed placement
+``cts``       ``cts.tcl``            ``cts.odb``              trunk and taps, trees under them, trunk
+                                                              loads re-hung, wide leaves split,
+                                                              branches, roots and leaves balanced, test
+                                                              clock tap, port registers, SDC read
+                                                              again, setup and hold repair, detailed
+                                                              placement
 ``grt``       ``grt.tcl``            ``grt.odb``              global route, repair on its parasitics,
                                                               leaf trim and port registers again,
                                                               antenna repair, repair after the diodes
@@ -643,7 +645,38 @@ trees to the builder:
   on every layer;
 - the tree builder then builds one tree under each tap and under the gated
   and APB clock nets (``-clk_nets``), so that it does not buffer the trunk
-  again.
+  again;
+- each trunk load is then hung again on the segment at its x after the
+  build, since the builder moves the root buffers that it is given. In run
+  018 it moved the engine clock gate 780 um west while the gate stayed on the
+  segment of its old x; that segment's wire ran 1,590 um and gave the gate's
+  clock pin 274 ps at tt. Re-hung, on run 018's placement, the engine tree's
+  mean at ss fell from 6.15 to 4.91 ns (tree trial 1, below).
+
+A leaf net whose sinks span more than ``cts_leaf_span`` (300 um, width plus
+height) is then split. Run 018's 87 clock pins over the 150 ps slew limit at
+tt (worst 262 ps) all sat on such nets: small trees whose last level drove
+registers on both long edges of a macro, and the leaves that the SRAM clock
+pins had joined, which spanned up to 1,120 um. The sinks are cut at the
+widest gap along the longer side until each group fits; the group with the
+most sinks stays on the driver, and each other group gets a driver at the
+same depth of the tree: a sibling of the nearest leaf driver of the same
+root, fed from that driver's input, if that driver is within
+``cts_leaf_span`` of the group, or otherwise a pair, the first fed where that
+leaf's parent is fed and placed half-way, the second at the group. Run 019's
+ECO split added a level below the leaf instead and spread the leaves by
+1.28 ns (section 12.5). A leaf driver further than ``cts_leaf_reach`` (150 um)
+from its registers' centre then moves to that centre.
+
+Each tree is then balanced within itself, from the leaves up
+(``branch_trim``). The builder balances each tree on its own wire model; on
+run 018's placement with the wide leaves split, the branches one level above
+the leaves of ``clk_tap_0`` arrived between 5.20 and 5.57 ns at ss. At each
+height, every branch net, whose loads are all clock buffers, gives each child
+whose subtree's mean arrival lies more than ``cts_branch_tolerance`` (0.10 ns)
+before its latest sibling's a delay cell ahead of the child's driver, and the
+trees are timed again before the next height. On that placement the trim put
+in 118 cells over six heights.
 
 The trees' roots are then balanced. The latest root's mean arrival at ss
 sets the target, and every earlier tap gets a delay cell ahead of it, or an
@@ -653,12 +686,42 @@ ss), until every root is within ``cts_gate_tolerance`` (0.15 ns). In run 014 the
 roots stood between 2.51 and 5.57 ns before and between 5.32 and 5.63 ns after
 five rounds; the engine tree was the latest. A leaf trim follows: every leaf
 net whose registers' mean arrival lies more than ``cts_leaf_tolerance``
-(0.15 ns) before the median of all sinks gets a delay cell ahead of its
-driver, in up to three rounds. A net that also drives clock buffers is not
-trimmed, since delaying it would delay the branch below it. Late leaves
-cannot be sped up this way: the builder already uses ``clkbuf_16``
-throughout. Global route trims the early leaves again in one round on its
-own parasitics (section 12.3).
+(0.15 ns) before a reference arrival gets a delay cell ahead of its driver,
+in up to three rounds. A net that also drives clock buffers is not trimmed,
+since delaying it would delay the branch below it. Late leaves cannot be
+sped up this way: the builder already uses ``clkbuf_16`` throughout. The
+reference was the median of all sinks up to run 018; it is now their
+``cts_leaf_quantile`` (0.75), so that the early side is pulled up towards a
+late tail that no buffer can speed. The branch and leaf trims take the delay
+cell whose delay at ss is nearest the need (``clkbuf_2`` below 0.35 ns,
+``clkdlybuf4s25_1`` below 0.675 ns, ``clkdlybuf4s50_1`` above); the leaf trim's
+former thresholds (0.25 and 0.45 ns) overshot by up to 0.4 ns, and with the
+branch trim ahead of them widened the spread from 0.51 to 0.57 ns (tree
+trial 3). Global route trims the early leaves again in one round on its own
+parasitics (section 12.3).
+
+The tree stage's changes after run 018 were tried on run 018's placement
+(``place.odb``), each as the whole ``cts.tcl``; the arrivals below are all
+register clock pins of ``clk_core`` at ss on placement parasitics after the
+stage, from ``check_clock_skew.tcl`` (sink skew; trial 1's database was not
+kept, and its figures come from a probe of the same pins that is not part of
+the flow), and the slews from a probe of every clock pin at ss, also not part
+of the flow. Run 021, the first full run with trial 4's code, placed the
+block exactly as run 018 did, and its tree stage gave trial 4's figures.
+
+=====  ====================================================  ==============  =========  =========  ===============
+Trial  Tree stage                                            ss arrivals     ss skew    ff skew    Clock pins over
+                                                             (ns)            (ns)       (ns)       200 ps at ss
+=====  ====================================================  ==============  =========  =========  ===============
+018    run 018's own                                         5.912 to 6.528  0.615      0.345      85
+1      wide leaves split, siblings fed by their own parent,  5.013 to 5.541  0.528      --         0
+       trunk loads re-hung
+2      siblings of the nearest leaf or pairs, leaf trim      5.064 to 5.590  0.526      0.262      0
+       against the upper quartile (e04c99b)
+3      and the branch trim                                   5.233 to 5.707  0.474      0.221      0
+4      and the delay cell nearest the need (6365671)         5.174 to 5.538  0.364      0.172      0
+=====  ====================================================  ==============  =========  =========  ===============
+
 
 The clock-pin arrivals of run 014 after the stage, with placement
 parasitics on the fitted table, are listed below against the builder's own
@@ -739,8 +802,11 @@ that data. The builder gave the twelve SRAM clock pins a tree of their own,
 whose leaf nets each ran across two SRAMs (an SRAM's ``clk0`` and ``clk1`` lie
 650 um apart), with slews of up to 0.49 ns at the slow corner. ``cts.tcl``
 therefore takes the pins off ``clk_core`` before the build and connects each to
-the nearest leaf of the taps' trees after it. Their slew is then at most
-0.21 ns at the slow corner and 0.075 ns at the fast one (run 004).
+the nearest leaf of the taps' trees after it. Their slew was then at most
+0.21 ns at the slow corner and 0.075 ns at the fast one (run 004), but the
+nearest leaf can lie far from the pin: in run 018 the pins of ``ext_lo`` and
+``ext_hi`` reached 362 ps at tt on leaves that spanned 980 and 1,120 um. The
+wide-leaf split above now gives such a pin a driver of its own.
 
 After the tree the SDC is read again, and setup is repaired against
 ``setup_margin_cts`` and hold against ``hold_margin`` at both corners. Hold
