@@ -178,10 +178,18 @@ total   1,379.4     1,189.2     +16.0%      1,148.6     975.6       +17.7%
 
 Every layer fits within 10%, and the new fit moves no value by more than 2%,
 so the table stands. The timer's total at global route is 16 to 18% above
-extraction, while the layers sum to 3% below it. The check reads the
+extraction, while the layers sum to 3% below it. The check read the
 difference as the estimate's wire for pin connections inside each gcell,
-which the guides leave out; no probe has confirmed that. Either way the
-estimate is pessimistic. Over the 500 worst setup paths
+which the guides leave out. A probe (not part of the flow) compared the
+timer's wire capacitance of each net at run 018's global route with the
+same net's total in the check's SPEF at ss, over all 111,541 nets. The excess
+grows with the pin count (+10% on two-pin nets, +25% on three-pin nets,
++1.0 to 8.3 fF a net), and half of it sits on short nets: the 69,034 nets
+under 5 fF after extraction carry 238.2 pF at global route against 137.5 pF,
+101 of the 190 pF. That is the pattern of a wire from each pin to its gcell's
+centre, which a net inside one gcell does not have once routed, so the
+reading stands, though the estimator's code was not read. The estimate is
+thus pessimistic, most of all on short local nets. Over the 500 worst setup paths
 global route's data path delay was 1.3% to 10.7% longer than extraction's
 (median 6.3%): 91 paths within 5%, 406 from 5% to 10% and 3 beyond 10%, the
 worst ``u_engine1.beta_next_q[14]``, ``u_engine1.u_beta_acs.metric[20]`` and
