@@ -751,7 +751,7 @@ front end and of the decoder in the symbol A region.
 
 On the full runs the tree came out as listed below (``cts_clocks.rpt``,
 ``grt_clocks.rpt`` and ``final_clocks.rpt``, registers only). The picture of
-run 018's tree is ``doc/images/cecina_tcr_clock.png``: the trunk in red, each
+run 021's tree is ``doc/images/cecina_tcr_clock.png``: the trunk in red, each
 tap's branch in a colour of its own.
 
 ======  =========================  ==========  ==========  ==========  ===========
@@ -764,13 +764,19 @@ Run     Stage, ss                  Min (ns)    Mean (ns)   Max (ns)    Spread (n
 018     after the tree             5.912       6.094       6.433       0.521
 018     global route               6.447       6.657       7.068       0.621
 018     final, extracted           5.725       5.997       6.504       0.769
+021     after the tree             5.174       5.354       5.538       0.364
+021     global route               6.047       6.189       6.551       0.504
+021     final, extracted           5.437       5.640       6.035       0.598
 ======  =========================  ==========  ==========  ==========  ===========
 
-The mean rises by 0.6 to 1.0 ns from placement parasitics to global route, and
-the late end is the SRAM read registers on the macros' long edges (section
-15). The picture is run 018's tree: the leaf nets that fan out from the
-channels across the symbol-A and symbol-B macros to both of their edges are
-those registers' nets.
+The mean rises by 0.6 to 1.0 ns from placement parasitics to global route.
+Up to run 018 the late end was the SRAM read registers on the macros' long
+edges (section 15); in run 021 the latest register at global route is still
+one of them (``sym_hi_b.p0_rdata[5]``), but the spread stays under the limit
+through extraction. The picture is run 021's tree: the nets that still fan
+out from the channels across the symbol macros are the builder's branch
+nets, and the long vertical lines across the westmost macros to the die's
+edges are the pairs that feed split groups of ``clk_tap_1``.
 
 In test mode the APB registers take ``clk_core`` through the clock
 multiplexer ``u_pclk_mux``. The builder hung the multiplexer's test input on
@@ -1020,38 +1026,41 @@ corner that the reader loads.
 12.8 Run times
 --------------
 
-The stage times of run 018, from an empty build folder on this machine (15
-cores, eight threads a stage and twelve in detailed route), are listed below,
-with run 016's where they differ much.
+The stage times of run 021, from an empty build folder on this machine (15
+cores, eight threads a stage, twelve in detailed route and ten in the ECO
+route), are listed below, with run 018's where they differ much. For part of
+the ECO and of the sign-off a CI run shared the machine.
 
 =====================  ==========  ===========================================
 Stage                  Time        Notes
 =====================  ==========  ===========================================
 synthesis              2 min       85,711 cells
-floorplan, power grid  2 min
-global placement       4 min       fences, configuration and SRAM registers,
+floorplan, power grid  1 min
+global placement       3 min       fences, configuration and SRAM registers,
                                    scan stitching, fan-out trees
-placement              4 min       18,947 repair buffers (run 016: 20 min,
-                                   19,802 buffers)
-clock tree             6 min       trunk, taps, roots and leaves, repair
-global route           7 min       13 overflow passes, repair, 1,644 diodes
-                                   (run 016: 18 min)
-detailed route         71 min      22 iterations to no marker, one antenna
-                                   round (218 diodes); run 016 took 2 h 20
-                                   min while other jobs shared the machine
-ECO                    45 min      run 019 on ten threads: extraction 2 min,
-                                   repair 3 min, route 37 min in two
-                                   sessions
-finish                 5 min       fill, extraction of both corners, GDS
-whole sign-off         51 to 60    ``signoff run -j 8``, the DRC deck the
-                       min         longest part
+placement              2 min       18,947 repair buffers (run 018: 4 min)
+clock tree             12 min      trunk, taps, splits, branch, root and leaf
+                                   trims, repair (run 018: 6 min, without
+                                   the splits and the branch trim)
+global route           11 min      13 overflow passes, repair, leaf trim,
+                                   1,597 diodes
+detailed route         58 min      18 iterations to no marker, one antenna
+                                   round (212 diodes); run 018: 71 min, 22
+                                   iterations
+ECO                    32 min      extraction 1 min, repair 2 min, route 30
+                                   min in one session with two antenna
+                                   rounds (run 019: 45 min)
+finish                 2 min       fill, extraction of both corners, GDS
+whole sign-off         31 min      ``signoff run -j 8``, the DRC deck the
+                                   longest part (run 018: 51 min)
 =====================  ==========  ===========================================
 
-From an empty build folder, ``make signoff`` with the ECO stage skipped took
-96 minutes to GDS and 2 hours 52 minutes with the sign-off, the flow
-checks, the scan flush and the views (run 018). A side run of the flow on
-three threads took 1 h 9 min from synthesis to the end of global route (run
-017).
+From an empty build folder, ``make signoff`` took 2 h 3 min to GDS with the
+ECO stage, and 2 h 49 min with the sign-off, the flow checks, the scan flush,
+the four-state check and the views (run 021). Run 018, with the ECO stage
+skipped, took 96 minutes to GDS and 2 h 52 min in all. A side run of the flow
+on three threads took 1 h 9 min from synthesis to the end of global route
+(run 017).
 
 13 Checks in CI
 ===============
@@ -1233,19 +1242,19 @@ whole percent on the fixed outline, and run 017's netlist gives 46.48%. Any
 growth of the cell area, such as another unit on the classic delay mapper,
 must be paid for elsewhere or the utilization check fails.
 
-The clock tree's late registers are leaves that the trim cannot speed up,
+The clock tree's late registers were leaves that the trim cannot speed up,
 since every leaf driver is already a ``clkbuf_16``. In runs 016 to 019 they
-are SRAM read registers on the macros' long edges. The tree builder clusters
-the read registers of both edges of a macro onto one leaf net, so that one
-driver reaches registers 440 um apart through the channel (run 018), which
-gives 262 ps of clock-pin slew at tt where 150 ps is allowed and sets the
-final spread (0.779 ns at ss). Moving leaf drivers to their registers' centre
-puts the driver inside the macro's shadow, splitting each column into three
-taps loaded the trunk, hoisting late leaves one level raised the spread to
-2.06 ns (``runs/016_signoff.rst``, section 3), and splitting such nets in the
-ECO kept 279 ps and raised the spread to 1.278 ns (run 019). The tree stage
-must cluster each macro edge's registers on their own leaf driver; that is
-not yet built.
+were SRAM read registers on the macros' long edges, clustered with the other
+edge's onto one leaf net 440 um wide (262 ps of clock-pin slew at tt in run
+018, where 150 ps is allowed, and a final spread of 0.779 ns). Since commit
+6365671 the tree stage splits such nets among drivers of the same depth and
+balances each tree from the leaves up (section 12.2), and run 021 met the
+clock-pin slew and the skew limit (0.598 ns final at ss). Two weaknesses
+remain: a group far from every leaf driver of its root is fed by a pair whose
+first buffer hangs on a branch net, and in run 021 the root net of
+``clk_tap_1`` ran 2,490 um to two such pairs at the die's long edges; and
+the tree builder's own branches still fan from the channels across the
+symbol macros (``doc/images/cecina_tcr_clock.png``).
 
 An ECO route on this block still visits every tile in each iteration. Run
 012's ECO route started at 115,227 violations because its retry ran in the
@@ -1263,3 +1272,18 @@ session times the nets that it changes on wire-load models: run 019's
 3.69 ns, so the stage now repairs slew by sizing drivers on the extracted
 wires alone.
 
+Run 021's ECO left 5 slew pins over 0.75 ns at ss, the worst 0.829 ns on a
+376 um net from ``u_decoder.cell750``, an ``o21ai_4`` with no larger size:
+sizing alone cannot mend a driver at its largest size, so such a net needs a
+buffer or its load moved, which the stage does not do. Its two antenna rounds
+also left one net, ``net3876``, whose met4 wire runs 670 um from a
+``buf_12`` straight into ``ext_hi``'s ``addr1[0]``: the side-area ratio on met4
+is 12,826 against 9,407 with 33 diodes at the pin. A buffer beside the macro
+pin would shorten the met4 wire that ends on it; that is not built.
+
+The scan_shift mode times the paths from the APB registers into
+``u_apb_core`` (scan links and the crossing's data), which func does not, as
+its two clocks are asynchronous; the flow's SDC times neither, so no stage
+repairs their hold. Run 021 missed it by 0.031 ns at ff on 16 endpoints,
+since the APB registers' test clock runs 0.2 ns ahead of the ``clk_core``
+mean (``cts_test_clock_lead``), for the APB inputs' hold.

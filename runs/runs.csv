@@ -16,8 +16,9 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 014,2026-12-21,side run: fitted table per corner from placement on; density 0.50; builder's tree; 6 threads; slack after placement,grt (stopped),-2.532,,,,,,,
 014c,2026-12-21,side run: run 014 placement with the trunk-and-taps tree; antenna margin 10%; slacks after the tree,grt (overflow),-2.683,,+0.057,326,,,,
 015,2026-12-21,side run: as 014c with the estimator fenced in the symbol-B channel; result lost with the machine,grt (not finished),,,,,,,,
-016,2026-12-21,dcdb51f make signoff ECO_REPAIR=0 (constraints of 1913e11 at sign-off): fitted RC per corner, trunk tree, estimator in the symbol-B channel, configuration shadows; SIGNOFF FAIL (slack clocks electrical),signoff,-0.737,-6.169,-0.116,0,0,1455400,108988,46.23
-017,2026-12-21,side run 1913e11 on 3 threads: reg_wdata two cycles, write enables half way, LLR unit on the delay mapper; slacks at global route,grt,-0.249,-1.625,-0.015,0,,,,46.50
-018,2026-12-21,87d1be9 make signoff ECO_REPAIR=0 from an empty build folder: run 017's setup fixes, leaf drivers moved, APB test clock 0.2 ns ahead, run 016's fitted table and margins; SIGNOFF FAIL (antenna 1 net; scan_shift hold; clock and signal slew),signoff,+0.170,0,-0.054,0,0,1445600,113158,46.48
+016,2026-12-21,"dcdb51f make signoff ECO_REPAIR=0 (constraints of 1913e11 at sign-off): fitted RC per corner, trunk tree, estimator in the symbol-B channel, configuration shadows; SIGNOFF FAIL (slack clocks electrical)",signoff,-0.737,-6.169,-0.116,0,0,1455400,108988,46.23
+017,2026-12-21,"side run 1913e11 on 3 threads: reg_wdata two cycles, write enables half way, LLR unit on the delay mapper; slacks at global route",grt,-0.249,-1.625,-0.015,0,,,,46.50
+018,2026-12-21,"87d1be9 make signoff ECO_REPAIR=0 from an empty build folder: run 017's setup fixes, leaf drivers moved, APB test clock 0.2 ns ahead, run 016's fitted table and margins; SIGNOFF FAIL (antenna 1 net; scan_shift hold; clock and signal slew)",signoff,+0.170,0,-0.054,0,0,1445600,113158,46.48
 019,2026-12-21,0e684ce make signoff in a clone whose build folder was run 018's copy (every stage to route unchanged by its stamps): the ECO stage with trunk nets laid afresh and leaf splits at 0.20 ns; SIGNOFF FAIL (slack: scan-link hold; electrical: one ECO buffer; clocks: slew),signoff,+0.165,0,-0.085,0,0,1447133,113273,46.48
-020,2026-12-21,side ECO of 064f6b6 on run 018's route.odb (8 threads): sizing alone for slew, no clock split; sign-off --only antenna parasitics electrical slack clocks: slack met in both modes; 3 slew pins at 0.771 ns; 1 antenna net; clock-pin slew 262 ps,eco,+0.164,0,+0.052,0,0,,,46.48
+020,2026-12-21,"side ECO of 064f6b6 on run 018's route.odb (8 threads): sizing alone for slew, no clock split; sign-off --only antenna parasitics electrical slack clocks: slack met in both modes; 3 slew pins at 0.771 ns; 1 antenna net; clock-pin slew 262 ps",eco,+0.164,0,+0.052,0,0,,,46.48
+021,2026-12-22,6365671 make signoff from an empty build folder: tree stage with trunk loads re-hung and wide leaves split and branch and leaf trims; ECO by sizing with two antenna rounds; SIGNOFF FAIL (antenna 1 net at an SRAM pin; 5 slew pins; scan_shift hold -0.031 ns on APB-to-core paths); clock-pin slew and final skew met,signoff,+0.308,0,-0.031,0,0,1452620,114289,46.48
