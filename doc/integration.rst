@@ -15,21 +15,21 @@ sky130A with the sky130_fd_sc_hd cells and six kit SRAM macros (four
 ``sky130_sram_1kbyte_1rw1r_8x1024_8``). Its core runs on ``clk_core`` at
 81.84 MHz and its APB3 slave on ``pclk``. Signal pins lie on met3 on the two
 short edges, the supplies are the block's met5 straps, and every layer from
-li1 to met4 is used inside the block. The main figures of run 018, the
+li1 to met4 is used inside the block. The main figures of run 021, the
 latest full run from an empty build folder, are listed below.
 
 =============================  =====================================================================
-Item                           Value (run 018)
+Item                           Value (run 021)
 =============================  =====================================================================
 die                            4,881.52 by 1,237.60 um (6.04 mm2), origin at 0, 0
 core                           10.12 um inside the west and east edges, 10.88 um inside the others
-placed cells                   113,158, of which 1,862 antenna diodes
-cell area                      1.446 mm2, macros 1.545 mm2
+placed cells                   114,289 without taps and fill, of which 1,863 antenna diodes
+cell area                      1.453 mm2, macros 1.545 mm2
 signal pins                    149 on met3: 29 on the west edge, 120 on the east
 supply pins                    ``VPWR`` and ``VGND``, met5 straps across the die
 routing inside the block       li1 to met4
 clocks                         ``clk_core`` 12.218 ns, ``pclk`` 50 ns
-power on the workload          106.6 mW at tt_025C_1v80
+power on the workload          108.6 mW at tt_025C_1v80
 =============================  =====================================================================
 
 Every figure in these notes that carries a run number was measured on that
@@ -42,23 +42,23 @@ current, and the figures are to be refreshed with them.
 ``make views`` writes the views from ``final.odb`` of the build folder into
 its ``views/`` folder, ``make views-check`` checks each one, and ``make
 views-bad`` shows each check failing on a broken copy. The views are listed
-below with their sizes on run 018.
+below with their sizes on run 021.
 
 =====================================  ==============  ==================================================
 File                                   Size (bytes)    Content
 =====================================  ==============  ==================================================
-``cecina_tcr.gds``                     194,319,122     layout, a copy of the flow's ``final.gds``
-``cecina_tcr.def``                     174,139,928     placed and routed design, fill included
-``cecina_tcr.lef``                     54,249          abstract: pins, li1 to met4 obstructions, met5
+``cecina_tcr.gds``                     194,695,148     layout, a copy of the flow's ``final.gds``
+``cecina_tcr.def``                     174,557,836     placed and routed design, fill included
+``cecina_tcr.lef``                     54,519          abstract: pins, li1 to met4 obstructions, met5
                                                        supply pins, antenna figures of each pin
-``cecina_tcr.v``                       40,838,578      gate netlist without supply pins
-``cecina_tcr_pwr.v``                   72,576,476      gate netlist with ``VPWR`` and ``VGND`` on every cell
-``cecina_tcr_ss_100C_1v60.lib``        117,147         timing model at ss, 1.60 V, 100 C
-``cecina_tcr_tt_025C_1v80.lib``        117,127         timing model at tt, 1.80 V, 25 C
-``cecina_tcr_ff_n40C_1v95.lib``        117,148         timing model at ff, 1.95 V, -40 C
-``cecina_tcr_ss_100C_1v60.spef``       160,279,948     extraction with the kit's max rules
-``cecina_tcr_tt_025C_1v80.spef``       158,545,040     extraction with the kit's nominal rules
-``cecina_tcr_ff_n40C_1v95.spef``       157,074,802     extraction with the kit's min rules
+``cecina_tcr.v``                       40,955,209      gate netlist without supply pins
+``cecina_tcr_pwr.v``                   72,730,877      gate netlist with ``VPWR`` and ``VGND`` on every cell
+``cecina_tcr_ss_100C_1v60.lib``        117,159         timing model at ss, 1.60 V, 100 C
+``cecina_tcr_tt_025C_1v80.lib``        117,151         timing model at tt, 1.80 V, 25 C
+``cecina_tcr_ff_n40C_1v95.lib``        117,152         timing model at ff, 1.95 V, -40 C
+``cecina_tcr_ss_100C_1v60.spef``       160,837,821     extraction with the kit's max rules
+``cecina_tcr_tt_025C_1v80.spef``       159,083,713     extraction with the kit's nominal rules
+``cecina_tcr_ff_n40C_1v95.spef``       157,587,676     extraction with the kit's min rules
 ``sdc/func.sdc``                       5,474           functional mode as sign-off reads it
 ``sdc/scan_shift.sdc``                 2,464           scan shift mode as sign-off reads it
 ``sdc/common.sdc``                     2,528           boundary, derates and resets, sourced by both
@@ -91,10 +91,10 @@ inputs and ``scan_in``, and the east edge holds the decoded stream, the lock
 flags, the APB port and ``scan_out``. The pins of one edge form a block at its
 middle, 2.72 um apart, except ``scan_in[i]`` and ``scan_out[i]``, which sit at
 the middle of the i-th of eight bands of the core height. No signal pin lies
-on the north or south edge. The pins of run 018 are listed below from north
+on the north or south edge. The pins of run 021 are listed below from north
 to south, west edge first, with the centre of each.
 
-.. begin generated pin table: written by flow/scripts/views_pin_table.py from cecina_tcr.def (run 018); do not edit by hand.
+.. begin generated pin table: written by flow/scripts/views_pin_table.py from cecina_tcr.def (run 021); do not edit by hand.
 
 ================  ======  ====  =====  ========  ========  ===========
 Pin               Dir     Edge  Layer  x (um)    y (um)    Size (um)
@@ -276,38 +276,38 @@ registers and the engines' clock gate hanging on it, and the block's own trees
 below the taps.
 ``pclk`` enters on the east edge and reaches the APB registers through the
 clock multiplexer ``u_pclk_mux``. The insertion delay of ``clk_core`` to its
-register and SRAM clock pins in run 018 is listed below, as the late rising
+register and SRAM clock pins in run 021 is listed below, as the late rising
 arrival of the final extraction with the sign-off derates.
 
 ======  ==========  ==========  ==========  ==========
 Corner  Min (ns)    Mean (ns)   Max (ns)    Skew (ns)
 ======  ==========  ==========  ==========  ==========
-ss      5.725       5.997       6.504       0.779
-ff      2.158       2.264       2.529       0.371
+ss      5.437       5.640       6.035       0.598
+ff      2.030       2.101       2.258       0.228
 ======  ==========  ==========  ==========  ==========
 
 The timing models carry the insertion of each clock as their clock-tree arcs,
-without derates. Their figures of run 018 are listed below, from the smallest
+without derates. Their figures of run 021 are listed below, from the smallest
 value of the minimum arcs' tables to the largest of the maximum arcs'.
 
 ======  ========================  ========================
 Corner  ``clk_core`` (ns)         ``pclk`` (ns)
 ======  ========================  ========================
-ss      5.144 to 6.120            0.894 to 1.369
-tt      2.931 to 3.545            0.500 to 0.691
-ff      1.971 to 2.383            0.335 to 0.427
+ss      4.666 to 5.673            0.898 to 1.372
+tt      2.697 to 3.185            0.502 to 0.693
+ff      1.795 to 2.125            0.336 to 0.428
 ======  ========================  ========================
 
 4.2 Port budgets
 ----------------
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pin. At ss in run 018 that mean was 5.712 ns after the edge
+not from the clock pin. At ss in run 021 that mean was 5.371 ns after the edge
 at ``clk_core`` (sign-off's own measure, midway between early and late
-arrival), and it was 3.240 ns at tt and 2.156 ns at ff. The top must
+arrival), and it was 3.009 ns at tt and 2.001 ns at ff. The top must
 therefore clock the registers that exchange data with the block at about that
 arrival, so that the budgets below hold between them. The port registers of
-``clk_core`` sat up to 0.358 ns from the mean at ss in run 018, where sign-off
+``clk_core`` sat up to 0.329 ns from the mean at ss in run 021, where sign-off
 allows 0.5 ns. The budgets of each group of ports are listed below.
 
 ================================================  ==========  =========  ==========
@@ -353,23 +353,23 @@ block's 10 ns bound, not for a clocked path.
 The models must be timed with propagated clocks. With ideal clocks OpenSTA
 takes each model's own clock-tree insertion out of its arcs. On run 016's
 models the clock-to-output of ``dec_last`` at ss read -0.39 ns in place of
-8.17 ns, and these two figures were not measured again on run 018.
+8.17 ns, and these two figures were not measured again on runs 018 and 021.
 
 ``write_timing_model`` writes the arcs without the SDC's OCV derates. The
 check therefore times the block without them and holds every arc of the
 model to that, within 50 ps or 1% of the arc, whichever is more. It then
 times both again with the block's 5% derates, applied on the block to every
 cell and net and on the model to its cell delays, as a top would apply them.
-The figures of run 018 are listed below. A positive figure means that the
+The figures of run 021 are listed below. A positive figure means that the
 model shows more slack than the block.
 
 ======  ====================  =========================  =========================  ==================  ==================
 Corner  Worst difference      Input setup, with OCV      Input hold, with OCV       Output setup, with  Output hold, with
         without OCV (ns)      (ns)                       (ns)                       OCV (ns)            OCV (ns)
 ======  ====================  =========================  =========================  ==================  ==================
-ss      +0.045                +0.430 (``dec_ready``)     +0.374 (``scan_in[6]``)    -0.031              +0.042
-tt      +0.026                +0.235 (``dec_ready``)     +0.210 (``scan_in[6]``)    -0.019              +0.025
-ff      -0.019                +0.154 (``dec_ready``)     +0.141 (``scan_in[6]``)    -0.014              +0.018
+ss      +0.044                +0.464 (``dec_ready``)     +0.359 (``dec_ready``)     -0.031              +0.042
+tt      +0.026                +0.251 (``dec_ready``)     +0.198 (``dec_ready``)     -0.019              +0.025
+ff      +0.019                +0.166 (``dec_ready``)     +0.133 (``dec_ready``)     -0.014              +0.018
 ======  ====================  =========================  =========================  ==================  ==================
 
 The outputs follow the block within 50 ps once the top derates the model's
@@ -377,9 +377,9 @@ cell delays by 0.95 early and 1.05 late. The input checks are constraint
 values that the top's derates do not scale, so they leave out the block's own
 OCV. A top that times the block by these models must therefore add the input
 column's figure of its corner as margin on setup and on hold at every input
-of the block, or time the block flat from the netlist and SPEF. In run 018
+of the block, or time the block flat from the netlist and SPEF. In run 021
 the worst difference without OCV lies at an output at every corner
-(``scan_out[2]`` at ss and tt, ``dec_data[4]`` at ff). Its tables lie above
+(``scan_out[2]`` at ss, ``dec_data[6]`` at tt and ff). Its tables lie above
 the block's own timing even at their smallest load, and the output pin's
 capacitance of 1 to 3 fF is added to the load again when the model is used.
 
@@ -396,13 +396,16 @@ each shape. The top connects to the straps on met5 or from above.
 The static drop was measured with each supply fed only at both ends of each
 die-long strap, at x 12.12 and 4,868.94 um (44 points on ``VPWR``, 46 on
 ``VGND``), as a ring round the block feeds it. With ideal supplies at those
-points and the power of the workload below, the worst drop in run 018 was
-0.54% of 1.80 V (9.8 mV, on ``VGND``) against a limit of 3% per rail, as in
-run 016. Feeding the straps at fewer points, or through a top grid with a drop
+points and the power of the workload below, the worst drop in run 021 was
+0.55% of 1.80 V (9.9 mV, on ``VGND``, at ``ext_lo``) against a limit of 3% per
+rail (run 018: 0.54%). Feeding the straps at fewer points, or through a top grid with a drop
 of its own, adds to that figure.
 
-The block took 106.6 mW on the sign-off workload in func at tt_025C_1v80 (run
-018), of which 23.2 mW in the clock tree and 48.3 mW in the SRAMs. The
+The block took 108.6 mW on the sign-off workload in func at tt_025C_1v80 (run
+021; run 018: 106.6 mW, of which 23.2 mW in the clock tree and 48.3 mW in the
+SRAMs). Summed from the power check's table of instances, the clock buffers
+took 25.5 mW in run 021 against 23.5 mW in run 018, on a tree with more
+cells: 24 split drivers and feeds, 118 branch and 1,047 leaf delay cells. The
 activity came from a simulation without cell delays, so glitch
 power is left out. The SRAMs count only with what their Liberty and the
 sign-off limits (4 mW each) state, so their share is an estimate.
@@ -426,10 +429,10 @@ antenna check counts the block's side of each net.
 ======
 
 Eight scan chains run from ``scan_in[7:0]`` on the west edge to
-``scan_out[7:0]`` on the east edge. In run 018 they held 2,762 to 2,763 flops
+``scan_out[7:0]`` on the east edge. In run 021 they held 2,762 to 2,763 flops
 each, 22,097 in all. Chains 2, 3 and 4 end on flops of the APB domain. No
 lockup latch is used. The scan flush of ``make signoff`` passed all eight
-chains on run 018's final netlist.
+chains on run 021's final netlist.
 
 For shift, ``test_mode`` is held high for the whole test and ``scan_en`` is
 high while shifting. ``clk_core`` then clocks every scan flop, the APB
@@ -447,23 +450,15 @@ ports and their functions are in section 2 of the same document.
 10 Known limits
 ===============
 
-The block is not signed off. Run 018's sign-off ended SIGNOFF FAIL, with
-routing, DRC and LVS clean and setup and func hold met at every corner. Hold
-in scan_shift was missed by 0.043 ns at tt and 0.054 ns at ff on 43
-endpoints, from ``pwdata`` and ``paddr`` to the APB request registers.
-Clock-pin slew reached 262 ps at tt, and 87 clock pins were over 150 ps. At
-ss 79 pins were over the slew limit, and 3 at tt. One clock leaf net broke
-the antenna rule (ratio 442 against 400), and the clock spread after
-extraction was 0.78 ns at ss against a limit of 0.7 ns. Each open item is
-described in the Cecina-TCR read-me, section Known weaknesses and open items.
-Views built from such a database describe that database, misses included.
-
-Run 019 took run 018's routed block through the ECO stage. It mended the APB
-hold, the antenna net and most of the slew pins, but its own repairs made new
-misses (a net with 3.69 ns of slew at ss, a pin over the capacitance limit,
-hold missed on scan links in both modes and a wider clock spread). These
-notes are therefore based on run 018, not on run 019, as described in the run
-record Run 019, section 3 Sign-off.
+The block is not signed off. Run 021's sign-off ended SIGNOFF FAIL, with
+routing, DRC and LVS clean, setup met at every corner (+0.308 ns at ss), func
+hold met, the clock-pin slew and the clock spread within their limits. Hold
+in scan_shift was missed by 0.031 ns at ff on 16 endpoints in ``u_apb_core``
+reached from the APB registers. At ss 5 pins were over the slew limit, the
+worst at 0.829 ns against 0.75 ns. One net broke the antenna rule at
+``ext_hi``'s ``addr1[0]``. Each open item is described in the Cecina-TCR
+read-me, section Known weaknesses and open items. Views built from such a
+database describe that database, misses included.
 
 Every SRAM path is timed from the kit's typical view with a 10% derate at
 every corner, since the kit has no slow or fast view of the SRAMs.

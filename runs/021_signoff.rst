@@ -159,8 +159,9 @@ RC fit          fail    met1 -9.1%, met2 -4.5%, met3 +1.5%, met4 +10.2% at ss (+
                         500 worst path delays beyond 10%, +10.7% at
                         ``u_engine1.u_beta_acs.metric[22]``
 margins         fail    placement 4 endpoints better, most +0.046 ns; tree 12, most
-                        +0.187 ns; global route 28, most +0.563 ns, all at
-                        ``u_output`` registers (``dec_data``, ``byte_index``)
+                        +0.187 ns; global route 28, most +0.563 ns, at ``u_output``
+                        registers (``dec_data``, ``byte_index``) behind a hold delay
+                        cell that the ECO put on the input ``dec_ready``
 ==============  ======  =================================================================
 
 The final skew meets its limit for the first time, with 0.10 ns to spare.
@@ -172,8 +173,14 @@ output stage's registers, whose sign-off slack is up to 1.06 ns below their
 global-route slack. Their worst paths start at the input ``dec_ready``: at
 ``u_output.dec_data[2]`` the slack tables give 2.490 ns at global route and
 1.396 ns on the final extraction (1.428 ns at sign-off), with the data
-arrival 14.29 ns against 14.80 ns. Why the arrival grew is not yet read from
-the paths.
+arrival 14.29 ns against 14.80 ns. The two paths, timed again on the
+global-route and final databases with a probe that is not part of the flow,
+show the cause: the ECO's hold repair put a ``dlygate4sd3_1`` of 1.17 ns
+(``hold19936``) right behind the input, which every path from ``dec_ready``
+now passes. The margins check holds the stages before the ECO to the
+sign-off after it, so a delay cell that the ECO adds for hold counts against
+the earlier stages' margins. The capture clock of that register also came
+0.58 ns earlier after extraction (5.021 against 5.604 ns).
 
 6 What the run leaves
 =====================

@@ -47,7 +47,7 @@ stage, GDS, a whole `signoff run` in both modes and the project's own checks
 | coverage | 90% of lines and branches | `coverage` 3 of 3 | run 021, whole `signoff run` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 caught (`mutants` 2 of 2) | run 021, whole `signoff run` |
 | fitted layer RC | within 10% per layer and on path delay | fails: met1 -9.1%, met2 -4.5%, met3 +1.5% and met4 +10.2% at ss (+10.0% at ff); the timer's total wire capacitance at global route is +16.1% at ss and +17.8% at ff, most of it on short nets; 1 of the 500 worst path delays beyond 10% (+10.7%) | run 021, `flow-checks` |
-| stage margins | no stage slack less its margin above sign-off's | fails: at placement 4 endpoints better by up to 0.046 ns, after the tree 12 by up to 0.187 ns, at global route 28 by up to 0.563 ns, all registers of the output stage on paths from the input `dec_ready` | run 021, `flow-checks` |
+| stage margins | no stage slack less its margin above sign-off's | fails: at placement 4 endpoints better by up to 0.046 ns, after the tree 12 by up to 0.187 ns, at global route 28 by up to 0.563 ns, all registers of the output stage on paths from the input `dec_ready`, which the ECO's hold repair gave a 1.17 ns delay cell | run 021, `flow-checks` |
 | hand-off views | every view built and checked | `make views` and `views-check` 12 of 12; the Liberty models within 44 ps of the block's own timing at the ports | run 021 |
 | whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass. Antenna fails on one net, electrical on 5 slew pins, and slack is open on scan_shift hold; clocks and electrical also failed on their run-019 pending rows for clock-pin slew and capacitance, which found nothing left to excuse and are removed | run 021 (`runs/reports/021_signoff.txt`) |
 
@@ -71,7 +71,7 @@ stays open until a run closes it.
 |---|---|
 | extracted timing | run 021 meets setup everywhere and func hold, and misses scan_shift hold by 0.031 ns at ff on 16 endpoints of `u_apb_core` reached from `u_apb` (scan links and the crossing's data). In test mode the APB registers' clock runs 0.2 ns ahead of the `clk_core` mean on purpose, for the APB inputs' hold, and the flow's SDC times neither these paths nor the shift paths, so no stage repairs them. A hold repair with the scan_shift SDC in the ECO stage, or a smaller lead, is the next step; neither is built |
 | clock tree | the tree stage now hangs the trunk loads again after the build (the tree builder had moved the engine clock gate 780 um off its trunk segment), splits leaf nets wider than 300 um among drivers of the same depth, balances each tree's branches from the leaves up and trims the leaves against the upper quartile (commits e04c99b and 6365671). Run 021 met the clock-pin slew limit and the skew limit (0.598 ns final at ss), and the mean insertion at ss fell from 6.09 to 5.35 ns after the tree. The tree still fans some branch nets from the channels across the symbol macros (`doc/images/cecina_tcr_clock.png`); the root of `clk_tap_1` drives 2,490 um of wire to two pair-fed splits at the die's edges |
-| stage margins and RC fit | run 021 fails both. The margins fail at every stage on the output stage's registers, whose paths from the input `dec_ready` arrive 0.5 ns later after extraction than at global route, not yet read. Every layer fits within 10% but met4 (+10.2%), and the timer's total at global route counts 16 to 18% more capacitance than extraction; a probe of run 018 put half the excess on nets under 5 fF, the pattern of the estimate's wire from each pin to its gcell's centre |
+| stage margins and RC fit | run 021 fails both. The margins fail at every stage on the output stage's registers, whose paths from the input `dec_ready` pass a 1.17 ns hold delay cell that the ECO put behind that input; the check holds the stages before the ECO to the sign-off after it. Every layer fits within 10% but met4 (+10.2%), and the timer's total at global route counts 16 to 18% more capacitance than extraction; a probe of run 018 put half the excess on nets under 5 fF, the pattern of the estimate's wire from each pin to its gcell's centre |
 | ECO stage | keeps the trunk whole, routes its changes to no marker in one session of 30 minutes (run 021) and repairs hold and most slew by driver sizing. Left in run 021: 5 slew pins whose drivers have no larger size, which sizing alone cannot mend, and one antenna net at an SRAM address pin that 33 diodes did not mend after two rounds; a buffer at the macro pin, so that the long met4 wire no longer ends on it, is the likely cure, not built |
 | utilization | 46% at the floorplan | 46.48% by the check (cells, taps and macros over the core at the floorplan); 50.7% in the decoder core (limit 68%) | run 021, `flow-checks` |
 | size | 85,711 cells (run 018, the LLR unit mapped for delay), 2.3 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
@@ -79,7 +79,7 @@ stays open until a run closes it.
 | scan | three chains end on APB-clock flops; the crossing is listed as `other`, since the scan outputs carry shift data only |
 | decode latency | counted by the testbench from the last sample of a block entering the design, an upper bound on the specification's count |
 | flat timing | the block is one level, so there is no flat timing across a hierarchy to run |
-| integration notes | `doc/integration.rst` gives run 018's views and figures; run 021's are in its record and not yet in them |
+| integration notes | `doc/integration.rst` gives run 021's views and figures; the clock-to-output check of the models with ideal clocks was last measured on run 016 |
 
 ## Use
 
