@@ -303,8 +303,9 @@ ifeq ($(ECO_REPAIR),0)
 else
 	$(call run_logged,eco_extract,env ECO_STEP=extract ODB_IN=$(BUILD)/route.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
 	$(call run_logged,eco_repair,env ECO_STEP=repair SDC=constraints/flow.sdc ODB_IN=$(BUILD)/route.odb ODB_OUT=$(BUILD)/eco_repaired.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
+	$(call run_logged,eco_scan_hold,env ECO_STEP=scan_hold SDC=constraints/scan_shift.sdc ODB_IN=$(BUILD)/eco_repaired.odb ODB_OUT=$(BUILD)/eco_scan.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
 	@echo "[eco_route] up to $(ECO_ROUTE_SESSIONS) sessions, each on the database that the last one cleared"
-	@rm -f $(BUILD)/eco_retry.odb; : > $(LOGS)/eco_route.log; odb=$(BUILD)/eco_repaired.odb; \
+	@rm -f $(BUILD)/eco_retry.odb; : > $(LOGS)/eco_route.log; odb=$(BUILD)/eco_scan.odb; \
 	for session in $$(seq $(ECO_ROUTE_SESSIONS)); do \
 	    status=0; \
 	    env ECO_STEP=route ECO_ROUTE_SESSION=$$session SDC=constraints/flow.sdc ODB_IN=$$odb ODB_OUT=$@ REPORT_DIR=$(BUILD) \

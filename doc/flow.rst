@@ -196,6 +196,15 @@ worst ``u_engine1.beta_next_q[14]``, ``u_engine1.u_beta_acs.metric[20]`` and
 ``metric[14]`` at +10.7%. The check therefore fails on the total and on
 those three paths, both on the pessimistic side.
 
+Run 021 (``runs/021_signoff.rst``) gave the same picture on the same table:
+met1 -9.1%, met2 -4.5%, met3 +1.5% and met4 +10.2% at ss (+10.0% at ff), the
+timer's total +16.1% at ss and +17.8% at ff, and 1 of the 500 path delays
+beyond 10% (+10.7% at ``u_engine1.u_beta_acs.metric[22]``). Its met4 is
+0.2% over on a layer that carries 4% of the capacitance; the fit that the
+check wrote moves met4's C by 2.3%, and the table is not replaced from it,
+since a table that only tracks one run's met4 would not mend the total, whose
+cause is the estimate's pin wire (above).
+
 li1 carries no routing and keeps its start values. Vias use the kit's nominal
 resistance per cut, the values that the IR check uses. Before routing, signal
 wires are estimated on the mean of the met2 and met3 rows and clock wires on
@@ -246,6 +255,17 @@ after CTS          1.10 ns     0.60 ns     1.060 ns, run 016, ``u_estimator.word
 global route       0.50 ns     0.10 ns     0.466 ns, run 018, ``u_output.sts_code_lock``
 hold (every one)   0.05 ns     0.05 ns     not measured by the check
 =================  ==========  ==========  =============================================
+
+Run 021, judged on these margins, missed at every stage, by 0.046 ns at
+placement, 0.187 ns after the tree and 0.563 ns at global route, and each
+time at registers of the output stage behind the input ``dec_ready``. Their
+paths were timed again on run 021's global-route and final databases: the
+ECO's hold repair had put a ``dlygate4sd3_1`` of 1.17 ns behind that input,
+and every path from it carries the cell at sign-off and none at the stages
+before the ECO. The margins are therefore left as they are. The check would
+need the ECO's own changes taken out, or the ECO's hold cells kept off paths
+with little setup slack, before these differences measure the stages'
+estimates again; neither is done.
 
 At placement the clocks are ideal and the port budgets count from an ideal
 mean arrival, so the tree's skew and its mean, which the budgets of the output
@@ -887,33 +907,30 @@ gives the markers, the antenna nets, the signal wire length and the runtime.
 12.5 Repair on the routed block
 -------------------------------
 
-``eco.tcl`` runs in three sessions, chosen by ``ECO_STEP``, each writing what
+``eco.tcl`` runs in four sessions, chosen by ``ECO_STEP``, each writing what
 the next reads, so that the route can be started again without the repair.
 ``extract`` extracts the routed block on its own, because extraction drops the
 router's patches from the database. ``repair`` reads that SPEF, times both
 corners, repairs the block in an incremental global route in steps 1 to 5
-below and writes ``eco_repaired.odb``. ``route`` runs steps 6 and 7 and writes
-``eco.odb``. The stage's own settings stand at the head of the script, so that
-changing them reruns this stage only.
+below and writes ``eco_repaired.odb``. ``scan_hold`` repairs hold in the
+scan_shift mode (step 6) and writes ``eco_scan.odb``. ``route`` runs steps 7
+and 8 and writes ``eco.odb``. The stage's own settings stand at the head of
+the script, so that changing them reruns this stage only.
 
 1. Leaf clock nets, whose loads are all registers, macros or clock gates,
-   are split when a load's slew exceeds 0.20 ns at ss. Sign-off holds clock
-   pins to 150 ps at tt, and run 018's worst leaf, a ``clkbuf_16`` that drove
-   SRAM read registers on both long edges of ``sym_hi_a`` 440 um apart, had
-   262 ps at tt and 386 ps at ss, a ratio of 1.47. The loads are cut into
-   groups along the net's long side, each at most ``cts_root_repeat`` (700
-   um) long and at least two. The group nearest the driver stays on it, so
-   that those registers come no later, and every other group gets a
-   ``clkbuf_16`` at its centre (``insert_clock_buffer``). Nets with a
-   non-default rule, the trunk and taps, are never split.
-2. ``repair_design`` for pins over their slew or load limit, then the drivers
-   of the misses that it leaves are sized up within their family
-   (``upsize_slew_drivers``), which keeps their nets' extracted wires. The
-   resizer judges the nets that it changes on wire-load models when no
-   parasitics were estimated (EST-0027), and on run 016's block
-   ``repair_design`` alone left 23 of 39 misses, among them ``a311oi_1``
-   drivers at 0.97 ns. With the sizing, 2 were left, both on cells without
-   a larger size.
+   are split only when a load's slew exceeds the SDC's 0.75 ns. Run 019 split
+   every leaf over 0.20 ns at ss, for the 150 ps clock-pin limit at tt; the
+   worst clock pin stayed at 279 ps, the spread at ss rose from 0.769 to
+   1.278 ns and two scan links cut between groups missed hold. Clock-pin slew
+   is the tree stage's since then (section 12.2); run 021 needed no split.
+2. The drivers of pins over their slew or load limit are sized up within
+   their family (``upsize_slew_drivers``), which keeps their nets' extracted
+   wires, to the SDC's 0.75 ns less ``max_slew_margin`` (0.675 ns): in run
+   020 three pins that the session counted within 0.75 ns came out at
+   0.771 ns after the route. ``repair_design`` is not run here, since the
+   resizer times the nets that it changes on wire-load models (EST-0027):
+   in run 019 it buffered a 712 um net with a ``clkbuf_1`` that routed to
+   3.69 ns.
 3. Setup repair to a 0.05 ns margin by sizing, without pin swaps. A swap is
    timed here on the extracted wires of the pins before it, and on run 016's
    block 45 swaps and 5 resizes gave -0.445 ns in the session and -0.709 ns
@@ -922,6 +939,15 @@ changing them reruns this stage only.
    mode times their hold into the registers in test clocking, which
    ``flow.sdc`` leaves untimed, and run 018 missed it by 0.054 ns at ff where
    func passed by 0.080 ns. The driver sizing of step 2 runs once more.
+   A driver that is still over and has no larger size then gets a
+   ``buf_8`` beside it that takes its loads (``buffer_largest_drivers``): in
+   run 021 five pins were left at up to 0.829 ns on such drivers, the worst
+   an ``o21ai_4`` driving 376 um. A macro pin that breaks an antenna rule on
+   the routed block gets a ``buf_4`` beside it (``buffer_macro_pins``): in
+   run 021 ``net3876`` ran 670 um on met4 from a ``buf_12`` into ``ext_hi``'s
+   ``addr1[0]``, and 33 diodes at the pin did not lift its side-area ratio
+   within the rule. The buffers are made in the database at the end of the
+   repair, since the timer has no extracted wires for their nets.
 4. Legalization with every cell that the repair did not make or resize held
    in place (``LOCKED``), so that few nets lose their wires (3,970 on run
    011's block, against 6,439 when every cell could move).
@@ -931,7 +957,15 @@ changing them reruns this stage only.
    Reading such wires back, the router left three of run 016's trunk nets in
    pieces without a marker. Laid afresh on their guides, the same repair
    passed the sign-off command's parasitics and LVS checks.
-6. ``detailed_route`` to ``route_end_iteration`` (30). Each net keeps its
+6. Hold repair in the scan_shift mode, in a session that reads
+   ``scan_shift.sdc`` and the same SPEF (the nets that step 5 cleared keep
+   their old extracted wires there), then steps 4 and 5 again for its
+   changes. Run 021's sign-off missed hold in scan_shift by 0.031 ns at ff
+   on 16 endpoints of ``u_apb_core`` reached from ``u_apb``, scan links and
+   the crossing's data, which neither func nor ``flow.sdc`` times: func
+   bounds the crossing by ``set_max_delay`` alone and leaves its hold false,
+   and the case analysis on ``scan_en`` holds the scan links' SCD pins off.
+7. ``detailed_route`` to ``route_end_iteration`` (30). Each net keeps its
    wires and its route guide in the database between sessions, and the
    router routes only the nets without wires: those whose pins changed or
    moved, those that ``global_route -end_incremental`` rerouted and those
@@ -948,13 +982,14 @@ changing them reruns this stage only.
    the ECO route took 5 minutes to no marker, against 26 minutes for a full
    route, and an in-session retry stayed at 434 markers from its fifth
    iteration to its thirtieth.
-7. One round of ``repair_antennas`` at a 10% ratio margin and another route,
-   when nets still break the antenna rule.
+8. Up to ``eco_antenna_rounds`` (2) rounds of ``repair_antennas`` at a 10%
+   ratio margin and another route, while nets still break the antenna rule.
+   In run 021 they took the route's 10 antenna nets to 2 and then to 1.
 
 ``eco.rpt`` counts what the stage found and left, and how many route sessions
 it took. ``make ... ECO_REPAIR=0`` skips the stage and copies ``route.odb`` as
-it is; runs 011 and 016 did so to reach sign-off within their session. The
-antenna round of step 7, and that of the route stage, are still a second
+it is; runs 011, 016 and 018 did so to reach sign-off within their session.
+The antenna rounds of step 8, and that of the route stage, are still a second
 route in the same session, which is safe only when the first route ended
 with no marker.
 

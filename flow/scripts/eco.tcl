@@ -21,8 +21,11 @@ set eco_setup_margin    0.05   ;# ns; an ECO round's slack came within 50 ps of 
 set eco_clock_slew      0.75   ;# ns, the SDC's limit: a clock net over it is split
 set eco_antenna_rounds  2      ;# repair and reroute rounds after the ECO route; run 020 left one net after one
 set eco_antenna_margin  10     ;# percent below the LEF ratio, after routing
+set eco_drive_buffer    sky130_fd_sc_hd__buf_8   ;# beside a slew driver that has no larger size
+set eco_pin_buffer      sky130_fd_sc_hd__buf_4   ;# beside a macro pin that breaks an antenna rule
 
-# The stage runs in three sessions, ECO_STEP extract, repair and route, each
+# The stage runs in four sessions, ECO_STEP extract, repair, scan_hold and
+# route, each
 # writing what the next reads, so that a route can be started again without
 # the repair before it. The database keeps each net's wires and guides
 # between sessions, and the router keeps the wires it reads.
@@ -287,13 +290,14 @@ proc next_size {master} {
 }
 
 proc upsize_slew_drivers {passes} {
+    global largest_drivers
     set resized 0
     for {set pass 0} {$pass < $passes} {incr pass} {
         set changed 0
         foreach name [slew_drivers] {
             set inst [get_cells [escaped $name]]
             set bigger [next_size [get_property $inst ref_name]]
-            if {$bigger eq ""} { puts "eco: $name has no larger size"; continue }
+            if {$bigger eq ""} { dict set largest_drivers $name 1; continue }
             replace_cell $inst $bigger
             incr changed
         }
@@ -301,6 +305,92 @@ proc upsize_slew_drivers {passes} {
         if {!$changed} break
     }
     return $resized
+}
+
+# ----------------------------------------------------------------------------
+# Buffers that sizing cannot replace
+# ----------------------------------------------------------------------------
+# Run 021's ECO left 5 slew pins over the limit (worst 0.829 ns at ss) on
+# nets whose drivers were at their largest size, such as u_decoder.cell750,
+# an o21ai_4 driving 376 um of wire. Each such driver of a signal net gets
+# an eco_drive_buffer beside it that takes all its loads, so that the driver
+# sees a short wire and the buffer the long one. The routed net of the same
+# run's antenna miss, net3876, ran 670 um on met4 from a buf_12 straight into
+# ext_hi's addr1[0], where 33 diodes did not lift the side-area ratio above
+# the rule; a macro pin that breaks an antenna rule on the routed block gets
+# an eco_pin_buffer beside it, so that the long wire ends on a cell's gate,
+# which the antenna rounds can protect. The buffers are made in the database
+# as the tree stage makes its own, at the end of the repair, since the
+# timer has no extracted wires for the nets that they make.
+proc insert_signal_buffer {cell loads x y name} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    set source [[lindex $loads 0] getNet]
+    [$inst findITerm A] connect $source
+    [$inst findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc buffer_largest_drivers {names cell} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set count 0
+    foreach name $names {
+        set inst   [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set output ""
+        foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm } }
+        if {$output eq "" || [[$output getNet] getSigType] ne "SIGNAL"} {
+            puts "eco: $name has no larger size and drives no signal net; left as it is"
+            continue
+        }
+        set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+        lassign [$output getAvgXY] found x y
+        insert_signal_buffer $cell $loads [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] eco_drive_$count
+        puts "eco: $name has no larger size; eco_drive_$count beside it takes its [llength $loads] loads"
+        incr count
+    }
+    return $count
+}
+
+# The macro pins that break a rule in a check_antennas report: the pin line
+# of each net, with a VIOLATED line below it.
+proc antenna_macro_pins {report} {
+    set block [ord::get_db_block]
+    set pins  {}
+    set pin   ""
+    set file  [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+        if {$pin eq "" || ![string match *VIOLATED* $line]} continue
+        set slash [string last / $pin]
+        set inst  [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            dict set pins [$inst getName]/[string range $pin [expr {$slash + 1}] end] [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        }
+        set pin ""
+    }
+    close $file
+    return [dict values $pins]
+}
+
+proc buffer_macro_pins {iterms cell} {
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        insert_signal_buffer $cell [list $iterm] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] eco_pin_$count
+        puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] breaks an antenna rule; eco_pin_$count drives it"
+        incr count
+    }
+    return $count
 }
 
 # ----------------------------------------------------------------------------
@@ -318,6 +408,9 @@ if {$step eq "repair"} {
     # hold than func needs, about twice that gap.
     set_input_delay {*}[at_mean_arrival pclk_mux] -min -0.3 [get_ports {paddr* psel penable pwrite pwdata*}]
     timing_summary $report_dir/eco_timing_before.rpt
+    check_antennas -report_file $report_dir/eco_route_antennas.rpt
+    set antenna_pins [antenna_macro_pins $report_dir/eco_route_antennas.rpt]
+    set largest_drivers {}
     set setup_failing [sta::endpoint_violation_count max]
     set hold_failing  [sta::endpoint_violation_count min]
     set electrical    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -347,6 +440,8 @@ if {$step eq "repair"} {
     incr upsized [upsize_slew_drivers 4]
     set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "eco: $upsized drivers sized up for slew, $electrical_after slew or load pins still over"
+    set drive_buffers [buffer_largest_drivers [dict keys $largest_drivers] $eco_drive_buffer]
+    set pin_buffers   [buffer_macro_pins $antenna_pins $eco_pin_buffer]
     legalize_changed $masters
     global_connect
 
@@ -390,8 +485,50 @@ if {$step eq "repair"} {
         "setup endpoints failing" $setup_failing "hold endpoints failing" $hold_failing \
         "slew or load pins over" $electrical "drivers sized up for slew" $upsized \
         "slew or load pins left" $electrical_after \
+        "drivers buffered for slew" $drive_buffers "macro pins buffered" $pin_buffers \
         "clock nets split" $clock_splits \
         "trunk nets laid afresh" $trunks "nets rerouted" $unrouted]
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Hold in scan_shift
+# ----------------------------------------------------------------------------
+# Run 021's sign-off missed hold in scan_shift by 0.031 ns at ff on 16
+# endpoints of u_apb_core reached from u_apb, scan links and the crossing's
+# data. In test mode the APB registers' clock runs ahead of the clk_core mean
+# by cts_test_clock_lead, and neither func nor the flow's SDC times these
+# paths: func bounds the crossing by set_max_delay alone and leaves its hold
+# false, and a scan link's SCD pin is held off by the case analysis on
+# scan_en. This session reads scan_shift.sdc (the Makefile passes it) on the
+# repaired block with the extracted wires and repairs hold in that mode. The
+# nets that the repair session changed keep their old extracted wires here.
+if {$step eq "scan_hold"} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(BUILD_DIR)/eco_$corner.spef
+    }
+    set hold_failing [sta::endpoint_violation_count min]
+    puts "eco: scan_shift, $hold_failing hold endpoints fail"
+    set before  [pin_map]
+    set masters [placed_masters]
+    global_route -start_incremental
+    if {$hold_failing > 0} { repair_hold }
+    set hold_after [sta::endpoint_violation_count min]
+    legalize_changed $masters
+    global_connect
+    set block   [ord::get_db_block]
+    set changed 0
+    dict for {name members} [pin_map] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr changed
+    }
+    puts "eco: scan_shift, $hold_after hold endpoints left, $changed nets changed and lose their wires"
+    global_route -end_incremental
+    write_db $::env(ODB_OUT)
+    write_counts $report_dir/eco.rpt a [list "scan_shift hold failing" $hold_failing \
+        "scan_shift hold left" $hold_after "scan_shift nets changed" $changed]
     exit
 }
 
