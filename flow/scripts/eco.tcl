@@ -72,6 +72,20 @@ proc pin_map {} {
     return $pins
 }
 
+# Every net whose pins differ from the map taken before the repair loses its
+# wires; the count is returned.
+proc clear_changed_nets {before} {
+    set block   [ord::get_db_block]
+    set changed 0
+    dict for {name members} [pin_map] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr changed
+    }
+    return $changed
+}
+
 # The nets named in the router's marker report; their wires go too, so that
 # the ECO route takes them afresh.
 proc marker_nets {report} {
@@ -323,19 +337,8 @@ proc upsize_slew_drivers {passes} {
 # as the tree stage makes its own, at the end of the repair, since the
 # timer has no extracted wires for the nets that they make.
 proc insert_signal_buffer {cell loads x y name} {
-    set block  [ord::get_db_block]
-    set dbu    [$block getDbUnitsPerMicron]
-    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net    [odb::dbNet_create $block ${name}_net]
-    set source [[lindex $loads 0] getNet]
-    [$inst findITerm A] connect $source
-    [$inst findITerm X] connect $net
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
+    insert_clock_buffer $cell $loads $x $y $name ${name}_net
+    [[ord::get_db_block] findNet ${name}_net] setSigType SIGNAL
 }
 
 proc buffer_largest_drivers {names cell} {
@@ -446,13 +449,7 @@ if {$step eq "repair"} {
     global_connect
 
     set block [ord::get_db_block]
-    set changed 0
-    dict for {name members} [pin_map] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr changed
-    }
+    set changed [clear_changed_nets $before]
     set marked 0
     foreach name [marker_nets $report_dir/route_drc.rpt] {
         set net [$block findNet $name]
@@ -516,14 +513,7 @@ if {$step eq "scan_hold"} {
     set hold_after [sta::endpoint_violation_count min]
     legalize_changed $masters
     global_connect
-    set block   [ord::get_db_block]
-    set changed 0
-    dict for {name members} [pin_map] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr changed
-    }
+    set changed [clear_changed_nets $before]
     puts "eco: scan_shift, $hold_after hold endpoints left, $changed nets changed and lose their wires"
     global_route -end_incremental
     write_db $::env(ODB_OUT)
