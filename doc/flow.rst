@@ -984,7 +984,14 @@ the script, so that changing them reruns this stage only.
    iteration to its thirtieth.
 8. Up to ``eco_antenna_rounds`` (2) rounds of ``repair_antennas`` at a 10%
    ratio margin and another route, while nets still break the antenna rule.
-   In run 021 they took the route's 10 antenna nets to 2 and then to 1.
+   In run 021 they took the route's 10 antenna nets to 2 and then to 1, an
+   SRAM pin that diodes did not mend; in run 022, with the SRAM pins of
+   step 3 buffered, one round took the one net left to none.
+
+Run 022 took run 021's routed block through these steps: three drivers and
+two SRAM pins buffered, 16 scan_shift hold endpoints repaired with 24
+buffers, 840 nets routed to no marker in 21 minutes, and a sign-off that
+failed on 7 slew pins alone (section 15).
 
 ``eco.rpt`` counts what the stage found and left, and how many route sessions
 it took. ``make ... ECO_REPAIR=0`` skips the stage and copies ``route.odb`` as
@@ -1307,18 +1314,14 @@ session times the nets that it changes on wire-load models: run 019's
 3.69 ns, so the stage now repairs slew by sizing drivers on the extracted
 wires alone.
 
-Run 021's ECO left 5 slew pins over 0.75 ns at ss, the worst 0.829 ns on a
-376 um net from ``u_decoder.cell750``, an ``o21ai_4`` with no larger size:
-sizing alone cannot mend a driver at its largest size, so such a net needs a
-buffer or its load moved, which the stage does not do. Its two antenna rounds
-also left one net, ``net3876``, whose met4 wire runs 670 um from a
-``buf_12`` straight into ``ext_hi``'s ``addr1[0]``: the side-area ratio on met4
-is 12,826 against 9,407 with 33 diodes at the pin. A buffer beside the macro
-pin would shorten the met4 wire that ends on it; that is not built.
-
-The scan_shift mode times the paths from the APB registers into
-``u_apb_core`` (scan links and the crossing's data), which func does not, as
-its two clocks are asynchronous; the flow's SDC times neither, so no stage
-repairs their hold. Run 021 missed it by 0.031 ns at ff on 16 endpoints,
-since the APB registers' test clock runs 0.2 ns ahead of the ``clk_core``
-mean (``cts_test_clock_lead``), for the APB inputs' hold.
+Run 021's ECO left 5 slew pins over 0.75 ns at ss on drivers at their
+largest size, one antenna net whose met4 wire ran 670 um into ``ext_hi``'s
+``addr1[0]`` with 33 diodes at the pin, and scan_shift hold missed by 0.031 ns
+at ff on paths from the APB registers into ``u_apb_core``, which neither func
+nor the flow's SDC times. The ECO now buffers such drivers and such macro
+pins and repairs hold in a scan_shift session (section 12.5), and run 022,
+the same ECO on run 021's routed block, closed all three. It left 7 slew
+pins on two nets, worst 0.787 ns: the stage sizes slew drivers once, on the
+routed block's wires, before its own route, and nets that its route lays
+longer (``u_decoder.cell1462``'s from 28 to 48 um) are not judged again. A
+sizing pass after the ECO route, on its own extraction, is not built.

@@ -460,6 +460,11 @@ worst at 0.829 ns against 0.75 ns. One net broke the antenna rule at
 read-me, section Known weaknesses and open items. Views built from such a
 database describe that database, misses included.
 
+Run 022 took run 021's routed block through the reworked ECO stage. Its
+sign-off failed on 7 slew pins alone (worst 0.787 ns at ss), with slack,
+antenna and clocks met; its views were not built, so these notes stay on run
+021, as described in the run record Run 022, section 1 Run.
+
 Every SRAM path is timed from the kit's typical view with a 10% derate at
 every corner, since the kit has no slow or fast view of the SRAMs.
 

@@ -22,3 +22,4 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 019,2026-12-21,0e684ce make signoff in a clone whose build folder was run 018's copy (every stage to route unchanged by its stamps): the ECO stage with trunk nets laid afresh and leaf splits at 0.20 ns; SIGNOFF FAIL (slack: scan-link hold; electrical: one ECO buffer; clocks: slew),signoff,+0.165,0,-0.085,0,0,1447133,113273,46.48
 020,2026-12-21,"side ECO of 064f6b6 on run 018's route.odb (8 threads): sizing alone for slew, no clock split; sign-off --only antenna parasitics electrical slack clocks: slack met in both modes; 3 slew pins at 0.771 ns; 1 antenna net; clock-pin slew 262 ps",eco,+0.164,0,+0.052,0,0,,,46.48
 021,2026-12-22,6365671 make signoff from an empty build folder: tree stage with trunk loads re-hung and wide leaves split and branch and leaf trims; ECO by sizing with two antenna rounds; SIGNOFF FAIL (antenna 1 net at an SRAM pin; 5 slew pins; scan_shift hold -0.031 ns on APB-to-core paths); clock-pin slew and final skew met,signoff,+0.308,0,-0.031,0,0,1452620,114289,46.48
+022,2026-12-22,"fef3565 make signoff in a clone whose build folder was run 021's copy (every stage to route kept by its stamps): ECO with buffers beside drivers at their largest size and beside antenna-breaking SRAM pins, and hold repaired in scan_shift; SIGNOFF FAIL on electrical alone (7 slew pins, worst 0.787 ns); antenna, slack and clocks pass",signoff,+0.336,0,+0.051,0,0,1452840,,46.48

@@ -27,8 +27,13 @@ The table gives each target of the specification against the latest measured
 figure and the run that made it. Run 021 is the latest `make signoff` run
 from an empty build folder: commit 6365671 in a fresh clone, through the ECO
 stage, GDS, a whole `signoff run` in both modes and the project's own checks
-(`runs/021_signoff.rst`). `runs/signoff.csv` holds its figures. Runs 018 and
-019 came before it (`runs/018_signoff.rst`, `runs/019_eco.rst`).
+(`runs/021_signoff.rst`). Run 022 is `make signoff` on commit fef3565 in a
+clone whose build folder was a copy of run 021's: the stage stamps kept
+every stage to detailed route, so it ran the reworked ECO stage, the final
+stage, the whole sign-off, the flow checks, the scan flush and the
+four-state check on run 021's routed block, without the views
+(`runs/022_eco.rst`). Its sign-off failed on electrical alone, 27 checks
+passing. `runs/signoff.csv` holds run 022's figures.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -38,8 +43,8 @@ stage, GDS, a whole `signoff run` in both modes and the project's own checks
 | global route | no overflow | no overflow after 13 of 50 passes, 1,597 antenna diodes | run 021 |
 | setup and hold at global route | met | -0.071 ns setup at ss on 3 endpoints, -0.040 ns hold at ff on 2 | run 021 |
 | detailed route | no marker | no marker after 18 iterations in 58 minutes; one antenna round (212 diodes) left 5 antenna nets, which the ECO takes on | run 021 |
-| extracted timing, func and scan_shift, ss, tt and ff | met at sign-off | setup met at every corner (+0.308 ns at ss) and func hold met; scan_shift hold -0.031 ns at ff on 16 endpoints of `u_apb_core` reached from `u_apb`; 5 slew pins at ss, worst 0.829 ns (limit 0.75) on a net whose driver, `u_decoder.cell750`, has no larger size; clock-pin slew met (run 018: 262 ps at tt on 87 pins) | run 021, whole `signoff run` |
-| DRC, LVS | clean at sign-off | clean: DRC, LVS, routing and parasitics pass; antenna fails on one net, `net3876` at `ext_hi`'s `addr1[0]` on met4 (side-area ratio 12,826, limit 9,407), which carries 33 diodes | run 021, whole `signoff run` |
+| extracted timing, func and scan_shift, ss, tt and ff | met at sign-off | run 022: slack met in both modes at every corner (setup +0.336 ns at ss, hold +0.051 ns at ff), clock-pin slew met; 7 slew pins at ss on two nets, worst 0.787 ns (limit 0.75). Run 021, before the reworked ECO: scan_shift hold -0.031 ns at ff on 16 endpoints and 5 slew pins at up to 0.829 ns | run 022, whole `signoff run`; run 021 |
+| DRC, LVS | clean at sign-off | clean: DRC, LVS, routing, parasitics and antenna pass. Run 021 failed antenna on one net at an SRAM address pin, which the reworked ECO buffers | run 022, whole `signoff run` |
 | clock skew | within 0.7 ns | 0.598 ns over all registers at ss on the final extraction (pairs 0.509 ns), 0.228 ns at ff; after the tree 0.364 ns at ss. Both pass (run 018: 0.779 ns final, which failed) | run 021, `flow-checks` |
 | power, IR drop | IR drop within 3% per rail | `ir` 2 of 2; power 108.6 mW on the workload (`power` 4 of 4) | run 021, whole `signoff run` |
 | utilization | 46% at the floorplan | 46.48% by the check (cells, taps and macros over the core at the floorplan); 50.7% in the decoder core (limit 68%) | run 021, `flow-checks` |
@@ -49,7 +54,7 @@ stage, GDS, a whole `signoff run` in both modes and the project's own checks
 | fitted layer RC | within 10% per layer and on path delay | fails: met1 -9.1%, met2 -4.5%, met3 +1.5% and met4 +10.2% at ss (+10.0% at ff); the timer's total wire capacitance at global route is +16.1% at ss and +17.8% at ff, most of it on short nets; 1 of the 500 worst path delays beyond 10% (+10.7%) | run 021, `flow-checks` |
 | stage margins | no stage slack less its margin above sign-off's | fails: at placement 4 endpoints better by up to 0.046 ns, after the tree 12 by up to 0.187 ns, at global route 28 by up to 0.563 ns, all registers of the output stage on paths from the input `dec_ready`, which the ECO's hold repair gave a 1.17 ns delay cell | run 021, `flow-checks` |
 | hand-off views | every view built and checked | `make views` and `views-check` 12 of 12; the Liberty models within 44 ps of the block's own timing at the ports | run 021 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass. Antenna fails on one net, electrical on 5 slew pins, and slack is open on scan_shift hold; clocks and electrical also failed on their run-019 pending rows for clock-pin slew and capacitance, which found nothing left to excuse and are removed | run 021 (`runs/reports/021_signoff.txt`) |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on electrical alone, 27 checks pass (run 022). Run 021, the latest from an empty build folder: 24 pass; antenna, electrical and slack open | run 022 (`runs/reports/022_signoff.txt`); run 021 (`021_signoff.txt`) |
 
 ## Status
 
@@ -69,10 +74,10 @@ stays open until a run closes it.
 
 | Item | State |
 |---|---|
-| extracted timing | run 021 meets setup everywhere and func hold, and misses scan_shift hold by 0.031 ns at ff on 16 endpoints of `u_apb_core` reached from `u_apb` (scan links and the crossing's data). In test mode the APB registers' clock runs 0.2 ns ahead of the `clk_core` mean on purpose, for the APB inputs' hold, and the flow's SDC times neither these paths nor the shift paths, so no stage repairs them. A hold repair with the scan_shift SDC in the ECO stage, or a smaller lead, is the next step; neither is built |
+| extracted timing | run 022 meets setup and hold in both modes at every corner. Run 021 had missed scan_shift hold by 0.031 ns at ff on 16 endpoints of `u_apb_core` reached from `u_apb`, which neither func nor the flow's SDC times; the ECO now repairs hold in a scan_shift session of its own (24 buffers, none left) |
 | clock tree | the tree stage now hangs the trunk loads again after the build (the tree builder had moved the engine clock gate 780 um off its trunk segment), splits leaf nets wider than 300 um among drivers of the same depth, balances each tree's branches from the leaves up and trims the leaves against the upper quartile (commits e04c99b and 6365671). Run 021 met the clock-pin slew limit and the skew limit (0.598 ns final at ss), and the mean insertion at ss fell from 6.09 to 5.35 ns after the tree. The tree still fans some branch nets from the channels across the symbol macros (`doc/images/cecina_tcr_clock.png`); the root of `clk_tap_1` drives 2,490 um of wire to two pair-fed splits at the die's edges |
 | stage margins and RC fit | run 021 fails both. The margins fail at every stage on the output stage's registers, whose paths from the input `dec_ready` pass a 1.17 ns hold delay cell that the ECO put behind that input; the check holds the stages before the ECO to the sign-off after it. Every layer fits within 10% but met4 (+10.2%), and the timer's total at global route counts 16 to 18% more capacitance than extraction; a probe of run 018 put half the excess on nets under 5 fF, the pattern of the estimate's wire from each pin to its gcell's centre |
-| ECO stage | keeps the trunk whole, routes its changes to no marker in one session of 30 minutes (run 021) and repairs hold and most slew by driver sizing. Left in run 021: 5 slew pins whose drivers have no larger size, which sizing alone cannot mend, and one antenna net at an SRAM address pin that 33 diodes did not mend after two rounds; a buffer at the macro pin, so that the long met4 wire no longer ends on it, is the likely cure, not built |
+| ECO stage | keeps the trunk whole, routes its changes to no marker in one session (21 minutes in run 022), repairs hold in func and scan_shift, sizes slew drivers and buffers the ones at their largest size, and buffers macro pins that break an antenna rule (run 022: three drivers, two SRAM pins; its antenna round then mended one new net). Left in run 022: 7 slew pins on two nets whose wires the ECO route laid longer after the sizing had judged them; the stage sizes once, before its route, and a pass after the route is not built |
 | utilization | 46% at the floorplan | 46.48% by the check (cells, taps and macros over the core at the floorplan); 50.7% in the decoder core (limit 68%) | run 021, `flow-checks` |
 | size | 85,711 cells (run 018, the LLR unit mapped for delay), 2.3 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
 | mutant survivors | in run 019's sign-off: the max* zero-detect (equivalent over the reachable inputs, by reasoning) and the correlator bank's ready flag stuck on the epoch (equivalent by reasoning and scratch runs, not proved by a tool); the symbol accumulator's survivor is now caught by the `symbols` run |
