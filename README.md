@@ -17,8 +17,9 @@ own clock.
 ![Placed block](doc/images/cecina_tcr_placed.png)
 
 The block is **not signed off**. The open items are listed below and in
-`signoff/pending`. The picture shows the placement of run 018, which run 021
-repeated exactly; the clock tree of run 021 is
+`signoff/pending`. The picture shows the placement of run 018; run 021 ran
+the same code to placement, and its tree stage wrote the same reports as a
+trial of that stage on run 018's placement. The clock tree of run 021 is
 `doc/images/cecina_tcr_clock.png`.
 
 ## Targets and results
