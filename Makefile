@@ -285,16 +285,18 @@ eco: $(BUILD)/eco.odb
 # ECO_REPAIR=0 passes the routed database through unrepaired, for a run that
 # must reach sign-off sooner; the run's record says so. ECO_THREADS replaces
 # the stage's ten threads for a side run, and is hashed, because the router's
-# result changes with the count. A route session that stops on DRT-1231
-# clears the nets at the pin and ends with status 3, and a new session
-# routes again, because a second route in the same session keeps the
-# markers of the first.
+# result changes with the count. flow/scripts/eco_rounds.sh routes the
+# repaired block, in up to ECO_ROUTE_SESSIONS sessions, and then runs up to
+# ECO_ELECTRICAL_ROUNDS rounds of extraction, sizing and route on what the
+# route laid.
 ECO_REPAIR    ?= 1
 ECO_THREADS   ?=
-ECO_ROUTE_SESSIONS := 4
+export ECO_ROUTE_SESSIONS    := 4
+export ECO_ELECTRICAL_ROUNDS := 2
 
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.hash flow/scripts/eco.tcl flow/scripts/stage_procs.tcl =$(ECO_REPAIR) =$(ECO_THREADS)
+	@$(STAMP) $@ $(BUILD)/route.hash flow/scripts/eco.tcl flow/scripts/eco_rounds.sh flow/scripts/stage_procs.tcl \
+	    =$(ECO_REPAIR) =$(ECO_THREADS) =$(ECO_ELECTRICAL_ROUNDS)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 ifeq ($(ECO_REPAIR),0)
@@ -304,16 +306,7 @@ else
 	$(call run_logged,eco_extract,env ECO_STEP=extract ODB_IN=$(BUILD)/route.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
 	$(call run_logged,eco_repair,env ECO_STEP=repair SDC=constraints/flow.sdc ODB_IN=$(BUILD)/route.odb ODB_OUT=$(BUILD)/eco_repaired.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
 	$(call run_logged,eco_scan_hold,env ECO_STEP=scan_hold SDC=constraints/scan_shift.sdc ODB_IN=$(BUILD)/eco_repaired.odb ODB_OUT=$(BUILD)/eco_scan.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/eco.tcl)
-	@echo "[eco_route] up to $(ECO_ROUTE_SESSIONS) sessions, each on the database that the last one cleared"
-	@rm -f $(BUILD)/eco_retry.odb; : > $(LOGS)/eco_route.log; odb=$(BUILD)/eco_scan.odb; \
-	for session in $$(seq $(ECO_ROUTE_SESSIONS)); do \
-	    status=0; \
-	    env ECO_STEP=route ECO_ROUTE_SESSION=$$session SDC=constraints/flow.sdc ODB_IN=$$odb ODB_OUT=$@ REPORT_DIR=$(BUILD) \
-	        $(OR_TCL) flow/scripts/eco.tcl >> $(LOGS)/eco_route.log 2>&1 || status=$$?; \
-	    [ $$status -eq 3 ] || break; \
-	    odb=$(BUILD)/eco_retry.odb; \
-	done; \
-	if [ $$status -ne 0 ]; then tail -40 $(LOGS)/eco_route.log; echo "[eco_route] failed, see $(LOGS)/eco_route.log"; exit 1; fi
+	@env OR_TCL="$(OR_TCL)" LOGS=$(LOGS) flow/scripts/eco_rounds.sh $(BUILD)/eco_scan.odb $@
 	@cat $(BUILD)/eco_timing_before.rpt $(BUILD)/eco.rpt
 endif
 

@@ -242,30 +242,34 @@ Each stage repairs setup to a target of its own, also in that file, since the
 largest difference falls on few endpoints and repairing every path to it
 would only cost area.
 
-The margins for the run after run 018 are listed below. Each is the largest
-difference that run 016 or run 018 measured at its stage, with that run's
-margin added back, rounded up. Run 018, judged on the margins of run 016, held
-at placement and after the tree and missed at global route.
+The margins below are those for the run after run 021. Each is the largest
+difference that run 016, 018 or 021 measured at its stage, with that run's
+margin added back, rounded up to 0.05 ns. Run 018, judged on the margins of
+run 016, held at placement and after the tree and missed at global route.
+Run 021, judged on run 018's margins (1.80, 1.10 and 0.50 ns), missed at
+every stage, by 0.046 ns at placement, 0.187 ns after the tree and 0.563 ns
+at global route; run 022 measured the same differences on the same stages.
 
 =================  ==========  ==========  =============================================
 Stage              Margin      Repair to   Largest difference, run and endpoint
 =================  ==========  ==========  =============================================
-placement          1.80 ns     0.45 ns     1.767 ns, run 016, ``u_output.byte_index[6]``
-after CTS          1.10 ns     0.60 ns     1.060 ns, run 016, ``u_estimator.word[2]``
-global route       0.50 ns     0.10 ns     0.466 ns, run 018, ``u_output.sts_code_lock``
+placement          1.85 ns     0.45 ns     1.846 ns, run 021, ``u_output.dec_data[0]``
+after CTS          1.30 ns     0.60 ns     1.287 ns, run 021, ``u_output.byte_index[3]``
+global route       1.10 ns     0.10 ns     1.063 ns, run 021, ``u_output.dec_data[2]``
 hold (every one)   0.05 ns     0.05 ns     not measured by the check
 =================  ==========  ==========  =============================================
 
-Run 021, judged on these margins, missed at every stage, by 0.046 ns at
-placement, 0.187 ns after the tree and 0.563 ns at global route, and each
-time at registers of the output stage behind the input ``dec_ready``. Their
-paths were timed again on run 021's global-route and final databases: the
-ECO's hold repair had put a ``dlygate4sd3_1`` of 1.17 ns behind that input,
-and every path from it carries the cell at sign-off and none at the stages
-before the ECO. The margins are therefore left as they are. The check would
-need the ECO's own changes taken out, or the ECO's hold cells kept off paths
-with little setup slack, before these differences measure the stages'
-estimates again; neither is done.
+Each of run 021's largest differences lies at a register of the output stage
+behind the input ``dec_ready``. Their paths were timed again on run 021's
+global-route and final databases: the ECO's hold repair had put a
+``dlygate4sd3_1`` of 1.17 ns behind that input, and every path from it
+carries the cell at sign-off and none at the stages before the ECO. The
+stages' slack on such a path is optimistic by the cost of a hold repair that
+only the extracted wires call for, and the margins now count that cost. The
+global-route margin of 1.10 ns is therefore much larger than the 0.47 ns
+that the estimate alone accounted for in run 018, and it
+applies to paths that the ECO's hold repair lengthens; the cause, a hold miss
+at ``u_output`` that the global-route estimate does not show, is not mended.
 
 At placement the clocks are ideal and the port budgets count from an ideal
 mean arrival, so the tree's skew and its mean, which the budgets of the output
@@ -907,14 +911,16 @@ gives the markers, the antenna nets, the signal wire length and the runtime.
 12.5 Repair on the routed block
 -------------------------------
 
-``eco.tcl`` runs in four sessions, chosen by ``ECO_STEP``, each writing what
-the next reads, so that the route can be started again without the repair.
-``extract`` extracts the routed block on its own, because extraction drops the
-router's patches from the database. ``repair`` reads that SPEF, times both
-corners, repairs the block in an incremental global route in steps 1 to 5
-below and writes ``eco_repaired.odb``. ``scan_hold`` repairs hold in the
-scan_shift mode (step 6) and writes ``eco_scan.odb``. ``route`` runs steps 7
-and 8 and writes ``eco.odb``. The stage's own settings stand at the head of
+``eco.tcl`` runs in five kinds of session, chosen by ``ECO_STEP``, each
+writing what the next reads, so that the route can be started again without
+the repair. ``extract`` extracts the routed block on its own, because
+extraction drops the router's patches from the database. ``repair`` reads that
+SPEF, times both corners, repairs the block in an incremental global route in
+steps 1 to 5 below and writes ``eco_repaired.odb``. ``scan_hold`` repairs hold
+in the scan_shift mode (step 6) and writes ``eco_scan.odb``. ``route`` runs
+steps 7 and 8, and ``electrical`` step 9. ``flow/scripts/eco_rounds.sh`` runs
+the route sessions and the electrical rounds after them, and copies the last
+routed block to ``eco.odb``. The stage's own settings stand at the head of
 the script, so that changing them reruns this stage only.
 
 1. Leaf clock nets, whose loads are all registers, macros or clock gates,
@@ -987,6 +993,20 @@ the script, so that changing them reruns this stage only.
    In run 021 they took the route's 10 antenna nets to 2 and then to 1, an
    SRAM pin that diodes did not mend; in run 022, with the SRAM pins of
    step 3 buffered, one round took the one net left to none.
+9. Up to ``ECO_ELECTRICAL_ROUNDS`` (2) electrical rounds on what the route
+   laid. Each extracts the routed block afresh (``ECO_SPEF=eco_round``). If a
+   pin of a signal net is over ``eco_round_trigger`` (0.735 ns, the SDC's
+   limit less 2%), it sizes every signal driver over the 0.675 ns target up
+   as step 2 does, buffers a driver at its largest size as step 3 does
+   (unless its one load is already a buffer), repairs hold if the sizing
+   broke any endpoint, runs steps 4 and 5 for its changes, and routes again
+   as steps 7 and 8. With no pin over the trigger the round ends with
+   status 5 and the routed block is passed on. In run 022 the legalizer had
+   moved the resized loads of two weak drivers, ``u_decoder.cell1462``
+   (``a21oi_1``) and ``u_candidate_b.cell14`` (``nor3_1``) in ``u_engine1``,
+   and the route laid their nets from 28 to 48 um and from 13 to 26 um, so
+   that 7 pins came out at up to 0.787 ns, after the sizing had judged them
+   on the wires before the ECO. The clock nets are left to the tree stage.
 
 Run 022 took run 021's routed block through these steps: three drivers and
 two SRAM pins buffered, 16 scan_shift hold endpoints repaired with 24

@@ -4,11 +4,14 @@
 # Slack at a stage less its margin must not be better than the sign-off slack
 # at any of the 500 worst endpoints. The SRAM arcs use the same typical view
 # and 10% derate as sign-off, so no part of a margin covers the SRAM model
-# itself. Each margin is the largest difference that run 016 or run 018
-# measured at its stage, with its own margin added back, rounded up.
-set setup_margin_place   1.80   ;# ideal clocks: run 016 +1.317 over 0.45, at u_output.byte_index[6]; run 018 held
-set setup_margin_cts     1.10   ;# propagated clocks, Steiner wires: run 016 +0.460 over 0.60, at u_estimator.word[2]; run 018 held
-set setup_margin_grt     0.50   ;# global-route parasitics: run 018 +0.216 over 0.25, at u_output.sts_code_lock
+# itself. Each margin is the largest difference that run 016, 018 or 021
+# measured at its stage, with its own margin added back, rounded up to
+# 0.05 ns. Run 021's differences all lie behind the input dec_ready, where
+# the ECO's hold repair put a 1.17 ns delay cell that no stage before it
+# sees; the margins count that cost as the stages' optimism on such paths.
+set setup_margin_place   1.85   ;# ideal clocks: run 021 +0.046 over 1.80, at u_output.dec_data[0]
+set setup_margin_cts     1.30   ;# propagated clocks, Steiner wires: run 021 +0.187 over 1.10, at u_output.byte_index[3]
+set setup_margin_grt     1.10   ;# global-route parasitics: run 021 +0.563 over 0.50, at u_output.dec_data[2]
 
 # Each stage repairs setup to a target of its own. Repaired to its margin,
 # placement would work for 1.8 ns on every path, while the difference is

@@ -23,13 +23,17 @@ set eco_antenna_rounds  2      ;# repair and reroute rounds after the ECO route;
 set eco_antenna_margin  10     ;# percent below the LEF ratio, after routing
 set eco_drive_buffer    sky130_fd_sc_hd__buf_8   ;# beside a slew driver that has no larger size
 set eco_pin_buffer      sky130_fd_sc_hd__buf_4   ;# beside a macro pin that breaks an antenna rule
+set eco_round_trigger   0.735  ;# ns, the SDC's 0.75 less 2%: a pin of a signal net over it starts an electrical round
 
-# The stage runs in four sessions, ECO_STEP extract, repair, scan_hold and
-# route, each
-# writing what the next reads, so that a route can be started again without
-# the repair before it. The database keeps each net's wires and guides
-# between sessions, and the router keeps the wires it reads.
+# The stage runs in sessions, ECO_STEP extract, repair, scan_hold, route and
+# electrical, each writing what the next reads, so that a route can be
+# started again without the repair before it. The database keeps each net's
+# wires and guides between sessions, and the router keeps the wires it reads.
+# flow/scripts/eco_rounds.sh runs the route sessions and the electrical
+# rounds after them. ECO_SPEF names the extraction that a session writes or
+# reads: eco for the routed block, eco_round for a round's own.
 set step $::env(ECO_STEP)
+set spef_prefix [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "eco"}]
 
 # Report lines of this stage, a label and a count each.
 proc write_counts {path access pairs} {
@@ -47,7 +51,7 @@ if {$step eq "extract"} {
     set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
     foreach {corner rules} {slow max fast min} {
         extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-        write_spef $::env(BUILD_DIR)/eco_$corner.spef
+        write_spef $::env(BUILD_DIR)/${spef_prefix}_$corner.spef
     }
     exit
 }
@@ -83,6 +87,18 @@ proc clear_changed_nets {before} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         incr changed
     }
+    return $changed
+}
+
+# The end of a session that changed cells: the changed cells are legalized,
+# the nets whose pins changed lose their wires and get new guides, and the
+# database is written. The count of changed nets is returned.
+proc close_session {masters before} {
+    legalize_changed $masters
+    global_connect
+    set changed [clear_changed_nets $before]
+    global_route -end_incremental
+    write_db $::env(ODB_OUT)
     return $changed
 }
 
@@ -269,9 +285,27 @@ proc legalize_changed {masters} {
 # slew misses on run 016's block, among them a311oi_1 drivers at 0.97 ns.
 # The drivers of the misses are instead sized up within their family, which
 # keeps their nets' extracted wires, so the slew is timed exactly.
+proc read_extraction {prefix} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(BUILD_DIR)/${prefix}_$corner.spef
+    }
+}
+
 proc escaped {name} { return [string map {[ \\[ ] \\]} $name] }
 
-proc slew_drivers {} {
+# Whether the database net at an STA pin is a signal net; the pin's
+# instance terminal gives the net, since the timer's net of a pin may have no
+# database net of its own.
+proc signal_net {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { return 1 }
+    set net [$iterm getNet]
+    return [expr {$net eq "NULL" || [$net getSigType] eq "SIGNAL"}]
+}
+
+# With signal_only set, the drivers of clock nets are left out: the tree
+# stage sets their sizes, and the electrical rounds leave them as they are.
+proc slew_drivers {{signal_only 0}} {
     sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
     set drivers {}
     foreach line [split $text "\n"] {
@@ -280,6 +314,7 @@ proc slew_drivers {} {
         if {$pin eq ""} continue
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} continue
+        if {$signal_only && ![signal_net $pin]} continue
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
         }
@@ -303,12 +338,12 @@ proc next_size {master} {
     return $best
 }
 
-proc upsize_slew_drivers {passes} {
+proc upsize_slew_drivers {passes {signal_only 0}} {
     global largest_drivers
     set resized 0
     for {set pass 0} {$pass < $passes} {incr pass} {
         set changed 0
-        foreach name [slew_drivers] {
+        foreach name [slew_drivers $signal_only] {
             set inst [get_cells [escaped $name]]
             set bigger [next_size [get_property $inst ref_name]]
             if {$bigger eq ""} { dict set largest_drivers $name 1; continue }
@@ -341,7 +376,9 @@ proc insert_signal_buffer {cell loads x y name} {
     [[ord::get_db_block] findNet ${name}_net] setSigType SIGNAL
 }
 
-proc buffer_largest_drivers {names cell} {
+# The buffers' names start with prefix, one prefix a session, since a name
+# that is taken makes no new net.
+proc buffer_largest_drivers {names cell prefix} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set count 0
@@ -355,9 +392,13 @@ proc buffer_largest_drivers {names cell} {
             continue
         }
         set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+        if {[llength $loads] == 1 && [string match *__buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            puts "eco: $name has no larger size and drives a buffer alone; a second buffer would see the same load"
+            continue
+        }
         lassign [$output getAvgXY] found x y
-        insert_signal_buffer $cell $loads [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] eco_drive_$count
-        puts "eco: $name has no larger size; eco_drive_$count beside it takes its [llength $loads] loads"
+        insert_signal_buffer $cell $loads [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] ${prefix}_$count
+        puts "eco: $name has no larger size; ${prefix}_$count beside it takes its [llength $loads] loads"
         incr count
     }
     return $count
@@ -400,9 +441,7 @@ proc buffer_macro_pins {iterms cell} {
 # Repair session
 # ----------------------------------------------------------------------------
 if {$step eq "repair"} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(BUILD_DIR)/eco_$corner.spef
-    }
+    read_extraction $spef_prefix
 
     # Sign-off's scan_shift mode times the APB inputs' hold into the
     # registers in test clocking, which flow.sdc leaves untimed, from the
@@ -443,7 +482,7 @@ if {$step eq "repair"} {
     incr upsized [upsize_slew_drivers 4]
     set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "eco: $upsized drivers sized up for slew, $electrical_after slew or load pins still over"
-    set drive_buffers [buffer_largest_drivers [dict keys $largest_drivers] $eco_drive_buffer]
+    set drive_buffers [buffer_largest_drivers [dict keys $largest_drivers] $eco_drive_buffer eco_drive]
     set pin_buffers   [buffer_macro_pins $antenna_pins $eco_pin_buffer]
     legalize_changed $masters
     global_connect
@@ -501,9 +540,7 @@ if {$step eq "repair"} {
 # repaired block with the extracted wires and repairs hold in that mode. The
 # nets that the repair session changed keep their old extracted wires here.
 if {$step eq "scan_hold"} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(BUILD_DIR)/eco_$corner.spef
-    }
+    read_extraction $spef_prefix
     set hold_failing [sta::endpoint_violation_count min]
     puts "eco: scan_shift, $hold_failing hold endpoints fail"
     set before  [pin_map]
@@ -511,14 +548,59 @@ if {$step eq "scan_hold"} {
     global_route -start_incremental
     if {$hold_failing > 0} { repair_hold }
     set hold_after [sta::endpoint_violation_count min]
-    legalize_changed $masters
-    global_connect
-    set changed [clear_changed_nets $before]
-    puts "eco: scan_shift, $hold_after hold endpoints left, $changed nets changed and lose their wires"
-    global_route -end_incremental
-    write_db $::env(ODB_OUT)
+    set changed [close_session $masters $before]
+    puts "eco: scan_shift, $hold_after hold endpoints left, $changed nets changed and lost their wires"
     write_counts $report_dir/eco.rpt a [list "scan_shift hold failing" $hold_failing \
         "scan_shift hold left" $hold_after "scan_shift nets changed" $changed]
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Electrical round after the route
+# ----------------------------------------------------------------------------
+# The repair session sizes on the extraction of the block before the ECO, and
+# its route then moves what the sizing judged. In run 022 the legalizer moved
+# the resized loads of two weak drivers, u_decoder.cell1462 (a21oi_1) and
+# u_candidate_b.cell14 (nor3_1) in u_engine1, and the route laid their nets
+# 28 to 48 um and 13 to 26 um long, so that 7 pins came out at up to 0.787 ns
+# against the 0.75 ns limit. A round therefore extracts the routed block
+# afresh (ECO_SPEF=eco_round). Where a pin of a signal net is over
+# eco_round_trigger, it sizes every driver over the sizing target up, or
+# buffers it at its largest size, repairs any hold endpoint that the sizing
+# breaks, and hands the changed nets to another route. With no pin over the
+# trigger the session ends with status 5 and writes nothing, and
+# eco_rounds.sh passes the routed block on. Run 022's flow and sign-off read
+# the same 7 pins over from the same kit rules; the trigger's 2% covers a
+# difference in the last digits.
+if {$step eq "electrical"} {
+    read_extraction $spef_prefix
+    set round $::env(ECO_ROUND)
+    set_max_transition $eco_round_trigger [current_design]
+    set over [llength [slew_drivers 1]]
+    set hold_failing [sta::endpoint_violation_count min]
+    set setup_failing [sta::endpoint_violation_count max]
+    puts "eco: round $round, $over drivers of signal nets with pins over $eco_round_trigger ns, $setup_failing setup and $hold_failing hold endpoints fail"
+    if {$over == 0} {
+        write_counts $report_dir/eco.rpt a [list "round $round drivers over trigger" 0]
+        exit 5
+    }
+    set target [expr {0.75 * (100 - $max_slew_margin) / 100.0}]
+    set_max_transition $target [current_design]
+    timing_summary $report_dir/eco_round_${round}_before.rpt
+    set before  [pin_map]
+    set masters [placed_masters]
+    set largest_drivers {}
+    global_route -start_incremental
+    set upsized [upsize_slew_drivers 4 1]
+    set left [llength [slew_drivers 1]]
+    set drive_buffers [buffer_largest_drivers [dict keys $largest_drivers] $eco_drive_buffer eco_round${round}_drive]
+    set hold_after_sizing [sta::endpoint_violation_count min]
+    if {$hold_after_sizing > 0} { repair_hold }
+    set changed [close_session $masters $before]
+    puts "eco: round $round, $upsized drivers sized up, $drive_buffers buffered, $left drivers over the target after sizing, $changed nets lost their wires"
+    write_counts $report_dir/eco.rpt a [list "round $round drivers over trigger" $over \
+        "round $round drivers sized up" $upsized "round $round drivers buffered" $drive_buffers \
+        "round $round hold after sizing" $hold_after_sizing "round $round nets changed" $changed]
     exit
 }
 
