@@ -292,7 +292,7 @@ eco: $(BUILD)/eco.odb
 ECO_REPAIR    ?= 1
 ECO_THREADS   ?=
 export ECO_ROUTE_SESSIONS    := 4
-export ECO_ELECTRICAL_ROUNDS := 2
+export ECO_ELECTRICAL_ROUNDS := 3
 
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/route.hash flow/scripts/eco.tcl flow/scripts/eco_rounds.sh flow/scripts/stage_procs.tcl \

@@ -90,13 +90,30 @@ proc clear_changed_nets {before} {
     return $changed
 }
 
+# The router leaves a non-default-rule net that it reads back with wires in
+# pieces: on run 016's block the ECO route cut three trunk nets and left met3
+# and met4 below minimum area on them without a marker, and in run 023's
+# second electrical round it stopped with DRT-0206 on four trunks whose pins
+# it had not visited. A full route lays those nets whole, so every ECO route
+# lays them afresh on their guides. The count is returned.
+proc clear_trunks {} {
+    set trunks 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr trunks
+    }
+    return $trunks
+}
+
 # The end of a session that changed cells: the changed cells are legalized,
-# the nets whose pins changed lose their wires and get new guides, and the
-# database is written. The count of changed nets is returned.
+# the nets whose pins changed and the trunks lose their wires and get new
+# guides, and the database is written. The count of changed nets is returned.
 proc close_session {masters before} {
     legalize_changed $masters
     global_connect
     set changed [clear_changed_nets $before]
+    clear_trunks
     global_route -end_incremental
     write_db $::env(ODB_OUT)
     return $changed
@@ -392,8 +409,8 @@ proc buffer_largest_drivers {names cell prefix} {
             continue
         }
         set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
-        if {[llength $loads] == 1 && [string match *__buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-            puts "eco: $name has no larger size and drives a buffer alone; a second buffer would see the same load"
+        if {[llength $loads] == 1 && [string match eco_* [[[lindex $loads 0] getInst] getName]]} {
+            puts "eco: $name has no larger size and drives an ECO buffer beside it alone; a second would see the same load"
             continue
         }
         lassign [$output getAvgXY] found x y
@@ -497,17 +514,7 @@ if {$step eq "repair"} {
     }
     puts "eco: $changed nets changed and $marked nets with router markers lose their wires"
 
-    # The router leaves a non-default-rule net that it reads back with wires
-    # in pieces and reports no marker: on run 016's block the ECO route cut
-    # three trunk nets and left met3 and met4 below minimum area on them. A
-    # full route lays those nets whole, so the ECO route lays them afresh on
-    # their guides.
-    set trunks 0
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr trunks
-    }
+    set trunks [clear_trunks]
     puts "eco: $trunks nets with a non-default rule lose their wires"
     global_route -end_incremental
 
@@ -543,6 +550,12 @@ if {$step eq "scan_hold"} {
     read_extraction $spef_prefix
     set hold_failing [sta::endpoint_violation_count min]
     puts "eco: scan_shift, $hold_failing hold endpoints fail"
+    # In an electrical round (ECO_ROUND set) a session with nothing to repair
+    # writes nothing and ends with status 5.
+    if {[info exists ::env(ECO_ROUND)] && $hold_failing == 0} {
+        write_counts $report_dir/eco.rpt a [list "round $::env(ECO_ROUND) scan_shift hold failing" 0]
+        exit 5
+    }
     set before  [pin_map]
     set masters [placed_masters]
     global_route -start_incremental
@@ -550,8 +563,9 @@ if {$step eq "scan_hold"} {
     set hold_after [sta::endpoint_violation_count min]
     set changed [close_session $masters $before]
     puts "eco: scan_shift, $hold_after hold endpoints left, $changed nets changed and lost their wires"
-    write_counts $report_dir/eco.rpt a [list "scan_shift hold failing" $hold_failing \
-        "scan_shift hold left" $hold_after "scan_shift nets changed" $changed]
+    set label [expr {[info exists ::env(ECO_ROUND)] ? "round $::env(ECO_ROUND) scan_shift" : "scan_shift"}]
+    write_counts $report_dir/eco.rpt a [list "$label hold failing" $hold_failing \
+        "$label hold left" $hold_after "$label nets changed" $changed]
     exit
 }
 
@@ -565,13 +579,17 @@ if {$step eq "scan_hold"} {
 # 28 to 48 um and 13 to 26 um long, so that 7 pins came out at up to 0.787 ns
 # against the 0.75 ns limit. A round therefore extracts the routed block
 # afresh (ECO_SPEF=eco_round). Where a pin of a signal net is over
-# eco_round_trigger, it sizes every driver over the sizing target up, or
-# buffers it at its largest size, repairs any hold endpoint that the sizing
-# breaks, and hands the changed nets to another route. With no pin over the
-# trigger the session ends with status 5 and writes nothing, and
-# eco_rounds.sh passes the routed block on. Run 022's flow and sign-off read
-# the same 7 pins over from the same kit rules; the trigger's 2% covers a
-# difference in the last digits.
+# eco_round_trigger or a hold endpoint fails, it sizes every driver over the
+# sizing target up, or buffers it at its largest size, repairs hold where it
+# fails, and hands the changed nets to another route. Hold is in the trigger
+# because every ECO route lays the trunks afresh (clear_trunks), which moves
+# the taps' arrivals: in run 023 the first round's route changed the trunks'
+# lengths by up to 11% and left 28 func hold endpoints at down to -0.042 ns
+# at ff, where the block before had none. With nothing to do the session
+# ends with status 5 and writes nothing, and eco_rounds.sh then runs the
+# scan_shift hold session of the round. Run 022's flow and sign-off read
+# the same 7 slew pins over from the same kit rules; the trigger's 2% covers
+# a difference in the last digits.
 if {$step eq "electrical"} {
     read_extraction $spef_prefix
     set round $::env(ECO_ROUND)
@@ -580,8 +598,8 @@ if {$step eq "electrical"} {
     set hold_failing [sta::endpoint_violation_count min]
     set setup_failing [sta::endpoint_violation_count max]
     puts "eco: round $round, $over drivers of signal nets with pins over $eco_round_trigger ns, $setup_failing setup and $hold_failing hold endpoints fail"
-    if {$over == 0} {
-        write_counts $report_dir/eco.rpt a [list "round $round drivers over trigger" 0]
+    if {$over == 0 && $hold_failing == 0} {
+        write_counts $report_dir/eco.rpt a [list "round $round drivers over trigger" 0 "round $round hold failing" 0]
         exit 5
     }
     set target [expr {0.75 * (100 - $max_slew_margin) / 100.0}]
@@ -596,11 +614,13 @@ if {$step eq "electrical"} {
     set drive_buffers [buffer_largest_drivers [dict keys $largest_drivers] $eco_drive_buffer eco_round${round}_drive]
     set hold_after_sizing [sta::endpoint_violation_count min]
     if {$hold_after_sizing > 0} { repair_hold }
+    set hold_after [sta::endpoint_violation_count min]
     set changed [close_session $masters $before]
     puts "eco: round $round, $upsized drivers sized up, $drive_buffers buffered, $left drivers over the target after sizing, $changed nets lost their wires"
     write_counts $report_dir/eco.rpt a [list "round $round drivers over trigger" $over \
         "round $round drivers sized up" $upsized "round $round drivers buffered" $drive_buffers \
-        "round $round hold after sizing" $hold_after_sizing "round $round nets changed" $changed]
+        "round $round hold failing" $hold_failing "round $round hold after sizing" $hold_after_sizing \
+        "round $round hold left" $hold_after "round $round nets changed" $changed]
     exit
 }
 

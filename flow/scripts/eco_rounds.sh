@@ -4,11 +4,14 @@
 # ----------------------------------------------------------------------------
 # Usage: eco_rounds.sh IN OUT
 # Routes IN, the repaired block, then runs up to ECO_ELECTRICAL_ROUNDS
-# rounds, each an extraction of the routed block, an electrical session
-# (flow/scripts/eco.tcl, ECO_STEP=electrical) and, where that session changed
-# nets, another route. The last routed block is copied to OUT. The Makefile's
-# exported BUILD_DIR, KIT_DIR and TOP reach the sessions, and OR_TCL, LOGS,
-# ECO_ROUTE_SESSIONS and ECO_ELECTRICAL_ROUNDS come from it too.
+# rounds. A round extracts the routed block, runs the electrical session
+# (flow/scripts/eco.tcl, ECO_STEP=electrical: slew and func hold) and the
+# scan_shift hold session on the same extraction, and routes again if either
+# changed the block; a session with nothing to do ends with status 5. The
+# rounds stop at the first that changes nothing, and the last routed block
+# is copied to OUT. The Makefile's exported BUILD_DIR, KIT_DIR and TOP reach
+# the sessions, and OR_TCL, LOGS, ECO_ROUTE_SESSIONS and
+# ECO_ELECTRICAL_ROUNDS come from it too.
 set -uo pipefail
 in=$1
 out=$2
@@ -44,17 +47,24 @@ odb=$BUILD_DIR/eco_routed.odb
 
 for round in $(seq "$ECO_ELECTRICAL_ROUNDS"); do
     log=$LOGS/eco_round_$round.log
-    echo "[eco_round] round $round: extraction and electrical session, see $log"
+    echo "[eco_round] round $round: extraction, electrical and scan_shift hold sessions, see $log"
     env ECO_STEP=extract ECO_SPEF=eco_round ODB_IN="$odb" REPORT_DIR="$BUILD_DIR" \
         $OR_TCL flow/scripts/eco.tcl > "$log" 2>&1 || fail "$log"
+    changed=$odb
     status=0
     env ECO_STEP=electrical ECO_ROUND="$round" ECO_SPEF=eco_round SDC=constraints/flow.sdc ODB_IN="$odb" \
         ODB_OUT="$BUILD_DIR/eco_sized.odb" REPORT_DIR="$BUILD_DIR" $OR_TCL flow/scripts/eco.tcl >> "$log" 2>&1 || status=$?
-    grep "^eco: round" "$log"
-    [ $status -eq 5 ] && break
-    [ $status -eq 0 ] || fail "$log"
+    [ $status -eq 0 ] && changed=$BUILD_DIR/eco_sized.odb
+    [ $status -eq 0 ] || [ $status -eq 5 ] || fail "$log"
+    status=0
+    env ECO_STEP=scan_hold ECO_ROUND="$round" ECO_SPEF=eco_round SDC=constraints/scan_shift.sdc ODB_IN="$changed" \
+        ODB_OUT="$BUILD_DIR/eco_sized_scan.odb" REPORT_DIR="$BUILD_DIR" $OR_TCL flow/scripts/eco.tcl >> "$log" 2>&1 || status=$?
+    [ $status -eq 0 ] && changed=$BUILD_DIR/eco_sized_scan.odb
+    [ $status -eq 0 ] || [ $status -eq 5 ] || fail "$log"
+    grep "^eco: round\|^eco: scan_shift" "$log"
+    [ "$changed" = "$odb" ] && break
     echo "[eco_route] round $round, see $LOGS/eco_route_$round.log"
-    route "$BUILD_DIR/eco_sized.odb" "$BUILD_DIR/eco_routed_$round.odb" "$LOGS/eco_route_$round.log"
+    route "$changed" "$BUILD_DIR/eco_routed_$round.odb" "$LOGS/eco_route_$round.log"
     odb=$BUILD_DIR/eco_routed_$round.odb
 done
 cp "$odb" "$out"
