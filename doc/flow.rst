@@ -993,20 +993,31 @@ the script, so that changing them reruns this stage only.
    In run 021 they took the route's 10 antenna nets to 2 and then to 1, an
    SRAM pin that diodes did not mend; in run 022, with the SRAM pins of
    step 3 buffered, one round took the one net left to none.
-9. Up to ``ECO_ELECTRICAL_ROUNDS`` (2) electrical rounds on what the route
-   laid. Each extracts the routed block afresh (``ECO_SPEF=eco_round``). If a
-   pin of a signal net is over ``eco_round_trigger`` (0.735 ns, the SDC's
-   limit less 2%), it sizes every signal driver over the 0.675 ns target up
-   as step 2 does, buffers a driver at its largest size as step 3 does
-   (unless its one load is already a buffer), repairs hold if the sizing
-   broke any endpoint, runs steps 4 and 5 for its changes, and routes again
-   as steps 7 and 8. With no pin over the trigger the round ends with
-   status 5 and the routed block is passed on. In run 022 the legalizer had
-   moved the resized loads of two weak drivers, ``u_decoder.cell1462``
-   (``a21oi_1``) and ``u_candidate_b.cell14`` (``nor3_1``) in ``u_engine1``,
-   and the route laid their nets from 28 to 48 um and from 13 to 26 um, so
-   that 7 pins came out at up to 0.787 ns, after the sizing had judged them
-   on the wires before the ECO. The clock nets are left to the tree stage.
+9. Up to ``ECO_ELECTRICAL_ROUNDS`` (3) rounds on what the route laid. Each
+   extracts the routed block afresh (``ECO_SPEF=eco_round``). If a pin of a
+   signal net is over ``eco_round_trigger`` (0.735 ns, the SDC's limit less
+   2%) or a func hold endpoint fails, the ``electrical`` session sizes every
+   signal driver over the 0.675 ns target up as step 2 does, buffers a
+   driver at its largest size as step 3 does (unless its one load is the
+   ECO's own buffer beside it), and repairs hold where it fails. A
+   ``scan_hold`` session on the same extraction then repairs scan_shift hold
+   where it fails. Steps 4 and 5 follow for the changes, and steps 7 and 8
+   route them. A session with nothing to do ends with status 5, and the
+   rounds stop at the first round that changes nothing. In run 022 the
+   legalizer had moved the resized loads of two weak drivers,
+   ``u_decoder.cell1462`` (``a21oi_1``) and ``u_candidate_b.cell14``
+   (``nor3_1``) in ``u_engine1``, and the route laid their nets from 28 to
+   48 um and from 13 to 26 um, so that 7 pins came out at up to 0.787 ns,
+   after the sizing had judged them on the wires before the ECO. Hold is in
+   the trigger because every ECO route lays the trunks afresh: in run 023's
+   first trial of the rounds on run 022's block, the route of the first
+   round changed the seven trunks' lengths by -11% to +1% and left 28 func
+   hold endpoints at down to -0.042 ns at ff (scan links and the branch
+   metric registers across taps 4 and 5), where the block before had none.
+   That trial's second route, which had kept the trunks' wires, stopped with
+   DRT-0206 on four trunks whose pins it had not visited, so the rounds
+   clear the trunks' wires as step 5 does. The clock nets are otherwise left
+   to the tree stage.
 
 Run 022 took run 021's routed block through these steps: three drivers and
 two SRAM pins buffered, 16 scan_shift hold endpoints repaired with 24

@@ -15,15 +15,16 @@ sky130A with the sky130_fd_sc_hd cells and six kit SRAM macros (four
 ``sky130_sram_1kbyte_1rw1r_8x1024_8``). Its core runs on ``clk_core`` at
 81.84 MHz and its APB3 slave on ``pclk``. Signal pins lie on met3 on the two
 short edges, the supplies are the block's met5 straps, and every layer from
-li1 to met4 is used inside the block. The main figures of run 021, the
-latest full run from an empty build folder, are listed below.
+li1 to met4 is used inside the block. The main figures of run 024, the
+``make signoff`` from an empty build folder that ended SIGNOFF PASS, are
+listed below.
 
 =============================  =====================================================================
-Item                           Value (run 021)
+Item                           Value (run 024)
 =============================  =====================================================================
 die                            4,881.52 by 1,237.60 um (6.04 mm2), origin at 0, 0
 core                           10.12 um inside the west and east edges, 10.88 um inside the others
-placed cells                   114,289 without taps and fill, of which 1,863 antenna diodes
+placed cells                   114,288 without taps, fill and decap, of which 1,832 antenna diodes
 cell area                      1.453 mm2, macros 1.545 mm2
 signal pins                    149 on met3: 29 on the west edge, 120 on the east
 supply pins                    ``VPWR`` and ``VGND``, met5 straps across the die
@@ -42,23 +43,23 @@ current, and the figures are to be refreshed with them.
 ``make views`` writes the views from ``final.odb`` of the build folder into
 its ``views/`` folder, ``make views-check`` checks each one, and ``make
 views-bad`` shows each check failing on a broken copy. The views are listed
-below with their sizes on run 021.
+below with their sizes on run 024.
 
 =====================================  ==============  ==================================================
 File                                   Size (bytes)    Content
 =====================================  ==============  ==================================================
-``cecina_tcr.gds``                     194,695,148     layout, a copy of the flow's ``final.gds``
-``cecina_tcr.def``                     174,557,836     placed and routed design, fill included
-``cecina_tcr.lef``                     54,519          abstract: pins, li1 to met4 obstructions, met5
+``cecina_tcr.gds``                     194,728,134     layout, a copy of the flow's ``final.gds``
+``cecina_tcr.def``                     174,584,359     placed and routed design, fill included
+``cecina_tcr.lef``                     54,549          abstract: pins, li1 to met4 obstructions, met5
                                                        supply pins, antenna figures of each pin
-``cecina_tcr.v``                       40,955,209      gate netlist without supply pins
-``cecina_tcr_pwr.v``                   72,730,877      gate netlist with ``VPWR`` and ``VGND`` on every cell
+``cecina_tcr.v``                       40,955,780      gate netlist without supply pins
+``cecina_tcr_pwr.v``                   72,730,722      gate netlist with ``VPWR`` and ``VGND`` on every cell
 ``cecina_tcr_ss_100C_1v60.lib``        117,159         timing model at ss, 1.60 V, 100 C
 ``cecina_tcr_tt_025C_1v80.lib``        117,151         timing model at tt, 1.80 V, 25 C
 ``cecina_tcr_ff_n40C_1v95.lib``        117,152         timing model at ff, 1.95 V, -40 C
-``cecina_tcr_ss_100C_1v60.spef``       160,837,821     extraction with the kit's max rules
-``cecina_tcr_tt_025C_1v80.spef``       159,083,713     extraction with the kit's nominal rules
-``cecina_tcr_ff_n40C_1v95.spef``       157,587,676     extraction with the kit's min rules
+``cecina_tcr_ss_100C_1v60.spef``       160,875,205     extraction with the kit's max rules
+``cecina_tcr_tt_025C_1v80.spef``       159,116,849     extraction with the kit's nominal rules
+``cecina_tcr_ff_n40C_1v95.spef``       157,621,545     extraction with the kit's min rules
 ``sdc/func.sdc``                       5,474           functional mode as sign-off reads it
 ``sdc/scan_shift.sdc``                 2,464           scan shift mode as sign-off reads it
 ``sdc/common.sdc``                     2,528           boundary, derates and resets, sourced by both
@@ -91,10 +92,10 @@ inputs and ``scan_in``, and the east edge holds the decoded stream, the lock
 flags, the APB port and ``scan_out``. The pins of one edge form a block at its
 middle, 2.72 um apart, except ``scan_in[i]`` and ``scan_out[i]``, which sit at
 the middle of the i-th of eight bands of the core height. No signal pin lies
-on the north or south edge. The pins of run 021 are listed below from north
+on the north or south edge. The pins of run 024 are listed below from north
 to south, west edge first, with the centre of each.
 
-.. begin generated pin table: written by flow/scripts/views_pin_table.py from cecina_tcr.def (run 021); do not edit by hand.
+.. begin generated pin table: written by flow/scripts/views_pin_table.py from cecina_tcr.def (run 024); do not edit by hand.
 
 ================  ======  ====  =====  ========  ========  ===========
 Pin               Dir     Edge  Layer  x (um)    y (um)    Size (um)
@@ -276,38 +277,38 @@ registers and the engines' clock gate hanging on it, and the block's own trees
 below the taps.
 ``pclk`` enters on the east edge and reaches the APB registers through the
 clock multiplexer ``u_pclk_mux``. The insertion delay of ``clk_core`` to its
-register and SRAM clock pins in run 021 is listed below, as the late rising
+register and SRAM clock pins in run 024 is listed below, as the late rising
 arrival of the final extraction with the sign-off derates.
 
 ======  ==========  ==========  ==========  ==========
 Corner  Min (ns)    Mean (ns)   Max (ns)    Skew (ns)
 ======  ==========  ==========  ==========  ==========
-ss      5.437       5.640       6.035       0.598
-ff      2.030       2.101       2.258       0.228
+ss      5.434       5.637       6.033       0.599
+ff      2.031       2.101       2.258       0.227
 ======  ==========  ==========  ==========  ==========
 
 The timing models carry the insertion of each clock as their clock-tree arcs,
-without derates. Their figures of run 021 are listed below, from the smallest
+without derates. Their figures of run 024 are listed below, from the smallest
 value of the minimum arcs' tables to the largest of the maximum arcs'.
 
 ======  ========================  ========================
 Corner  ``clk_core`` (ns)         ``pclk`` (ns)
 ======  ========================  ========================
-ss      4.666 to 5.673            0.898 to 1.372
-tt      2.697 to 3.185            0.502 to 0.693
-ff      1.795 to 2.125            0.336 to 0.428
+ss      4.665 to 5.671            0.900 to 1.372
+tt      2.698 to 3.184            0.503 to 0.693
+ff      1.797 to 2.124            0.337 to 0.428
 ======  ========================  ========================
 
 4.2 Port budgets
 ----------------
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pin. At ss in run 021 that mean was 5.371 ns after the edge
+not from the clock pin. At ss in run 024 that mean was 5.369 ns after the edge
 at ``clk_core`` (sign-off's own measure, midway between early and late
 arrival), and it was 3.009 ns at tt and 2.001 ns at ff. The top must
 therefore clock the registers that exchange data with the block at about that
 arrival, so that the budgets below hold between them. The port registers of
-``clk_core`` sat up to 0.329 ns from the mean at ss in run 021, where sign-off
+``clk_core`` sat up to 0.329 ns from the mean at ss in run 024, where sign-off
 allows 0.5 ns. The budgets of each group of ports are listed below.
 
 ================================================  ==========  =========  ==========
@@ -353,14 +354,14 @@ block's 10 ns bound, not for a clocked path.
 The models must be timed with propagated clocks. With ideal clocks OpenSTA
 takes each model's own clock-tree insertion out of its arcs. On run 016's
 models the clock-to-output of ``dec_last`` at ss read -0.39 ns in place of
-8.17 ns, and these two figures were not measured again on runs 018 and 021.
+8.17 ns, and these two figures were not measured again on runs 018, 021 and 024.
 
 ``write_timing_model`` writes the arcs without the SDC's OCV derates. The
 check therefore times the block without them and holds every arc of the
 model to that, within 50 ps or 1% of the arc, whichever is more. It then
 times both again with the block's 5% derates, applied on the block to every
 cell and net and on the model to its cell delays, as a top would apply them.
-The figures of run 021 are listed below. A positive figure means that the
+The figures of run 024 are listed below. A positive figure means that the
 model shows more slack than the block.
 
 ======  ====================  =========================  =========================  ==================  ==================
@@ -368,7 +369,7 @@ Corner  Worst difference      Input setup, with OCV      Input hold, with OCV   
         without OCV (ns)      (ns)                       (ns)                       OCV (ns)            OCV (ns)
 ======  ====================  =========================  =========================  ==================  ==================
 ss      +0.044                +0.464 (``dec_ready``)     +0.359 (``dec_ready``)     -0.031              +0.042
-tt      +0.026                +0.251 (``dec_ready``)     +0.198 (``dec_ready``)     -0.019              +0.025
+tt      -0.026                +0.252 (``dec_ready``)     +0.198 (``dec_ready``)     -0.019              +0.025
 ff      +0.019                +0.166 (``dec_ready``)     +0.133 (``dec_ready``)     -0.014              +0.018
 ======  ====================  =========================  =========================  ==================  ==================
 
@@ -377,7 +378,7 @@ cell delays by 0.95 early and 1.05 late. The input checks are constraint
 values that the top's derates do not scale, so they leave out the block's own
 OCV. A top that times the block by these models must therefore add the input
 column's figure of its corner as margin on setup and on hold at every input
-of the block, or time the block flat from the netlist and SPEF. In run 021
+of the block, or time the block flat from the netlist and SPEF. In run 024
 the worst difference without OCV lies at an output at every corner
 (``scan_out[2]`` at ss, ``dec_data[6]`` at tt and ff). Its tables lie above
 the block's own timing even at their smallest load, and the output pin's
@@ -396,15 +397,16 @@ each shape. The top connects to the straps on met5 or from above.
 The static drop was measured with each supply fed only at both ends of each
 die-long strap, at x 12.12 and 4,868.94 um (44 points on ``VPWR``, 46 on
 ``VGND``), as a ring round the block feeds it. With ideal supplies at those
-points and the power of the workload below, the worst drop in run 021 was
+points and the power of the workload below, the worst drop in run 024 was
 0.55% of 1.80 V (9.9 mV, on ``VGND``, at ``ext_lo``) against a limit of 3% per
 rail (run 018: 0.54%). Feeding the straps at fewer points, or through a top grid with a drop
 of its own, adds to that figure.
 
 The block took 108.6 mW on the sign-off workload in func at tt_025C_1v80 (run
-021; run 018: 106.6 mW, of which 23.2 mW in the clock tree and 48.3 mW in the
-SRAMs). Summed from the power check's table of instances, the clock buffers
-took 25.5 mW in run 021 against 23.5 mW in run 018, on a tree with more
+024, as run 021; run 018: 106.6 mW, of which 23.2 mW in the clock tree and
+48.3 mW in the SRAMs). Summed from the power check's table of instances, the
+clock buffers took 25.5 mW in runs 021 and 024 against 23.5 mW in run 018, on
+a tree with more
 cells: 24 split drivers and feeds, 118 branch and 1,047 leaf delay cells. The
 activity came from a simulation without cell delays, so glitch
 power is left out. The SRAMs count only with what their Liberty and the
@@ -429,10 +431,10 @@ antenna check counts the block's side of each net.
 ======
 
 Eight scan chains run from ``scan_in[7:0]`` on the west edge to
-``scan_out[7:0]`` on the east edge. In run 021 they held 2,762 to 2,763 flops
+``scan_out[7:0]`` on the east edge. In run 024 they held 2,762 to 2,763 flops
 each, 22,097 in all. Chains 2, 3 and 4 end on flops of the APB domain. No
 lockup latch is used. The scan flush of ``make signoff`` passed all eight
-chains on run 021's final netlist.
+chains on run 024's final netlist.
 
 For shift, ``test_mode`` is held high for the whole test and ``scan_en`` is
 high while shifting. ``clk_core`` then clocks every scan flop, the APB
@@ -450,20 +452,15 @@ ports and their functions are in section 2 of the same document.
 10 Known limits
 ===============
 
-The block is not signed off. Run 021's sign-off ended SIGNOFF FAIL, with
-routing, DRC and LVS clean, setup met at every corner (+0.308 ns at ss), func
-hold met, the clock-pin slew and the clock spread within their limits. Hold
-in scan_shift was missed by 0.031 ns at ff on 16 endpoints in ``u_apb_core``
-reached from the APB registers. At ss 5 pins were over the slew limit, the
-worst at 0.829 ns against 0.75 ns. One net broke the antenna rule at
-``ext_hi``'s ``addr1[0]``. Each open item is described in the Cecina-TCR
-read-me, section Known weaknesses and open items. Views built from such a
-database describe that database, misses included.
-
-Run 022 took run 021's routed block through the reworked ECO stage. Its
-sign-off failed on 7 slew pins alone (worst 0.787 ns at ss), with slack,
-antenna and clocks met; its views were not built, so these notes stay on run
-021, as described in the run record Run 022, section 1 Run.
+Run 024 is signed off: its whole sign-off ended SIGNOFF PASS in both modes
+at every corner, with setup +0.343 ns at ss, hold +0.051 ns at ff, no slew
+pin over its limit and routing, DRC, LVS and antenna clean. The hold margin
+at ff is the ECO's 0.05 ns repair target and no more, so a top that adds
+clock uncertainty or skew of its own at the block's registers must time the
+block flat or keep that much in hand. Of the project's own checks the fit of
+the wire estimate fails, as listed in the Cecina-TCR read-me, section Known
+weaknesses and open items; it concerns the flow's estimates before routing,
+not these views.
 
 Every SRAM path is timed from the kit's typical view with a 10% derate at
 every corner, since the kit has no slow or fast view of the SRAMs.

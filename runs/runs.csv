@@ -23,3 +23,4 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 020,2026-12-21,"side ECO of 064f6b6 on run 018's route.odb (8 threads): sizing alone for slew, no clock split; sign-off --only antenna parasitics electrical slack clocks: slack met in both modes; 3 slew pins at 0.771 ns; 1 antenna net; clock-pin slew 262 ps",eco,+0.164,0,+0.052,0,0,,,46.48
 021,2026-12-22,6365671 make signoff from an empty build folder: tree stage with trunk loads re-hung and wide leaves split and branch and leaf trims; ECO by sizing with two antenna rounds; SIGNOFF FAIL (antenna 1 net at an SRAM pin; 5 slew pins; scan_shift hold -0.031 ns on APB-to-core paths); clock-pin slew and final skew met,signoff,+0.308,0,-0.031,0,0,1452620,114289,46.48
 022,2026-12-22,"fef3565 make signoff in a clone whose build folder was run 021's copy (every stage to route kept by its stamps): ECO with buffers beside drivers at their largest size and beside antenna-breaking SRAM pins, and hold repaired in scan_shift; SIGNOFF FAIL on electrical alone (7 slew pins, worst 0.787 ns); antenna, slack and clocks pass",signoff,+0.336,0,+0.051,0,0,1452840,,46.48
+023,2026-12-22,"13db595 side trial of the ECO's electrical rounds on run 022's eco.odb (10 threads; a first trial on 43e3566 stopped on DRT-0206 at trunks): two rounds sized 12 drivers and buffered one, routes to no marker; sign-off --only of every layout and timing check passes (electrical, slack, clocks, antenna, parasitics, DRC, LVS, routing and the rest)",eco,+0.343,0,+0.051,0,0,1452900,,46.48
