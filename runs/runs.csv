@@ -24,3 +24,4 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 021,2026-12-22,6365671 make signoff from an empty build folder: tree stage with trunk loads re-hung and wide leaves split and branch and leaf trims; ECO by sizing with two antenna rounds; SIGNOFF FAIL (antenna 1 net at an SRAM pin; 5 slew pins; scan_shift hold -0.031 ns on APB-to-core paths); clock-pin slew and final skew met,signoff,+0.308,0,-0.031,0,0,1452620,114289,46.48
 022,2026-12-22,"fef3565 make signoff in a clone whose build folder was run 021's copy (every stage to route kept by its stamps): ECO with buffers beside drivers at their largest size and beside antenna-breaking SRAM pins, and hold repaired in scan_shift; SIGNOFF FAIL on electrical alone (7 slew pins, worst 0.787 ns); antenna, slack and clocks pass",signoff,+0.336,0,+0.051,0,0,1452840,,46.48
 023,2026-12-22,"13db595 side trial of the ECO's electrical rounds on run 022's eco.odb (10 threads; a first trial on 43e3566 stopped on DRT-0206 at trunks): two rounds sized 12 drivers and buffered one, routes to no marker; sign-off --only of every layout and timing check passes (electrical, slack, clocks, antenna, parasitics, DRC, LVS, routing and the rest)",eco,+0.343,0,+0.051,0,0,1452900,,46.48
+024,2026-12-22,"13db595 make signoff from an empty build folder: ECO with electrical rounds (two routed, one with nothing to do); SIGNOFF PASS (28 checks), --release SIGNOFF PASS (29); flow checks 5 of 6 (RC fit fails); views 12 of 12",signoff,+0.343,0,+0.051,0,0,1452920,114288,46.48

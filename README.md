@@ -70,37 +70,6 @@ stays open until a run closes it.
 | ECO rounds | the ECO's route moves what its sizing judged (resized loads legalized up to 14 um away), so up to three rounds of extraction, sizing, hold repair and route follow it; run 024 needed two, 22 minutes, and its ECO stage took 46 minutes |
 | clock tree | the tree still fans some branch nets from the channels across the symbol macros (`doc/images/cecina_tcr_clock.png`); the root of `clk_tap_1` drives 2,490 um of wire to two pair-fed splits at the die's edges |
 | stage margins | pass in run 024, on margins taken from run 021's differences; the global-route margin of 1.10 ns covers the 1.17 ns hold delay cell that the ECO puts behind the input `dec_ready`, a hold miss that the global-route estimate does not show and that is not mended |
-| utilization | 46% at the floorplan | 46.48% (cells, taps and macros over the core at the floorplan); 50.7% in the decoder core (limit 68%) | run 024, `flow-checks` |
-| scan chains | eight, balanced within 10% | 8 chains of 2,762 to 2,763 flops, spread 0.0%; scan flush 8 of 8 chains and the four-state check pass | run 024 |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | `coverage` 3 of 3, `mutants` 2 of 2 | run 024 |
-| fitted layer RC | within 10% per layer and on path delay | **fails**: met1 -9.1%, met2 -4.6%, met3 +1.6%, met4 +10.4% at ss (+10.2% at ff); the timer's total at global route +16.0% at ss and +17.8% at ff; 1 of the 500 worst path delays beyond 10% (+10.6%) | run 024, `flow-checks` |
-| stage margins | no stage slack less its margin above sign-off's | pass: closest at placement -0.006 ns, after the tree -0.015 ns, at global route -0.039 ns, on margins taken from run 021 | run 024, `flow-checks` |
-| hand-off views | every view built and checked | `make views` and `views-check` 12 of 12; the Liberty models within 44 ps of the block's own timing at the ports | run 024 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` SIGNOFF PASS, 29 checks | run 024 |
-
-## Status
-
-| Item | State |
-|---|---|
-| specification, interface, design review | `doc/`; review findings DR-1 to DR-13 each have a test or run |
-| reference model | `model/turbo.py` (bit-exact decoder), AWGN check within 0.1 dB of floating-point log-MAP |
-| RTL | complete at full size, `NUM_CORR` 8 |
-| testbench | twelve runs, 14.7 s of simulation together, all pass on RTL (`make bench`) and on the gate netlists |
-| flow | synthesis, floorplan, power grid, scan, fenced global placement with configuration registers, write enables and SRAM read registers moved toward their loads and pins, placement on the fitted per-corner wire RC, a trunk-and-taps clock tree with wide leaves split and branches, roots and leaves balanced, global route with antenna repair, detailed route to no marker with one antenna round, the ECO stage (sizing and hold repair in func and scan_shift, an incremental route with retries in new sessions, antenna rounds, and electrical rounds after its route), GDS, hand-off views |
-| RTL freeze | declared at commit 48ba8df; later RTL changes need a reason from a report, a review or a failing test. Three have followed. Commit 61e7e93 registers the register file's write decode, because run 010's sign-off missed setup by 3.56 ns from `reg_addr` through the decode to `carr_freq` (the APB unit bench, 45 of 45, and the top-level bench, 16 of 16, pass on it). Commit 3e91765 copies every readable field into the register file ahead of the read multiplexer and registers the lock flag ports again at the east edge (one more cycle on `sts_code_lock` and `sts_carrier_lock`), because run 011's sign-off missed setup by 1.160 ns on the read-back from `u_decoder` and the output budget by 0.925 ns on `sts_carrier_lock`; the unit benches, the bench (16 of 16), coverage (99.65% of lines, 99.26% of branches), mutants (28 of 30, 19 of 20 in control) and the four-state check pass on it. Commit dcdb51f gives every configuration field a shadow register in the register file that feeds the read multiplexer, because 286 of the 692 nets across the symbol-B channel's mouth, where global route overflowed in run 014, were configuration registers' outputs running back to the read multiplexer; the APB unit bench (45 of 45) and the bench (16 of 16) pass on it |
-
-## Known weaknesses and open items
-
-Each item below was found by a run, a test or a reading of the design, and
-stays open until a run closes it.
-
-| Item | State |
-|---|---|
-| extracted timing | run 022 meets setup and hold in both modes at every corner. Run 021 had missed scan_shift hold by 0.031 ns at ff on 16 endpoints of `u_apb_core` reached from `u_apb`, which neither func nor the flow's SDC times; the ECO now repairs hold in a scan_shift session of its own (24 buffers, none left) |
-| clock tree | the tree stage now hangs the trunk loads again after the build (the tree builder had moved the engine clock gate 780 um off its trunk segment), splits leaf nets wider than 300 um among drivers of the same depth, balances each tree's branches from the leaves up and trims the leaves against the upper quartile (commits e04c99b and 6365671). Run 021 met the clock-pin slew limit and the skew limit (0.598 ns final at ss), and the mean insertion at ss fell from 6.09 to 5.35 ns after the tree. The tree still fans some branch nets from the channels across the symbol macros (`doc/images/cecina_tcr_clock.png`); the root of `clk_tap_1` drives 2,490 um of wire to two pair-fed splits at the die's edges |
-| stage margins and RC fit | run 021 fails both. The margins fail at every stage on the output stage's registers, whose paths from the input `dec_ready` pass a 1.17 ns hold delay cell that the ECO put behind that input; the check holds the stages before the ECO to the sign-off after it. Every layer fits within 10% but met4 (+10.2%), and the timer's total at global route counts 16 to 18% more capacitance than extraction; a probe of run 018 put half the excess on nets under 5 fF, the pattern of the estimate's wire from each pin to its gcell's centre |
-| ECO stage | keeps the trunk whole, routes its changes to no marker in one session (21 minutes in run 022), repairs hold in func and scan_shift, sizes slew drivers and buffers the ones at their largest size, and buffers macro pins that break an antenna rule (run 022: three drivers, two SRAM pins; its antenna round then mended one new net). Left in run 022: 7 slew pins on two nets whose wires the ECO route laid longer after the sizing had judged them; the stage sizes once, before its route, and a pass after the route is not built |
-| utilization | 46% at the floorplan | 46.48% by the check (cells, taps and macros over the core at the floorplan); 50.7% in the decoder core (limit 68%) | run 021, `flow-checks` |
 | size | 85,711 cells (run 018, the LLR unit mapped for delay), 2.3 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
 | mutant survivors | in run 019's sign-off: the max* zero-detect (equivalent over the reachable inputs, by reasoning) and the correlator bank's ready flag stuck on the epoch (equivalent by reasoning and scratch runs, not proved by a tool); the symbol accumulator's survivor is now caught by the `symbols` run |
 | scan | three chains end on APB-clock flops; the crossing is listed as `other`, since the scan outputs carry shift data only |
