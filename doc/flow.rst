@@ -1099,41 +1099,43 @@ corner that the reader loads.
 12.8 Run times
 --------------
 
-The stage times of run 021, from an empty build folder on this machine (15
-cores, eight threads a stage, twelve in detailed route and ten in the ECO
-route), are listed below, with run 018's where they differ much. For part of
-the ECO and of the sign-off a CI run shared the machine.
+The stage times of run 024 (``runs/024_signoff.rst``), from an empty build
+folder on this machine (15 cores, eight threads a stage, twelve in detailed
+route and ten in the ECO route), are listed below, with run 021's where they
+differ much. Run 024's record gives the stages up to placement as one figure;
+the split among them is run 021's.
 
 =====================  ==========  ===========================================
 Stage                  Time        Notes
 =====================  ==========  ===========================================
-synthesis              2 min       85,711 cells
-floorplan, power grid  1 min
-global placement       3 min       fences, configuration and SRAM registers,
-                                   scan stitching, fan-out trees
-placement              2 min       18,947 repair buffers (run 018: 4 min)
-clock tree             12 min      trunk, taps, splits, branch, root and leaf
-                                   trims, repair (run 018: 6 min, without
-                                   the splits and the branch trim)
-global route           11 min      13 overflow passes, repair, leaf trim,
-                                   1,597 diodes
-detailed route         58 min      18 iterations to no marker, one antenna
-                                   round (212 diodes); run 018: 71 min, 22
-                                   iterations
-ECO                    32 min      extraction 1 min, repair 2 min, route 30
-                                   min in one session with two antenna
-                                   rounds (run 019: 45 min)
+synthesis to           4.6 min     run 021: synthesis 2 min (85,711 cells),
+placement                          floorplan and power grid 1, global
+                                   placement 3 (fences, configuration and
+                                   SRAM registers, scan stitching, fan-out
+                                   trees), placement 2 (18,947 repair
+                                   buffers)
+clock tree             9.2 min     trunk, taps, splits, branch, root and leaf
+                                   trims, repair (run 021: 12 min)
+global route           7.4 min     repair, leaf trim, diodes (run 021: 11
+                                   min, 13 overflow passes, 1,597 diodes)
+detailed route         61 min      to no marker (run 021: 58 min, 18
+                                   iterations, one antenna round)
+ECO                    45.8 min    repair 3.2 min, route 18.8 min in one
+                                   session with its antenna rounds, then
+                                   three electrical rounds of 11.6, 9.9 and
+                                   2.3 min, the last with nothing to do
+                                   (run 021, without the rounds: 32 min)
 finish                 2 min       fill, extraction of both corners, GDS
-whole sign-off         31 min      ``signoff run -j 8``, the DRC deck the
-                                   longest part (run 018: 51 min)
+whole sign-off         31 min      ``signoff run -j 8`` on run 021, the DRC
+                                   deck the longest part
 =====================  ==========  ===========================================
 
-From an empty build folder, ``make signoff`` took 2 h 3 min to GDS with the
-ECO stage, and 2 h 49 min with the sign-off, the flow checks, the scan flush,
-the four-state check and the views (run 021). Run 018, with the ECO stage
-skipped, took 96 minutes to GDS and 2 h 52 min in all. A side run of the flow
-on three threads took 1 h 9 min from synthesis to the end of global route
-(run 017).
+From an empty build folder, ``make signoff`` took 2 h 10 min to GDS with the
+ECO stage, and 2 h 50 min with the sign-off, the flow checks, the scan flush,
+the four-state check and the views (run 024; run 021, without the ECO's
+rounds: 2 h 3 min and 2 h 49 min). Run 018, with the ECO stage skipped, took
+96 minutes to GDS and 2 h 52 min in all. A side run of the flow on three
+threads took 1 h 9 min from synthesis to the end of global route (run 017).
 
 13 Checks in CI
 ===============
@@ -1352,7 +1354,13 @@ at ff on paths from the APB registers into ``u_apb_core``, which neither func
 nor the flow's SDC times. The ECO now buffers such drivers and such macro
 pins and repairs hold in a scan_shift session (section 12.5), and run 022,
 the same ECO on run 021's routed block, closed all three. It left 7 slew
-pins on two nets, worst 0.787 ns: the stage sizes slew drivers once, on the
-routed block's wires, before its own route, and nets that its route lays
-longer (``u_decoder.cell1462``'s from 28 to 48 um) are not judged again. A
-sizing pass after the ECO route, on its own extraction, is not built.
+pins on two nets, worst 0.787 ns, because its route laid nets longer than the
+wires that its sizing had judged (``u_decoder.cell1462``'s from 28 to 48 um).
+The ECO's electrical rounds (section 12.5, step 9) now judge the routed wires
+again. Each ECO route also lays the seven clock trunks again, changing their
+lengths by -11% to +1%, which left 28 func hold endpoints at down to
+-0.042 ns in the first trial of the rounds (run 023), so the rounds repair
+hold as well. In run 024 two rounds routed and the third had nothing to do;
+no slew pin was left over the limit (worst 0.551 ns at ss), and hold at ff
+ended at +0.051 ns, which is the repair target's margin and no more. Any
+later ECO route moves the trunks again.

@@ -68,16 +68,68 @@ if {[dict size $worst] < 1000} {
 # Wire capacitance of every net, by corner
 # ----------------------------------------------------------------------------
 set nets [get_nets *]
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    set wire($corner) 0.0
-    foreach net $nets { set wire($corner) [expr {$wire($corner) + [$net wire_capacitance $scene max]}] }
+proc wire_totals {nets} {
+    set totals {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set sum 0.0
+        foreach net $nets { set sum [expr {$sum + [$net wire_capacitance $scene max]}] }
+        dict set totals $corner $sum
+    }
+    return $totals
+}
+foreach {corner sum} [wire_totals $nets] { set wire($corner) $sum }
+
+# ----------------------------------------------------------------------------
+# The estimate's capacitance on each layer, global route only
+# ----------------------------------------------------------------------------
+# The estimate is linear in the table's capacitance, so a layer's share is the
+# total with that layer's capacitance doubled less the total. A capacitance
+# of zero is not taken as such: the estimate falls back to another value, and
+# shares found that way added up to 55% of the total on run 025's global
+# route. The share includes the wire that the estimate lays from each pin to
+# its gcell's centre, which the guides do not show. Each row also gives the
+# table's capacitance that was in force, so that the RC check can rescale the
+# shares to another table. The table is put back after each layer.
+set layer_rows {}
+if {$stage eq "grt"} {
+    set table {}
+    set file [open flow/rc/layer_rc.tcl]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^set_layer_rc -corner (\w+) -layer (\w+)\s+-resistance (\S+) -capacitance (\S+)} $line -> corner layer r c]} {
+            dict set table $layer $corner [list $r $c]
+        }
+    }
+    close $file
+    foreach layer {li1 met1 met2 met3 met4} {
+        foreach corner {slow fast} {
+            if {![dict exists $table $layer $corner]} { error "check_endpoint_slack: flow/rc/layer_rc.tcl has no $corner row for $layer" }
+            lassign [dict get $table $layer $corner] r c
+            set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {2.0 * $c}]
+        }
+        estimate_parasitics -global_routing
+        set doubled [wire_totals $nets]
+        set row [list $layer]
+        foreach corner {slow fast} {
+            lassign [dict get $table $layer $corner] r c
+            set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance $c
+            lappend row $corner [format %.3f [expr {([dict get $doubled $corner] - $wire($corner)) * 1e12}]] [format %.4e $c]
+        }
+        lappend layer_rows $row
+    }
+    estimate_parasitics -global_routing
+    foreach {corner sum} [wire_totals $nets] {
+        if {abs($sum - $wire($corner)) > 1e-6 * $wire($corner)} {
+            error "check_endpoint_slack: the $corner total did not come back after the layer shares"
+        }
+    }
 }
 
 set least 1e9
 set out [open $::env(OUT) w]
 puts $out "# $stage $::env(ODB_IN)"
 puts $out [format "# wire_capacitance_pf slow %.3f fast %.3f" [expr {$wire(slow) * 1e12}] [expr {$wire(fast) * 1e12}]]
+foreach row $layer_rows { puts $out "# layer_capacitance_pf [join $row]" }
 puts $out [join {endpoint slack_ns arrival_ns launch_latency_ns startpoint} \t]
 dict for {pin values} $worst {
     lassign $values slack arrival latency start

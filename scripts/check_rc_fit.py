@@ -174,12 +174,19 @@ for corner, nets in extracted.items():
 def read_slack(path):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
-    rows, wire = {}, None
+    rows, wire, layers = {}, None, {}
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         if line.startswith("# wire_capacitance_pf"):
             words = line.split()
             wire = {words[2]: float(words[3]), words[4]: float(words[5])}
+            continue
+        if line.startswith("# layer_capacitance_pf"):
+            words = line.split()
+            if len(words) != 9 or {words[3], words[6]} != set(CORNERS):
+                fail(f"{path} has an unreadable line: {line.strip()}")
+            for at in (3, 6):
+                layers[words[2], words[at]] = (float(words[at + 1]), float(words[at + 2]))
             continue
         if line.startswith("#") or fields[0] == "endpoint":
             continue
@@ -188,25 +195,47 @@ def read_slack(path):
         rows[fields[0]] = (float(fields[1]), float(fields[2]) - float(fields[3]))
     if wire is None or set(wire) != set(CORNERS):
         fail(f"{path} gives no wire capacitance for both corners")
-    return rows, wire
+    return rows, wire, layers
 
 
-grt_paths, grt_wire = read_slack(os.environ["SLACK_GRT"])
-final_paths, final_wire = read_slack(os.environ["SLACK_FINAL"])
+grt_paths, grt_wire, grt_shares = read_slack(os.environ["SLACK_GRT"])
+final_paths, final_wire, _ = read_slack(os.environ["SLACK_FINAL"])
+
+# The estimate's own capacitance per layer at global route, which
+# check_endpoint_slack.tcl measures by setting one layer's capacitance to zero
+# at a time. Every layer of the table must be there, the shares must add up
+# to the timer's total, and li1, which carries no routing, must have none.
+for corner in CORNERS:
+    for layer in ("li1",) + LAYERS:
+        if (layer, corner) not in grt_shares:
+            fail(f"{os.environ['SLACK_GRT']} gives no {corner} share for {layer}")
+    shares = sum(grt_shares[layer, corner][0] for layer in ("li1",) + LAYERS)
+    if abs(shares - grt_wire[corner]) > 0.005 * grt_wire[corner]:
+        fail(f"the {corner} layer shares add up to {shares:.1f} pF, not the timer's {grt_wire[corner]:.1f} pF")
+    if grt_shares["li1", corner][0] > 0.005 * grt_wire[corner]:
+        fail(f"the estimate puts {grt_shares['li1', corner][0]:.1f} pF on li1 at {corner}")
+# The estimate's length on each layer, guides and pin wires together: the
+# share over the capacitance per micron that was in force.
+estimate_length = {(layer, corner): grt_shares[layer, corner][0] / grt_shares[layer, corner][1]
+                   for layer in LAYERS for corner in CORNERS}
 
 # ----------------------------------------------------------------------------
 # Capacitance per layer and in total
 # ----------------------------------------------------------------------------
-# The totals are the wire capacitance that the timer sees, which includes the
-# pin connections inside each gcell that the guides leave out.
+# A layer's estimate is the timer's own share on it, rescaled to the table
+# under check: its guides and, on met1, the wire from each pin to its gcell's
+# centre. The guides alone, times the table, are reported beside it. The
+# totals are the wire capacitance that the timer sees.
 route_length = {layer: sum(routed[name][0][layer] for name in routed) for layer in LAYERS}
 failures = []
 cap_rows = []
+guide_rows = {}
 for corner in CORNERS:
     for layer in LAYERS:
-        estimate = grt_length[layer] * table[corner, layer][1]
+        estimate = estimate_length[layer, corner] * table[corner, layer][1]
         measured = route_length[layer] * fitted[corner][layer][1]
         cap_rows.append((corner, layer, estimate, measured, 100.0 * (estimate - measured) / measured))
+        guide_rows[corner, layer] = grt_length[layer] * table[corner, layer][1]
     cap_rows.append((corner, "total", grt_wire[corner], final_wire[corner],
                      100.0 * (grt_wire[corner] - final_wire[corner]) / final_wire[corner]))
 failures += [f"{corner} {layer} C {difference:+.1f}%" for corner, layer, _, _, difference in cap_rows
@@ -227,8 +256,18 @@ if outside:
     failures.append(f"{len(outside)} of {ENDPOINTS} path delays off by more than {LIMIT:.0f}%")
 
 # ----------------------------------------------------------------------------
-# Fitted table
+# Fitted tables
 # ----------------------------------------------------------------------------
+# Two fits are written. The routed-length fit above is the capacitance and
+# resistance of a micron of routed wire; it serves the estimates before
+# routing, which lay Steiner trees without gcells. The estimate at global
+# route lays each layer's guides and, on met1, a wire from each pin to its
+# gcell's centre, so its rows are fitted to that geometry: a layer's
+# extracted capacitance (routed length times the routed-length fit) over the
+# estimate's length on it, and resistance in the same way.
+geometry = {corner: {layer: (fitted[corner][layer][0] * route_length[layer] / estimate_length[layer, corner],
+                             fitted[corner][layer][1] * route_length[layer] / estimate_length[layer, corner])
+                     for layer in LAYERS} for corner in CORNERS}
 report_dir = os.environ.get("REPORT_DIR", "build/flowchecks")
 os.makedirs(report_dir, exist_ok=True)
 lines = ["# " + "-" * 76,
@@ -236,20 +275,24 @@ lines = ["# " + "-" * 76,
          "# " + "-" * 76,
          "# Generated by scripts/check_rc_fit.py, not edited by hand. Fitted over",
          f"# {len(routed)} routed nets of {os.environ['ROUTE_ODB']} against SPEF from the",
-         "# kit's OpenRCX rules (max for slow, min for fast). li1 carries no routing,",
-         f"# so its row and the vias are kept from {table_path}.",
-         "# Units are pF/um and kohm/um."]
+         "# kit's OpenRCX rules (max for slow, min for fast), and the global-route",
+         f"# estimate of {os.environ['GRT_ODB']}.",
+         "# The metal rows are fitted to the estimate's geometry at global route:",
+         "# guides, and on met1 the wire from each pin to its gcell's centre. The",
+         "# estimates before routing take the routed-length fit, a micron of routed",
+         f"# wire. li1 carries no routing, so its row and the vias are kept from",
+         f"# {table_path}. Units are pF/um and kohm/um."]
 for corner in CORNERS:
     lines += ["", "# " + "-" * 76, f"# {corner.capitalize()} corner", "# " + "-" * 76]
     resistance, capacitance = table[corner, "li1"]
     lines.append(f"set_layer_rc -corner {corner} -layer li1  -resistance {resistance:.4e} -capacitance {capacitance:.4e}")
     for layer in LAYERS:
-        resistance, capacitance = fitted[corner][layer]
+        resistance, capacitance = geometry[corner][layer]
         lines.append(f"set_layer_rc -corner {corner} -layer {layer} -resistance {resistance:.4e} -capacitance {capacitance:.4e}")
 lines += ["", "# " + "-" * 76, "# Vias, both corners", "# " + "-" * 76, "foreach corner {slow fast} {"]
 lines += [f"    set_layer_rc -corner $corner -via {cut:4s} -resistance {vias[cut]}" for cut in CUTS.values()]
-lines += ["}", "", "# Estimates before routing: signals on the mean of met2 and met3, clocks on",
-          "# the mean of met3 and met4, for each corner."]
+lines += ["}", "", "# Estimates before routing, on the routed-length fit: signals on the mean",
+          "# of met2 and met3, clocks on the mean of met3 and met4, for each corner."]
 for corner in CORNERS:
     for kind, pair in (("signal", ("met2", "met3")), ("clock ", ("met3", "met4"))):
         resistance = sum(fitted[corner][layer][0] for layer in pair) / 2
@@ -268,20 +311,27 @@ summary = (f"check_rc_fit: {verdict} capacitance worst {worst_cap[0]} {worst_cap
 report = [f"global route  {os.environ['GRT_ODB']}, estimate from {table_path}",
           f"routed        {os.environ['ROUTE_ODB']}, {len(routed)} nets",
           "",
-          "Capacitance of a layer at global route is guide length times the table's C, and after routing",
-          "routed length times the fitted C. The totals are the timer's wire capacitance of every net.",
+          "Capacitance of a layer at global route is the timer's share on it (guides, and on met1 the",
+          "wire from each pin to its gcell's centre) at the table's C, and after routing routed length",
+          "times the fitted C. Guides alone is guide length less one gcell a run, times the table's C.",
+          "The totals are the timer's wire capacitance of every net.",
           "",
-          f"{'corner':7s} {'layer':6s} {'estimate (pF)':>14s} {'extracted (pF)':>15s} {'difference':>11s}"]
-report += [f"{corner:7s} {layer:6s} {estimate:14.1f} {measured:15.1f} {difference:+10.1f}%"
+          f"{'corner':7s} {'layer':6s} {'estimate (pF)':>14s} {'extracted (pF)':>15s} {'difference':>11s} {'guides alone':>13s}"]
+report += [f"{corner:7s} {layer:6s} {estimate:14.1f} {measured:15.1f} {difference:+10.1f}% "
+           + (f"{guide_rows[corner, layer]:13.1f}" if (corner, layer) in guide_rows else "")
            for corner, layer, estimate, measured, difference in cap_rows]
 report += [f"{corner:7s} fit    {sum(route_length[layer] * fitted[corner][layer][1] for layer in LAYERS):14.1f} "
            f"{sum(total for total, _ in extracted[corner].values()):15.1f}  fitted layers against the SPEF's net totals"
            for corner in CORNERS]
-report += ["", f"{'layer':6s} {'grt (um)':>12s} {'routed (um)':>12s}"]
-report += [f"{layer:6s} {grt_length[layer]:12.0f} {route_length[layer]:12.0f}" for layer in LAYERS]
-report += ["", f"{'corner':7s} {'layer':6s} {'R table':>11s} {'R fitted':>11s} {'C table':>11s} {'C fitted':>11s}"]
+report += ["", f"{'layer':6s} {'guides (um)':>12s} {'estimate (um)':>14s} {'routed (um)':>12s}"]
+report += [f"{layer:6s} {grt_length[layer]:12.0f} {estimate_length[layer, 'slow']:14.0f} {route_length[layer]:12.0f}"
+           for layer in LAYERS]
+report += ["", "Fits: routed is a micron of routed wire, estimate is a micron of the estimate's geometry.",
+           f"{'corner':7s} {'layer':6s} {'R table':>11s} {'R routed':>11s} {'R estimate':>11s} "
+           f"{'C table':>11s} {'C routed':>11s} {'C estimate':>11s}"]
 report += [f"{corner:7s} {layer:6s} {table[corner, layer][0]:11.4e} {fitted[corner][layer][0]:11.4e} "
-           f"{table[corner, layer][1]:11.4e} {fitted[corner][layer][1]:11.4e}" for corner in CORNERS for layer in LAYERS]
+           f"{geometry[corner][layer][0]:11.4e} {table[corner, layer][1]:11.4e} {fitted[corner][layer][1]:11.4e} "
+           f"{geometry[corner][layer][1]:11.4e}" for corner in CORNERS for layer in LAYERS]
 report += ["", f"Data path delay at ss (arrival less launch latency), worst path to each of the {ENDPOINTS}",
            "worst endpoints after extraction, global route against extraction; the ten furthest:"]
 report += [f"  {difference:+7.1f}%  {pin}" for difference, pin in delay_rows[:10]]
