@@ -227,7 +227,7 @@ flow-checks-bad:
 	@for case in crowded_decoder unbalanced_chains late_register small_core files; do \
 	    source=$$(case $$case in late_register) echo $(CHECK_CTS);; small_core) echo $(CHECK_FLOORPLAN);; \
 	        *) echo $(CHECK_PLACE);; esac); \
-	    env CASE=$$case ODB_IN=$$source CASE_DIR=$(CHECK_CASES) SPEF_IN=$(CHECKS)/rcx_max.spef \
+	    env CASE=$$case ODB_IN=$$source CASE_DIR=$(CHECK_CASES) SPEF_IN=$(CHECKS)/rcx_max.spef SLACK_GRT_IN=$(CHECKS)/slack_grt.tsv \
 	        $(OR_PYTHON) tests/cases/make_flow_check_cases.py \
 	        > $(CHECK_CASES)/make_$$case.log 2>&1 || echo "could not make $$case, see $(CHECK_CASES)/make_$$case.log"; \
 	done
@@ -236,6 +236,7 @@ flow-checks-bad:
 	$(call expect_failure,scan_chains,check_scan_chains: FAIL .* spread,env ODB_IN=$(CHECK_CASES)/unbalanced_chains.odb REPORT_DIR=$(CHECK_CASES) $(OR_PYTHON) scripts/check_scan_chains.py)
 	$(call expect_failure,clock_skew,error: ss sink skew,env ODB_IN=$(CHECK_CASES)/late_register.odb STAGE=late_register SDC=constraints/func.sdc REPORT_DIR=$(CHECK_CASES) $(OR_TCL) scripts/check_clock_skew.tcl)
 	$(call expect_failure,rc_fit,error: slow met[1-4] C,env GRT_ODB=$(CHECK_GRT) ROUTE_ODB=$(CHECK_FINAL) LAYER_RC=$(CHECK_CASES)/layer_rc_heavy.tcl $(CHECK_SPEF) $(CHECK_SLACK) REPORT_DIR=$(CHECK_CASES) $(OR_PYTHON) scripts/check_rc_fit.py)
+	$(call expect_failure,rc_fit_shares,gives no slow share for met1,env GRT_ODB=$(CHECK_GRT) ROUTE_ODB=$(CHECK_FINAL) $(CHECK_SPEF) $(CHECK_SLACK) SLACK_GRT=$(CHECK_CASES)/slack_grt_no_met1.tsv REPORT_DIR=$(CHECK_CASES) $(OR_PYTHON) scripts/check_rc_fit.py)
 	$(call expect_failure,margins,check_margins: FAIL .* [1-9][0-9]* better,env $(CHECK_SLACK) SIGNOFF_STA=$(SIGNOFF_STA) MARGINS=$(CHECK_CASES)/margins_negative.tcl REPORT_DIR=$(CHECK_CASES) $(PYTHON) scripts/check_margins.py)
 	$(call expect_failure,annotation,incomplete extraction,env ODB_IN=$(CHECK_FINAL) STAGE=final SPEF_MAX=$(CHECK_CASES)/rcx_max_cut.spef SPEF_MIN=$(CHECKS)/rcx_min.spef SDC=constraints/func.sdc REPORT_DIR=$(CHECK_CASES) $(OR_TCL) scripts/check_clock_skew.tcl)
 	@if [ -s $(CHECK_CASES)/unexpected.txt ]; then echo "flow-checks-bad: $$(wc -l < $(CHECK_CASES)/unexpected.txt) checks did not fail as expected"; exit 1; fi

@@ -136,81 +136,89 @@ synthesis because one takes about 1.2 ns at the slow corner.
 ==============
 
 ``flow/rc/layer_rc.tcl`` sets the wire RC that placement, the clock tree,
-their repairs and global route use. Its metal rows are fitted against OpenRCX
-on a routed block by the RC-fit check (section 14, ``check_rc_fit.py``), and
-the start values that came before them are kept in its header. The start
-values model each layer as a minimum-width wire with a neighbour on each side
-one free track away, between the layers below and above it: capacitance per
-micron is twice the coupling plus the ground term of the kit's OpenRCX rules
-at that spacing, and resistance is the rules' ``RESOVER`` value. The fit came
-out 24 to 50% above them in capacitance, because routed wires run beside more
-neighbours than one free track leaves. The slow corner takes the ``max`` rules
-and the fast corner the ``min`` rules, as sign-off does. Both tables are
-listed below, fitted over 107,702 nets of run 016's routed block. Run 011's
-fit (96,602 nets) was used before it, and run 016's RC-fit check found it
-13.0% heavy on met3 and 12.6% on met4 against that run's extraction.
+their repairs and global route use. It holds two fits against OpenRCX on a
+routed block, both written by the RC-fit check (section 14,
+``check_rc_fit.py``), and the start values that came before them are kept in
+its header. The start values model each layer as a minimum-width wire with a
+neighbour on each side one free track away, between the layers below and
+above it: capacitance per micron is twice the coupling plus the ground term
+of the kit's OpenRCX rules at that spacing, and resistance is the rules'
+``RESOVER`` value. The slow corner takes the ``max`` rules and the fast
+corner the ``min`` rules, as sign-off does.
+
+The two fits serve two kinds of estimate.
+
+- **A micron of routed wire.** Capacitance is fitted by least squares over
+  the routed nets, from each net's routed length per layer to its extracted
+  total, and resistance likewise after the vias. Run 016's fit over 107,702
+  nets came out 24 to 50% above the start values, because routed wires run
+  beside more neighbours than one free track leaves. Placement and the clock
+  tree estimate Steiner trees with ``set_wire_rc -corner``: signals on the
+  mean of this fit's met2 and met3, clocks on the mean of met3 and met4.
+- **A micron of the global-route estimate.** ``estimate_parasitics
+  -global_routing`` lays each layer's guides, less one gcell a run, and on
+  met1 a wire from every pin to its gcell's centre, which the guides do not
+  show (run 025: 1,419,000 um, 42% of the estimate's met1). Its rows, the
+  ``set_layer_rc`` metal rows of the file, are each layer's extracted
+  capacitance and resistance over the estimate's own length on that layer.
+  met1's capacitance thus comes out at 0.63 times a micron of routed met1.
+  Run 025's probe block, the global and detailed route of run 024's flow
+  (112,601 nets), gave the rows now in the table.
 
 ======  ============  ==============  ==============  ==============  ==============  ==============
-Layer   Spacing (um)  C max start     C max fitted    C min fitted    R max fitted    R min fitted
-                      (fF/um)         (fF/um)         (fF/um)         (ohm/um)        (ohm/um)
+Layer   Spacing (um)  C max start     C max routed    C max global    C min global    R max global
+                      (fF/um)         (run 016)       route (025)     route (025)     route (ohm/um)
 ======  ============  ==============  ==============  ==============  ==============  ==============
-li1     0.765         0.0903          0.0903          0.0756          91.0            51.1
-met1    0.56          0.1432          0.1775          0.1524          1.693           0.952
-met2    0.84          0.1166          0.1748          0.1345          1.714           0.964
-met3    1.05          0.1640          0.2121          0.1787          0.234           0.128
-met4    1.5           0.1303          0.1791          0.1509          0.233           0.128
+li1     0.765         0.0903          0.0903          0.0903          0.0756          91.0
+met1    0.56          0.1432          0.1775          0.1121          0.0962          1.058
+met2    0.84          0.1166          0.1748          0.1809          0.1394          1.793
+met3    1.05          0.1640          0.2121          0.2092          0.1758          0.227
+met4    1.5           0.1303          0.1791          0.1608          0.1358          0.216
 ======  ============  ==============  ==============  ==============  ==============  ==============
 
-The RC-fit check of run 018, the first run on this table, compared global
-route's estimate with OpenRCX on the routed block (``runs/reports/018_flowchecks.txt``).
-Its capacitance per layer, guide length times the table against routed
-length times the new fit, is listed below.
+li1 carries no routing: the estimate puts nothing on it (doubling its row
+changes no net), and it keeps its start values. Vias use the kit's nominal
+resistance per cut, the values that the IR check uses.
+
+Up to run 024 the global-route rows were run 016's routed-length fit, and the
+RC check took a layer's estimate as its guide length times the table. On
+that reading runs 018, 021 and 024 all came out alike: met1 -9.1%, met2
+-4.6%, met3 +1.6% and met4 +10.4% at ss in run 024, the timer's total +16.0%
+at ss and +17.8% at ff, and one of the 500 worst path delays +10.6%
+(``runs/reports/024_flowchecks.txt``). A probe of run 018 had placed the
+total's excess on short nets, in the pattern of a wire from each pin to its
+gcell's centre. Run 025 (``runs/025_rc_geometry.rst``) measured the
+estimate's share on each layer by doubling one row at a time: the shares add
+up to the timer's total, and the whole excess, 252 pF at ss, is on met1,
+whose estimate was +58.3% over extraction and not -9%. The gcells, fifteen
+met2 pitches (6.9 um), follow the tracks, and this OpenROAD has no option for
+their size, so the pin wires cannot be shortened; the global-route rows were
+fitted to them instead. In-sample, on run 025's probe block, every layer then
+came within 0.1%, the total within -2.2% and the path delays within +4.7%.
+
+Run 026 (``runs/026_signoff.rst``), the whole flow on that table, measured
+the result out of sample on its own final block (112,674 nets), with the
+check run on the flow's scripts outside ``make``:
 
 ======  ==========  ==========  ==========  ==========  ==========  ==========
 Layer   ss GR (pF)  ss RCX      ss diff.    ff GR (pF)  ff RCX      ff diff.
 ======  ==========  ==========  ==========  ==========  ==========  ==========
-met1    341.5       374.1       -8.7%       293.3       320.9       -8.6%
-met2    314.7       328.3       -4.2%       242.2       252.6       -4.1%
-met3    419.6       413.7       +1.4%       353.4       347.7       +1.6%
-met4    49.4        45.7        +8.2%       41.6        38.6        +7.8%
-total   1,379.4     1,189.2     +16.0%      1,148.6     975.6       +17.7%
+met1    374.8       377.5       -0.7%       321.4       323.4       -0.6%
+met2    328.6       328.1       +0.2%       253.3       252.7       +0.2%
+met3    414.0       413.4       +0.1%       347.8       347.5       +0.1%
+met4    45.1        44.5        +1.3%       38.0        37.6        +1.1%
+total   1,162.5     1,189.1     -2.2%       960.5       975.6       -1.5%
 ======  ==========  ==========  ==========  ==========  ==========  ==========
 
-Every layer fits within 10%, and the new fit moves no value by more than 2%,
-so the table stands. The timer's total at global route is 16 to 18% above
-extraction, while the layers sum to 3% below it. The check read the
-difference as the estimate's wire for pin connections inside each gcell,
-which the guides leave out. A probe (not part of the flow) compared the
-timer's wire capacitance of each net at run 018's global route with the
-same net's total in the check's SPEF at ss, over all 111,541 nets. The excess
-grows with the pin count (+10% on two-pin nets, +25% on three-pin nets,
-+1.0 to 8.3 fF a net), and half of it sits on short nets: the 69,034 nets
-under 5 fF after extraction carry 238.2 pF at global route against 137.5 pF,
-101 of the 190 pF. That is the pattern of a wire from each pin to its gcell's
-centre, which a net inside one gcell does not have once routed, so the
-reading stands, though the estimator's code was not read. The estimate is
-thus pessimistic, most of all on short local nets. Over the 500 worst setup paths
-global route's data path delay was 1.3% to 10.7% longer than extraction's
-(median 6.3%): 91 paths within 5%, 406 from 5% to 10% and 3 beyond 10%, the
-worst ``u_engine1.beta_next_q[14]``, ``u_engine1.u_beta_acs.metric[20]`` and
-``metric[14]`` at +10.7%. The check therefore fails on the total and on
-those three paths, both on the pessimistic side.
+Over the 500 worst setup paths global route's data path delay was at most
+5.3% longer than extraction's (``u_engine0.u_llr.level_2_q[0][13]``), and
+none was beyond 10%. The fit that run 026's check wrote moves no metal row
+by more than 1.3%, so the table stands. The result passes.
 
-Run 021 (``runs/021_signoff.rst``) gave the same picture on the same table:
-met1 -9.1%, met2 -4.5%, met3 +1.5% and met4 +10.2% at ss (+10.0% at ff), the
-timer's total +16.1% at ss and +17.8% at ff, and 1 of the 500 path delays
-beyond 10% (+10.7% at ``u_engine1.u_beta_acs.metric[22]``). Its met4 is
-0.2% over on a layer that carries 4% of the capacitance; the fit that the
-check wrote moves met4's C by 2.3%, and the table is not replaced from it,
-since a table that only tracks one run's met4 would not mend the total, whose
-cause is the estimate's pin wire (above).
-
-li1 carries no routing and keeps its start values. Vias use the kit's nominal
-resistance per cut, the values that the IR check uses. Before routing, signal
-wires are estimated on the mean of the met2 and met3 rows and clock wires on
-the mean of met3 and met4, for each corner, with ``set_wire_rc -corner``. The
-RC-fit check writes its fitted table in the same form, so that a later fit
-replaces the file as a whole.
+The three attempts at this result, in order: run 011's routed-length fit
+(26 to 36% above the start values; on run 016, 13% heavy on met3 and met4),
+run 016's routed-length fit (runs 018 to 024: the figures above), and run
+025's fit to the estimate's geometry (run 026).
 
 Up to run 011 the flow used ``set_wire_rc -layers`` there, which takes the
 layers' values from the technology and not from the corner tables that
@@ -242,20 +250,28 @@ Each stage repairs setup to a target of its own, also in that file, since the
 largest difference falls on few endpoints and repairing every path to it
 would only cost area.
 
-The margins below are those for the run after run 021. Each is the largest
+The margins below are those of run 026. The placement and tree margins, and
+the global-route margin up to run 024, are each the largest
 difference that run 016, 018 or 021 measured at its stage, with that run's
 margin added back, rounded up to 0.05 ns. Run 018, judged on the margins of
 run 016, held at placement and after the tree and missed at global route.
 Run 021, judged on run 018's margins (1.80, 1.10 and 0.50 ns), missed at
 every stage, by 0.046 ns at placement, 0.187 ns after the tree and 0.563 ns
 at global route; run 022 measured the same differences on the same stages.
+Run 024, on those margins, held at every stage, closest by 0.006, 0.015 and
+0.039 ns. The global-route margin then rose to 1.95 ns with the table fitted
+to the estimate's geometry (section 4), which is lighter than the one before:
+on run 025's global route it gave 0.19 to 0.85 ns more slack at the 500 worst
+endpoints (median 0.45 ns), and run 024's largest difference plus the largest
+rise is 1.911 ns.
 
 =================  ==========  ==========  =============================================
 Stage              Margin      Repair to   Largest difference, run and endpoint
 =================  ==========  ==========  =============================================
 placement          1.85 ns     0.45 ns     1.846 ns, run 021, ``u_output.dec_data[0]``
 after CTS          1.30 ns     0.60 ns     1.287 ns, run 021, ``u_output.byte_index[3]``
-global route       1.10 ns     0.10 ns     1.063 ns, run 021, ``u_output.dec_data[2]``
+global route       1.95 ns     0.10 ns     1.063 ns, run 021, ``u_output.dec_data[2]``;
+                                           1.061 ns, run 024, plus 0.850 ns (run 025)
 hold (every one)   0.05 ns     0.05 ns     not measured by the check
 =================  ==========  ==========  =============================================
 
@@ -996,10 +1012,11 @@ the script, so that changing them reruns this stage only.
 9. Up to ``ECO_ELECTRICAL_ROUNDS`` (3) rounds on what the route laid. Each
    extracts the routed block afresh (``ECO_SPEF=eco_round``). If a pin of a
    signal net is over ``eco_round_trigger`` (0.735 ns, the SDC's limit less
-   2%) or a func hold endpoint fails, the ``electrical`` session sizes every
-   signal driver over the 0.675 ns target up as step 2 does, buffers a
-   driver at its largest size as step 3 does (unless its one load is the
-   ECO's own buffer beside it), and repairs hold where it fails. A
+   2%) or a func setup or hold endpoint fails, the ``electrical`` session
+   sizes every signal driver over the 0.675 ns target up as step 2 does,
+   buffers a driver at its largest size as step 3 does (unless its one load
+   is the ECO's own buffer beside it), repairs setup by sizing as step 3
+   does, and repairs hold where it fails. A
    ``scan_hold`` session on the same extraction then repairs scan_shift hold
    where it fails. Steps 4 and 5 follow for the changes, and steps 7 and 8
    route them. A session with nothing to do ends with status 5, and the
@@ -1017,7 +1034,11 @@ the script, so that changing them reruns this stage only.
    That trial's second route, which had kept the trunks' wires, stopped with
    DRT-0206 on four trunks whose pins it had not visited, so the rounds
    clear the trunks' wires as step 5 does. The clock nets are otherwise left
-   to the tree stage.
+   to the tree stage. Setup joined the trigger and the repair after run 026,
+   whose three rounds all routed: the third round's route, which no round
+   judged, left 3 setup endpoints at down to -0.047 ns and 3 slew pins at
+   0.806 ns in ``u_decoder``. When the last round routes, the rounds now say
+   that no round judged that route. The change has not yet made a whole run.
 
 Run 022 took run 021's routed block through these steps: three drivers and
 two SRAM pins buffered, 16 scan_shift hold endpoints repaired with 24
@@ -1133,7 +1154,9 @@ whole sign-off         31 min      ``signoff run -j 8`` on run 021, the DRC
 From an empty build folder, ``make signoff`` took 2 h 10 min to GDS with the
 ECO stage, and 2 h 50 min with the sign-off, the flow checks, the scan flush,
 the four-state check and the views (run 024; run 021, without the ECO's
-rounds: 2 h 3 min and 2 h 49 min). Run 018, with the ECO stage skipped, took
+rounds: 2 h 3 min and 2 h 49 min). Run 026, on the global-route table fitted
+to the estimate's geometry, took 2 h 50 min to GDS: its detailed route took
+58 minutes and its ECO 90, with three rounds that all routed. Run 018, with the ECO stage skipped, took
 96 minutes to GDS and 2 h 52 min in all. A side run of the flow on three
 threads took 1 h 9 min from synthesis to the end of global route (run 017).
 
@@ -1230,16 +1253,24 @@ The final table's extraction is written to ``rcx_max.spef`` and ``rcx_min.spef``
 which the clock check also reads on the final database. Both fail when a driver
 is left without extracted parasitics.
 
-The RC check takes the global-route capacitance of a layer as the length of its
-guides, less one gcell per run, times the capacitance of ``flow/rc/layer_rc.tcl``.
-The extracted capacitance of a layer is its routed length times a fitted value,
-found by least squares over the routed nets from each net's extracted total.
-The whole block is compared as the timer's wire capacitance of every net, which
-includes the connections to pins inside a gcell that the guides leave out.
-Resistance is fitted in the same way as capacitance, to each net's total less
-its vias at the table's resistance per cut. The fitted values are written in
-the form of ``flow/rc/layer_rc.tcl`` to ``build/flowchecks/layer_rc_fitted.tcl``,
-which keeps li1 and the vias from the table because li1 carries no routing.
+The RC check takes the global-route capacitance of a layer as the timer's own
+share on it: ``check_endpoint_slack.tcl`` doubles that layer's capacitance in
+the table, estimates the global route again and writes the rise in the
+timer's total, for each layer and corner, with the capacitance that was in
+force. The share so includes the wire that the estimate lays on met1 from each
+pin to its gcell's centre. The check fails when a layer's share is missing,
+when the shares do not add up to the timer's total within 0.5%, or when li1,
+which carries no routing, has one. Against another table (``LAYER_RC``) it
+rescales each share by that table's capacitance. The guide length of a layer,
+less one gcell per run, times the table is reported beside it. The extracted
+capacitance of a layer is its routed length times a fitted value, found by
+least squares over the routed nets from each net's extracted total. The whole
+block is compared as the timer's wire capacitance of every net. Resistance is
+fitted in the same way as capacitance, to each net's total less its vias at
+the table's resistance per cut. The check writes ``build/flowchecks/layer_rc_fitted.tcl``
+in the form of ``flow/rc/layer_rc.tcl``: its metal rows are fitted to the
+estimate's geometry (section 4), li1 and the vias are kept from the table,
+and its ``set_wire_rc`` lines are the means of the routed-length fit.
 
 The margin check takes the sign-off slack from the setup rows of sign-off's
 ``timing/func/ss_100C_1v60/sta.tsv`` (``SIGNOFF_STA``). While that run has not
@@ -1256,9 +1287,9 @@ synchronizer's first stage, and its goals check holds the decode latency to
 with ``tests/cases/make_flow_check_cases.py`` (the decoder core crowded with
 unconnected buffers, the last 600 flops of chain 0 moved to chain 1, three
 delay cells ahead of one register's clock pin, an RC table with twice the
-capacitance on met1 to met4, and margins of -2 ns) and expects the matching
-failure from each. The RC and margin cases reuse the tables of the last
-``make flow-checks`` run.
+capacitance on met1 to met4, a global-route slack table without its met1
+share, and margins of -2 ns) and expects the matching failure from each. The
+RC and margin cases reuse the tables of the last ``make flow-checks`` run.
 
 15 Known limits
 ===============
@@ -1364,3 +1395,14 @@ hold as well. In run 024 two rounds routed and the third had nothing to do;
 no slew pin was left over the limit (worst 0.551 ns at ss), and hold at ff
 ended at +0.051 ns, which is the repair target's margin and no more. Any
 later ECO route moves the trunks again.
+
+Run 026, on the global-route table fitted to the estimate's geometry
+(section 4), met the RC fit and missed sign-off. Global route's repairs now
+see a load within a few percent of extraction instead of 16% over it, and
+the routed block had 225 slew or load pins over at ss before the ECO (80 in
+run 024). The ECO then needed all three rounds, 90 minutes in all against
+46, and the third round's route was judged by no round: 3 setup endpoints
+at down to -0.047 ns and 3 slew pins at 0.806 ns were left in
+``u_decoder`` (``runs/026_signoff.rst``). The rounds now repair setup as
+well; whether three rounds converge, and whether global route's slew repair
+should keep a larger margin on the truer estimate, is for the next run.

@@ -579,10 +579,10 @@ if {$step eq "scan_hold"} {
 # 28 to 48 um and 13 to 26 um long, so that 7 pins came out at up to 0.787 ns
 # against the 0.75 ns limit. A round therefore extracts the routed block
 # afresh (ECO_SPEF=eco_round). Where a pin of a signal net is over
-# eco_round_trigger or a hold endpoint fails, it sizes every driver over the
-# sizing target up, or buffers it at its largest size, repairs hold where it
-# fails, and hands the changed nets to another route. Hold is in the trigger
-# because every ECO route lays the trunks afresh (clear_trunks), which moves
+# eco_round_trigger or a setup or hold endpoint fails, it sizes every driver
+# over the sizing target up, or buffers it at its largest size, repairs setup
+# by sizing and hold where they fail, and hands the changed nets to another
+# route. Setup and hold are in the trigger because every ECO route lays the trunks afresh (clear_trunks), which moves
 # the taps' arrivals: in run 023 the first round's route changed the trunks'
 # lengths by up to 11% and left 28 func hold endpoints at down to -0.042 ns
 # at ff, where the block before had none. With nothing to do the session
@@ -598,8 +598,9 @@ if {$step eq "electrical"} {
     set hold_failing [sta::endpoint_violation_count min]
     set setup_failing [sta::endpoint_violation_count max]
     puts "eco: round $round, $over drivers of signal nets with pins over $eco_round_trigger ns, $setup_failing setup and $hold_failing hold endpoints fail"
-    if {$over == 0 && $hold_failing == 0} {
-        write_counts $report_dir/eco.rpt a [list "round $round drivers over trigger" 0 "round $round hold failing" 0]
+    if {$over == 0 && $hold_failing == 0 && $setup_failing == 0} {
+        write_counts $report_dir/eco.rpt a [list "round $round drivers over trigger" 0 "round $round hold failing" 0 \
+            "round $round setup failing" 0]
         exit 5
     }
     set target [expr {0.75 * (100 - $max_slew_margin) / 100.0}]
@@ -612,6 +613,14 @@ if {$step eq "electrical"} {
     set upsized [upsize_slew_drivers 4 1]
     set left [llength [slew_drivers 1]]
     set drive_buffers [buffer_largest_drivers [dict keys $largest_drivers] $eco_drive_buffer eco_round${round}_drive]
+    # Setup is repaired by sizing, as in the repair session. In run 026 the
+    # third round's route left 3 func setup endpoints at down to -0.047 ns at
+    # ss, where its extraction before the route had none failing.
+    set setup_after_sizing [sta::endpoint_violation_count max]
+    if {$setup_after_sizing > 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_pin_swap
+    }
+    set setup_after [sta::endpoint_violation_count max]
     set hold_after_sizing [sta::endpoint_violation_count min]
     if {$hold_after_sizing > 0} { repair_hold }
     set hold_after [sta::endpoint_violation_count min]
@@ -619,6 +628,8 @@ if {$step eq "electrical"} {
     puts "eco: round $round, $upsized drivers sized up, $drive_buffers buffered, $left drivers over the target after sizing, $changed nets lost their wires"
     write_counts $report_dir/eco.rpt a [list "round $round drivers over trigger" $over \
         "round $round drivers sized up" $upsized "round $round drivers buffered" $drive_buffers \
+        "round $round setup failing" $setup_failing "round $round setup after sizing" $setup_after_sizing \
+        "round $round setup left" $setup_after \
         "round $round hold failing" $hold_failing "round $round hold after sizing" $hold_after_sizing \
         "round $round hold left" $hold_after "round $round nets changed" $changed]
     exit

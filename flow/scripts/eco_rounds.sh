@@ -5,7 +5,7 @@
 # Usage: eco_rounds.sh IN OUT
 # Routes IN, the repaired block, then runs up to ECO_ELECTRICAL_ROUNDS
 # rounds. A round extracts the routed block, runs the electrical session
-# (flow/scripts/eco.tcl, ECO_STEP=electrical: slew and func hold) and the
+# (flow/scripts/eco.tcl, ECO_STEP=electrical: slew, func setup and hold) and the
 # scan_shift hold session on the same extraction, and routes again if either
 # changed the block; a session with nothing to do ends with status 5. The
 # rounds stop at the first that changes nothing, and the last routed block
@@ -66,5 +66,8 @@ for round in $(seq "$ECO_ELECTRICAL_ROUNDS"); do
     echo "[eco_route] round $round, see $LOGS/eco_route_$round.log"
     route "$changed" "$BUILD_DIR/eco_routed_$round.odb" "$LOGS/eco_route_$round.log"
     odb=$BUILD_DIR/eco_routed_$round.odb
+    # The last round's route is judged by no round: say so. In run 026 the
+    # third round routed and sign-off then found 3 setup endpoints failing.
+    [ "$round" -eq "$ECO_ELECTRICAL_ROUNDS" ] && echo "eco: WARNING the last of $ECO_ELECTRICAL_ROUNDS rounds routed, and no round judged that route"
 done
 cp "$odb" "$out"

@@ -171,4 +171,16 @@ for line in spef.read_text().splitlines(keepends=True):
 if not cut:
     sys.exit(f"make_flow_check_cases: no *D_NET in {spef}")
 (out / "rcx_max_cut.spef").write_text("".join(kept))
-print(f"wrote layer_rc_heavy.tcl, margins_negative.tcl and rcx_max_cut.spef (net {cut} left out) under {out}")
+
+# The global-route slack table of the last flow-checks run less its met1
+# layer share, which the RC check must then miss.
+slack = Path(os.environ.get("SLACK_GRT_IN", ""))
+if not slack.is_file():
+    sys.exit(f"make_flow_check_cases: SLACK_GRT_IN ({slack}) is not a file; run make flow-checks first")
+lines = slack.read_text().splitlines(keepends=True)
+kept = [line for line in lines if not line.startswith("# layer_capacitance_pf met1 ")]
+if len(kept) != len(lines) - 1:
+    sys.exit(f"make_flow_check_cases: {slack} has no single met1 layer share")
+(out / "slack_grt_no_met1.tsv").write_text("".join(kept))
+print(f"wrote layer_rc_heavy.tcl, margins_negative.tcl, rcx_max_cut.spef (net {cut} left out) "
+      f"and slack_grt_no_met1.tsv under {out}")

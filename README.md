@@ -20,14 +20,21 @@ The block is **signed off**: run 024, one `make signoff` of commit 13db595
 from an empty build folder in a fresh clone, ended **SIGNOFF PASS** (28
 checks pass, the rest not applicable), and `signoff run --release` on the
 same build passed too (29 checks; `runs/reports/024_signoff.txt`,
-`024_release.txt`). `signoff/pending` is empty. One of the project's own
-checks fails: the fit of the wire estimate (below). The picture shows the
+`024_release.txt`). That release, tagged `v1.0`, fails one of the
+project's own checks: the fit of the wire estimate. Run 026, one
+`make signoff` of commit f4c2dbe from an empty build folder, put global
+route on a table fitted to what the estimate lays and passed the RC fit, but
+ended **SIGNOFF FAIL** on 3 setup endpoints (-0.047 ns) and 3 slew pins
+(0.806 ns) that the ECO's last round left; `signoff/pending` lists both. The
+flow at the head of main carries that table and a fix of the ECO's rounds,
+which has not yet made a whole run. The picture shows the
 placement of run 018; runs 021 and 024 ran the same code to placement. The
 clock tree is `doc/images/cecina_tcr_clock.png`.
 
 ## Targets and results
 
-Every figure below is run 024's unless the row says otherwise. Run 024 took
+Every figure below is run 024's (release `v1.0`) unless the row says
+otherwise. Run 024 took
 2 h 50 min in all, 2 h 10 min to GDS; its record is `runs/024_signoff.rst`
 and `runs/signoff.csv` holds its figures.
 
@@ -42,7 +49,7 @@ and `runs/signoff.csv` holds its figures.
 | utilization | 46% at the floorplan | 46.48% (cells, taps and macros over the core at the floorplan); 50.7% in the decoder core (limit 68%) | run 024, `flow-checks` |
 | scan chains | eight, balanced within 10% | 8 chains of 2,762 to 2,763 flops, spread 0.0%; scan flush 8 of 8 chains and the four-state check pass | run 024 |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | `coverage` 3 of 3, `mutants` 2 of 2 | run 024 |
-| fitted layer RC | within 10% per layer and on path delay | **fails**: met1 -9.1%, met2 -4.6%, met3 +1.6%, met4 +10.4% at ss (+10.2% at ff); the timer's total at global route +16.0% at ss and +17.8% at ff; 1 of the 500 worst path delays beyond 10% (+10.6%) | run 024, `flow-checks` |
+| fitted layer RC | within 10% per layer and on path delay | run 026: **passes**, met1 -0.7%, met2 +0.2%, met3 +0.1%, met4 +1.3% at ss (within 1.1% at ff); the timer's total -2.2% at ss and -1.5% at ff; the 500 worst path delays at most +5.3%. Run 024 **fails**: met1 -9.1% on guide lengths, +58% as the estimate's own share (run 025's measure of the same flow); total +16.0% at ss and +17.8% at ff; 1 path at +10.6% | run 026, `check_rc_fit.py` outside make; run 024, `flow-checks` |
 | stage margins | no stage slack less its margin above sign-off's | pass: closest at placement -0.006 ns, after the tree -0.015 ns, at global route -0.039 ns, on margins taken from run 021 | run 024, `flow-checks` |
 | hand-off views | every view built and checked | `make views` and `views-check` 12 of 12; the Liberty models within 44 ps of the block's own timing at the ports | run 024 |
 | whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` SIGNOFF PASS, 29 checks | run 024 |
@@ -65,11 +72,11 @@ stays open until a run closes it.
 
 | Item | State |
 |---|---|
-| wire estimate (RC fit) | fails in run 024, as in runs 018 and 021. Two fits of the per-layer table were made (from run 011 and run 016's routed blocks); the table now lies within 2.3% of a refit on run 024, and what is left is the estimate's lengths: global route's guides run 7.6% longer than the routed wires on met4 and 8% shorter on met1, and the timer's total at global route counts 16 to 18% more capacitance than extraction, half of it on nets under 5 fF (the estimate's wire from each pin to its gcell's centre, by a probe of run 018). A third, different attempt is not made |
+| wire estimate (RC fit) and the closing run | three fits were made. Run 011's and run 016's routed-length fits failed (runs 018 to 024: the timer's total +16 to +18%). Run 025 found that the global-route estimate lays a wire from each pin to its gcell's centre on met1 (1,419,000 um, 42% of its met1), which the check's guide lengths had left out, so met1 was +58% and not -9%; the gcell size follows the tracks and cannot be set. The third fit, to the estimate's own geometry, passes in run 026. Run 026 is not signed off: the ECO's third round routed last and no round judged it, leaving 3 setup endpoints and 3 slew pins in `u_decoder` (`runs/026_signoff.rst`). The rounds now repair setup and say when their last route is unjudged; that change has not made a whole run, and the flow at the head of main is therefore not signed off. Release `v1.0` (run 024) is |
 | hold margin | run 024's hold at ff is +0.051 ns, the ECO's 0.05 ns repair target. Each ECO route lays the clock trunks again (the router breaks them when it reads them back), which moves the taps' arrivals by tens of picoseconds: in run 023's first trial one route left 28 endpoints at down to -0.042 ns. The ECO's rounds therefore judge hold again after each route and stop only at a round with nothing to do |
-| ECO rounds | the ECO's route moves what its sizing judged (resized loads legalized up to 14 um away), so up to three rounds of extraction, sizing, hold repair and route follow it; run 024 needed two, 22 minutes, and its ECO stage took 46 minutes |
+| ECO rounds | the ECO's route moves what its sizing judged (resized loads legalized up to 14 um away), so up to three rounds of extraction, sizing, hold repair and route follow it; run 024 needed two, 22 minutes, and its ECO stage took 46 minutes. Run 026, on the lighter global-route estimate, needed all three (90 minutes), and its last route was left unjudged |
 | clock tree | the tree still fans some branch nets from the channels across the symbol macros (`doc/images/cecina_tcr_clock.png`); the root of `clk_tap_1` drives 2,490 um of wire to two pair-fed splits at the die's edges |
-| stage margins | pass in run 024, on margins taken from run 021's differences; the global-route margin of 1.10 ns covers the 1.17 ns hold delay cell that the ECO puts behind the input `dec_ready`, a hold miss that the global-route estimate does not show and that is not mended |
+| stage margins | pass in run 024, on margins taken from run 021's differences; the global-route margin is now 1.95 ns, run 024's largest difference plus the 0.85 ns that the lighter table adds at global route (run 025), and has not been judged on a signed-off run; the global-route margin of 1.10 ns covered the 1.17 ns hold delay cell that the ECO puts behind the input `dec_ready`, a hold miss that the global-route estimate does not show and that is not mended |
 | size | 85,711 cells (run 018, the LLR unit mapped for delay), 2.3 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
 | mutant survivors | in run 019's sign-off: the max* zero-detect (equivalent over the reachable inputs, by reasoning) and the correlator bank's ready flag stuck on the epoch (equivalent by reasoning and scratch runs, not proved by a tool); the symbol accumulator's survivor is now caught by the `symbols` run |
 | scan | three chains end on APB-clock flops; the crossing is listed as `other`, since the scan outputs carry shift data only |
