@@ -197,8 +197,9 @@ fitted to them instead. In-sample, on run 025's probe block, every layer then
 came within 0.1%, the total within -2.2% and the path delays within +4.7%.
 
 Run 026 (``runs/026_signoff.rst``), the whole flow on that table, measured
-the result out of sample on its own final block (112,674 nets), with the
-check run on the flow's scripts outside ``make``:
+the result out of sample on its own final block (112,674 nets); its
+``flow-checks`` passed all six checks (``runs/reports/026_flowchecks.txt``,
+``026_rc_fit.rpt``):
 
 ======  ==========  ==========  ==========  ==========  ==========  ==========
 Layer   ss GR (pF)  ss RCX      ss diff.    ff GR (pF)  ff RCX      ff diff.

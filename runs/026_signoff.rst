@@ -60,19 +60,20 @@ The whole ``signoff run`` gave **SIGNOFF FAIL** on two checks
 Hold passed, at +0.045 ns at ff in the flow's final timing. Every other
 check that applies passed, DRC, LVS, routing, antenna and IR among them.
 
-4 RC fit
-========
+4 Project checks
+================
 
-The RC-fit check, run with the flow's scripts on the final and global-route
-databases outside ``make`` while the sign-off ran, passed
-(``runs/reports/026_rc_fit.rpt``): met1 -0.7%, met2 +0.2%, met3 +0.1% and
-met4 +1.3% at ss (-0.6%, +0.2%, +0.1%, +1.1% at ff), the timer's total -2.2%
+``make``'s ``flow-checks`` passed 6 of 6 (``runs/reports/026_flowchecks.txt``):
+utilization 46.48%, chains 0.0%, skew 0.364 ns after the tree and 0.668 ns
+final at ss (0.272 ns at ff), the RC fit and the stage margins. The RC fit's
+full report, ``runs/reports/026_rc_fit.rpt``, is from the same scripts run
+outside ``make`` while the sign-off ran, with the same verdict line. It gives
+met1 -0.7%, met2 +0.2%, met3 +0.1% and met4 +1.3% at ss (-0.6%, +0.2%, +0.1%, +1.1% at ff), the timer's total -2.2%
 at ss and -1.5% at ff, and the 500 worst path delays at most +5.3% longer at
 global route than extracted, none beyond 10%. The fit that the check wrote
 moves no metal row by more than 1.3%.
 
-The stage-margin check, run the same way on the tables of the four stages
-against sign-off's setup slack, passed: at the 500 worst endpoints no stage
+The stage-margin check passed: at the 500 worst endpoints no stage
 was better than sign-off less its margin, closest by 0.171 ns at placement,
 0.128 ns after the tree and 1.297 ns at global route. The global-route
 margin of 1.95 ns is thus about 1.3 ns larger than this run needed.

@@ -44,12 +44,12 @@ and `runs/signoff.csv` holds its figures.
 | cells and area | about 38,000 cells | 85,404 synthesized cells counted by the size check at `NUM_CORR` 8, the smallest bank; 1.453 mm2 of placed cells; die 4,881.5 by 1,237.6 um (6.04 mm2) | run 024 |
 | extracted timing, func and scan_shift, ss, tt and ff | met at sign-off | setup +0.343 ns at ss, hold +0.051 ns at ff; no slew, load or fanout pin over its limit; clock-pin slew 100.7 ps at tt | run 024, whole `signoff run` |
 | DRC, LVS | clean at sign-off | DRC, LVS, routing, parasitics and antenna pass | run 024 |
-| clock skew | within 0.7 ns | 0.599 ns at ss on the final extraction (pairs 0.507), 0.227 ns at ff; after the tree 0.364 ns at ss | run 024, `flow-checks` |
+| clock skew | within 0.7 ns | 0.599 ns at ss on the final extraction (pairs 0.507), 0.227 ns at ff; after the tree 0.364 ns at ss (run 026: 0.668 ns final at ss) | run 024, `flow-checks` |
 | power, IR drop | IR drop within 3% per rail | 0.55% worst (VGND); 108.6 mW on the workload | run 024 |
 | utilization | 46% at the floorplan | 46.48% (cells, taps and macros over the core at the floorplan); 50.7% in the decoder core (limit 68%) | run 024, `flow-checks` |
 | scan chains | eight, balanced within 10% | 8 chains of 2,762 to 2,763 flops, spread 0.0%; scan flush 8 of 8 chains and the four-state check pass | run 024 |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | `coverage` 3 of 3, `mutants` 2 of 2 | run 024 |
-| fitted layer RC | within 10% per layer and on path delay | run 026: **passes**, met1 -0.7%, met2 +0.2%, met3 +0.1%, met4 +1.3% at ss (within 1.1% at ff); the timer's total -2.2% at ss and -1.5% at ff; the 500 worst path delays at most +5.3%. Run 024 **fails**: met1 -9.1% on guide lengths, +58% as the estimate's own share (run 025's measure of the same flow); total +16.0% at ss and +17.8% at ff; 1 path at +10.6% | run 026, `check_rc_fit.py` outside make; run 024, `flow-checks` |
+| fitted layer RC | within 10% per layer and on path delay | run 026: **passes**, met1 -0.7%, met2 +0.2%, met3 +0.1%, met4 +1.3% at ss (within 1.1% at ff); the timer's total -2.2% at ss and -1.5% at ff; the 500 worst path delays at most +5.3%. Run 024 **fails**: met1 -9.1% on guide lengths, +58% as the estimate's own share (run 025's measure of the same flow); total +16.0% at ss and +17.8% at ff; 1 path at +10.6% | runs 026 and 024, `flow-checks` |
 | stage margins | no stage slack less its margin above sign-off's | pass: closest at placement -0.006 ns, after the tree -0.015 ns, at global route -0.039 ns, on margins taken from run 021 | run 024, `flow-checks` |
 | hand-off views | every view built and checked | `make views` and `views-check` 12 of 12; the Liberty models within 44 ps of the block's own timing at the ports | run 024 |
 | whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` SIGNOFF PASS, 29 checks | run 024 |
