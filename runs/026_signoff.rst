@@ -59,6 +59,10 @@ The whole ``signoff run`` gave **SIGNOFF FAIL** on two checks
 
 Hold passed, at +0.045 ns at ff in the flow's final timing. Every other
 check that applies passed, DRC, LVS, routing, antenna and IR among them.
+After the sign-off, the scan flush passed 8 of 8 chains, the four-state
+check passed, and ``make views`` built every view, whose checks passed 12 of
+12. ``make signoff`` ended at 23:26, 3 h 42 min after its start, with 5 of
+its 6 steps passed and exit status 2, the failed step being ``signoff-run``.
 
 4 Project checks
 ================
