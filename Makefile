@@ -289,11 +289,12 @@ eco: $(BUILD)/eco.odb
 # result changes with the count. flow/scripts/eco_rounds.sh routes the
 # repaired block, in up to ECO_ROUTE_SESSIONS sessions, and then runs up to
 # ECO_ELECTRICAL_ROUNDS rounds of extraction, sizing and route on what the
-# route laid.
+# route laid. Five rounds: run 026's three all routed, so that no round
+# judged the third's route, which left 3 setup endpoints and 3 slew pins.
 ECO_REPAIR    ?= 1
 ECO_THREADS   ?=
 export ECO_ROUTE_SESSIONS    := 4
-export ECO_ELECTRICAL_ROUNDS := 3
+export ECO_ELECTRICAL_ROUNDS := 5
 
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/route.hash flow/scripts/eco.tcl flow/scripts/eco_rounds.sh flow/scripts/stage_procs.tcl \

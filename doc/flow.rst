@@ -1010,7 +1010,7 @@ the script, so that changing them reruns this stage only.
    In run 021 they took the route's 10 antenna nets to 2 and then to 1, an
    SRAM pin that diodes did not mend; in run 022, with the SRAM pins of
    step 3 buffered, one round took the one net left to none.
-9. Up to ``ECO_ELECTRICAL_ROUNDS`` (3) rounds on what the route laid. Each
+9. Up to ``ECO_ELECTRICAL_ROUNDS`` (5) rounds on what the route laid. Each
    extracts the routed block afresh (``ECO_SPEF=eco_round``). If a pin of a
    signal net is over ``eco_round_trigger`` (0.735 ns, the SDC's limit less
    2%) or a func setup or hold endpoint fails, the ``electrical`` session

@@ -9,14 +9,14 @@
 # 0.05 ns. Run 021's differences all lie behind the input dec_ready, where
 # the ECO's hold repair put a 1.17 ns delay cell that no stage before it
 # sees; the margins count that cost as the stages' optimism on such paths.
-# The global-route margin also takes the lighter estimate of the table fitted
-# to the estimate's geometry (flow/rc/layer_rc.tcl): on run 025's probe, the
-# same global route timed on the new table had 0.19 to 0.85 ns more slack at
-# the 500 worst endpoints (median 0.45 ns), so run 024's largest difference,
-# 1.061 ns under its 1.10 ns margin, plus the largest rise is 1.91 ns.
+# The global-route margin is run 026's largest difference at that stage,
+# 0.653 ns on the table fitted to the estimate's geometry (flow/rc/layer_rc.tcl),
+# plus 0.05 ns, the ECO's own setup margin, by which its rounds' setup repair
+# may move sign-off slack, rounded up to 0.05 ns. Run 026's stages up to the
+# route are those of the run that this margin judges.
 set setup_margin_place   1.85   ;# ideal clocks: run 021 +0.046 over 1.80, at u_output.dec_data[0]
 set setup_margin_cts     1.30   ;# propagated clocks, Steiner wires: run 021 +0.187 over 1.10, at u_output.byte_index[3]
-set setup_margin_grt     1.95   ;# global-route parasitics: run 024 1.061 plus run 025's probe's largest rise, 0.850
+set setup_margin_grt     0.75   ;# global-route parasitics: run 026 0.653 plus the ECO's 0.05
 
 # Each stage repairs setup to a target of its own. Repaired to its margin,
 # placement would work for 1.8 ns on every path, while the difference is
