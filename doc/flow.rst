@@ -251,7 +251,7 @@ Each stage repairs setup to a target of its own, also in that file, since the
 largest difference falls on few endpoints and repairing every path to it
 would only cost area.
 
-The margins below are those of run 026. The placement and tree margins, and
+The margins below are those of run 027. The placement and tree margins, and
 the global-route margin up to run 024, are each the largest
 difference that run 016, 018 or 021 measured at its stage, with that run's
 margin added back, rounded up to 0.05 ns. Run 018, judged on the margins of
@@ -260,19 +260,27 @@ Run 021, judged on run 018's margins (1.80, 1.10 and 0.50 ns), missed at
 every stage, by 0.046 ns at placement, 0.187 ns after the tree and 0.563 ns
 at global route; run 022 measured the same differences on the same stages.
 Run 024, on those margins, held at every stage, closest by 0.006, 0.015 and
-0.039 ns. The global-route margin then rose to 1.95 ns with the table fitted
-to the estimate's geometry (section 4), which is lighter than the one before:
-on run 025's global route it gave 0.19 to 0.85 ns more slack at the 500 worst
-endpoints (median 0.45 ns), and run 024's largest difference plus the largest
-rise is 1.911 ns.
+0.039 ns. The global-route margin then rose to 1.95 ns for run 026 with the
+table fitted to the estimate's geometry (section 4), which is lighter than
+the one before: on run 025's global route it gave 0.19 to 0.85 ns more slack
+at the 500 worst endpoints (median 0.45 ns), and run 024's largest difference
+plus the largest rise is 1.911 ns. Run 026 held at every stage, closest by
+0.171, 0.128 and 1.297 ns; its largest difference at global route was
+0.653 ns, at ``u_decoder.ext_p0_addr[1][9]``, and at placement and after the
+tree 1.679 and 1.172 ns, both at ``u_regs.code_track_read[22]``. For run 027
+the global-route margin is therefore 0.75 ns: run 026's 0.653 ns plus the
+ECO's own setup margin of 0.05 ns, by which the rounds' setup repair, new in
+run 027, may move sign-off slack, rounded up to 0.05 ns. Run 026's stages up
+to the detailed route are those of run 027, since nothing before the ECO
+changed.
 
 =================  ==========  ==========  =============================================
 Stage              Margin      Repair to   Largest difference, run and endpoint
 =================  ==========  ==========  =============================================
 placement          1.85 ns     0.45 ns     1.846 ns, run 021, ``u_output.dec_data[0]``
 after CTS          1.30 ns     0.60 ns     1.287 ns, run 021, ``u_output.byte_index[3]``
-global route       1.95 ns     0.10 ns     1.063 ns, run 021, ``u_output.dec_data[2]``;
-                                           1.061 ns, run 024, plus 0.850 ns (run 025)
+global route       0.75 ns     0.10 ns     0.653 ns, run 026,
+                                           ``u_decoder.ext_p0_addr[1][9]``
 hold (every one)   0.05 ns     0.05 ns     not measured by the check
 =================  ==========  ==========  =============================================
 

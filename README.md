@@ -76,7 +76,7 @@ stays open until a run closes it.
 | hold margin | run 024's hold at ff is +0.051 ns, the ECO's 0.05 ns repair target. Each ECO route lays the clock trunks again (the router breaks them when it reads them back), which moves the taps' arrivals by tens of picoseconds: in run 023's first trial one route left 28 endpoints at down to -0.042 ns. The ECO's rounds therefore judge hold again after each route and stop only at a round with nothing to do |
 | ECO rounds | the ECO's route moves what its sizing judged (resized loads legalized up to 14 um away), so up to three rounds of extraction, sizing, hold repair and route follow it; run 024 needed two, 22 minutes, and its ECO stage took 46 minutes. Run 026, on the lighter global-route estimate, needed all three (90 minutes), and its last route was left unjudged |
 | clock tree | the tree still fans some branch nets from the channels across the symbol macros (`doc/images/cecina_tcr_clock.png`); the root of `clk_tap_1` drives 2,490 um of wire to two pair-fed splits at the die's edges |
-| stage margins | pass in run 024, on margins taken from run 021's differences; the global-route margin is now 1.95 ns, run 024's largest difference plus the 0.85 ns that the lighter table adds at global route (run 025), and has not been judged on a signed-off run; the global-route margin of 1.10 ns covered the 1.17 ns hold delay cell that the ECO puts behind the input `dec_ready`, a hold miss that the global-route estimate does not show and that is not mended |
+| stage margins | pass in run 024, on margins taken from run 021's differences; run 026 held on a global-route margin of 1.95 ns (run 024's largest difference plus the 0.85 ns that the lighter table adds at global route, run 025), closest by 1.297 ns; the global-route margin is now 0.75 ns, run 026's largest difference of 0.653 ns plus the ECO's 0.05 ns setup margin; in runs 021 to 024 the global-route margin of 1.10 ns covered the 1.17 ns hold delay cell that the ECO puts behind the input `dec_ready`, a hold miss that the global-route estimate does not show and that is not mended |
 | size | 85,711 cells (run 018, the LLR unit mapped for delay), 2.3 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
 | mutant survivors | in run 019's sign-off: the max* zero-detect (equivalent over the reachable inputs, by reasoning) and the correlator bank's ready flag stuck on the epoch (equivalent by reasoning and scratch runs, not proved by a tool); the symbol accumulator's survivor is now caught by the `symbols` run |
 | scan | three chains end on APB-clock flops; the crossing is listed as `other`, since the scan outputs carry shift data only |
