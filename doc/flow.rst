@@ -962,7 +962,10 @@ the script, so that changing them reruns this stage only.
    resizer times the nets that it changes on wire-load models (EST-0027):
    in run 019 it buffered a 712 um net with a ``clkbuf_1`` that routed to
    3.69 ns.
-3. Setup repair to a 0.05 ns margin by sizing, without pin swaps. A swap is
+3. Setup repair to a 0.05 ns margin by ``repair_timing`` without pin swaps
+   or buffer removal; its other moves (buffering, cloning, splitting loads)
+   stay on, and where it ran in run 027 (round 4, step 9) it resized 3 cells
+   and made no other move. A swap is
    timed here on the extracted wires of the pins before it, and on run 016's
    block 45 swaps and 5 resizes gave -0.445 ns in the session and -0.709 ns
    after the route. Then hold repair with the cells of ``hold.txt``, with the
@@ -1024,8 +1027,8 @@ the script, so that changing them reruns this stage only.
    2%) or a func setup or hold endpoint fails, the ``electrical`` session
    sizes every signal driver over the 0.675 ns target up as step 2 does,
    buffers a driver at its largest size as step 3 does (unless its one load
-   is the ECO's own buffer beside it), repairs setup by sizing as step 3
-   does, and repairs hold where it fails. A
+   is the ECO's own buffer beside it), repairs setup as step 3 does, and
+   repairs hold where it fails. A
    ``scan_hold`` session on the same extraction then repairs scan_shift hold
    where it fails. Steps 4 and 5 follow for the changes, and steps 7 and 8
    route them. A session with nothing to do ends with status 5, and the
@@ -1047,7 +1050,11 @@ the script, so that changing them reruns this stage only.
    whose three rounds all routed: the third round's route, which no round
    judged, left 3 setup endpoints at down to -0.047 ns and 3 slew pins at
    0.806 ns in ``u_decoder``. When the last round routes, the rounds now say
-   that no round judged that route. The change has not yet made a whole run.
+   that no round judged that route, and the rounds are capped at five. In
+   run 027, the ECO of that change on run 026's routed block, round 4 judged
+   round 3's route: it buffered ``u_decoder.cell1249`` (``a211oi_4``, 0.806 ns
+   at its loads after round 3's route) and resized 3 cells for the 3 setup
+   endpoints, and round 5 found nothing to do.
 
 Run 022 took run 021's routed block through these steps: three drivers and
 two SRAM pins buffered, 16 scan_shift hold endpoints repaired with 24
