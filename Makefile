@@ -39,7 +39,7 @@ define run_logged
 	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; echo "[$(1)] failed, see $(LOGS)/$(1).log"; exit 1; }
 endef
 
-.PHONY: kit synth floorplan pdn global_place place reports layout_png placement_picture clock_picture ci-flow ci-checks \
+.PHONY: kit synth floorplan pdn global_place place reports layout_png placement_picture clock_picture routed_picture ci-flow ci-checks \
         cts grt route eco finish signoff signoff-run early clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -140,6 +140,10 @@ clock_picture:
 	$(call run_logged,clock_picture,$(OR_PYTHON) flow/scripts/clock_picture.py $(BUILD)/cts.odb doc/images/cecina_tcr_clock.png)
 
 # The pictures read a stage's database as it stands and run no stage.
+routed_picture:
+	@test -f $(BUILD)/final.def || { echo "routed_picture: $(BUILD)/final.def is missing"; exit 1; }
+	$(call run_logged,routed_picture,$${PYTHON_EXE:-python3} flow/scripts/routed_picture.py $(BUILD)/final.def doc/images/cecina_tcr_routed.png)
+
 placement_picture:
 	@test -f $(BUILD)/place.odb || { echo "placement_picture: $(BUILD)/place.odb is missing"; exit 1; }
 	$(call run_logged,placement_picture,$(OR_PYTHON) flow/scripts/placement_picture.py $(BUILD)/place.odb doc/images/cecina_tcr_placed.png)

@@ -5,24 +5,13 @@
 import os
 import sys
 
-import klayout.db as db
 import klayout.lay as lay
 
-definition, picture = sys.argv[1], sys.argv[2]
-kit = os.environ["KIT_DIR"]
-flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_options import def_load_options  # noqa: E402
 
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
-config.lef_files = [
-    os.path.abspath(os.path.join(kit, "sky130_fd_sc_hd.tlef")),
-    os.path.join(flow_home, "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"),
-    os.path.abspath(os.path.join(kit, "sky130_sram_2kbyte_1rw1r_32x512_8.lef")),
-    os.path.abspath(os.path.join(kit, "sky130_sram_1kbyte_1rw1r_8x1024_8.lef")),
-]
+definition, picture = sys.argv[1], sys.argv[2]
+options = def_load_options()
 
 view = lay.LayoutView()
 view.load_layout(definition, options, True)

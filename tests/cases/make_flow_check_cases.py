@@ -39,19 +39,36 @@ def master(block, name):
 # Databases
 # ----------------------------------------------------------------------------
 def crowded_decoder(block):
-    # Unconnected buffers stacked in the middle of the decoder core add a
-    # quarter of its 1.44 mm2 of free area, well past the utilization limit.
+    # Unconnected buffers stacked in the middle of the decoder core, the
+    # span between the symbol macros sym_lo_a and sym_lo_b, add 30% of the
+    # span's whole area. Its free area is smaller than the whole, so its
+    # utilization rises by more than 30 points, past the 68% limit from any
+    # figure above 38%. A fixed 0.36 mm2, a quarter of the decoder core of an
+    # earlier floorplan, raised the reworked floorplan's 50.7% to 64.1% only.
     buffer = master(block, "sky130_fd_sc_hd__buf_16")
     core = block.getCoreArea()
-    x = (core.xMin() + core.xMax()) // 2
+    edges = {}
+    for inst in block.getInsts():
+        tokens = re.split(r"[./\\]+", inst.getName())
+        for token in ("sym_lo_a", "sym_lo_b"):
+            if inst.getMaster().isBlock() and token in tokens:
+                edges[token] = inst.getBBox()
+    if len(edges) != 2:
+        sys.exit(f"make_flow_check_cases: found symbol macros {sorted(edges)}, sym_lo_a and sym_lo_b expected")
+    low_x, high_x = edges["sym_lo_a"].xMax(), edges["sym_lo_b"].xMin()
+    if high_x <= low_x:
+        sys.exit("make_flow_check_cases: the decoder core has no width")
+    x = (low_x + high_x) // 2
     y = (core.yMin() + core.yMax()) // 2
-    dbu = block.getDbUnitsPerMicron()
-    count = int(0.25 * 1.44e6 * dbu ** 2 / (buffer.getWidth() * buffer.getHeight()))
+    area = (high_x - low_x) * core.dy()
+    count = int(0.30 * area / (buffer.getWidth() * buffer.getHeight())) + 1
     for index in range(count):
         inst = odb.dbInst_create(block, buffer, f"crowd_{index}")
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
-    print(f"added {count} {buffer.getName()} at the decoder core's middle")
+    dbu = block.getDbUnitsPerMicron()
+    print(f"added {count} {buffer.getName()} at the decoder core's middle, "
+          f"30% of its {area / dbu ** 2 / 1e6:.2f} mm2")
 
 
 def unbalanced_chains(block):
