@@ -214,7 +214,10 @@ total   1,162.5     1,189.1     -2.2%       960.5       975.6       -1.5%
 Over the 500 worst setup paths global route's data path delay was at most
 5.3% longer than extraction's (``u_engine0.u_llr.level_2_q[0][13]``), and
 none was beyond 10%. The fit that run 026's check wrote moves no metal row
-by more than 1.3%, so the table stands. The result passes.
+by more than 1.3%, so the table stands. The result passes. Run 028, the
+closing run, has the same global route. Its final block differs from run
+026's only by its ECO, and it gives the same figures to 0.1 points (met1
+-0.7% at ff, total -1.6% at ff; ``runs/reports/028_rc_fit.rpt``).
 
 The three attempts at this result, in order: run 011's routed-length fit
 (26 to 36% above the start values; on run 016, 13% heavy on met3 and met4),
@@ -1172,7 +1175,12 @@ ECO stage, and 2 h 50 min with the sign-off, the flow checks, the scan flush,
 the four-state check and the views (run 024; run 021, without the ECO's
 rounds: 2 h 3 min and 2 h 49 min). Run 026, on the global-route table fitted
 to the estimate's geometry, took 2 h 50 min to GDS: its detailed route took
-58 minutes and its ECO 90, with three rounds that all routed. Run 018, with the ECO stage skipped, took
+58 minutes and its ECO 90, with three rounds that all routed. Run 028, the
+closing run on that table, took 3 h 38 min to GDS and 4 h 35 min in all. It
+shared the machine with another flow's ECO and sign-off for most of that
+time, and with CI for 26 minutes. Its detailed route took 67.5 minutes. Its
+ECO took 127: four rounds routed, for 16 to 28 minutes each, and a fifth
+had nothing to do. Its whole sign-off took 45 minutes. Run 018, with the ECO stage skipped, took
 96 minutes to GDS and 2 h 52 min in all. A side run of the flow on three
 threads took 1 h 9 min from synthesis to the end of global route (run 017).
 
@@ -1420,5 +1428,10 @@ run 024). The ECO then needed all three rounds, 90 minutes in all against
 46, and the third round's route was judged by no round: 3 setup endpoints
 at down to -0.047 ns and 3 slew pins at 0.806 ns were left in
 ``u_decoder`` (``runs/026_signoff.rst``). The rounds now repair setup as
-well; whether three rounds converge, and whether global route's slew repair
-should keep a larger margin on the truer estimate, is for the next run.
+well and are capped at five. In run 028 four rounds routed, and the fifth
+had nothing to do (``runs/028_signoff.rst``). Each routed round found one
+to four drivers newly over the trigger on nets that the route before had
+laid again, so five rounds are a bound seen on this block, not a proof.
+Whether global route's slew repair should keep a larger margin on the
+truer estimate, so that the ECO starts from fewer than 225 pins, has not
+been tried.

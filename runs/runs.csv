@@ -28,3 +28,4 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 025,2026-12-22,"5f481d9 make route from an empty build folder on a new machine (reports equal to run 024's), then probes: gcell grid not settable; the estimate lays pin-to-gcell wires on met1 (1,419,000 um); RC check on the estimate's own shares gives met1 +58.3%, total +16.2%; a table fitted to the estimate's geometry passes in-sample (layers within 0.1%, total -2.2%, paths at most +4.7%); WNS, TNS and hold are global route's",route,-0.071,-0.101,-0.040,0,0,,,
 026,2026-12-22,"f4c2dbe make signoff from an empty build folder, global route on the table fitted to the estimate's geometry: RC fit passes (layers within 1.3%, total -2.2%, paths at most +5.3%); SIGNOFF FAIL on slack (3 setup endpoints, -0.047 ns) and electrical (3 slew pins, 0.806 ns), both left by the ECO's third round's route",signoff,-0.047,-0.078,+0.045,0,0,1450890,,
 027,2026-12-23,"6bc4453 ECO and sign-off on run 026's routed block (margins file of f4c2dbe): four routed rounds, the fifth with nothing to do; setup +0.141 ns, hold +0.039 ns; SIGNOFF FAIL only on the two pending rows of run 026, under which nothing failed; flow checks 6 of 6",signoff,+0.141,0,+0.039,0,0,1450970,,46.48
+028,2026-12-23,"9e62cd4 make signoff from an empty build folder (clone started at 6bc4453, moved to 9e62cd4 during the ECO; only pending and documents differ): ECO in four routed rounds and a fifth with nothing to do; SIGNOFF PASS (28 checks); flow checks 6 of 6 with the RC fit (layers within 1.3%, total -2.2%) and margins (closest 0.096 ns at global route); views 12 of 12",signoff,+0.141,0,+0.039,0,0,1450970,,46.48
