@@ -78,7 +78,13 @@ The sign-off figures, which ``runs/signoff.csv`` holds:
 - 85,404 synthesized cells.
 
 DRC, LVS, routing, antenna, IR, equivalence, the bench, gate simulation,
-coverage and mutants all pass.
+coverage and mutants all pass. ``signoff run --release`` then ran on the
+same build, from the main checkout at commit e7dd8cc, which has the
+locked limits beside it. That commit differs from 9e62cd4 only in records,
+the pictures' scripts, the Makefile's picture target and a flow-check test
+case; the RTL, the constraints and the sign-off configuration are the same. It gave **SIGNOFF PASS** with 30 checks, since ``lock`` and
+``record`` were compared as well (``runs/reports/028_release.txt``). It
+took 41 minutes.
 
 4 Project checks
 ================

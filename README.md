@@ -14,46 +14,48 @@ log-MAP engines over two extrinsic SRAM macros. Decoded bytes leave on a
 valid/ready stream with a block status word. Configuration uses APB3 on its
 own clock.
 
-![Placed block](doc/images/cecina_tcr_placed.png)
+![Routed block](doc/images/cecina_tcr_routed.png)
 
-The block is **signed off**: run 024, one `make signoff` of commit 13db595
-from an empty build folder in a fresh clone, ended **SIGNOFF PASS** (28
-checks pass, the rest not applicable), and `signoff run --release` on the
-same build passed too (29 checks; `runs/reports/024_signoff.txt`,
-`024_release.txt`). That release, tagged `v1.0`, fails one of the
-project's own checks: the fit of the wire estimate. Run 026, one
-`make signoff` of commit f4c2dbe from an empty build folder, put global
-route on a table fitted to what the estimate lays and passed the RC fit, but
-ended **SIGNOFF FAIL** on 3 setup endpoints (-0.047 ns) and 3 slew pins
-(0.806 ns) that the ECO's last round left; `signoff/pending` lists both. The
-flow at the head of main carries that table and a fix of the ECO's rounds,
-which has not yet made a whole run. The picture shows the
-placement of run 018; runs 021 and 024 ran the same code to placement. The
-clock tree is `doc/images/cecina_tcr_clock.png`.
+The block is **signed off**: run 028, one `make signoff` from an empty
+build folder in a fresh clone, ended **SIGNOFF PASS** (28 checks pass, the
+rest not applicable), and the project's own checks pass 6 of 6, the RC fit
+and the stage margins among them. `signoff run --release` on the same build
+passed too, 30 checks with the locked limits and the recorded figures
+compared (`runs/reports/028_signoff.txt`, `028_release.txt`). The run's
+clone started at commit 6bc4453 and was moved, during the ECO stage, to
+9e62cd4. That commit changes only the pending list and two documents, which
+no stage before the sign-off reads (`runs/028_signoff.rst`). Its
+global-route, routed and final databases are byte for byte those of the runs
+before it on the same inputs (runs 026 and 027). That release is tagged
+`v1.1`. Release `v1.0` (run 024) stands, and fails the RC fit. The picture
+shows run 028's routing by layer (`make routed_picture`); the placement
+picture is `doc/images/cecina_tcr_placed.png` (run 018, the same code to
+placement as runs 021 to 028) and the clock tree is
+`doc/images/cecina_tcr_clock.png`.
 
 ## Targets and results
 
-Every figure below is run 024's (release `v1.0`) unless the row says
-otherwise. Run 024 took
-2 h 50 min in all, 2 h 10 min to GDS; its record is `runs/024_signoff.rst`
-and `runs/signoff.csv` holds its figures.
+Every figure below is run 028's (release `v1.1`) unless the row says
+otherwise. Run 028 took 3 h 38 min to GDS and 4 h 35 min in all, on a
+machine that ran another flow and CI beside it. Run 024 took 2 h 10 min to
+GDS on a machine of its own. Run 028's record is `runs/028_signoff.rst`, and
+`runs/signoff.csv` holds its figures.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| decode latency at 12 iterations | at most 14,000 cycles | 13,563 cycles (bench figure); `goals` passes | run 024, whole `signoff run` |
-| cells and area | about 38,000 cells | 85,404 synthesized cells counted by the size check at `NUM_CORR` 8, the smallest bank; 1.453 mm2 of placed cells; die 4,881.5 by 1,237.6 um (6.04 mm2) | run 024 |
-| extracted timing, func and scan_shift, ss, tt and ff | met at sign-off | setup +0.343 ns at ss, hold +0.051 ns at ff; no slew, load or fanout pin over its limit; clock-pin slew 100.7 ps at tt | run 024, whole `signoff run` |
-| DRC, LVS | clean at sign-off | DRC, LVS, routing, parasitics and antenna pass | run 024 |
-| clock skew | within 0.7 ns | 0.599 ns at ss on the final extraction (pairs 0.507), 0.227 ns at ff; after the tree 0.364 ns at ss (run 026: 0.668 ns final at ss) | run 024, `flow-checks` |
-| power, IR drop | IR drop within 3% per rail | 0.55% worst (VGND); 108.6 mW on the workload | run 024 |
-| utilization | 46% at the floorplan | 46.48% (cells, taps and macros over the core at the floorplan); 50.7% in the decoder core (limit 68%) | run 024, `flow-checks` |
-| scan chains | eight, balanced within 10% | 8 chains of 2,762 to 2,763 flops, spread 0.0%; scan flush 8 of 8 chains and the four-state check pass | run 024 |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | `coverage` 3 of 3, `mutants` 2 of 2 | run 024 |
-| fitted layer RC | within 10% per layer and on path delay | run 026: **passes**, met1 -0.7%, met2 +0.2%, met3 +0.1%, met4 +1.3% at ss (within 1.1% at ff); the timer's total -2.2% at ss and -1.5% at ff; the 500 worst path delays at most +5.3%. Run 024 **fails**: met1 -9.1% on guide lengths, +58% as the estimate's own share (run 025's measure of the same flow); total +16.0% at ss and +17.8% at ff; 1 path at +10.6% | runs 026 and 024, `flow-checks` |
-| stage margins | no stage slack less its margin above sign-off's | pass: closest at placement -0.006 ns, after the tree -0.015 ns, at global route -0.039 ns, on margins taken from run 021 | run 024, `flow-checks` |
-| hand-off views | every view built and checked | `make views` and `views-check` 12 of 12; the Liberty models within 44 ps of the block's own timing at the ports | run 024 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` SIGNOFF PASS, 29 checks | run 024 |
-
+| decode latency at 12 iterations | at most 14,000 cycles | 13,563 cycles (bench figure); `goals` passes | run 028, whole `signoff run` |
+| cells and area | about 38,000 cells | 85,404 synthesized cells counted by the size check at `NUM_CORR` 8, the smallest bank; 1.451 mm2 of placed cells; die 4,881.5 by 1,237.6 um (6.04 mm2) | run 028 |
+| extracted timing, func and scan_shift, ss, tt and ff | met at sign-off | setup +0.141 ns, hold +0.039 ns (sign-off's figures); no slew, load or fanout pin over its limit; clock-pin slew 102.1 ps at tt; port registers within 0.282 ns of the mean at ss | run 028, whole `signoff run` |
+| DRC, LVS | clean at sign-off | DRC, LVS, routing, parasitics and antenna pass | run 028 |
+| clock skew | within 0.7 ns | 0.668 ns at ss on the final extraction (pairs 0.488), 0.271 ns at ff; after the tree 0.364 ns at ss. Run 024: 0.599 ns at ss | run 028, `flow-checks` |
+| power, IR drop | IR drop within 3% per rail | 0.55% worst (VGND, 9.9 mV), 0.54% on VPWR; 108.6 mW on the workload | run 028 |
+| utilization | 46% at the floorplan | 46.48% (cells, taps and macros over the core at the floorplan); 50.7% in the decoder core (limit 68%) | run 028, `flow-checks` |
+| scan chains | eight, balanced within 10% | 8 chains of 2,762 to 2,763 flops, spread 0.0%; scan flush 8 of 8 chains and the four-state check pass | run 028 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | `coverage` 3 of 3, `mutants` 2 of 2 | run 028 |
+| fitted layer RC | within 10% per layer and on path delay | **passes**: met1 -0.7%, met2 +0.2%, met3 +0.1%, met4 +1.3% at ss (within 1.1% at ff); the timer's total -2.2% at ss and -1.6% at ff; the 500 worst path delays at most +5.3%. Run 024 (`v1.0`) **fails**: met1 +58% as the estimate's own share (run 025's measure of the same flow), total +16.0% at ss and +17.8% at ff, 1 path at +10.6% | run 028, `flow-checks` |
+| stage margins | no stage slack less its margin above sign-off's | pass: closest at placement -0.172 ns, after the tree -0.128 ns, at global route -0.096 ns, on margins fixed before the run from run 021's and run 026's differences | run 028, `flow-checks` |
+| hand-off views | every view built and checked | `make views` and `views-check` 12 of 12 | run 028 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` SIGNOFF PASS, 30 checks (the lock and the record compared) | run 028 |
 ## Status
 
 | Item | State |
@@ -72,17 +74,18 @@ stays open until a run closes it.
 
 | Item | State |
 |---|---|
-| wire estimate (RC fit) and the closing run | three fits were made. Run 011's and run 016's routed-length fits failed (runs 018 to 024: the timer's total +16 to +18%). Run 025 found that the global-route estimate lays a wire from each pin to its gcell's centre on met1 (1,419,000 um, 42% of its met1), which the check's guide lengths had left out, so met1 was +58% and not -9%; the gcell size follows the tracks and cannot be set. The third fit, to the estimate's own geometry, passes in run 026. Run 026 is not signed off: the ECO's third round routed last and no round judged it, leaving 3 setup endpoints and 3 slew pins in `u_decoder` (`runs/026_signoff.rst`). The rounds now repair setup and say when their last route is unjudged; that change has not made a whole run, and the flow at the head of main is therefore not signed off. Release `v1.0` (run 024) is |
-| hold margin | run 024's hold at ff is +0.051 ns, the ECO's 0.05 ns repair target. Each ECO route lays the clock trunks again (the router breaks them when it reads them back), which moves the taps' arrivals by tens of picoseconds: in run 023's first trial one route left 28 endpoints at down to -0.042 ns. The ECO's rounds therefore judge hold again after each route and stop only at a round with nothing to do |
-| ECO rounds | the ECO's route moves what its sizing judged (resized loads legalized up to 14 um away), so up to three rounds of extraction, sizing, hold repair and route follow it; run 024 needed two, 22 minutes, and its ECO stage took 46 minutes. Run 026, on the lighter global-route estimate, needed all three (90 minutes), and its last route was left unjudged |
+| wire estimate (RC fit) | three fits were made. Run 011's and run 016's routed-length fits failed (runs 018 to 024: the timer's total +16 to +18%). Run 025 found that the global-route estimate lays a wire from each pin to its gcell's centre on met1 (1,419,000 um, 42% of its met1), which the check's guide lengths had left out, so met1 was +58% and not -9%; the gcell size follows the tracks and cannot be set. The third fit, to the estimate's own geometry, passes in runs 026 and 028 (layers within 1.3%, total -2.2%). Placement and the clock tree still run on run 016's routed-length fit (`set_wire_rc`), which the check does not judge, since it compares global route with extraction |
+| hold margin | run 028's hold is +0.045 ns at ff in the flow's final timing and +0.039 ns in sign-off, against the ECO's 0.05 ns repair target. Each ECO route lays the clock trunks again (the router breaks them when it reads them back), which moves the taps' arrivals by tens of picoseconds: in run 023's first trial one route left 28 endpoints at down to -0.042 ns. The ECO's rounds therefore judge hold again after each route and stop only at a round with nothing to do |
+| ECO rounds | the ECO's route moves what its sizing judged (resized loads legalized up to 14 um away), so up to five rounds of extraction, sizing, setup and hold repair and route follow it. Run 024 needed two, and its ECO stage took 46 minutes. On the lighter global-route estimate, runs 026 to 028 left 225 slew pins for the ECO (run 024: 80). Run 026 stopped at three rounds with its last route unjudged. Run 028 routed four rounds, and the fifth had nothing to do; its ECO stage took 127 minutes on a shared machine. Each round found one to four drivers newly over the trigger, on nets that the previous route had laid again, so whether five rounds suffice depends on the block. When the last round routes, the stage prints a warning, and the sign-off then judges that route |
+| clock skew | run 028's final skew at ss is 0.668 ns, within the 0.7 ns limit by 0.032 ns, and above the 0.5 ns aimed at. After the tree it is 0.364 ns; extraction and the ECO's trunk routes add the rest. Run 024 had 0.599 ns |
 | clock tree | the tree still fans some branch nets from the channels across the symbol macros (`doc/images/cecina_tcr_clock.png`); the root of `clk_tap_1` drives 2,490 um of wire to two pair-fed splits at the die's edges |
-| stage margins | pass in run 024, on margins taken from run 021's differences; run 026 held on a global-route margin of 1.95 ns (run 024's largest difference plus the 0.85 ns that the lighter table adds at global route, run 025), closest by 1.297 ns; the global-route margin is now 0.75 ns, run 026's largest difference of 0.653 ns plus the ECO's 0.05 ns setup margin; in runs 021 to 024 the global-route margin of 1.10 ns covered the 1.17 ns hold delay cell that the ECO puts behind the input `dec_ready`, a hold miss that the global-route estimate does not show and that is not mended |
+| stage margins | pass in run 028, closest by 0.172 ns at placement, 0.128 ns after the tree and 0.096 ns at global route. The global-route margin of 0.75 ns was fixed from run 026's largest difference at that stage, 0.653 ns. In runs 021 to 024 the global-route margin of 1.10 ns covered the 1.17 ns hold delay cell that the ECO put behind the input `dec_ready`, a hold miss that the global-route estimate does not show; in run 028 no such difference arose, and the cause is not mended |
 | size | 85,711 cells (run 018, the LLR unit mapped for delay), 2.3 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
 | mutant survivors | in run 019's sign-off: the max* zero-detect (equivalent over the reachable inputs, by reasoning) and the correlator bank's ready flag stuck on the epoch (equivalent by reasoning and scratch runs, not proved by a tool); the symbol accumulator's survivor is now caught by the `symbols` run |
 | scan | three chains end on APB-clock flops; the crossing is listed as `other`, since the scan outputs carry shift data only |
 | decode latency | counted by the testbench from the last sample of a block entering the design, an upper bound on the specification's count |
 | flat timing | the block is one level, so there is no flat timing across a hierarchy to run |
-| integration notes | `doc/integration.rst` gives run 024's views and figures; the clock-to-output check of the models with ideal clocks was last measured on run 016 |
+| integration notes | `doc/integration.rst` gives run 024's views and figures. Run 028's views were built and checked (`views-check`) but that document has not been brought to them; the clock-to-output check of the models with ideal clocks was last measured on run 016 |
 
 ## Use
 
