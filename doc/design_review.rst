@@ -48,7 +48,9 @@ selected with ``+test=NAME``.
      - Testbench run ``dr2``: gain 2 and a 20 degree phase step from step
        512 of blocks n and n + 1, with n + 1 decoded with n's estimate, and a
        chain of exponents 5, 4 and 6. Bytes, status and ``EST_RESULT`` are
-       compared bit-exact with the reference model. Unit bench
+       compared bit-exact with the reference model. Eight blocks whose
+       exponent is one or two steps above the estimated block's must decode
+       to the bits sent. Unit bench
        ``tests/unit/decoder_tb.sv`` runs a block sequence with amplitude and
        phase steps and checks every byte, status and estimate.
    * - DR-3

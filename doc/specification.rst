@@ -834,8 +834,8 @@ correction. The latest C and S are kept with the exponent of their block.
 ``CTRL.EST_EN``, sampled when a block's decode starts, only decides whether they
 are applied. When they are, the engines use them shifted left by one
 (saturating to -512..511) for each step by which the new block's exponent is
-below that of the estimated block, and right by one (arithmetic) for each step
-by which it is above. With ``CTRL.EST_EN`` clear, or before the first estimate
+above that of the estimated block, and right by one (arithmetic) for each step
+by which it is below. With ``CTRL.EST_EN`` clear, or before the first estimate
 after reset, C = 256 and S = 0. Status bit 11 is set only when a previous
 block's estimate was applied.
 

@@ -25,7 +25,8 @@ ADDRESS_CORRECTION = 0x40F
 ADDRESS_STATUS     = 0x410
 ADDRESS_ESTIMATE   = 0x411
 ADDRESS_BYTES      = 0x412
-FILE_WORDS         = ADDRESS_BYTES + 128
+ADDRESS_SENT       = 0x492
+FILE_WORDS         = ADDRESS_SENT + 128
 
 
 def sigma_for(amplitude, ebn0_db):
@@ -75,6 +76,7 @@ class Chain:
             "status":     status,
             "estimate":   (estimate_c, estimate_s),
             "bytes":      turbo.block_bytes(decisions),
+            "sent":       None if bits is None else turbo.block_bytes(bits),
             "errors":     errors,
             "note":       note,
         })
@@ -104,6 +106,9 @@ class Chain:
                       f"{pack_correction(estimate_c, estimate_s):08x}"]
             lines += [f"@{ADDRESS_BYTES:03x}"]
             lines += [f"{byte:08x}" for byte in block["bytes"]]
+            if block["sent"] is not None:
+                lines += [f"@{ADDRESS_SENT:03x}"]
+                lines += [f"{byte:08x}" for byte in block["sent"]]
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
         return names
@@ -242,11 +247,37 @@ def case_saturation(seed, run_seed):
 
     bits = chain.rng.integers(0, 2, K).tolist()
     words, tail = impaired_block(chain.rng, bits, 40.0, sigma_for(40.0, 2.0), phase=30.0)
-    chain.add(words, tail, 4, 12, bits=bits, note="full scale, exponent 4, C and S doubled and saturated")
+    chain.add(words, tail, 4, 12, bits=bits, note="full scale, exponent 4, previous estimate shifted right once")
 
     bits = chain.rng.integers(0, 2, K).tolist()
     words, tail = impaired_block(chain.rng, bits, 10.0, sigma_for(10.0, 1.0), phase=-40.0)
-    chain.add(words, tail, 6, 12, bits=bits, note="exponent 6, previous estimate shifted right twice")
+    chain.add(words, tail, 6, 12, bits=bits, note="exponent 6, previous estimate doubled twice and saturated")
+    return chain
+
+
+def case_exponent_rise(seed, run_seed):
+    """Exponent steps up between an estimated block and the next, at TARGET 8.
+
+    Blocks 0, 2 and 4 carry LLRs of 16 at exponent 3, so their estimate is C
+    near 128. Blocks 1, 3 and 5 carry the same signal one step higher (LLR 8,
+    with more noise), so C is doubled to map them to TARGET. Block 6 at LLR 15
+    gives C above 128, and block 7 two steps higher saturates C at 511. Every
+    block must decode to the bits sent.
+    """
+    chain = Chain("exponent_rise", seed, "exponent steps up of one and two after an estimate, TARGET 8", run_seed)
+    target = 8
+    plan = [(3, 16.0, 1.0, "LLR 16, exponent 3"), (4, 8.0, 3.0, "LLR 8 one step up, C doubled")] * 3
+    plan += [(3, 15.0, 1.0, "LLR 15, exponent 3, C above 128"),
+             (5, 3.75, 1.0, "LLR 3.75 two steps up, C saturated at 511")]
+    for exponent, amplitude, sigma, note in plan:
+        bits = chain.rng.integers(0, 2, K).tolist()
+        words, tail = impaired_block(chain.rng, bits, amplitude, sigma)
+        chain.add(words, tail, exponent, 12, target, bits=bits, note=note)
+        if chain.blocks[-1]["errors"] != 0:
+            raise SystemExit(f"exponent_rise: block {len(chain.blocks) - 1} decodes with "
+                             f"{chain.blocks[-1]['errors']} bit errors")
+    if chain.blocks[-1]["correction"][0] != 511:
+        raise SystemExit(f"exponent_rise: the last block's C is {chain.blocks[-1]['correction'][0]}, not 511")
     return chain
 
 
@@ -256,6 +287,7 @@ CASES = {
     "estimate_step": case_estimate_step,
     "interleaved":   case_interleaved,
     "saturation":    case_saturation,
+    "exponent_rise": case_exponent_rise,
 }
 
 
@@ -286,11 +318,30 @@ with the estimate of block n. The files are read with `$readmemh` into a memory 
 | 0x410 | expected `dec_status[15:8]` |
 | 0x411 | expected `EST_RESULT` after the block, {{S[25:16], C[9:0]}} |
 | 0x412 to 0x491 | expected bytes 0 to 127 |
+| 0x492 to 0x511 | bytes 0 to 127 of the bits sent, where the block carries a codeword |
 
 The cases are listed below.
 
 | Case | Blocks | Content |
 |---|---|---|
+"""
+
+
+README_TAIL = """
+# Bad inputs of the project's checks
+
+Each script below writes broken copies of a good input into the build folder, and
+a make target expects the check to fail on each of them.
+
+| Script | Writes | Target |
+|---|---|---|
+| `make_bad_inputs.py` | placed blocks with a moved, turned or overlapping macro, a pin on a long edge, a broken chain or a floating supply, and broken settings and constraints | `tests/check_cases.sh` (CI) |
+| `make_bad_reset_rtl.py` | RTL with an output left unknown after reset | `four-state` |
+| `make_bad_scan_netlist.py` | a netlist with a broken scan chain | `scan-flush` |
+| `make_unheld_wdata.py` | a core port that changes `reg_wdata` in the cycle after the strobe | `unit-apb-bad` |
+| `make_swapped_step_fields.py` | a symbol writer whose step word has the systematic and parity fields swapped | `unit-frontend-bad` |
+| `make_flow_check_cases.py` | a crowded decoder core, unbalanced chains, a late register, a shrunk core, a doubled RC table, negative margins, a cut SPEF | `flow-checks-bad` |
+| `make_bad_views.py` | a LEF with a pin on a long edge, a dropped pin or supplies off met5, a scaled Liberty arc, a netlist without a port or supplies, a DEF without a pin, a truncated GDS, a cut SPEF, an SDC without the sample-input delays | `views-bad` |
 """
 
 
@@ -316,7 +367,8 @@ def main():
 
     if set(arguments.only) == set(CASES):
         with open(os.path.join(arguments.out, "README.md"), "w") as handle:
-            handle.write(README_HEAD.format(seed=arguments.seed, words=FILE_WORDS) + "\n".join(rows) + "\n")
+            handle.write(README_HEAD.format(seed=arguments.seed, words=FILE_WORDS) + "\n".join(rows) + "\n"
+                         + README_TAIL)
 
 
 if __name__ == "__main__":

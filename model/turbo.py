@@ -399,11 +399,16 @@ def estimate(words, tail, app_or_decisions, target):
 
 
 def rescale_correction(c, s, exponent_previous, exponent_next):
-    """Carry block n's (C, S) to block n+1 decoded with another exponent."""
-    for _ in range(exponent_previous - exponent_next):
+    """Carry block n's (C, S) to block n+1 decoded with another exponent.
+
+    A block one exponent step higher stores LLRs half as large, so C and S
+    are doubled for each step by which the new block's exponent is above the
+    estimated block's and halved for each step below, at most ten steps.
+    """
+    for _ in range(min(10, exponent_next - exponent_previous)):
         c = saturate(2 * c, 512) if c < 0 else min(511, 2 * c)
         s = saturate(2 * s, 512) if s < 0 else min(511, 2 * s)
-    for _ in range(exponent_next - exponent_previous):
+    for _ in range(min(10, exponent_previous - exponent_next)):
         c >>= 1
         s >>= 1
     return c, s

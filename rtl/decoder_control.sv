@@ -567,9 +567,10 @@ module decoder_control (
     return 10'(narrow >>> amount);
   endfunction
 
-  // Left shift for each exponent step below the estimated block, right
-  // shift for each step above it
-  assign exponent_step = 6'(latest_exponent) - 6'(half_exponent[held_half]);
+  // A block one exponent step higher has LLRs half as large, so the estimate
+  // is shifted left for each step above the estimated block and right for
+  // each step below it
+  assign exponent_step = 6'(half_exponent[held_half]) - 6'(latest_exponent);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin

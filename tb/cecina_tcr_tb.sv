@@ -540,6 +540,7 @@ module cecina_tcr_tb;
   localparam int CASE_STATUS     = 'h410;
   localparam int CASE_ESTIMATE   = 'h411;
   localparam int CASE_BYTES      = 'h412;
+  localparam int CASE_SENT       = 'h492;
 
   string       case_folder      = "tests/cases";
 
@@ -562,13 +563,22 @@ module cecina_tcr_tb;
       inject_image[n] = case_image[n];
   endtask
 
-  function automatic block_bits_t case_bits();
+  // Bytes of the case file from word address base on, as block bits
+  function automatic block_bits_t case_bits(input int base = CASE_BYTES);
     block_bits_t bits;
 
     for (int index = 0; index < BLOCK_BYTES; index++)
       for (int bit_index = 0; bit_index < 8; bit_index++)
-        bits[8 * index + bit_index] = case_image[CASE_BYTES + index][7 - bit_index];
+        bits[8 * index + bit_index] = case_image[base + index][7 - bit_index];
     return bits;
+  endfunction
+
+  // Bits sent, where the case file carries them
+  function automatic logic case_has_sent();
+    for (int index = 0; index < BLOCK_BYTES; index++)
+      if (case_image[CASE_SENT + index] === 32'hBAD0_BAD0)
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   // Waiting for blocks
@@ -1110,7 +1120,9 @@ module cecina_tcr_tb;
   endtask
 
   // Case chain after reset
-  task automatic run_chain(input string name, input int count);
+  // With check_sent set, every block's bytes are expected to be the bits
+  // sent, and the reference model's bytes in the case must agree with them.
+  task automatic run_chain(input string name, input int count, input logic check_sent = 1'b0);
     logic [31:0] estimates [$];
     string       names [$];
     logic        valid;
@@ -1146,7 +1158,15 @@ module cecina_tcr_tb;
         reg_write(REG_EST_CFG, case_image[CASE_TARGET]);
       write_ctrl((ctrl_value & ~32'h0000_0F00) | (32'(case_image[CASE_ITER][3:0]) << 8));
       inject_commit(int'(case_image[CASE_EXPONENT][4:0]));
-      expect_block(case_bits(), next_status(1'b0, 1'b1, 1'b0), -1, names[block]);
+      if (check_sent) begin
+        if (!case_has_sent())
+          fail($sformatf("%s: the case file carries no bits sent", names[block]));
+        else if (case_bits() !== case_bits(CASE_SENT))
+          fail($sformatf("%s: the reference model's bytes differ from the bits sent", names[block]));
+        expect_block(case_bits(CASE_SENT), next_status(1'b0, 1'b1, 1'b0), -1, {names[block], " against the bits sent"});
+      end else begin
+        expect_block(case_bits(), next_status(1'b0, 1'b1, 1'b0), -1, names[block]);
+      end
       if (expected[expected.size() - 1].status[15:8] !== case_image[CASE_STATUS][7:0])
         fail($sformatf("%s: status bits 0x%02h in the case, 0x%02h in this run", names[block],
                        case_image[CASE_STATUS][7:0], expected[expected.size() - 1].status[15:8]));
@@ -1172,10 +1192,15 @@ module cecina_tcr_tb;
   endtask
 
   task automatic run_dr2();
-    cycle_limit = 220_000;
+    cycle_limit = 460_000;
     run_chain("estimate_step", 2);
     run_chain("saturation", 3);
     reg_expect(REG_BLOCK_COUNT, 32'h0000_0003, 32'hFFFF_FFFF, "BLOCK_COUNT");
+
+    // Exponent one and two steps above the estimated block: C is doubled for
+    // each step, to 511 at most, and every block decodes to the bits sent.
+    run_chain("exponent_rise", 8, 1'b1);
+    reg_expect(REG_BLOCK_COUNT, 32'h0000_0008, 32'hFFFF_FFFF, "BLOCK_COUNT after the exponent steps");
   endtask
 
   // --------------------------------------------------------------------------

@@ -46,7 +46,9 @@ def estimator_chain(seed, run_seed):
     small C and a large S. Block 1 carries residuals of the opposite sign,
     which that estimate turns into inverted corrected LLRs, so its decisions
     oppose its stored symbols and its C is negative. Block 2 is all zero and
-    eleven exponent steps above, so D = 0. Block 3 is eleven steps below it.
+    eleven exponent steps above, so block 1's estimate is shifted left to
+    saturation and D = 0. Block 3 is eleven steps below it, so C = 256 is
+    shifted right past zero.
     """
     chain = make_cases.Chain("estimator", seed, "negative C, D = 0 and rescaling by more than 10 steps", run_seed)
     target = 16
@@ -60,11 +62,11 @@ def estimator_chain(seed, run_seed):
     chain.add(words, tail, 4, 2, target, bits=bits, note="LLR 20 and residual -7, inverted by block 0's S")
 
     words, tail = zero_block()
-    chain.add(words, tail, 15, 1, target, note="all zero at exponent 15, D = 0")
+    chain.add(words, tail, 15, 1, target, note="all zero at exponent 15, block 1's C shifted left 11 times, D = 0")
 
     bits = chain.rng.integers(0, 2, K).tolist()
     words, tail = make_cases.impaired_block(chain.rng, bits, 10.0, 1.5, phase=15.0)
-    chain.add(words, tail, 4, 2, target, bits=bits, note="amplitude 10 at exponent 4, C 256 shifted left 11 times")
+    chain.add(words, tail, 4, 2, target, bits=bits, note="amplitude 10 at exponent 4, C 256 shifted right 11 times")
     return chain
 
 

@@ -7,7 +7,7 @@ Each file holds one block to be injected over APB, with the expected results of 
 receiver. A case consists of the files `<case>_0.hex`, `<case>_1.hex` and so on, which
 are injected in that order after reset with `CTRL.EST_EN` set, so block n + 1 is decoded
 with the estimate of block n. The files are read with `$readmemh` into a memory of
-1170 words of 32 bits, laid out as given below.
+1298 words of 32 bits, laid out as given below.
 
 | Address | Content |
 |---|---|
@@ -20,6 +20,7 @@ with the estimate of block n. The files are read with `$readmemh` into a memory 
 | 0x410 | expected `dec_status[15:8]` |
 | 0x411 | expected `EST_RESULT` after the block, {S[25:16], C[9:0]} |
 | 0x412 to 0x491 | expected bytes 0 to 127 |
+| 0x492 to 0x511 | bytes 0 to 127 of the bits sent, where the block carries a codeword |
 
 The cases are listed below.
 
@@ -30,6 +31,7 @@ The cases are listed below.
 | estimate_step | 2 | gain 2 and 20 degree step at step 512, two blocks, TARGET 8 |
 | interleaved | 2 | decisions after 1 and 2 iterations at Eb/N0 0 dB |
 | saturation | 3 | metric range and exponent changes, three blocks |
+| exponent_rise | 8 | exponent steps up of one and two after an estimate, TARGET 8 |
 
 # Bad inputs of the project's checks
 
@@ -42,5 +44,6 @@ a make target expects the check to fail on each of them.
 | `make_bad_reset_rtl.py` | RTL with an output left unknown after reset | `four-state` |
 | `make_bad_scan_netlist.py` | a netlist with a broken scan chain | `scan-flush` |
 | `make_unheld_wdata.py` | a core port that changes `reg_wdata` in the cycle after the strobe | `unit-apb-bad` |
+| `make_swapped_step_fields.py` | a symbol writer whose step word has the systematic and parity fields swapped | `unit-frontend-bad` |
 | `make_flow_check_cases.py` | a crowded decoder core, unbalanced chains, a late register, a shrunk core, a doubled RC table, negative margins, a cut SPEF | `flow-checks-bad` |
 | `make_bad_views.py` | a LEF with a pin on a long edge, a dropped pin or supplies off met5, a scaled Liberty arc, a netlist without a port or supplies, a DEF without a pin, a truncated GDS, a cut SPEF, an SDC without the sample-input delays | `views-bad` |
