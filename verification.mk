@@ -16,7 +16,7 @@ APB_RTL     := $(addprefix rtl/,reset_sync.sv bit_synchronizer.sv reset_capture.
 FRONT_RTL   := $(addprefix rtl/,sample_input.sv carrier_nco.sv code_generator.sv correlator.sv correlator_bank.sv \
                acquisition_tracking.sv symbol_accumulator.sv symbol_writer.sv receiver_front_end.sv)
 
-.PHONY: bench function unit unit-engine unit-decoder unit-apb unit-apb-bad unit-frontend model-check early-ci ci-scan ci
+.PHONY: bench function unit unit-engine unit-decoder unit-apb unit-apb-bad unit-frontend unit-frontend-bad model-check early-ci ci-scan ci
 
 # ----------------------------------------------------------------------------
 # Top-level testbench and mutants through the sign-off command
@@ -25,7 +25,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 early-ci: $(BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb --out build/signoff_early
@@ -33,13 +33,23 @@ early-ci: $(BUILD)/global_place.odb
 # ----------------------------------------------------------------------------
 # Unit benches
 # ----------------------------------------------------------------------------
-unit: unit-engine unit-decoder unit-apb unit-apb-bad unit-frontend
+unit: unit-engine unit-decoder unit-apb unit-apb-bad unit-frontend unit-frontend-bad
+
+# unit_run COMMAND,LOG,PASS: run a unit bench into LOG, show its result lines,
+# and fail on a non-zero exit ($$fatal) or when the pass line PASS is missing.
+define unit_run
+$(1) > $(2) 2>&1 || { grep -E "PASS|FAIL" $(2); exit 1; }
+grep -E "passed|PASS|FAIL|FIGURE" $(2)
+@grep -qE "$(3)" $(2) || { echo "$(2): no pass line"; exit 1; }
+endef
 
 unit-engine:
 	@mkdir -p $(UNIT_BUILD)/engine
 	$(PYTHON) tests/unit/engine_vectors.py --out $(UNIT_BUILD)/engine/vectors
 	$(VERILATOR_UNIT) --top-module logmap_engine_tb -Mdir $(UNIT_BUILD)/engine/obj tests/unit/logmap_engine_tb.sv $(ENGINE_RTL) > $(UNIT_BUILD)/engine/build.log
-	for vectors in noisy clean strong; do $(UNIT_BUILD)/engine/obj/Vlogmap_engine_tb +vectors=$(UNIT_BUILD)/engine/vectors/$$vectors | grep -E "PASS|FAIL|FIGURE" || exit 1; done
+	$(call unit_run,$(UNIT_BUILD)/engine/obj/Vlogmap_engine_tb +vectors=$(UNIT_BUILD)/engine/vectors/noisy,$(UNIT_BUILD)/engine/run_noisy.log,^PASS: )
+	$(call unit_run,$(UNIT_BUILD)/engine/obj/Vlogmap_engine_tb +vectors=$(UNIT_BUILD)/engine/vectors/clean,$(UNIT_BUILD)/engine/run_clean.log,^PASS: )
+	$(call unit_run,$(UNIT_BUILD)/engine/obj/Vlogmap_engine_tb +vectors=$(UNIT_BUILD)/engine/vectors/strong,$(UNIT_BUILD)/engine/run_strong.log,^PASS: )
 
 unit-decoder:
 	@mkdir -p $(UNIT_BUILD)/decoder
@@ -47,12 +57,12 @@ unit-decoder:
 	$(VERILATOR_UNIT) -Wno-MULTIDRIVEN --top-module decoder_tb -Mdir $(UNIT_BUILD)/decoder/obj tests/unit/decoder_tb.sv $(DECODER_RTL) \
 	    $(KIT_SRAMS)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(KIT_SRAMS)/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
 	    $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v > $(UNIT_BUILD)/decoder/build.log
-	$(UNIT_BUILD)/decoder/obj/Vdecoder_tb +vectors=$(UNIT_BUILD)/decoder/sequence.hex | grep -E "PASS|FAIL|FIGURE"
+	$(call unit_run,$(UNIT_BUILD)/decoder/obj/Vdecoder_tb +vectors=$(UNIT_BUILD)/decoder/sequence.hex,$(UNIT_BUILD)/decoder/run.log,^DECODER_TB PASS$$)
 
 unit-apb:
 	@mkdir -p $(UNIT_BUILD)/apb
 	$(VERILATOR_UNIT) --top-module apb_tb -Mdir $(UNIT_BUILD)/apb/obj tests/unit/apb_tb.sv $(APB_RTL) > $(UNIT_BUILD)/apb/build.log
-	$(UNIT_BUILD)/apb/obj/Vapb_tb | grep -E "passed|PASS|FAIL"
+	$(call unit_run,$(UNIT_BUILD)/apb/obj/Vapb_tb,$(UNIT_BUILD)/apb/run.log,^BENCH PASS$$)
 
 # The bench on a core port that changes reg_wdata with a write enable high
 # must fail on the monitor of the configuration writes' two cycles.
@@ -67,10 +77,27 @@ unit-apb-bad:
 	    || { echo "unit-apb-bad: the bench failed, but not on the reg_wdata monitor"; exit 1; }
 	@echo "unit-apb-bad: the bench fails on the core port that changes reg_wdata, as expected"
 
+# The bench ends with $$fatal on a failure or its watchdog, and the recipe
+# also requires the pass line.
+FRONTEND_DIR ?= $(UNIT_BUILD)/frontend
 unit-frontend:
-	@mkdir -p $(UNIT_BUILD)/frontend
-	$(VERILATOR_UNIT) -Wno-TIMESCALEMOD --top-module frontend_tb -Mdir $(UNIT_BUILD)/frontend/obj tests/unit/frontend_tb.sv $(FRONT_RTL) > $(UNIT_BUILD)/frontend/build.log
-	$(UNIT_BUILD)/frontend/obj/Vfrontend_tb | grep -E "PASS|FAIL"
+	@mkdir -p $(FRONTEND_DIR)
+	$(VERILATOR_UNIT) -Wno-TIMESCALEMOD --top-module frontend_tb -Mdir $(FRONTEND_DIR)/obj tests/unit/frontend_tb.sv $(FRONT_RTL) > $(FRONTEND_DIR)/build.log
+	$(call unit_run,$(FRONTEND_DIR)/obj/Vfrontend_tb,$(FRONTEND_DIR)/run.log,^FRONTEND PASS$$)
+
+# unit-frontend on a symbol writer whose step word has the systematic and
+# parity fields swapped must fail.
+unit-frontend-bad:
+	@mkdir -p $(UNIT_BUILD)/frontend_bad
+	$(PYTHON) tests/cases/make_swapped_step_fields.py --rtl rtl/symbol_writer.sv --out $(UNIT_BUILD)/frontend_bad/symbol_writer.sv
+	@if $(MAKE) --no-print-directory unit-frontend FRONTEND_DIR=$(UNIT_BUILD)/frontend_bad \
+	    FRONT_RTL="$(filter-out rtl/symbol_writer.sv,$(FRONT_RTL)) $(UNIT_BUILD)/frontend_bad/symbol_writer.sv" \
+	    > $(UNIT_BUILD)/frontend_bad/make.log 2>&1; then \
+	    echo "unit-frontend-bad: unit-frontend passed on a symbol writer with swapped step fields"; exit 1; fi
+	@grep -q "FRONTEND FAIL" $(UNIT_BUILD)/frontend_bad/make.log \
+	    || { echo "unit-frontend-bad: unit-frontend failed, but not with FRONTEND FAIL"; cat $(UNIT_BUILD)/frontend_bad/make.log; exit 1; }
+	@grep -E "FRONTEND FAIL" $(UNIT_BUILD)/frontend_bad/make.log | head -1
+	@echo "unit-frontend-bad: unit-frontend failed as expected"
 
 model-check:
 	$(PYTHON) model/check_decoder.py --ebn0 1.0 --blocks 4

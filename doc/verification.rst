@@ -71,7 +71,9 @@ Run               Checks                                                        
                   and EST_RESULT bit-exact with the reference model, estimator chain      estimator
                   with a negative C, D = 0 and exponent steps of 11
 ``dr2``           gain step of 2 and phase step of 20 degrees in block n, block n + 1     DR-2, exponent rule
-                  decoded with n's estimate, exponent changes, all bit-exact
+                  decoded with n's estimate, exponent changes, all bit-exact; eight
+                  blocks with the exponent one and two steps above the estimated
+                  block, C doubled and saturated at 511, bytes against the bits sent
 ``backpressure``  stalls on every beat, a block dropped with no half free, status         stream rules, dropped blocks,
                   bit 10, a reset during a stall on the last beat, ``dec_ready`` low      long stall
                   from byte 40 of a received block until 200,000 cycles after it while
@@ -113,6 +115,12 @@ up to twice ``clk_core``, and the other runs keep the 20 MHz access timing.
 ==============
 
 ``make unit`` runs four unit benches, listed below with what each compares.
+Each bench ends with ``$fatal`` on a failure or on its watchdog, and its
+recipe requires the bench's pass line. ``make unit-apb-bad`` and ``make
+unit-frontend-bad``, which ``make unit`` runs too, show the APB and front-end
+recipes failing on a seeded fault: a core port that changes ``reg_wdata``
+after the strobe, and a symbol writer whose step word has the systematic and
+parity fields swapped.
 
 ===================================  ================================================================
 Bench                                Compares

@@ -1000,10 +1000,10 @@ module frontend_tb #(
 
     if (failures == 0) begin
       $display("FRONTEND PASS");
+      $finish;
     end else begin
-      $display("FRONTEND FAIL (%0d errors)", failures);
+      $fatal(1, "FRONTEND FAIL (%0d errors)", failures);
     end
-    $finish;
   end
 
   // ----------------------------------------------------------------------------
@@ -1012,8 +1012,7 @@ module frontend_tb #(
 
   initial begin
     #(PERIOD_NS * 24.0e6);
-    $display("FRONTEND FAIL (watchdog)");
-    $finish;
+    $fatal(1, "FRONTEND FAIL (watchdog)");
   end
 
 endmodule

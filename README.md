@@ -96,9 +96,9 @@ with NumPy, and the sky130A kit under `$PDK_ROOT`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: testbench and mutants through `signoff`, unit benches, the model check, the four-state check, the flow through global placement with its checks, the scan flush of that placement, and `signoff run --early`; ends with a pass/fail count |
+| `make ci` | the test command: testbench, coverage and mutants through `signoff`, unit benches, the model check, the four-state check, the flow through global placement with its checks, the scan flush of that placement, and `signoff run --early`; ends with a pass/fail count |
 | `make bench` | `signoff run signoff/cecina_tcr.toml --only lock,design,bench` |
-| `make unit` | the engine, decoder, APB and front-end unit benches |
+| `make unit` | the engine, decoder, APB and front-end unit benches, and `unit-apb-bad` and `unit-frontend-bad`, which show the APB and front-end benches failing on a seeded fault |
 | `make place` | synthesis to the placed database under `build/flow/` |
 | `make finish` | every stage to `build/flow/final.gds` |
 | `make signoff` | every stage to GDS, the whole `signoff run`, then the project's own checks: `flow-checks`, `scan-flush` on the final database and `four-state`, and the hand-off views with their checks |
