@@ -78,6 +78,8 @@ Clock         Frequency                              Domain
 ``pclk``      20 MHz, asynchronous to ``clk_core``   APB ports
 ============  =====================================  ==========================
 
+``pclk`` can be stopped between transfers.
+
 3.2 Reset structure
 -------------------
 
@@ -184,7 +186,9 @@ A sample is taken in every ``clk_core`` cycle in which ``smp_valid`` is high, an
 ``smp_i`` and ``smp_q`` are ignored in other cycles. The ports are registered with
 no logic in front. Samples have no back-pressure, and a sample is accepted in
 every cycle, although the nominal rate is one sample every four cycles (20.46
-Msps, two samples per chip). While ``CTRL.RX_EN`` is low every sample is ignored.
+Msps, two samples per chip). Code tracking needs at least one cycle without a
+sample in every code period, because a code advance is made in such a cycle.
+While ``CTRL.RX_EN`` is low every sample is ignored.
 
 The front end expects a BPSK signal spread by the code of ``CODE_CFG``,
 ``CODE_TAPS`` and ``CODE_INIT``. The code advances by ``CODE_FREQ`` / 2^32 chips
@@ -223,8 +227,9 @@ latency is given in section 5.7 of ``doc/specification.rst``.
 5.2 Block status
 ----------------
 
-The status word on byte 127 is formed when the block's decode ends, and it is
-listed below.
+The status word on byte 127 is formed, and the decoded count of
+``BLOCK_COUNT`` rises, in the cycle in which ``STATUS[8]`` (decoder busy)
+falls. It is listed below.
 
 =======  ========================================================================
 Bits     Content
@@ -416,8 +421,8 @@ BLOCK_COUNT         blocks decoded ([15:0]) and blocks dropped ([31:16]), each s
                     0xFFFF. The decoded count includes a block from the cycle in which its
                     status is formed, before its first byte is offered
 CARR_TRACK          CARR_FREQ plus 0 while idle, the bin offset while searching and verifying,
-                    or the Costas loop output while tracking. The upper half follows the
-                    lower half one cycle later
+                    or the Costas loop output while tracking. The upper half takes the carry
+                    of the lower half one cycle later
 CODE_TRACK          CODE_FREQ plus the code loop output while tracking, CODE_FREQ otherwise,
                     with halves as CARR_TRACK
 PROMPT              I and Q sums of the latest prompt dump while tracking, saturated to 16 bits.
@@ -469,9 +474,10 @@ Command              Action
 ===================  =========================================================================
 ``INJ_CMD.START``    abandons a block that is being injected, then claims half A if it is free,
                      otherwise half B. When no half is free, the block is counted as dropped.
-                     Clears ``INJ_ADDR`` in either case
+                     Clears ``INJ_ADDR`` in either case. Only START and ``rst_n`` clear
+                     ``INJ_ADDR``
 ``INJ_DATA``         stores the word at ``INJ_ADDR`` if a half was claimed, and increments
-                     ``INJ_ADDR``, which stops at 2,047
+                     ``INJ_ADDR`` in either case, which stops at 2,047
 ``INJ_CMD.COMMIT``   hands the claimed block to the decoder with exponent ``INJ_CMD.EXPONENT``
                      from the same write, the inversion flag clear and the injected flag set.
                      Ignored when no half is claimed
@@ -480,7 +486,7 @@ Command              Action
 ``INJ_ADDR`` k from 0 to 1,023 takes the step word of trellis step k in the
 layout of section 4.6 of ``doc/specification.rst``. ``INJ_ADDR`` 1,024 to 1,035 takes the
 tail symbols in the order of section 4.4 there, each as ``{r[3:0], x[5:0]}`` in
-bits 9:0. A write at 1,036 to 2,047 stores nothing. Words not written since the
+bits 9:0, with bits 31:10 ignored. A write at 1,036 to 2,047 stores nothing. Words not written since the
 START hold unknown values. A write with both START and COMMIT set acts as START
 alone. A committed block is then handled exactly like a received one, and it
 takes its place in the decode order when it is committed. The abandoned half,
@@ -584,5 +590,12 @@ outcomes allowed.
      - Either the old or the new estimate. A read after ``STATUS`` has shown the
        held half free returns the new one.
    * - Reading ``CARR_TRACK`` or ``CODE_TRACK`` while it changes
-     - In the cycle after a change the lower half can be new while the upper half
-       is still old. Two reads that agree give a consistent word.
+     - In the cycle after a change the upper half can still hold the carry of
+       the previous lower half, so a read can differ from the new word by
+       0x1_0000. Two reads that agree give a consistent word.
+   * - ``INJ_CMD.START`` or a marker in the cycle in which the held half is
+       freed
+     - Either. The start claims the freed half, or it finds the half still
+       held and takes the other half, or is dropped when that one is not free.
+   * - ``CTRL.DEC_EN`` cleared as a full block is taken
+     - Either. The block is taken, or it waits until ``DEC_EN`` is set again.

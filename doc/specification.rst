@@ -334,8 +334,8 @@ replaced by the same byte of e_c << min(KP, 16) in the step in which the
 integrator takes it, and the offset byte follows in the next step.
 
 ``CARR_TRACK`` = ``CARR_FREQ`` + carrier offset and ``CODE_TRACK`` = ``CODE_FREQ`` +
-code offset are added in every cycle, bits 15:0 in one cycle and bits 31:16 in
-the next with the carry. ``CARR_FREQ`` is registered once in the front end
+code offset are added in both halves in every cycle, bits 31:16 with the carry
+that bits 15:0 gave one cycle earlier. ``CARR_FREQ`` is registered once in the front end
 before the sum. Outside tracking the carrier offset is the bin offset
 and the code offset is 0. The Costas loop is
 
@@ -527,8 +527,9 @@ decision, at least two code periods before its first word.
 --------------------
 
 A block that is being received is abandoned when the front end leaves tracking,
-when ``CTRL.RX_EN`` goes low or when ``CTRL.INJECT`` changes. Its half is
-freed, it is not counted, and the exponent is not updated.
+when ``CTRL.RX_EN`` goes low or when ``CTRL.INJECT`` changes. It is not
+counted, and the exponent is not updated. Its half is freed, and
+``STATUS[11]`` cleared, within four ``clk_core`` cycles of that event.
 
 4.6 Symbol buffer
 -----------------
