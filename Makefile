@@ -40,7 +40,7 @@ define run_logged
 endef
 
 .PHONY: kit synth floorplan pdn global_place place reports layout_png placement_picture clock_picture routed_picture ci-flow ci-checks \
-        cts grt route eco finish signoff signoff-run early clean FORCE
+        cts grt route eco skew finish signoff signoff-run early clean FORCE
 
 # ----------------------------------------------------------------------------
 # Technology set-up
@@ -317,15 +317,46 @@ else
 endif
 
 # ----------------------------------------------------------------------------
+# Registers above the clock tree's leaves
+# ----------------------------------------------------------------------------
+# flow/scripts/skew_eco.tcl moves a register that the tree left on a net
+# above the leaves to the nearest leaf below it, and the ECO's route session
+# lays the changed nets and the trunks again, in up to ECO_ROUTE_SESSIONS
+# sessions. With no such register the ECO's database passes on unchanged.
+skew: $(BUILD)/skew.odb
+
+$(BUILD)/skew.hash: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco.hash flow/scripts/skew_eco.tcl flow/scripts/eco.tcl flow/scripts/stage_procs.tcl
+
+$(BUILD)/skew.odb: $(BUILD)/skew.hash
+	@rm -rf $(BUILD)/skew && mkdir -p $(BUILD)/skew $(LOGS)
+	@echo "[skew] see $(LOGS)/skew_eco.log and $(LOGS)/skew_route.log"
+	@status=0; env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/eco.odb ODB_OUT=$(BUILD)/skew_edit.odb REPORT_DIR=$(BUILD) \
+	    $(OR_TCL) flow/scripts/skew_eco.tcl > $(LOGS)/skew_eco.log 2>&1 || status=$$?; \
+	if [ $$status -eq 5 ]; then tail -1 $(LOGS)/skew_eco.log; cp $(BUILD)/eco.odb $@; exit 0; fi; \
+	if [ $$status -ne 0 ]; then tail -30 $(LOGS)/skew_eco.log; exit 1; fi; \
+	grep "^skew_eco:" $(LOGS)/skew_eco.log; \
+	odb=$(BUILD)/skew_edit.odb; : > $(LOGS)/skew_route.log; \
+	for session in $$(seq $(ECO_ROUTE_SESSIONS)); do \
+	    status=0; \
+	    env ECO_STEP=route ECO_ROUTE_SESSION=$$session SDC=constraints/flow.sdc ODB_IN=$$odb ODB_OUT=$@ \
+	        REPORT_DIR=$(BUILD)/skew $(OR_TCL) flow/scripts/eco.tcl >> $(LOGS)/skew_route.log 2>&1 || status=$$?; \
+	    [ $$status -eq 3 ] || break; \
+	    odb=$(BUILD)/eco_retry.odb; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -30 $(LOGS)/skew_route.log; rm -f $@; exit 1; fi
+	@cat $(BUILD)/skew_eco.rpt; if [ -f $(BUILD)/skew/eco.rpt ]; then cat $(BUILD)/skew/eco.rpt; fi
+
+# ----------------------------------------------------------------------------
 # Final database, parasitics and GDS
 # ----------------------------------------------------------------------------
 finish: $(BUILD)/final.gds
 
-$(BUILD)/finish.hash: $(BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(BUILD)/eco.hash flow/scripts/finish.tcl flow/scripts/stage_procs.tcl flow/scripts/gds.py
+$(BUILD)/finish.hash: $(BUILD)/skew.odb FORCE
+	@$(STAMP) $@ $(BUILD)/skew.hash flow/scripts/finish.tcl flow/scripts/stage_procs.tcl flow/scripts/gds.py
 
 $(BUILD)/final.gds: $(BUILD)/finish.hash
-	$(call run_logged,finish,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/eco.odb ODB_OUT=$(BUILD)/final.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/finish.tcl)
+	$(call run_logged,finish,env SDC=constraints/flow.sdc ODB_IN=$(BUILD)/skew.odb ODB_OUT=$(BUILD)/final.odb REPORT_DIR=$(BUILD) $(OR_TCL) flow/scripts/finish.tcl)
 	$(call run_logged,gds,$${PYTHON_EXE:-python3} flow/scripts/gds.py $(BUILD)/final.def $@)
 	@cat $(BUILD)/final_timing.rpt
 	@tail -1 $(LOGS)/gds.log
