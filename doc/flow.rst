@@ -646,7 +646,7 @@ coloured by its unit into ``doc/images/cecina_tcr_placed.png``.
 12.1 Stages
 -----------
 
-Five stages follow placement. Each reads the database of the stage before it
+Six stages follow placement. Each reads the database of the stage before it
 from ``build/flow/`` and writes its own, and each hash covers the previous
 stage's hash and the stage's scripts, so a change of the settings or the SDC
 reaches them through the earlier stages' hashes. The stages are listed below.
@@ -670,6 +670,9 @@ Target        Script                 Writes                   Steps
                                                               repair on it, rerouting the nets whose
                                                               pins changed and those with markers, one
                                                               antenna round
+``skew``      ``skew_eco.tcl``,      ``skew.odb``             registers above the tree's leaves moved to
+              ``eco.tcl``                                     the nearest leaf, route of the changed
+                                                              nets (section 12.5)
 ``finish``    ``finish.tcl``,        ``final.odb``,           filler cells, supplies, DEF, netlist,
               ``gds.py``             ``final.gds``            extraction per corner, final timing, GDS
 ============  =====================  =======================  ==========================================
@@ -1070,6 +1073,19 @@ it is; runs 011, 016 and 018 did so to reach sign-off within their session.
 The antenna rounds of step 8, and that of the route stage, are still a second
 route in the same session, which is safe only when the first route ended
 with no marker.
+
+The ``skew`` stage follows. The tree builder can leave a register on a clock
+net that also drives clock buffers, above the leaves, where it is clocked a
+buffer stage early. In run 029, ``u_estimator.u_app_address.address[6]``
+hung on ``clknet_2_2_0_clk_tap_6`` beside 13 buffers from the tree stage on,
+and on the final extraction it was clocked at 4.965 ns at ss, 0.42 ns before
+any other sink, which made the skew 0.988 ns against the 0.7 ns limit.
+``skew_eco.tcl`` walks the ``clk_core`` tree from the port and moves the clock
+pin of every such register to the leaf net below whose driver is nearest.
+Those nets and the trunks lose their wires and get new guides, and the route
+session of ``eco.tcl`` lays them in up to ``ECO_ROUTE_SESSIONS`` sessions,
+with its reports in ``build/flow/skew/``. ``skew_eco.rpt`` lists the moves.
+With no such register the stage copies ``eco.odb`` as it is.
 
 12.6 Final views
 ----------------
