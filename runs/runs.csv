@@ -30,3 +30,4 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 027,2026-12-23,"6bc4453 ECO and sign-off on run 026's routed block (margins file of f4c2dbe): four routed rounds, the fifth with nothing to do; setup +0.141 ns, hold +0.039 ns; SIGNOFF FAIL only on the two pending rows of run 026, under which nothing failed; flow checks 6 of 6",signoff,+0.141,0,+0.039,0,0,1450970,,46.48
 028,2026-12-23,"9e62cd4 make signoff from an empty build folder (clone started at 6bc4453, moved to 9e62cd4 during the ECO; only pending and documents differ): ECO in four routed rounds and a fifth with nothing to do; SIGNOFF PASS (28 checks); flow checks 6 of 6 with the RC fit (layers within 1.3%, total -2.2%) and margins (closest 0.096 ns at global route); views 12 of 12",signoff,+0.141,0,+0.039,0,0,1450970,,46.48
 029,2026-12-24,"1f1569e make signoff from an empty build folder, the corrected rescale: SIGNOFF PASS (28 checks), setup +0.041 ns, hold +0.041 ns; flow checks 4 of 6: skew 0.988 ns at ss on one register left above the tree's leaves, stage margin at global route over by 0.368 ns (delay cells behind dec_ready); views 12 of 12",signoff,+0.041,0,+0.041,0,0,1446010,,46.48
+030,2026-12-24,"e16b556 make signoff on run 029's build folder (stages to the ECO unchanged): skew stage moves the one register above the tree's leaves; SIGNOFF PASS (28 checks), setup +0.041 ns, hold +0.041 ns; flow checks 5 of 6: skew 0.564 ns passes, stage margin at global route over by 0.372 ns (delay cells behind dec_ready); views 12 of 12",signoff,+0.041,0,+0.041,0,0,1446010,,46.48
