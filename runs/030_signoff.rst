@@ -46,8 +46,13 @@ limits beside it), ``frozen``, ``rebuilt``, ``levels``, ``faults`` and
 - 6,163,600 um of wire, 107.3 mW;
 - decode latency 13,563 cycles, 85,424 synthesized cells.
 
-``signoff run --release`` then ran on the same build from the main checkout,
-which has the locked limits beside it (``runs/reports/030_release.txt``).
+``signoff run --release`` then ran on the same build from the main checkout
+at commit 2600ce8, which has the locked limits beside it and run 030's
+figures in ``runs/signoff.csv``. It gave **SIGNOFF PASS** with 30 checks, since
+``lock`` and ``record`` were compared as well, in 35 minutes
+(``runs/reports/030_release.txt``). Its figures add an IR drop of 0.55% at
+most (VGND, 9.8 mV), a clock-pin slew of 107.5 ps at tt, and port registers
+within 0.293 ns of their mean at ss.
 
 4 Project checks
 ================

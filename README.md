@@ -16,46 +16,49 @@ own clock.
 
 ![Routed block](doc/images/cecina_tcr_routed.png)
 
-The block is **signed off**: run 028, one `make signoff` from an empty
-build folder in a fresh clone, ended **SIGNOFF PASS** (28 checks pass, the
-rest not applicable), and the project's own checks pass 6 of 6, the RC fit
-and the stage margins among them. `signoff run --release` on the same build
-passed too, 30 checks with the locked limits and the recorded figures
-compared (`runs/reports/028_signoff.txt`, `028_release.txt`). The run's
-clone started at commit 6bc4453 and was moved, during the ECO stage, to
-9e62cd4. That commit changes only the pending list and two documents, which
-no stage before the sign-off reads (`runs/028_signoff.rst`). Its
-global-route, routed and final databases are byte for byte those of the runs
-before it on the same inputs (runs 026 and 027). That release is tagged
-`v1.1`. Release `v1.0` (run 024) stands, and fails the RC fit. The picture
-shows run 028's routing by layer (`make routed_picture`); the placement
-picture is `doc/images/cecina_tcr_placed.png` (run 018, the same code to
-placement as runs 021 to 028) and the clock tree is
-`doc/images/cecina_tcr_clock.png`.
+The block is **signed off**: run 030 ended **SIGNOFF PASS** (28 checks
+pass, the rest not applicable), and `signoff run --release` on the same
+build passed with the locked limits and the recorded figures compared
+(`runs/reports/030_signoff.txt`, `030_release.txt`). That release is tagged
+`v1.2`. Run 029 was one `make
+signoff` of commit 1f1569e from an empty build folder. It also ended SIGNOFF
+PASS, but its final clock skew was 0.988 ns at ss, over the 0.7 ns limit,
+because the tree left one register above its leaves (`runs/029_signoff.rst`).
+Run 030 ran `make signoff` of commit e16b556 on run 029's build folder. That
+commit adds the `skew` stage, which moves that register to a leaf. The
+stages up to the ECO kept their hashes and did not run again, and the skew
+is now 0.564 ns (`runs/030_signoff.rst`). No single `make signoff` from an
+empty folder has run at e16b556. The project's own checks pass 5 of 6. The
+stage margin at global route fails and is listed below. No ECO script or
+patch outside the flow belongs to this layout, and none stays in the tree.
+Release `v1.1` (run 028) and `v1.0` (run 024) were laid out from the RTL
+before the rescale correction. The picture shows run 030's routing by layer
+(`make routed_picture`). The placement picture is
+`doc/images/cecina_tcr_placed.png` (run 018), and the clock tree is `doc/images/cecina_tcr_clock.png`.
 
 ## Targets and results
 
-Every figure below is run 028's (release `v1.1`) unless the row says
-otherwise. Run 028 took 3 h 38 min to GDS and 4 h 35 min in all, on a
-machine that ran another flow and CI beside it. Run 024 took 2 h 10 min to
-GDS on a machine of its own. Run 028's record is `runs/028_signoff.rst`, and
-`runs/signoff.csv` holds its figures.
+Every figure below is run 030's unless the row says otherwise. Run 029
+took 2 h 31 min to GDS and 3 h 24 min in all. Run 030 took 64 minutes from
+the ECO's database on. Their records are `runs/029_signoff.rst` and
+`runs/030_signoff.rst`, and `runs/signoff.csv` holds run 030's sign-off
+figures.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| decode latency at 12 iterations | at most 14,000 cycles | 13,563 cycles (bench figure); `goals` passes | run 028, whole `signoff run` |
-| cells and area | about 38,000 cells | 85,404 synthesized cells counted by the size check at `NUM_CORR` 8, the smallest bank; 1.451 mm2 of placed cells; die 4,881.5 by 1,237.6 um (6.04 mm2) | run 028 |
-| extracted timing, func and scan_shift, ss, tt and ff | met at sign-off | setup +0.141 ns, hold +0.039 ns (sign-off's figures); no slew, load or fanout pin over its limit; clock-pin slew 102.1 ps at tt; port registers within 0.282 ns of the mean at ss | run 028, whole `signoff run` |
-| DRC, LVS | clean at sign-off | DRC, LVS, routing, parasitics and antenna pass | run 028 |
-| clock skew | within 0.7 ns | 0.668 ns at ss on the final extraction (pairs 0.488), 0.271 ns at ff; after the tree 0.364 ns at ss. Run 024: 0.599 ns at ss | run 028, `flow-checks` |
-| power, IR drop | IR drop within 3% per rail | 0.55% worst (VGND, 9.9 mV), 0.54% on VPWR; 108.6 mW on the workload | run 028 |
-| utilization | 46% at the floorplan | 46.48% (cells, taps and macros over the core at the floorplan); 50.7% in the decoder core (limit 68%) | run 028, `flow-checks` |
-| scan chains | eight, balanced within 10% | 8 chains of 2,762 to 2,763 flops, spread 0.0%; scan flush 8 of 8 chains and the four-state check pass | run 028 |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | `coverage` 3 of 3, `mutants` 2 of 2 | run 028 |
-| fitted layer RC | within 10% per layer and on path delay | **passes**: met1 -0.7%, met2 +0.2%, met3 +0.1%, met4 +1.3% at ss (within 1.1% at ff); the timer's total -2.2% at ss and -1.6% at ff; the 500 worst path delays at most +5.3%. Run 024 (`v1.0`) **fails**: met1 +58% as the estimate's own share (run 025's measure of the same flow), total +16.0% at ss and +17.8% at ff, 1 path at +10.6% | run 028, `flow-checks` |
-| stage margins | no stage slack less its margin above sign-off's | pass: closest at placement -0.172 ns, after the tree -0.128 ns, at global route -0.096 ns, on margins fixed before the run from run 021's and run 026's differences | run 028, `flow-checks` |
-| hand-off views | every view built and checked | `make views` and `views-check` 12 of 12 | run 028 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` SIGNOFF PASS, 30 checks (the lock and the record compared) | run 028 |
+| decode latency at 12 iterations | at most 14,000 cycles | 13,563 cycles (bench figure); `goals` passes | run 030, whole `signoff run` |
+| cells and area | about 38,000 cells | 85,424 synthesized cells counted by the size check at `NUM_CORR` 8, the smallest bank; 1.446 mm2 of placed cells; die 4,881.5 by 1,237.6 um (6.04 mm2) | run 030 |
+| extracted timing, func and scan_shift, ss, tt and ff | met at sign-off | setup +0.041 ns, hold +0.041 ns (sign-off's figures); no slew, load or fanout pin over its limit; clock-pin slew 107.5 ps at tt; port registers within 0.293 ns of the mean at ss | run 030, whole `signoff run` |
+| DRC, LVS | clean at sign-off | DRC, LVS, routing, parasitics and antenna pass | run 030 |
+| clock skew | within 0.7 ns | 0.564 ns at ss on the final extraction (pairs 0.466), 0.264 ns at ff; after the tree 0.584 ns at ss. Run 029, without the skew stage: 0.988 ns at ss, a miss | run 030, `flow-checks` |
+| power, IR drop | IR drop within 3% per rail | 0.55% worst (VGND, 9.8 mV), 0.54% on VPWR; 107.3 mW on the workload | run 030 |
+| utilization | 46% at the floorplan | 46.48% (cells, taps and macros over the core at the floorplan); 50.5% in the decoder core (limit 68%) | run 030, `flow-checks` |
+| scan chains | eight, balanced within 10% | 8 chains of 2,762 to 2,763 flops, spread 0.0%; scan flush 8 of 8 chains and the four-state check pass | run 030 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | `coverage` 3 of 3, `mutants` 2 of 2; CI runs both | run 030 |
+| fitted layer RC | within 10% per layer and on path delay | passes: met1 +0.2%, met2 -0.6%, met3 -0.1%, met4 -1.3% at ss (within 1.3% at ff); the timer's total -2.3% at ss and -1.6% at ff; the 500 worst path delays at most +6.6%. Run 024 (`v1.0`) fails: total +16.0% at ss and +17.8% at ff, 1 path at +10.6% | run 030, `flow-checks` |
+| stage margins | no stage slack less its margin above sign-off's | **fails** at global route: 26 of the 500 worst endpoints better there than at sign-off by more than the 0.75 ns margin, by up to 0.372 ns (`u_output.byte_index[2]`, from `dec_ready`); placement and the tree hold theirs, closest by 0.163 and 0.188 ns | run 030, `flow-checks` |
+| hand-off views | every view built and checked | `make views` and `views-check` 12 of 12 | run 030 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` SIGNOFF PASS, 30 checks (the lock and the record compared) | run 030 |
 ## Status
 
 | Item | State |
@@ -63,9 +66,9 @@ GDS on a machine of its own. Run 028's record is `runs/028_signoff.rst`, and
 | specification, interface, design review | `doc/`; review findings DR-1 to DR-13 each have a test or run |
 | reference model | `model/turbo.py` (bit-exact decoder), AWGN check within 0.1 dB of floating-point log-MAP |
 | RTL | complete at full size, `NUM_CORR` 8 |
-| testbench | twelve runs, 14.7 s of simulation together, all pass on RTL (`make bench`) and on the gate netlists |
-| flow | synthesis, floorplan, power grid, scan, fenced global placement with configuration registers, write enables and SRAM read registers moved toward their loads and pins, placement on the fitted per-corner wire RC, a trunk-and-taps clock tree with wide leaves split and branches, roots and leaves balanced, global route with antenna repair, detailed route to no marker with one antenna round, the ECO stage (sizing and hold repair in func and scan_shift, an incremental route with retries in new sessions, antenna rounds, and electrical rounds after its route), GDS, hand-off views |
-| RTL freeze | declared at commit 48ba8df; later RTL changes need a reason from a report, a review or a failing test. Three have followed. Commit 61e7e93 registers the register file's write decode, because run 010's sign-off missed setup by 3.56 ns from `reg_addr` through the decode to `carr_freq` (the APB unit bench, 45 of 45, and the top-level bench, 16 of 16, pass on it). Commit 3e91765 copies every readable field into the register file ahead of the read multiplexer and registers the lock flag ports again at the east edge (one more cycle on `sts_code_lock` and `sts_carrier_lock`), because run 011's sign-off missed setup by 1.160 ns on the read-back from `u_decoder` and the output budget by 0.925 ns on `sts_carrier_lock`; the unit benches, the bench (16 of 16), coverage (99.65% of lines, 99.26% of branches), mutants (28 of 30, 19 of 20 in control) and the four-state check pass on it. Commit dcdb51f gives every configuration field a shadow register in the register file that feeds the read multiplexer, because 286 of the 692 nets across the symbol-B channel's mouth, where global route overflowed in run 014, were configuration registers' outputs running back to the read multiplexer; the APB unit bench (45 of 45) and the bench (16 of 16) pass on it |
+| testbench | twelve runs, all pass on RTL (`make bench`) and on the gate netlists |
+| flow | synthesis, floorplan, power grid, scan, fenced global placement with configuration registers, write enables and SRAM read registers moved toward their loads and pins, placement on the fitted per-corner wire RC, a trunk-and-taps clock tree with wide leaves split and branches, roots and leaves balanced, global route with antenna repair, detailed route to no marker with one antenna round, the ECO stage (sizing and hold repair in func and scan_shift, an incremental route with retries in new sessions, antenna rounds, and electrical rounds after its route), a skew stage that moves registers left above the clock tree's leaves to a leaf, GDS, hand-off views |
+| RTL freeze | declared at commit 48ba8df; later RTL changes need a reason from a report, a review or a failing test. Four have followed. Commit 61e7e93 registers the register file's write decode, because run 010's sign-off missed setup by 3.56 ns from `reg_addr` through the decode to `carr_freq` (the APB unit bench, 45 of 45, and the top-level bench, 16 of 16, pass on it). Commit 3e91765 copies every readable field into the register file ahead of the read multiplexer and registers the lock flag ports again at the east edge (one more cycle on `sts_code_lock` and `sts_carrier_lock`), because run 011's sign-off missed setup by 1.160 ns on the read-back from `u_decoder` and the output budget by 0.925 ns on `sts_carrier_lock`; the unit benches, the bench (16 of 16), coverage (99.65% of lines, 99.26% of branches), mutants (28 of 30, 19 of 20 in control) and the four-state check pass on it. Commit dcdb51f gives every configuration field a shadow register in the register file that feeds the read multiplexer, because 286 of the 692 nets across the symbol-B channel's mouth, where global route overflowed in run 014, were configuration registers' outputs running back to the read multiplexer; the APB unit bench (45 of 45) and the bench (16 of 16) pass on it. Commit aaaa229 takes the exponent step of the estimate's rescale in `decoder_control` as the new block's exponent less the estimated block's, so that a block one step higher is decoded with C and S doubled; with the opposite sign such a block was decoded at a quarter of TARGET. The bench's `dr2` run fails on the old line (129 byte errors in the four blocks that step up) and passes on the new one, with the bench (16 of 16), coverage and mutants |
 
 ## Known weaknesses and open items
 
@@ -75,17 +78,17 @@ stays open until a run closes it.
 | Item | State |
 |---|---|
 | wire estimate (RC fit) | three fits were made. Run 011's and run 016's routed-length fits failed (runs 018 to 024: the timer's total +16 to +18%). Run 025 found that the global-route estimate lays a wire from each pin to its gcell's centre on met1 (1,419,000 um, 42% of its met1), which the check's guide lengths had left out, so met1 was +58% and not -9%; the gcell size follows the tracks and cannot be set. The third fit, to the estimate's own geometry, passes in runs 026 and 028 (layers within 1.3%, total -2.2%). Placement and the clock tree still run on run 016's routed-length fit (`set_wire_rc`), which the check does not judge, since it compares global route with extraction |
-| hold margin | run 028's hold is +0.045 ns at ff in the flow's final timing and +0.039 ns in sign-off, against the ECO's 0.05 ns repair target. Each ECO route lays the clock trunks again (the router breaks them when it reads them back), which moves the taps' arrivals by tens of picoseconds: in run 023's first trial one route left 28 endpoints at down to -0.042 ns. The ECO's rounds therefore judge hold again after each route and stop only at a round with nothing to do |
-| ECO rounds | the ECO's route moves what its sizing judged (resized loads legalized up to 14 um away), so up to five rounds of extraction, sizing, setup and hold repair and route follow it. Run 024 needed two, and its ECO stage took 46 minutes. On the lighter global-route estimate, runs 026 to 028 left 225 slew pins for the ECO (run 024: 80). Run 026 stopped at three rounds with its last route unjudged. Run 028 routed four rounds, and the fifth had nothing to do; its ECO stage took 127 minutes on a shared machine. Each round found one to four drivers newly over the trigger, on nets that the previous route had laid again, so whether five rounds suffice depends on the block. When the last round routes, the stage prints a warning, and the sign-off then judges that route |
-| clock skew | run 028's final skew at ss is 0.668 ns, within the 0.7 ns limit by 0.032 ns, and above the 0.5 ns aimed at. After the tree it is 0.364 ns; extraction and the ECO's trunk routes add the rest. Run 024 had 0.599 ns |
+| hold margin | run 030's hold is +0.041 ns at ff in the flow's final timing and in sign-off, against the ECO's 0.05 ns repair target. Each ECO route lays the clock trunks again (the router breaks them when it reads them back), which moves the taps' arrivals by tens of picoseconds: in run 023's first trial one route left 28 endpoints at down to -0.042 ns. The ECO's rounds therefore judge hold again after each route and stop only at a round with nothing to do |
+| ECO rounds | the ECO's route moves what its sizing judged (resized loads legalized up to 14 um away), so up to five rounds of extraction, sizing, setup and hold repair and route follow it. Run 024 needed two, and its ECO stage took 46 minutes. On the lighter global-route estimate, runs 026 to 028 left 225 slew pins for the ECO (run 024: 80). Run 026 stopped at three rounds with its last route unjudged. Run 028 routed four rounds, and the fifth had nothing to do; its ECO stage took 127 minutes on a shared machine. Run 029 left 136 slew pins for the ECO, routed one round, and the second had nothing to do (66 minutes). Each round found one to four drivers newly over the trigger, on nets that the previous route had laid again, so whether five rounds suffice depends on the block. When the last round routes, the stage prints a warning, and the sign-off then judges that route |
+| clock skew | run 030's final skew at ss is 0.564 ns, within the 0.7 ns limit, and above the 0.5 ns aimed at. After the tree it is 0.584 ns (run 028: 0.364 ns), so the tree itself has less margin on this netlist. In run 029 the tree builder left one register above its leaves, 0.42 ns early, and the final skew was 0.988 ns; the `skew` stage now moves such registers to a leaf after the ECO, but the tree stage does not prevent them |
 | clock tree | the tree still fans some branch nets from the channels across the symbol macros (`doc/images/cecina_tcr_clock.png`); the root of `clk_tap_1` drives 2,490 um of wire to two pair-fed splits at the die's edges |
-| stage margins | pass in run 028, closest by 0.172 ns at placement, 0.128 ns after the tree and 0.096 ns at global route. The global-route margin of 0.75 ns was fixed from run 026's largest difference at that stage, 0.653 ns. In runs 021 to 024 the global-route margin of 1.10 ns covered the 1.17 ns hold delay cell that the ECO put behind the input `dec_ready`, a hold miss that the global-route estimate does not show; in run 028 no such difference arose, and the cause is not mended |
+| stage margins | **fail** in runs 029 and 030 at global route: 26 of the 500 worst endpoints, by up to 0.372 ns over the 0.75 ns margin, all on paths from the input `dec_ready` into `u_output`, where the ECO's hold repair lays delay cells that the global-route estimate does not show. The margin was fixed from run 026's largest difference, 0.653 ns, and in runs 026 to 028 no such difference arose; in runs 021 to 024 the 1.10 ns margin covered the same cells (1.17 ns). The cause is not mended, and the margin is not raised after the runs that it judged. Placement and the tree hold their margins, closest by 0.163 ns and 0.188 ns |
 | size | 85,711 cells (run 018, the LLR unit mapped for delay), 2.3 times the 38,000 of the requirements and above the 76,000 planned in the limits; sign-off's size check allows 114,000 and passes. The engines' window storage alone is 17,850 cells |
 | mutant survivors | in run 019's sign-off: the max* zero-detect (equivalent over the reachable inputs, by reasoning) and the correlator bank's ready flag stuck on the epoch (equivalent by reasoning and scratch runs, not proved by a tool); the symbol accumulator's survivor is now caught by the `symbols` run |
 | scan | three chains end on APB-clock flops; the crossing is listed as `other`, since the scan outputs carry shift data only |
 | decode latency | counted by the testbench from the last sample of a block entering the design, an upper bound on the specification's count |
 | flat timing | the block is one level, so there is no flat timing across a hierarchy to run |
-| integration notes | `doc/integration.rst` gives run 024's views and figures. Run 028's views were built and checked (`views-check`) but that document has not been brought to them; the clock-to-output check of the models with ideal clocks was last measured on run 016 |
+| integration notes | `doc/integration.rst` gives run 024's views and figures. Run 030's views were built and checked (`views-check` 12 of 12), but that document has not been brought to them; the clock-to-output check of the models with ideal clocks was last measured on run 016 |
 
 ## Use
 
