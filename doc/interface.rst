@@ -592,7 +592,9 @@ outcomes allowed.
    * - Reading ``CARR_TRACK`` or ``CODE_TRACK`` while it changes
      - In the cycle after a change the upper half can still hold the carry of
        the previous lower half, so a read can differ from the new word by
-       0x1_0000. Two reads that agree give a consistent word.
+       0x1_0000. Two reads that agree give a consistent word if the word
+       changed at most once between them. While tracking it changes once in
+       every code period.
    * - ``INJ_CMD.START`` or a marker in the cycle in which the held half is
        freed
      - Either. The start claims the freed half, or it finds the half still
