@@ -25,3 +25,12 @@ set_false_path -from $test_clocks -to $apb_outputs
 # shift clock, and scan_shift.sdc times them there with 20 ns outside. Here
 # they get the rest of that period, whichever clock they reach.
 set_max_delay 30.0 -from $test_controls
+
+# The global-route stage repairs hold at the clk_core data inputs to
+# port_hold_margin more than sign-off needs (flow/margins.tcl), because the
+# ECO would otherwise lay a hold cell there that no stage before it times.
+# That stage sets ::port_hold_stage before it reads this file.
+if {[info exists ::port_hold_stage]} {
+    set_input_delay {*}$core_clock -min [expr {-$::port_hold_margin}] $sample_inputs
+    set_input_delay {*}$core_clock -min [expr {-$::port_hold_margin}] $stream_inputs
+}

@@ -254,50 +254,41 @@ Each stage repairs setup to a target of its own, also in that file, since the
 largest difference falls on few endpoints and repairing every path to it
 would only cost area.
 
-The margins below are those of run 027. The placement and tree margins, and
-the global-route margin up to run 024, are each the largest
-difference that run 016, 018 or 021 measured at its stage, with that run's
-margin added back, rounded up to 0.05 ns. Run 018, judged on the margins of
-run 016, held at placement and after the tree and missed at global route.
-Run 021, judged on run 018's margins (1.80, 1.10 and 0.50 ns), missed at
-every stage, by 0.046 ns at placement, 0.187 ns after the tree and 0.563 ns
-at global route; run 022 measured the same differences on the same stages.
-Run 024, on those margins, held at every stage, closest by 0.006, 0.015 and
-0.039 ns. The global-route margin then rose to 1.95 ns for run 026 with the
-table fitted to the estimate's geometry (section 4), which is lighter than
-the one before: on run 025's global route it gave 0.19 to 0.85 ns more slack
-at the 500 worst endpoints (median 0.45 ns), and run 024's largest difference
-plus the largest rise is 1.911 ns. Run 026 held at every stage, closest by
-0.171, 0.128 and 1.297 ns; its largest difference at global route was
-0.653 ns, at ``u_decoder.ext_p0_addr[1][9]``, and at placement and after the
-tree 1.679 and 1.172 ns, both at ``u_regs.code_track_read[22]``. For run 027
-the global-route margin is therefore 0.75 ns: run 026's 0.653 ns plus the
-ECO's own setup margin of 0.05 ns, by which the rounds' setup repair, new in
-run 027, may move sign-off slack, rounded up to 0.05 ns. Run 026's stages up
-to the detailed route are those of run 027, since nothing before the ECO
-changed.
+Each margin is the largest difference that an earlier run measured at its
+stage, with that run's margin added back, plus 0.05 ns where the ECO's own
+setup repair may move sign-off slack, rounded up to 0.05 ns.
 
 =================  ==========  ==========  =============================================
 Stage              Margin      Repair to   Largest difference, run and endpoint
 =================  ==========  ==========  =============================================
 placement          1.85 ns     0.45 ns     1.846 ns, run 021, ``u_output.dec_data[0]``
 after CTS          1.30 ns     0.60 ns     1.287 ns, run 021, ``u_output.byte_index[3]``
-global route       0.75 ns     0.10 ns     0.653 ns, run 026,
-                                           ``u_decoder.ext_p0_addr[1][9]``
+global route       0.80 ns     0.10 ns     0.732 ns, run 030,
+                                           ``u_output.sts_code_lock``, plus 0.05 ns
 hold (every one)   0.05 ns     0.05 ns     not measured by the check
+hold, clk_core     0.15 ns     0.15 ns     global route only (``port_hold_margin``)
+data inputs
 =================  ==========  ==========  =============================================
 
-Each of run 021's largest differences lies at a register of the output stage
-behind the input ``dec_ready``. Their paths were timed again on run 021's
-global-route and final databases: the ECO's hold repair had put a
-``dlygate4sd3_1`` of 1.17 ns behind that input, and every path from it
-carries the cell at sign-off and none at the stages before the ECO. The
-stages' slack on such a path is optimistic by the cost of a hold repair that
-only the extracted wires call for, and the margins now count that cost. The
-global-route margin of 1.10 ns is therefore much larger than the 0.47 ns
-that the estimate alone accounted for in run 018, and it
-applies to paths that the ECO's hold repair lengthens; the cause, a hold miss
-at ``u_output`` that the global-route estimate does not show, is not mended.
+The placement and tree margins include the cost of a ``dlygate4sd3_1`` of
+1.17 ns at ss that the ECO's hold repair put behind the input ``dec_ready``
+in run 021, which no stage before the ECO timed. The global-route margin
+leaves the paths from ``dec_ready`` out. The clk_core data inputs
+(``smp_valid``, ``smp_i``, ``smp_q``, ``dec_ready``) count their hold from
+the mean clock arrival, and the output stage's registers are clocked after
+it, so their hold paths end near the repair margin. The global-route stage
+moves clock arrivals after its hold repair (roots, leaves and port
+registers), and in run 030 it ended with the paths from ``dec_ready`` at
++0.009 ns at ff, under the 0.05 ns margin; the ECO then found them under
+its margin on the extracted wires and laid a 1.1 ns cell behind the input,
+which took 26 endpoints over the global-route margin by up to 0.372 ns.
+The global-route stage therefore repairs the inputs' hold to 0.10 ns more
+than the margin, which also covers the stage's clock trims after its repair
+(up to 0.04 ns in run 029), so that a hold cell on these inputs stands in
+the estimate that the margin judges and the ECO finds them clear. On run
+029's tree (a side run of the stage at four threads), the paths from
+``dec_ready`` then ended at +0.358 ns of hold at ff and +0.347 ns of setup
+at ss at global route, against +0.009 and +1.468 ns in run 029.
 
 At placement the clocks are ideal and the port budgets count from an ideal
 mean arrival, so the tree's skew and its mean, which the budgets of the output
@@ -661,8 +652,8 @@ Target        Script                 Writes                   Steps
                                                               again, setup and hold repair, detailed
                                                               placement
 ``grt``       ``grt.tcl``            ``grt.odb``              global route, repair on its parasitics,
-                                                              leaf trim and port registers again,
-                                                              antenna repair, repair after the diodes
+                                                              roots, leaves and port registers again,
+                                                              antenna repair
 ``route``     ``route.tcl``          ``route.odb``            detailed route to ``route_end_iteration``,
                                                               antenna rounds
 ``eco``       ``eco.tcl``            ``eco.odb``              extraction in a session of its own, then
@@ -905,10 +896,16 @@ met4    0.10        long vertical routes between the met4 straps
 The router is given ``grt_passes`` (50) passes to remove overflow. If any
 remains, the stage fails and leaves ``grt_congestion.rpt`` and
 ``grt_congestion_map.rpt``, the overflow summed in 200 um bins. A clean route
-is followed by ``repair_design``, setup repair against ``setup_margin_grt`` and
+is followed by ``repair_design``, setup repair to ``setup_repair_grt`` and
 hold repair on the global-route parasitics, an incremental route of the
-changed nets, the port registers' balance (section 12.2) and ``repair_antennas``
-with ``diode_2``, five iterations and a 50% ratio margin. At 30% (run 010), 268
+changed nets, the roots', leaves' and port registers' balance (section 12.2),
+and ``repair_antennas`` with ``diode_2``, five iterations and a 50% ratio
+margin. The hold repair gives the clk_core data inputs ``port_hold_margin``
+(0.10 ns) more than ``hold_margin`` (section 5), through ``flow.sdc``. A
+second hold repair after the clock trims stopped with EST-0104
+(inconsistent parasitics state) in every form tried: inside or outside an
+incremental route, after a new estimate and after a whole new global
+route. At 30% (run 010), 268
 nets still broke the rule after detailed route and took three rounds of diodes
 and routing, about 35 minutes each. The SRAM LEF copies carry ``ANTENNAGATEAREA`` on every input
 (section 2), so the repair protects the nets into them too.

@@ -2,6 +2,9 @@
 # grt.tcl  Global route, timing and antenna repair
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
+# flow.sdc then gives the clk_core data inputs port_hold_margin of extra hold
+# (flow/margins.tcl), for the hold repair below and this stage's reports.
+set ::port_hold_stage 1
 source flow/scripts/load.tcl
 source flow/scripts/stage_procs.tcl
 set_propagated_clock [all_clocks]
@@ -45,6 +48,12 @@ if {!$allow_overflow} {
     # Buffer removal stalls with the tree in place, as in cts.tcl.
     repair_timing -setup -setup_margin $setup_repair_grt -skip_buffer_removal
 
+    # The root, leaf and port-register delays below move clock arrivals after
+    # this repair, by up to 0.04 ns of hold at the inputs in run 029. A second
+    # hold repair after them stopped with EST-0104 (inconsistent parasitics
+    # state) in every form tried: inside or outside an incremental route,
+    # after a new estimate, and after a whole new global route. The clk_core
+    # data inputs' extra hold (port_hold_margin) covers that movement.
     repair_hold
 
     detailed_placement
