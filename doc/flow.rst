@@ -1196,6 +1196,10 @@ ECO took 127: four rounds routed, for 16 to 28 minutes each, and a fifth
 had nothing to do. Its whole sign-off took 45 minutes. Run 018, with the ECO stage skipped, took
 96 minutes to GDS and 2 h 52 min in all. A side run of the flow on three
 threads took 1 h 9 min from synthesis to the end of global route (run 017).
+Run 031, from an empty build folder, took 2 h 17 min to GDS and 3 h 11 min
+in all: synthesis to placement 6 minutes, the tree 10.5, global route 8, detailed route
+62, the ECO 40 (its route finished in the second session, and its first
+round had nothing to do), the skew stage 7 and finish 3 (``runs/031_signoff.rst``).
 
 13 Checks in CI
 ===============

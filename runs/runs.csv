@@ -31,3 +31,4 @@ run,date,commit or description,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 028,2026-12-23,"9e62cd4 make signoff from an empty build folder (clone started at 6bc4453, moved to 9e62cd4 during the ECO; only pending and documents differ): ECO in four routed rounds and a fifth with nothing to do; SIGNOFF PASS (28 checks); flow checks 6 of 6 with the RC fit (layers within 1.3%, total -2.2%) and margins (closest 0.096 ns at global route); views 12 of 12",signoff,+0.141,0,+0.039,0,0,1450970,,46.48
 029,2026-12-24,"1f1569e make signoff from an empty build folder, the corrected rescale: SIGNOFF PASS (28 checks), setup +0.041 ns, hold +0.041 ns; flow checks 4 of 6: skew 0.988 ns at ss on one register left above the tree's leaves, stage margin at global route over by 0.368 ns (delay cells behind dec_ready); views 12 of 12",signoff,+0.041,0,+0.041,0,0,1446010,,46.48
 030,2026-12-24,"e16b556 make signoff on run 029's build folder (stages to the ECO unchanged): skew stage moves the one register above the tree's leaves; SIGNOFF PASS (28 checks), setup +0.041 ns, hold +0.041 ns; flow checks 5 of 6: skew 0.564 ns passes, stage margin at global route over by 0.372 ns (delay cells behind dec_ready); views 12 of 12",signoff,+0.041,0,+0.041,0,0,1446010,,46.48
+031,2026-12-24,"3d398e6 make signoff from an empty build folder: global route repairs hold at the clk_core data inputs to 0.15 ns, so the hold cell behind dec_ready is placed there and the ECO lays none; SIGNOFF PASS (28 checks), setup +0.029 ns, hold +0.055 ns; flow checks 6 of 6: skew 0.558 ns at ss, RC fit total -2.3%, margins closest 0.037 ns inside at global route (0.80 ns); views 12 of 12",signoff,+0.029,0,+0.055,0,0,1445900,,46.48
